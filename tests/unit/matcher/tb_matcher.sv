@@ -1,0 +1,853 @@
+// Matcher unit testbench
+
+module tb_matcher;
+  import fhr_pkg::*;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst;
+  int   cycle = 0;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // matcher ports
+  logic [5:0]               tile_age;
+  logic                     sym_strobe;
+  logic [LINKS-1:0]         hdr_valid;
+  match_req_t               hdr [LINKS];
+  logic [LINKS-1:0]         hdr_accept;
+  logic [LINKS-1:0]         link_kill;
+  logic                     lk_valid;
+  sect_key_t                lk_key;
+  logic                     lk_hit;
+  logic                     cmd_valid;
+  logic [1:0]               cmd_link;
+  block_cmd_t               cmd;
+  logic [LINKS-1:0]         cmd_pop;
+  logic                     cancel_valid;
+  cancel_t                  cancel;
+  logic [GROUPS-1:0]        ack_valid;
+  logic [GROUPS-1:0][7:0]   ack_tile;
+  logic                     q_valid;
+  drain_tile_t              q_tile;
+  logic                     q_ready;
+  logic [L1_PORTS-1:0]      free_valid;
+  logic [L1_PORTS-1:0][7:0] free_tile;
+  logic                     ev_unknown_section;
+  logic                     ev_uplane_section;
+  logic [4:0]               ev_duplicate_prb;
+  logic [4:0]               ev_late_prb;
+  logic [4:0]               ev_tile_overflow;
+  logic                     ev_tile_complete;
+  logic                     ev_tile_expired;
+  logic [7:0]               tiles_in_use;
+
+  fhr_matcher u_matcher (
+    .clk                (clk),
+    .rst                (rst),
+    .tile_age           (tile_age),
+    .sym_strobe         (sym_strobe),
+    .hdr_valid          (hdr_valid),
+    .hdr                (hdr),
+    .hdr_accept         (hdr_accept),
+    .link_kill          (link_kill),
+    .lk_valid           (lk_valid),
+    .lk_key             (lk_key),
+    .lk_hit             (lk_hit),
+    .cmd_valid          (cmd_valid),
+    .cmd_link           (cmd_link),
+    .cmd                (cmd),
+    .cmd_pop            (cmd_pop),
+    .cancel_valid       (cancel_valid),
+    .cancel             (cancel),
+    .ack_valid          (ack_valid),
+    .ack_tile           (ack_tile),
+    .q_valid            (q_valid),
+    .q_tile             (q_tile),
+    .q_ready            (q_ready),
+    .free_valid         (free_valid),
+    .free_tile          (free_tile),
+    .ev_unknown_section (ev_unknown_section),
+    .ev_uplane_section  (ev_uplane_section),
+    .ev_duplicate_prb   (ev_duplicate_prb),
+    .ev_late_prb        (ev_late_prb),
+    .ev_tile_overflow   (ev_tile_overflow),
+    .ev_tile_complete   (ev_tile_complete),
+    .ev_tile_expired    (ev_tile_expired),
+    .tiles_in_use       (tiles_in_use)
+  );
+
+  // records kept by the models
+  typedef struct {
+    int         at;
+    int         link;
+    match_req_t request;
+  } offer_t;
+
+  typedef struct {
+    int          at;
+    int          link;
+    int          tile;
+    logic [15:0] keep;
+  } command_t;
+
+  typedef struct {
+    int          at;
+    int          tile;
+    logic [19:0] tag;
+    logic [15:0] present;
+  } take_t;
+
+  typedef struct {
+    int due;
+    int tile;
+    int slot;
+  } word_t;
+
+  typedef struct {
+    int due;
+    int tile;
+  } free_t;
+
+  offer_t      offers[$];
+  match_req_t  staged[LINKS][$];
+  int          offered_at[LINKS];
+  int          accepts[LINKS][$];
+  command_t    commands[$];
+  take_t       takes[$];
+  word_t       words[$];
+  free_t       frees[$];
+  int          pops[LINKS][$];
+  int          strobes[$];
+  int          kills[$];
+  int          kill_links[$];
+  cancel_t     cancels[$];
+  int          outstanding[TILES];
+  logic [15:0] claimed[TILES];
+  int          offers_seen;
+
+  // settings of the models
+  int ack_delay;
+  int pop_delay;
+  int free_delay;
+  bit ack_hold;
+  bit drain_enable;
+  bit pop_hold[LINKS];
+
+  // event totals
+  int sections;
+  int unknown;
+  int duplicates;
+  int lates;
+  int overflows;
+  int completes;
+  int expiries;
+
+  // check bookkeeping
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("  FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // stand-in section table, which knows no section ID with bit 11 set
+  logic lookup_stage2;
+  logic lookup_stage3;
+
+  always @(posedge clk) begin
+    lookup_stage2 <= lk_valid && !lk_key.section_id[11];
+    lookup_stage3 <= lookup_stage2;
+  end
+
+  assign lk_hit = lookup_stage3;
+
+  // monitors, sampled at the edge that ends a cycle
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (hdr_accept[link]) begin
+          if (!hdr_valid[link] || staged[link].size() == 0) begin
+            check(0, $sformatf("link %0d accepted with no header offered", link));
+          end else begin
+            void'(staged[link].pop_front());
+            accepts[link].push_back(cycle);
+          end
+        end
+      end
+
+      if (cmd_valid) begin
+        command_t entry;
+        entry.at = cycle;
+        entry.link = int'(cmd_link);
+        entry.tile = int'(cmd.tile);
+        entry.keep = cmd.keep;
+        commands.push_back(entry);
+        pops[cmd_link].push_back(cycle + pop_delay);
+        check(pops[cmd_link].size() <= 4, $sformatf("link %0d holds more than 4 commands", cmd_link));
+        check((claimed[cmd.tile] & cmd.keep) == '0,
+              $sformatf("tile %0d slots %h claimed twice", cmd.tile, cmd.keep));
+        claimed[cmd.tile] = claimed[cmd.tile] | cmd.keep;
+        for (int slot = 0; slot < 16; slot++) begin
+          if (cmd.keep[slot]) begin
+            outstanding[cmd.tile] += 3;
+            for (int word = 0; word < 3; word++) begin
+              words.push_back('{cycle + ack_delay, int'(cmd.tile), slot});
+            end
+          end
+        end
+      end
+
+      if (q_valid) begin
+        offers_seen++;
+        check(outstanding[q_tile.tile] == 0,
+              $sformatf("tile %0d offered with %0d words in flight", q_tile.tile,
+                        outstanding[q_tile.tile]));
+        check(q_tile.present == claimed[q_tile.tile],
+              $sformatf("tile %0d offered with slots %h, claimed %h", q_tile.tile,
+                        q_tile.present, claimed[q_tile.tile]));
+        if (q_ready) begin
+          takes.push_back('{cycle, int'(q_tile.tile), q_tile.tag, q_tile.present});
+          frees.push_back('{cycle + free_delay, int'(q_tile.tile)});
+        end
+      end
+
+      sections += int'(ev_uplane_section);
+      unknown += int'(ev_unknown_section);
+      duplicates += int'(ev_duplicate_prb);
+      lates += int'(ev_late_prb);
+      overflows += int'(ev_tile_overflow);
+      completes += int'(ev_tile_complete);
+      expiries += int'(ev_tile_expired);
+    end
+  end
+
+  // drivers, half a cycle after the edge
+  always @(posedge clk) begin
+    int count;
+    #0.5;
+
+    // headers
+    for (int index = 0; index < offers.size(); index++) begin
+      if (offers[index].at <= cycle) begin
+        staged[offers[index].link].push_back(offers[index].request);
+        offers.delete(index);
+        index--;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      hdr_valid[link] = !rst && staged[link].size() != 0;
+      if (staged[link].size() != 0) begin
+        hdr[link] = staged[link][0];
+      end
+    end
+
+    // symbol strobe and kills
+    sym_strobe = 1'b0;
+    foreach (strobes[index]) begin
+      if (strobes[index] == cycle) begin
+        sym_strobe = 1'b1;
+      end
+    end
+    link_kill = '0;
+    foreach (kills[index]) begin
+      if (kills[index] == cycle) begin
+        link_kill[kill_links[index]] = 1'b1;
+      end
+    end
+
+    // command retirement
+    for (int link = 0; link < LINKS; link++) begin
+      cmd_pop[link] = 1'b0;
+      if (!pop_hold[link] && pops[link].size() != 0 && pops[link][0] <= cycle) begin
+        cmd_pop[link] = 1'b1;
+        void'(pops[link].pop_front());
+      end
+    end
+
+    // cancels, one a cycle
+    cancel_valid = 1'b0;
+    if (cancels.size() != 0) begin
+      cancel_valid = 1'b1;
+      cancel = cancels.pop_front();
+    end
+
+    // write acks, up to one per group
+    ack_valid = '0;
+    count = 0;
+    for (int index = 0; index < words.size() && count < GROUPS; index++) begin
+      if (!ack_hold && words[index].due <= cycle) begin
+        ack_valid[count] = 1'b1;
+        ack_tile[count] = 8'(words[index].tile);
+        outstanding[words[index].tile]--;
+        words.delete(index);
+        index--;
+        count++;
+      end
+    end
+
+    // drain
+    q_ready = drain_enable;
+    free_valid = '0;
+    count = 0;
+    for (int index = 0; index < frees.size() && count < L1_PORTS; index++) begin
+      if (frees[index].due <= cycle) begin
+        free_valid[count] = 1'b1;
+        free_tile[count] = 8'(frees[index].tile);
+        claimed[frees[index].tile] = '0;
+        frees.delete(index);
+        index--;
+        count++;
+      end
+    end
+  end
+
+  task automatic next_cycle(input int count = 1);
+    repeat (count) @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic reset_all();
+    rst = 1'b1;
+    offers.delete();
+    words.delete();
+    frees.delete();
+    commands.delete();
+    takes.delete();
+    strobes.delete();
+    kills.delete();
+    kill_links.delete();
+    cancels.delete();
+    for (int link = 0; link < LINKS; link++) begin
+      staged[link].delete();
+      accepts[link].delete();
+      pops[link].delete();
+      pop_hold[link] = 1'b0;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      outstanding[tile] = 0;
+      claimed[tile] = '0;
+    end
+    ack_delay = 8;
+    pop_delay = 2;
+    free_delay = 6;
+    ack_hold = 1'b0;
+    drain_enable = 1'b1;
+    tile_age = 6'd14;
+    sections = 0;
+    unknown = 0;
+    duplicates = 0;
+    lates = 0;
+    overflows = 0;
+    completes = 0;
+    expiries = 0;
+    offers_seen = 0;
+    next_cycle(4);
+    rst = 1'b0;
+    next_cycle(2);
+  endtask
+
+  function automatic match_req_t section(input int eaxc, input int slot_tag, input int symbol,
+                                         input int section_id, input int start, input int count,
+                                         input int carrier = 273);
+    section.eaxc = 6'(eaxc);
+    section.slot_tag = 4'(slot_tag);
+    section.symbol = 4'(symbol);
+    section.section_id = 12'(section_id);
+    section.start_prb = 10'(start);
+    section.num_prb = 8'(count);
+    section.carrier_prbs = 9'(carrier);
+  endfunction
+
+  task automatic offer_at(input int at, input int link, input match_req_t request);
+    offers.push_back('{at, link, request});
+  endtask
+
+  task automatic kill_at(input int at, input int link);
+    kills.push_back(at);
+    kill_links.push_back(link);
+  endtask
+
+  function automatic logic [19:0] tag_of(input bit expired, input int slot_tag, input int eaxc,
+                                         input int symbol, input int block);
+    return {expired, 4'(slot_tag), 6'(eaxc), 4'(symbol), 5'(block)};
+  endfunction
+
+  // commands of one link in order
+  function automatic int link_commands(input int link, output command_t found[$]);
+    found.delete();
+    foreach (commands[index]) begin
+      if (commands[index].link == link) begin
+        found.push_back(commands[index]);
+      end
+    end
+    return found.size();
+  endfunction
+
+  task automatic wait_idle(input int limit = 400);
+    int quiet;
+    quiet = 0;
+    for (int step = 0; step < limit && quiet < 12; step++) begin
+      next_cycle();
+      if (offers.size() == 0 && words.size() == 0 && frees.size() == 0 && !cmd_valid
+          && !q_valid && staged[0].size() == 0 && staged[1].size() == 0
+          && staged[2].size() == 0 && staged[3].size() == 0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // cancel every claimed slot of a command whose acks are held back
+  task automatic cancel_command(input command_t entry);
+    for (int index = 0; index < words.size(); index++) begin
+      if (words[index].tile == entry.tile && entry.keep[words[index].slot]) begin
+        outstanding[entry.tile]--;
+        words.delete(index);
+        index--;
+      end
+    end
+    claimed[entry.tile] = claimed[entry.tile] & ~entry.keep;
+    cancels.push_back('{8'(entry.tile), entry.keep});
+  endtask
+
+  task automatic test_single_tile();
+    command_t found[$];
+    int base;
+    $display("test: one tile, allocation to free");
+    reset_all();
+    base = cycle + 1;
+    offer_at(base, 0, section(1, 3, 2, 5, 0, 16));
+    wait_idle();
+    check(accepts[0].size() == 1 && accepts[0][0] == base + 1, "header accepted the cycle after the offer");
+    check(commands.size() == 1, "one block command");
+    if (commands.size() == 1 && accepts[0].size() == 1) begin
+      $display("  header accepted in cycle %0d, block command in cycle %0d (accept + %0d)",
+               accepts[0][0], commands[0].at, commands[0].at - accepts[0][0]);
+      check(commands[0].at == accepts[0][0] + 4, "block command in cycle 4");
+      check(commands[0].keep == 16'hffff, "all 16 slots kept");
+    end
+    check(takes.size() == 1, "tile queued and taken once");
+    if (takes.size() == 1) begin
+      check(takes[0].tag == tag_of(0, 3, 1, 2, 0), $sformatf("tag %h", takes[0].tag));
+      check(takes[0].present == 16'hffff, "tile full");
+    end
+    check(sections == 1 && completes == 1 && expiries == 0, "section and completion counted");
+    check(tiles_in_use == 0, "tile freed");
+
+    $display("test: one section over three blocks, tiles completed by two more sections");
+    reset_all();
+    base = cycle + 1;
+    offer_at(base, 1, section(2, 0, 0, 6, 8, 30, 40));
+    wait_idle();
+    check(link_commands(1, found) == 3, "three block commands");
+    if (found.size() == 3) begin
+      check(found[1].at == found[0].at + 1 && found[2].at == found[0].at + 2,
+            "block commands in consecutive cycles");
+      check(found[0].keep == 16'hff00 && found[1].keep == 16'hffff && found[2].keep == 16'h003f,
+            "slots per block");
+      check(found[0].tile != found[1].tile && found[1].tile != found[2].tile
+            && found[0].tile != found[2].tile, "one tile per block");
+    end
+    check(takes.size() == 1 && completes == 1, "middle block complete");
+    check(tiles_in_use == 2, "two tiles open");
+    offer_at(cycle + 1, 2, section(2, 0, 0, 7, 0, 8, 40));
+    offer_at(cycle + 1, 3, section(2, 0, 0, 8, 38, 2, 40));
+    wait_idle();
+    check(commands.size() == 5, "two more block commands");
+    if (commands.size() == 5 && found.size() == 3) begin
+      check(commands[3].tile == found[0].tile && commands[3].keep == 16'h00ff, "first block filled");
+      check(commands[4].tile == found[2].tile && commands[4].keep == 16'h00c0,
+            "last block filled up to the carrier");
+    end
+    check(completes == 3 && takes.size() == 3 && tiles_in_use == 0, "all three tiles complete");
+  endtask
+
+  // two or three headers of one new tile, accepted a few cycles apart
+  task automatic test_shared_new_tile();
+    int base;
+    int spacings[] = '{0, 1, 2, 3, 4, 6};
+    $display("test: headers of one new tile accepted close together share the tile");
+    foreach (spacings[index]) begin
+      int spacing;
+      spacing = spacings[index];
+      reset_all();
+      base = cycle + 2;
+      offer_at(base, 0, section(9, 1, 5, 1, 64, 8));
+      offer_at(base + spacing, 1, section(9, 1, 5, 2, 72, 8));
+      wait_idle();
+      check(accepts[0].size() == 1 && accepts[1].size() == 1, "both accepted");
+      if (accepts[0].size() == 1 && accepts[1].size() == 1) begin
+        check(accepts[1][0] - accepts[0][0] == (spacing == 0 ? 1 : spacing),
+              $sformatf("accepts %0d cycles apart", accepts[1][0] - accepts[0][0]));
+      end
+      check(commands.size() == 2, "two commands");
+      if (commands.size() == 2) begin
+        check(commands[0].tile == commands[1].tile,
+              $sformatf("spacing %0d: one tile (%0d, %0d)", spacing, commands[0].tile,
+                        commands[1].tile));
+        check(commands[0].keep == 16'h00ff && commands[1].keep == 16'hff00, "slots kept");
+      end
+      check(takes.size() == 1 && completes == 1, "one complete tile");
+      if (takes.size() == 1) begin
+        check(takes[0].present == 16'hffff, "tile full");
+      end
+      check(duplicates == 0 && lates == 0 && overflows == 0, "nothing dropped");
+    end
+
+    $display("test: three headers of one new tile in consecutive cycles");
+    reset_all();
+    base = cycle + 2;
+    offer_at(base, 0, section(3, 2, 7, 1, 16, 5));
+    offer_at(base, 1, section(3, 2, 7, 2, 21, 5));
+    offer_at(base, 2, section(3, 2, 7, 3, 26, 6));
+    wait_idle();
+    check(commands.size() == 3, "three commands");
+    if (commands.size() == 3) begin
+      check(commands[1].at == commands[0].at + 1 && commands[2].at == commands[0].at + 2,
+            "back to back");
+      check(commands[0].tile == commands[1].tile && commands[1].tile == commands[2].tile, "one tile");
+    end
+    check(takes.size() == 1 && completes == 1, "one complete tile");
+    if (takes.size() == 1) begin
+      check(takes[0].present == 16'hffff, "tile full");
+    end
+
+    $display("test: a multi-block section and another link's header meet on one new tile");
+    reset_all();
+    base = cycle + 2;
+    offer_at(base, 0, section(4, 0, 3, 1, 0, 40));
+    offer_at(base, 1, section(4, 0, 3, 2, 40, 8));
+    wait_idle();
+    check(commands.size() == 4, "four commands");
+    if (commands.size() == 4) begin
+      check(commands[1].link == 1 && commands[3].link == 0, "a new header goes first");
+      check(commands[1].tile == commands[3].tile, "block 2 shares one tile");
+      check(commands[3].keep == 16'h00ff && commands[1].keep == 16'hff00, "block 2 slots");
+    end
+    check(takes.size() == 3 && completes == 3, "three complete tiles");
+  endtask
+
+  // a hit found in cycle 1 on a tile that closes before cycle 3 is late
+  task automatic test_close_after_hit();
+    int base;
+    int spacings[] = '{0, 1, 2, 4};
+    $display("test: hit on a tile that expires while the request is in flight");
+    for (int offset = -3; offset <= 4; offset++) begin
+      bit expect_late;
+      reset_all();
+      tile_age = 6'd1;
+      offer_at(cycle + 1, 0, section(4, 1, 1, 1, 48, 4));
+      wait_idle();
+      base = cycle + 3;
+      offer_at(base, 1, section(4, 1, 1, 2, 52, 4));
+      strobes.push_back(base + 1 + offset);
+      wait_idle();
+      // the strobe closes the tile two cycles after its input cycle
+      expect_late = (offset + 2) <= 3;
+      check(accepts[1].size() == 1 && accepts[1][0] == base + 1, "second header accepted on time");
+      check(commands.size() == 2, "two commands");
+      if (commands.size() == 2) begin
+        check(commands[1].tile == commands[0].tile, "same tile");
+        check(commands[1].keep == (expect_late ? 16'h0000 : 16'h00f0),
+              $sformatf("strobe at accept %0d, tile closes in cycle %0d: keep %h", offset,
+                        offset + 2, commands[1].keep));
+      end
+      check(lates == (expect_late ? 4 : 0), $sformatf("late count %0d", lates));
+      check(takes.size() == 1 && expiries == 1, "tile expired once");
+      if (takes.size() == 1) begin
+        check(takes[0].tag[19] == 1'b1, "tag marks expiry");
+        check(takes[0].present == (expect_late ? 16'h000f : 16'h00ff), "slots of the expired tile");
+      end
+    end
+
+    $display("test: hit on a tile that completes while the request is in flight");
+    foreach (spacings[index]) begin
+      int spacing;
+      spacing = spacings[index];
+      reset_all();
+      offer_at(cycle + 1, 0, section(5, 2, 9, 1, 80, 8));
+      wait_idle();
+      base = cycle + 3;
+      offer_at(base, 1, section(5, 2, 9, 2, 88, 8));
+      offer_at(base + spacing, 2, section(5, 2, 9, 3, 92, 2));
+      wait_idle();
+      check(commands.size() == 3, "three commands");
+      if (commands.size() == 3) begin
+        check(commands[1].keep == 16'hff00 && commands[1].tile == commands[0].tile, "tile completed");
+        check(commands[2].keep == 16'h0000, $sformatf("spacing %0d: PRBs of the closed tile dropped",
+                                                      spacing));
+      end
+      check(lates == 2 && duplicates == 0, $sformatf("late %0d duplicate %0d", lates, duplicates));
+      check(takes.size() == 1 && completes == 1 && expiries == 0, "one complete tile");
+    end
+  endtask
+
+  task automatic test_duplicate();
+    int spacings[] = '{0, 2, 6};
+    $display("test: duplicate PRBs");
+    foreach (spacings[index]) begin
+      int spacing;
+      int base;
+      spacing = spacings[index];
+      reset_all();
+      base = cycle + 2;
+      offer_at(base, 0, section(6, 0, 4, 1, 112, 4));
+      offer_at(base + spacing, 1, section(6, 0, 4, 2, 114, 4));
+      wait_idle();
+      check(commands.size() == 2, "two commands");
+      if (commands.size() == 2) begin
+        check(commands[0].keep == 16'h000f && commands[1].keep == 16'h0030
+              && commands[0].tile == commands[1].tile,
+              $sformatf("spacing %0d: keep %h then %h", spacing, commands[0].keep, commands[1].keep));
+      end
+      check(duplicates == 2 && lates == 0, $sformatf("duplicates %0d", duplicates));
+      check(tiles_in_use == 1, "tile still open");
+    end
+  endtask
+
+  task automatic test_expiry_in_flight();
+    int held;
+    $display("test: expiry with writes in flight");
+    reset_all();
+    tile_age = 6'd2;
+    ack_hold = 1'b1;
+    offer_at(cycle + 1, 0, section(7, 3, 6, 1, 0, 4));
+    next_cycle(12);
+    strobes.push_back(cycle + 1);
+    strobes.push_back(cycle + 6);
+    next_cycle(60);
+    held = words.size();
+    check(held == 12, $sformatf("%0d words held", held));
+    check(offers_seen == 0 && takes.size() == 0 && expiries == 0, "tile waits for its writes");
+    ack_hold = 1'b0;
+    wait_idle();
+    check(takes.size() == 1 && expiries == 1 && completes == 0, "tile queued expired");
+    if (takes.size() == 1) begin
+      check(takes[0].tag == tag_of(1, 3, 7, 6, 0), $sformatf("tag %h", takes[0].tag));
+      check(takes[0].present == 16'h000f, "written slots present");
+    end
+    check(tiles_in_use == 0, "tile freed");
+  endtask
+
+  task automatic test_late_after_free();
+    $display("test: late PRBs after free and while queued");
+    reset_all();
+    tile_age = 6'd3;
+    offer_at(cycle + 1, 0, section(7, 0, 1, 1, 0, 16));
+    wait_idle();
+    check(takes.size() == 1 && tiles_in_use == 0, "tile left");
+    offer_at(cycle + 1, 1, section(7, 0, 1, 2, 5, 1));
+    wait_idle();
+    check(commands.size() == 2 && commands[1].keep == '0 && lates == 1, "late just after the free");
+    strobes.push_back(cycle + 1);
+    next_cycle(4);
+    offer_at(cycle + 1, 2, section(7, 0, 1, 2, 5, 1));
+    wait_idle();
+    check(commands.size() == 3 && commands[2].keep == '0 && lates == 2, "late one strobe later");
+    strobes.push_back(cycle + 1);
+    strobes.push_back(cycle + 3);
+    next_cycle(6);
+    offer_at(cycle + 1, 3, section(7, 0, 1, 2, 5, 1));
+    wait_idle();
+    check(commands.size() == 4 && commands[3].keep == 16'h0020 && lates == 2,
+          "new tile once the key is forgotten");
+    check(tiles_in_use == 1, "one tile open");
+
+    reset_all();
+    drain_enable = 1'b0;
+    offer_at(cycle + 1, 0, section(8, 0, 2, 1, 0, 16));
+    next_cycle(40);
+    check(q_valid && tiles_in_use == 1, "complete tile waits for the drain");
+    offer_at(cycle + 1, 1, section(8, 0, 2, 2, 3, 1));
+    next_cycle(20);
+    check(commands.size() == 2 && commands[1].keep == '0 && lates == 1, "late while queued");
+    drain_enable = 1'b1;
+    wait_idle();
+    check(takes.size() == 1 && tiles_in_use == 0, "tile left");
+  endtask
+
+  task automatic test_overflow();
+    logic [TILES-1:0] used;
+    int first_tile;
+    $display("test: tile overflow with 192 tiles in use");
+    reset_all();
+    tile_age = 6'd55;
+    for (int index = 0; index < TILES; index++) begin
+      offer_at(cycle + 1, index % LINKS, section(index % 64, 0, index / 64, 1, 0, 1));
+    end
+    wait_idle(2000);
+    used = '0;
+    foreach (commands[index]) begin
+      used[commands[index].tile] = 1'b1;
+    end
+    check(commands.size() == TILES && used == '1, "every tile allocated once");
+    check(tiles_in_use == 8'(TILES), $sformatf("tiles in use %0d", tiles_in_use));
+    first_tile = commands[0].tile;
+    offer_at(cycle + 1, 0, section(0, 0, 3, 1, 0, 3));
+    offer_at(cycle + 1, 1, section(0, 0, 0, 1, 1, 1));
+    wait_idle();
+    check(commands.size() == TILES + 2, "two more commands");
+    if (commands.size() == TILES + 2) begin
+      check(commands[TILES].keep == '0, "no tile for a new key");
+      check(commands[TILES + 1].keep == 16'h0002 && commands[TILES + 1].tile == first_tile,
+            "hit on a tile in use still taken");
+    end
+    check(overflows == 3, $sformatf("overflow count %0d", overflows));
+    tile_age = 6'd1;
+    strobes.push_back(cycle + 2);
+    wait_idle(2000);
+    check(expiries == TILES && takes.size() == TILES && tiles_in_use == 0, "all tiles expired and left");
+    offer_at(cycle + 1, 2, section(0, 0, 3, 1, 0, 3));
+    wait_idle();
+    check(commands.size() == TILES + 3 && commands[TILES + 2].keep == 16'h0007,
+          "allocation after the overflow");
+  endtask
+
+  task automatic test_kill_and_cancel();
+    command_t found[$];
+    int accepted;
+    $display("test: link kill during a section");
+    reset_all();
+    ack_hold = 1'b1;
+    pop_hold[2] = 1'b1;
+    offer_at(cycle + 1, 2, section(10, 0, 0, 1, 0, 96));
+    next_cycle(3);
+    accepted = accepts[2].size() == 1 ? accepts[2][0] : 0;
+    check(accepts[2].size() == 1, "section accepted");
+    kill_at(accepted + 5, 2);
+    next_cycle(20);
+    check(link_commands(2, found) == 2, $sformatf("%0d commands before the kill", found.size()));
+    if (found.size() == 2) begin
+      check(found[0].at == accepted + 4 && found[1].at == accepted + 5,
+            "commands up to the kill cycle only");
+      cancel_command(found[0]);
+      cancel_command(found[1]);
+    end
+    next_cycle(4);
+    pop_hold[2] = 1'b0;
+    ack_hold = 1'b0;
+    next_cycle(10);
+
+    pop_hold[2] = 1'b1;
+    offer_at(cycle + 1, 2, section(11, 0, 0, 1, 0, 80));
+    next_cycle(30);
+    check(link_commands(2, found) == 6, "four credits back after the kill");
+    pop_hold[2] = 1'b0;
+    wait_idle();
+    check(link_commands(2, found) == 7, "last block after the credits return");
+
+    $display("test: link kill in the accept cycle");
+    pop_hold[3] = 1'b1;
+    offer_at(cycle + 1, 3, section(12, 0, 0, 1, 0, 16));
+    kill_at(cycle + 2, 3);
+    next_cycle(20);
+    check(accepts[3].size() == 1 && link_commands(3, found) == 0, "killed header gives no command");
+    offer_at(cycle + 1, 3, section(12, 0, 0, 1, 0, 64));
+    next_cycle(20);
+    check(link_commands(3, found) == 4, "credits kept");
+    pop_hold[3] = 1'b0;
+
+    tile_age = 6'd1;
+    strobes.push_back(cycle + 1);
+    wait_idle();
+    foreach (takes[index]) begin
+      if (takes[index].tag[14:9] == 6'd10 && takes[index].tag[4:0] < 5'd2) begin
+        check(takes[index].present == '0, "cancelled slots removed");
+      end
+    end
+    check(tiles_in_use == 0, "every tile left");
+
+    $display("test: cancel of claimed PRBs");
+    reset_all();
+    ack_hold = 1'b1;
+    offer_at(cycle + 1, 0, section(13, 0, 0, 1, 0, 8));
+    next_cycle(12);
+    check(commands.size() == 1 && commands[0].keep == 16'h00ff, "claimed");
+    if (commands.size() == 1) begin
+      command_t part;
+      part = commands[0];
+      part.keep = 16'h00f0;
+      cancel_command(part);
+    end
+    next_cycle(4);
+    ack_hold = 1'b0;
+    offer_at(cycle + 1, 1, section(13, 0, 0, 2, 5, 1));
+    wait_idle();
+    check(commands.size() == 2 && commands[1].keep == 16'h0020 && duplicates == 0,
+          "cancelled slot taken again");
+    tile_age = 6'd1;
+    strobes.push_back(cycle + 1);
+    wait_idle();
+    check(takes.size() == 1, "tile left");
+    if (takes.size() == 1) begin
+      check(takes[0].present == 16'h002f, "slots after the cancel");
+    end
+  endtask
+
+  task automatic test_unknown_section();
+    $display("test: section that matches no C-plane section");
+    reset_all();
+    offer_at(cycle + 1, 0, section(14, 0, 0, 12'h805, 0, 20));
+    offer_at(cycle + 1, 1, section(14, 0, 0, 12'h005, 20, 4));
+    wait_idle();
+    check(commands.size() == 3, "three commands");
+    if (commands.size() == 3) begin
+      check(commands[0].keep == '0 && commands[2].keep == '0 && commands[1].keep == 16'h00f0,
+            "unknown section keeps nothing");
+    end
+    check(unknown == 1 && sections == 2 && lates == 0 && overflows == 0, "counted once");
+    check(tiles_in_use == 1, "one tile for the known section");
+  endtask
+
+  initial begin
+    rst = 1'b1;
+    hdr_valid = '0;
+    link_kill = '0;
+    sym_strobe = 1'b0;
+    cmd_pop = '0;
+    cancel_valid = 1'b0;
+    cancel = '0;
+    ack_valid = '0;
+    ack_tile = '0;
+    q_ready = 1'b0;
+    free_valid = '0;
+    free_tile = '0;
+    tile_age = 6'd14;
+    for (int link = 0; link < LINKS; link++) begin
+      hdr[link] = '0;
+    end
+
+    test_single_tile();
+    test_shared_new_tile();
+    test_close_after_hit();
+    test_duplicate();
+    test_expiry_in_flight();
+    test_late_after_free();
+    test_overflow();
+    test_kill_and_cancel();
+    test_unknown_section();
+
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0) begin
+      $fatal(1, "matcher unit test failed");
+    end
+    $finish;
+  end
+
+  // time limit
+  initial begin
+    #2000000;
+    $fatal(1, "time limit reached");
+  end
+
+endmodule
