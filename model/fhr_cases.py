@@ -1,0 +1,925 @@
+"""Lyndenor-FHR testbench cases"""
+
+import math
+import random
+import sys
+
+from fhr_case import (CFG, CORE, CORE_NS, HOLD, L1, L1_BEATS, LINK_BEATS, MAC, MAC_NS, RANDOM,
+                      READY, SEEN_PRBS, CFG_EDGE, Case, extreme_prb, random_prb, slot_tag)
+from fhr_frames import CSection, USection, line_cycles
+from fhr_model import COUNTERS, CUT, RACE, ModelError
+
+MTU_PRBS = 77
+
+
+def configure(case, carriers, eaxcs, tile_age=None, section_slots=None):
+    """eaxcs is a list of (index, eAxC ID, carrier)"""
+    for carrier, prbs in enumerate(carriers):
+        if prbs != 273:
+            case.write(0x020 + 4 * carrier, prbs)
+    for index, eaxc_id, carrier in eaxcs:
+        case.map_eaxc(index, eaxc_id, carrier)
+    if tile_age is not None:
+        case.write(0x010, tile_age)
+    if section_slots is not None:
+        case.write(0x014, section_slots)
+
+
+def chunks(first, last, size, rng=None, smallest=1):
+    """Split PRBs first..last into pieces of at most size, random sizes when rng is given"""
+    pieces = []
+    start = first
+    while start <= last:
+        length = size if rng is None else rng.randint(smallest, size)
+        end = min(last, start + length - 1)
+        pieces.append((start, end - start + 1))
+        start = end + 1
+    return pieces
+
+
+def line_rate_slot(case, slot, eaxcs, carriers, symbols, width, shuffle=True):
+    """U-plane frames of one slot, out of order within each symbol"""
+    rng = case.rng
+    frames = []
+    for symbol in symbols:
+        pieces = []
+        for index, eaxc_id, carrier in eaxcs:
+            prbs = carriers[carrier]
+            split = (prbs // 2) & ~15 or prbs
+            ranges = [(section_id(index, slot, 0), 0, split - 1)]
+            if split < prbs:
+                ranges.append((section_id(index, slot, 1), split, prbs - 1))
+            sections = []
+            for sid, first, last in ranges:
+                for start, count in chunks(first, last, MTU_PRBS):
+                    sections.append(case.fragment(sid, start, count, width))
+            if sum(s.num_prb for s in sections) <= MTU_PRBS:
+                pieces.append((eaxc_id, sections))
+            else:
+                pieces.extend((eaxc_id, [s]) for s in sections)
+        if shuffle:
+            rng.shuffle(pieces)
+        frames.extend((eaxc_id, symbol, sections) for eaxc_id, sections in pieces)
+    return frames
+
+
+def section_id(index, slot, part):
+    # low bits 0 and 1 keep the pattern for which every live section fits
+    return (index << 6 | (slot & 7) << 3 | part) & 0xFFF
+
+
+def slot_cplane(case, slot, eaxcs, carriers, vlan=None):
+    frames = []
+    for index, eaxc_id, carrier in eaxcs:
+        prbs = carriers[carrier]
+        split = (prbs // 2) & ~15 or prbs
+        sections = [CSection(section_id(index, slot, 0), 0, split, 14, beam_id=index)]
+        if split < prbs:
+            sections.append(CSection(section_id(index, slot, 1), split, prbs - split, 14, beam_id=index))
+        frames.append((index, case.cplane(eaxc_id, slot, 0, sections, vlan=vlan)))
+    return frames
+
+
+def queue_slot(case, frames, vlan_links):
+    """Assign U-plane frames to links in order, each to the least loaded link"""
+    load = list(case.link_cycles)
+    for eaxc_id, symbol, sections in frames:
+        link = min(range(4), key=lambda l: load[l])
+        vlan = 0x0064 + link if link in vlan_links else None
+        frame = case.uplane(eaxc_id, case.current_slot, symbol, sections, vlan=vlan)
+        case.send(link, frame)
+        load[link] += line_cycles(frame)
+
+
+# workload: four links at line rate with 6-bit mantissas
+def workload(rng):
+    case = Case("workload", rng)
+    carriers = [273, 106, 51, 24]
+    eaxcs = [(0, 0x0A00, 0), (1, 0x0A01, 1), (2, 0x0A02, 2), (3, 0x0A03, 3)]
+    slots = 2
+    case.log("configure")
+    configure(case, carriers, eaxcs)
+
+    # size the symbol so that a slot's traffic fills 85% of the links
+    trial = Case("trial", random.Random(1))
+    trial.current_slot = 1
+    queue_slot(trial, line_rate_slot(trial, 1, eaxcs, carriers, range(14), 6), (0, 1))
+    busiest = max(sum(line_cycles(f[1]) for f in trial.pending[l] if f[0] == "frame") for l in range(4))
+    period = int(math.ceil(busiest * MAC_NS / 0.85 / 14 / CORE_NS / 10.0)) * 10
+    case.start_strobes(period, first=13)
+
+    case.log("C-plane slot 0")
+    for index, frame in slot_cplane(case, 0, eaxcs, carriers, vlan=0x0064):
+        case.send(index, frame)
+    case.release()
+    case.wait_links()
+
+    for slot in range(slots):
+        case.wait_strobe(14 * (slot + 1))
+        case.log("slot %d" % slot)
+        if slot + 1 < slots:
+            for index, frame in slot_cplane(case, slot + 1, eaxcs, carriers):
+                case.send(index, frame)
+        case.current_slot = slot
+        queue_slot(case, line_rate_slot(case, slot, eaxcs, carriers, range(14), 6), (0, 1))
+        case.release()
+        case.wait_links(margin_ns=300, timeout_us=200)
+        case.before_strobe(14 * (slot + 2))
+
+    case.log("drain")
+    case.settle()
+    case.log("counters")
+    case.counters(status=0)
+    return case
+
+
+# capacity: links faster than line rate, so that the block saturates
+def capacity(rng):
+    case = Case("capacity", rng)
+    carriers = [256, 256, 256, 256]
+    eaxcs = [(5, 0x0B05, 0), (6, 0x0B06, 1), (7, 0x0B07, 2)]
+    case.mac_period(1600)
+    case.log("configure")
+    configure(case, carriers, eaxcs, tile_age=55, section_slots=3)
+    case.start_strobes(2000, first=0)
+
+    case.log("C-plane")
+    for index, frame in slot_cplane(case, 1, eaxcs, carriers):
+        case.send(index % 4, frame)
+    case.release()
+    case.wait_links()
+
+    case.log("U-plane")
+    case.current_slot = 1
+    frames = line_rate_slot(case, 1, eaxcs, carriers, range(12), 6)
+    queue_slot(case, frames, ())
+    total = sum(carriers[c] for _, _, c in eaxcs) * 12
+    case.command("MEASURE", total * 15 // 100, total * 85 // 100)
+    case.release()
+    case.before_strobe(14)
+    case.settle(timeout_us=100)
+    case.log("counters")
+    case.counters(status=0)
+    return case
+
+
+def mixed_symbol(case, eaxc_id, slot, symbol, ranges, widths, extreme=0.2, largest=24):
+    """Sections of random widths and sizes, one to three to a frame, out of order"""
+    rng = case.rng
+    sections = []
+    for sid, first, last in ranges:
+        for start, count in chunks(first, last, largest, rng):
+            width = rng.choice(widths)
+            prbs = []
+            for _ in range(count):
+                high = rng.randrange(16)
+                if rng.random() < extreme:
+                    prbs.append(extreme_prb(rng, width, rng.randrange(16), high))
+                else:
+                    prbs.append(random_prb(rng, width, high=high))
+            sections.append(USection(sid, start, width, prbs, sym_inc=rng.randrange(2),
+                                     reserved=rng.randrange(256)))
+    rng.shuffle(sections)
+    frames = []
+    while sections:
+        take = min(len(sections), rng.randint(1, 3))
+        group, sections = sections[:take], sections[take:]
+        vlan = rng.choice([None, rng.randrange(1 << 16)])
+        frames.append(case.uplane(eaxc_id, slot, symbol, group, vlan=vlan, first_byte=rng.randrange(256),
+                                  payload_size=rng.randrange(1 << 16)))
+    return frames
+
+
+def send_random(case, frames, links=(0, 1, 2, 3)):
+    for frame in frames:
+        case.send(case.rng.choice(links), frame)
+
+
+# formats: widths, VLAN, fragments, numSymbol, largest tags, adjacent slots
+def formats(rng):
+    case = Case("formats", rng)
+    carriers = [273, 40, 100, 16]
+    eaxcs = [(63, 0xFFFF, 0), (0, 0x0001, 1), (1, 0x0102, 2), (2, 0x0203, 3), (3, 0x8000, 1)]
+    ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
+    case.log("configure")
+    configure(case, carriers, eaxcs, tile_age=10, section_slots=3)
+    case.start_strobes(1000, first=1)
+
+    case.log("widths C-plane")
+    slot = 21
+    case.send(0, case.cplane(ids[0], slot, 0, [CSection(0x101, 0, 20, 14, re_mask=0x5A5, beam_id=0x7FFF),
+                                                CSection(0x102, 20, 20, 14, sym_inc=1)], vlan=5,
+                             first_byte=0xFF, comp_header=0x00, payload_size=3))
+    case.send(1, case.cplane(ids[1], slot, 0, [CSection(0x007, 0, 0, 14)]))
+    case.send(2, case.cplane(ids[3], slot, 7, [CSection(0x000, 0, 40, 0)], vlan=0xFFFF))
+    case.release()
+    case.wait_links()
+
+    case.log("widths U-plane")
+    widths = list(range(6, 17))
+    frames = []
+    for symbol in range(4):
+        frames += mixed_symbol(case, ids[0], slot, symbol, [(0x101, 0, 19), (0x102, 20, 39)], widths)
+    for symbol in (4, 5):
+        frames += mixed_symbol(case, ids[1], slot, symbol, [(0x007, 0, 99)], widths, extreme=0.5)
+    frames += mixed_symbol(case, ids[3], slot, 7, [(0x000, 0, 39)], widths)
+    case.rng.shuffle(frames)
+    send_random(case, frames)
+    case.send(3, case.uplane(ids[3], slot, 8, [case.fragment(0x000, 0, 4, 8)]))
+    case.release()
+    case.settle()
+    assert case.model.count["UNKNOWN_SECTION"] == [1, 1]
+
+    case.log("largest tags")
+    slot = 15
+    assert slot_tag(slot) == 15
+    case.send(3, case.cplane(ids[63], slot, 0, [CSection(0xFFF, 0, 0, 14)]))
+    case.release()
+    case.wait_links()
+    frames = mixed_symbol(case, ids[63], slot, 13, [(0xFFF, 0, 272)], widths, largest=40)
+    send_random(case, frames)
+    case.release()
+    case.settle()
+
+    # send the largest tag again, once with each port held
+    case.write(0x010, 3)
+    last = case.fragment(0xFFF, 272, 1, 16, prbs=[extreme_prb(case.rng, 16, 15)])
+    for held in (0, 1):
+        case.next_strobe(4)
+        case.log("largest on port %d" % (1 - held))
+        case.l1_ready(HOLD if held == 0 else READY, HOLD if held == 1 else READY)
+        case.send(held * 2, case.uplane(ids[63], slot, 13, [last]))
+        case.release()
+        case.wait_links()
+        case.wait_ns(1500)
+        case.l1_ready(READY)
+        case.settle()
+    case.next_strobe(4)
+    case.send(1, case.uplane(ids[63], slot, 13, [case.fragment(0xFFF, 256, 3, 7)]))
+    case.release()
+    case.wait_links()
+    case.next_strobe(4)
+    case.settle()
+    case.command("MAX_TAGS")
+
+    case.log("adjacent slots")
+    case.write(0x010, 10)
+    slot = 30
+    sid = 0x055
+    case.send(3, case.cplane(ids[2], slot, 0, [CSection(sid, 0, 16, 14)]))
+    case.release()
+    case.wait_links()
+    early = []
+    late = []
+    for symbol in range(14):
+        pieces = [case.uplane(ids[2], slot, symbol, [case.fragment(sid, start, count, 9)])
+                  for start, count in chunks(0, 15, 6, case.rng, 2)]
+        (early if symbol < 7 else late).extend(pieces)
+    for number, frame in enumerate(early):
+        case.send(number % 2, frame)
+    case.send(2, case.cplane(ids[2], slot + 1, 0, [CSection(sid, 0, 16, 14)]))
+    case.release()
+    case.wait_links()
+    following = []
+    for symbol in range(14):
+        following += [case.uplane(ids[2], slot + 1, symbol, [case.fragment(sid, start, count, 14)])
+                      for start, count in chunks(0, 15, 6, case.rng, 2)]
+    for number, frame in enumerate(late):
+        case.send(number % 2, frame)
+    for number, frame in enumerate(following):
+        case.send(2 + number % 2, frame)
+    case.release()
+    case.settle()
+
+    case.log("counters")
+    assert case.model.count["LATE_PRB"] == [0, 0] and case.model.count["DUPLICATE_PRB"] == [0, 0]
+    case.counters(status=0)
+    return case
+
+
+# sections: 512 live sections, replacement, removal, unknown, malformed, overflow
+def sections(rng):
+    case = Case("sections", rng)
+    case.log("configure")
+    carriers = [273, 64, 100, 16]
+    eaxcs = [(index, 0x2000 + 97 * index, 3) for index in range(64)]
+    configure(case, carriers, eaxcs, tile_age=4, section_slots=1)
+    case.start_strobes(1000, first=1)
+    ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
+    slot = 9
+    symbol = 5
+
+    case.log("512 sections")
+    for index in range(64):
+        frame = case.cplane(ids[index], slot, symbol, [CSection(sid, 2 * sid, 2, 1, beam_id=sid)
+                                                       for sid in range(8)], vlan=index if index & 1 else None)
+        case.send(index % 4, frame)
+    case.release()
+    case.wait_links(margin_ns=300)
+    assert len(case.model.sections) == 512
+    case.counters(status=0)
+
+    case.log("512 matched")
+    for index in range(64):
+        for half in range(2):
+            group = [case.fragment(sid, 2 * sid, 2, 6 + (index + sid) % 11) for sid in range(4 * half, 4 * half + 4)]
+            case.send((index + half) % 4, case.uplane(ids[index], slot, symbol, group))
+    case.release()
+    case.settle()
+    assert case.model.count["UNKNOWN_SECTION"] == [0, 0]
+    case.counters(status=0)
+
+    case.log("replace")
+    for index in range(8):
+        case.send(index % 4, case.cplane(ids[index], slot, 6, [CSection(0, 0, 4, 1)]))
+    case.release()
+    case.wait_links()
+    for index in range(8):
+        case.send(index % 4, case.uplane(ids[index], slot, 5, [case.fragment(0, 0, 2, 10)]))
+        case.send((index + 1) % 4, case.uplane(ids[index], slot, 6, [case.fragment(0, 0, 4, 10)]))
+    case.release()
+    case.wait_links()
+
+    case.log("unknown")
+    fresh = [case.fragment(1, 2, 2, 7)]
+    case.send(0, case.uplane(ids[9], slot, 5, [case.fragment(9, 2, 2, 7)]))
+    case.send(1, case.uplane(ids[9], slot + 1, 5, fresh))
+    case.send(2, case.uplane(ids[9], slot, 4, fresh))
+    case.send(3, case.uplane(ids[9], slot, 5, [case.fragment(1, 1, 2, 7)]))
+    case.send(0, case.uplane(ids[9], slot, 5, [case.fragment(1, 3, 2, 7)]))
+    case.send(1, case.uplane(ids[10], slot, 5, [case.fragment(8, 2, 2, 7), case.fragment(9, 4, 3, 7)]))
+    case.send(2, case.uplane(0x7777, slot, 5, [case.fragment(1, 2, 2, 7), case.fragment(2, 4, 2, 9)]))
+    case.send(3, case.cplane(0x7778, slot, 5, [CSection(3, 0, 1, 1), CSection(4, 0, 1, 1), CSection(5, 0, 1, 1)]))
+    case.release()
+    case.wait_links()
+    assert case.model.count["UNKNOWN_EAXC"] == [5, 5]
+    case.before_strobe(14)
+
+    case.log("malformed")
+    case.wait_strobe(14)
+    assert not case.model.sections
+    malformed_frames(case, ids, slot)
+    case.release()
+    case.wait_links()
+    case.next_strobe(4)
+    case.settle()
+    case.counters(status=0, relations=case.drained_relations())
+
+    case.log("removal")
+    case.write(0x014, 0)
+    case.send(0, case.cplane(ids[20], slot, 0, [CSection(0x20, 0, 16, 14)]))
+    case.release()
+    case.wait_links()
+    case.send(1, case.uplane(ids[20], slot, 3, [case.fragment(0x20, 0, 16, 6)]))
+    case.release()
+    case.wait_links()
+    boundary = 14 * (case.model.strobes // 14 + 1)
+    case.wait_strobe(boundary)
+    case.wait_ns(100)
+    case.send(1, case.uplane(ids[20], slot, 4, [case.fragment(0x20, 0, 16, 6)]))
+    case.release()
+    case.settle()
+    assert not case.model.sections
+    case.counters(status=0)
+
+    case.log("overflow")
+    case.write(0x014, 1)
+    inserted = case.model.count["CPLANE_SECTIONS"][0]
+    dropped = case.model.count["SECTION_OVERFLOW"][0]
+    case.model.room_unknown = True
+    offered = 0
+    case.command("STALLS", 1)
+    for index in range(64):
+        for half in range(2):
+            group = [CSection(sid, 0, 1, 1) for sid in range(8 * half, 8 * half + 8)]
+            case.send(index % 4, case.cplane(ids[index], slot + 2, 0, group), gap=40)
+            offered += len(group)
+    case.release()
+    case.wait_links(timeout_us=200)
+    case.command("STALLS", 0)
+    case.model.room_unknown = False
+    case.counters(status=0, override={
+        "CPLANE_SECTIONS": (inserted + dropped + offered, inserted + 1, inserted + offered - 1, 2 << 4),
+        "SECTION_OVERFLOW": (0, dropped + 1, dropped + offered - 1, 0),
+    })
+    case.next_strobe(15)
+    assert not case.model.sections
+    return case
+
+
+def malformed_frames(case, ids, slot):
+    rng = case.rng
+    eaxc = ids[11]
+    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x30, 0, 16, 14)]))
+    case.release()
+    case.wait_links()
+    good = lambda count=2, first=0: [case.fragment(0x30, first, count, 8)]
+    bad = [
+        case.cplane(eaxc, slot, 0, [CSection(0x31, 0, 16, 14)], ethertype=0x0800),
+        case.cplane(eaxc, slot, 0, [CSection(0x31, 0, 16, 14)], revision=2),
+        case.cplane(eaxc, slot, 0, [CSection(0x31, 0, 16, 14)], c_bit=1),
+        case.cplane(eaxc, slot, 0, [CSection(0x31, 0, 16, 14)], message=5),
+        case.cplane(eaxc, slot, 0, [CSection(0x31, 0, 16, 14)], section_type=3),
+        case.cplane(eaxc, slot, 0, [CSection(0x32, 0, 16, 14), CSection(0x33, 0, 16, 14, rb=1)]),
+        case.cplane(eaxc, slot, 0, [CSection(0x34, 0, 16, 14), CSection(0x35, 0, 16, 14),
+                                    CSection(0x36, 0, 16, 14, ef=1)], vlan=3),
+        case.uplane(eaxc, slot, 1, good(2, 0) + [USection(0x30, 2, 8, [random_prb(rng, 8)], rb=1)]),
+        case.uplane(eaxc, slot, 2, [USection(0x30, 0, 8, [random_prb(rng, 8)], comp_meth=0)]),
+        case.uplane(eaxc, slot, 2, [USection(0x30, 0, 8, [random_prb(rng, 8)], comp_meth=2)]),
+        case.uplane(eaxc, slot, 2, [USection(0x30, 0, 5, [random_prb(rng, 5)])]),
+        case.uplane(eaxc, slot, 2, [USection(0x30, 0, 1, [random_prb(rng, 1)])]),
+        case.uplane(eaxc, slot, 3, good(3, 0) + [USection(0x30, 3, 8, [], num_prb=0)]),
+        case.uplane(eaxc, slot, 4, good(2, 14), vlan=7),
+        case.uplane(eaxc, slot, 4, good(3, 0) + [USection(0x30, 14, 8, [random_prb(rng, 8)] * 3)]),
+    ]
+    for number, frame in enumerate(bad):
+        case.send(number % 4, frame)
+
+
+# lifecycle: expiry, expiry against writes, back-pressure, late and duplicate PRBs, overflow
+def lifecycle(rng):
+    case = Case("lifecycle", rng)
+    case.log("configure")
+    carriers = [273, 40, 16, 273]
+    eaxcs = [(index, 0x3000 + index, (0, 1, 2)[index % 3]) for index in range(24)]
+    configure(case, carriers, eaxcs, tile_age=2, section_slots=3)
+    case.start_strobes(1000, first=1)
+    ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
+    slot = 3
+    sid = lambda index: 0x40 + (index & 7)
+
+    def refresh():
+        for index in range(24):
+            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(sid(index), 0, 0, 14)]))
+        case.release()
+        case.wait_links()
+
+    refresh()
+
+    case.log("expiry")
+    case.next_strobe()
+    for symbol in range(3):
+        case.send(symbol, case.uplane(ids[1], slot, symbol, [case.fragment(sid(1), 3, 5 + symbol, 6)]))
+    case.send(3, case.uplane(ids[2], slot, 0, [case.fragment(sid(2), 0, 16, 11)]))
+    case.release()
+    case.wait_links()
+    case.next_strobe(3)
+    case.settle()
+    case.counters(status=0)
+
+    case.log("expiry vs writes")
+    refresh()
+    tile_age = 2
+    for step in range(10):
+        index = 3 + 3 * (step % 7)
+        symbol = step // 7 + 3
+        case.next_strobe()
+        start = case.model.strobes
+        case.send(step % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 0, 3, 6)]))
+        case.release()
+        case.wait_strobe(start + tile_age - 1)
+        case.wait_ns(case.strobe_ns() - 100 + 10 * step)
+        case.send((step + 1) % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 3, 13, 6)]),
+                  mode=RACE)
+        case.release()
+        case.wait_links(margin_ns=100)
+    case.next_strobe()
+    case.settle()
+    case.counters(status=0, relations=race_relations(case))
+
+    case.log("back-pressure")
+    refresh()
+    case.l1_ready(HOLD)
+    case.next_strobe()
+    for symbol in range(4):
+        case.send(symbol, case.uplane(ids[2], slot, 6 + symbol, [case.fragment(sid(2), 0, 16, 8)]))
+    case.send(0, case.uplane(ids[4], slot, 6, [case.fragment(sid(4), 0, 12, 8)]))
+    case.send(1, case.uplane(ids[7], slot, 6, [case.fragment(sid(7), 20, 9, 8)]))
+    case.release()
+    case.wait_links()
+    case.send(2, case.uplane(ids[2], slot, 6, [case.fragment(sid(2), 5, 1, 8)]))
+    case.release()
+    case.wait_links()
+    case.next_strobe(6)
+    case.wait_ns(200)
+    case.counters(status=6)
+    case.l1_ready(READY)
+    case.settle()
+    case.counters(status=0)
+
+    case.log("late")
+    refresh()
+    case.write(0x010, 20)
+    case.next_strobe()
+    case.send(0, case.uplane(ids[5], slot, 9, [case.fragment(sid(5), 0, 16, 8)]))
+    case.send(1, case.uplane(ids[8], slot, 9, [case.fragment(sid(8), 0, 16, 8)]))
+    case.release()
+    case.settle()
+    case.send(2, case.uplane(ids[5], slot, 9, [case.fragment(sid(5), 7, 2, 8)]))
+    case.release()
+    case.wait_links()
+    for number in range(33):
+        index = 9 + number % 12
+        case.send(number % 4, case.uplane(ids[index], slot, 10 + number // 12, [case.fragment(sid(index), 0, 16, 6)]))
+    case.release()
+    case.settle()
+    case.send(3, case.uplane(ids[5], slot, 9, [case.fragment(sid(5), 7, 2, 8)]))
+    case.send(0, case.uplane(ids[8], slot, 9, [case.fragment(sid(8), 7, 2, 8)]))
+    case.release()
+    case.settle()
+    assert case.model.count["LATE_PRB"][0] >= 3
+    case.write(0x010, 2)
+    case.next_strobe(3)
+    case.settle()
+    case.counters(status=0)
+
+    case.log("duplicates")
+    refresh()
+    case.write(0x010, 6)
+    case.next_strobe()
+    case.send(0, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 0, 6, 9),
+                                               case.fragment(sid(1), 4, 4, 9)]))
+    case.release()
+    case.wait_links()
+    case.send(1, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 3, 1, 12)]))
+    twin = case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 8, 6, 7)])
+    case.send(2, twin)
+    case.send(3, twin)
+    case.release()
+    case.wait_links()
+    case.send(0, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 14, 2, 16)]))
+    case.release()
+    case.settle()
+    assert case.model.count["DUPLICATE_PRB"][0] == 9
+    case.counters(status=0)
+
+    case.log("two links")
+    refresh()
+    case.next_strobe()
+    for step in range(16):
+        index, symbol = 12 + step % 8, 12 + step // 8
+        first = case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 0, 8, 6)],
+                            vlan=(1 if step & 4 else None))
+        second = case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 8, 8, 6)],
+                             vlan=(2 if step & 8 else None))
+        links = (step % 4, (step + 1 + step // 4) % 4)
+        if links[1] == links[0]:
+            links = (links[0], (links[0] + 1) % 4)
+        if step & 1:
+            case.gap(links[1], 1)
+        case.send(links[0], first)
+        case.send(links[1], second)
+        case.release()
+        case.wait_links(margin_ns=100)
+    case.settle()
+    case.counters(status=0)
+
+    case.log("tile overflow")
+    refresh()
+    case.write(0x010, 8)
+    case.next_strobe()
+    start = case.model.strobes
+    assert case.model.in_use() == 0
+    for frame_number in range(12):
+        index = 3 + 3 * (frame_number % 7)
+        symbol = frame_number // 7 + 5
+        group = [case.fragment(sid(index), 16 * block, 1, 6) for block in range(17)]
+        case.send(0, case.uplane(ids[index], slot, symbol, group))
+    case.release()
+    case.wait_links()
+    case.wait_strobe(start + 6)
+    assert case.model.count["TILE_OVERFLOW"][0] == 12
+    case.counters(status=192)
+    case.wait_strobe(start + 16)
+    case.settle(timeout_us=100)
+    case.counters(status=0)
+    return case
+
+
+def race_relations(case):
+    """A PRB that races its tile's expiry is written or late, never both"""
+    late = case.model.count["LATE_PRB"][1]
+    written = case.model.count["PRBS_WRITTEN"][0]
+    relations = case.drained_relations()
+    relations["LATE_PRB"] = (late + written, SEEN_PRBS, True, None)
+    return relations
+
+
+# AXI4-Lite: every register, SLVERR, strobes, handshake orders, configuration reset
+def axi(rng):
+    case = Case("axi", rng)
+    case.log("reset values")
+    for address in (0x000, 0x004, 0x010, 0x014, 0x020, 0x024, 0x028, 0x02C, 0x300):
+        case.read(address)
+    for name, address in COUNTERS:
+        case.read_counter(name, exact=0)
+    for index in range(64):
+        case.read(0x100 + 4 * index)
+
+    case.log("holes")
+    for address in (0x008, 0x00C, 0x018, 0x01C, 0x030, 0x0FC, 0x230, 0x2FC, 0x304, 0x400, 0xFFC):
+        case.read(address)
+        case.write(address, 0xFFFFFFFF)
+    for address in (0x000, 0x004, 0x200, 0x21C, 0x22C, 0x300):
+        case.write(address, 0x12345678)
+        case.read(address)
+
+    case.log("fields")
+    for address, value in ((0x010, 0xFFFFFFFF), (0x014, 0xFFFFFFFF), (0x020, 0xFFFFFFFF), (0x02C, 0x00000111),
+                           (0x100, 0xFFFFFFFF), (0x1FC, 0x7CFF1234), (0x180, 0x01000ABC)):
+        case.write(address, value)
+        case.read(address)
+
+    case.log("byte strobes")
+    for lane in range(4):
+        case.write(0x104, 0x11111111 * (lane + 2), 1 << lane)
+        case.read(0x104)
+    case.write(0x024, 0x0000FF0F, 0x2)
+    case.read(0x024)
+    case.write(0x024, 0x00000000, 0x0)
+    case.read(0x024)
+
+    case.log("handshakes")
+    for variant in range(1, 4):
+        case.write(0x108, 0x80000100 + variant, variant=variant)
+        case.read(0x108, variant=variant)
+    case.write_read(0x108, 0x81000200)
+    case.read(0x108)
+    case.write_read(0x010, 0x25)
+    case.read(0x010)
+
+    case.log("counting")
+    configure(case, [273, 273, 273, 273], [(0, 0x0C00, 0), (1, 0x0C01, 0), (2, 0x0C02, 0), (3, 0x0C03, 0)],
+              tile_age=14, section_slots=3)
+    case.start_strobes(1000, first=1)
+    for link in range(4):
+        for repeat in range(8):
+            case.send(link, case.cplane(0x0C00 + link, 2, 0, [CSection(sid, 0, 1 + repeat, 1) for sid in range(8)]))
+    case.release()
+    for _ in range(24):
+        case.read_counter("CPLANE_SECTIONS")
+    case.wait_links()
+    case.read_counter("CPLANE_SECTIONS", exact=case.model.count["CPLANE_SECTIONS"][0])
+    case.counters(status=0)
+
+    case.log("cfg reset")
+    for step in range(10):
+        case.write_background(0x110 + 4 * step, 0x80000000 | step)
+        case.reset(CFG, CFG_EDGE, step % 2, delay_ps=150 * step + 40)
+        case.read(0x010)
+        case.read(0x100)
+        case.read(0x110 + 4 * step)
+        case.read_counter("CPLANE_SECTIONS", exact=case.model.count["CPLANE_SECTIONS"][0])
+
+    case.log("cfg reset traffic")
+    configure(case, [273, 273, 273, 273], [(4, 0x0C04, 0), (5, 0x0C05, 0)], tile_age=3, section_slots=3)
+    slot = 6
+    case.send(0, case.cplane(0x0C04, slot, 0, [CSection(0x10, 0, 0, 14)]))
+    case.send(1, case.cplane(0x0C05, slot, 0, [CSection(0x11, 0, 0, 14)]))
+    case.release()
+    case.wait_links()
+    case.next_strobe()
+    for symbol in range(6):
+        case.send(symbol % 2, case.uplane(0x0C04 + symbol % 2, slot, symbol,
+                                          [case.fragment(0x10 + symbol % 2, 0, 48, 6)]), mode=CUT)
+    order = case.release(model=False)
+    case.reset(CFG, LINK_BEATS, 0 << 24 | 60, delay_ps=700, cut=order)
+    case.wait_links()
+    configure(case, [273, 273, 273, 273], [(4, 0x0C04, 0), (5, 0x0C05, 0)], tile_age=3, section_slots=3)
+    case.send(0, case.uplane(0x0C04, slot, 10, [case.fragment(0x10, 0, 32, 6)]))
+    case.release()
+    case.next_strobe(4)
+    case.settle()
+    case.counters(status=0, relations=case.drained_relations(), slack={"MALFORMED": 6})
+    return case
+
+
+class KeyPool:
+    """Tile keys that a run never uses twice, with the sections that they need"""
+
+    def __init__(self, case, ids, slots):
+        self.case = case
+        self.ids = ids
+        self.slots = slots
+        self.keys = []
+        self.slot = None
+        self.width = 6
+
+    def section(self, index, slot):
+        # one section per eAxC and slot, and section_id[2:0] differs between the eight slots
+        return (index << 4 | (slot & 7)) & 0xFFF
+
+    def ensure(self, count):
+        """Make sure count keys remain and that their sections are in the table"""
+        case = self.case
+        if len(self.keys) < count:
+            self.slot = self.slots.pop(0)
+            self.keys = [(symbol, index) for symbol in range(14) for index in range(len(self.ids))]
+        tag = slot_tag(self.slot)
+        missing = [index for index in range(len(self.ids))
+                   if (index, self.section(index, self.slot), tag) not in case.model.sections]
+        written = [case.model.sections[(index, self.section(index, self.slot), tag)].written
+                   for index in range(len(self.ids)) if index not in missing]
+        if missing or min(written) + case.model.section_slots() - 1 <= case.model.slot_changes:
+            for index, eaxc_id in enumerate(self.ids):
+                case.send(index % 4, case.cplane(eaxc_id, self.slot, 0,
+                                                 [CSection(self.section(index, self.slot), 0, 0, 14)]))
+            case.release()
+            case.wait_links()
+
+    def frame(self, prbs=16, width=None):
+        symbol, index = self.keys.pop(0)
+        width = self.width if width is None else width
+        return self.case.uplane(self.ids[index], self.slot, symbol,
+                                [self.case.fragment(self.section(index, self.slot), 0, prbs, width)])
+
+    def traffic(self, count, links=(0, 1, 2, 3), mode=None, width=None):
+        self.ensure(count)
+        for number in range(count):
+            frame = self.frame(width=width)
+            if mode is None:
+                self.case.send(links[number % len(links)], frame)
+            else:
+                self.case.send(links[number % len(links)], frame, mode=mode)
+
+
+def reset_setup(case, tile_age=2, count=16):
+    eaxcs = [(index, 0x4000 + index, index % 4) for index in range(count)]
+    configure(case, [16, 16, 16, 16], eaxcs, tile_age=tile_age, section_slots=3)
+    case.start_strobes(1000, first=1)
+    return KeyPool(case, [eaxc_id for _, eaxc_id, _ in eaxcs], list(range(16, 24)) + list(range(40, 48)))
+
+
+def quiet_check(case, slack=None):
+    case.next_strobe(case.model.tile_age() + 1)
+    case.wait_quiet()
+    case.counters(status=0, relations=case.drained_relations(), slack=slack)
+
+
+# link reset alone
+def reset_mac(rng):
+    case = Case("reset_mac", rng)
+    case.log("configure")
+    pool = reset_setup(case)
+
+    case.log("before reset")
+    pool.traffic(16)
+    case.release()
+    case.settle()
+    case.counters(status=0)
+
+    case.log("mid-traffic")
+    pool.traffic(48, mode=CUT)
+    for link in range(4):
+        case.mark(link)
+    case.release()
+    case.reset(MAC, LINK_BEATS, 1 << 24 | 30, delay_ps=1100)
+    case.log("first cycle")
+    pool.traffic(16)
+    case.release()
+    case.settle()
+
+    case.log("sweep")
+    for step in range(12):
+        link = step % 4
+        pool.ensure(2)
+        case.send(link, pool.frame(width=9), mode=CUT)
+        case.mark(link)
+        case.release()
+        case.reset(MAC, LINK_BEATS, link << 24 | step, delay_ps=(step * 853) % 2560 + 20)
+        case.send(link, pool.frame(width=7))
+        case.release()
+        case.settle()
+    quiet_check(case)
+    return case
+
+
+# core reset alone
+def reset_core(rng):
+    case = Case("reset_core", rng)
+    case.log("configure")
+    pool = reset_setup(case)
+    pool.traffic(16)
+    case.release()
+    case.settle()
+    case.counters(status=0)
+
+    case.log("mid-traffic")
+    pool.traffic(32, mode=CUT)
+    order = case.release(model=False)
+    case.reset(CORE, LINK_BEATS, 2 << 24 | 20, delay_ps=500, cut=order)
+    case.log("first cycle")
+    pool.ensure(16)
+    case.read_counter("UNKNOWN_EAXC", exact=0)
+    pool.traffic(16)
+    case.release()
+    case.settle()
+    case.counters(status=0, slack={"MALFORMED": 4})
+
+    case.log("sweep links")
+    for step in range(6):
+        link = step % 4
+        pool.ensure(2)
+        case.send(link, pool.frame(width=8), mode=CUT)
+        order = case.release(model=False)
+        case.reset(CORE, LINK_BEATS, link << 24 | (2 + step), delay_ps=(step * 1187) % 2560 + 15, cut=order)
+        case.wait_links()
+        pool.ensure(1)
+        case.send((link + 1) % 4, pool.frame(width=7))
+        case.release()
+        case.settle()
+
+    case.log("sweep L1")
+    for step in range(6):
+        pool.ensure(2)
+        case.l1_ready(HOLD)
+        case.send(step % 4, pool.frame(width=8))
+        case.release()
+        case.wait_links()
+        case.wait_ns(100)
+        case.l1_ready(READY)
+        case.reset(CORE, L1_BEATS, 3 + 7 * step, delay_ps=(step * 271) % 833 + 10)
+        pool.ensure(1)
+        case.send((step + 1) % 4, pool.frame(width=7))
+        case.release()
+        case.settle()
+    quiet_check(case, slack={"MALFORMED": 6})
+    return case
+
+
+# L1 reset alone, across the beats of a tile
+def reset_l1(rng):
+    case = Case("reset_l1", rng)
+    case.log("configure")
+    pool = reset_setup(case, tile_age=10)
+
+    case.log("mid-traffic")
+    pool.traffic(64)
+    case.release()
+    case.reset(L1, L1_BEATS, 100, delay_ps=300)
+    case.settle()
+
+    case.log("sweep")
+    case.l1_ready(RANDOM, READY, chance=200)
+    for step in range(14):
+        pool.traffic(4, width=6 + step % 11)
+        case.release()
+        case.reset(L1, L1_BEATS, 5 + 7 * step, delay_ps=(step * 397) % 833 + 10)
+        case.settle()
+    case.l1_ready(READY)
+    case.counters(status=0)
+    return case
+
+
+# every reset together at its minimum length, from random points of traffic
+def reset_all(rng):
+    case = Case("reset_all", rng)
+    case.log("configure")
+    pool = reset_setup(case)
+    pool.traffic(16)
+    case.release()
+    case.settle()
+    case.counters(status=0)
+
+    for step in range(5):
+        case.log("together %d" % step)
+        pool.traffic(24, width=6 + step, mode=CUT)
+        for link in range(4):
+            case.mark(link)
+        order = case.release(model=False)
+        if step % 2:
+            trigger, argument = LINK_BEATS, (step % 4) << 24 | rng.randrange(4, 40)
+        else:
+            trigger, argument = L1_BEATS, rng.randrange(1, 90)
+        case.reset(MAC | CORE | L1 | CFG, trigger, argument, delay_ps=rng.randrange(0, 3000), cut=order)
+        case.log("configure again")
+        eaxcs = [(index, eaxc_id, index % 4) for index, eaxc_id in enumerate(pool.ids)]
+        configure(case, [16, 16, 16, 16], eaxcs, tile_age=2, section_slots=3)
+        pool.traffic(16)
+        case.release()
+        case.settle()
+        quiet_check(case, slack={"MALFORMED": 4})
+    return case
+
+
+RUNS = [workload, capacity, formats, sections, lifecycle, axi, reset_mac, reset_core, reset_l1, reset_all]
+
+
+def main(arguments):
+    directory = arguments[0] if arguments else "tests/cases"
+    names = arguments[1:]
+    for number, run in enumerate(RUNS):
+        if names and run.__name__ not in names:
+            continue
+        rng = random.Random(0xF4E0 + number)
+        try:
+            case = run(rng)
+        except ModelError as error:
+            print("%s: model error: %s" % (run.__name__, error))
+            return 1
+        case.finish(directory)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,1316 @@
+// Lyndenor-FHR top-level testbench
+
+`timescale 1ns / 1ps
+
+module fhr_tb;
+
+  localparam int COMMANDS = 4096;
+  localparam int LINK_DEPTH = 16384;
+  localparam int TILES = 4096;
+  localparam int WORDS = 65536;
+  localparam int CHECKPOINTS = 32;
+  localparam int TAGS = 1 << 19;
+
+  localparam logic [7:0] OP_HEADER = 8'h00;
+  localparam logic [7:0] OP_WAIT_STROBE = 8'h01;
+  localparam logic [7:0] OP_WAIT_NS = 8'h02;
+  localparam logic [7:0] OP_PHASE = 8'h03;
+  localparam logic [7:0] OP_WAIT_LINKS = 8'h04;
+  localparam logic [7:0] OP_WAIT_MUST = 8'h05;
+  localparam logic [7:0] OP_WRITE = 8'h06;
+  localparam logic [7:0] OP_READ = 8'h07;
+  localparam logic [7:0] OP_COUNTERS = 8'h08;
+  localparam logic [7:0] OP_L1_READY = 8'h09;
+  localparam logic [7:0] OP_RESET = 8'h0A;
+  localparam logic [7:0] OP_WRITE_BG = 8'h0B;
+  localparam logic [7:0] OP_MEASURE = 8'h0C;
+  localparam logic [7:0] OP_STROBE_LT = 8'h0D;
+  localparam logic [7:0] OP_MAC_PERIOD = 8'h0E;
+  localparam logic [7:0] OP_LOG = 8'h0F;
+  localparam logic [7:0] OP_STROBES = 8'h10;
+  localparam logic [7:0] OP_WRITE_READ = 8'h11;
+  localparam logic [7:0] OP_STALLS = 8'h12;
+  localparam logic [7:0] OP_WAIT_QUIET = 8'h13;
+  localparam logic [7:0] OP_MAX_TAGS = 8'h15;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  localparam logic [7:0] LINK_BEAT = 8'h00;
+  localparam logic [7:0] LINK_PHASE = 8'h01;
+  localparam logic [7:0] LINK_GAP = 8'h02;
+  localparam logic [7:0] LINK_MARK = 8'h03;
+  localparam logic [7:0] LINK_END = 8'hFF;
+
+  localparam logic [18:0] LARGEST_TAG = {4'd15, 6'd63, 4'd13, 5'd17};
+
+  // run data
+  string test = "";
+  string folder = "";
+  logic [127:0] commands [COMMANDS];
+  logic [95:0] link_records [4 * LINK_DEPTH];
+  logic [127:0] tiles [TILES];
+  logic [127:0] words [WORDS];
+  logic [127:0] checks [CHECKPOINTS * 13];
+  int tile_count = 0;
+  int word_count = 0;
+  int checkpoint_count = 0;
+  real watchdog_ns = 1.0e6;
+  bit loaded = 1'b0;
+  bit judged = 1'b0;
+  int reset_grace = 0;
+  real mac_reset_at = 0.0;
+  real core_reset_at = 0.0;
+  real l1_reset_at = 0.0;
+  real cfg_reset_at = 0.0;
+
+  // expected tile lookup by tag
+  int tag_head [TAGS];
+  int tag_next [TILES];
+  bit consumed [TILES];
+  int must_scan = 0;
+
+  // clocks
+  real core_ns = 0.7407;
+  real l1_ns = 0.8333;
+  real mac_ns = 2.56;
+  real cfg_ns = 1.4814;
+  logic clk_core = 1'b0;
+  logic clk_l1 = 1'b0;
+  logic clk_mac = 1'b0;
+  event l1_pre;
+  event mac_pre;
+  bit edge_near = 1'b0;
+
+  // resets
+  logic rst_core_n = 1'b0;
+  logic rst_mac_n = 1'b0;
+  logic rst_l1_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+
+  // links
+  logic [63:0] rx_tdata [4];
+  logic [7:0] rx_tkeep [4];
+  logic rx_tlast [4];
+  logic rx_tvalid [4];
+  logic rx_tready [4];
+  int link_pointer [4];
+  bit link_idle [4];
+  int link_phase_beats [4];
+  longint stall_cycles = 0;
+  int phase = 0;
+
+  // L1 ports
+  logic [127:0] l1_tdata [2];
+  logic [19:0] l1_tuser [2];
+  logic l1_tlast [2];
+  logic l1_tvalid [2];
+  logic l1_tready [2];
+  int ready_mode [2];
+  int ready_chance = 128;
+  int l1_phase_beats = 0;
+  real last_beat_ns = 0.0;
+  bit largest_seen [2];
+
+  // what L1 has shown since the last core reset
+  longint seen_prbs = 0;
+  longint seen_complete = 0;
+  longint seen_expired = 0;
+  longint seen_total_prbs = 0;
+  int tiles_seen = 0;
+
+  // throughput window
+  bit measuring = 1'b0;
+  longint measure_base = 0;
+  longint measure_from = 0;
+  longint measure_to = 0;
+  real measure_start_ns = 0.0;
+  real measure_stop_ns = 0.0;
+  longint measure_start_prbs = 0;
+  longint measure_stop_prbs = 0;
+  bit measure_started = 1'b0;
+  bit measure_done = 1'b0;
+
+  // configuration port
+  logic clk_cfg_out;
+  logic [11:0] cfg_awaddr = '0;
+  logic cfg_awvalid = 1'b0;
+  logic cfg_awready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0] cfg_wstrb = '0;
+  logic cfg_wvalid = 1'b0;
+  logic cfg_wready;
+  logic [1:0] cfg_bresp;
+  logic cfg_bvalid;
+  logic cfg_bready = 1'b0;
+  logic [11:0] cfg_araddr = '0;
+  logic cfg_arvalid = 1'b0;
+  logic cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0] cfg_rresp;
+  logic cfg_rvalid;
+  logic cfg_rready = 1'b0;
+  bit axi_busy = 1'b0;
+  logic [31:0] last_read [1024];
+
+  // symbol timing
+  logic sym_strobe = 1'b0;
+  logic [7:0] sym_slot = 8'h10;
+  int strobe_period = 0;
+  int strobe_count = 0;
+  int slot_base = 16;
+  int strobe_epoch = 0;
+
+  // test
+  logic [31:0] scan_out;
+  int errors = 0;
+  longint stall_mark = 0;
+
+  fhr_top dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_mac     (clk_mac),
+    .rst_mac_n   (rst_mac_n),
+    .rx0_tdata   (rx_tdata[0]),
+    .rx0_tkeep   (rx_tkeep[0]),
+    .rx0_tlast   (rx_tlast[0]),
+    .rx0_tvalid  (rx_tvalid[0]),
+    .rx0_tready  (rx_tready[0]),
+    .rx1_tdata   (rx_tdata[1]),
+    .rx1_tkeep   (rx_tkeep[1]),
+    .rx1_tlast   (rx_tlast[1]),
+    .rx1_tvalid  (rx_tvalid[1]),
+    .rx1_tready  (rx_tready[1]),
+    .rx2_tdata   (rx_tdata[2]),
+    .rx2_tkeep   (rx_tkeep[2]),
+    .rx2_tlast   (rx_tlast[2]),
+    .rx2_tvalid  (rx_tvalid[2]),
+    .rx2_tready  (rx_tready[2]),
+    .rx3_tdata   (rx_tdata[3]),
+    .rx3_tkeep   (rx_tkeep[3]),
+    .rx3_tlast   (rx_tlast[3]),
+    .rx3_tvalid  (rx_tvalid[3]),
+    .rx3_tready  (rx_tready[3]),
+    .clk_l1      (clk_l1),
+    .rst_l1_n    (rst_l1_n),
+    .l1_0_tdata  (l1_tdata[0]),
+    .l1_0_tuser  (l1_tuser[0]),
+    .l1_0_tlast  (l1_tlast[0]),
+    .l1_0_tvalid (l1_tvalid[0]),
+    .l1_0_tready (l1_tready[0]),
+    .l1_1_tdata  (l1_tdata[1]),
+    .l1_1_tuser  (l1_tuser[1]),
+    .l1_1_tlast  (l1_tlast[1]),
+    .l1_1_tvalid (l1_tvalid[1]),
+    .l1_1_tready (l1_tready[1]),
+    .clk_cfg_out (clk_cfg_out),
+    .rst_cfg_n   (rst_cfg_n),
+    .cfg_awaddr  (cfg_awaddr),
+    .cfg_awvalid (cfg_awvalid),
+    .cfg_awready (cfg_awready),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_wstrb   (cfg_wstrb),
+    .cfg_wvalid  (cfg_wvalid),
+    .cfg_wready  (cfg_wready),
+    .cfg_bresp   (cfg_bresp),
+    .cfg_bvalid  (cfg_bvalid),
+    .cfg_bready  (cfg_bready),
+    .cfg_araddr  (cfg_araddr),
+    .cfg_arvalid (cfg_arvalid),
+    .cfg_arready (cfg_arready),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_rresp   (cfg_rresp),
+    .cfg_rvalid  (cfg_rvalid),
+    .cfg_rready  (cfg_rready),
+    .sym_strobe  (sym_strobe),
+    .sym_slot    (sym_slot),
+    .clk_scan    (1'b0),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (32'h0),
+    .scan_out    (scan_out),
+    .occ_trigger (1'b0)
+  );
+
+  // report a failure
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("fhr_tb: %0.3f ns: ERROR %s", $realtime, text);
+    end
+    if (errors == 41) begin
+      $display("fhr_tb: further errors are counted but not printed");
+    end
+  endfunction
+
+  function automatic string counter_name(int index);
+    case (index)
+      0: return "CPLANE_SECTIONS";
+      1: return "SECTION_OVERFLOW";
+      2: return "UNKNOWN_EAXC";
+      3: return "MALFORMED";
+      4: return "UNKNOWN_SECTION";
+      5: return "DUPLICATE_PRB";
+      6: return "LATE_PRB";
+      7: return "TILE_OVERFLOW";
+      8: return "TILES_COMPLETE";
+      9: return "TILES_EXPIRED";
+      10: return "PRBS_WRITTEN";
+      11: return "UPLANE_SECTIONS";
+      default: return "STATUS";
+    endcase
+  endfunction
+
+  function automatic string tag_text(logic [19:0] tag);
+    string text;
+    text = $sformatf("tag %05h (eAxC %0d, slot tag %0d, symbol %0d, block %0d", tag, tag[14:9], tag[18:15], tag[8:5],
+                     tag[4:0]);
+    if (tag[19]) begin
+      text = {text, ", expired"};
+    end
+    return {text, ")"};
+  endfunction
+
+  // clocks at their own periods, with an event 1 ps before each rising edge
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_ns = value;
+    end
+    cfg_ns = 2.0 * core_ns;
+    forever begin
+      #(core_ns / 2.0 - 0.001);
+      edge_near = 1'b1;
+      #0.001;
+      clk_core = 1'b1;
+      edge_near = 1'b0;
+      #(core_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.123;
+    forever begin
+      #(l1_ns / 2.0 - 0.001);
+      -> l1_pre;
+      edge_near = 1'b1;
+      #0.001;
+      clk_l1 = 1'b1;
+      edge_near = 1'b0;
+      #(l1_ns / 2.0);
+      clk_l1 = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.257;
+    forever begin
+      #(mac_ns / 2.0 - 0.001);
+      -> mac_pre;
+      edge_near = 1'b1;
+      #0.001;
+      clk_mac = 1'b1;
+      edge_near = 1'b0;
+      #(mac_ns / 2.0);
+      clk_mac = 1'b0;
+    end
+  end
+
+  // load the run's files
+  task automatic load(string name, output bit ok);
+    int handle;
+    handle = $fopen(name, "r");
+    ok = handle != 0;
+    if (ok) begin
+      $fclose(handle);
+    end else begin
+      fail($sformatf("cannot read %s", name));
+    end
+  endtask
+
+  task automatic load_run(output bit ok);
+    bit found;
+    ok = 1'b1;
+    for (int index = 0; index < COMMANDS; index++) begin
+      commands[index] = {OP_END, 120'h0};
+    end
+    for (int index = 0; index < 4 * LINK_DEPTH; index++) begin
+      link_records[index] = {LINK_END, 88'h0};
+    end
+    load({folder, "/commands.hex"}, found);
+    ok &= found;
+    if (found) begin
+      $readmemh({folder, "/commands.hex"}, commands);
+    end
+    for (int link = 0; link < 4; link++) begin
+      load($sformatf("%s/link%0d.hex", folder, link), found);
+      ok &= found;
+      if (found) begin
+        $readmemh($sformatf("%s/link%0d.hex", folder, link), link_records, link * LINK_DEPTH);
+      end
+    end
+    load({folder, "/tiles.hex"}, found);
+    ok &= found;
+    if (found) begin
+      $readmemh({folder, "/tiles.hex"}, tiles);
+    end
+    load({folder, "/words.hex"}, found);
+    ok &= found;
+    if (found) begin
+      $readmemh({folder, "/words.hex"}, words);
+    end
+    load({folder, "/counters.hex"}, found);
+    ok &= found;
+    if (found) begin
+      $readmemh({folder, "/counters.hex"}, checks);
+    end
+    if (!ok || commands[0][127:120] != OP_HEADER) begin
+      fail("the run's files are missing or have no header");
+      ok = 1'b0;
+      return;
+    end
+    tile_count = int'(commands[0][119:96]);
+    word_count = int'(commands[0][95:64]);
+    watchdog_ns = real'(commands[0][63:32]);
+    checkpoint_count = int'(commands[0][31:0]);
+    if (tile_count > TILES || word_count > WORDS || checkpoint_count > CHECKPOINTS) begin
+      fail("the run's files exceed the bench's tables");
+      ok = 1'b0;
+      return;
+    end
+
+    // link the expected tiles of each tag in their order
+    for (int tag = 0; tag < TAGS; tag++) begin
+      tag_head[tag] = -1;
+    end
+    for (int index = tile_count - 1; index >= 0; index--) begin
+      tag_next[index] = tag_head[tiles[index][18:0]];
+      tag_head[tiles[index][18:0]] = index;
+      consumed[index] = 1'b0;
+    end
+    for (int address = 0; address < 1024; address++) begin
+      last_read[address] = 32'h0;
+    end
+  endtask
+
+  // symbol strobes on the falling edge of clk_core, sym_slot every 14
+  initial begin
+    int epoch;
+    forever begin
+      wait (strobe_period != 0);
+      epoch = strobe_epoch;
+      #(strobe_period * core_ns - core_ns);
+      @(negedge clk_core);
+      if (epoch == strobe_epoch) begin
+        strobe_count++;
+        sym_strobe = 1'b1;
+        if (strobe_count % 14 == 0) begin
+          sym_slot = 8'((slot_base + strobe_count / 14) % 256);
+        end
+        @(negedge clk_core);
+        sym_strobe = 1'b0;
+      end
+    end
+  end
+
+  // links: sample 1 ps before the rising edge, drive on the falling edge
+  task automatic skip_to_mark(int link);
+    logic [95:0] record;
+    forever begin
+      record = link_records[link * LINK_DEPTH + link_pointer[link]];
+      if (record[95:88] == LINK_MARK) begin
+        link_pointer[link]++;
+        return;
+      end
+      if (record[95:88] == LINK_END || (record[95:88] == LINK_PHASE && int'(record[31:0]) > phase)) begin
+        return;
+      end
+      link_pointer[link]++;
+    end
+  endtask
+
+  task automatic link_driver(int link);
+    logic [95:0] record;
+    bit valid;
+    bit accepted;
+    bit was_reset;
+    int idle;
+    valid = 1'b0;
+    was_reset = 1'b0;
+    idle = 0;
+    link_pointer[link] = 0;
+    link_idle[link] = 1'b0;
+    rx_tvalid[link] = 1'b0;
+    rx_tdata[link] = '0;
+    rx_tkeep[link] = '0;
+    rx_tlast[link] = 1'b0;
+    forever begin
+      @(mac_pre);
+      accepted = valid && rx_tready[link] && rst_mac_n;
+      if (judged && rx_tready[link] && (!rst_mac_n || !rst_core_n) &&
+          $realtime - (rst_mac_n ? core_reset_at : mac_reset_at) > reset_grace * mac_ns) begin
+        fail($sformatf("rx%0d_tready is high while a reset that clears its FIFO is asserted", link));
+      end
+      if (valid && !rx_tready[link]) begin
+        stall_cycles++;
+      end
+      @(negedge clk_mac);
+
+      // the link's own MAC is reset with rst_mac_n, so the frame ends there
+      if (!rst_mac_n) begin
+        if (!was_reset) begin
+          skip_to_mark(link);
+        end
+        was_reset = 1'b1;
+        valid = 1'b0;
+        idle = 0;
+        rx_tvalid[link] = 1'b0;
+        continue;
+      end
+      was_reset = 1'b0;
+      if (accepted) begin
+        link_phase_beats[link]++;
+        link_pointer[link]++;
+        if (rx_tlast[link]) begin
+          idle = 3;
+        end
+      end
+      if (accepted || !valid) begin
+        valid = 1'b0;
+        forever begin
+          record = link_records[link * LINK_DEPTH + link_pointer[link]];
+          if (record[95:88] == LINK_BEAT) begin
+            if (idle > 0) begin
+              idle--;
+            end else begin
+              valid = 1'b1;
+              rx_tdata[link] = record[63:0];
+              rx_tkeep[link] = record[79:72];
+              rx_tlast[link] = record[80];
+            end
+            break;
+          end else if (record[95:88] == LINK_PHASE) begin
+            if (int'(record[31:0]) > phase) begin
+              if (idle > 0) begin
+                idle--;
+              end
+              break;
+            end
+            link_pointer[link]++;
+          end else if (record[95:88] == LINK_GAP) begin
+            idle += int'(record[31:0]);
+            link_pointer[link]++;
+          end else if (record[95:88] == LINK_MARK) begin
+            link_pointer[link]++;
+          end else begin
+            if (idle > 0) begin
+              idle--;
+            end
+            break;
+          end
+        end
+      end
+      rx_tvalid[link] = valid;
+      record = link_records[link * LINK_DEPTH + link_pointer[link]];
+      link_idle[link] = !valid && idle == 0 &&
+                        (record[95:88] == LINK_END || (record[95:88] == LINK_PHASE && int'(record[31:0]) > phase));
+    end
+  endtask
+
+  initial begin
+    for (int link = 0; link < 4; link++) begin
+      automatic int number = link;
+      link_phase_beats[link] = 0;
+      fork
+        link_driver(number);
+      join_none
+    end
+  end
+
+  // L1 ports: collect 48 beats, then compare the tile with the expected ones of its tag
+  logic [127:0] beats [2][48];
+  int beat_count [2];
+  logic [19:0] tile_tag [2];
+
+  function automatic bit tile_matches(int port, int index, output string why, output logic [15:0] present);
+    logic [127:0] tile;
+    logic [15:0] must;
+    logic [15:0] may;
+    logic [15:0] needed;
+    int rank;
+    int base;
+    bit zero;
+    bit same;
+    tile = tiles[index];
+    needed = tile[127:112];
+    must = tile[111:96];
+    may = tile[95:80];
+    base = int'(tile[55:32]);
+    rank = 0;
+    present = '0;
+    why = "";
+    for (int slot = 0; slot < 16; slot++) begin
+      zero = beats[port][3 * slot] == '0 && beats[port][3 * slot + 1] == '0 && beats[port][3 * slot + 2] == '0;
+      same = 1'b0;
+      if (must[slot] || may[slot]) begin
+        same = beats[port][3 * slot] == words[base + 3 * rank] &&
+               beats[port][3 * slot + 1] == words[base + 3 * rank + 1] &&
+               beats[port][3 * slot + 2] == words[base + 3 * rank + 2];
+        rank++;
+      end
+      if (same) begin
+        present[slot] = 1'b1;
+      end
+      if (must[slot] && !same) begin
+        for (int word = 0; word < 3; word++) begin
+          if (beats[port][3 * slot + word] != words[base + 3 * (rank - 1) + word]) begin
+            why = $sformatf("beat %0d (PRB slot %0d word %0d): expected %032h, seen %032h", 3 * slot + word, slot,
+                            word, words[base + 3 * (rank - 1) + word], beats[port][3 * slot + word]);
+            break;
+          end
+        end
+        return 1'b0;
+      end
+      if (may[slot] && !same && !zero) begin
+        why = $sformatf("PRB slot %0d holds neither its data nor zeros: beat %0d expected %032h or 0, seen %032h",
+                        slot, 3 * slot, words[base + 3 * (rank - 1)], beats[port][3 * slot]);
+        return 1'b0;
+      end
+      if (!must[slot] && !may[slot] && !zero) begin
+        for (int word = 0; word < 3; word++) begin
+          if (beats[port][3 * slot + word] != '0) begin
+            why = $sformatf("beat %0d (PRB slot %0d, not present) expected zero, seen %032h", 3 * slot + word, slot,
+                            beats[port][3 * slot + word]);
+            break;
+          end
+        end
+        return 1'b0;
+      end
+    end
+    case (tile[79:78])
+      2'd0: if (tile_tag[port][19]) begin
+        why = "tuser bit 19 is 1 for a tile that completes";
+        return 1'b0;
+      end
+      2'd1: if (!tile_tag[port][19]) begin
+        why = "tuser bit 19 is 0 for a tile that expires";
+        return 1'b0;
+      end
+      2'd2: if (tile_tag[port][19] == (present == needed)) begin
+        why = $sformatf("tuser bit 19 is %0d with PRBs %04h present of %04h needed", tile_tag[port][19], present,
+                        needed);
+        return 1'b0;
+      end
+      default: ;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void tile_done(int port);
+    int index;
+    int first;
+    string why;
+    string first_why;
+    logic [15:0] present;
+    index = tag_head[tile_tag[port][18:0]];
+    first = -1;
+    while (index >= 0) begin
+      if (!consumed[index]) begin
+        if (tile_matches(port, index, why, present)) begin
+          break;
+        end
+        if (first < 0) begin
+          first = index;
+          first_why = why;
+        end
+      end
+      index = tag_next[index];
+    end
+    tiles_seen++;
+    if (tile_tag[port][18:0] == LARGEST_TAG) begin
+      largest_seen[port] = 1'b1;
+    end
+    if (index < 0) begin
+      if (first < 0) begin
+        fail($sformatf("port %0d sent a tile that no model outcome has, %s", port, tag_text(tile_tag[port])));
+      end else begin
+        fail($sformatf("port %0d, %s, expected tile %0d: %s", port, tag_text(tile_tag[port]), first, first_why));
+      end
+      return;
+    end
+    consumed[index] = 1'b1;
+    seen_prbs += $countones(present);
+    seen_total_prbs += $countones(present);
+    if (tile_tag[port][19]) begin
+      seen_expired++;
+    end else begin
+      seen_complete++;
+    end
+    if (measuring) begin
+      if (!measure_started && seen_total_prbs - measure_base >= measure_from) begin
+        measure_started = 1'b1;
+        measure_start_ns = $realtime;
+        measure_start_prbs = seen_total_prbs;
+      end
+      if (!measure_done && seen_total_prbs - measure_base >= measure_to) begin
+        measure_done = 1'b1;
+        measure_stop_ns = $realtime;
+        measure_stop_prbs = seen_total_prbs;
+      end
+    end
+  endfunction
+
+  task automatic l1_sink(int port);
+    bit taken;
+    beat_count[port] = 0;
+    l1_tready[port] = 1'b0;
+    largest_seen[port] = 1'b0;
+    forever begin
+      @(l1_pre);
+      taken = l1_tvalid[port] && l1_tready[port];
+      if (!rst_l1_n || !rst_core_n) begin
+        if (judged && l1_tvalid[port] && $realtime - (rst_l1_n ? core_reset_at : l1_reset_at) > reset_grace * l1_ns) begin
+          fail($sformatf("l1_%0d_tvalid is high while a reset that clears its FIFO is asserted", port));
+        end
+        beat_count[port] = 0;
+        taken = 1'b0;
+      end
+      if (taken) begin
+        l1_phase_beats++;
+        last_beat_ns = $realtime;
+        if (beat_count[port] == 0) begin
+          tile_tag[port] = l1_tuser[port];
+        end else if (l1_tuser[port] != tile_tag[port]) begin
+          fail($sformatf("port %0d beat %0d: tuser changed from %05h to %05h within a tile", port, beat_count[port],
+                         tile_tag[port], l1_tuser[port]));
+        end
+        if (l1_tlast[port] != (beat_count[port] == 47)) begin
+          fail($sformatf("port %0d beat %0d of %s: tlast is %0d", port, beat_count[port], tag_text(tile_tag[port]),
+                         l1_tlast[port]));
+        end
+        beats[port][beat_count[port]] = l1_tdata[port];
+        beat_count[port]++;
+        if (beat_count[port] == 48) begin
+          beat_count[port] = 0;
+          tile_done(port);
+        end
+      end
+      @(negedge clk_l1);
+      case (ready_mode[port])
+        0: l1_tready[port] = 1'b0;
+        2: l1_tready[port] = ($urandom % 256) < ready_chance;
+        default: l1_tready[port] = 1'b1;
+      endcase
+    end
+  endtask
+
+  initial begin
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int port = 0; port < 2; port++) begin
+      automatic int number = port;
+      fork
+        l1_sink(number);
+      join_none
+    end
+  end
+
+  // AXI4-Lite master on clk_cfg_out: drive 150 ps after the rising edge, sample 100 ps before the next
+  task automatic cfg_edge();
+    @(posedge clk_cfg_out);
+    #0.15;
+  endtask
+
+  task automatic cfg_sample();
+    #(cfg_ns - 0.25);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int variant, output logic [1:0] response, output bit done);
+    bit address_done;
+    bit data_done;
+    int cycle;
+    int response_cycle;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    done = 1'b0;
+    response = 2'b11;
+    cycle = 0;
+    response_cycle = -1;
+    cfg_edge();
+    while (!done) begin
+      cfg_awaddr = address;
+      cfg_wdata = data;
+      cfg_wstrb = strobe;
+      cfg_awvalid = !address_done && (variant != 2 || cycle >= 3);
+      cfg_wvalid = !data_done && (variant != 1 || cycle >= 3);
+      cfg_bready = variant != 3 || (response_cycle >= 0 && cycle >= response_cycle + 5);
+      cfg_sample();
+      if (!rst_cfg_n) begin
+        break;
+      end
+      if (cfg_awvalid && cfg_awready) begin
+        address_done = 1'b1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        data_done = 1'b1;
+      end
+      if (cfg_bvalid && response_cycle < 0) begin
+        response_cycle = cycle;
+        if (!(address_done && data_done)) begin
+          fail($sformatf("write to %03h: bvalid before both address and data were taken", address));
+        end
+      end
+      if (cfg_bvalid && cfg_bready) begin
+        response = cfg_bresp;
+        done = 1'b1;
+      end
+      cfg_edge();
+      cycle++;
+      if (cycle > 400) begin
+        fail($sformatf("write to %03h: no response in 400 cycles", address));
+        break;
+      end
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, input int variant, output logic [31:0] data,
+                          output logic [1:0] response, output bit done);
+    bit address_done;
+    int cycle;
+    int data_cycle;
+    logic [31:0] held;
+    address_done = 1'b0;
+    done = 1'b0;
+    cycle = 0;
+    data_cycle = -1;
+    data = '0;
+    response = 2'b11;
+    cfg_edge();
+    while (!done) begin
+      cfg_araddr = address;
+      cfg_arvalid = !address_done;
+      cfg_rready = variant != 3 || (data_cycle >= 0 && cycle >= data_cycle + 4);
+      cfg_sample();
+      if (!rst_cfg_n) begin
+        break;
+      end
+      if (cfg_arvalid && cfg_arready) begin
+        address_done = 1'b1;
+      end
+      if (cfg_rvalid && data_cycle < 0) begin
+        data_cycle = cycle;
+        held = cfg_rdata;
+      end else if (cfg_rvalid && cfg_rdata != held) begin
+        fail($sformatf("read of %03h: rdata changed while rvalid waited for rready", address));
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        data = cfg_rdata;
+        response = cfg_rresp;
+        done = 1'b1;
+      end
+      cfg_edge();
+      cycle++;
+      if (cycle > 400) begin
+        fail($sformatf("read of %03h: no response in 400 cycles", address));
+        break;
+      end
+    end
+    cfg_arvalid = 1'b0;
+    cfg_rready = 1'b0;
+  endtask
+
+  // write and read one register in the same cycle
+  task automatic axi_write_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value);
+    bit write_done;
+    bit read_done;
+    bit address_done;
+    bit data_done;
+    bit read_address_done;
+    int write_edge;
+    int read_edge;
+    int cycle;
+    logic [31:0] value;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_address_done = 1'b0;
+    write_edge = -1;
+    read_edge = -1;
+    cycle = 0;
+    cfg_edge();
+    while (!(write_done && read_done)) begin
+      cfg_awaddr = address;
+      cfg_araddr = address;
+      cfg_wdata = data;
+      cfg_wstrb = 4'hF;
+      cfg_awvalid = !address_done;
+      cfg_wvalid = !data_done;
+      cfg_arvalid = !read_address_done;
+      cfg_bready = 1'b1;
+      cfg_rready = 1'b1;
+      cfg_sample();
+      if (cfg_awvalid && cfg_awready) begin
+        address_done = 1'b1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        data_done = 1'b1;
+      end
+      if (address_done && data_done && write_edge < 0) begin
+        write_edge = cycle;
+      end
+      if (cfg_arvalid && cfg_arready) begin
+        read_address_done = 1'b1;
+        read_edge = cycle;
+      end
+      if (cfg_bvalid && !write_done) begin
+        write_done = 1'b1;
+      end
+      if (cfg_rvalid && !read_done) begin
+        read_done = 1'b1;
+        value = cfg_rdata;
+      end
+      cfg_edge();
+      cycle++;
+      if (cycle > 400) begin
+        fail($sformatf("write and read of %03h: no response in 400 cycles", address));
+        break;
+      end
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_bready = 1'b0;
+    cfg_rready = 1'b0;
+    if (write_edge == read_edge && value != old_value) begin
+      fail($sformatf("write and read of %03h in one cycle: read %08h, expected the old value %08h", address, value,
+                     old_value));
+    end else if (write_edge != read_edge) begin
+      $display("fhr_tb: note: write and read of %03h were taken in cycles %0d and %0d, read %08h", address,
+               write_edge, read_edge, value);
+    end
+  endtask
+
+  // readies stay low while the configuration reset is asserted
+  initial begin
+    forever begin
+      @(posedge clk_cfg_out);
+      #(cfg_ns - 0.1);
+      if (judged && !rst_cfg_n && (cfg_awready || cfg_wready || cfg_arready) &&
+          $realtime - cfg_reset_at > reset_grace * cfg_ns) begin
+        fail("cfg_awready, cfg_wready or cfg_arready is high while rst_cfg_n is asserted");
+      end
+    end
+  end
+
+  // resets
+  task automatic reset_domains(input logic [3:0] domains, input int lengths [4]);
+    wait (!edge_near);
+    if (domains[0]) begin
+      rst_mac_n = 1'b0;
+      mac_reset_at = $realtime;
+    end
+    if (domains[1]) begin
+      rst_core_n = 1'b0;
+      core_reset_at = $realtime;
+      seen_prbs = 0;
+      seen_complete = 0;
+      seen_expired = 0;
+    end
+    if (domains[2]) begin
+      rst_l1_n = 1'b0;
+      l1_reset_at = $realtime;
+    end
+    if (domains[3]) begin
+      rst_cfg_n = 1'b0;
+      cfg_reset_at = $realtime;
+    end
+    for (int step = 0; step < 4; step++) begin
+      automatic int domain = step;
+      if (domains[domain]) begin
+        fork
+          begin
+            #(lengths[domain] / 1000.0);
+            wait (!edge_near);
+            case (domain)
+              0: rst_mac_n = 1'b1;
+              1: rst_core_n = 1'b1;
+              2: rst_l1_n = 1'b1;
+              default: rst_cfg_n = 1'b1;
+            endcase
+          end
+        join_none
+      end
+    end
+    wait ((!domains[0] || rst_mac_n) && (!domains[1] || rst_core_n) && (!domains[2] || rst_l1_n) &&
+          (!domains[3] || rst_cfg_n));
+  endtask
+
+  task automatic reset_command(logic [127:0] command);
+    string names;
+    int lengths [4];
+    int kind;
+    int argument;
+    real start;
+    lengths[0] = int'(command[63:48]);
+    lengths[1] = int'(command[47:32]);
+    lengths[2] = int'(command[31:16]);
+    lengths[3] = int'(command[15:0]);
+    kind = int'(command[95:92]);
+    argument = int'(command[91:64]);
+    start = $realtime;
+    case (kind)
+      1: begin
+        while (link_phase_beats[argument >> 24] < (argument & 32'hFFFF) && $realtime - start < 100000.0) begin
+          @(posedge clk_mac);
+        end
+      end
+      2: begin
+        while (l1_phase_beats < argument && $realtime - start < 100000.0) begin
+          @(posedge clk_l1);
+        end
+      end
+      3: begin
+        repeat (argument + 1) @(posedge clk_cfg_out);
+      end
+      default: ;
+    endcase
+    if ($realtime - start >= 100000.0) begin
+      fail($sformatf("reset trigger %0d (%0d) never came", kind, argument));
+    end
+    #(real'(command[119:100]) / 1000.0);
+    names = "";
+    if (command[96]) names = {names, " mac"};
+    if (command[97]) names = {names, " core"};
+    if (command[98]) names = {names, " l1"};
+    if (command[99]) names = {names, " cfg"};
+    $display("fhr_tb: %0.3f ns: reset%s, port 0 at beat %0d of %05h, port 1 at beat %0d of %05h", $realtime, names,
+             beat_count[0], tile_tag[0], beat_count[1], tile_tag[1]);
+    reset_domains(command[99:96], lengths);
+  endtask
+
+  // compare the counters with the model
+  task automatic check_counters(int checkpoint);
+    logic [31:0] values [13];
+    logic [127:0] line;
+    logic [1:0] response;
+    bit done;
+    longint seen;
+    longint expected;
+    int partner;
+    for (int index = 0; index < 13; index++) begin
+      axi_read(index == 12 ? 12'h300 : 12'(12'h200 + 4 * index), 0, values[index], response, done);
+      if (!done || response != 2'b00) begin
+        fail($sformatf("read of %s: response %0d", counter_name(index), response));
+      end
+    end
+    for (int index = 0; index < 13; index++) begin
+      line = checks[checkpoint * 13 + index];
+      if (line[3]) begin
+        continue;
+      end
+      if (values[index] < line[95:64] || values[index] > line[63:32]) begin
+        if (line[95:64] == line[63:32]) begin
+          fail($sformatf("checkpoint %0d: %s is %0d, expected %0d", checkpoint, counter_name(index), values[index],
+                         line[95:64]));
+        end else begin
+          fail($sformatf("checkpoint %0d: %s is %0d, expected %0d to %0d", checkpoint, counter_name(index),
+                         values[index], line[95:64], line[63:32]));
+        end
+      end
+      if (line[1:0] != 0 || line[7:4] != 0) begin
+        case (line[1:0])
+          2'd1: seen = seen_prbs;
+          2'd2: seen = seen_complete;
+          2'd3: seen = seen_expired;
+          default: seen = 0;
+        endcase
+        expected = longint'(line[127:96]) + (line[2] ? -seen : seen);
+        partner = int'(line[7:4]);
+        if (partner != 0) begin
+          expected -= longint'(values[partner - 1]);
+        end
+        if (longint'(values[index]) != expected) begin
+          fail($sformatf("checkpoint %0d: %s is %0d, expected %0d from %s", checkpoint, counter_name(index),
+                         values[index], expected, partner != 0 ? counter_name(partner - 1) : "what L1 showed"));
+        end
+      end
+    end
+    $display("fhr_tb: checkpoint %0d: complete %0d, expired %0d, PRBs %0d, late %0d, duplicate %0d, status %0d",
+             checkpoint, values[8], values[9], values[10], values[6], values[5], values[12]);
+  endtask
+
+  function automatic bit musts_done(int limit);
+    for (int index = must_scan; index < limit; index++) begin
+      if (tiles[index][77] && !consumed[index]) begin
+        must_scan = index;
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void report_missing(int limit);
+    int shown;
+    shown = 0;
+    for (int index = 0; index < limit; index++) begin
+      if (tiles[index][77] && !consumed[index]) begin
+        shown++;
+        if (shown <= 5) begin
+          fail($sformatf("tile %0d never left, %s", index, tag_text({1'b0, tiles[index][18:0]})));
+        end
+      end
+    end
+    if (shown > 5) begin
+      fail($sformatf("%0d tiles in all never left", shown));
+    end
+    if (shown > 0) begin
+      $display("fhr_tb: port 0 tvalid %0d tready %0d at beat %0d, port 1 tvalid %0d tready %0d at beat %0d, last beat at %0.0f ns",
+               l1_tvalid[0], l1_tready[0], beat_count[0], l1_tvalid[1], l1_tready[1], beat_count[1], last_beat_ns);
+    end
+  endfunction
+
+  // run the command list
+  initial begin
+    bit ok;
+    bit done;
+    logic [127:0] command;
+    logic [1:0] response;
+    logic [31:0] value;
+    real deadline;
+    int pointer;
+    string label;
+
+    // a diagnosis aid: allow the handshake some cycles to fall after a reset is asserted
+    if ($value$plusargs("reset_grace=%d", reset_grace)) begin
+      $display("fhr_tb: note: handshakes may stay up for %0d cycles after a reset is asserted", reset_grace);
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    folder = {"tests/cases/", test};
+    for (int link = 0; link < 4; link++) begin
+      rx_tvalid[link] = 1'b0;
+    end
+    load_run(ok);
+    if (!ok) begin
+      $display("fhr_tb: %s: BENCH FAIL", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    loaded = 1'b1;
+    $display("fhr_tb: %s: %0d expected tiles, %0d checkpoints, watchdog %0.0f ns", test, tile_count,
+             checkpoint_count, watchdog_ns);
+
+    // hold every reset at its minimum length for the random-state run, longer otherwise
+    #1.0;
+    if (test == "reset_all") begin
+      int lengths [4];
+      lengths[0] = 48000;
+      lengths[1] = 48000;
+      lengths[2] = 16000;
+      lengths[3] = 32000;
+      rst_core_n = 1'b0;
+      rst_mac_n = 1'b0;
+      rst_l1_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      reset_domains(4'hF, lengths);
+    end else begin
+      #100.0;
+      rst_core_n = 1'b1;
+      rst_mac_n = 1'b1;
+      rst_l1_n = 1'b1;
+      rst_cfg_n = 1'b1;
+    end
+    judged = 1'b1;
+    $display("fhr_tb: %s: resets released", test);
+
+    pointer = 1;
+    forever begin
+      command = commands[pointer];
+      pointer++;
+      case (command[127:120])
+        OP_WAIT_STROBE: begin
+          if (strobe_count > int'(command[119:96])) begin
+            $display("fhr_tb: note: strobe %0d had passed at the wait for strobe %0d", strobe_count, command[119:96]);
+          end
+          wait (strobe_count >= int'(command[119:96]));
+        end
+        OP_WAIT_NS: #(real'(command[95:64]));
+        OP_PHASE: begin
+          for (int link = 0; link < 4; link++) begin
+            link_phase_beats[link] = 0;
+          end
+          l1_phase_beats = 0;
+          phase = int'(command[119:96]);
+          for (int link = 0; link < 4; link++) begin
+            link_idle[link] = 1'b0;
+          end
+          @(negedge clk_mac);
+        end
+        OP_WAIT_LINKS: begin
+          deadline = $realtime + real'(command[95:64]);
+          @(negedge clk_mac);
+          @(negedge clk_mac);
+          while (!(link_idle[0] && link_idle[1] && link_idle[2] && link_idle[3]) && $realtime < deadline) begin
+            @(negedge clk_mac);
+          end
+          if ($realtime >= deadline) begin
+            fail($sformatf("links still busy after %0.0f ns (pointers %0d %0d %0d %0d)", real'(command[95:64]),
+                           link_pointer[0], link_pointer[1], link_pointer[2], link_pointer[3]));
+          end
+        end
+        OP_WAIT_MUST: begin
+          deadline = $realtime + real'(command[95:64]);
+          while (!musts_done(int'(command[119:96])) && $realtime < deadline) begin
+            #50.0;
+          end
+          if ($realtime >= deadline) begin
+            report_missing(int'(command[119:96]));
+          end
+        end
+        OP_WRITE, OP_WRITE_BG: begin
+          if (command[127:120] == OP_WRITE_BG) begin
+            fork
+              begin
+                logic [1:0] ignored_response;
+                bit ignored_done;
+                axi_busy = 1'b1;
+                axi_write(command[107:96], command[95:64], command[35:32], 0, ignored_response, ignored_done);
+                axi_busy = 1'b0;
+              end
+            join_none
+            @(posedge clk_cfg_out);
+          end else begin
+            wait (!axi_busy);
+            axi_write(command[107:96], command[95:64], command[35:32], int'(command[39:36]), response, done);
+            if (!done) begin
+              fail($sformatf("write of %08h to %03h was not answered", command[95:64], command[107:96]));
+            end else if (command[44] && response != command[41:40]) begin
+              fail($sformatf("write of %08h to %03h answered %0d, expected %0d", command[95:64], command[107:96],
+                             response, command[41:40]));
+            end
+          end
+        end
+        OP_READ: begin
+          wait (!axi_busy);
+          axi_read(command[107:96], int'(command[7:6]), value, response, done);
+          if (!done) begin
+            fail($sformatf("read of %03h was not answered", command[107:96]));
+          end else begin
+            if (command[4] && response != command[1:0]) begin
+              fail($sformatf("read of %03h answered %0d, expected %0d", command[107:96], response, command[1:0]));
+            end
+            if ((value & command[63:32]) != (command[95:64] & command[63:32])) begin
+              fail($sformatf("read of %03h gave %08h, expected %08h", command[107:96], value & command[63:32],
+                             command[95:64] & command[63:32]));
+            end
+            if (command[5] && value < last_read[command[107:98]]) begin
+              fail($sformatf("counter %03h went back from %0d to %0d", command[107:96], last_read[command[107:98]],
+                             value));
+            end
+            last_read[command[107:98]] = value;
+          end
+        end
+        OP_WRITE_READ: begin
+          wait (!axi_busy);
+          axi_write_read(command[107:96], command[95:64], command[63:32]);
+        end
+        OP_COUNTERS: begin
+          wait (!axi_busy);
+          check_counters(int'(command[119:96]));
+        end
+        OP_L1_READY: begin
+          ready_mode[0] = int'(command[99:96]);
+          ready_mode[1] = int'(command[103:100]);
+          ready_chance = int'(command[95:64]);
+        end
+        OP_RESET: reset_command(command);
+        OP_MEASURE: begin
+          measuring = 1'b1;
+          measure_base = seen_total_prbs;
+          measure_from = longint'(command[119:96]);
+          measure_to = longint'(command[95:64]);
+        end
+        OP_STROBE_LT: begin
+          if (strobe_count >= int'(command[119:96])) begin
+            fail($sformatf("the step ran into strobe %0d, which the case needs to come later", command[119:96]));
+          end
+        end
+        OP_MAC_PERIOD: mac_ns = real'(command[119:96]) / 1000.0;
+        OP_LOG: begin
+          label = "";
+          for (int index = 14; index >= 0; index--) begin
+            label = $sformatf("%s%c", label, command[8 * index +: 8]);
+          end
+          $display("fhr_tb: %s: %0.0f ns: %s", test, $realtime, label);
+        end
+        OP_STROBES: begin
+          strobe_epoch++;
+          strobe_count = int'(command[95:64]);
+          slot_base = int'(sym_slot) - strobe_count / 14 + 256;
+          strobe_period = int'(command[119:96]);
+        end
+        OP_STALLS: begin
+          if (command[96]) begin
+            stall_mark = stall_cycles;
+          end else if (stall_cycles != stall_mark) begin
+            fail($sformatf("the links were held back for %0d cycles", stall_cycles - stall_mark));
+          end
+        end
+        OP_WAIT_QUIET: begin
+          deadline = $realtime + 200000.0;
+          while (($realtime - last_beat_ns < real'(command[95:64]) || beat_count[0] != 0 || beat_count[1] != 0) &&
+                 $realtime < deadline) begin
+            #20.0;
+          end
+        end
+        OP_MAX_TAGS: begin
+          for (int port = 0; port < 2; port++) begin
+            if (!largest_seen[port]) begin
+              $display("fhr_tb: note: port %0d never carried the largest tag; the port of a tile is free", port);
+            end
+          end
+        end
+        OP_END: break;
+        default: fail($sformatf("unknown command %02h", command[127:120]));
+      endcase
+    end
+
+    // final checks
+    report_missing(tile_count);
+    $display("fhr_tb: %s: %0d tiles seen, %0d PRBs, %0d link stall cycles, %0d errors", test, tiles_seen,
+             seen_total_prbs, stall_cycles, errors);
+    if (test == "workload") begin
+      $display("FIGURE rx_stall_cycles %0d", stall_cycles);
+    end
+    if (test == "capacity") begin
+      if (measure_done) begin
+        $display("FIGURE prb_per_cycle %0.3f", real'(measure_stop_prbs - measure_start_prbs) /
+                 ((measure_stop_ns - measure_start_ns) / core_ns));
+      end else begin
+        fail("the throughput window never closed");
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    $display("fhr_tb: %s: %0d tiles seen, stopped by the watchdog", test, tiles_seen);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
