@@ -1,0 +1,287 @@
+// PRB dispatcher
+
+module fhr_dispatch
+  import fhr_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  cfg_t                 cfg,
+  input  logic                 link_run,
+
+  // U-plane FIFOs
+  input  logic [LINKS-1:0]     up_valid,
+  input  uplane_word_t         up_word [LINKS],
+  output logic [LINKS-1:0]     up_ready,
+
+  // matcher
+  output logic [LINKS-1:0]     hdr_valid,
+  output match_req_t           hdr [LINKS],
+  input  logic [LINKS-1:0]     hdr_accept,
+  output logic [LINKS-1:0]     link_kill,
+  input  logic                 cmd_valid,
+  input  logic [1:0]           cmd_link,
+  input  block_cmd_t           cmd,
+  output logic [LINKS-1:0]     cmd_pop,
+  output logic                 cancel_valid,
+  output cancel_t              cancel,
+
+  // lanes
+  output logic [LANES-1:0]     job_valid,
+  output lane_job_t            job [LANES],
+  input  logic [LANES-1:0]     job_ready,
+
+  // events
+  output logic [2:0]           ev_unknown_eaxc,
+  output logic [2:0]           ev_malformed,
+  output logic                 ev_prb_written
+);
+
+  // links
+  logic [LINKS-1:0]         candidate;
+  logic [LINKS-1:0]         due;
+  logic [LINKS-1:0]         has_command;
+  logic [LINKS-1:0]         request;
+  logic [LINKS-1:0]         grant;
+  logic [LINKS-1:0][3:0]    exponent;
+  logic [LINKS-1:0][3:0]    width;
+  logic [LINKS-1:0][127:0]  word0;
+  logic [LINKS-1:0][127:0]  word1;
+  logic [LINKS-1:0][127:0]  word2;
+  logic [LINKS-1:0][7:0]    tile;
+  logic [LINKS-1:0][3:0]    slot;
+  logic [LINKS-1:0]         cancel_request;
+  cancel_t                  cancel_data [LINKS];
+  logic [LINKS-1:0]         cancel_grant;
+  logic [LINKS-1:0]         unknown;
+  logic [LINKS-1:0]         malformed;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    fhr_dispatch_link u_link (
+      .clk             (clk),
+      .rst             (rst),
+      .cfg             (cfg),
+      .link_run        (link_run),
+      .up_valid        (up_valid[link]),
+      .up_word         (up_word[link]),
+      .up_ready        (up_ready[link]),
+      .hdr_valid       (hdr_valid[link]),
+      .hdr             (hdr[link]),
+      .hdr_accept      (hdr_accept[link]),
+      .link_kill       (link_kill[link]),
+      .cmd_valid       (cmd_valid && (cmd_link == 2'(link))),
+      .cmd             (cmd),
+      .cmd_pop         (cmd_pop[link]),
+      .candidate       (candidate[link]),
+      .due             (due[link]),
+      .has_command     (has_command[link]),
+      .issue_request   (request[link]),
+      .issue_grant     (grant[link]),
+      .exponent        (exponent[link]),
+      .width           (width[link]),
+      .word0           (word0[link]),
+      .word1           (word1[link]),
+      .word2           (word2[link]),
+      .tile            (tile[link]),
+      .slot            (slot[link]),
+      .cancel_request  (cancel_request[link]),
+      .cancel_data     (cancel_data[link]),
+      .cancel_grant    (cancel_grant[link]),
+      .ev_unknown_eaxc (unknown[link]),
+      .ev_malformed    (malformed[link])
+    );
+  end
+
+  // three lowest free lanes
+  // A lane slot is taken only by a job, so the next cycle's picks are made now
+  // for both outcomes of this cycle's issue. Only the check that the picked
+  // lanes are still ready sees job_ready late.
+  logic [LANES-1:0][1:0] lane_word;
+  logic [LANES-1:0]      lane_pick;
+  logic                  lanes_free;
+  logic                  lanes_ready;
+  logic [LANES-1:0][1:0] word_idle;
+  logic [LANES-1:0]      pick_idle;
+  logic                  free_idle;
+  logic [LANES-1:0][1:0] word_taken;
+  logic [LANES-1:0]      pick_taken;
+  logic                  free_taken;
+  logic                  issue;
+
+  always_comb begin
+    logic [LANES-1:0] idle_lanes;
+    logic [LANES-1:0] taken_lanes;
+    idle_lanes = job_ready;
+    taken_lanes = job_ready & ~lane_pick;
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] below_mask;
+      logic [4:0]       idle_count;
+      logic [4:0]       taken_count;
+      below_mask = '0;
+      for (int j = 0; j < i; j++) begin
+        below_mask[j] = 1'b1;
+      end
+      idle_count = 5'($countones(idle_lanes & below_mask));
+      taken_count = 5'($countones(taken_lanes & below_mask));
+      word_idle[i] = (idle_count > 5'd2) ? 2'd3 : idle_count[1:0];
+      pick_idle[i] = idle_lanes[i] && (idle_count < 5'd3);
+      word_taken[i] = (taken_count > 5'd2) ? 2'd3 : taken_count[1:0];
+      pick_taken[i] = taken_lanes[i] && (taken_count < 5'd3);
+    end
+    free_idle = ($countones(idle_lanes) >= 3);
+    free_taken = ($countones(taken_lanes) >= 3);
+    lanes_ready = ((job_ready | ~lane_pick) == '1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_word <= '0;
+      lane_pick <= '0;
+      lanes_free <= 1'b0;
+    end else if (issue) begin
+      lane_word <= word_taken;
+      lane_pick <= pick_taken;
+      lanes_free <= free_taken;
+    end else begin
+      lane_word <= word_idle;
+      lane_pick <= pick_idle;
+      lanes_free <= free_idle;
+    end
+  end
+
+  // Pick the link that may issue in the next cycle, so that the job data is
+  // selected from a register and only the command's keep bit arrives late.
+  // A link whose first command is due goes first, then links holding a command.
+  logic [LINKS-1:0] owner;
+  logic [1:0]       priority_link;
+  logic [LINKS-1:0] pool;
+  logic [LINKS-1:0] upper;
+  logic [LINKS-1:0] next_owner;
+  logic [1:0]       issue_link;
+
+  always_comb begin
+    logic [LINKS-1:0] ready;
+    logic [LINKS-1:0] other;
+    ready = candidate & has_command;
+    other = ready & ~owner;
+    if ((due & candidate) != '0) begin
+      pool = due & candidate;
+    end else if (other != '0) begin
+      pool = other;
+    end else if (ready != '0) begin
+      pool = ready;
+    end else begin
+      pool = candidate;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      upper[link] = pool[link] && (2'(link) >= priority_link);
+    end
+    next_owner = (upper != '0) ? (upper & (~upper + 1'b1)) : (pool & (~pool + 1'b1));
+  end
+
+  assign grant = (owner & request) & {LINKS{lanes_free && lanes_ready}};
+  assign issue = (grant != '0);
+
+  always_comb begin
+    issue_link = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (owner[link]) begin
+        issue_link = 2'(link);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_run) begin
+      owner <= '0;
+      priority_link <= '0;
+    end else begin
+      owner <= next_owner;
+      if (issue) begin
+        priority_link <= issue_link + 2'd1;
+      end
+    end
+  end
+
+  // selected PRB
+  logic [3:0]          issue_exponent;
+  logic [3:0]          issue_width;
+  logic [2:0][127:0]   issue_words;
+  logic [7:0]          issue_tile;
+  logic [3:0]          issue_slot;
+
+  always_comb begin
+    issue_exponent = '0;
+    issue_width = '0;
+    issue_words = '0;
+    issue_tile = '0;
+    issue_slot = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (owner[link]) begin
+        issue_exponent |= exponent[link];
+        issue_width |= width[link];
+        issue_words[0] |= word0[link];
+        issue_words[1] |= word1[link];
+        issue_words[2] |= word2[link];
+        issue_tile |= tile[link];
+        issue_slot |= slot[link];
+      end
+    end
+  end
+
+  // word jobs
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      job_valid[i] = issue && lane_pick[i];
+      job[i].exponent = issue_exponent;
+      job[i].width = issue_width;
+      job[i].data = (lane_word[i] == 2'd0) ? issue_words[0]
+                  : (lane_word[i] == 2'd1) ? issue_words[1] : issue_words[2];
+      job[i].tile = issue_tile;
+      job[i].slot = issue_slot;
+      job[i].word = lane_word[i];
+    end
+  end
+
+  // cancels, lowest link first
+  always_comb begin
+    cancel_grant = '0;
+    for (int link = LINKS - 1; link >= 0; link--) begin
+      if (cancel_request[link]) begin
+        cancel_grant = '0;
+        cancel_grant[link] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_valid <= 1'b0;
+    end else begin
+      cancel_valid <= (cancel_request != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (cancel_grant[link]) begin
+        cancel <= cancel_data[link];
+      end
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_unknown_eaxc <= '0;
+      ev_malformed <= '0;
+      ev_prb_written <= 1'b0;
+    end else begin
+      ev_unknown_eaxc <= 3'($countones(unknown));
+      ev_malformed <= 3'($countones(malformed));
+      ev_prb_written <= issue;
+    end
+  end
+
+endmodule

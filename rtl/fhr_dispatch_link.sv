@@ -1,0 +1,329 @@
+// Dispatcher link control
+
+module fhr_dispatch_link
+  import fhr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  cfg_t         cfg,
+  input  logic         link_run,
+
+  // U-plane FIFO
+  input  logic         up_valid,
+  input  uplane_word_t up_word,
+  output logic         up_ready,
+
+  // matcher
+  output logic         hdr_valid,
+  output match_req_t   hdr,
+  input  logic         hdr_accept,
+  output logic         link_kill,
+  input  logic         cmd_valid,
+  input  block_cmd_t   cmd,
+  output logic         cmd_pop,
+
+  // staged PRB toward the lanes
+  output logic         candidate,
+  output logic         due,
+  output logic         has_command,
+  output logic         issue_request,
+  input  logic         issue_grant,
+  output logic [3:0]   exponent,
+  output logic [3:0]   width,
+  output logic [127:0] word0,
+  output logic [127:0] word1,
+  output logic [127:0] word2,
+  output logic [7:0]   tile,
+  output logic [3:0]   slot,
+
+  // cancels
+  output logic         cancel_request,
+  output cancel_t      cancel_data,
+  input  logic         cancel_grant,
+
+  // events
+  output logic         ev_unknown_eaxc,
+  output logic         ev_malformed
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE   = 3'd0,
+    STATE_LOOKUP = 3'd1,
+    STATE_SKIP   = 3'd2,
+    STATE_ACTIVE = 3'd3,
+    STATE_KILL   = 3'd4,
+    STATE_CANCEL = 3'd5
+  } state_t;
+
+  state_t      state;
+  uplane_hdr_t header_in;
+  logic        head_data;
+  logic        head_drop;
+  logic        head_header;
+
+  assign header_in = uplane_hdr_t'(up_word.data);
+  assign head_data = up_valid && (up_word.kind == U_DATA);
+  assign head_drop = up_valid && (up_word.kind == U_DROP);
+  assign head_header = up_valid && (up_word.kind == U_HEADER);
+
+  // eAxC lookup on the FIFO head, result in the next cycle
+  logic       lookup_hit;
+  logic [5:0] lookup_index;
+  logic [1:0] lookup_carrier;
+
+  fhr_eaxc_lookup u_lookup (
+    .clk         (clk),
+    .map_valid   (cfg.eaxc_valid),
+    .map_carrier (cfg.eaxc_carrier),
+    .map_id      (cfg.eaxc_id),
+    .eaxc_id     (header_in.eaxc_id),
+    .hit         (lookup_hit),
+    .index       (lookup_index),
+    .carrier     (lookup_carrier)
+  );
+
+  // section registers
+  logic [3:0]  section_slot_tag;
+  logic [3:0]  section_symbol;
+  logic [11:0] section_id;
+  logic [9:0]  section_start;
+  logic [7:0]  section_prbs;
+  logic [3:0]  section_width;
+  logic [8:0]  carrier_prbs;
+  logic        range_bad;
+
+  assign carrier_prbs = cfg.carrier_prbs[lookup_carrier];
+  assign range_bad = (section_prbs == 8'd0)
+                     || ({1'b0, section_start} + {3'b000, section_prbs} > {2'b00, carrier_prbs});
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && head_header) begin
+      section_slot_tag <= header_in.slot_tag;
+      section_symbol <= header_in.symbol;
+      section_id <= header_in.section_id;
+      section_start <= header_in.start_prb;
+      section_prbs <= header_in.num_prb;
+      section_width <= header_in.width;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_LOOKUP) begin
+      hdr.eaxc <= lookup_index;
+      hdr.slot_tag <= section_slot_tag;
+      hdr.symbol <= section_symbol;
+      hdr.section_id <= section_id;
+      hdr.start_prb <= section_start;
+      hdr.num_prb <= section_prbs;
+      hdr.carrier_prbs <= carrier_prbs;
+    end
+  end
+
+  // gearbox
+  logic       gear_flush;
+  logic       take_ready;
+  logic       take;
+  logic       staged;
+  logic       staged_now;
+  logic       starved;
+  logic       consume;
+  logic [7:0] prbs_to_stage;
+  logic [7:0] prbs_left;
+  logic [3:0] prb_slot;
+  logic       accepted;
+  logic [1:0] wait_cycles;
+
+  assign gear_flush = (state != STATE_ACTIVE);
+  assign take = (state == STATE_ACTIVE) && head_data && take_ready;
+
+  fhr_dispatch_gearbox u_gearbox (
+    .clk          (clk),
+    .rst          (rst),
+    .flush        (gear_flush),
+    .width        (section_width),
+    .stage_enable (prbs_to_stage != 8'd0),
+    .take_ready   (take_ready),
+    .take         (take),
+    .take_data    (up_word.data),
+    .take_bytes   (up_word.bytes),
+    .staged       (staged),
+    .staged_now   (staged_now),
+    .starved      (starved),
+    .exponent     (exponent),
+    .word0        (word0),
+    .word1        (word1),
+    .word2        (word2),
+    .release_prb  (consume)
+  );
+
+  // command FIFO with a copy of its head, bypassed while empty
+  block_cmd_t ring [4];
+  logic [1:0] ring_head;
+  logic [2:0] command_count;
+  block_cmd_t head;
+  logic       command_present;
+  block_cmd_t command;
+  logic       keep;
+  logic       ready_prb;
+  logic       retire;
+  logic       done;
+  logic       pop;
+  logic       cancel_pop;
+
+  assign command_present = (command_count != 3'd0) || cmd_valid;
+  assign command = (command_count != 3'd0) ? head : cmd;
+  assign keep = command.keep[prb_slot];
+  assign ready_prb = (state == STATE_ACTIVE) && link_run && accepted && staged && command_present;
+  assign issue_request = ready_prb && keep;
+  assign consume = issue_grant || (ready_prb && !keep);
+  assign retire = consume && ((prb_slot == 4'd15) || (prbs_left == 8'd1));
+  assign done = consume && (prbs_left == 8'd1);
+  assign pop = retire || cancel_pop;
+
+  assign width = section_width;
+  assign tile = command.tile;
+  assign slot = prb_slot;
+  assign has_command = (command_count != 3'd0);
+
+  // Every arriving command is written, and one retired on arrival is popped in
+  // the same cycle, so that the write enable stays off the late retire path.
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      ring[ring_head + command_count[1:0]] <= cmd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_count == 3'd0) begin
+      head <= cmd;
+    end else if (pop) begin
+      head <= (command_count >= 3'd2) ? ring[ring_head + 2'd1] : cmd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_head <= '0;
+      command_count <= '0;
+    end else begin
+      ring_head <= ring_head + 2'(pop);
+      command_count <= command_count + 3'(cmd_valid) - 3'(pop);
+    end
+  end
+
+  // cut detection
+  logic cut;
+
+  assign cut = (state == STATE_ACTIVE) && starved && up_valid && !head_data;
+
+  // cancels of claimed PRBs never written
+  logic        cancel_first;
+  logic [15:0] cancel_slots;
+
+  assign cancel_slots = head.keep & (cancel_first ? (16'hFFFF << prb_slot) : 16'hFFFF);
+  assign cancel_request = (state == STATE_CANCEL) && (command_count != 3'd0) && (cancel_slots != 16'd0);
+  assign cancel_data.tile = head.tile;
+  assign cancel_data.slots = cancel_slots;
+  assign cancel_pop = (state == STATE_CANCEL) && (command_count != 3'd0)
+                      && ((cancel_slots == 16'd0) || cancel_grant);
+
+  // FIFO head
+  always_comb begin
+    up_ready = 1'b0;
+    case (state)
+      STATE_IDLE: up_ready = 1'b1;
+      STATE_SKIP: up_ready = head_data;
+      STATE_ACTIVE: up_ready = take || (cut && head_drop);
+      default: up_ready = 1'b0;
+    endcase
+  end
+
+  assign ev_malformed = (state == STATE_IDLE && head_drop) || (cut && head_drop)
+                        || (state == STATE_LOOKUP && lookup_hit && range_bad && link_run);
+  assign ev_unknown_eaxc = (state == STATE_LOOKUP) && !lookup_hit && link_run;
+  assign hdr_valid = (state == STATE_ACTIVE) && staged && !accepted && link_run;
+  assign link_kill = (state == STATE_KILL);
+  assign candidate = (state == STATE_ACTIVE) && link_run && accepted && staged;
+  assign due = (wait_cycles == 2'd3);
+
+  // count cycles from the accept; the first command is due in cycle 4
+  always_ff @(posedge clk) begin
+    if (rst || state != STATE_ACTIVE) begin
+      wait_cycles <= '0;
+    end else if (hdr_valid && hdr_accept) begin
+      wait_cycles <= 2'd1;
+    end else if (wait_cycles != 2'd0) begin
+      wait_cycles <= wait_cycles + 2'd1;
+    end
+  end
+
+  // section state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      accepted <= 1'b0;
+      prbs_to_stage <= '0;
+      prbs_left <= '0;
+      prb_slot <= '0;
+      cancel_first <= 1'b0;
+      cmd_pop <= 1'b0;
+    end else begin
+      cmd_pop <= retire || cancel_pop;
+      if (hdr_valid && hdr_accept) begin
+        accepted <= 1'b1;
+      end
+      if (staged_now) begin
+        prbs_to_stage <= prbs_to_stage - 1'b1;
+      end
+      if (consume) begin
+        prbs_left <= prbs_left - 1'b1;
+        prb_slot <= prb_slot + 1'b1;
+      end
+      if (cancel_pop) begin
+        cancel_first <= 1'b0;
+      end
+      case (state)
+        STATE_IDLE: begin
+          if (head_header) begin
+            state <= STATE_LOOKUP;
+          end
+        end
+        STATE_LOOKUP: begin
+          accepted <= 1'b0;
+          prbs_to_stage <= section_prbs;
+          prbs_left <= section_prbs;
+          prb_slot <= section_start[3:0];
+          if (!link_run) begin
+            state <= STATE_IDLE;
+          end else if (!lookup_hit || range_bad) begin
+            state <= STATE_SKIP;
+          end else begin
+            state <= STATE_ACTIVE;
+          end
+        end
+        STATE_SKIP: begin
+          if (!link_run || (up_valid && !head_data)) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_ACTIVE: begin
+          if (!link_run || cut) begin
+            state <= (accepted || (hdr_valid && hdr_accept)) ? STATE_KILL : STATE_IDLE;
+          end else if (done) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_KILL: begin
+          state <= STATE_CANCEL;
+          cancel_first <= 1'b1;
+        end
+        default: begin
+          if (command_count == 3'd0 || (command_count == 3'd1 && cancel_pop)) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
