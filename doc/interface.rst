@@ -533,15 +533,22 @@ condition.
      - 48 ns
    * - ``rst_l1_n``
      - The L1 FIFOs on both sides. Tiles that had started on a port but whose last beat had
-       not left are sent again from beat 0, with their tags.
+       not left at least 12 ns before the assertion are sent again from beat 0, with their
+       tags. A tile whose last beat left in those 12 ns can therefore reach L1 twice.
      - 16 ns
    * - ``rst_cfg_n``
      - The AXI4-Lite slave and the registers, which return to their reset values.
      - 32 ns
 
-While any reset that clears a link FIFO is asserted, and until both sides of it are running
-again, ``rxN_tready`` is low. The same holds for ``l1_P_tvalid`` and the L1 FIFOs, and for
-``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` and ``rst_cfg_n``. A transfer may start
+Assertion is synchronized in every domain, so the logic behind a port enters reset a few
+cycles of its clock after the reset pin falls. ``rxN_tready`` falls at most 5 ``clk_mac``
+cycles after ``rst_mac_n`` or ``rst_core_n`` falls, ``l1_P_tvalid`` at most 5 ``clk_l1``
+cycles after ``rst_l1_n`` or ``rst_core_n`` falls, and ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` at most 3 ``clk_cfg_out`` cycles after ``rst_cfg_n`` falls. A transfer made
+in those cycles belongs to the traffic that the reset discards: a link beat is dropped with
+the rest of its frame, an L1 tile is sent again, and an AXI4-Lite write may or may not take
+effect before the registers return to their reset values. The handshakes then stay low
+until both sides of every crossing behind the port are running again. A transfer may start
 in the first cycle in which the handshake is high again.
 
 Test modes

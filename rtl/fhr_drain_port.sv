@@ -71,7 +71,22 @@ module fhr_drain_port
   end
 
   assign can_take = run && send == tail && (tail - head) != 3'd4;
-  assign pop = tile_done && head != tail;
+
+  // A tag popped on the L1 side just after rst_l1_n fell may belong to a tile that the
+  // receiver lost in its own reset. Hold each free for 16 cycles, longer than the L1
+  // crossing takes to stop this side, and drop the held frees at the stop so that those
+  // tiles are sent again.
+  logic [15:0] done_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      done_delay <= '0;
+    end else begin
+      done_delay <= {done_delay[14:0], tile_done};
+    end
+  end
+
+  assign pop = done_delay[15] && head != tail;
   assign head_next = pop ? head + 3'd1 : head;
 
   always_ff @(posedge clk) begin

@@ -258,6 +258,13 @@ module fhr_l1_out
   always_ff @(posedge clk_l1) begin
     if (move) begin
       l1_tdata <= read_word[127:0];
+    end
+  end
+
+  always_ff @(posedge clk_l1) begin
+    if (l1_stop) begin
+      l1_tlast <= 1'b0;
+    end else if (move) begin
       l1_tlast <= read_word[128];
     end
   end

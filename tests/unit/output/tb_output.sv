@@ -176,7 +176,8 @@ module tb_output;
   drain_tile_t by_tag [int];
   bit          tile_out [192];
   int          tag_of_tile [192];
-  int          delivered [int];
+  realtime     delivered [int];
+  realtime     l1_reset_time = -1.0e9;
   int          next_tag = 0;
   int          queued = 0;
   int          freed = 0;
@@ -280,11 +281,13 @@ module tb_output;
         end
         beat_count[p] = (b == 47) ? 0 : b + 1;
         if (b == 47) begin
-          if (delivered.exists(tile_tag[p])) begin
+          // a tile whose last beat left within 12 ns before an L1 reset may come again
+          if (delivered.exists(tile_tag[p])
+              && !(l1_reset_time >= 0.0 && delivered[tile_tag[p]] >= l1_reset_time - 12000.0)) begin
             $display("FAIL tag %h delivered twice", tile_tag[p]);
             errors++;
           end
-          delivered[tile_tag[p]] = 1;
+          delivered[tile_tag[p]] = $realtime;
         end
       end
     end
@@ -313,6 +316,7 @@ module tb_output;
   task automatic l1_reset();
     @(posedge clk_l1);
     #1 rst_l1 = 1'b1;
+    l1_reset_time = $realtime;
     @(posedge clk_l1);
     #1 run_l1 = 1'b0;
     // a started tile is dropped by the sink and comes again from beat 0
