@@ -309,8 +309,11 @@ Tile lifecycle
 ~~~~~~~~~~~~~~
 
 A tile is open while it takes PRBs. It closes when every PRB that it needs is present
-(complete), or when ``TILE_AGE`` symbol strobes have passed since its allocation (expired).
-Once every PRB taken before the close is written, the tile is queued for an L1 port. A tile
+(complete), or when ``TILE_AGE`` symbol strobes have passed since its allocation (expired). A
+strobe in the cycle of the allocation counts. The tile table is swept one tile a core cycle,
+so an expired tile closes at most 200 core cycles after the strobe that ends its age. Once
+every PRB taken before the close is written, the tile is queued for an L1 port, at most 600
+core cycles after it closed, and ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts it then. A tile
 leaves whole, as 48 beats, on one port. Which port takes a tile, and the order of tiles, are
 free, but the beats of one tile are never interleaved with another's on a port.
 
@@ -324,7 +327,7 @@ These PRBs are dropped and counted, and their data never reaches L1:
    * - A PRB whose slot in its open tile is already present
      - ``DUPLICATE_PRB``
    * - A PRB whose tile has closed but has not left yet, or whose key is among the last 32
-       tiles to leave and left fewer than ``TILE_AGE`` symbol strobes ago
+       tiles to be queued and was queued fewer than ``TILE_AGE`` symbol strobes ago
      - ``LATE_PRB``
    * - A PRB that needs a new tile when all 192 are in use
      - ``TILE_OVERFLOW``

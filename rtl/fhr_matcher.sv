@@ -39,7 +39,8 @@ module fhr_matcher
 
   localparam int KEY_BITS = 19;
   localparam int CREDITS = 4;
-  localparam int DRAIN_SLOTS = 8;
+  localparam int CANCEL_DEPTH = 4;
+  localparam int COMMANDS = 4;
 
   // tile key, in the bit order of the tile tag
   typedef struct packed {
@@ -64,8 +65,17 @@ module fhr_matcher
     logic        first;
   } walk_t;
 
-  // block request in stages 1 to 3
+  // Cancels and tile departures borrow a pipeline slot to use its read and write ports.
+  typedef enum logic [1:0] {
+    OP_BLOCK  = 2'd0,
+    OP_CANCEL = 2'd1,
+    OP_LEAVE  = 2'd2
+  } op_t;
+
+  // request in stages 1 to 3
   typedef struct packed {
+    op_t         op;
+    logic [7:0]  tile;
     logic [1:0]  link;
     logic        first;
     tile_key_t   key;
@@ -79,12 +89,11 @@ module fhr_matcher
     DROP_OVERFLOW  = 2'd2
   } drop_t;
 
-  // block outcome in stage 4
+  // block outcome and slot write in stage 4
   typedef struct packed {
     logic [1:0]  link;
     logic        first;
     logic        found;
-    tile_key_t   key;
     logic [7:0]  tile;
     logic        allocate;
     logic [15:0] keep;
@@ -131,7 +140,6 @@ module fhr_matcher
     slot_count = 5'(halves[0]) + 5'(halves[1]);
   endfunction
 
-
   function automatic logic [LINKS-1:0] lowest_link(input logic [LINKS-1:0] request);
     lowest_link = '0;
     for (int link = LINKS - 1; link >= 0; link--) begin
@@ -159,26 +167,59 @@ module fhr_matcher
   logic [TILES-1:0]               tile_free;
   logic [TILES-1:0]               tile_open;
   logic [TILES-1:0]               tile_closing;
-  logic [TILES-1:0]               tile_queued;
-  logic [TILES-1:0]               tile_idle;
+  logic [TILES-1:0]               tile_settling;
   logic [TILES-1:0]               tile_expired;
   logic [TILES-1:0][KEY_BITS-1:0] tile_key;
+  logic [TILES-1:0][5:0]          tile_stamp;
   logic [TILES-1:0][15:0]         tile_present;
+  logic [TILES-1:0]               write_select;
+  logic [TILES-1:0]               allocate_select;
 
-  // An age at the limit expires at the next strobe, so the limit is one below the tile age
-  // (0 acts as 1).
+  // symbol count and tile age
   logic       strobe;
-  logic [5:0] age_limit;
+  logic [5:0] symbol_count;
+  logic [5:0] age;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       strobe <= 1'b0;
-      age_limit <= '0;
+      symbol_count <= '0;
+      age <= 6'd1;
     end else begin
       strobe <= sym_strobe;
-      age_limit <= (tile_age == '0) ? 6'd0 : tile_age - 6'd1;
+      symbol_count <= symbol_count + 6'(strobe);
+      age <= (tile_age == '0) ? 6'd1 : tile_age;
     end
   end
+
+  // hold cancels until they get a pipeline slot
+
+  logic [CANCEL_DEPTH-1:0][23:0] cancel_queue;
+  logic [2:0]                    cancel_count;
+  cancel_t                       cancel_head;
+  logic                          cancel_take;
+
+  assign cancel_head = cancel_queue[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_count <= '0;
+    end else begin
+      cancel_count <= cancel_count + 3'(cancel_valid) - 3'(cancel_take);
+    end
+    for (int entry = 0; entry < CANCEL_DEPTH; entry++) begin
+      if (cancel_take) begin
+        if (cancel_valid && 3'(entry) == cancel_count - 3'd1) begin
+          cancel_queue[entry] <= cancel;
+        end else if (entry < CANCEL_DEPTH - 1) begin
+          cancel_queue[entry] <= cancel_queue[entry+1];
+        end
+      end else if (cancel_valid && 3'(entry) == cancel_count) begin
+        cancel_queue[entry] <= cancel;
+      end
+    end
+  end
+
 
   // accept headers and walk their blocks
 
@@ -205,9 +246,13 @@ module fhr_matcher
   request_t                  other_request;
   logic [LINKS-1:0]          issue_upper;
   logic                      issue;
+  logic                      op_issue;
+  logic                      leave_pending;
+  logic [7:0]                leave_tile;
   walk_t                     issue_walk;
   request_t                  walk_request [LINKS];
   request_t                  issue_request;
+  request_t                  op_request;
   logic [LINKS-1:0][1:0]     killed;
 
   // stage registers
@@ -218,8 +263,8 @@ module fhr_matcher
   logic                      s3_valid;
   request_t                  s3;
   logic                      s4_valid;
+  logic                      s4_write;
   outcome_t                  s4;
-  logic [15:0]               s4_keep_count;
 
   assign hdr_accept = fresh;
 
@@ -250,22 +295,28 @@ module fhr_matcher
   end
 
   // Accept is registered, so the header sampled at the edge stays offered in the accept cycle;
-  // a header withdrawn in that cycle is dropped.
+  // a header withdrawn in that cycle is dropped. No header is accepted while cancels wait, so
+  // that they find free slots.
   assign withdrawn = fresh & ~hdr_valid;
-  assign accept_ready = hdr_valid & ~fresh & ~walk_valid & credit_ok;
+  assign accept_ready = hdr_valid & ~fresh & ~walk_valid & credit_ok
+                      & {LINKS{cancel_count == '0}};
   assign accept_grant = round_robin(accept_ready, accept_upper) & ~link_kill;
 
-  // One block request a cycle, a newly accepted header first; it always has a walk and a
-  // credit. Kills and withdrawals stay out of this arbiter for timing, so a request issued in
-  // such a cycle is dropped from stage 1 next.
+  // One request a cycle: a newly accepted header first, then a cancel or a departing tile,
+  // then the other walks. Kills and withdrawals stay out of this arbiter for timing, so a
+  // request issued in such a cycle is dropped from stage 1 next.
+  assign op_issue = !(|fresh) && (cancel_count != '0 || leave_pending);
+  assign cancel_take = op_issue && cancel_count != '0;
   assign issue_ready = walk_valid & credit_ok;
   assign issue_other = round_robin(issue_ready, issue_upper);
-  assign issue_grant = (|fresh) ? fresh : issue_other;
+  assign issue_grant = (|fresh) ? fresh : (op_issue ? '0 : issue_other);
   assign issue = |issue_grant;
 
   // key, slots and needed slots of every link's next block, ahead of the grant
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
+      walk_request[link].op = OP_BLOCK;
+      walk_request[link].tile = '0;
       walk_request[link].link = 2'(link);
       walk_request[link].first = walk[link].first;
       walk_request[link].key.slot_tag = walk[link].slot_tag;
@@ -276,6 +327,18 @@ module fhr_matcher
                                             walk_done[link] ? walk[link].final_slot : 4'd15);
       walk_request[link].last_slot = (walk[link].carrier_last[8:4] > walk[link].block)
                                    ? 4'd15 : walk[link].carrier_last[3:0];
+    end
+  end
+
+  always_comb begin
+    op_request = '0;
+    if (cancel_count != '0) begin
+      op_request.op = OP_CANCEL;
+      op_request.tile = cancel_head.tile;
+      op_request.slots = cancel_head.slots;
+    end else begin
+      op_request.op = OP_LEAVE;
+      op_request.tile = leave_tile;
     end
   end
 
@@ -296,15 +359,16 @@ module fhr_matcher
       end
     end
     issue_walk = (|fresh) ? fresh_walk : other_walk;
-    issue_request = (|fresh) ? fresh_request : other_request;
+    issue_request = (|fresh) ? fresh_request : (op_issue ? op_request : other_request);
   end
 
   // requests dropped by a kill give their credit back
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      killed[link] = 2'(s1_valid && s1.link == 2'(link) && (link_kill[link] || dropped_issue[link]))
-                   + 2'(s2_valid && s2.link == 2'(link) && link_kill[link])
-                   + 2'(s3_valid && s3.link == 2'(link) && link_kill[link]);
+      killed[link] = 2'(s1_valid && s1.op == OP_BLOCK && s1.link == 2'(link)
+                        && (link_kill[link] || dropped_issue[link]))
+                   + 2'(s2_valid && s2.op == OP_BLOCK && s2.link == 2'(link) && link_kill[link])
+                   + 2'(s3_valid && s3.op == OP_BLOCK && s3.link == 2'(link) && link_kill[link]);
     end
   end
 
@@ -353,11 +417,11 @@ module fhr_matcher
     end
   end
 
-  // look up the section, compare tile and freed keys
+  // look up the section, compare tile and left keys
 
   logic             freed_hit;
   logic [TILES-1:0] compare_hit;
-  logic [2:0]       same_key;
+  logic [1:0]       same_key;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,7 +430,7 @@ module fhr_matcher
       lk_valid <= 1'b0;
       lk_key <= '0;
     end else begin
-      s1_valid <= issue;
+      s1_valid <= issue || op_issue;
       s1 <= issue_request;
       lk_valid <= issue && issue_walk.first;
       lk_key.eaxc <= issue_walk.eaxc;
@@ -378,63 +442,61 @@ module fhr_matcher
     end
   end
 
+  // A tile allocated in stage 4 is still free in the table but must be found.
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      compare_hit[tile] = !tile_free[tile] && tile_key[tile] == s1.key;
+      compare_hit[tile] = (!tile_free[tile] || allocate_select[tile]) && tile_key[tile] == s1.key;
     end
   end
 
-  // keys of the requests one, two and three ahead
-  assign same_key[0] = s2.key == s1.key;
-  assign same_key[1] = s3.key == s1.key;
-  assign same_key[2] = s4.key == s1.key;
+  // keys of the block requests one and two ahead
+  assign same_key[0] = s2.op == OP_BLOCK && s2.key == s1.key;
+  assign same_key[1] = s3.op == OP_BLOCK && s3.key == s1.key;
 
-  // forward allocations of the requests two and three ahead
+  // forward the allocation of the request two ahead
 
-  logic [TILES-1:0] s2_hit;
+  logic             s2_any;
+  logic [7:0]       s2_index;
   logic             s2_freed;
-  logic [2:0]       s2_same;
+  logic [1:0]       s2_same;
   logic             same_ahead;
   logic             forward_s4;
-  logic             forward_s5;
-  logic             s5_valid;
-  logic [7:0]       s5_tile;
-  logic             s5_allocate;
-  logic [4:0]       s5_count;
-  logic             s6_valid;
-  logic [7:0]       s6_tile;
-  logic [5:0]       s6_words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid && !link_kill[s1.link] && !dropped_issue[s1.link];
+      s2_valid <= s1_valid
+               && (s1.op != OP_BLOCK || !(link_kill[s1.link] || dropped_issue[s1.link]));
     end
     s2 <= s1;
-    s2_hit <= compare_hit;
+    s2_any <= |compare_hit;
+    s2_index <= tile_index(compare_hit);
     s2_freed <= freed_hit;
     s2_same <= same_key;
   end
 
   assign same_ahead = s2_same[0] && s3_valid;
   assign forward_s4 = s2_same[1] && s4_valid && s4.allocate;
-  assign forward_s5 = s2_same[2] && s5_valid && s5_allocate;
 
   // take the hit or allocate, claim the slots
 
-  logic [TILES-1:0] s3_select;
   logic [7:0]       s3_index;
   logic             s3_hit;
   logic             s3_freed;
   logic             s3_same;
+  logic             s3_block;
+  logic             s3_cancel;
+  logic             s3_leave;
   logic [LINKS-1:0] lookup_found;
+  logic [7:0]       read_index;
+  logic [TILES-1:0] read_select;
   logic [15:0]      table_present;
   logic             table_open;
+  logic [KEY_BITS-1:0] table_key;
+  logic             table_expired;
   logic             pending_new;
-  logic [15:0]      pending_slots;
   logic             hit;
-  logic             hit_open;
   logic [15:0]      hit_present;
   logic             covered;
   logic             found;
@@ -448,47 +510,47 @@ module fhr_matcher
   logic             consume_free;
   logic             free_found;
   logic [7:0]       free_index;
+  logic             claim_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid && !link_kill[s2.link];
+      s3_valid <= s2_valid && (s2.op != OP_BLOCK || !link_kill[s2.link]);
     end
     s3 <= s2;
     s3_same <= same_ahead;
     s3_freed <= s2_freed;
-    s3_hit <= forward_s4 || forward_s5 || (|s2_hit);
-    if (forward_s4) begin
-      s3_select <= tile_select(1'b1, s4.tile);
-      s3_index <= s4.tile;
-    end else if (forward_s5) begin
-      s3_select <= tile_select(1'b1, s5_tile);
-      s3_index <= s5_tile;
-    end else begin
-      s3_select <= s2_hit;
-      s3_index <= tile_index(s2_hit);
-    end
+    s3_hit <= forward_s4 || s2_any;
+    s3_index <= forward_s4 ? s4.tile : s2_index;
   end
 
-  // re-read state and slots of the hit tile
+  assign s3_block = s3_valid && s3.op == OP_BLOCK;
+  assign s3_cancel = s3_valid && s3.op == OP_CANCEL;
+  assign s3_leave = s3_valid && s3.op == OP_LEAVE;
+
+  // The request just ahead may have allocated the tile for this key, which the compare did
+  // not see and the table does not show yet.
+  assign pending_new = s3_same && s4_valid && s4.allocate;
+  assign read_index = (s3.op != OP_BLOCK) ? s3.tile : (pending_new ? s4.tile : s3_index);
+  assign read_select = tile_select(1'b1, read_index);
+
+  // read the tile, with the slot write of the request just ahead
   always_comb begin
     table_present = '0;
+    table_key = '0;
     for (int tile = 0; tile < TILES; tile++) begin
-      if (s3_select[tile]) begin
+      if (read_select[tile]) begin
         table_present = table_present | tile_present[tile];
+        table_key = table_key | tile_key[tile];
       end
     end
-    table_open = |(s3_select & tile_open);
+    table_open = |(read_select & tile_open);
+    table_expired = |(read_select & tile_expired);
   end
 
-  // The request just ahead may have allocated the tile for this key, or claimed slots of the
-  // hit tile, neither of which the table shows yet.
-  assign pending_new = s3_same && s4_valid && s4.allocate;
-  assign pending_slots = (s4_valid && s4.tile == s3_index) ? s4.keep : 16'd0;
+  assign hit_present = (s4_write && s4.tile == read_index) ? s4.present : table_present;
   assign hit = pending_new || s3_hit;
-  assign hit_open = pending_new || table_open;
-  assign hit_present = pending_new ? s4.keep : (table_present | pending_slots);
   assign covered = &(hit_present | ~slot_range(4'd0, s3.last_slot));
 
   assign found = s3.first ? lk_hit : lookup_found[s3.link];
@@ -501,9 +563,9 @@ module fhr_matcher
     allocating = 1'b0;
     keep = '0;
     dropped = '0;
-    claim_tile = pending_new ? s4.tile : s3_index;
+    claim_tile = read_index;
     if (hit) begin
-      if (!hit_open || covered) begin
+      if (!(pending_new || table_open) || covered) begin
         late = 1'b1;
         dropped = s3.slots;
       end else begin
@@ -523,121 +585,83 @@ module fhr_matcher
     end
   end
 
-  assign consume_free = s3_valid && !kill && found && allocating;
+  assign consume_free = s3_block && !kill && found && allocating;
+
+  // slot write and allocation of the request in stage 4
+  assign write_select = tile_select(s4_write, s4.tile);
+  assign allocate_select = s4.allocate ? write_select : '0;
+  assign claim_write = s3_block && !kill && found && keep != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
+      s4_write <= 1'b0;
       s4 <= '0;
-      s4_keep_count <= '0;
       lookup_found <= '0;
     end else begin
-      s4_valid <= s3_valid && !kill;
+      s4_valid <= s3_block && !kill;
+      s4_write <= claim_write || s3_cancel;
       s4.link <= s3.link;
       s4.first <= s3.first;
       s4.found <= found;
-      s4.key <= s3.key;
-      s4.tile <= claim_tile;
+      s4.tile <= s3_block ? claim_tile : s3.tile;
       s4.allocate <= consume_free;
       s4.keep <= keep & {16{found}};
-      s4_keep_count <= keep & {16{found}};
-      s4.present <= hit ? hit_present : 16'd0;
+      if (s3_cancel) begin
+        s4.present <= hit_present & ~s3.slots;
+      end else if (allocating) begin
+        s4.present <= keep;
+      end else begin
+        s4.present <= hit_present | keep;
+      end
       s4.last_slot <= s3.last_slot;
       s4.dropped <= dropped & {16{found}};
       s4.reason <= late ? DROP_LATE : (overflow ? DROP_OVERFLOW : DROP_DUPLICATE);
-      if (s3_valid && s3.first) begin
+      if (s3_block && s3.first) begin
         lookup_found[s3.link] <= lk_hit;
       end
     end
   end
 
-  // keep the next free tile ready
+  // keep a free tile ready; its key and stamp are written ahead
 
-  logic [TILES-1:0] claim_select;
-  logic [TILES-1:0] free_avail;
-  logic [TILES-1:0] s4_allocated;
-  logic             lowest_found;
-  logic [7:0]       lowest_index;
-  logic             second_found;
-  logic [7:0]       second_index;
-  logic             lowest_taken;
-  logic [2:0]       unused_found;
-  logic [2:0][7:0]  unused_index;
+  logic [TILES-1:0] reserve_select;
+  logic             next_found;
+  logic [7:0]       next_index;
 
-  assign claim_select = tile_select(s4_valid, s4.tile);
-  assign free_avail = tile_free & ~(s4.allocate ? s4_allocated : '0);
+  assign reserve_select = tile_select(free_found, free_index);
 
   fhr_matcher_first #(
     .WIDTH(TILES),
+    .GROUP_BITS(4),
     .INDEX_BITS(8)
   ) u_free_first (
-    .request      (free_avail),
-    .found        (lowest_found),
-    .index        (lowest_index),
-    .found_second (second_found),
-    .index_second (second_index)
+    .request (tile_free & ~reserve_select & ~allocate_select),
+    .found   (next_found),
+    .index   (next_index)
   );
-
-  // The tile being allocated is still free in the table, and it is either the lowest free tile
-  // or, after a lower one was freed, above it.
-  assign lowest_taken = lowest_index == free_index;
-
-  // decode the allocated tile a cycle early, off the finder's path
-  always_ff @(posedge clk) begin
-    s4_allocated <= tile_select(1'b1, free_index);
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_found <= 1'b0;
       free_index <= '0;
-    end else if (consume_free && lowest_taken) begin
-      free_found <= second_found;
-      free_index <= second_index;
-    end else begin
-      free_found <= lowest_found;
-      free_index <= lowest_index;
+    end else if (!free_found || consume_free) begin
+      free_found <= next_found;
+      free_index <= next_index;
     end
   end
 
-  // issue the command, update the table, count drops
+  // issue the command, write the slots, count drops
 
-  logic                      c1_valid;
-  cancel_t                   c1;
-  logic                      c2_valid;
-  cancel_t                   c2;
-  logic                      c3_valid;
-  logic [7:0]                c3_tile;
-  logic [4:0]                c3_count;
-  logic                      c4_valid;
-  logic [7:0]                c4_tile;
-  logic [5:0]                c4_words;
-  logic [15:0]               present_after;
-  logic                      complete;
-  logic                      claimed;
-  logic [4:0]                drop_count;
-  logic [L1_PORTS-1:0]       release_ok;
+  logic             complete;
+  logic [4:0]       drop_count;
 
   assign cmd_valid = s4_valid;
   assign cmd_link = s4.link;
   assign cmd.tile = s4.tile;
   assign cmd.keep = s4.keep;
 
-  // Slots of the tile read in stage 3 may since have been cancelled, and a cancelled slot
-  // must not count toward completion.
-  always_comb begin
-    present_after = s4.present;
-    if (c2_valid && c2.tile == s4.tile) begin
-      present_after = present_after & ~c2.slots;
-    end
-    if (c1_valid && c1.tile == s4.tile) begin
-      present_after = present_after & ~c1.slots;
-    end
-    present_after = present_after | s4.keep;
-  end
-
-  assign claimed = s4_valid && s4.keep != '0;
-  assign complete = claimed && &(present_after | ~slot_range(4'd0, s4.last_slot));
+  assign complete = s4_valid && s4.keep != '0 && &(s4.present | ~slot_range(4'd0, s4.last_slot));
   assign drop_count = slot_count(s4.dropped);
 
   always_ff @(posedge clk) begin
@@ -646,338 +670,181 @@ module fhr_matcher
       ev_duplicate_prb <= '0;
       ev_late_prb <= '0;
       ev_tile_overflow <= '0;
-      s5_valid <= 1'b0;
-      s5_allocate <= 1'b0;
-      s5_count <= '0;
-      tiles_in_use <= '0;
     end else begin
       ev_unknown_section <= s4_valid && s4.first && !s4.found;
       ev_duplicate_prb <= (s4_valid && s4.reason == DROP_DUPLICATE) ? drop_count : 5'd0;
       ev_late_prb <= (s4_valid && s4.reason == DROP_LATE) ? drop_count : 5'd0;
       ev_tile_overflow <= (s4_valid && s4.reason == DROP_OVERFLOW) ? drop_count : 5'd0;
-      s5_valid <= s4_valid;
-      s5_allocate <= s4_valid && s4.allocate;
-      s5_count <= slot_count(s4_keep_count);
-      tiles_in_use <= tiles_in_use + 8'(s4_valid && s4.allocate)
-                    - 8'(freed_valid[0]) - 8'(freed_valid[1]);
     end
-    s5_tile <= s4.tile;
   end
 
-  // The claim's words reach the count three cycles after the claim, well before any write of
-  // the block can be acked, and the queue guard covers the cycles in between.
+  // commands with claims that the dispatcher has not retired
 
-  logic [TILES-1:0] count_select;
-  logic [TILES-1:0] add_select;
+  logic [LINKS-1:0][COMMANDS-1:0][7:0] command_tile;
+  logic [LINKS-1:0][COMMANDS-1:0]      command_live;
+  logic [LINKS-1:0][1:0]               command_head;
+  logic [LINKS-1:0][2:0]               command_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s6_valid <= 1'b0;
-      s6_words <= '0;
+      command_live <= '0;
+      command_head <= '0;
+      command_count <= '0;
     end else begin
-      s6_valid <= s5_valid;
-      s6_words <= {s5_count, 1'b0} + 6'(s5_count);
-    end
-    s6_tile <= s5_tile;
-  end
-
-  assign count_select = tile_select(s5_valid, s5_tile);
-  assign add_select = tile_select(s6_valid, s6_tile);
-
-  // apply cancels, slots first and words later
-
-  logic [TILES-1:0] cancel_select;
-  logic [TILES-1:0] remove_select;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c1_valid <= 1'b0;
-      c2_valid <= 1'b0;
-      c3_valid <= 1'b0;
-      c4_valid <= 1'b0;
-    end else begin
-      c1_valid <= cancel_valid;
-      c2_valid <= c1_valid;
-      c3_valid <= c2_valid;
-      c4_valid <= c3_valid;
-    end
-    c1 <= cancel;
-    c2 <= c1;
-    c3_tile <= c2.tile;
-    c3_count <= slot_count(c2.slots);
-    c4_tile <= c3_tile;
-    c4_words <= {c3_count, 1'b0} + 6'(c3_count);
-  end
-
-  assign cancel_select = tile_select(c1_valid, c1.tile);
-  assign remove_select = tile_select(c4_valid, c4_tile);
-
-  // count write acks per tile
-
-  logic [GROUPS-1:0]            ack_valid_r;
-  logic [GROUPS-1:0][7:0]       ack_tile_r;
-  logic [GROUPS-1:0][TILES-1:0] ack_select;
-  logic [TILES-1:0][3:0]        ack_sum;
-  logic [TILES-1:0][3:0]        ack_count;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_valid_r <= '0;
-      ack_count <= '0;
-    end else begin
-      ack_valid_r <= ack_valid;
-      ack_count <= ack_sum;
-    end
-    ack_tile_r <= ack_tile;
-  end
-
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      ack_select[group] = tile_select(ack_valid_r[group], ack_tile_r[group]);
-    end
-    for (int tile = 0; tile < TILES; tile++) begin
-      ack_sum[tile] = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        ack_sum[tile] = ack_sum[tile] + 4'(ack_select[group][tile]);
+      for (int link = 0; link < LINKS; link++) begin
+        if (cmd_pop[link]) begin
+          command_live[link][command_head[link]] <= 1'b0;
+          command_head[link] <= command_head[link] + 2'd1;
+        end
+        if (s4_valid && s4.link == 2'(link)) begin
+          command_live[link][command_head[link] + command_count[link][1:0]] <= s4.keep != '0;
+        end
+        command_count[link] <= command_count[link] + 3'(s4_valid && s4.link == 2'(link))
+                             - 3'(cmd_pop[link]);
       end
     end
   end
 
-  // queue one idle closing tile a cycle
 
-  logic [TILES-1:0] queue_ready;
-  logic [TILES-1:0] queue_select;
-  logic             queue_valid;
-  logic [7:0]       queue_index;
-  logic             queue_found;
-  logic [7:0]       queue_next;
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (s4_valid && s4.link == 2'(link)) begin
+        command_tile[link][command_head[link] + command_count[link][1:0]] <= s4.tile;
+      end
+    end
+  end
 
-  assign queue_select = tile_select(queue_valid, queue_index);
+  // visit one tile a cycle: expire, settle and queue
 
-  // A claim in stages 4 to 6 has not reached the words in flight yet.
-  assign queue_ready = tile_closing & tile_idle & ~queue_select
-                     & ~(claimed ? claim_select : '0)
-                     & ~((s5_count != '0) ? count_select : '0)
-                     & ~((s6_words != '0) ? add_select : '0);
+  logic [TILES-1:0] scan_select;
+  logic [TILES-1:0] scan_previous;
+  logic [7:0]       scan_index;
+  logic             scan_open;
+  logic             scan_closing;
+  logic             scan_settling;
+  logic [5:0]       scan_stamp;
+  logic             scan_claimed;
+  logic             scan_expire;
+  logic             scan_settle;
+  logic             leave_busy;
+  logic             leave_done;
 
-  fhr_matcher_first #(
-    .WIDTH(TILES),
-    .INDEX_BITS(8)
-  ) u_queue_first (
-    .request      (queue_ready),
-    .found        (queue_found),
-    .index        (queue_next),
-    .found_second (unused_found[0]),
-    .index_second (unused_index[0])
-  );
+  always_comb begin
+    scan_stamp = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (scan_select[tile]) begin
+        scan_stamp = scan_stamp | tile_stamp[tile];
+      end
+      scan_previous[tile] = scan_select[(tile + 1) % TILES];
+    end
+    scan_open = |(scan_select & tile_open);
+    scan_closing = |(scan_select & tile_closing);
+    scan_settling = |(scan_select & tile_settling);
+  end
+
+  // A claim in stage 4 reaches the command list at the end of the cycle.
+  always_comb begin
+    scan_claimed = s4_valid && s4.keep != '0 && s4.tile == scan_index;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int entry = 0; entry < COMMANDS; entry++) begin
+        scan_claimed = scan_claimed
+                     || (command_live[link][entry] && command_tile[link][entry] == scan_index);
+      end
+    end
+  end
+
+  // A closing tile settles once no command holds claims on it, and it is queued at the next
+  // visit, a whole round later. That round bounds the time from the last retirement to the
+  // last write of the tile.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_select <= TILES'(1);
+      scan_index <= '0;
+      scan_expire <= 1'b0;
+      scan_settle <= 1'b0;
+      leave_pending <= 1'b0;
+      leave_tile <= '0;
+      leave_busy <= 1'b0;
+    end else begin
+      scan_select <= {scan_select[TILES-2:0], scan_select[TILES-1]};
+      scan_index <= (scan_index == 8'(TILES - 1)) ? 8'd0 : scan_index + 8'd1;
+      scan_expire <= scan_open && (symbol_count - scan_stamp) >= age;
+      scan_settle <= scan_closing && !scan_claimed;
+      if (scan_settling && !leave_busy && !q_valid) begin
+        leave_pending <= 1'b1;
+        leave_tile <= scan_index;
+        leave_busy <= 1'b1;
+      end else begin
+        if (op_issue && cancel_count == '0) begin
+          leave_pending <= 1'b0;
+        end
+        if (s3_leave) begin
+          leave_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // offer the departing tile to the drain
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid <= 1'b0;
-      queue_index <= '0;
+      q_valid <= 1'b0;
+      q_tile <= '0;
+      leave_done <= 1'b0;
       ev_tile_complete <= 1'b0;
       ev_tile_expired <= 1'b0;
     end else begin
-      queue_valid <= queue_found;
-      queue_index <= queue_next;
-      ev_tile_complete <= queue_valid && !(|(queue_select & tile_expired));
-      ev_tile_expired <= queue_valid && (|(queue_select & tile_expired));
-    end
-  end
-
-  // offer queued tiles to the drain
-
-  logic [TILES-1:0] pick_select;
-  logic [TILES-1:0] offer_select;
-  logic [TILES-1:0] offer_upper;
-  logic             pick_valid;
-  logic [7:0]       pick_index;
-  logic [3:0]       offer_group;
-  logic             upper_found;
-  logic [7:0]       upper_index;
-  logic             lower_found;
-  logic [7:0]       lower_index;
-  logic             offer_load;
-  logic             offer_room;
-  logic [3:0]       drain_free_count;
-  logic [18:0]      pick_key;
-  logic             pick_expired;
-  logic [15:0]      pick_present;
-
-  assign pick_select = tile_select(1'b1, pick_index);
-  assign offer_select = tile_select(q_valid, q_tile.tile);
-  assign offer_load = (!q_valid || q_ready) && offer_room;
-  assign offer_room = drain_free_count > 4'(q_valid);
-
-  // Priority rotates over groups of 16 tiles, which keeps the pointer compare small.
-  always_comb begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      offer_upper[tile] = 4'(tile / 16) > offer_group;
-    end
-  end
-
-  fhr_matcher_first #(
-    .WIDTH(TILES),
-    .INDEX_BITS(8)
-  ) u_offer_upper (
-    .request      (tile_queued & offer_upper),
-    .found        (upper_found),
-    .index        (upper_index),
-    .found_second (unused_found[1]),
-    .index_second (unused_index[1])
-  );
-
-  fhr_matcher_first #(
-    .WIDTH(TILES),
-    .INDEX_BITS(8)
-  ) u_offer_lower (
-    .request      (tile_queued),
-    .found        (lower_found),
-    .index        (lower_index),
-    .found_second (unused_found[2]),
-    .index_second (unused_index[2])
-  );
-
-  always_comb begin
-    pick_key = '0;
-    pick_present = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (pick_select[tile]) begin
-        pick_key = pick_key | tile_key[tile];
-        pick_present = pick_present | tile_present[tile];
-      end
-    end
-    pick_expired = |(pick_select & tile_expired);
-  end
-
-  // The picked tile leaves the queued state at the end of the next cycle, so no pick is made
-  // while one is held.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pick_valid <= 1'b0;
-      pick_index <= '0;
-      offer_group <= '0;
-      q_valid <= 1'b0;
-      q_tile <= '0;
-    end else begin
-      if (offer_load) begin
-        q_valid <= pick_valid;
-        q_tile.tile <= pick_index;
-        q_tile.tag <= {pick_expired, pick_key};
-        q_tile.present <= pick_present;
+      if (s3_leave) begin
+        q_valid <= 1'b1;
+        q_tile.tile <= s3.tile;
+        q_tile.tag <= {table_expired, table_key};
+        q_tile.present <= hit_present;
       end else if (q_ready) begin
         q_valid <= 1'b0;
       end
-      if (!pick_valid) begin
-        pick_valid <= upper_found || lower_found;
-        pick_index <= upper_found ? upper_index : lower_index;
-        if (upper_found || lower_found) begin
-          offer_group <= upper_found ? upper_index[7:4] : lower_index[7:4];
-        end
-      end else if (offer_load) begin
-        pick_valid <= 1'b0;
-      end
+      leave_done <= s3_leave;
+      ev_tile_complete <= s3_leave && !table_expired;
+      ev_tile_expired <= s3_leave && table_expired;
     end
   end
 
-  // hold the keys of drained tiles until their free
+  // free tiles that the drain has sent
 
-  logic [DRAIN_SLOTS-1:0]                    drain_used;
-  logic [DRAIN_SLOTS-1:0][7:0]               drain_tile;
-  logic [DRAIN_SLOTS-1:0][KEY_BITS-1:0]      drain_key;
-  logic [DRAIN_SLOTS-1:0]                    drain_take;
-  logic [L1_PORTS-1:0][DRAIN_SLOTS-1:0]      drain_match;
-  logic [L1_PORTS-1:0]                       release_valid;
-  logic [L1_PORTS-1:0][7:0]                  release_tile;
-  logic [L1_PORTS-1:0][KEY_BITS-1:0]         release_key;
-  logic [L1_PORTS-1:0]                       freed_valid;
-  logic [L1_PORTS-1:0][7:0]                  freed_tile;
-  logic [L1_PORTS-1:0][KEY_BITS-1:0]         freed_key;
-  logic [L1_PORTS-1:0][TILES-1:0]            freed_select;
-
-  // store a taken tile's key in the first unused slot
-  always_comb begin
-    drain_take = '0;
-    for (int slot = DRAIN_SLOTS - 1; slot >= 0; slot--) begin
-      if (!drain_used[slot]) begin
-        drain_take = '0;
-        drain_take[slot] = q_valid && q_ready;
-      end
-    end
-    drain_free_count = '0;
-    for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
-      drain_free_count = drain_free_count + 4'(!drain_used[slot]);
-    end
-  end
+  logic [L1_PORTS-1:0]            release_valid;
+  logic [L1_PORTS-1:0][7:0]       release_tile;
+  logic [L1_PORTS-1:0][TILES-1:0] release_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       release_valid <= '0;
+      tiles_in_use <= '0;
     end else begin
       release_valid <= free_valid;
+      tiles_in_use <= tiles_in_use + 8'(s4_valid && s4.allocate)
+                    - 8'(release_valid[0]) - 8'(release_valid[1]);
     end
     release_tile <= free_tile;
   end
 
-  // find the key of every freed tile
   always_comb begin
     for (int port = 0; port < L1_PORTS; port++) begin
-      release_key[port] = '0;
-      for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
-        drain_match[port][slot] = release_valid[port] && drain_used[slot]
-                                && drain_tile[slot] == release_tile[port];
-        if (drain_match[port][slot]) begin
-          release_key[port] = release_key[port] | drain_key[slot];
-        end
-      end
-      release_ok[port] = |drain_match[port];
-    end
-  end
-
-  // the tile becomes free as its key enters the freed list
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      freed_valid <= '0;
-    end else begin
-      freed_valid <= release_ok;
-    end
-    freed_tile <= release_tile;
-    freed_key <= release_key;
-  end
-
-  always_comb begin
-    for (int port = 0; port < L1_PORTS; port++) begin
-      freed_select[port] = tile_select(freed_valid[port], freed_tile[port]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_used <= '0;
-    end else begin
-      drain_used <= (drain_used | drain_take) & ~drain_match[0] & ~drain_match[1];
-    end
-    for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
-      if (drain_take[slot]) begin
-        drain_tile[slot] <= q_tile.tile;
-        drain_key[slot] <= q_tile.tag[KEY_BITS-1:0];
-      end
+      release_select[port] = tile_select(release_valid[port], release_tile[port]);
     end
   end
 
   fhr_matcher_freed #(
     .ENTRIES(32),
-    .KEY_BITS(KEY_BITS),
-    .PORTS(L1_PORTS)
+    .KEY_BITS(KEY_BITS)
   ) u_freed (
     .clk        (clk),
     .rst        (rst),
-    .strobe          (strobe),
-    .age_limit       (age_limit),
-    .insert          (freed_valid),
-    .insert_key      (freed_key),
-    .lookup_key      (s1.key),
-    .hit             (freed_hit)
+    .symbol     (symbol_count),
+    .age        (age),
+    .insert     (leave_done),
+    .insert_key (q_tile.tag[KEY_BITS-1:0]),
+    .lookup_key (s1.key),
+    .hit        (freed_hit)
   );
 
   // tile table
@@ -986,34 +853,27 @@ module fhr_matcher
     fhr_tile_entry #(
       .KEY_BITS(KEY_BITS)
     ) u_entry (
-      .clk          (clk),
-      .rst          (rst),
-      .claim        (claim_select[tile]),
-      .allocate     (claim_select[tile] && s4.allocate),
-      .complete     (claim_select[tile] && complete),
-      .claim_slots  (s4.keep),
-      .claim_key    (s4.key),
-      .cancel       (cancel_select[tile]),
-      .cancel_slots (c1.slots),
-      .add_words    (add_select[tile]),
-      .claim_words  (s6_words),
-      .remove_words (remove_select[tile]),
-      .cancel_words (c4_words),
-      .ack_count    (ack_count[tile]),
-      .strobe         (strobe),
-      .age_limit      (age_limit),
-      .to_queued    (queue_select[tile]),
-      .to_offered   (pick_valid && pick_select[tile]),
-      .to_draining  (offer_select[tile] && q_ready),
-      .to_free      (freed_select[0][tile] || freed_select[1][tile]),
-      .is_free      (tile_free[tile]),
-      .is_open      (tile_open[tile]),
-      .is_closing   (tile_closing[tile]),
-      .is_queued    (tile_queued[tile]),
-      .idle         (tile_idle[tile]),
-      .key          (tile_key[tile]),
-      .present      (tile_present[tile]),
-      .expired      (tile_expired[tile])
+      .clk           (clk),
+      .rst           (rst),
+      .reserve       (reserve_select[tile]),
+      .reserve_key   (s3.key),
+      .reserve_stamp (symbol_count),
+      .allocate      (allocate_select[tile]),
+      .write         (write_select[tile]),
+      .write_slots   (s4.present),
+      .complete      (write_select[tile] && complete),
+      .expire        (scan_previous[tile] && scan_expire),
+      .settle        (scan_previous[tile] && scan_settle),
+      .leave         (read_select[tile] && s3_leave),
+      .release_tile  (release_select[0][tile] || release_select[1][tile]),
+      .is_free       (tile_free[tile]),
+      .is_open       (tile_open[tile]),
+      .is_closing    (tile_closing[tile]),
+      .is_settling   (tile_settling[tile]),
+      .key           (tile_key[tile]),
+      .stamp         (tile_stamp[tile]),
+      .present       (tile_present[tile]),
+      .expired       (tile_expired[tile])
     );
   end
 

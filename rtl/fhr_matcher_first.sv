@@ -2,52 +2,59 @@
 
 module fhr_matcher_first #(
   parameter int WIDTH = 192,
+  parameter int GROUP_BITS = 4,
   parameter int INDEX_BITS = 8
 ) (
   input  logic [WIDTH-1:0]      request,
   output logic                  found,
-  output logic [INDEX_BITS-1:0] index,
-  output logic                  found_second,
-  output logic [INDEX_BITS-1:0] index_second
+  output logic [INDEX_BITS-1:0] index
 );
 
-  localparam int SPAN = 1 << INDEX_BITS;
+  localparam int GROUP = 1 << GROUP_BITS;
+  localparam int GROUPS = WIDTH / GROUP;
+  localparam int UPPER_BITS = INDEX_BITS - GROUP_BITS;
 
-  logic [SPAN-1:0]                 any;
-  logic [SPAN-1:0]                 two;
-  logic [SPAN-1:0][INDEX_BITS-1:0] low;
-  logic [SPAN-1:0][INDEX_BITS-1:0] next;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_first;
+  logic [UPPER_BITS-1:0] group_index;
+  logic [GROUP-1:0]      members;
+  logic [GROUP_BITS-1:0] member_index;
 
-  // binary tree folded in place, the lower half wins at every node
+  // lowest group with a request
   always_comb begin
-    logic [INDEX_BITS-1:0] upper;
-    any = SPAN'(request);
-    two = '0;
-    low = '0;
-    next = '0;
-    for (int level = 1; level <= INDEX_BITS; level++) begin
-      upper = INDEX_BITS'(1) << (level - 1);
-      for (int node = 0; node < (SPAN >> level); node++) begin
-        if (two[2*node]) begin
-          next[node] = next[2*node];
-        end else if (any[2*node]) begin
-          next[node] = low[2*node+1] | upper;
-        end else begin
-          next[node] = next[2*node+1] | upper;
-        end
-        if (any[2*node]) begin
-          low[node] = low[2*node];
-        end else begin
-          low[node] = low[2*node+1] | upper;
-        end
-        two[node] = two[2*node] | two[2*node+1] | (any[2*node] & any[2*node+1]);
-        any[node] = any[2*node] | any[2*node+1];
+    logic seen;
+    seen = 1'b0;
+    group_index = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group] = |request[group*GROUP +: GROUP];
+      group_first[group] = group_any[group] && !seen;
+      seen = seen | group_any[group];
+      if (group_first[group]) begin
+        group_index = group_index | UPPER_BITS'(group);
       end
     end
-    found = any[0];
-    index = low[0];
-    found_second = two[0];
-    index_second = next[0];
+    found = seen;
   end
+
+  // lowest request within that group
+  always_comb begin
+    logic seen;
+    members = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_first[group]) begin
+        members = members | request[group*GROUP +: GROUP];
+      end
+    end
+    seen = 1'b0;
+    member_index = '0;
+    for (int member = 0; member < GROUP; member++) begin
+      if (members[member] && !seen) begin
+        member_index = member_index | GROUP_BITS'(member);
+      end
+      seen = seen | members[member];
+    end
+  end
+
+  assign index = {group_index, member_index};
 
 endmodule

@@ -1,73 +1,60 @@
-// Recently freed tile keys
+// Recently left tile keys
 
 module fhr_matcher_freed #(
   parameter int ENTRIES = 32,
-  parameter int KEY_BITS = 19,
-  parameter int PORTS = 2
+  parameter int KEY_BITS = 19
 ) (
-  input  logic                           clk,
-  input  logic                           rst,
-  input  logic                           strobe,
-  input  logic [5:0]                     age_limit,
-  input  logic [PORTS-1:0]               insert,
-  input  logic [PORTS-1:0][KEY_BITS-1:0] insert_key,
-  input  logic [KEY_BITS-1:0]            lookup_key,
-  output logic                           hit
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [5:0]          symbol,
+  input  logic [5:0]          age,
+  input  logic                insert,
+  input  logic [KEY_BITS-1:0] insert_key,
+  input  logic [KEY_BITS-1:0] lookup_key,
+  output logic                hit
 );
 
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
   logic [ENTRIES-1:0]               valid;
-  logic [ENTRIES-1:0][5:0]          age;
-  logic [ENTRIES-1:0][KEY_BITS-1:0] key;
-  logic [ENTRIES-1:0]               head;
-  logic [ENTRIES-1:0]               head_next;
-  logic [PORTS-1:0][ENTRIES-1:0]    write;
+  logic [ENTRIES-1:0][5:0]          stamp_inverted;
+  logic [ENTRIES-1:0][KEY_BITS-1:0] key_inverted;
+  logic [POINTER_BITS-1:0]          head;
+  logic [POINTER_BITS-1:0]          tail;
+  logic                             full;
+  logic [5:0]                       oldest_stamp;
+  logic                             retire;
 
-  // write positions, a one-hot pointer to the oldest entry
-  always_comb begin
-    logic [ENTRIES-1:0] position;
-    position = head;
-    write = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (insert[port]) begin
-        write[port] = position;
-        position = {position[ENTRIES-2:0], position[ENTRIES-1]};
-      end
-    end
-    head_next = position;
-  end
+  // Keys enter in order, so only the oldest entry is checked for its age; a full list
+  // overwrites the oldest entry instead.
+  assign full = valid[head];
+  assign oldest_stamp = ~stamp_inverted[tail];
+  assign retire = valid[tail] && !(insert && full) && (symbol - oldest_stamp) >= age;
 
-  // valid bits, head and ageing
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
-      head <= ENTRIES'(1);
+      head <= '0;
+      tail <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (strobe && valid[entry] && age[entry] >= age_limit) begin
-          valid[entry] <= 1'b0;
-        end
-        for (int port = 0; port < PORTS; port++) begin
-          if (write[port][entry]) begin
-            valid[entry] <= 1'b1;
-          end
-        end
+      if (retire) begin
+        valid[tail] <= 1'b0;
       end
-      head <= head_next;
+      if (insert) begin
+        valid[head] <= 1'b1;
+        head <= head + 1'b1;
+      end
+      if (retire || (insert && full)) begin
+        tail <= tail + 1'b1;
+      end
     end
   end
 
-  // keys and ages
+  // held inverted to suit the flops' inverted output
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (strobe && valid[entry]) begin
-        age[entry] <= age[entry] + 1'b1;
-      end
-      for (int port = 0; port < PORTS; port++) begin
-        if (write[port][entry]) begin
-          age[entry] <= '0;
-          key[entry] <= insert_key[port];
-        end
-      end
+    if (insert) begin
+      key_inverted[head] <= ~insert_key;
+      stamp_inverted[head] <= ~symbol;
     end
   end
 
@@ -75,7 +62,7 @@ module fhr_matcher_freed #(
   always_comb begin
     hit = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      hit = hit | (valid[entry] && key[entry] == lookup_key);
+      hit = hit | (valid[entry] && ~key_inverted[entry] == lookup_key);
     end
   end
 

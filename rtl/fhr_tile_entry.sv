@@ -5,30 +5,23 @@ module fhr_tile_entry #(
 ) (
   input  logic                clk,
   input  logic                rst,
-  input  logic                claim,
+  input  logic                reserve,
+  input  logic [KEY_BITS-1:0] reserve_key,
+  input  logic [5:0]          reserve_stamp,
   input  logic                allocate,
+  input  logic                write,
+  input  logic [15:0]         write_slots,
   input  logic                complete,
-  input  logic [15:0]         claim_slots,
-  input  logic [KEY_BITS-1:0] claim_key,
-  input  logic                cancel,
-  input  logic [15:0]         cancel_slots,
-  input  logic                add_words,
-  input  logic [5:0]          claim_words,
-  input  logic                remove_words,
-  input  logic [5:0]          cancel_words,
-  input  logic [3:0]          ack_count,
-  input  logic                strobe,
-  input  logic [5:0]          age_limit,
-  input  logic                to_queued,
-  input  logic                to_offered,
-  input  logic                to_draining,
-  input  logic                to_free,
+  input  logic                expire,
+  input  logic                settle,
+  input  logic                leave,
+  input  logic                release_tile,
   output logic                is_free,
   output logic                is_open,
   output logic                is_closing,
-  output logic                is_queued,
-  output logic                idle,
+  output logic                is_settling,
   output logic [KEY_BITS-1:0] key,
+  output logic [5:0]          stamp,
   output logic [15:0]         present,
   output logic                expired
 );
@@ -37,66 +30,59 @@ module fhr_tile_entry #(
     FREE     = 3'd0,
     OPEN     = 3'd1,
     CLOSING  = 3'd2,
-    QUEUED   = 3'd3,
-    OFFERED  = 3'd4,
-    DRAINING = 3'd5
+    SETTLING = 3'd3,
+    LEFT     = 3'd4
   } state_t;
 
-  state_t     state;
-  logic [5:0] words;
-  logic [5:0] age;
-  logic       expire_now;
+  state_t              state;
+  logic [KEY_BITS-1:0] key_inverted;
+  logic [5:0]          stamp_inverted;
+  logic [15:0]         present_inverted;
 
   assign is_free     = state == FREE;
   assign is_open     = state == OPEN;
   assign is_closing  = state == CLOSING;
-  assign is_queued   = state == QUEUED;
-  assign idle        = words == '0;
-  assign expire_now  = is_open && strobe && age >= age_limit;
+  assign is_settling = state == SETTLING;
 
-  // lifecycle and words in flight
+  // lifecycle
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= FREE;
-      words <= '0;
     end else begin
       unique case (state)
         FREE:     if (allocate) state <= complete ? CLOSING : OPEN;
-        OPEN:     if (complete || expire_now) state <= CLOSING;
-        CLOSING:  if (to_queued) state <= QUEUED;
-        QUEUED:   if (to_offered) state <= OFFERED;
-        OFFERED:  if (to_draining) state <= DRAINING;
-        DRAINING: if (to_free) state <= FREE;
+        OPEN:     if (complete || expire) state <= CLOSING;
+        CLOSING:  if (settle) state <= SETTLING;
+        SETTLING: if (leave) state <= LEFT;
+        LEFT:     if (release_tile) state <= FREE;
         default:  state <= FREE;
       endcase
-      words <= words + (add_words ? claim_words : 6'd0) - 6'(ack_count)
-             - (remove_words ? cancel_words : 6'd0);
     end
   end
 
-  // key, age and slots
+  // The key and stamp follow the matcher's candidate for the next allocation while the tile
+  // is free, so the allocation itself only changes the state. Key, stamp and slots are held
+  // inverted because the small flops only have an inverted output.
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      key <= claim_key;
+    if (reserve) begin
+      key_inverted <= ~reserve_key;
+      stamp_inverted <= ~reserve_stamp;
     end
-
-    if (allocate) begin
-      age <= '0;
-    end else if (is_open && strobe) begin
-      age <= age + 1'b1;
+    if (write) begin
+      present_inverted <= ~write_slots;
     end
+  end
 
-    if (allocate) begin
-      present <= claim_slots;
-    end else if (claim || cancel) begin
-      present <= (present & ~(cancel ? cancel_slots : 16'd0)) | (claim ? claim_slots : 16'd0);
-    end
+  assign key = ~key_inverted;
+  assign stamp = ~stamp_inverted;
+  assign present = ~present_inverted;
 
-    // A claim taken in the cycle of the expiry may complete the tile one cycle later, and then
-    // the tile counts as complete.
+  always_ff @(posedge clk) begin
+    // A claim decided in the cycle of the expiry may complete the tile one cycle later, and
+    // then the tile counts as complete.
     if (allocate) begin
       expired <= 1'b0;
-    end else if (expire_now && !complete) begin
+    end else if (is_open && expire && !complete) begin
       expired <= 1'b1;
     end else if (is_closing && complete) begin
       expired <= 1'b0;

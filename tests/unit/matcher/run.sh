@@ -2,7 +2,7 @@
 # Matcher unit test
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/unit_matcher
+build=${MATCHER_BUILD:-build/unit_matcher}
 mkdir -p "$build"
 
 echo "matcher: building in $build"

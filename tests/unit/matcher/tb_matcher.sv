@@ -159,6 +159,22 @@ module tb_matcher;
     end
   endtask
 
+  // queues inside the matcher never overflow
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (int'(u_matcher.cancel_count) > 4) begin
+        errors++;
+        $display("  FAIL cycle %0d: cancel queue overflow", cycle);
+      end
+      for (int link = 0; link < 4; link++) begin
+        if (int'(u_matcher.command_count[link]) > 4) begin
+          errors++;
+          $display("  FAIL cycle %0d: command list overflow on link %0d", cycle, link);
+        end
+      end
+    end
+  end
+
   // stand-in section table, which knows no section ID with bit 11 set
   logic lookup_stage2;
   logic lookup_stage3;
@@ -392,10 +408,14 @@ module tb_matcher;
     return found.size();
   endfunction
 
-  task automatic wait_idle(input int limit = 400);
+  // Expiry, settling and queueing each wait for a visit of the matcher's tile scanner, so a
+  // tile can stay three rounds of it with nothing to see at the ports.
+  localparam int QUIET = 3 * TILES + 16;
+
+  task automatic wait_idle(input int limit = 4000);
     int quiet;
     quiet = 0;
-    for (int step = 0; step < limit && quiet < 12; step++) begin
+    for (int step = 0; step < limit && quiet < QUIET; step++) begin
       next_cycle();
       if (offers.size() == 0 && words.size() == 0 && frees.size() == 0 && !cmd_valid
           && !q_valid && staged[0].size() == 0 && staged[1].size() == 0
@@ -540,6 +560,7 @@ module tb_matcher;
   // a hit found in cycle 1 on a tile that closes before cycle 3 is late
   task automatic test_close_after_hit();
     int base;
+    int tile;
     int spacings[] = '{0, 1, 2, 4};
     $display("test: hit on a tile that expires while the request is in flight");
     for (int offset = -3; offset <= 4; offset++) begin
@@ -548,18 +569,24 @@ module tb_matcher;
       tile_age = 6'd1;
       offer_at(cycle + 1, 0, section(4, 1, 1, 1, 48, 4));
       wait_idle();
-      base = cycle + 3;
+      tile = commands.size() == 1 ? commands[0].tile : 0;
+      // The scanner expires the tile at its first visit after the strobe, and the tile is
+      // closed two cycles after that visit. Strobe just after a visit, so that the next one
+      // comes a whole round later.
+      while (int'(u_matcher.scan_index) != (tile + 1) % TILES) begin
+        next_cycle();
+      end
+      strobes.push_back(cycle + 1);
+      base = cycle + TILES - 1 - offset - 1;
       offer_at(base, 1, section(4, 1, 1, 2, 52, 4));
-      strobes.push_back(base + 1 + offset);
       wait_idle();
-      // the strobe closes the tile two cycles after its input cycle
       expect_late = (offset + 2) <= 3;
       check(accepts[1].size() == 1 && accepts[1][0] == base + 1, "second header accepted on time");
       check(commands.size() == 2, "two commands");
       if (commands.size() == 2) begin
         check(commands[1].tile == commands[0].tile, "same tile");
         check(commands[1].keep == (expect_late ? 16'h0000 : 16'h00f0),
-              $sformatf("strobe at accept %0d, tile closes in cycle %0d: keep %h", offset,
+              $sformatf("visit at accept %0d, tile closes in cycle %0d: keep %h", offset,
                         offset + 2, commands[1].keep));
       end
       check(lates == (expect_late ? 4 : 0), $sformatf("late count %0d", lates));
@@ -617,10 +644,11 @@ module tb_matcher;
 
   task automatic test_expiry_in_flight();
     int held;
-    $display("test: expiry with writes in flight");
+    $display("test: expiry with PRBs not yet dispatched");
     reset_all();
     tile_age = 6'd2;
     ack_hold = 1'b1;
+    pop_hold[0] = 1'b1;
     offer_at(cycle + 1, 0, section(7, 3, 6, 1, 0, 4));
     next_cycle(12);
     strobes.push_back(cycle + 1);
@@ -630,6 +658,7 @@ module tb_matcher;
     check(held == 12, $sformatf("%0d words held", held));
     check(offers_seen == 0 && takes.size() == 0 && expiries == 0, "tile waits for its writes");
     ack_hold = 1'b0;
+    pop_hold[0] = 1'b0;
     wait_idle();
     check(takes.size() == 1 && expiries == 1 && completes == 0, "tile queued expired");
     if (takes.size() == 1) begin
@@ -666,7 +695,7 @@ module tb_matcher;
     reset_all();
     drain_enable = 1'b0;
     offer_at(cycle + 1, 0, section(8, 0, 2, 1, 0, 16));
-    next_cycle(40);
+    next_cycle(2 * TILES + 40);
     check(q_valid && tiles_in_use == 1, "complete tile waits for the drain");
     offer_at(cycle + 1, 1, section(8, 0, 2, 2, 3, 1));
     next_cycle(20);
@@ -685,7 +714,7 @@ module tb_matcher;
     for (int index = 0; index < TILES; index++) begin
       offer_at(cycle + 1, index % LINKS, section(index % 64, 0, index / 64, 1, 0, 1));
     end
-    wait_idle(2000);
+    wait_idle(8000);
     used = '0;
     foreach (commands[index]) begin
       used[commands[index].tile] = 1'b1;
@@ -705,7 +734,7 @@ module tb_matcher;
     check(overflows == 3, $sformatf("overflow count %0d", overflows));
     tile_age = 6'd1;
     strobes.push_back(cycle + 2);
-    wait_idle(2000);
+    wait_idle(8000);
     check(expiries == TILES && takes.size() == TILES && tiles_in_use == 0, "all tiles expired and left");
     offer_at(cycle + 1, 2, section(0, 0, 3, 1, 0, 3));
     wait_idle();
