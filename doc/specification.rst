@@ -1,0 +1,907 @@
+Lyndenor-FHR specification
+==========================
+
+Lyndenor-FHR is one slice of the uplink fronthaul reassembler. It takes O-RAN split-7.2
+traffic from four 25GbE links, keeps the C-plane sections in a hashed table, matches the
+U-plane fragments to their sections in any order, expands the block floating point PRBs to
+16-bit I and Q, and collects them in a grid of 16-PRB tiles. Complete and expired tiles leave
+through two 128-bit L1 ports. The block is one flat level (``fhr_top``) on ASAP7 with 44 SRAM
+macros and a 1.35 GHz core clock.
+
+What you see at the ports and registers is specified in *Lyndenor-FHR interface*. This
+document gives the structure behind it: the units and their pipeline, the tables and their
+rules, the clocks and resets, and the floorplan. Integration is covered in *Lyndenor-FHR
+integration notes*, and the findings that shaped the design in *Lyndenor-FHR design review*.
+
+Units and pipeline
+------------------
+
+Data flows from west to east. Each link's frames are parsed on ``clk_mac`` and cross into the
+core through two asynchronous FIFOs, one for C-plane section records and one for U-plane
+headers and payload. Everything from the FIFO read sides to the L1 FIFO write sides runs on
+``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingress (x4)
+     - ``fhr_ingress``
+     - mac, then core
+     - Parses Ethernet, eCPRI and O-RAN headers. Writes one record per C-plane section into an
+       8-entry FIFO, and U-plane section headers, realigned payload words and drop marks into
+       a 16-entry FIFO.
+   * - Section table
+     - ``fhr_sectab``
+     - core
+     - Merges the four C-plane streams, looks up the eAxC ID, and keeps the sections in two
+       hashed ways and a stash. Answers one lookup a cycle for the matcher.
+   * - Dispatcher
+     - ``fhr_dispatch``
+     - core
+     - Looks up the eAxC ID of each U-plane section, checks its PRB range, cuts the payload
+       into PRBs of 3W + 1 bytes, offers each section header to the matcher once its first PRB
+       is staged, and turns each kept PRB into three word jobs.
+   * - Matcher and tile allocator
+     - ``fhr_matcher``
+     - core
+     - Accepts one header a cycle, looks up its section, finds or allocates the tile of each
+       PRB block, claims PRBs, and runs the tile lifecycle.
+   * - Decompress lanes (``LANES``)
+     - ``fhr_lane``
+     - core
+     - Expand one resource element a cycle (unpack, shift by the exponent, saturate) and
+       assemble a 128-bit grid word from four of them.
+   * - Grid
+     - ``fhr_grid``
+     - core
+     - Nine write groups of four 256x128 macros, a round-robin arbiter and a port register per
+       group, and two read ports for the drain.
+   * - Drain
+     - ``fhr_drain``
+     - core
+     - Two ports. Each takes a queued tile, sends its tag and reads its 48 words in order,
+       zero-filling missing PRBs without a read, and frees the tile once its tag has left.
+   * - L1 output (x2)
+     - ``fhr_l1_out``
+     - core, then l1
+     - A 32-entry two-clock FIFO of three 32x46 register files for data and ``tlast``, and a
+       4-entry flop FIFO for the tile tags, read out as AXI4-Stream.
+   * - Configuration
+     - ``fhr_cfg``
+     - cfg, counters on core
+     - AXI4-Lite slave, registers and event counters.
+   * - Clocks and resets
+     - ``fhr_clocks``
+     - all
+     - Both OCCs, the ``clk_cfg`` divider, the test muxes, the reset synchronizers and the
+       crossing reset controllers.
+
+``LANES`` is 4 to 12. You set it after the first synthesis to bring the placed cell count
+nearest 84,000, but never below 7 (see Throughput).
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which the matcher accepts a U-plane section header to the
+edge at which all three words of that section's first PRB are written into the grid, with no
+other request in the way. The dispatcher offers a header only once its gearbox holds the
+section's first whole PRB (or the section has ended), so the payload is never the critical
+path. The limit is 12 core cycles (8.9 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Header accepted, hash and tile key formed
+   * - 1
+     - Section-table ways and stash read, tile table and recently freed keys compared
+   * - 2
+     - Read data registered next to the macros
+   * - 3
+     - Key and symbol-range compare, tile hit or allocation, claims
+   * - 4
+     - Block command visible to the dispatcher, three word jobs issued to three free lanes
+   * - 5 to 8
+     - Resource elements 0 to 3 of each word expanded
+   * - 9
+     - Words assembled
+   * - 10
+     - Crossbar grants in three groups
+   * - 11
+     - Group port registers loaded, and the macros write on the edge that ends this cycle
+
+The three words of a PRB always fall into three different groups (see Grid), so they are
+granted in the same cycle, and the last write lands on the edge that ends cycle 11, 12 cycles
+after the accept. The budget has no spare cycle. The dispatcher's per-link command FIFO is
+bypassed when it is empty, because cycle 4 must already issue the jobs.
+
+Throughput
+~~~~~~~~~~
+
+At six mantissa bits a PRB takes 19 bytes. Four links at line rate deliver at most
+4 x 8 bytes x 390.625 MHz = 12.5 GB/s, which is 9.26 bytes or 0.487 PRB per core cycle if
+every byte were payload. The target is 0.49 PRB a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - PRBs per core cycle
+     - Derivation
+   * - Four links, W = 6
+     - 0.487
+     - 12.5 GB/s / 1.35 GHz / 19 bytes
+   * - Lanes
+     - LANES / 12
+     - 12 resource elements a PRB, one per lane and cycle: 0.50 at 6 lanes, 0.58 at 7,
+       0.67 at 8, 0.83 at 10
+   * - Dispatcher
+     - 1
+     - One PRB a cycle over all links
+   * - Grid writes
+     - 3
+     - Nine groups, one word each a cycle, three words a PRB
+   * - Drain
+     - 0.67
+     - Two read ports, one word each a cycle
+   * - L1 ports
+     - 0.59
+     - Two ports at one word per ``clk_l1`` cycle: 2 x 1.2 / 1.35 / 3
+
+Six lanes would leave 2% over 0.49 at 97% load, so ``LANES`` is never set below 7, which leaves
+19%. Above 7 lanes the L1 ports bound what a saturating run can measure, at 0.59 (21% over the
+target). At W = 9 a PRB takes 28 bytes, the links carry 0.33 PRB a cycle, and four lanes still
+keep up, which is why 4 is the lowest accepted value.
+
+Grid
+----
+
+The grid holds 192 tiles of 16 PRBs, each PRB as three 128-bit words (word ``k`` holds
+resource elements ``4k`` to ``4k + 3``). Grid word ``Wd`` of slot ``s`` and word ``k`` of tile
+``t`` is placed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - Grid word
+     - Wd = 48t + 3s + k (0 to 9,215)
+   * - Group
+     - Wd mod 9
+   * - Macro in the group
+     - (Wd div 9) mod 4
+   * - Row
+     - Wd div 36 (0 to 255)
+
+The 9,216 words fill the 36 macros exactly. Three consecutive words always fall into three
+different groups, so the words of one PRB are written together, and the drain's consecutive
+reads of one tile never meet in a group. Tile ``t`` starts in group 3t mod 9. A drain read and
+a lane write of one macro in one cycle let the write go first, and the read is made in a later
+cycle. When both drain ports want one macro, port 0 goes first.
+
+Section table
+-------------
+
+An entry is keyed by eAxC index (6 bits), ``sectionId`` (12 bits) and slot tag (4 bits,
+``{subframeId[1:0], slotId[1:0]}``), and holds the start symbol and symbol count, so that one
+section type 1 serves every symbol it covers. The slot tag keeps the sections of adjacent
+slots apart when they reuse a section ID.
+
+Row index
+~~~~~~~~~
+
+Each way is one 256x64 macro. Let h = section_id[2:0] XOR {slot_tag[0], 2'b00} and
+r = {eaxc[3:0], h} (7 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Row
+   * - 0
+     - {eaxc[4], r}
+   * - 1
+     - {eaxc[4] XOR eaxc[5], r}
+
+The row gives eaxc[3:0] and h, and each way's top bit gives eaxc[4] once eaxc[5] is known, so
+an entry stores only eaxc[5], section_id[11:3] and the slot tag as its key (14 bits). With
+start symbol (4), symbol count (4), start PRB (10), PRB count (8), beam ID (15) and
+``udCompHdr`` (8) the entry takes 63 of the 64 bits. Valid bits and a 2-bit age per row and
+per stash entry are flops, so that expiry uses no macro cycle.
+
+Inserts, moves and stash
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An insert whose key is already live replaces that entry in place. Otherwise it takes a free
+row in way 0, else a free row in way 1. When both are taken, residents move along the chain of
+rows that the key can reach, each to its row in the other way, at most three moves. A move writes the copy first and then the
+new entry over the old row, so a lookup never misses a live entry. When no move frees a row,
+the entry goes to the 8-entry stash, which is searched together with both ways, and when the
+stash is full the section is dropped and ``SECTION_OVERFLOW`` counts it. A full table never
+holds back a link. Lookups have priority on the macros, and inserts use the other cycles.
+
+For one value of eaxc[3:0] and h, the four eAxC indices that differ in eaxc[5:4] share two rows
+in each way, and each index can take one row in each way. These four indices and four rows form
+a single cycle, so four entries always fit, and at most two moves are needed to place the
+fourth.
+
+.. note::
+
+   All 512 rows fill without a loss, and without the stash, when every eAxC index holds at most
+   eight live sections whose values of h are all different. Use this pattern when you load the
+   table to its capacity. Eight consecutive section IDs in
+   one slot meet this, and so do four section IDs (0 to 3 modulo 8) in each of two adjacent
+   slots, because slot_tag[0] flips bit 2 of h. The stash takes the sections beyond this
+   pattern.
+
+Lookup and expiry
+~~~~~~~~~~~~~~~~~
+
+The matcher drives the lookup key in cycle 1, the macros read on the edge that ends cycle 1,
+the data is registered at the end of cycle 2, and the hit is formed in cycle 3. A hit needs a
+valid entry of equal key whose symbols hold the fragment's symbol and whose PRBs hold all of
+the fragment's PRBs. At each change of the registered ``sym_slot`` every valid entry ages by
+one, and an entry whose age reaches ``max(SECTION_SLOTS, 1)`` is removed. A lookup in the cycle
+of an insert or a removal sees the table from before it.
+
+Tiles
+-----
+
+A tile is keyed by eAxC index, slot tag, symbol and PRB block (19 bits). The tile table has
+192 entries in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Key
+     - 19
+     - eAxC index, slot tag, symbol, PRB block
+   * - State
+     - 3
+     - Free, open, closing, queued or draining
+   * - Present
+     - 16
+     - Slots claimed by a PRB
+   * - Needed
+     - 16
+     - Slots whose PRB number is below ``CARRIER_PRBS``
+   * - Words in flight
+     - 6
+     - Three per claimed PRB not yet written, at most 48
+   * - Age
+     - 6
+     - Symbol strobes since allocation
+   * - Expired
+     - 1
+     - Closed by age rather than complete
+
+The tile's tag on L1 is {expired, slot tag, eAxC index, symbol, block}, 20 bits.
+
+Lifecycle
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - Free
+     - Open
+     - A PRB of a new key finds no tile, its key is not recently freed, and a tile is free.
+       The lowest free index is taken.
+   * - Open
+     - Closing
+     - Present covers needed (complete), or the age reaches ``max(TILE_AGE, 1)`` at a
+       registered symbol strobe (expired). Both in one cycle count as complete.
+   * - Closing
+     - Queued
+     - Words in flight is 0. ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts.
+   * - Queued
+     - Draining
+     - A drain port takes the tile. Queued tiles are offered with a rotating priority.
+   * - Draining
+     - Free
+     - The tile's tag has been popped on the L1 side. The key enters the recently freed list.
+
+Words in flight rise by three for each claimed PRB in the cycle of the claim, so a tile cannot
+be queued between a claim and its writes. They fall when a write is acknowledged (up to nine a
+cycle, the decrements may lag) or a claim is cancelled. Expiry acts only on open tiles and stops
+new claims from the cycle in which it happens. PRBs claimed before are written before the tile
+is queued.
+
+The recently freed list holds the last 32 keys to leave, each with the symbol-strobe count of
+its free. A PRB whose key matches an entry that left fewer than ``TILE_AGE`` strobes ago is
+late. This keeps a fragment that arrives after its tile left from opening a second copy.
+
+Drops
+~~~~~
+
+In cycle 3, for each block request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile found
+     - Outcome
+   * - Open, with the request's key
+     - Slots not yet present are claimed. Slots already present are dropped as duplicates.
+   * - Closing, queued or draining
+     - Every PRB of the block is late.
+   * - None, key recently freed
+     - Every PRB of the block is late.
+   * - None, a tile free
+     - The lowest free tile is allocated and the block's PRBs are claimed.
+   * - None, no tile free
+     - Every PRB of the block counts in ``TILE_OVERFLOW``.
+
+The counters are those of *Lyndenor-FHR interface*, section Tile lifecycle. A section that
+matches no entry gives block commands that keep nothing, and ``UNKNOWN_SECTION`` counts once.
+
+Matcher pipeline hazards
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile table is compared in cycle 1 and written in cycle 3, so the result of the compare is
+two cycles old when it is used. The matcher corrects it in two ways. The pipeline model needs
+no other stall or bypass (see Protocol models).
+
+* A request compares its key with the allocations made by the requests ahead of it in the
+  cycles in which it was in stages 1 and 2. On a match it takes that tile, so two fragments of
+  one new tile accepted one or two cycles apart never allocate two tiles.
+* In cycle 3 a hit is taken only if the tile is open and still holds the request's key. The
+  state check covers a tile that completed or expired since cycle 1. The key check covers a
+  tile that was found draining in cycle 1, was freed, and was allocated to another key by a
+  request ahead. A design that allocates a freed tile no earlier than the second cycle after its
+  free (for example a free tile reserved one cycle ahead) meets the key condition without
+  comparing the key, because no request ahead can then reuse that tile in time.
+
+A section cut on a link (a drop mark or the mac crossing leaving run) raises ``link_kill`` for
+one cycle. The matcher drops that link's block requests in stages 0 to 3 and gives their command
+credits back itself, because no command will ever retire them. The command visible to the
+dispatcher in the kill cycle belongs to the killed section, so the dispatcher takes it, cancels
+its claims with the others and retires it. Cancels clear the slots' present bits and lower words in
+flight by three a slot.
+
+A tile whose every claim was cancelled stays open with nothing present until it expires, and
+then leaves with every word zero and tag bit 19 set. A tile that closed complete and then had a
+claim cancelled leaves as complete, with that slot zero.
+
+L1 output
+---------
+
+Each drain port reads the 48 words of a tile in order and writes them into its L1 FIFO with
+``tlast`` on beat 47. It issues a read only while the FIFO has room for every word in flight.
+The FIFO's read side runs on ``clk_l1``, with the register file read registered and a skid stage
+in front of the port.
+
+The tile tag does not fit beside the data (the three register files give 138 bits, and data
+and ``tlast`` take 129). It crosses once per tile in a 4-entry flop FIFO with its own Gray
+pointers. The drain pushes it before beat 0, the port shows the head tag on ``tuser`` for the
+tile's 48 beats, and the tag pops with the AXI4-Stream transfer of beat 47. The core side turns
+each pop into a ``tile_done`` pulse, in order per port, and the drain frees the tile then. A
+port keeps up to four sent but unfreed tiles.
+
+The pop must come with the transfer, not with the FIFO read of beat 47 into the output stage.
+Otherwise an L1 reset that empties the output stage loses beat 47 of a tile that is already
+freed, so the tile never completes on L1.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Registers
+   * - ``clk_core``
+     - Port, then OCC_core
+     - 1.35 GHz (740.7 ps)
+     - Every core unit, FIFO read sides toward the core, L1 FIFO write sides, counters
+   * - ``clk_l1``
+     - Port, then OCC_l1
+     - 1.2 GHz (833.3 ps)
+     - L1 FIFO read sides and the L1 ports
+   * - ``clk_cfg``
+     - ``clk_core`` divided by 2
+     - 675 MHz (1481.5 ps)
+     - AXI4-Lite slave and registers
+   * - ``clk_cfg_out``
+     - ``clk_cfg`` at the port
+     - 675 MHz
+     - None inside, it clocks the chip's AXI4-Lite master
+   * - ``clk_mac``
+     - Port, then a static test mux
+     - 390.625 MHz (2560 ps)
+     - Link parsers, link FIFO write sides
+   * - ``clk_scan``
+     - Port
+     - 100 MHz
+     - Every register in shift, the mac and cfg domains in capture
+
+``clk_mac`` and ``clk_l1`` are asynchronous to ``clk_core``. ``clk_cfg`` is synchronous to
+``clk_core``, and the configuration registers are static under traffic, so that crossing is
+timed rather than synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk_core``, ``clk_l1``, ``clk_cfg``, ``clk_cfg_out``, ``clk_mac``
+   * - Shift
+     - 1
+     - 1
+     - ``clk_scan`` on every register, both OCCs bypassed
+   * - Capture
+     - 1
+     - 0
+     - Two pulses of ``clk_core`` and of ``clk_l1`` through the OCCs per trigger,
+       ``clk_scan`` on the mac and cfg domains
+
+Each OCC has two clock gates, one on its fast clock and one on ``clk_scan``, and an OR of the
+two gated clocks. The fast gate is enabled in functional mode, and in capture only for the two
+cycles that follow a synchronized rising edge of ``occ_trigger``. The scan gate is enabled in
+shift only, one fast cycle after the fast gate's enable has fallen, so the two gates are never
+open together. The scan gate's latch is transparent while ``clk_scan`` is low, so a change of
+``scan_en`` with ``clk_scan`` held low opens or closes it without any ``clk_scan`` edge. This
+matters because every ``clk_scan`` edge would also clock the mac and cfg registers.
+
+The tester's sequence is given with its times in *Lyndenor-FHR interface*, section Test
+modes. Each step and its effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Tester
+     - Inside each OCC
+   * - Enter shift (``scan_en`` 0 to 1)
+     - Holds ``clk_scan`` low, changes ``scan_en``, and keeps ``clk_scan`` low for the stated
+       wait with ``clk_core`` and ``clk_l1`` running
+     - The fast enable falls after two synchronizer cycles and the gate closes on the next
+       low phase. One fast cycle later the scan gate opens on the low ``clk_scan``.
+   * - Leave shift (``scan_en`` 1 to 0)
+     - The same
+     - The scan gate's enable falls at once and closes while ``clk_scan`` is low. The fast gate
+       is enabled again after two synchronizers (four fast cycles), but in capture it passes no
+       pulse before a trigger.
+   * - Capture
+     - Raises ``occ_trigger`` on a rising edge of ``clk_scan`` and waits before the next change
+       of ``scan_en``
+     - The edge is synchronized in two stages and detected, and the fast gate opens for exactly
+       two fast cycles.
+
+The slowest step takes five cycles of ``clk_l1`` (4.2 ns), so the 20 ns wait leaves a margin
+of almost five. The ``clk_mac`` and ``clk_cfg`` test muxes are selected by ``test_mode`` alone,
+which never changes under a running clock.
+
+Resets
+------
+
+The four resets are active low at the ports. Each is synchronized in three stages in every
+domain that it clears, for assertion as well as for release, because every functional flop uses
+a synchronous reset and an asynchronous assertion would corrupt FIFO pointers next to logic that
+still runs. The configuration reset is synchronized on ``clk_core``, changes only on edges at
+which ``clk_cfg`` falls, and is held for ten more ``clk_core`` cycles after release. With
+``test_mode`` at 1 every reset bypasses its synchronizers.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the block
+   * - ``rst_mac_n``
+     - Resets the parsers and takes the mac crossing of all four links through the crossing
+       reset protocol. While the crossing is not running, the dispatcher kills every link's
+       sections, returns their claims as cancels, and takes nothing. Tiles, sections and
+       counters stay.
+   * - ``rst_core_n``
+     - Resets every core unit, both tables and the counters, and takes the mac crossing and
+       both L1 crossings through the protocol. The parsers skip the frame in flight to its end.
+       With ``rst_cfg_n`` also asserted the ``clk_cfg`` divider stops.
+   * - ``rst_l1_n``
+     - Resets the L1 port logic and takes both L1 crossings through the protocol. The drain
+       stops, and when the crossing runs again it sends every unfreed tile of the port again
+       from beat 0 with its tag, oldest first, before it takes a new tile.
+   * - ``rst_cfg_n``
+     - Resets the AXI4-Lite slave and the registers to their reset values. The counters and
+       the core logic keep running.
+
+Crossing reset protocol
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing (the link FIFOs between mac and core, the L1 FIFOs between core and l1) takes the
+resets of both its domains. A controller per crossing gives each side a ``run`` and a ``clear``
+signal in that side's clock. Each side steps through four phases, Gray coded because the other
+side samples them through a two-stage synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``run``
+     - ``clear``
+     - The side moves on when
+   * - Run
+     - 1
+     - 0
+     - It sees a reset request (three-stage synchronizer), or the other side in Block
+   * - Block
+     - 0
+     - 0
+     - It sees the other side in Block or later
+   * - Clear
+     - 0
+     - 1
+     - The request has gone and it sees the other side in Clear or later
+   * - Done
+     - 0
+     - 1
+     - It sees the other side in Done or Run
+
+While ``run`` is low a side neither pushes nor pops and holds its handshakes low
+(``rxN_tready``, ``l1_P_tvalid``, and valid toward the core). While ``clear`` is high it zeroes
+its binary and Gray pointers, its copies of the other side's pointers, and any state kept per
+crossing. Both sides have stopped before either clears, and both have cleared before either
+runs again, so no pointer is ever compared with a stale copy.
+
+The core side of an L1 crossing must turn every tag popped on the L1 side into a
+``tile_done`` pulse before it clears. The tag read pointer and the L1 side's phase reach the
+core through separate synchronizers, so the core side enters Clear no earlier than the
+pointer synchronizer, its register and one pulse per outstanding tag allow (at most four tags).
+A clear that drops an unseen pop makes the drain send that tile a second time.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A crossing reaches Clear on both sides within eight cycles of its slower clock and four of its
+faster one after the request. Each reset's minimum (given in *Lyndenor-FHR interface*, section
+Resets) covers every crossing that it touches, with margin for the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Longest need
+     - Need
+     - Minimum
+     - Margin
+   * - ``rst_mac_n``
+     - mac crossing, 8 x 2.56 ns + 4 x 0.741 ns
+     - 23.4 ns
+     - 48 ns
+     - 2.0
+   * - ``rst_core_n``
+     - mac crossing (L1 crossings 9.6 ns)
+     - 23.4 ns
+     - 48 ns
+     - 2.0
+   * - ``rst_l1_n``
+     - L1 crossing, 8 x 0.833 ns + 4 x 0.741 ns
+     - 9.6 ns
+     - 16 ns
+     - 1.7
+   * - ``rst_cfg_n``
+     - Synchronizer and the stretch of five ``clk_cfg`` edges, 13 x 0.741 ns
+     - 9.6 ns
+     - 32 ns
+     - 3.3
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 1.6:1 rectangle with the west and east edges long, and the core sits 2.16 um
+inside it. The floorplan script sizes the core from the synthesized netlist for 66%
+utilization, counting cells (each flop as its scan twin), tap cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128`` (grid)
+     - 16.72 x 84
+     - 36
+     - 50,561
+   * - ``fakeram_256x64`` (section table)
+     - 16.72 x 42
+     - 2
+     - 1,404
+   * - ``fakeregfile_32x46`` (L1 FIFOs)
+     - 6.08 x 16.8
+     - 6
+     - 613
+   * - Total
+     -
+     - 44
+     - 52,579
+
+With 12,000 to 18,000 um2 of cells and about 730 um2 of taps the core is 99,000 to
+108,000 um2, about 248 x 399 um to 259 x 417 um. The exact size is set after the first
+synthesis.
+
+Grid columns and band
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid forms nine group columns of four macros, two below and two above a horizontal band at
+mid height. Group g's macros 0 and 1 sit below the band and 2 and 3 above it. The script
+derives the band from the core height less four macros (336 um) and a clearance of 4.32 um at
+the north and south edges for rows and pin escapes. At the estimate above the band is 55 to
+72 um high.
+
+The nine columns take 150.5 um of width. Columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 abut
+back to back, the odd column mirrored (MY) so that its pins face east, and no macro is rotated.
+A channel follows each pair, so each of the four channels faces the pin edges of two columns,
+and column 8 faces the last channel. Of the remaining width, 27% goes to the west strip, 55% to
+the four channels and 18% to the east strip. At a core 254 um wide that is a 28 um west strip,
+14 um channels and a 19 um east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - Ingress units next to their pins, the section-table macros flush with the core edge (way
+       0 below the band, way 1 above it, pins facing east), the matcher at the band's west end,
+       ``clk_core`` entry with OCC_core and the divider at mid height, configuration registers
+       at the north-west corner
+   * - Band
+     - Dispatcher, lanes, crossbar and group write ports, so that no write path is longer than
+       half a column
+   * - East strip
+     - Drain, the six register files flush with the core edge (port 0 below mid height, port 1
+       above), ``clk_l1`` entry with OCC_l1
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order along the edge
+     - Share of the edge
+   * - West
+     - ``rx0_``, ``rx1_``, then ``clk_mac``, ``rst_mac_n``, ``clk_core``, ``rst_core_n``, then
+       ``rx2_``, ``rx3_`` (south to north)
+     - 3 to 24%, 25 to 46%, 47 to 53%, 54 to 75%, 76 to 97%
+   * - East
+     - ``l1_0_``, then ``clk_l1``, ``rst_l1_n``, then ``l1_1_``
+     - 4 to 46%, 48 to 52%, 54 to 96%
+   * - North
+     - ``clk_cfg_out``, ``rst_cfg_n``, then ``cfg_``, then ``sym_strobe``, ``sym_slot``
+       (west to east)
+     - 1 to 5%, 6 to 60%, 62 to 70%
+   * - South
+     - ``clk_scan``, ``test_mode``, ``scan_en``, ``occ_trigger``, then ``scan_in``,
+       ``scan_out``
+     - 2 to 10%, 12 to 96%
+
+A link has 75 pins in 21% of a 400 um edge, about 1.1 um apart, and an L1 port 151 pins in
+42%, also about 1.1 um apart. The 106 configuration pins get 1.3 um each and the 64 scan pins
+3.4 um. Every pitch is many routing tracks, so the pin edges are limited by escape routing into
+the strips, not by the pin count.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - East-west
+     - 0.018
+     - 0.54
+     - Standard-cell rails
+   * - M5
+     - North-south
+     - 0.12
+     - 5.4 (2.7 over macros)
+     - Straps, over the macros to reach their M4 pins
+   * - M6
+     - East-west
+     - 0.288
+     - 5.4
+     - Straps
+   * - M8
+     - East-west
+     - 1.6
+     - 20
+     - Mesh
+   * - M9
+     - North-south
+     - 1.6
+     - 20
+     - Mesh, fed from the bumps
+
+VDD and VSS stripes of a mesh layer are 2.6 um apart within each 20 um pitch. Signals route on
+M2 to M7.
+
+For static IR the macros draw 2.0 mW per grid macro, 1.2 mW per section-table macro and 0.8 mW
+per register file, 79.2 mW in all. The cells draw about 70 mW at the typical corner (estimate),
+which gives about 1.5 W/mm2 over the core and more over the band. The drop limit is 2.5% per
+rail. A single feed point per bump at a 50 um pitch was estimated at 2.7% at 1.6 W/mm2, so each
+bump feeds its rail's straps under its whole pad, and a row of bumps lies over the band.
+
+Bump map
+~~~~~~~~
+
+You derive the IR feed points from the placed database with these rules, which a script
+applies by query:
+
+#. Bump sites lie on a square lattice of 35 um pitch. One row of sites lies on the band's
+   centre line, and one column on the core's centre line. Every site whose 25 x 25 um pad lies
+   wholly inside the core is kept.
+#. Counting columns i and rows j from the centre site, a site is VDD when i + j is even and VSS
+   when it is odd. Each rail's nearest bumps are then 49.5 um apart (diagonal), and the centre
+   row over the band holds bumps of both rails.
+#. Each site feeds every M9 stripe of its own net whose centre line lies inside its pad, at
+   points 5 um apart along the stripe within the pad, at least one point per stripe.
+
+A 254 x 408 um core holds 7 columns and 11 rows, 77 sites, about 38 per rail. At 150 mW and
+0.7 V each rail carries about 214 mA, some 5.6 mA per bump. The measured drop is set after the
+first IR run.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` root enters at the middle of the west edge, passes OCC_core next to the port,
+and runs as a trunk along the band, so that the farthest sink is about 450 um of wire from the
+port. Clock buffers are SLVT and clock wires are estimated at M5 resistance, which gives about
+330 ps of insertion against the 380 ps limit. A root on the south edge was estimated at 420 to
+510 ps. SRAM clock pins belong to the core tree, and their arrival may lead the registers
+slightly to cover the macros' 50 ps input hold, within the 60 ps skew limit. ``clk_l1`` enters
+at the middle of the east edge with OCC_l1 beside it. The ``clk_cfg`` divider sits beside
+OCC_core, and its insertion limit is 450 ps.
+
+Protocol models
+---------------
+
+The tile lifecycle and the matcher pipeline are model-checked in Murphi, and ``make model``
+builds and runs both models (outside CI). Each model is written at the smallest size at which requests collide, with
+idle fields undefined. A message or event that arrives in a state that does not expect it is an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+   * - Tile lifecycle
+     - 2 tiles of 2 slots, 2 keys, 2 write lanes, 1 drain port keeping 2 unfreed tiles, an L1
+       FIFO of 2 beats, a 2-entry tag FIFO and an output stage
+     - A slot is written only while its tile is open or closing and the slot is claimed. A tile
+       is queued only with no claim in flight, and the drain never reads a slot before its
+       write landed. Beats leave in order under their own tag, no tile is delivered twice or
+       freed before its tag popped, write counts match the claims, one live tile per key, and
+       from every state all tiles can be freed.
+   * - Matcher pipeline
+     - 2 links, 2 keys, 2 tiles of 2 slots, 1 command credit per link, stages 0 to 3, the
+       command register and the dispatcher's command FIFOs
+     - No two live tiles share a key, no claim on a tile that is not open or holds another
+       key, every accepted header gives its block commands exactly once and in order (none from
+       a killed section), credits match the blocks in flight, write counts match the claims,
+       and from every state every header can be finished and every tile freed.
+
+.. list-table:: Results with 4 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Tile lifecycle
+     - 17,391
+     - 155,480
+     - under 1 s
+     - No error
+   * - Matcher pipeline
+     - 5,677,566
+     - 35,823,342
+     - about 140 s
+     - No error
+
+What the models leave out:
+
+* Both: PRB data, the lanes' timing and the section lookup. Symbol strobes and tile ages are
+  replaced by an expiry that may happen in any state, and the 32-entry recently freed list by a
+  bit per key that may be forgotten at any time, which also covers an entry pushed out by newer
+  ones.
+* Tile lifecycle: a tile has 2 slots of one beat each instead of 16 slots of three words, and
+  fragments are handled atomically. The pipeline is in the other model.
+* Matcher pipeline: one credit per link instead of four keeps the run to a few minutes. A link
+  then never has two headers in the pipeline, so the collisions are made between the two links,
+  which the bypass treats the same way. A header touches one PRB of one block, or the last PRB
+  of one block and the first of the next. The dispatcher retires a command in one step with its
+  writes acknowledged at once, the cancels of a kill are applied in the kill cycle rather than
+  one a cycle, and the drain takes and frees a queued tile in one step.
+
+Each rule that the models needed has a constant that turns it off. The runner checks that each
+such configuration still fails with its counterexample, so you can read the trace of any of
+them in the build folder after ``make model``. Each counterexample is also a testbench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Counterexample
+     - Testbench test and expected outcome
+   * - Lifecycle, core side clears before it has seen every popped tag
+     - A tile's last beat leaves, the L1 reset clears the unseen pop, and the drain sends the
+       tile again (tile delivered twice)
+     - Assert ``rst_l1_n`` for 16 ns at each of the first eight ``clk_l1`` cycles after the
+       transfer of beat 47 of a tile. That tile never appears again. Tiles whose beat 47 had
+       not been transferred appear again from beat 0 with their tags.
+   * - Lifecycle, tag pops when beat 47 is read into the output stage
+     - Beat 47 waits in the output stage under a low ``l1_P_tready``, the tile is freed, and
+       the L1 reset empties the stage (tile lost)
+     - Hold ``l1_P_tready`` low while beat 47 of a tile is offered, then assert ``rst_l1_n``.
+       The tile appears again whole after the reset, and every tile expected reaches L1.
+   * - Matcher, no comparison with allocations ahead
+     - Two headers for one new key accepted a cycle apart both miss and allocate two tiles
+     - Send two sections of one eAxC, slot, symbol and PRB block (PRBs 0 to 3 and 4 to 7), on
+       two links and then back to back on one link, accepted one and two cycles apart. One
+       tile leaves with all eight PRBs, and no PRB counts as duplicate, late or overflow.
+   * - Matcher, cycle 1 state used in cycle 3
+     - A tile found open in cycle 1 expires before cycle 3 and is claimed anyway
+     - With ``TILE_AGE`` 1, let a symbol strobe expire an open tile one or two cycles after a
+       further section of that tile is accepted. Its PRBs count in ``LATE_PRB`` and are not
+       written, and the tile leaves expired with only the earlier PRBs.
+   * - Matcher, state read again but not the key
+     - A tile found in cycle 1 is freed and allocated to another key by the request ahead, and
+       the request claims into it
+     - With all other tiles in use, send a late fragment of a draining tile so that the tile is
+       freed in its cycle 1 or 2 while the header ahead opens a new key. The late PRBs count in
+       ``LATE_PRB``, and the new tile leaves with only its own PRBs.
+   * - Matcher, killed requests keep their credit
+     - A request killed in stage 1 leaves the link one credit short, and after four such kills
+       the link stalls
+     - Cut sections on one link so that the cut lands 1 to 5 cycles after the header accept,
+       at least five times (short frames, or ``rst_mac_n`` at 48 ns), then send line-rate
+       traffic. No link stalls, and every later section's tiles reach L1.
+   * - Matcher, the command register of a killed link reaches the dispatcher
+     - The command visible in the kill cycle is queued after the cancels, so the next section's
+       PRBs would use it
+     - The same test with the cut in the fourth cycle after the accept. No PRB of the killed
+       section is written beyond those whole before the cut, and the next section's PRBs land
+       in their own tile.
+
+Open figures
+------------
+
+``LANES``, the cell count, the core size, the band height, the utilization reached, skew and
+insertion per domain, the static IR drop and the measured throughput are set after the first
+synthesis and layout, and recorded with their runs. Figures that rest on the macros' typical
+Liberty views carry a 10% derate in timing and are estimates.
