@@ -255,7 +255,9 @@ Tiles
 -----
 
 A tile is keyed by eAxC index, slot tag, symbol and PRB block (19 bits). The tile table has
-192 entries in flops.
+192 entries in flops. Only what must be read at once is kept per tile, and the rest of the
+lifecycle is run by a scanner that visits one tile a core cycle (a 192-cycle sweep, far shorter
+than a symbol).
 
 .. list-table::
    :header-rows: 1
@@ -268,24 +270,20 @@ A tile is keyed by eAxC index, slot tag, symbol and PRB block (19 bits). The til
      - eAxC index, slot tag, symbol, PRB block
    * - State
      - 3
-     - Free, open, closing, queued or draining
+     - Free, open, closing, settled or left (queued and draining)
    * - Present
      - 16
      - Slots claimed by a PRB
-   * - Needed
-     - 16
-     - Slots whose PRB number is below ``CARRIER_PRBS``
-   * - Words in flight
+   * - Stamp
      - 6
-     - Three per claimed PRB not yet written, at most 48
-   * - Age
-     - 6
-     - Symbol strobes since allocation
+     - Symbol-strobe count at allocation
    * - Expired
      - 1
      - Closed by age rather than complete
 
-The tile's tag on L1 is {expired, slot tag, eAxC index, symbol, block}, 20 bits.
+The tile's tag on L1 is {expired, slot tag, eAxC index, symbol, block}, 20 bits. The slots that
+a tile needs (those whose PRB number is below ``CARRIER_PRBS``) are computed at each claim from
+the block and the carrier, so they need no register.
 
 Lifecycle
 ~~~~~~~~~
@@ -298,31 +296,43 @@ Lifecycle
      - When
    * - Free
      - Open
-     - A PRB of a new key finds no tile, its key is not recently freed, and a tile is free.
-       The lowest free index is taken.
+     - A PRB of a new key finds no tile, its key is not recently queued, and a tile is free. A
+       free tile is reserved one cycle ahead, so any free tile may be taken.
    * - Open
      - Closing
-     - Present covers needed (complete), or the age reaches ``max(TILE_AGE, 1)`` at a
-       registered symbol strobe (expired). Both in one cycle count as complete.
+     - The claim in cycle 3 makes present cover needed (complete), or the scanner finds the
+       strobe count at least ``max(TILE_AGE, 1)`` past the stamp (expired, at most 200 cycles
+       after the strobe). A claim that completes the tile in the cycle of its expiry counts as
+       complete.
    * - Closing
+     - Settled
+     - At a scanner visit, no block command that claimed PRBs on the tile is still held by the
+       dispatcher.
+   * - Settled
      - Queued
-     - Words in flight is 0. ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts.
+     - At the next scanner visit, so at least 192 cycles after the last command was retired.
+       ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts, and the key enters the recently queued
+       list.
    * - Queued
      - Draining
-     - A drain port takes the tile. Queued tiles are offered with a rotating priority.
+     - A drain port takes the tile.
    * - Draining
      - Free
-     - The tile's tag has been popped on the L1 side. The key enters the recently freed list.
+     - The tile's tag has been popped on the L1 side and 16 more core cycles have passed with
+       the L1 crossing running.
 
-Words in flight rise by three for each claimed PRB in the cycle of the claim, so a tile cannot
-be queued between a claim and its writes. They fall when a write is acknowledged (up to nine a
-cycle, the decrements may lag) or a claim is cancelled. Expiry acts only on open tiles and stops
-new claims from the cycle in which it happens. PRBs claimed before are written before the tile
-is queued.
+Writes in flight are not counted per tile. A block command stays with the dispatcher until its
+last claimed PRB has been issued to the lanes (or cancelled), and the matcher keeps a list of
+each link's outstanding commands. A PRB issued to the lanes is written within 192 core cycles:
+a lane holds at most three jobs, each job takes four cycles, and a lane waits at most
+``LANES - 1`` grants for its group, about 60 cycles at 12 lanes. The unit test of the grid
+checks this bound under full contention. So once a closed tile has no outstanding command and a
+full sweep has passed, every PRB taken before the close has landed. Expiry acts only on open
+tiles and stops new claims from the cycle in which it happens.
 
-The recently freed list holds the last 32 keys to leave, each with the symbol-strobe count of
-its free. A PRB whose key matches an entry that left fewer than ``TILE_AGE`` strobes ago is
-late. This keeps a fragment that arrives after its tile left from opening a second copy.
+The recently queued list holds the last 32 keys to be queued, each with the symbol-strobe
+count at that time. A PRB whose key matches an entry queued fewer than ``TILE_AGE`` strobes ago
+is late. This keeps a fragment that arrives after its tile left from opening a second copy.
 
 Drops
 ~~~~~
@@ -338,10 +348,10 @@ In cycle 3, for each block request:
      - Slots not yet present are claimed. Slots already present are dropped as duplicates.
    * - Closing, queued or draining
      - Every PRB of the block is late.
-   * - None, key recently freed
+   * - None, key recently queued
      - Every PRB of the block is late.
    * - None, a tile free
-     - The lowest free tile is allocated and the block's PRBs are claimed.
+     - The reserved free tile is allocated and the block's PRBs are claimed.
    * - None, no tile free
      - Every PRB of the block counts in ``TILE_OVERFLOW``.
 
@@ -369,8 +379,7 @@ A section cut on a link (a drop mark or the mac crossing leaving run) raises ``l
 one cycle. The matcher drops that link's block requests in stages 0 to 3 and gives their command
 credits back itself, because no command will ever retire them. The command visible to the
 dispatcher in the kill cycle belongs to the killed section, so the dispatcher takes it, cancels
-its claims with the others and retires it. Cancels clear the slots' present bits and lower words in
-flight by three a slot.
+its claims with the others and retires it. Cancels clear the slots' present bits.
 
 A tile whose every claim was cancelled stays open with nothing present until it expires, and
 then leaves with every word zero and tag bit 19 set. A tile that closed complete and then had a
@@ -388,12 +397,21 @@ The tile tag does not fit beside the data (the three register files give 138 bit
 and ``tlast`` take 129). It crosses once per tile in a 4-entry flop FIFO with its own Gray
 pointers. The drain pushes it before beat 0, the port shows the head tag on ``tuser`` for the
 tile's 48 beats, and the tag pops with the AXI4-Stream transfer of beat 47. The core side turns
-each pop into a ``tile_done`` pulse, in order per port, and the drain frees the tile then. A
-port keeps up to four sent but unfreed tiles.
+each pop into a ``tile_done`` pulse, in order per port. The drain frees the tile 16 core cycles
+later, and drops every free still waiting when the L1 crossing stops. A port keeps up to four
+sent but unfreed tiles, and after the crossing runs again it sends each of them again from beat
+0, oldest first, before it takes a new tile.
 
 The pop must come with the transfer, not with the FIFO read of beat 47 into the output stage.
 Otherwise an L1 reset that empties the output stage loses beat 47 of a tile that is already
 freed, so the tile never completes on L1.
+
+Reset assertion is synchronized, so ``l1_P_tvalid`` falls up to five ``clk_l1`` cycles after
+``rst_l1_n``. A beat 47 transferred in those cycles reaches a receiver that is itself in reset.
+The 16-cycle wait before a free is longer than the core side takes to see the crossing stop
+(at most 12 ns from the pin), so such a tile is sent again. A tile whose beat 47 left up to
+12 ns before the reset can therefore reach L1 twice, as *Lyndenor-FHR interface*, section
+Resets, allows, and no tile is lost.
 
 Clocks and modes
 ----------------
