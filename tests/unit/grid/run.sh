@@ -2,7 +2,7 @@
 # Grid unit test, lanes feeding the grid
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit_data/grid"
+build=${GRID_BUILD:-$root/build/unit_data/grid}
 mkdir -p "$build"
 cd "$root"
 echo "building grid testbench"

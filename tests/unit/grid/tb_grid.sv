@@ -5,7 +5,7 @@
 module tb_grid;
   import fhr_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = 12;
 
   logic                       clk = 1'b0;
   logic                       rst = 1'b1;
@@ -168,8 +168,51 @@ module tb_grid;
     end
   end
 
+  // Time from job to macro write. The matcher queues a tile a full 192-cycle sweep after its
+  // last PRB is issued, so every issued PRB must be written well within that.
+  localparam int WRITE_BOUND = 192;
+  localparam int HELD = 4;
+
+  // Job times are kept in a ring per lane. Verilator 5.046 applies a queue method on an
+  // element of an array of queues whose length is not a power of two to one shared copy.
+  int job_cycle [LANES][HELD];
+  int jobs_in [LANES];
+  int jobs_out [LANES];
+  int worst_write = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (job_valid[l] && job_ready[l]) begin
+          if (jobs_in[l] - jobs_out[l] == HELD) begin
+            $display("FAIL lane %0d holds more than %0d jobs", l, HELD);
+            errors++;
+          end
+          job_cycle[l][jobs_in[l] % HELD] = cycle;
+          jobs_in[l]++;
+        end
+        if (wr_grant[l] && jobs_in[l] != jobs_out[l]) begin
+          int taken;
+          taken = cycle + 1 - job_cycle[l][jobs_out[l] % HELD];
+          jobs_out[l]++;
+          if (taken > worst_write) begin
+            worst_write = taken;
+          end
+          if (taken > WRITE_BOUND) begin
+            $display("FAIL lane %0d: job written %0d cycles after it was taken", l, taken);
+            errors++;
+          end
+        end else if (wr_grant[l]) begin
+          $display("FAIL lane %0d granted without a job", l);
+          errors++;
+        end
+      end
+    end
+  end
+
   // job drivers
   int  job_chance = 0;
+  bit  one_group = 1'b0;
   bit  latency_phase = 1'b0;
   int  tile_span = 4;
   int  read_chance = 0;
@@ -196,8 +239,8 @@ module tb_grid;
           job[l].width <= 4'd0;
           job[l].data <= {$urandom, $urandom, $urandom, $urandom};
           job[l].tile <= 8'($urandom_range(tile_span - 1));
-          job[l].slot <= 4'($urandom_range(15));
-          job[l].word <= 2'($urandom_range(2));
+          job[l].slot <= one_group ? 4'(3 * $urandom_range(5)) : 4'($urandom_range(15));
+          job[l].word <= one_group ? 2'd0 : 2'($urandom_range(2));
         end else if (job_taken[l]) begin
           job_valid[l] <= 1'b0;
         end
@@ -275,7 +318,7 @@ module tb_grid;
   task automatic settle();
     job_chance = 0;
     read_chance = 0;
-    repeat (40) @(posedge clk);
+    repeat (40 + 4 * LANES) @(posedge clk);
   endtask
 
   initial begin
@@ -319,6 +362,20 @@ module tb_grid;
              writes_done, reads_done, refused_write, refused_port);
     if (refused_write < 100 || refused_port < 100) begin
       $display("FAIL too few conflicts exercised");
+      errors++;
+    end
+
+    $display("every lane on one group");
+    tile_span = 1;
+    one_group = 1'b1;
+    job_chance = 100;
+    read_chance = 0;
+    repeat (5000) @(posedge clk);
+    one_group = 1'b0;
+    settle();
+    $display("  longest time from job to write: %0d cycles, bound %0d", worst_write, WRITE_BOUND);
+    if (worst_write < 2 * LANES) begin
+      $display("FAIL contention too light to test the bound");
       errors++;
     end
 
