@@ -7,7 +7,7 @@ import sys
 from fhr_case import (CFG, CORE, CORE_NS, HOLD, L1, L1_BEATS, LINK_BEATS, MAC, MAC_NS, RANDOM,
                       READY, SEEN_PRBS, CFG_EDGE, Case, extreme_prb, random_prb, slot_tag)
 from fhr_frames import CSection, USection, line_cycles
-from fhr_model import COUNTERS, CUT, RACE, ModelError
+from fhr_model import COUNTERS, CUT, MARGIN_NS, RACE, SWEEP_CYCLES, ModelError
 
 MTU_PRBS = 77
 
@@ -245,7 +245,7 @@ def formats(rng):
     case.write(0x010, 3)
     last = case.fragment(0xFFF, 272, 1, 16, prbs=[extreme_prb(case.rng, 16, 15)])
     for held in (0, 1):
-        case.next_strobe(4)
+        case.next_strobe(5)
         case.log("largest on port %d" % (1 - held))
         case.l1_ready(HOLD if held == 0 else READY, HOLD if held == 1 else READY)
         case.send(held * 2, case.uplane(ids[63], slot, 13, [last]))
@@ -254,7 +254,7 @@ def formats(rng):
         case.wait_ns(1500)
         case.l1_ready(READY)
         case.settle()
-    case.next_strobe(4)
+    case.next_strobe(5)
     case.send(1, case.uplane(ids[63], slot, 13, [case.fragment(0xFFF, 256, 3, 7)]))
     case.release()
     case.wait_links()
@@ -266,6 +266,7 @@ def formats(rng):
     case.write(0x010, 10)
     slot = 30
     sid = 0x055
+    assert slot_tag(slot) != slot_tag(slot + 1)
     case.send(3, case.cplane(ids[2], slot, 0, [CSection(sid, 0, 16, 14)]))
     case.release()
     case.wait_links()
@@ -277,18 +278,24 @@ def formats(rng):
         (early if symbol < 7 else late).extend(pieces)
     for number, frame in enumerate(early):
         case.send(number % 2, frame)
-    case.send(2, case.cplane(ids[2], slot + 1, 0, [CSection(sid, 0, 16, 14)]))
     case.release()
     case.wait_links()
+
+    # send the next slot's C-plane among this slot's last fragments, and its U-plane once the
+    # section is in the table, while those fragments still arrive
     following = []
     for symbol in range(14):
         following += [case.uplane(ids[2], slot + 1, symbol, [case.fragment(sid, start, count, 14)])
                       for start, count in chunks(0, 15, 6, case.rng, 2)]
+    case.send(2, case.cplane(ids[2], slot + 1, 0, [CSection(sid, 0, 16, 14)]))
     for number, frame in enumerate(late):
-        case.send(number % 2, frame)
+        case.send((0, 1, 3)[number % 3], frame)
+    case.gap(2, 60)
     for number, frame in enumerate(following):
-        case.send(2 + number % 2, frame)
+        case.send(2, frame)
     case.release()
+    before = case.link_free[2] - sum(line_cycles(f) for f in following) * case.mac_ns
+    assert max(case.link_free[0], case.link_free[1], case.link_free[3]) > before + 300
     case.settle()
 
     case.log("counters")
@@ -487,6 +494,23 @@ def lifecycle(rng):
     case.settle()
     case.counters(status=0, relations=race_relations(case))
 
+    # the tile has closed a sweep after its last strobe, and is counted a queueing delay later
+    case.log("expiry bounds")
+    refresh()
+    for step in range(3):
+        index = 4 + 3 * step
+        case.next_strobe()
+        start = case.model.strobes
+        case.send(step % 4, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 0, 5, 6)]))
+        case.release()
+        case.wait_strobe(start + tile_age)
+        case.wait_ns(SWEEP_CYCLES * CORE_NS + MARGIN_NS + 10 * step + 5)
+        case.send((step + 1) % 4, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 5, 11, 6)]))
+        case.release()
+        case.counters()
+    case.settle()
+    case.counters(status=0, relations=case.drained_relations())
+
     case.log("back-pressure")
     refresh()
     case.l1_ready(HOLD)
@@ -502,7 +526,7 @@ def lifecycle(rng):
     case.wait_links()
     case.next_strobe(6)
     case.wait_ns(200)
-    case.counters(status=6)
+    case.counters(status=6, relations=case.held_relations())
     case.l1_ready(READY)
     case.settle()
     case.counters(status=0)
@@ -557,7 +581,7 @@ def lifecycle(rng):
     refresh()
     case.next_strobe()
     for step in range(16):
-        index, symbol = 12 + step % 8, 12 + step // 8
+        index, symbol = 12 + step % 8, (7, 13)[step // 8]
         first = case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 0, 8, 6)],
                             vlan=(1 if step & 4 else None))
         second = case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 8, 8, 6)],
@@ -569,6 +593,23 @@ def lifecycle(rng):
             case.gap(links[1], 1)
         case.send(links[0], first)
         case.send(links[1], second)
+        case.release()
+        case.wait_links(margin_ns=100)
+    case.settle()
+    case.counters(status=0)
+
+    # four fragments of one new tile that reach the core in consecutive cycles
+    case.log("four links")
+    case.next_strobe()
+    for step in range(8):
+        index, symbol = 20 + step % 4, (7, 13)[step // 4]
+        for link in range(4):
+            quarter = (link + step) % 4
+            vlan = 3 if step % 4 == 2 and link & 1 else None
+            if step % 4 == 3 and link >= 2:
+                case.gap(link, link - 1)
+            case.send(link, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 4 * quarter, 4, 6)],
+                                        vlan=vlan))
         case.release()
         case.wait_links(margin_ns=100)
     case.settle()
@@ -868,6 +909,35 @@ def reset_l1(rng):
         case.settle()
     case.l1_ready(READY)
     case.counters(status=0)
+
+    # one port at a time, so that the reset meets that port in mid-tile
+    for port in (0, 1):
+        case.log("port %d mid-tile" % port)
+        case.l1_ready(READY if port == 0 else HOLD, HOLD if port == 0 else READY)
+        pool.traffic(6)
+        case.release()
+        case.reset(L1, L1_BEATS, 48 + 17 + 13 * port, delay_ps=250 + 300 * port)
+        pool.traffic(4)
+        case.release()
+        case.wait_links()
+        case.wait_ns(300)
+        case.l1_ready(READY)
+        case.settle()
+
+    # a tile whose last beat left at most 12 ns before the reset may come again, one older may not
+    for step, delay in enumerate((1500, 6000, 11000, 13500, 20000)):
+        case.log("last beat %d" % step)
+        case.l1_ready(READY if step % 2 == 0 else HOLD, HOLD if step % 2 == 0 else READY)
+        pool.traffic(3)
+        case.release()
+        case.reset(L1, L1_BEATS, 48, delay_ps=delay)
+        case.wait_links()
+        case.wait_ns(300)
+        case.l1_ready(READY)
+        case.settle()
+    case.next_strobe()
+    case.wait_quiet()
+    case.counters(status=0, relations=case.drained_relations())
     return case
 
 
@@ -899,6 +969,18 @@ def reset_all(rng):
         case.release()
         case.settle()
         quiet_check(case, slack={"MALFORMED": 4})
+
+    # each reset alone at its minimum length from idle, with traffic straight after
+    for domain, name in ((MAC, "mac"), (CORE, "core"), (L1, "l1"), (CFG, "cfg")):
+        case.log("alone %s" % name)
+        case.reset(domain)
+        if domain == CFG:
+            eaxcs = [(index, eaxc_id, index % 4) for index, eaxc_id in enumerate(pool.ids)]
+            configure(case, [16, 16, 16, 16], eaxcs, tile_age=2, section_slots=3)
+        pool.traffic(16)
+        case.release()
+        case.settle()
+    quiet_check(case, slack={"MALFORMED": 4})
     return case
 
 

@@ -8,6 +8,12 @@ TILES = 192
 RECENT = 32
 SECTIONS = 512
 
+# expiry and queueing bounds, in core cycles, and the slack on the bench's time estimates
+CORE_NS = 0.7407
+SWEEP_CYCLES = 200
+QUEUE_CYCLES = 600
+MARGIN_NS = 60.0
+
 REGISTER_RESET = {
     0x000: 0x46480100,
     0x010: 14,
@@ -59,10 +65,11 @@ class Entry:
 
 
 class Tile:
-    def __init__(self, key, needed, strobe, maybe):
+    def __init__(self, key, needed, strobe, maybe, latest=None):
         self.key = key
         self.needed = needed
         self.allocated = strobe
+        self.allocated_late = strobe if latest is None else max(strobe, latest)
         self.must = 0
         self.may = 0
         self.data = {}
@@ -70,6 +77,8 @@ class Tile:
         self.race = False
         self.state = "open"
         self.flag = None
+        self.reason = None
+        self.queued = (0.0, 0.0)
 
 
 class Expected:
@@ -84,6 +93,7 @@ class Expected:
         self.flag = flag
         self.appear = not tile.maybe
         self.confirmed = False
+        self.queued = tile.queued
 
     def tuser(self):
         return tuser_of(self.key, self.flag == "expired")
@@ -97,14 +107,32 @@ class Model:
         self.reset_core()
         self.strobes = 0
         self.slot_changes = 0
+        self.strobe_origin = 0.0
+        self.strobe_first = 0
+        self.strobe_ns = 1000.0
+        self.window = (0.0, 0.0)
+        self.closed = {}
         self.expected = []
         self.tainted = set()
         self.l1_held = False
         self.mode = CERTAIN
         self.room_unknown = False
         self.touched_entries = set()
-        self.touched_tiles = set()
+        self.touched_tiles = {}
         self.hazards = []
+
+    # strobe schedule
+    def strobe_time(self, strobe):
+        return self.strobe_origin + (strobe - self.strobe_first) * self.strobe_ns
+
+    def strobe_at(self, time):
+        return self.strobe_first + int((time - self.strobe_origin) // self.strobe_ns)
+
+    def expiry_window(self, tile):
+        """When a tile can close by expiry: from its earliest age strobe to a sweep after its latest"""
+        age = self.tile_age()
+        return (self.strobe_time(tile.allocated + age),
+                self.strobe_time(tile.allocated_late + age) + SWEEP_CYCLES * CORE_NS + MARGIN_NS)
 
     # registers
     def reset_cfg(self):
@@ -167,6 +195,7 @@ class Model:
         self.sections = {}
         self.tiles = {}
         self.recent = []
+        self.closed = {}
         for expected in getattr(self, "expected", []):
             if not expected.confirmed:
                 expected.appear = False
@@ -189,6 +218,7 @@ class Model:
                 lifetime = self.section_slots()
                 for key in [k for k, e in self.sections.items() if self.slot_changes - e.written >= lifetime]:
                     del self.sections[key]
+            self.window = (self.strobe_time(self.strobes), self.strobe_time(self.strobes))
             age = self.tile_age()
             for tile in list(self.tiles.values()):
                 if tile.state == "open" and self.strobes - tile.allocated >= age:
@@ -203,8 +233,20 @@ class Model:
 
     def leave(self, tile):
         del self.tiles[tile.key]
-        self.recent = [(k, s) for k, s in self.recent if k != tile.key][-(RECENT - 1):]
-        self.recent.append((tile.key, self.strobes))
+
+    def queue(self, tile):
+        """Date the late window from the queueing, which may come a while after the close"""
+        if tile.reason == "expired":
+            first, last = self.expiry_window(tile)
+            earliest = self.strobes
+        else:
+            first, last = self.window
+            earliest = self.strobe_at(first - MARGIN_NS)
+        tile.queued = (first, last + QUEUE_CYCLES * CORE_NS + MARGIN_NS)
+        latest = self.strobe_at(tile.queued[1] + MARGIN_NS)
+        self.recent = [entry for entry in self.recent if entry[0] != tile.key][-(RECENT - 1):]
+        self.recent.append((tile.key, earliest, latest))
+        self.closed[tile.key] = tile
 
     def confirm(self):
         """Every tile queued so far has been seen on L1"""
@@ -227,6 +269,8 @@ class Model:
             flag = reason
             self.bump("TILES_COMPLETE" if reason == "complete" else "TILES_EXPIRED")
         tile.state = "queued"
+        tile.reason = reason
+        self.queue(tile)
         expected = Expected(tile, flag)
         self.expected.append(expected)
         if expected.appear is False:
@@ -394,9 +438,11 @@ class Model:
         key = (index, tag, symbol, number // 16)
         slot = number % 16
         maybe = self.uncertain()
-        if self.mode == CERTAIN:
-            self.touched_tiles.add(key)
         tile = self.tiles.get(key)
+        if self.mode == CERTAIN:
+            met = tile if tile is not None else self.closed.get(key)
+            if met is not None and (met.state == "open" or met.reason == "expired"):
+                self.expiry_hazard(met)
         if tile is not None and tile.maybe and not maybe:
             raise ModelError("certain PRB for an uncertain tile %r" % (key,))
         if tile is not None and tile.state == "open":
@@ -409,11 +455,17 @@ class Model:
         if tile is not None:
             return self.bump("LATE_PRB", maybe=maybe and self.mode == CUT)
         age = self.tile_age()
-        for k, s in self.recent:
-            if k == key and abs(self.strobes - s - age) <= 1:
+        start, end = self.window
+        for k, earliest, latest in self.recent:
+            if k != key:
+                continue
+            fewest = self.strobe_at(start - MARGIN_NS) - latest
+            most = self.strobe_at(end + MARGIN_NS) - earliest
+            if most < age:
+                return self.bump("LATE_PRB", maybe=maybe)
+            if fewest < age:
                 self.hazards.append("PRB for %r near the end of its late window" % (key,))
-        if any(k == key and self.strobes - s < age for k, s in self.recent):
-            return self.bump("LATE_PRB", maybe=maybe)
+                return self.bump("LATE_PRB", maybe=maybe)
         if self.mode == RACE:
             raise ModelError("race PRB without its open tile")
         if len(self.tiles) >= TILES:
@@ -424,9 +476,20 @@ class Model:
             raise ModelError("certain tile %r reuses the key of an uncertain one" % (key,))
         carrier = self.carrier_prbs(index)
         needed = sum(1 << s for s in range(16) if 16 * key[3] + s < carrier)
-        tile = Tile(key, needed, self.strobes, maybe)
+        first = max(self.strobes, self.strobe_at(self.window[0]))
+        tile = Tile(key, needed, first, maybe, self.strobe_at(self.window[1] + MARGIN_NS))
         self.tiles[key] = tile
         self.take(tile, slot, words)
+
+    def expiry_hazard(self, tile):
+        """A tile may close by expiry up to a sweep after its strobe, so no PRB may meet that window"""
+        if tile.race:
+            return
+        opens, closes = self.expiry_window(tile)
+        start, end = self.window
+        if opens - MARGIN_NS <= end and closes >= start:
+            self.hazards.append("tile %r may expire from %.0f to %.0f ns while a PRB for it arrives from %.0f to %.0f ns"
+                                % (tile.key, opens, closes, start, end))
 
     def take(self, tile, slot, words):
         tile.data[slot] = words

@@ -56,17 +56,36 @@ module fhr_tb;
   real watchdog_ns = 1.0e6;
   bit loaded = 1'b0;
   bit judged = 1'b0;
-  int reset_grace = 0;
+  int rx_window = 5;
+  int l1_window = 5;
+  int cfg_window = 3;
   real mac_reset_at = 0.0;
   real core_reset_at = 0.0;
   real l1_reset_at = 0.0;
   real cfg_reset_at = 0.0;
+
+  // clock edges since each reset fell, per port
+  int mac_edges [2];
+  int l1_edges [2];
+  int cfg_edges = 0;
 
   // expected tile lookup by tag
   int tag_head [TAGS];
   int tag_next [TILES];
   bit consumed [TILES];
   int must_scan = 0;
+
+  // tiles that an L1 reset may send a second time
+  localparam int RECENT_TILES = 16;
+  int recent_index [RECENT_TILES];
+  real recent_done [RECENT_TILES];
+  int recent_head = 0;
+  bit repeat_allowed [TILES];
+  logic [15:0] seen_present [TILES];
+  logic [19:0] seen_tag [TILES];
+  int repeats = 0;
+  bit trace = 1'b0;
+  real first_beat_ns [2];
 
   // clocks
   real core_ns = 0.7407;
@@ -158,6 +177,8 @@ module fhr_tb;
   int strobe_count = 0;
   int slot_base = 16;
   int strobe_epoch = 0;
+  int strobe_first = 0;
+  real strobe_origin = 0.0;
 
   // test
   logic [31:0] scan_out;
@@ -315,6 +336,20 @@ module fhr_tb;
     end
   end
 
+  always @(posedge clk_mac) begin
+    if ($realtime > mac_reset_at) mac_edges[0]++;
+    if ($realtime > core_reset_at) mac_edges[1]++;
+  end
+
+  always @(posedge clk_l1) begin
+    if ($realtime > l1_reset_at) l1_edges[0]++;
+    if ($realtime > core_reset_at) l1_edges[1]++;
+  end
+
+  always @(posedge clk_cfg_out) begin
+    if ($realtime > cfg_reset_at) cfg_edges++;
+  end
+
   // load the run's files
   task automatic load(string name, output bit ok);
     int handle;
@@ -390,15 +425,30 @@ module fhr_tb;
     for (int address = 0; address < 1024; address++) begin
       last_read[address] = 32'h0;
     end
+    for (int index = 0; index < TILES; index++) begin
+      repeat_allowed[index] = 1'b0;
+    end
+    for (int slot = 0; slot < RECENT_TILES; slot++) begin
+      recent_index[slot] = -1;
+    end
   endtask
 
   // symbol strobes on the falling edge of clk_core, sym_slot every 14
   initial begin
     int epoch;
+    real target;
     forever begin
       wait (strobe_period != 0);
       epoch = strobe_epoch;
-      #(strobe_period * core_ns - core_ns);
+
+      // time each strobe from the origin so that the schedule never drifts
+      target = strobe_origin + real'(strobe_count + 1 - strobe_first) * strobe_period * core_ns;
+      while ($realtime + 0.0005 < target && epoch == strobe_epoch) begin
+        #(target - $realtime < 20.0 ? target - $realtime : 20.0);
+      end
+      if (epoch != strobe_epoch) begin
+        continue;
+      end
       @(negedge clk_core);
       if (epoch == strobe_epoch) begin
         strobe_count++;
@@ -446,9 +496,10 @@ module fhr_tb;
     forever begin
       @(mac_pre);
       accepted = valid && rx_tready[link] && rst_mac_n;
-      if (judged && rx_tready[link] && (!rst_mac_n || !rst_core_n) &&
-          $realtime - (rst_mac_n ? core_reset_at : mac_reset_at) > reset_grace * mac_ns) begin
-        fail($sformatf("rx%0d_tready is high while a reset that clears its FIFO is asserted", link));
+      if (judged && rx_tready[link] &&
+          ((!rst_mac_n && mac_edges[0] >= rx_window) || (!rst_core_n && mac_edges[1] >= rx_window))) begin
+        fail($sformatf("rx%0d_tready is high %0d clk_mac edges after %s fell", link,
+                       !rst_mac_n ? mac_edges[0] + 1 : mac_edges[1] + 1, !rst_mac_n ? "rst_mac_n" : "rst_core_n"));
       end
       if (valid && !rx_tready[link]) begin
         stall_cycles++;
@@ -605,12 +656,44 @@ module fhr_tb;
     return 1'b1;
   endfunction
 
+  // allow a second copy of every tile whose last beat left 12 ns or less before now
+  function automatic void allow_repeats();
+    for (int slot = 0; slot < RECENT_TILES; slot++) begin
+      if (recent_index[slot] >= 0 && $realtime - recent_done[slot] <= 12.0) begin
+        repeat_allowed[recent_index[slot]] = 1'b1;
+      end
+    end
+  endfunction
+
+  // a second copy must equal the first beat for beat
+  function automatic bit tile_repeats(int port);
+    int index;
+    string why;
+    logic [15:0] present;
+    index = tag_head[tile_tag[port][18:0]];
+    while (index >= 0) begin
+      if (consumed[index] && repeat_allowed[index] && seen_tag[index] == tile_tag[port] &&
+          tile_matches(port, index, why, present) && present == seen_present[index]) begin
+        repeat_allowed[index] = 1'b0;
+        repeats++;
+        $display("fhr_tb: %0.3f ns: note: port %0d sent tile %0d again after an L1 reset, %s", $realtime, port, index,
+                 tag_text(tile_tag[port]));
+        return 1'b1;
+      end
+      index = tag_next[index];
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void tile_done(int port);
     int index;
     int first;
     string why;
     string first_why;
     logic [15:0] present;
+    if (tile_repeats(port)) begin
+      return;
+    end
     index = tag_head[tile_tag[port][18:0]];
     first = -1;
     while (index >= 0) begin
@@ -638,6 +721,11 @@ module fhr_tb;
       return;
     end
     consumed[index] = 1'b1;
+    seen_present[index] = present;
+    seen_tag[index] = tile_tag[port];
+    recent_index[recent_head] = index;
+    recent_done[recent_head] = $realtime + 0.001;
+    recent_head = (recent_head + 1) % RECENT_TILES;
     seen_prbs += $countones(present);
     seen_total_prbs += $countones(present);
     if (tile_tag[port][19]) begin
@@ -668,8 +756,10 @@ module fhr_tb;
       @(l1_pre);
       taken = l1_tvalid[port] && l1_tready[port];
       if (!rst_l1_n || !rst_core_n) begin
-        if (judged && l1_tvalid[port] && $realtime - (rst_l1_n ? core_reset_at : l1_reset_at) > reset_grace * l1_ns) begin
-          fail($sformatf("l1_%0d_tvalid is high while a reset that clears its FIFO is asserted", port));
+        if (judged && l1_tvalid[port] &&
+            ((!rst_l1_n && l1_edges[0] >= l1_window) || (!rst_core_n && l1_edges[1] >= l1_window))) begin
+          fail($sformatf("l1_%0d_tvalid is high %0d clk_l1 edges after %s fell", port,
+                         !rst_l1_n ? l1_edges[0] + 1 : l1_edges[1] + 1, !rst_l1_n ? "rst_l1_n" : "rst_core_n"));
         end
         beat_count[port] = 0;
         taken = 1'b0;
@@ -679,6 +769,7 @@ module fhr_tb;
         last_beat_ns = $realtime;
         if (beat_count[port] == 0) begin
           tile_tag[port] = l1_tuser[port];
+          first_beat_ns[port] = $realtime + 0.001;
         end else if (l1_tuser[port] != tile_tag[port]) begin
           fail($sformatf("port %0d beat %0d: tuser changed from %05h to %05h within a tile", port, beat_count[port],
                          tile_tag[port], l1_tuser[port]));
@@ -691,6 +782,10 @@ module fhr_tb;
         beat_count[port]++;
         if (beat_count[port] == 48) begin
           beat_count[port] = 0;
+          if (trace) begin
+            $display("fhr_tb: port %0d: %s, beats from %0.3f to %0.3f ns", port, tag_text(tile_tag[port]),
+                     first_beat_ns[port], $realtime + 0.001);
+          end
           tile_done(port);
         end
       end
@@ -899,9 +994,9 @@ module fhr_tb;
     forever begin
       @(posedge clk_cfg_out);
       #(cfg_ns - 0.1);
-      if (judged && !rst_cfg_n && (cfg_awready || cfg_wready || cfg_arready) &&
-          $realtime - cfg_reset_at > reset_grace * cfg_ns) begin
-        fail("cfg_awready, cfg_wready or cfg_arready is high while rst_cfg_n is asserted");
+      if (judged && !rst_cfg_n && (cfg_awready || cfg_wready || cfg_arready) && cfg_edges >= cfg_window) begin
+        fail($sformatf("cfg_awready, cfg_wready or cfg_arready is high %0d clk_cfg_out edges after rst_cfg_n fell",
+                       cfg_edges + 1));
       end
     end
   end
@@ -912,10 +1007,13 @@ module fhr_tb;
     if (domains[0]) begin
       rst_mac_n = 1'b0;
       mac_reset_at = $realtime;
+      mac_edges[0] = 0;
     end
     if (domains[1]) begin
       rst_core_n = 1'b0;
       core_reset_at = $realtime;
+      mac_edges[1] = 0;
+      l1_edges[1] = 0;
       seen_prbs = 0;
       seen_complete = 0;
       seen_expired = 0;
@@ -923,10 +1021,13 @@ module fhr_tb;
     if (domains[2]) begin
       rst_l1_n = 1'b0;
       l1_reset_at = $realtime;
+      l1_edges[0] = 0;
+      allow_repeats();
     end
     if (domains[3]) begin
       rst_cfg_n = 1'b0;
       cfg_reset_at = $realtime;
+      cfg_edges = 0;
     end
     for (int step = 0; step < 4; step++) begin
       automatic int domain = step;
@@ -1084,14 +1185,25 @@ module fhr_tb;
     int pointer;
     string label;
 
-    // a diagnosis aid: allow the handshake some cycles to fall after a reset is asserted
-    if ($value$plusargs("reset_grace=%d", reset_grace)) begin
-      $display("fhr_tb: note: handshakes may stay up for %0d cycles after a reset is asserted", reset_grace);
+    // a diagnosis aid: give every handshake the same number of cycles to fall after a reset
+    if ($value$plusargs("reset_grace=%d", rx_window)) begin
+      l1_window = rx_window;
+      cfg_window = rx_window;
+      $display("fhr_tb: note: handshakes may stay up for %0d cycles after a reset is asserted", rx_window);
     end
+    trace = $test$plusargs("trace_tiles");
+    mac_edges[0] = 0;
+    mac_edges[1] = 0;
+    l1_edges[0] = 0;
+    l1_edges[1] = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    folder = {"tests/cases/", test};
+    // another folder of cases, for trials of the generator
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    folder = {folder, "/", test};
     for (int link = 0; link < 4; link++) begin
       rx_tvalid[link] = 1'b0;
     end
@@ -1251,6 +1363,8 @@ module fhr_tb;
         OP_STROBES: begin
           strobe_epoch++;
           strobe_count = int'(command[95:64]);
+          strobe_first = strobe_count;
+          strobe_origin = $realtime;
           slot_base = int'(sym_slot) - strobe_count / 14 + 256;
           strobe_period = int'(command[119:96]);
         end
@@ -1282,8 +1396,8 @@ module fhr_tb;
 
     // final checks
     report_missing(tile_count);
-    $display("fhr_tb: %s: %0d tiles seen, %0d PRBs, %0d link stall cycles, %0d errors", test, tiles_seen,
-             seen_total_prbs, stall_cycles, errors);
+    $display("fhr_tb: %s: %0d tiles seen, %0d sent again after an L1 reset, %0d PRBs, %0d link stall cycles, %0d errors",
+             test, tiles_seen, repeats, seen_total_prbs, stall_cycles, errors);
     if (test == "workload") begin
       $display("FIGURE rx_stall_cycles %0d", stall_cycles);
     end

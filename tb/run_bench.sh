@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=$root/${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 cd "$root"
 
