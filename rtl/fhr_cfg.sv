@@ -124,95 +124,109 @@ module fhr_cfg
   logic        commit;
   reg_kind_t   write_kind;
   logic        write_ok;
-  logic [31:0] write_mask;
+  logic        aw_take;
+  logic        w_take;
+  logic        aw_held_next;
+  logic        w_held_next;
+  logic        bvalid_next;
 
-  assign awready = !rst_cfg && !aw_held && !bvalid;
-  assign wready = !rst_cfg && !w_held && !bvalid;
   assign commit = aw_held && w_held && !bvalid;
   assign write_kind = decode(aw_addr);
   assign write_ok = writable(write_kind);
+  assign aw_take = awvalid && awready;
+  assign w_take = wvalid && wready;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      write_mask[8*lane +: 8] = {8{w_strb[lane]}};
-    end
+    aw_held_next = (aw_held || aw_take) && !commit;
+    w_held_next = (w_held || w_take) && !commit;
+    bvalid_next = commit || (bvalid && !bready);
   end
 
+  // The readies come straight from registers because the port leaves little of the cycle
+  // after its outside delay. They fall one cycle after rst_cfg rises.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       bvalid <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
       bresp <= OKAY;
     end else begin
-      if (awvalid && awready) begin
-        aw_held <= 1'b1;
-      end
-      if (wvalid && wready) begin
-        w_held <= 1'b1;
-      end
+      aw_held <= aw_held_next;
+      w_held <= w_held_next;
+      bvalid <= bvalid_next;
+      awready <= !aw_held_next && !bvalid_next;
+      wready <= !w_held_next && !bvalid_next;
       if (commit) begin
-        aw_held <= 1'b0;
-        w_held <= 1'b0;
-        bvalid <= 1'b1;
         bresp <= write_ok ? OKAY : SLVERR;
-      end else if (bvalid && bready) begin
-        bvalid <= 1'b0;
       end
     end
-    if (awvalid && awready) begin
+    if (aw_take) begin
       aw_addr <= awaddr;
     end
-    if (wvalid && wready) begin
+    if (w_take) begin
       w_data <= wdata;
       w_strb <= wstrb;
     end
   end
 
-  // writable registers, bits merged by strobe
-  logic [31:0] write_old;
-  logic [31:0] write_new;
+  // register loads per byte lane
+  logic                         load_tile_age;
+  logic                         load_section_slots;
+  logic [CARRIERS-1:0][1:0]     load_carrier;
+  logic [EAXC_ENTRIES-1:0][3:0] load_eaxc;
+  logic [31:0]                  eaxc_value;
+  logic [8:0]                   carrier_value;
+
+  // Reset loads the reset values through the same enables as a write, so that every
+  // register bit needs one multiplexer only.
+  assign eaxc_value = rst_cfg ? 32'd0 : w_data;
+  assign carrier_value = rst_cfg ? 9'd273 : w_data[8:0];
 
   always_comb begin
-    case (write_kind)
-      REG_TILE_AGE: write_old = {26'd0, cfg.tile_age};
-      REG_SECTION_SLOTS: write_old = {30'd0, cfg.section_slots};
-      REG_CARRIER: write_old = {23'd0, cfg.carrier_prbs[aw_addr[3:2]]};
-      REG_EAXC: write_old = {cfg.eaxc_valid[aw_addr[7:2]], 5'd0, cfg.eaxc_carrier[aw_addr[7:2]], 8'd0, cfg.eaxc_id[aw_addr[7:2]]};
-      default: write_old = '0;
-    endcase
-    write_new = (write_old & ~write_mask) | (w_data & write_mask);
+    load_tile_age = rst_cfg || (commit && write_kind == REG_TILE_AGE && w_strb[0]);
+    load_section_slots = rst_cfg || (commit && write_kind == REG_SECTION_SLOTS && w_strb[0]);
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        load_carrier[c][lane] = rst_cfg
+            || (commit && write_kind == REG_CARRIER && aw_addr[3:2] == 2'(c) && w_strb[lane]);
+      end
+    end
+    for (int i = 0; i < EAXC_ENTRIES; i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        load_eaxc[i][lane] = rst_cfg
+            || (commit && write_kind == REG_EAXC && aw_addr[7:2] == 6'(i) && w_strb[lane]);
+      end
+    end
   end
 
   always_ff @(posedge clk_cfg) begin
-    if (rst_cfg) begin
-      cfg.tile_age <= 6'd14;
-      cfg.section_slots <= 2'd2;
-      for (int c = 0; c < CARRIERS; c++) begin
-        cfg.carrier_prbs[c] <= 9'd273;
+    if (load_tile_age) begin
+      cfg.tile_age <= rst_cfg ? 6'd14 : w_data[5:0];
+    end
+    if (load_section_slots) begin
+      cfg.section_slots <= rst_cfg ? 2'd2 : w_data[1:0];
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (load_carrier[c][0]) begin
+        cfg.carrier_prbs[c][7:0] <= carrier_value[7:0];
       end
-      cfg.eaxc_valid <= '0;
-      cfg.eaxc_carrier <= '0;
-      cfg.eaxc_id <= '0;
-    end else if (commit) begin
-      case (write_kind)
-        REG_TILE_AGE: begin
-          cfg.tile_age <= write_new[5:0];
-        end
-        REG_SECTION_SLOTS: begin
-          cfg.section_slots <= write_new[1:0];
-        end
-        REG_CARRIER: begin
-          cfg.carrier_prbs[aw_addr[3:2]] <= write_new[8:0];
-        end
-        REG_EAXC: begin
-          cfg.eaxc_valid[aw_addr[7:2]] <= write_new[31];
-          cfg.eaxc_carrier[aw_addr[7:2]] <= write_new[25:24];
-          cfg.eaxc_id[aw_addr[7:2]] <= write_new[15:0];
-        end
-        default: begin
-        end
-      endcase
+      if (load_carrier[c][1]) begin
+        cfg.carrier_prbs[c][8] <= carrier_value[8];
+      end
+    end
+    for (int i = 0; i < EAXC_ENTRIES; i++) begin
+      if (load_eaxc[i][0]) begin
+        cfg.eaxc_id[i][7:0] <= eaxc_value[7:0];
+      end
+      if (load_eaxc[i][1]) begin
+        cfg.eaxc_id[i][15:8] <= eaxc_value[15:8];
+      end
+      if (load_eaxc[i][3]) begin
+        cfg.eaxc_carrier[i] <= eaxc_value[25:24];
+        cfg.eaxc_valid[i] <= eaxc_value[31];
+      end
     end
   end
 
@@ -221,9 +235,17 @@ module fhr_cfg
   logic [11:0] ar_addr;
   reg_kind_t   read_kind;
   logic [31:0] read_value;
+  logic        ar_take;
+  logic        read_pending_next;
+  logic        rvalid_next;
 
-  assign arready = !rst_cfg && !read_pending && !rvalid;
   assign read_kind = decode(ar_addr);
+  assign ar_take = arvalid && arready;
+
+  always_comb begin
+    read_pending_next = ar_take;
+    rvalid_next = read_pending || (rvalid && !rready);
+  end
 
   // The counters and STATUS are clk_core registers sampled on clk_cfg. The clocks are
   // related, so this is a timed path of one core period and needs no synchronizer.
@@ -245,21 +267,20 @@ module fhr_cfg
     if (rst_cfg) begin
       read_pending <= 1'b0;
       rvalid <= 1'b0;
+      arready <= 1'b0;
       rresp <= OKAY;
-      rdata <= '0;
     end else begin
-      if (arvalid && arready) begin
-        read_pending <= 1'b1;
-      end else if (read_pending) begin
-        read_pending <= 1'b0;
-        rvalid <= 1'b1;
-        rdata <= read_value;
+      read_pending <= read_pending_next;
+      rvalid <= rvalid_next;
+      arready <= !read_pending_next && !rvalid_next;
+      if (read_pending) begin
         rresp <= (read_kind == REG_NONE) ? SLVERR : OKAY;
-      end else if (rvalid && rready) begin
-        rvalid <= 1'b0;
       end
     end
-    if (arvalid && arready) begin
+    if (read_pending) begin
+      rdata <= read_value;
+    end
+    if (ar_take) begin
       ar_addr <= araddr;
     end
   end

@@ -45,12 +45,11 @@ module fhr_cfg_counters (
 
   // register the events, then count
   always_ff @(posedge clk) begin
+    increment_q <= increment;
     if (rst) begin
-      increment_q <= '0;
       count <= '0;
       status <= '0;
     end else begin
-      increment_q <= increment;
       for (int i = 0; i < COUNTERS; i++) begin
         count[i] <= count[i] + 32'(increment_q[i]);
       end

@@ -23,31 +23,31 @@ module fhr_sectab
   localparam int WAYS = 2;
   localparam int ROWS = 256;
   localparam int STASH = 8;
+  localparam int STAMP_BITS = 8;
+
+  // entry ranges as stored, with the last symbol and the PRB end worked out at insert
+  typedef struct packed {
+    logic [3:0]  first_symbol;
+    logic [3:0]  last_symbol;
+    logic [9:0]  first_prb;
+    logic [10:0] prb_end;
+  } range_t;
 
   // macro row, less the key bits that the row index gives
   typedef struct packed {
-    logic        spare;
-    logic        eaxc_high;
-    logic [8:0]  section_high;
-    logic [3:0]  slot_tag;
-    logic [3:0]  start_symbol;
-    logic [3:0]  num_symbol;
-    logic [9:0]  start_prb;
-    logic [7:0]  num_prb;
-    logic [14:0] beam_id;
-    logic [7:0]  comp_hdr;
+    logic [12:0]           spare;
+    logic [STAMP_BITS-1:0] stamp;
+    logic                  eaxc_high;
+    logic [8:0]            section_high;
+    logic [3:0]            slot_tag;
+    range_t                range;
   } row_t;
 
   typedef struct packed {
     logic [5:0]  eaxc;
     logic [11:0] section_id;
     logic [3:0]  slot_tag;
-    logic [3:0]  start_symbol;
-    logic [3:0]  num_symbol;
-    logic [9:0]  start_prb;
-    logic [7:0]  num_prb;
-    logic [14:0] beam_id;
-    logic [7:0]  comp_hdr;
+    range_t      range;
   } stash_t;
 
   typedef enum logic [3:0] {
@@ -58,27 +58,26 @@ module fhr_sectab
     READ_AWAY,
     WAIT_AWAY,
     PLAN,
-    WRITE
+    MOVE_READ,
+    MOVE_WAIT,
+    MOVE_HOLD,
+    WRITE,
+    SWEEP_READ,
+    SWEEP_WAIT,
+    SWEEP_CHECK
   } state_t;
 
-  // symbol range and PRB range of a fragment inside an entry
+  // fragment inside an entry's symbols and PRBs
   function automatic logic covers(
     input logic [3:0]  symbol,
     input logic [9:0]  frag_start,
     input logic [10:0] frag_end,
-    input logic [3:0]  start_symbol,
-    input logic [3:0]  num_symbol,
-    input logic [9:0]  start_prb,
-    input logic [7:0]  num_prb
+    input range_t      range
   );
-    logic [4:0]  symbol_end;
-    logic [10:0] prb_end;
-    symbol_end = {1'b0, start_symbol} + ((num_symbol == 4'd0) ? 5'd1 : {1'b0, num_symbol});
-    prb_end = {1'b0, start_prb} + {3'b000, num_prb};
-    return (symbol >= start_symbol)
-        && ({1'b0, symbol} < symbol_end)
-        && (frag_start >= start_prb)
-        && ((num_prb == 8'd0) || (frag_end <= prb_end));
+    return (symbol >= range.first_symbol)
+        && (symbol <= range.last_symbol)
+        && (frag_start >= range.first_prb)
+        && (frag_end <= range.prb_end);
   endfunction
 
   function automatic logic [6:0] common_row(
@@ -89,20 +88,26 @@ module fhr_sectab
     return {eaxc[3:0], section_id[2:0] ^ {slot_tag[0], 2'b00}};
   endfunction
 
-  // age one entry at a slot change, giving {valid, age}
+  // stamp still inside the live depth
+  function automatic logic fresh(
+    input logic [STAMP_BITS-1:0] stamp,
+    input logic [STAMP_BITS-1:0] epoch,
+    input logic [1:0]            depth
+  );
+    logic [STAMP_BITS-1:0] age;
+    age = epoch - stamp;
+    return (age[STAMP_BITS-1:2] == '0) && (age[1:0] < depth);
+  endfunction
+
+  // age one stash entry at a slot change, giving {valid, age}
   function automatic logic [2:0] aged(
-    input logic       valid,
     input logic [1:0] age,
-    input logic       tick,
     input logic [3:0] expire_at
   );
-    if (valid && tick) begin
-      if (expire_at[age]) begin
-        return 3'b000;
-      end
-      return {1'b1, age + 2'd1};
+    if (expire_at[age]) begin
+      return 3'b000;
     end
-    return {valid, age};
+    return {1'b1, age + 2'd1};
   endfunction
 
   // merge, eAxC lookup and request queue
@@ -134,6 +139,7 @@ module fhr_sectab
   logic       tick;
   logic [3:0] expire_at;
   logic [1:0] slot_limit;
+  logic [1:0] limit_q;
 
   assign slot_limit = (cfg.section_slots == 2'd0) ? 2'd1 : cfg.section_slots;
 
@@ -143,6 +149,7 @@ module fhr_sectab
       slot_seen <= 1'b0;
       tick <= 1'b0;
       expire_at <= '0;
+      limit_q <= 2'd1;
     end else begin
       strobe_q <= sym_strobe;
       tick <= strobe_q && slot_seen && (slot_q != last_slot);
@@ -152,6 +159,7 @@ module fhr_sectab
       for (int age = 0; age < 4; age++) begin
         expire_at[age] <= (3'(age) + 3'd1) >= {1'b0, slot_limit};
       end
+      limit_q <= slot_limit;
     end
     slot_q <= sym_slot;
     if (strobe_q) begin
@@ -159,22 +167,41 @@ module fhr_sectab
     end
   end
 
-  // valid bits and ages in flops
-  logic [WAYS-1:0][ROWS-1:0]       row_valid;
-  logic [WAYS-1:0][ROWS-1:0]       row_age_low;
-  logic [WAYS-1:0][ROWS-1:0]       row_age_high;
-  logic [STASH-1:0]                stash_valid;
-  logic [STASH-1:0][1:0]           stash_age;
-  stash_t                          stash [STASH];
+  // Rows carry the epoch of their write instead of an age. An entry is live while fewer
+  // than depth slot changes have passed since then. Depth follows SECTION_SLOTS one slot
+  // change at a time, so that entries age as if each had its own counter.
+  logic [STAMP_BITS-1:0] epoch;
+  logic [1:0]            depth;
+  logic [STAMP_BITS-1:0] write_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch <= '0;
+      depth <= 2'd3;
+    end else if (tick) begin
+      epoch <= epoch + 1'b1;
+      depth <= (depth < limit_q) ? depth + 2'd1 : limit_q;
+    end
+  end
+
+  assign write_stamp = epoch + STAMP_BITS'(tick);
+
+  // valid bits in flops, stash in flops
+  logic [WAYS-1:0][ROWS-1:0] row_valid;
+  logic [STASH-1:0]          stash_valid;
+  logic [STASH-1:0][1:0]     stash_age;
+  stash_t                    stash [STASH];
 
   // macros
   logic [WAYS-1:0]       macro_enable;
   logic [WAYS-1:0]       macro_write;
   logic [WAYS-1:0][7:0]  macro_addr;
-  logic [WAYS-1:0][63:0] macro_wdata;
+  logic [63:0]           macro_wdata;
   logic [WAYS-1:0][63:0] macro_rdata;
-  logic                  read_pending;
   row_t                  read_row [WAYS];
+  logic [WAYS-1:0]       address_valid;
+  logic [WAYS-1:0]       sample_valid;
+  logic [WAYS-1:0]       read_valid;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     fhr_sram_256x64 u_sram (
@@ -182,26 +209,28 @@ module fhr_sectab
       .enable(macro_enable[way]),
       .write (macro_write[way]),
       .addr  (macro_addr[way]),
-      .wdata (macro_wdata[way]),
+      .wdata (macro_wdata),
       .rdata (macro_rdata[way])
     );
   end
 
-  // register read data next to the macros
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= |(macro_enable & ~macro_write);
-    end
-    if (read_pending) begin
-      read_row[0] <= row_t'(macro_rdata[0]);
-      read_row[1] <= row_t'(macro_rdata[1]);
+  // Sample the valid bit of the row being read, and register read data next to the macros.
+  // The valid bit then lines up with the row through both stages.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      address_valid[way] = row_valid[way][macro_addr[way]];
     end
   end
 
-  // Sample the valid bits and compare the stash in the cycle of the macro read, so that a
-  // lookup sees one state of the table even when an insert writes in the next cycle.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      sample_valid[way] <= address_valid[way];
+      read_row[way] <= row_t'(macro_rdata[way]);
+    end
+    read_valid <= sample_valid;
+  end
+
+  // lookup rows and stash compare in cycle 1
   logic [6:0]       lookup_common;
   logic [7:0]       lookup_row [WAYS];
   logic [10:0]      lookup_end;
@@ -212,29 +241,40 @@ module fhr_sectab
   assign lookup_row[1] = {lk_key.eaxc[4] ^ lk_key.eaxc[5], lookup_common};
   assign lookup_end = {1'b0, lk_key.start_prb} + {3'b000, lk_key.num_prb};
 
+  // The stash key compare serves the lookup, or the insert in a cycle without one.
+  logic [5:0]       compare_eaxc;
+  logic [11:0]      compare_section;
+  logic [3:0]       compare_slot_tag;
+  logic [STASH-1:0] stash_key_match;
+
+  assign compare_eaxc = lk_valid ? lk_key.eaxc : req_eaxc;
+  assign compare_section = lk_valid ? lk_key.section_id : req_rec.section_id;
+  assign compare_slot_tag = lk_valid ? lk_key.slot_tag : req_rec.slot_tag;
+
   always_comb begin
     for (int i = 0; i < STASH; i++) begin
-      lookup_stash_match[i] = stash_valid[i]
-          && (stash[i].eaxc == lk_key.eaxc)
-          && (stash[i].section_id == lk_key.section_id)
-          && (stash[i].slot_tag == lk_key.slot_tag)
-          && covers(lk_key.symbol, lk_key.start_prb, lookup_end,
-                    stash[i].start_symbol, stash[i].num_symbol,
-                    stash[i].start_prb, stash[i].num_prb);
+      stash_key_match[i] = stash_valid[i]
+          && (stash[i].eaxc == compare_eaxc)
+          && (stash[i].section_id == compare_section)
+          && (stash[i].slot_tag == compare_slot_tag);
+      lookup_stash_match[i] = stash_key_match[i]
+          && covers(lk_key.symbol, lk_key.start_prb, lookup_end, stash[i].range);
     end
   end
 
   // lookup cycles 2 and 3
-  logic            stage2_valid;
-  sect_key_t       stage2_key;
-  logic [WAYS-1:0] stage2_row_valid;
-  logic            stage2_stash_hit;
-  logic            stage3_valid;
-  sect_key_t       stage3_key;
-  logic [10:0]     stage3_end;
-  logic [WAYS-1:0] stage3_row_valid;
-  logic            stage3_stash_hit;
-  logic [WAYS-1:0] way_hit;
+  logic                  stage2_valid;
+  sect_key_t             stage2_key;
+  logic [STAMP_BITS-1:0] stage2_epoch;
+  logic [1:0]            stage2_depth;
+  logic                  stage2_stash_hit;
+  logic                  stage3_valid;
+  sect_key_t             stage3_key;
+  logic [10:0]           stage3_end;
+  logic [STAMP_BITS-1:0] stage3_epoch;
+  logic [1:0]            stage3_depth;
+  logic                  stage3_stash_hit;
+  logic [WAYS-1:0]       way_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,74 +285,72 @@ module fhr_sectab
       stage3_valid <= stage2_valid;
     end
     stage2_key <= lk_key;
-    stage2_row_valid[0] <= row_valid[0][lookup_row[0]];
-    stage2_row_valid[1] <= row_valid[1][lookup_row[1]];
+    stage2_epoch <= epoch;
+    stage2_depth <= depth;
     stage2_stash_hit <= |lookup_stash_match;
     stage3_key <= stage2_key;
     stage3_end <= {1'b0, stage2_key.start_prb} + {3'b000, stage2_key.num_prb};
-    stage3_row_valid <= stage2_row_valid;
+    stage3_epoch <= stage2_epoch;
+    stage3_depth <= stage2_depth;
     stage3_stash_hit <= stage2_stash_hit;
   end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      way_hit[way] = stage3_row_valid[way]
+      way_hit[way] = read_valid[way]
+          && fresh(read_row[way].stamp, stage3_epoch, stage3_depth)
           && (read_row[way].eaxc_high == stage3_key.eaxc[5])
           && (read_row[way].section_high == stage3_key.section_id[11:3])
           && (read_row[way].slot_tag == stage3_key.slot_tag)
-          && covers(stage3_key.symbol, stage3_key.start_prb, stage3_end,
-                    read_row[way].start_symbol, read_row[way].num_symbol,
-                    read_row[way].start_prb, read_row[way].num_prb);
+          && covers(stage3_key.symbol, stage3_key.start_prb, stage3_end, read_row[way].range);
     end
   end
 
   assign lk_hit = stage3_valid && (|way_hit || stage3_stash_hit);
 
-  // insert state
-  state_t      state;
-  logic [5:0]  insert_eaxc;
-  cplane_rec_t insert_rec;
-  row_t        insert_row;
+  // request as stored
   logic [6:0]  insert_common;
   logic [1:0]  home_top;
-  row_t        neighbour [WAYS][2];
-  logic [1:0]  plan_slot [3];
-  logic [1:0]  plan_moves;
-  logic [1:0]  step;
+  range_t      insert_range;
+  logic [4:0]  insert_symbol_end;
+  row_t        insert_row;
 
-  assign insert_common = common_row(insert_eaxc, insert_rec.section_id, insert_rec.slot_tag);
-  assign home_top[0] = insert_eaxc[4];
-  assign home_top[1] = insert_eaxc[4] ^ insert_eaxc[5];
+  assign insert_common = common_row(req_eaxc, req_rec.section_id, req_rec.slot_tag);
+  assign home_top[0] = req_eaxc[4];
+  assign home_top[1] = req_eaxc[4] ^ req_eaxc[5];
+  assign insert_symbol_end = {1'b0, req_rec.start_symbol}
+      + ((req_rec.num_symbol == 4'd0) ? 5'd0 : {1'b0, req_rec.num_symbol} - 5'd1);
+  assign insert_range = '{
+    first_symbol: req_rec.start_symbol,
+    last_symbol:  insert_symbol_end[4] ? 4'd15 : insert_symbol_end[3:0],
+    first_prb:    req_rec.start_prb,
+    prb_end:      (req_rec.num_prb == 8'd0) ? 11'h7FF
+                                            : {1'b0, req_rec.start_prb} + {3'b000, req_rec.num_prb}
+  };
   assign insert_row = '{
-    spare:        1'b0,
-    eaxc_high:    insert_eaxc[5],
-    section_high: insert_rec.section_id[11:3],
-    slot_tag:     insert_rec.slot_tag,
-    start_symbol: insert_rec.start_symbol,
-    num_symbol:   insert_rec.num_symbol,
-    start_prb:    insert_rec.start_prb,
-    num_prb:      insert_rec.num_prb,
-    beam_id:      insert_rec.beam_id,
-    comp_hdr:     insert_rec.comp_hdr
+    spare:        '0,
+    stamp:        write_stamp,
+    eaxc_high:    req_eaxc[5],
+    section_high: req_rec.section_id[11:3],
+    slot_tag:     req_rec.slot_tag,
+    range:        insert_range
   };
 
-  // valid bits and ages of the four rows that the key can reach
-  logic [WAYS-1:0][1:0]      near_valid;
-  logic [WAYS-1:0][1:0][1:0] near_age;
-  logic [WAYS-1:0]           home_valid;
+  // live rows just read, for the insert and the sweep
+  logic [WAYS-1:0] read_live;
+  logic [WAYS-1:0] home_match;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      for (int top = 0; top < 2; top++) begin
-        near_valid[way][top] = row_valid[way][{1'(top), insert_common}];
-        near_age[way][top] = {row_age_high[way][{1'(top), insert_common}], row_age_low[way][{1'(top), insert_common}]};
-      end
-      home_valid[way] = near_valid[way][home_top[way]];
+      read_live[way] = read_valid[way] && fresh(read_row[way].stamp, epoch, depth);
+      home_match[way] = read_live[way]
+          && (read_row[way].eaxc_high == req_eaxc[5])
+          && (read_row[way].section_high == req_rec.section_id[11:3])
+          && (read_row[way].slot_tag == req_rec.slot_tag);
     end
   end
 
   // stash match and free entry for the insert
-  logic [STASH-1:0] insert_stash_match;
   logic             stash_hit;
   logic [2:0]       stash_hit_index;
   logic             stash_free;
@@ -324,11 +362,7 @@ module fhr_sectab
     stash_free = 1'b0;
     stash_free_index = '0;
     for (int i = STASH - 1; i >= 0; i--) begin
-      insert_stash_match[i] = stash_valid[i]
-          && (stash[i].eaxc == insert_eaxc)
-          && (stash[i].section_id == insert_rec.section_id)
-          && (stash[i].slot_tag == insert_rec.slot_tag);
-      if (insert_stash_match[i]) begin
+      if (stash_key_match[i]) begin
         stash_hit = 1'b1;
         stash_hit_index = 3'(i);
       end
@@ -339,23 +373,16 @@ module fhr_sectab
     end
   end
 
-  // key compare against the home rows just read
-  logic [WAYS-1:0] home_match;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      home_match[way] = home_valid[way]
-          && (read_row[way].eaxc_high == insert_eaxc[5])
-          && (read_row[way].section_high == insert_rec.section_id[11:3])
-          && (read_row[way].slot_tag == insert_rec.slot_tag);
-    end
-  end
-
   // The two rows of a key differ only in the top address bit, so every move stays among
-  // the four rows of its common index. The home rows come from the buffer and the other
-  // two from the read just made. Two moves reach any free row of the four, because a
-  // chain of three passes the other home row, whose own chain is then shorter.
-  row_t            view [WAYS][2];
+  // the four rows of its common index. Only occupancy and the stored eAxC bit of the four
+  // rows are kept for the plan, and a moved row is read again just before its copy is
+  // written. Two moves reach any free row of the four, because a chain of three passes
+  // the other home row, whose own chain is then shorter.
+  state_t          state;
+  logic [WAYS-1:0] home_live;
+  logic [WAYS-1:0] home_high;
+  logic [1:0]      near_live [WAYS];
+  logic [1:0]      near_high [WAYS];
   logic [1:0]      chain [WAYS][3];
   logic [WAYS-1:0] chain_found;
   logic [1:0]      chain_moves [WAYS];
@@ -363,7 +390,13 @@ module fhr_sectab
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       for (int top = 0; top < 2; top++) begin
-        view[way][top] = (1'(top) == home_top[way]) ? neighbour[way][top] : read_row[way];
+        if (1'(top) == home_top[way]) begin
+          near_live[way][top] = home_live[way];
+          near_high[way][top] = home_high[way];
+        end else begin
+          near_live[way][top] = read_live[way];
+          near_high[way][top] = read_row[way].eaxc_high;
+        end
       end
     end
   end
@@ -376,69 +409,58 @@ module fhr_sectab
       for (int hop = 1; hop < 3; hop++) begin
         chain[first][hop] = '0;
       end
-      if (!near_valid[first][home_top[first]]) begin
-        chain_found[first] = 1'b1;
-      end else begin
-        for (int hop = 1; hop < 3; hop++) begin
-          if (!chain_found[first]) begin
-            chain[first][hop] = {!chain[first][hop-1][1],
-                                 chain[first][hop-1][0] ^ view[chain[first][hop-1][1]][chain[first][hop-1][0]].eaxc_high};
-            if (!near_valid[chain[first][hop][1]][chain[first][hop][0]]) begin
-              chain_found[first] = 1'b1;
-              chain_moves[first] = 2'(hop);
-            end
+      for (int hop = 1; hop < 3; hop++) begin
+        if (!chain_found[first]) begin
+          chain[first][hop] = {!chain[first][hop-1][1],
+                               chain[first][hop-1][0] ^ near_high[chain[first][hop-1][1]][chain[first][hop-1][0]]};
+          if (!near_live[chain[first][hop][1]][chain[first][hop][0]]) begin
+            chain_found[first] = 1'b1;
+            chain_moves[first] = 2'(hop);
           end
         end
       end
     end
   end
 
-  // Copy the residents from the free end of the chain back towards the home row, and write
-  // the new row last, so that a moved entry is always in one of its rows.
+  // plan registers
+  logic [1:0] plan_slot [3];
+  logic [1:0] step;
   logic [1:0] write_slot;
   logic [1:0] source_slot;
-  row_t       write_data;
-  logic [2:0] write_state;
+  row_t       move_row;
   logic       write_grant;
+  logic       insert_read;
+  logic [7:0] sweep_row;
 
-  assign write_slot = plan_slot[step];
-  assign source_slot = plan_slot[2'(step - 2'd1)];
+  assign write_slot = (step == 2'd2) ? plan_slot[2] : (step == 2'd1) ? plan_slot[1] : plan_slot[0];
+  assign source_slot = (step == 2'd2) ? plan_slot[1] : plan_slot[0];
   assign write_grant = (state == WRITE) && !lk_valid;
-
-  always_comb begin
-    if (step == 2'd0) begin
-      write_data = insert_row;
-      write_state = 3'b100;
-    end else begin
-      write_data = neighbour[source_slot[1]][source_slot[0]];
-      write_state = aged(near_valid[source_slot[1]][source_slot[0]],
-                         near_age[source_slot[1]][source_slot[0]], tick, expire_at);
-    end
-  end
+  assign insert_read = !lk_valid
+      && ((state == START) || (state == READ_AWAY) || (state == MOVE_READ) || (state == SWEEP_READ));
+  assign macro_wdata = (step == 2'd0) ? insert_row : move_row;
 
   // macro ports, lookups first
-  logic insert_read;
-
-  assign insert_read = !lk_valid && ((state == START) || (state == READ_AWAY));
-
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       macro_enable[way] = lk_valid || insert_read || (write_grant && (write_slot[1] == 1'(way)));
       macro_write[way] = write_grant && (write_slot[1] == 1'(way));
-      macro_wdata[way] = write_data;
       if (lk_valid) begin
         macro_addr[way] = lookup_row[way];
       end else if (state == WRITE) begin
         macro_addr[way] = {write_slot[0], insert_common};
+      end else if (state == MOVE_READ) begin
+        macro_addr[way] = {source_slot[0], insert_common};
       end else if (state == READ_AWAY) begin
         macro_addr[way] = {!home_top[way], insert_common};
+      end else if (state == SWEEP_READ) begin
+        macro_addr[way] = sweep_row;
       end else begin
         macro_addr[way] = {home_top[way], insert_common};
       end
     end
   end
 
-  // insert sequence
+  // insert sequence, with sweep steps in between
   state_t     state_next;
   logic       finish;
   logic       stash_write;
@@ -447,8 +469,18 @@ module fhr_sectab
   logic       plan_load;
   logic       plan_way;
   logic       plan_moves_load;
+  logic       pick_second;
+  logic       sweep_active;
+  logic       sweep_turn;
+  logic [2:0] insert_count;
+  logic       sweep_start;
+  logic       sweep_done;
+
+  // shortest chain, way 0 first on a tie
+  assign pick_second = !chain_found[0] || (chain_found[1] && (chain_moves[1] < chain_moves[0]));
 
   always_comb begin
+    sweep_start = sweep_active && (!req_valid || sweep_turn);
     state_next = state;
     finish = 1'b0;
     stash_write = 1'b0;
@@ -457,22 +489,27 @@ module fhr_sectab
     plan_load = 1'b0;
     plan_way = 1'b0;
     plan_moves_load = 1'b0;
+    sweep_done = 1'b0;
     case (state)
       IDLE: begin
-        if (req_valid) begin
+        if (sweep_start) begin
+          state_next = SWEEP_READ;
+        end else if (req_valid) begin
           state_next = START;
         end
       end
       START: begin
-        if (stash_hit) begin
+        if (!req_valid) begin
+          state_next = IDLE;
+        end else if (!lk_valid && stash_hit) begin
           stash_write = 1'b1;
           stash_write_index = stash_hit_index;
           finish = 1'b1;
-        end else if (home_valid == 2'b00) begin
+        end else if (insert_read && (address_valid != 2'b00)) begin
+          state_next = WAIT_HOME;
+        end else if (insert_read) begin
           plan_load = 1'b1;
           state_next = WRITE;
-        end else if (insert_read) begin
-          state_next = WAIT_HOME;
         end
       end
       WAIT_HOME: begin
@@ -486,10 +523,10 @@ module fhr_sectab
           plan_load = 1'b1;
           plan_way = 1'b1;
           state_next = WRITE;
-        end else if (!home_valid[0]) begin
+        end else if (!read_live[0]) begin
           plan_load = 1'b1;
           state_next = WRITE;
-        end else if (!home_valid[1]) begin
+        end else if (!read_live[1]) begin
           plan_load = 1'b1;
           plan_way = 1'b1;
           state_next = WRITE;
@@ -508,7 +545,7 @@ module fhr_sectab
       PLAN: begin
         if (chain_found != 2'b00) begin
           plan_moves_load = 1'b1;
-          state_next = WRITE;
+          state_next = MOVE_READ;
         end else if (stash_free) begin
           stash_write = 1'b1;
           finish = 1'b1;
@@ -517,31 +554,57 @@ module fhr_sectab
           finish = 1'b1;
         end
       end
-      WRITE: begin
-        if (write_grant && (step == 2'd0)) begin
-          finish = 1'b1;
+      MOVE_READ: begin
+        if (insert_read) begin
+          state_next = MOVE_WAIT;
         end
+      end
+      MOVE_WAIT: begin
+        state_next = MOVE_HOLD;
+      end
+      MOVE_HOLD: begin
+        state_next = WRITE;
+      end
+      WRITE: begin
+        if (write_grant) begin
+          if (step == 2'd0) begin
+            finish = 1'b1;
+          end else if (step == 2'd2) begin
+            state_next = MOVE_READ;
+          end
+        end
+      end
+      SWEEP_READ: begin
+        if (insert_read) begin
+          state_next = SWEEP_WAIT;
+        end
+      end
+      SWEEP_WAIT: begin
+        state_next = SWEEP_CHECK;
+      end
+      SWEEP_CHECK: begin
+        sweep_done = 1'b1;
+        state_next = req_valid ? START : IDLE;
       end
       default: begin
         state_next = IDLE;
       end
     endcase
     if (finish) begin
-      state_next = req_valid ? START : IDLE;
+      state_next = (sweep_active && sweep_turn) ? SWEEP_READ : START;
     end
   end
 
-  assign req_pop = req_valid && ((state == IDLE) || finish);
-
-  // shortest chain, way 0 first on a tie
-  logic pick_second;
-
-  assign pick_second = !chain_found[0] || (chain_found[1] && (chain_moves[1] < chain_moves[0]));
+  assign req_pop = finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       step <= '0;
+      sweep_active <= 1'b0;
+      sweep_turn <= 1'b0;
+      sweep_row <= '0;
+      insert_count <= '0;
     end else begin
       state <= state_next;
       if (plan_load) begin
@@ -551,61 +614,58 @@ module fhr_sectab
       end else if (write_grant && (step != 2'd0)) begin
         step <= step - 2'd1;
       end
-    end
-    if (req_pop) begin
-      insert_eaxc <= req_eaxc;
-      insert_rec <= req_rec;
+
+      // Sweep every row once after each slot change, clearing rows that have expired.
+      // Every eighth insert gives way to a sweep step, so that no stamp can come round
+      // again before its row is cleared.
+      if (sweep_done) begin
+        sweep_row <= sweep_row + 8'd1;
+        sweep_turn <= 1'b0;
+        if (sweep_row == 8'hFF) begin
+          sweep_active <= 1'b0;
+        end
+      end
+      if (tick) begin
+        sweep_active <= 1'b1;
+      end
+      if (finish) begin
+        insert_count <= insert_count + 3'd1;
+        if (insert_count == 3'd7) begin
+          sweep_turn <= 1'b1;
+        end
+      end
     end
     if (plan_load) begin
       plan_slot[0] <= {plan_way, home_top[plan_way]};
-      plan_moves <= '0;
     end
     if (plan_moves_load) begin
       for (int hop = 0; hop < 3; hop++) begin
         plan_slot[hop] <= pick_second ? chain[1][hop] : chain[0][hop];
       end
-      plan_moves <= pick_second ? chain_moves[1] : chain_moves[0];
     end
     if (state == CHECK_HOME) begin
-      neighbour[0][home_top[0]] <= read_row[0];
-      neighbour[1][home_top[1]] <= read_row[1];
+      home_live <= read_live;
+      home_high[0] <= read_row[0].eaxc_high;
+      home_high[1] <= read_row[1].eaxc_high;
     end
-    if (state == PLAN) begin
-      neighbour[0][!home_top[0]] <= read_row[0];
-      neighbour[1][!home_top[1]] <= read_row[1];
-    end
-  end
-
-  // valid and age per row, as whole vectors
-  logic [WAYS-1:0][ROWS-1:0] write_select;
-  logic [WAYS-1:0][ROWS-1:0] age_step;
-  logic [WAYS-1:0][ROWS-1:0] expire_now;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      write_select[way] = '0;
-      write_select[way][{write_slot[0], insert_common}] = write_grant && (write_slot[1] == 1'(way));
-      age_step[way] = {ROWS{tick}} & row_valid[way];
-      expire_now[way] = age_step[way]
-          & ((~row_age_high[way] & ~row_age_low[way] & {ROWS{expire_at[0]}})
-           | (~row_age_high[way] &  row_age_low[way] & {ROWS{expire_at[1]}})
-           | ( row_age_high[way] & ~row_age_low[way] & {ROWS{expire_at[2]}})
-           | ( row_age_high[way] &  row_age_low[way] & {ROWS{expire_at[3]}}));
+    if (state == MOVE_HOLD) begin
+      move_row <= read_row[source_slot[1]];
     end
   end
 
+  // valid bits: set by a write, cleared by the sweep
   always_ff @(posedge clk) begin
-    for (int way = 0; way < WAYS; way++) begin
-      if (rst) begin
-        row_valid[way] <= '0;
-      end else begin
-        row_valid[way] <= (write_select[way] & {ROWS{write_state[2]}})
-                        | (~write_select[way] & row_valid[way] & ~expire_now[way]);
+    if (rst) begin
+      row_valid <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (write_grant && (write_slot[1] == 1'(way))) begin
+          row_valid[way][{write_slot[0], insert_common}] <= 1'b1;
+        end
+        if (sweep_done && read_valid[way] && !read_live[way]) begin
+          row_valid[way][sweep_row] <= 1'b0;
+        end
       end
-      row_age_low[way] <= (write_select[way] & {ROWS{write_state[0]}})
-                        | (~write_select[way] & (row_age_low[way] ^ age_step[way]));
-      row_age_high[way] <= (write_select[way] & {ROWS{write_state[1]}})
-                         | (~write_select[way] & (row_age_high[way] ^ (age_step[way] & row_age_low[way])));
     end
   end
 
@@ -618,20 +678,15 @@ module fhr_sectab
         stash_valid[i] <= 1'b1;
         stash_age[i] <= '0;
       end else if (tick && stash_valid[i]) begin
-        {stash_valid[i], stash_age[i]} <= aged(1'b1, stash_age[i], 1'b1, expire_at);
+        {stash_valid[i], stash_age[i]} <= aged(stash_age[i], expire_at);
       end
     end
     if (stash_write) begin
       stash[stash_write_index] <= '{
-        eaxc:         insert_eaxc,
-        section_id:   insert_rec.section_id,
-        slot_tag:     insert_rec.slot_tag,
-        start_symbol: insert_rec.start_symbol,
-        num_symbol:   insert_rec.num_symbol,
-        start_prb:    insert_rec.start_prb,
-        num_prb:      insert_rec.num_prb,
-        beam_id:      insert_rec.beam_id,
-        comp_hdr:     insert_rec.comp_hdr
+        eaxc:       req_eaxc,
+        section_id: req_rec.section_id,
+        slot_tag:   req_rec.slot_tag,
+        range:      insert_range
       };
     end
   end

@@ -26,7 +26,7 @@ module fhr_sectab_intake
   logic          stage_a_valid;
   cplane_entry_t stage_a_entry;
   logic          stage_b_valid;
-  cplane_entry_t stage_b_entry;
+  cplane_entry_t stage_entry;
   logic          stage_b_hit;
   logic [5:0]    stage_b_index;
   logic [1:0]    stage_b_carrier;
@@ -61,9 +61,11 @@ module fhr_sectab_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_a_valid <= 1'b0;
+      stage_b_valid <= 1'b0;
       pointer <= '0;
     end else begin
       stage_a_valid <= fire;
+      stage_b_valid <= stage_a_valid;
       if (fire) begin
         pointer <= pick + 2'd1;
       end
@@ -71,6 +73,7 @@ module fhr_sectab_intake
     if (fire) begin
       stage_a_entry <= cp_entry[pick];
     end
+    stage_entry <= stage_a_entry;
   end
 
   // eAxC index lookup
@@ -85,17 +88,7 @@ module fhr_sectab_intake
     .carrier     (stage_b_carrier)
   );
 
-  // lookup result
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_b_valid <= 1'b0;
-    end else begin
-      stage_b_valid <= stage_a_valid;
-    end
-    stage_b_entry <= stage_a_entry;
-  end
-
-  assign stage_b_insert = stage_b_valid && !stage_b_entry.drop && stage_b_hit;
+  assign stage_b_insert = stage_b_valid && !stage_entry.drop && stage_b_hit;
 
   // count dropped entries
   always_ff @(posedge clk) begin
@@ -103,12 +96,12 @@ module fhr_sectab_intake
       ev_malformed <= 1'b0;
       ev_unknown_eaxc <= 1'b0;
     end else begin
-      ev_malformed <= stage_b_valid && stage_b_entry.drop;
-      ev_unknown_eaxc <= stage_b_valid && !stage_b_entry.drop && !stage_b_hit;
+      ev_malformed <= stage_b_valid && stage_entry.drop;
+      ev_unknown_eaxc <= stage_b_valid && !stage_entry.drop && !stage_b_hit;
     end
   end
 
-  // request queue
+  // request queue, the head is the request until it is popped
   assign queue_pop = req_pop && (queue_count != 2'd0);
   assign queue_tail = queue_count - 2'(queue_pop);
 
@@ -124,7 +117,7 @@ module fhr_sectab_intake
     end
     if (stage_b_insert) begin
       queue_eaxc[queue_tail[0]] <= stage_b_index;
-      queue_rec[queue_tail[0]] <= stage_b_entry.rec;
+      queue_rec[queue_tail[0]] <= stage_entry.rec;
     end
   end
 

@@ -301,11 +301,16 @@ module tb_cfg;
     end
   end
 
-  // readies stay low while rst_cfg is asserted
-  int ready_in_reset;
+  // readies stay low from the first edge that sees rst_cfg
+  int   ready_in_reset;
+  logic rst_cfg_seen = 1'b1;
+
+  always @(posedge clk_cfg) begin
+    rst_cfg_seen <= rst_cfg;
+  end
 
   always @(negedge clk_cfg) begin
-    if (rst_cfg && (awready || wready || arready)) begin
+    if (rst_cfg && rst_cfg_seen && (awready || wready || arready)) begin
       ready_in_reset++;
     end
     if (!rst_cfg && $isunknown({awready, wready, arready, bvalid, bresp, rvalid, rresp, cfg})) begin

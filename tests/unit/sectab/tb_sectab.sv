@@ -280,12 +280,21 @@ module tb_sectab;
     run_cycles(4);
   endtask
 
+  // a row is live while its valid bit is set and its stamp lies within the live depth
+  function automatic logic row_live(int way, int row);
+    logic [63:0] data;
+    logic [7:0]  age;
+    data = (way == 0) ? dut.g_way[0].u_sram.u_macro.mem[row] : dut.g_way[1].u_sram.u_macro.mem[row];
+    age = dut.epoch - data[50:43];
+    return dut.row_valid[way][row] && (age < 8'(dut.depth));
+  endfunction
+
   function automatic int table_count();
     int count;
     count = 0;
     for (int way = 0; way < 2; way++) begin
       for (int row = 0; row < 256; row++) begin
-        count += int'(dut.row_valid[way][row]);
+        count += int'(row_live(way, row));
       end
     end
     return count;
@@ -655,8 +664,8 @@ module tb_sectab;
         drain_inserts();
       end
       slot_change(8'd24);
-      if (!dut.row_valid[0][{1'b0, 4'h3, 3'd5}] || dut.row_valid[0][{1'b1, 4'h3, 3'd5}]
-          || !dut.row_valid[1][{1'b0, 4'h3, 3'd5}] || !dut.row_valid[1][{1'b1, 4'h3, 3'd5}]) begin
+      if (!row_live(0, {1'b0, 4'h3, 3'd5}) || row_live(0, {1'b1, 4'h3, 3'd5})
+          || !row_live(1, {1'b0, 4'h3, 3'd5}) || !row_live(1, {1'b1, 4'h3, 3'd5})) begin
         $display("ERROR: chain set-up not as planned");
         errors++;
       end
