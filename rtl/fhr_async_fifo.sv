@@ -25,8 +25,6 @@ module fhr_async_fifo #(
 
   localparam int ADDR = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] memory [DEPTH];
-
   function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -56,12 +54,6 @@ module fhr_async_fifo #(
   assign write_enable = w_push && w_run && (write_used != (ADDR + 1)'(DEPTH));
 
   always_ff @(posedge wclk) begin
-    if (write_enable) begin
-      memory[write_binary[ADDR-1:0]] <= w_data;
-    end
-  end
-
-  always_ff @(posedge wclk) begin
     if (wrst || w_clear) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -69,6 +61,28 @@ module fhr_async_fifo #(
       write_binary <= write_binary + 1'b1;
       write_gray <= to_gray(write_binary + 1'b1);
     end
+  end
+
+  // Each row has a clock gate of its own, so that a row holds its data
+  // without a feedback multiplexer on every bit.
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic             row_clock;
+    logic [WIDTH-1:0] row_data;
+
+    fhr_clock_gate u_row_gate (
+      .clk        (wclk),
+      .enable     (write_enable && (write_binary[ADDR-1:0] == ADDR'(row))),
+      .test_enable(1'b0),
+      .gclk       (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_data <= w_data;
+    end
+
+    assign memory[row] = row_data;
   end
 
   fhr_sync #(
@@ -136,11 +150,22 @@ module fhr_async_fifo #(
     end
   end
 
-  // output register
-  always_ff @(posedge rclk) begin
-    if (load) begin
-      r_data <= memory[read_binary[ADDR-1:0]];
-    end
+  // Keep the output register inverted, because the library's flip-flops
+  // have only an inverted output and the port then needs no inverter.
+  logic             out_clock;
+  logic [WIDTH-1:0] out_data_n;
+
+  fhr_clock_gate u_out_gate (
+    .clk        (rclk),
+    .enable     (load),
+    .test_enable(1'b0),
+    .gclk       (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data_n <= ~memory[read_binary[ADDR-1:0]];
   end
+
+  assign r_data = ~out_data_n;
 
 endmodule

@@ -28,61 +28,83 @@ module fhr_ingress
   input  logic          uplane_ready
 );
 
-  // parser
+  // frame headers
+  logic          frame_start;
+  logic          frame_drop;
+  logic          frame_cplane;
+  logic          frame_offset6;
+  logic [15:0]   eaxc_id;
+  logic [3:0]    slot_tag;
+  logic [3:0]    symbol;
+  logic [7:0]    section_count;
+  logic [7:0]    comp_hdr;
+  logic          word_write;
+  logic          word_last;
+  logic [3:0]    word_count;
+  logic          walk_busy;
+  logic          walk_pending;
+  logic          ring_room;
+
+  fhr_ingress_frame u_frame (
+    .clk           (clk_mac),
+    .rst           (rst_mac),
+    .run           (x_run_mac),
+    .rx_tdata      (rx_tdata),
+    .rx_tkeep      (rx_tkeep),
+    .rx_tlast      (rx_tlast),
+    .rx_tvalid     (rx_tvalid),
+    .rx_tready     (rx_tready),
+    .walk_busy     (walk_busy),
+    .walk_pending  (walk_pending),
+    .ring_room     (ring_room),
+    .frame_start   (frame_start),
+    .frame_drop    (frame_drop),
+    .frame_cplane  (frame_cplane),
+    .frame_offset6 (frame_offset6),
+    .eaxc_id       (eaxc_id),
+    .slot_tag      (slot_tag),
+    .symbol        (symbol),
+    .section_count (section_count),
+    .comp_hdr      (comp_hdr),
+    .word_write    (word_write),
+    .word_last     (word_last),
+    .word_count    (word_count)
+  );
+
+  // sections
   logic          c_push;
   cplane_entry_t c_entry;
   logic [3:0]    c_free;
-  logic          stream_valid;
-  logic          stream_ready;
-  logic [63:0]   stream_data;
-  logic [3:0]    stream_count;
-  logic          stream_first;
-  logic          stream_last;
-  logic          stream_drop;
-  logic [23:0]   stream_info;
-
-  fhr_ingress_frame u_frame (
-    .clk       (clk_mac),
-    .rst       (rst_mac),
-    .run       (x_run_mac),
-    .rx_tdata  (rx_tdata),
-    .rx_tkeep  (rx_tkeep),
-    .rx_tlast  (rx_tlast),
-    .rx_tvalid (rx_tvalid),
-    .rx_tready (rx_tready),
-    .c_free    (c_free),
-    .c_push    (c_push),
-    .c_entry   (c_entry),
-    .u_valid   (stream_valid),
-    .u_ready   (stream_ready),
-    .u_data    (stream_data),
-    .u_count   (stream_count),
-    .u_first   (stream_first),
-    .u_last    (stream_last),
-    .u_drop    (stream_drop),
-    .u_info    (stream_info)
-  );
-
-  // U-plane sections
-  logic         u_push;
-  uplane_word_t u_word;
-  logic [4:0]   u_free;
+  logic          u_push;
+  uplane_word_t  u_word;
+  logic [4:0]    u_free;
 
   fhr_ingress_align u_align (
-    .clk      (clk_mac),
-    .rst      (rst_mac),
-    .run      (x_run_mac),
-    .in_valid (stream_valid),
-    .in_ready (stream_ready),
-    .in_data  (stream_data),
-    .in_count (stream_count),
-    .in_first (stream_first),
-    .in_last  (stream_last),
-    .in_drop  (stream_drop),
-    .in_info  (stream_info),
-    .u_free   (u_free),
-    .u_push   (u_push),
-    .u_word   (u_word)
+    .clk           (clk_mac),
+    .rst           (rst_mac),
+    .run           (x_run_mac),
+    .frame_start   (frame_start),
+    .frame_drop    (frame_drop),
+    .frame_cplane  (frame_cplane),
+    .frame_offset6 (frame_offset6),
+    .eaxc_id       (eaxc_id),
+    .slot_tag      (slot_tag),
+    .symbol        (symbol),
+    .section_count (section_count),
+    .comp_hdr      (comp_hdr),
+    .word_write    (word_write),
+    .word_last     (word_last),
+    .word_count    (word_count),
+    .word_data     (rx_tdata),
+    .walk_busy     (walk_busy),
+    .walk_pending  (walk_pending),
+    .ring_room     (ring_room),
+    .c_free        (c_free),
+    .c_push        (c_push),
+    .c_entry       (c_entry),
+    .u_free        (u_free),
+    .u_push        (u_push),
+    .u_word        (u_word)
   );
 
   // crossings

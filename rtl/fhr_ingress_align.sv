@@ -1,301 +1,370 @@
-// U-plane section aligner
+// Link section walker
 
 module fhr_ingress_align
   import fhr_pkg::*;
 #(
   parameter int WORDS = 4
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         run,
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          run,
 
-  // section stream from the parser
-  input  logic         in_valid,
-  output logic         in_ready,
-  input  logic [63:0]  in_data,
-  input  logic [3:0]   in_count,
-  input  logic         in_first,
-  input  logic         in_last,
-  input  logic         in_drop,
-  input  logic [23:0]  in_info,
+  // frame verdict and header fields
+  input  logic          frame_start,
+  input  logic          frame_drop,
+  input  logic          frame_cplane,
+  input  logic          frame_offset6,
+  input  logic [15:0]   eaxc_id,
+  input  logic [3:0]    slot_tag,
+  input  logic [3:0]    symbol,
+  input  logic [7:0]    section_count,
+  input  logic [7:0]    comp_hdr,
+
+  // section words of the current frame
+  input  logic          word_write,
+  input  logic          word_last,
+  input  logic [3:0]    word_count,
+  input  logic [63:0]   word_data,
+
+  output logic          walk_busy,
+  output logic          walk_pending,
+  output logic          ring_room,
+
+  // C-plane FIFO write port
+  input  logic [3:0]    c_free,
+  output logic          c_push,
+  output cplane_entry_t c_entry,
 
   // U-plane FIFO write port
-  input  logic [4:0]   u_free,
-  output logic         u_push,
-  output uplane_word_t u_word
+  input  logic [4:0]    u_free,
+  output logic          u_push,
+  output uplane_word_t  u_word
 );
 
   localparam int INDEX = $clog2(WORDS);
 
-  // word ring
-  logic [63:0]      ring_data [WORDS];
-  logic [3:0]       ring_count [WORDS];
-  logic [WORDS-1:0] ring_first;
-  logic [WORDS-1:0] ring_last;
-  logic [WORDS-1:0] ring_drop;
-  logic [23:0]      ring_info [WORDS];
-  logic [INDEX-1:0] write_index;
-  logic [INDEX-1:0] read_index;
+  typedef enum logic [2:0] {
+    STATE_IDLE   = 3'd0,
+    STATE_U_HEAD = 3'd1,
+    STATE_U_DATA = 3'd2,
+    STATE_U_CUT  = 3'd3,
+    STATE_C_SECT = 3'd4,
+    STATE_SKIP   = 3'd5,
+    STATE_DROP_U = 3'd6,
+    STATE_DROP_C = 3'd7
+  } state_t;
+
+  state_t           state;
+  logic             pending;
+  logic             pending_uplane;
   logic [INDEX:0]   held;
+  logic [2:0]       offset;
+  logic             tail_in;
+  logic [3:0]       tail_count;
+  logic [13:0]      remaining;
+  logic [7:0]       section;
 
-  logic             write;
-  logic [1:0]       advance_words;
+  // Words of one frame only, the oldest in slot 0. A slot loads the link word
+  // or the word of the slot above it, behind a clock gate of its own.
+  logic [63:0]      ring [WORDS];
+  logic [INDEX:0]   fill;
+  logic             pop;
 
-  assign in_ready = (held != (INDEX + 1)'(WORDS));
-  assign write = in_valid && in_ready;
+  assign fill = held - (INDEX + 1)'(pop);
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      ring_data[write_index] <= in_data;
-      ring_count[write_index] <= in_count;
-      ring_first[write_index] <= in_first;
-      ring_last[write_index] <= in_last;
-      ring_drop[write_index] <= in_drop;
-      ring_info[write_index] <= in_info;
-    end
-  end
+  for (genvar slot = 0; slot < WORDS; slot++) begin : g_word
+    logic        word_clock;
+    logic        load_link;
+    logic [63:0] word;
 
-  always_ff @(posedge clk) begin
-    if (rst || !run) begin
-      write_index <= '0;
-      read_index <= '0;
-      held <= '0;
-    end else begin
-      if (write) begin
-        write_index <= write_index + 1'b1;
+    assign load_link = word_write && (fill == (INDEX + 1)'(slot));
+
+    fhr_clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (load_link || (pop && (held > (INDEX + 1)'(slot + 1)))),
+      .test_enable(1'b0),
+      .gclk       (word_clock)
+    );
+
+    if (slot == WORDS - 1) begin : g_top
+      always_ff @(posedge word_clock) begin
+        word <= word_data;
       end
-      read_index <= read_index + INDEX'(advance_words);
-      held <= held + (INDEX + 1)'(write) - (INDEX + 1)'(advance_words);
+    end else begin : g_lower
+      always_ff @(posedge word_clock) begin
+        word <= load_link ? word_data : ring[slot+1];
+      end
     end
+
+    assign ring[slot] = word;
   end
-
-  // two head words of the current frame
-  logic [INDEX-1:0] next_index;
-  logic             valid0;
-  logic             valid1;
-  logic [63:0]      data0;
-  logic [63:0]      data1;
-  logic [3:0]       count0;
-  logic [3:0]       count1;
-  logic             last0;
-  logic             last1;
-  logic             first0;
-  logic             drop0;
-  logic [23:0]      info0;
-
-  assign next_index = read_index + 1'b1;
-  assign valid0 = (held != '0);
-  assign valid1 = (held > (INDEX + 1)'(1));
-  assign data0 = ring_data[read_index];
-  assign data1 = ring_data[next_index];
-  assign count0 = ring_count[read_index];
-  assign count1 = ring_count[next_index];
-  assign last0 = ring_last[read_index];
-  assign last1 = ring_last[next_index];
-  assign first0 = ring_first[read_index];
-  assign drop0 = ring_drop[read_index];
-  assign info0 = ring_info[read_index];
 
   // bytes on hand from the read offset
-  logic [3:0]  offset;
+  logic        valid0;
+  logic        valid1;
+  logic [3:0]  count0;
+  logic [3:0]  count1;
   logic [4:0]  available;
   logic        end_known;
-  logic        joined;
   logic [63:0] window;
   logic [7:0]  head [8];
 
-  assign joined = valid0 && !last0 && valid1;
-  assign available = valid0 ? (5'(count0) - 5'(offset) + (joined ? 5'(count1) : 5'd0)) : 5'd0;
-  assign end_known = valid0 && (last0 || (joined && last1));
+  assign valid0 = (held != '0);
+  assign valid1 = (held > (INDEX + 1)'(1));
+  assign count0 = (tail_in && held == (INDEX + 1)'(1)) ? tail_count : 4'd8;
+  assign count1 = (tail_in && held == (INDEX + 1)'(2)) ? tail_count : 4'd8;
+  assign available = !valid0 ? 5'd0
+                     : 5'(count0) - 5'(offset) + (valid1 ? 5'(count1) : 5'd0);
+  assign end_known = tail_in && (held <= (INDEX + 1)'(2));
 
   always_comb begin
     logic [127:0] pair;
-    logic [3:0]   index;
-    pair = {data1, data0};
+    pair = {ring[1], ring[0]};
+    window = pair[8 * offset +: 64];
     for (int k = 0; k < 8; k++) begin
-      index = 4'(k) + offset;
-      head[k] = pair[8 * index +: 8];
-      window[8*k +: 8] = head[k];
+      head[k] = window[8*k +: 8];
     end
   end
 
-  // section header fields
-  logic [11:0] section_id;
-  logic        rb;
-  logic [9:0]  start_prb;
-  logic [7:0]  num_prb;
+  // U-plane section header
   logic [3:0]  width;
-  logic [3:0]  method;
   logic [4:0]  mantissa;
-  logic [5:0]  prb_bytes;
   logic [13:0] payload_bytes;
   logic        header_bad;
 
-  assign section_id = {head[0], head[1][7:4]};
-  assign rb = head[1][3];
-  assign start_prb = {head[1][1:0], head[2]};
-  assign num_prb = head[3];
   assign width = head[4][7:4];
-  assign method = head[4][3:0];
   assign mantissa = (width == 4'd0) ? 5'd16 : {1'b0, width};
-  assign prb_bytes = 6'(3 * mantissa + 1);
-  assign payload_bytes = 14'(num_prb) * 14'(prb_bytes);
-  assign header_bad = rb || (num_prb == 8'd0) || (width != 4'd0 && width < 4'd6) || (method != 4'd1);
+  assign payload_bytes = 14'(head[3]) * 14'(3 * mantissa + 5'd1);
+  assign header_bad = head[1][3] || (head[3] == 8'd0) || (width != 4'd0 && width < 4'd6)
+                      || (head[4][3:0] != 4'd1);
 
-  // frame state
-  typedef enum logic [1:0] {
-    STATE_HEADER  = 2'd0,
-    STATE_PAYLOAD = 2'd1,
-    STATE_SKIP    = 2'd2,
-    STATE_DROP    = 2'd3
-  } state_t;
+  // C-plane section
+  logic section_good;
 
-  state_t      state;
-  logic [13:0] remaining;
-  logic [23:0] frame_info;
-  logic [23:0] info;
+  assign section_good = !head[1][3] && !head[6][7];
 
-  logic        room;
-  logic [3:0]  take;
-  logic        done;
-  logic [3:0]  consume;
-  logic        push;
-  uplane_kind_t push_kind;
-  logic [2:0]  push_bytes;
-  state_t      state_next;
+  // walk one step per cycle
+  logic         u_room;
+  logic         c_room;
+  logic         push_u;
+  logic         push_c;
+  uplane_kind_t u_kind;
+  logic [2:0]   u_bytes;
+  logic         c_drop;
+  logic [3:0]   take;
+  logic [3:0]   consume;
+  logic         done;
+  state_t       state_next;
 
-  assign room = (u_free != 5'd0);
-  assign info = first0 ? info0 : frame_info;
+  assign u_room = (u_free != 5'd0);
+  assign c_room = (c_free != 4'd0);
   assign take = (remaining >= 14'd8) ? 4'd8 : remaining[3:0];
 
   always_comb begin
-    done = 1'b0;
+    push_u = 1'b0;
+    push_c = 1'b0;
+    u_kind = U_DROP;
+    u_bytes = 3'd0;
+    c_drop = 1'b0;
     consume = 4'd0;
-    push = 1'b0;
-    push_kind = U_DROP;
-    push_bytes = 3'd0;
+    done = 1'b0;
     state_next = state;
     case (state)
-      STATE_HEADER: begin
-        if (valid0 && drop0) begin
-          push = 1'b1;
-          done = room;
-        end else if (available >= 5'd6) begin
-          push = 1'b1;
+      STATE_U_HEAD: begin
+        if (available >= 5'd6) begin
+          push_u = 1'b1;
           if (header_bad) begin
             state_next = STATE_SKIP;
           end else begin
-            push_kind = U_HEADER;
+            u_kind = U_HEADER;
             consume = 4'd6;
-            state_next = STATE_PAYLOAD;
+            state_next = STATE_U_DATA;
           end
         end else if (end_known) begin
-          push = (available != 5'd0);
-          done = (available == 5'd0) || room;
+          push_u = (available != 5'd0);
+          done = 1'b1;
         end
       end
-      STATE_PAYLOAD: begin
+      STATE_U_DATA: begin
         if (available >= 5'(take)) begin
-          push = 1'b1;
-          push_kind = U_DATA;
-          push_bytes = 3'(take - 4'd1);
+          push_u = 1'b1;
+          u_kind = U_DATA;
+          u_bytes = 3'(take - 4'd1);
           consume = take;
           if (remaining == 14'(take)) begin
-            state_next = STATE_HEADER;
-            done = end_known && (available == 5'(take)) && room;
+            state_next = STATE_U_HEAD;
+            done = end_known && (available == 5'(take));
           end
         end else if (end_known) begin
-          push = 1'b1;
+          push_u = 1'b1;
           if (available != 5'd0) begin
-            push_kind = U_DATA;
-            push_bytes = 3'(available - 5'd1);
-            state_next = STATE_DROP;
+            u_kind = U_DATA;
+            u_bytes = 3'(available - 5'd1);
+            state_next = STATE_U_CUT;
           end else begin
-            done = room;
+            done = 1'b1;
           end
+        end
+      end
+      STATE_C_SECT: begin
+        if (section == section_count) begin
+          state_next = STATE_SKIP;
+        end else if (available >= 5'd8) begin
+          push_c = 1'b1;
+          if (section_good) begin
+            consume = 4'd8;
+          end else begin
+            c_drop = 1'b1;
+            state_next = STATE_SKIP;
+          end
+        end else if (end_known) begin
+          push_c = 1'b1;
+          c_drop = 1'b1;
+          done = 1'b1;
         end
       end
       STATE_SKIP: begin
-        done = valid0 && last0;
+        done = tail_in;
+      end
+      STATE_DROP_C: begin
+        push_c = 1'b1;
+        c_drop = 1'b1;
+        done = 1'b1;
+      end
+      STATE_U_CUT, STATE_DROP_U: begin
+        push_u = 1'b1;
+        done = 1'b1;
       end
       default: begin
-        push = 1'b1;
-        done = room;
       end
     endcase
-    if (push && !room) begin
+    if ((push_u && !u_room) || (push_c && !c_room)) begin
+      push_u = 1'b0;
+      push_c = 1'b0;
       consume = 4'd0;
+      done = 1'b0;
       state_next = state;
     end
     if (done) begin
-      state_next = STATE_HEADER;
+      state_next = STATE_IDLE;
     end
   end
 
-  // Never step past a frame's last word except when the frame is done,
-  // because the next word already belongs to the next frame.
-  logic [4:0] offset_sum;
-
-  assign offset_sum = 5'(offset) + 5'(consume);
+  // frame hand-over
+  state_t frame_state;
 
   always_comb begin
-    advance_words = 2'd0;
-    if (done) begin
-      advance_words = last0 ? 2'd1 : 2'd2;
-    end else if (state == STATE_SKIP) begin
-      advance_words = (valid0 && !last0) ? 2'd1 : 2'd0;
-    end else if (offset_sum >= 5'd8 && !last0) begin
-      advance_words = 2'd1;
+    if (frame_drop) begin
+      frame_state = frame_cplane ? STATE_DROP_C : STATE_DROP_U;
+    end else begin
+      frame_state = frame_cplane ? STATE_C_SECT : STATE_U_HEAD;
     end
   end
+
+  // ring fill
+  logic [3:0] offset_sum;
+
+  assign offset_sum = 4'(offset) + consume;
+  assign pop = (consume != 4'd0) && offset_sum[3];
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
-      state <= STATE_HEADER;
-      offset <= '0;
-      remaining <= '0;
+      state <= STATE_IDLE;
+      pending <= 1'b0;
+      held <= '0;
+      tail_in <= 1'b0;
     end else begin
       state <= state_next;
-      if (done || state == STATE_SKIP) begin
-        offset <= '0;
-      end else if (advance_words != 2'd0) begin
-        offset <= 4'(offset_sum - 5'd8);
-      end else begin
-        offset <= 4'(offset_sum);
-      end
-      if (push && room) begin
-        if (push_kind == U_HEADER) begin
-          remaining <= payload_bytes;
-        end else if (push_kind == U_DATA) begin
-          remaining <= remaining - 14'(consume);
+      if (state == STATE_IDLE) begin
+        if (pending) begin
+          state <= pending_uplane ? STATE_DROP_U : STATE_DROP_C;
+          pending <= 1'b0;
+        end else if (frame_start) begin
+          state <= frame_state;
         end
+      end else if (frame_start) begin
+        // only a frame that ended before its sections gets here
+        pending <= 1'b1;
+      end
+      if (done || state == STATE_SKIP) begin
+        held <= '0;
+      end else begin
+        held <= fill + (INDEX + 1)'(word_write);
+      end
+      if (done) begin
+        tail_in <= 1'b0;
+      end else if (word_write && word_last) begin
+        tail_in <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid0) begin
-      frame_info <= info;
+    if (state == STATE_IDLE) begin
+      offset <= frame_offset6 ? 3'd6 : 3'd2;
+      section <= '0;
+    end else begin
+      offset <= offset_sum[2:0];
+      if (push_c && !c_drop) begin
+        section <= section + 8'd1;
+      end
+    end
+    if (frame_start && state != STATE_IDLE) begin
+      pending_uplane <= !frame_cplane;
+    end
+    if (word_write && word_last) begin
+      tail_count <= word_count;
+    end
+    if (push_u && u_kind == U_HEADER) begin
+      remaining <= payload_bytes;
+    end else if (push_u && u_kind == U_DATA) begin
+      remaining <= remaining - 14'(consume);
     end
   end
+
+  assign walk_busy = (state != STATE_IDLE);
+  assign walk_pending = pending;
+  // A full ring still takes a beat while a whole payload word leaves it. The
+  // test is kept short because rx_tready depends on it.
+  assign ring_room = (held != (INDEX + 1)'(WORDS))
+                     || ((state == STATE_U_DATA) && (remaining[13:3] != '0) && u_room);
 
   // U-plane FIFO entry
   uplane_hdr_t header;
 
   always_comb begin
     header.spare = '0;
-    header.eaxc_id = info[23:8];
-    header.slot_tag = info[7:4];
-    header.symbol = info[3:0];
-    header.section_id = section_id;
-    header.start_prb = start_prb;
-    header.num_prb = num_prb;
+    header.eaxc_id = eaxc_id;
+    header.slot_tag = slot_tag;
+    header.symbol = symbol;
+    header.section_id = {head[0], head[1][7:4]};
+    header.start_prb = {head[1][1:0], head[2]};
+    header.num_prb = head[3];
     header.width = width;
   end
 
-  assign u_push = push && room && run;
-  assign u_word.kind = push_kind;
-  assign u_word.bytes = push_bytes;
-  assign u_word.data = (push_kind == U_HEADER) ? header : window;
+  assign u_push = push_u && run;
+  assign u_word.kind = u_kind;
+  assign u_word.bytes = u_bytes;
+  assign u_word.data = (u_kind == U_HEADER) ? header : window;
+
+  // C-plane FIFO entry, all zero but the flag when dropped
+  always_comb begin
+    c_entry = '0;
+    c_entry.drop = c_drop;
+    if (!c_drop) begin
+      c_entry.rec.eaxc_id = eaxc_id;
+      c_entry.rec.section_id = {head[0], head[1][7:4]};
+      c_entry.rec.slot_tag = slot_tag;
+      c_entry.rec.start_symbol = symbol;
+      c_entry.rec.num_symbol = head[5][3:0];
+      c_entry.rec.start_prb = {head[1][1:0], head[2]};
+      c_entry.rec.num_prb = head[3];
+      c_entry.rec.beam_id = {head[6][6:0], head[7]};
+      c_entry.rec.comp_hdr = comp_hdr;
+    end
+  end
+
+  assign c_push = push_c && run;
 
 endmodule

@@ -1,4 +1,4 @@
-// Link frame parser
+// Link frame header parser
 
 module fhr_ingress_frame
   import fhr_pkg::*;
@@ -14,39 +14,42 @@ module fhr_ingress_frame
   input  logic          rx_tvalid,
   output logic          rx_tready,
 
-  // C-plane FIFO write port
-  input  logic [3:0]    c_free,
-  output logic          c_push,
-  output cplane_entry_t c_entry,
+  // section walker state
+  input  logic          walk_busy,
+  input  logic          walk_pending,
+  input  logic          ring_room,
 
-  // U-plane section stream toward the aligner
-  output logic          u_valid,
-  input  logic          u_ready,
-  output logic [63:0]   u_data,
-  output logic [3:0]    u_count,
-  output logic          u_first,
-  output logic          u_last,
-  output logic          u_drop,
-  output logic [23:0]   u_info
+  // frame verdict, one per frame
+  output logic          frame_start,
+  output logic          frame_drop,
+  output logic          frame_cplane,
+  output logic          frame_offset6,
+
+  // header fields, held while the walker is busy
+  output logic [15:0]   eaxc_id,
+  output logic [3:0]    slot_tag,
+  output logic [3:0]    symbol,
+  output logic [7:0]    section_count,
+  output logic [7:0]    comp_hdr,
+
+  // section words toward the ring
+  output logic          word_write,
+  output logic          word_last,
+  output logic [3:0]    word_count
 );
 
   function automatic logic [7:0] byte_of(input logic [63:0] word, input int index);
     return word[8*index +: 8];
   endfunction
 
-  // pipeline control
-  logic advance;
-  logic flush_block;
-  logic accept;
-  logic skip;
-  logic in_frame;
-
-  // input register
-  logic        beat_valid;
-  logic [63:0] beat_data;
-  logic [3:0]  beat_count;
-  logic        beat_last;
-  logic [3:0]  keep_count;
+  // frame position
+  logic [2:0] index;
+  logic       in_frame;
+  logic       skip;
+  logic       discard;
+  logic       accept;
+  logic       take;
+  logic [3:0] keep_count;
 
   always_comb begin
     keep_count = 4'd0;
@@ -57,8 +60,136 @@ module fhr_ingress_frame
     end
   end
 
-  assign rx_tready = run && (skip || (advance && !flush_block));
+  // header flags and fields
+  logic       vlan;
+  logic       ether_ok;
+  logic       msg_seen;
+  logic       ecpri_ok;
+  logic       msg_user;
+  logic       msg_control;
+  logic       symbol_ok;
+  logic       type_ok;
+
+  // the same, with this beat's bytes applied
+  logic       vlan_now;
+  logic       ether_ok_now;
+  logic       msg_seen_now;
+  logic       ecpri_ok_now;
+  logic       msg_user_now;
+  logic       msg_control_now;
+  logic       symbol_ok_now;
+  logic       type_ok_now;
+  logic [15:0] eaxc_now;
+  logic [3:0]  slot_tag_now;
+  logic [3:0]  symbol_now;
+  logic [7:0]  count_now;
+  logic [7:0]  comp_now;
+
+  always_comb begin
+    vlan_now = vlan;
+    ether_ok_now = ether_ok;
+    msg_seen_now = msg_seen;
+    ecpri_ok_now = ecpri_ok;
+    msg_user_now = msg_user;
+    msg_control_now = msg_control;
+    symbol_ok_now = symbol_ok;
+    type_ok_now = type_ok;
+    eaxc_now = eaxc_id;
+    slot_tag_now = slot_tag;
+    symbol_now = symbol;
+    count_now = section_count;
+    comp_now = comp_hdr;
+    case (index)
+      3'd0: begin
+        ether_ok_now = 1'b0;
+        msg_seen_now = 1'b0;
+      end
+      3'd1: begin
+        vlan_now = (keep_count >= 4'd6) && (byte_of(rx_tdata, 4) == 8'h81)
+                   && (byte_of(rx_tdata, 5) == 8'h00);
+        if (!vlan_now) begin
+          ether_ok_now = (keep_count >= 4'd6) && (byte_of(rx_tdata, 4) == 8'hAE)
+                         && (byte_of(rx_tdata, 5) == 8'hFE);
+          msg_seen_now = (keep_count == 4'd8);
+          ecpri_ok_now = (rx_tdata[55:52] == 4'd1) && !rx_tdata[48];
+          msg_user_now = (byte_of(rx_tdata, 7) == 8'h00);
+          msg_control_now = (byte_of(rx_tdata, 7) == 8'h02);
+        end
+      end
+      3'd2: begin
+        if (vlan) begin
+          ether_ok_now = (keep_count >= 4'd2) && (byte_of(rx_tdata, 0) == 8'hAE)
+                         && (byte_of(rx_tdata, 1) == 8'hFE);
+          msg_seen_now = (keep_count >= 4'd4);
+          ecpri_ok_now = (rx_tdata[23:20] == 4'd1) && !rx_tdata[16];
+          msg_user_now = (byte_of(rx_tdata, 3) == 8'h00);
+          msg_control_now = (byte_of(rx_tdata, 3) == 8'h02);
+          eaxc_now = {byte_of(rx_tdata, 6), byte_of(rx_tdata, 7)};
+        end else begin
+          eaxc_now = {byte_of(rx_tdata, 2), byte_of(rx_tdata, 3)};
+        end
+      end
+      3'd3: begin
+        if (vlan) begin
+          slot_tag_now = {rx_tdata[37:36], rx_tdata[47:46]};
+          symbol_now = rx_tdata[43:40];
+          symbol_ok_now = (rx_tdata[45:40] <= 6'd13);
+          count_now = byte_of(rx_tdata, 6);
+          type_ok_now = (byte_of(rx_tdata, 7) == 8'h01);
+        end else begin
+          slot_tag_now = {rx_tdata[5:4], rx_tdata[15:14]};
+          symbol_now = rx_tdata[11:8];
+          symbol_ok_now = (rx_tdata[13:8] <= 6'd13);
+          count_now = byte_of(rx_tdata, 2);
+          type_ok_now = (byte_of(rx_tdata, 3) == 8'h01);
+          comp_now = byte_of(rx_tdata, 4);
+        end
+      end
+      3'd4: begin
+        if (vlan) begin
+          comp_now = byte_of(rx_tdata, 0);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Sections start at byte 26 (U-plane) or 30 (C-plane), plus 4 with a tag,
+  // so at byte 2 or 6 of beat 3, or of beat 4 for a tagged C-plane frame.
+  logic [2:0] start_index;
+  logic       offset6;
+  logic       at_start;
+  logic       short_end;
+  logic       common_ok;
+  logic       uplane_ok;
+  logic       cplane_ok;
+  logic       verdict_drop;
+  logic       verdict_cplane;
+
+  assign offset6 = (msg_user_now == vlan_now);
+  assign start_index = (!msg_user_now && vlan_now) ? 3'd4 : 3'd3;
+  assign at_start = (index == start_index);
+  assign short_end = rx_tlast && ((index < start_index)
+                     || (at_start && (keep_count < (offset6 ? 4'd6 : 4'd2))));
+
+  assign common_ok = ether_ok_now && msg_seen_now && ecpri_ok_now && !short_end && symbol_ok_now;
+
+  assign uplane_ok = common_ok && msg_user_now;
+  assign cplane_ok = common_ok && msg_control_now && type_ok_now;
+  assign verdict_drop = !(uplane_ok || cplane_ok);
+  assign verdict_cplane = cplane_ok || !(ether_ok_now && msg_seen_now && msg_user_now);
+
+  // Header beats from beat 2 on overwrite the fields that the walker reads,
+  // so they wait until it has finished the previous frame.
+  logic header_wait;
+  logic word_wait;
+
+  assign header_wait = walk_busy && (index >= 3'd2) && (index <= start_index);
+  assign word_wait = (index >= start_index) && !discard && !ring_room;
+  assign rx_tready = run && (skip || !(walk_pending || header_wait || word_wait));
   assign accept = rx_tvalid && rx_tready;
+  assign take = accept && !skip;
 
   // skip a frame cut by a crossing reset
   always_ff @(posedge clk) begin
@@ -79,401 +210,62 @@ module fhr_ingress_frame
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
-      beat_valid <= 1'b0;
-    end else if (advance && !flush_block) begin
-      beat_valid <= accept && !skip;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && !flush_block && accept) begin
-      beat_data <= rx_tdata;
-      beat_count <= keep_count;
-      beat_last <= rx_tlast;
-    end
-  end
-
-  // realigner and fixed header fields
-  logic [2:0]  index;
-  logic [63:0] previous;
-  logic        flush_pending;
-  logic [3:0]  flush_count;
-  logic        started;
-  logic        vlan;
-  logic        ether_ok;
-  logic        msg_seen;
-  logic [7:0]  ecpri_first;
-  logic [7:0]  msg_type;
-  logic [15:0] eaxc_id;
-  logic [7:0]  timing_high;
-  logic [7:0]  timing_low;
-  logic [7:0]  section_count;
-  logic [7:0]  section_type;
-  logic [7:0]  comp_hdr;
-
-  logic        step;
-  logic        flush_step;
-  logic        vlan_now;
-  logic        plane_u;
-  logic        shift6;
-  logic [2:0]  start_beat;
-  logic [3:0]  shift;
-  logic [63:0] low_word;
-  logic [63:0] aligned;
-  logic        out_valid;
-  logic [3:0]  out_count;
-  logic        out_last;
-  logic        out_short;
-
-  // A frame's tail bytes leave one cycle after its last beat. A one-beat frame
-  // right behind it would need the same cycle, so it waits a cycle.
-  assign flush_block = flush_pending && beat_valid && beat_last;
-  assign step = advance && !flush_block && beat_valid;
-  assign flush_step = advance && flush_pending;
-
-  assign vlan_now = (beat_count >= 4'd6) && (byte_of(beat_data, 4) == 8'h81)
-                    && (byte_of(beat_data, 5) == 8'h00);
-
-  // Section bytes start at byte 26 (U-plane) or 30 (C-plane), plus 4 with a tag,
-  // so the stream is always realigned by 2 or 6 bytes.
-  assign plane_u = (msg_type == 8'h00);
-  assign shift6 = (plane_u == vlan);
-  assign shift = shift6 ? 4'd6 : 4'd2;
-  assign start_beat = (!plane_u && vlan) ? 3'd4 : 3'd3;
-
-  assign low_word = (!flush_pending && index == start_beat) ? beat_data : previous;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (shift6) begin
-        aligned[8*k +: 8] = (k < 2) ? byte_of(low_word, k + 6) : byte_of(beat_data, k - 2);
-      end else begin
-        aligned[8*k +: 8] = (k < 6) ? byte_of(low_word, k + 2) : byte_of(beat_data, k - 6);
-      end
-    end
-  end
-
-  // stream beat produced this cycle
-  always_comb begin
-    out_valid = 1'b0;
-    out_count = 4'd0;
-    out_last = 1'b0;
-    out_short = 1'b0;
-    if (flush_pending) begin
-      out_valid = advance;
-      out_count = flush_count;
-      out_last = 1'b1;
-    end else if (step) begin
-      if (index < start_beat) begin
-        out_valid = beat_last;
-        out_last = 1'b1;
-        out_short = 1'b1;
-      end else if (index == start_beat) begin
-        out_valid = beat_last;
-        out_last = 1'b1;
-        out_short = (beat_count < shift);
-        out_count = (beat_count > shift) ? beat_count - shift : 4'd0;
-      end else begin
-        out_valid = 1'b1;
-        out_last = beat_last && (beat_count <= shift);
-        out_count = 4'd8 - shift + ((beat_count < shift) ? beat_count : shift);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || !run) begin
       index <= '0;
-      flush_pending <= 1'b0;
-      flush_count <= '0;
-      started <= 1'b0;
-    end else begin
-      if (flush_step) begin
-        flush_pending <= 1'b0;
-        started <= 1'b0;
-      end
-      if (step) begin
-        if (beat_last) begin
-          index <= '0;
-          started <= (index > start_beat) && (beat_count > shift);
-          flush_pending <= (index > start_beat) && (beat_count > shift);
-          flush_count <= beat_count - shift;
-        end else begin
-          if (index != 3'd7) begin
-            index <= index + 1'b1;
-          end
-          if (out_valid && !flush_pending) begin
-            started <= 1'b1;
-          end
+      discard <= 1'b0;
+    end else if (take) begin
+      if (rx_tlast) begin
+        index <= '0;
+        discard <= 1'b0;
+      end else begin
+        if (index != 3'd5) begin
+          index <= index + 1'b1;
+        end
+        if (at_start && verdict_drop) begin
+          discard <= 1'b1;
         end
       end
     end
   end
 
-  // capture the fixed fields at their beats
   always_ff @(posedge clk) begin
     if (rst) begin
       vlan <= 1'b0;
       ether_ok <= 1'b0;
       msg_seen <= 1'b0;
-    end else if (step) begin
-      case (index)
-        3'd0: begin
-          ether_ok <= 1'b0;
-          msg_seen <= 1'b0;
-        end
-        3'd1: begin
-          vlan <= vlan_now;
-          if (!vlan_now) begin
-            ether_ok <= (beat_count >= 4'd6) && (byte_of(beat_data, 4) == 8'hAE)
-                        && (byte_of(beat_data, 5) == 8'hFE);
-            msg_seen <= (beat_count == 4'd8);
-          end
-        end
-        3'd2: begin
-          if (vlan) begin
-            ether_ok <= (beat_count >= 4'd2) && (byte_of(beat_data, 0) == 8'hAE)
-                        && (byte_of(beat_data, 1) == 8'hFE);
-            msg_seen <= (beat_count >= 4'd4);
-          end
-        end
-        default: begin
-        end
-      endcase
+      ecpri_ok <= 1'b0;
+      msg_user <= 1'b0;
+      msg_control <= 1'b0;
+      symbol_ok <= 1'b0;
+      type_ok <= 1'b0;
+    end else if (take) begin
+      vlan <= vlan_now;
+      ether_ok <= ether_ok_now;
+      msg_seen <= msg_seen_now;
+      ecpri_ok <= ecpri_ok_now;
+      msg_user <= msg_user_now;
+      msg_control <= msg_control_now;
+      symbol_ok <= symbol_ok_now;
+      type_ok <= type_ok_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      case (index)
-        3'd1: begin
-          if (!vlan_now) begin
-            ecpri_first <= byte_of(beat_data, 6);
-            msg_type <= byte_of(beat_data, 7);
-          end
-        end
-        3'd2: begin
-          if (vlan) begin
-            ecpri_first <= byte_of(beat_data, 2);
-            msg_type <= byte_of(beat_data, 3);
-            eaxc_id <= {byte_of(beat_data, 6), byte_of(beat_data, 7)};
-          end else begin
-            eaxc_id <= {byte_of(beat_data, 2), byte_of(beat_data, 3)};
-          end
-        end
-        3'd3: begin
-          if (vlan) begin
-            timing_high <= byte_of(beat_data, 4);
-            timing_low <= byte_of(beat_data, 5);
-            section_count <= byte_of(beat_data, 6);
-            section_type <= byte_of(beat_data, 7);
-          end else begin
-            timing_high <= byte_of(beat_data, 0);
-            timing_low <= byte_of(beat_data, 1);
-            section_count <= byte_of(beat_data, 2);
-            section_type <= byte_of(beat_data, 3);
-            comp_hdr <= byte_of(beat_data, 4);
-          end
-        end
-        3'd4: begin
-          if (vlan) begin
-            comp_hdr <= byte_of(beat_data, 0);
-          end
-        end
-        default: begin
-        end
-      endcase
-      previous <= beat_data;
+    if (take) begin
+      eaxc_id <= eaxc_now;
+      slot_tag <= slot_tag_now;
+      symbol <= symbol_now;
+      section_count <= count_now;
+      comp_hdr <= comp_now;
     end
   end
 
-  // stream beat register
-  logic        p_valid;
-  logic [63:0] p_data;
-  logic [3:0]  p_count;
-  logic        p_last;
-  logic        p_first;
-  logic        p_short;
-
-  always_ff @(posedge clk) begin
-    if (rst || !run) begin
-      p_valid <= 1'b0;
-    end else if (advance) begin
-      p_valid <= out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && out_valid) begin
-      p_data <= aligned;
-      p_count <= out_count;
-      p_last <= out_last;
-      p_first <= !started;
-      p_short <= out_short;
-    end
-  end
-
-  // frame verdict on the first stream beat
-  typedef enum logic [1:0] {
-    MODE_NONE    = 2'd0,
-    MODE_CPLANE  = 2'd1,
-    MODE_UPLANE  = 2'd2,
-    MODE_DROPPED = 2'd3
-  } mode_t;
-
-  mode_t       mode;
-  logic [7:0]  section;
-  logic [7:0]  sections;
-  logic [15:0] frame_eaxc;
-  logic [3:0]  frame_slot_tag;
-  logic [3:0]  frame_symbol;
-  logic [7:0]  frame_comp;
-  logic        pending_drop;
-
-  logic        common_ok;
-  logic        symbol_ok;
-  logic        is_uplane;
-  logic        uplane_ok;
-  logic        cplane_ok;
-  mode_t       frame_mode;
-  logic [7:0]  sections_now;
-  logic        consume_beat;
-
-  assign common_ok = ether_ok && msg_seen && !p_short && (ecpri_first[7:4] == 4'd1)
-                     && !ecpri_first[0];
-  assign symbol_ok = (timing_low[5:0] <= 6'd13);
-  assign is_uplane = ether_ok && msg_seen && (msg_type == 8'h00);
-  assign uplane_ok = common_ok && is_uplane && symbol_ok;
-  assign cplane_ok = common_ok && (msg_type == 8'h02) && symbol_ok && (section_type == 8'h01);
-  assign sections_now = p_first ? section_count : sections;
-  assign consume_beat = advance && p_valid;
-
-  always_comb begin
-    if (p_first) begin
-      if (uplane_ok) begin
-        frame_mode = MODE_UPLANE;
-      end else if (cplane_ok) begin
-        frame_mode = MODE_CPLANE;
-      end else begin
-        frame_mode = MODE_DROPPED;
-      end
-    end else begin
-      frame_mode = mode;
-    end
-  end
-
-  // C-plane section checks
-  logic [7:0] section_index;
-  logic       section_wanted;
-  logic       section_good;
-  logic       section_bad;
-  logic       header_drop;
-  logic       cut_drop;
-
-  assign section_index = p_first ? 8'd0 : section;
-  assign section_wanted = (frame_mode == MODE_CPLANE) && (section_index < sections_now);
-  assign section_good = (p_count == 4'd8) && !p_data[11] && !p_data[55];
-  assign section_bad = section_wanted && !section_good;
-  assign header_drop = p_first && (frame_mode == MODE_DROPPED) && !is_uplane;
-  // A good section on the last beat that leaves sections missing is pushed
-  // first, and its drop entry follows in the next cycle.
-  assign cut_drop = section_wanted && section_good && p_last
-                    && (9'(section_index) + 9'd1 < 9'(sections_now));
-
-  always_ff @(posedge clk) begin
-    if (rst || !run) begin
-      mode <= MODE_NONE;
-      section <= '0;
-      pending_drop <= 1'b0;
-    end else begin
-      if (pending_drop) begin
-        pending_drop <= 1'b0;
-      end
-      if (consume_beat) begin
-        if (p_last) begin
-          mode <= MODE_NONE;
-        end else if (section_bad) begin
-          mode <= MODE_DROPPED;
-        end else begin
-          mode <= frame_mode;
-        end
-        if (section_index != 8'hFF) begin
-          section <= section_index + 8'd1;
-        end
-        pending_drop <= cut_drop;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (consume_beat && p_first) begin
-      sections <= section_count;
-      frame_eaxc <= eaxc_id;
-      frame_slot_tag <= {timing_high[5:4], timing_low[7:6]};
-      frame_symbol <= timing_low[3:0];
-      frame_comp <= comp_hdr;
-    end
-  end
-
-  // C-plane entry
-  logic [15:0] entry_eaxc;
-  logic [3:0]  entry_slot_tag;
-  logic [3:0]  entry_symbol;
-  logic [7:0]  entry_comp;
-
-  assign entry_eaxc = p_first ? eaxc_id : frame_eaxc;
-  assign entry_slot_tag = p_first ? {timing_high[5:4], timing_low[7:6]} : frame_slot_tag;
-  assign entry_symbol = p_first ? timing_low[3:0] : frame_symbol;
-  assign entry_comp = p_first ? comp_hdr : frame_comp;
-
-  always_comb begin
-    c_entry.drop = pending_drop || section_bad || header_drop;
-    c_entry.rec.eaxc_id = entry_eaxc;
-    c_entry.rec.section_id = {byte_of(p_data, 0), p_data[15:12]};
-    c_entry.rec.slot_tag = entry_slot_tag;
-    c_entry.rec.start_symbol = entry_symbol;
-    c_entry.rec.num_symbol = p_data[43:40];
-    c_entry.rec.start_prb = {p_data[9:8], byte_of(p_data, 2)};
-    c_entry.rec.num_prb = byte_of(p_data, 3);
-    c_entry.rec.beam_id = {p_data[54:48], byte_of(p_data, 7)};
-    c_entry.rec.comp_hdr = entry_comp;
-    if (c_entry.drop) begin
-      c_entry.rec = '0;
-    end
-  end
-
-  assign c_push = run && (pending_drop || (consume_beat && (section_wanted || header_drop)));
-
-  // U-plane stream register
-  logic uplane_beat;
-  logic uplane_drop;
-
-  assign uplane_beat = (frame_mode == MODE_UPLANE);
-  assign uplane_drop = p_first && (frame_mode == MODE_DROPPED) && is_uplane;
-
-  always_ff @(posedge clk) begin
-    if (rst || !run) begin
-      u_valid <= 1'b0;
-    end else if (advance) begin
-      u_valid <= p_valid && (uplane_beat || uplane_drop);
-    end else if (u_ready) begin
-      u_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (consume_beat) begin
-      u_data <= p_data;
-      u_count <= uplane_drop ? 4'd0 : p_count;
-      u_first <= p_first;
-      u_last <= p_last || uplane_drop;
-      u_drop <= uplane_drop;
-      u_info <= {eaxc_id, timing_high[5:4], timing_low[7:6], timing_low[3:0]};
-    end
-  end
-
-  // hold every stage while a write port has no room
-  assign advance = run && !(u_valid && !u_ready) && !(p_valid && c_free < 4'd2)
-                   && !(pending_drop && p_valid);
+  // verdict and section words
+  assign frame_start = take && !discard && (at_start || short_end);
+  assign frame_drop = verdict_drop;
+  assign frame_cplane = verdict_cplane;
+  assign frame_offset6 = offset6;
+  assign word_write = take && !discard && ((index > start_index) || (at_start && !verdict_drop));
+  assign word_last = rx_tlast;
+  assign word_count = keep_count;
 
 endmodule

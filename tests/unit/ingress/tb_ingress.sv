@@ -322,8 +322,11 @@ module tb_ingress;
   endtask
 
   // core-side checkers
-  assign cplane_ready = ($urandom_range(0, 99) < ready_percent);
-  assign uplane_ready = ($urandom_range(0, 99) < ready_percent);
+  // draw the core ready once a clock, as a register drives it
+  always @(posedge clk_core) begin
+    cplane_ready <= ($urandom_range(0, 99) < ready_percent);
+    uplane_ready <= ($urandom_range(0, 99) < ready_percent);
+  end
 
   always @(posedge clk_core) begin
     cplane_entry_t want_c;
