@@ -57,12 +57,74 @@ module fhr_dispatch
   logic [LINKS-1:0]         unknown;
   logic [LINKS-1:0]         malformed;
 
+  // shared eAxC lookup, offered to one link a cycle in turn
+  // A granted link takes its header in that cycle, waits while the ID is
+  // compared, and reads the registered result in the cycle after.
+  logic [1:0]       lookup_turn;
+  logic [1:0]       lookup_link;
+  logic [LINKS-1:0] lookup_grant;
+  uplane_hdr_t      lookup_header;
+  logic [15:0]      lookup_id;
+  logic             lookup_hit;
+  logic [5:0]       lookup_index;
+  logic [1:0]       lookup_carrier;
+  logic [8:0]       lookup_carrier_prbs;
+  logic [10:0]      lookup_end;
+  logic             lookup_empty;
+  logic             lookup_range_bad;
+
+  assign lookup_header = uplane_hdr_t'(up_word[lookup_turn].data);
+  assign lookup_link = lookup_turn - 2'd1;
+
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      lookup_grant[link] = (lookup_turn == 2'(link));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_turn <= '0;
+    end else begin
+      lookup_turn <= lookup_turn + 2'd1;
+    end
+  end
+
+  // compare in the cycle after the grant
+  always_ff @(posedge clk) begin
+    lookup_id <= lookup_header.eaxc_id;
+  end
+
+  fhr_eaxc_lookup u_lookup (
+    .clk         (clk),
+    .map_valid   (cfg.eaxc_valid),
+    .map_carrier (cfg.eaxc_carrier),
+    .map_id      (cfg.eaxc_id),
+    .eaxc_id     (lookup_id),
+    .hit         (lookup_hit),
+    .index       (lookup_index),
+    .carrier     (lookup_carrier)
+  );
+
+  // section range against the carrier, from the link in the compare cycle
+  always_ff @(posedge clk) begin
+    lookup_end <= {1'b0, hdr[lookup_link].start_prb} + {3'b000, hdr[lookup_link].num_prb};
+    lookup_empty <= (hdr[lookup_link].num_prb == 8'd0);
+  end
+
+  assign lookup_carrier_prbs = cfg.carrier_prbs[lookup_carrier];
+  assign lookup_range_bad = lookup_empty || (lookup_end > {2'b00, lookup_carrier_prbs});
+
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     fhr_dispatch_link u_link (
       .clk             (clk),
       .rst             (rst),
-      .cfg             (cfg),
       .link_run        (link_run),
+      .lookup_grant    (lookup_grant[link]),
+      .lookup_hit      (lookup_hit),
+      .lookup_index    (lookup_index),
+      .lookup_carrier_prbs (lookup_carrier_prbs),
+      .lookup_range_bad (lookup_range_bad),
       .up_valid        (up_valid[link]),
       .up_word         (up_word[link]),
       .up_ready        (up_ready[link]),
@@ -93,10 +155,14 @@ module fhr_dispatch
     );
   end
 
-  // three lowest free lanes
+  // lanes for the three words
+  // Below FIXED, lane i takes only word i mod 3, so that its job data needs no
+  // select. The lanes above take any word that found no fixed lane.
   // A lane slot is taken only by a job, so the next cycle's picks are made now
   // for both outcomes of this cycle's issue. Only the check that the picked
   // lanes are still ready sees job_ready late.
+  localparam int FIXED = (LANES >= 5) ? 3 * ((LANES - 2) / 3) : 0;
+
   logic [LANES-1:0][1:0] lane_word;
   logic [LANES-1:0]      lane_pick;
   logic                  lanes_free;
@@ -109,28 +175,32 @@ module fhr_dispatch
   logic                  free_taken;
   logic                  issue;
 
-  always_comb begin
-    logic [LANES-1:0] idle_lanes;
-    logic [LANES-1:0] taken_lanes;
-    idle_lanes = job_ready;
-    taken_lanes = job_ready & ~lane_pick;
-    for (int i = 0; i < LANES; i++) begin
-      logic [LANES-1:0] below_mask;
-      logic [4:0]       idle_count;
-      logic [4:0]       taken_count;
-      below_mask = '0;
-      for (int j = 0; j < i; j++) begin
-        below_mask[j] = 1'b1;
+  function automatic logic choose(input logic [LANES-1:0] ready, output logic [LANES-1:0] pick,
+                                  output logic [LANES-1:0][1:0] word);
+    logic [2:0] found;
+    found = '0;
+    pick = '0;
+    word = '0;
+    for (int i = 0; i < FIXED; i++) begin
+      if (ready[i] && !found[i % 3]) begin
+        pick[i] = 1'b1;
+        word[i] = 2'(i % 3);
+        found[i % 3] = 1'b1;
       end
-      idle_count = 5'($countones(idle_lanes & below_mask));
-      taken_count = 5'($countones(taken_lanes & below_mask));
-      word_idle[i] = (idle_count > 5'd2) ? 2'd3 : idle_count[1:0];
-      pick_idle[i] = idle_lanes[i] && (idle_count < 5'd3);
-      word_taken[i] = (taken_count > 5'd2) ? 2'd3 : taken_count[1:0];
-      pick_taken[i] = taken_lanes[i] && (taken_count < 5'd3);
     end
-    free_idle = ($countones(idle_lanes) >= 3);
-    free_taken = ($countones(taken_lanes) >= 3);
+    for (int i = FIXED; i < LANES; i++) begin
+      if (ready[i] && found != 3'b111) begin
+        pick[i] = 1'b1;
+        word[i] = !found[0] ? 2'd0 : !found[1] ? 2'd1 : 2'd2;
+        found = found | (!found[0] ? 3'b001 : !found[1] ? 3'b010 : 3'b100);
+      end
+    end
+    return (found == 3'b111);
+  endfunction
+
+  always_comb begin
+    free_idle = choose(job_ready, pick_idle, word_idle);
+    free_taken = choose(job_ready & ~lane_pick, pick_taken, word_taken);
     lanes_ready = ((job_ready | ~lane_pick) == '1);
   end
 
@@ -236,8 +306,13 @@ module fhr_dispatch
       job_valid[i] = issue && lane_pick[i];
       job[i].exponent = issue_exponent;
       job[i].width = issue_width;
-      job[i].data = (lane_word[i] == 2'd0) ? issue_words[0]
-                  : (lane_word[i] == 2'd1) ? issue_words[1] : issue_words[2];
+      if (i < FIXED) begin
+        job[i].data = issue_words[i % 3];
+      end else begin
+        job[i].data = ({128{lane_word[i] == 2'd0}} & issue_words[0])
+                    | ({128{lane_word[i] == 2'd1}} & issue_words[1])
+                    | ({128{lane_word[i] == 2'd2}} & issue_words[2]);
+      end
       job[i].tile = issue_tile;
       job[i].slot = issue_slot;
       job[i].word = lane_word[i];
@@ -263,13 +338,22 @@ module fhr_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held inverted, as in the links
+  cancel_t cancel_n;
+  cancel_t cancel_next;
+
+  always_comb begin
+    cancel_next = '0;
     for (int link = 0; link < LINKS; link++) begin
-      if (cancel_grant[link]) begin
-        cancel <= cancel_data[link];
-      end
+      cancel_next |= cancel_grant[link] ? cancel_data[link] : '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    cancel_n <= (cancel_n & ~{24{cancel_grant != '0}}) | (~cancel_next & {24{cancel_grant != '0}});
+  end
+
+  assign cancel = ~cancel_n;
 
   // events
   always_ff @(posedge clk) begin

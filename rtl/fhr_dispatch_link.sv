@@ -5,8 +5,14 @@ module fhr_dispatch_link
 (
   input  logic         clk,
   input  logic         rst,
-  input  cfg_t         cfg,
   input  logic         link_run,
+
+  // shared eAxC lookup
+  input  logic         lookup_grant,
+  input  logic         lookup_hit,
+  input  logic [5:0]   lookup_index,
+  input  logic [8:0]   lookup_carrier_prbs,
+  input  logic         lookup_range_bad,
 
   // U-plane FIFO
   input  logic         up_valid,
@@ -52,7 +58,8 @@ module fhr_dispatch_link
     STATE_SKIP   = 3'd2,
     STATE_ACTIVE = 3'd3,
     STATE_KILL   = 3'd4,
-    STATE_CANCEL = 3'd5
+    STATE_CANCEL = 3'd5,
+    STATE_WAIT   = 3'd6
   } state_t;
 
   state_t      state;
@@ -66,86 +73,64 @@ module fhr_dispatch_link
   assign head_drop = up_valid && (up_word.kind == U_DROP);
   assign head_header = up_valid && (up_word.kind == U_HEADER);
 
-  // eAxC lookup on the FIFO head, result in the next cycle
-  logic       lookup_hit;
-  logic [5:0] lookup_index;
-  logic [1:0] lookup_carrier;
-
-  fhr_eaxc_lookup u_lookup (
-    .clk         (clk),
-    .map_valid   (cfg.eaxc_valid),
-    .map_carrier (cfg.eaxc_carrier),
-    .map_id      (cfg.eaxc_id),
-    .eaxc_id     (header_in.eaxc_id),
-    .hit         (lookup_hit),
-    .index       (lookup_index),
-    .carrier     (lookup_carrier)
-  );
-
-  // section registers
-  logic [3:0]  section_slot_tag;
-  logic [3:0]  section_symbol;
-  logic [11:0] section_id;
-  logic [9:0]  section_start;
-  logic [7:0]  section_prbs;
+  // section registers, offered to the matcher as they stand
+  // The library's flops have an inverted output only, so wide registers hold
+  // their values inverted, and each hold is written as a mask. A bit then maps
+  // to one gate in front of its flop, and its output needs no inverter.
+  match_req_t  section_n;
+  match_req_t  section_load;
+  match_req_t  section_value;
+  logic [3:0]  width_n;
+  logic        header_take;
   logic [3:0]  section_width;
-  logic [8:0]  carrier_prbs;
-  logic        range_bad;
 
-  assign carrier_prbs = cfg.carrier_prbs[lookup_carrier];
-  assign range_bad = (section_prbs == 8'd0)
-                     || ({1'b0, section_start} + {3'b000, section_prbs} > {2'b00, carrier_prbs});
+  assign header_take = (state == STATE_IDLE) && head_header && lookup_grant;
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && head_header) begin
-      section_slot_tag <= header_in.slot_tag;
-      section_symbol <= header_in.symbol;
-      section_id <= header_in.section_id;
-      section_start <= header_in.start_prb;
-      section_prbs <= header_in.num_prb;
-      section_width <= header_in.width;
-    end
+  always_comb begin
+    section_value.eaxc = lookup_index;
+    section_value.slot_tag = header_in.slot_tag;
+    section_value.symbol = header_in.symbol;
+    section_value.section_id = header_in.section_id;
+    section_value.start_prb = header_in.start_prb;
+    section_value.num_prb = header_in.num_prb;
+    section_value.carrier_prbs = lookup_carrier_prbs;
+    section_load = {$bits(match_req_t){header_take}};
+    section_load.eaxc = {6{state == STATE_LOOKUP}};
+    section_load.carrier_prbs = {9{state == STATE_LOOKUP}};
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_LOOKUP) begin
-      hdr.eaxc <= lookup_index;
-      hdr.slot_tag <= section_slot_tag;
-      hdr.symbol <= section_symbol;
-      hdr.section_id <= section_id;
-      hdr.start_prb <= section_start;
-      hdr.num_prb <= section_prbs;
-      hdr.carrier_prbs <= carrier_prbs;
-    end
+    section_n <= (section_n & ~section_load) | (~section_value & section_load);
+    width_n <= (width_n & ~{4{header_take}}) | (~header_in.width & {4{header_take}});
   end
+
+  assign hdr = ~section_n;
+  assign section_width = ~width_n;
 
   // gearbox
   logic       gear_flush;
-  logic       take_ready;
-  logic       take;
+  logic       gear_pop;
   logic       staged;
   logic       staged_now;
   logic       starved;
   logic       consume;
-  logic [7:0] prbs_to_stage;
   logic [7:0] prbs_left;
   logic [3:0] prb_slot;
   logic       accepted;
   logic [1:0] wait_cycles;
 
   assign gear_flush = (state != STATE_ACTIVE);
-  assign take = (state == STATE_ACTIVE) && head_data && take_ready;
 
   fhr_dispatch_gearbox u_gearbox (
     .clk          (clk),
     .rst          (rst),
     .flush        (gear_flush),
     .width        (section_width),
-    .stage_enable (prbs_to_stage != 8'd0),
-    .take_ready   (take_ready),
-    .take         (take),
-    .take_data    (up_word.data),
-    .take_bytes   (up_word.bytes),
+    .stage_enable (prbs_left != 8'd0),
+    .head_valid   ((state == STATE_ACTIVE) && head_data),
+    .head_data    (up_word.data),
+    .head_bytes   (up_word.bytes),
+    .pop          (gear_pop),
     .staged       (staged),
     .staged_now   (staged_now),
     .starved      (starved),
@@ -156,11 +141,15 @@ module fhr_dispatch_link
     .release_prb  (consume)
   );
 
-  // command FIFO with a copy of its head, bypassed while empty
-  block_cmd_t ring [4];
+  // command FIFO: head register and a ring of three behind it, bypassed while empty
+  block_cmd_t ring_n [3];
   logic [1:0] ring_head;
+  logic [1:0] ring_write;
   logic [2:0] command_count;
   block_cmd_t head;
+  block_cmd_t head_n;
+  block_cmd_t head_next;
+  logic       head_load;
   logic       command_present;
   block_cmd_t command;
   logic       keep;
@@ -185,28 +174,41 @@ module fhr_dispatch_link
   assign slot = prb_slot;
   assign has_command = (command_count != 3'd0);
 
-  // Every arriving command is written, and one retired on arrival is popped in
-  // the same cycle, so that the write enable stays off the late retire path.
-  always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      ring[ring_head + command_count[1:0]] <= cmd;
-    end
+  // Every arriving command is written to the ring, also one that goes to the
+  // head, so that the write enable stays off the late retire path. Such a copy
+  // lies outside the live part of the ring.
+  always_comb begin
+    case (3'({1'b0, ring_head}) + command_count)
+      3'd0, 3'd3, 3'd6: ring_write = 2'd2;
+      3'd1, 3'd4: ring_write = 2'd0;
+      default: ring_write = 2'd1;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (command_count == 3'd0) begin
-      head <= cmd;
-    end else if (pop) begin
-      head <= (command_count >= 3'd2) ? ring[ring_head + 2'd1] : cmd;
+    for (int i = 0; i < 3; i++) begin
+      ring_n[i] <= (ring_n[i] & ~{24{cmd_valid && ring_write == 2'(i)}})
+                   | (~cmd & {24{cmd_valid && ring_write == 2'(i)}});
     end
   end
+
+  assign head_load = (command_count == 3'd0) || pop;
+  assign head_next = (command_count >= 3'd2) ? ~ring_n[ring_head] : cmd;
+
+  always_ff @(posedge clk) begin
+    head_n <= (head_n & ~{24{head_load}}) | (~head_next & {24{head_load}});
+  end
+
+  assign head = ~head_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_head <= '0;
       command_count <= '0;
     end else begin
-      ring_head <= ring_head + 2'(pop);
+      if (pop && command_count >= 3'd2) begin
+        ring_head <= (ring_head == 2'd2) ? 2'd0 : ring_head + 2'd1;
+      end
       command_count <= command_count + 3'(cmd_valid) - 3'(pop);
     end
   end
@@ -231,15 +233,15 @@ module fhr_dispatch_link
   always_comb begin
     up_ready = 1'b0;
     case (state)
-      STATE_IDLE: up_ready = 1'b1;
+      STATE_IDLE: up_ready = !head_header || lookup_grant;
       STATE_SKIP: up_ready = head_data;
-      STATE_ACTIVE: up_ready = take || (cut && head_drop);
+      STATE_ACTIVE: up_ready = gear_pop || (cut && head_drop);
       default: up_ready = 1'b0;
     endcase
   end
 
   assign ev_malformed = (state == STATE_IDLE && head_drop) || (cut && head_drop)
-                        || (state == STATE_LOOKUP && lookup_hit && range_bad && link_run);
+                        || (state == STATE_LOOKUP && lookup_hit && lookup_range_bad && link_run);
   assign ev_unknown_eaxc = (state == STATE_LOOKUP) && !lookup_hit && link_run;
   assign hdr_valid = (state == STATE_ACTIVE) && staged && !accepted && link_run;
   assign link_kill = (state == STATE_KILL);
@@ -262,7 +264,6 @@ module fhr_dispatch_link
     if (rst) begin
       state <= STATE_IDLE;
       accepted <= 1'b0;
-      prbs_to_stage <= '0;
       prbs_left <= '0;
       prb_slot <= '0;
       cancel_first <= 1'b0;
@@ -271,9 +272,6 @@ module fhr_dispatch_link
       cmd_pop <= retire || cancel_pop;
       if (hdr_valid && hdr_accept) begin
         accepted <= 1'b1;
-      end
-      if (staged_now) begin
-        prbs_to_stage <= prbs_to_stage - 1'b1;
       end
       if (consume) begin
         prbs_left <= prbs_left - 1'b1;
@@ -284,18 +282,20 @@ module fhr_dispatch_link
       end
       case (state)
         STATE_IDLE: begin
-          if (head_header) begin
-            state <= STATE_LOOKUP;
+          if (header_take) begin
+            state <= STATE_WAIT;
           end
+        end
+        STATE_WAIT: begin
+          state <= STATE_LOOKUP;
         end
         STATE_LOOKUP: begin
           accepted <= 1'b0;
-          prbs_to_stage <= section_prbs;
-          prbs_left <= section_prbs;
-          prb_slot <= section_start[3:0];
+          prbs_left <= hdr.num_prb;
+          prb_slot <= hdr.start_prb[3:0];
           if (!link_run) begin
             state <= STATE_IDLE;
-          end else if (!lookup_hit || range_bad) begin
+          end else if (!lookup_hit || lookup_range_bad) begin
             state <= STATE_SKIP;
           end else begin
             state <= STATE_ACTIVE;
