@@ -1,0 +1,29 @@
+# Synthesis, place-and-route and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# Synthesis: the project's script, run with the build's settings in the environment
+SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) \
+  SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" TECH_LEF=$(TECH_LEF) \
+  SYNTH_DONT_USE="$(DONT_USE)" \
+  $(GATESYN) tools/synth.tcl
+
+# Layout: the stock flow on the router's executable. Stage inputs that the project tracks by
+# content are passed with -o, so that a new timestamp alone redoes nothing.
+ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(abspath $(BUILD)) RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
+  REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(BUILD)/objects) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  $(foreach file,$(ORFS_HELD),-o $(file))
+ORFS_HELD = $(abspath $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc) \
+  $(abspath flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl)
+
+# A script on a saved database
+LAYPNR_RUN = LIBS="$(SYNTH_LIBS)" RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(REPORTS)) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) \
+  $(LAYPNR) -no_init -exit
