@@ -1,0 +1,57 @@
+# Scan shift mode
+
+# Clocks
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+
+# The configuration master runs from this port, on clk_scan through the static test mux
+create_generated_clock -name clk_cfg_out -source [get_ports clk_scan] -master_clock clk_scan \
+  -combinational [get_ports clk_cfg_out]
+
+# Uncertainty
+set_clock_uncertainty -setup 300 [get_clocks {clk_scan clk_cfg_out}]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Shift: both OCCs and the static test muxes select clk_scan
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+source /opt/signoff/sdc.tcl
+
+# Configuration port, timed at the forwarded clock's own pin
+set cfg_in [get_ports -filter "direction == input" cfg_*]
+set cfg_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay -clock clk_cfg_out -max 4000 $cfg_in
+set_input_delay -clock clk_cfg_out -min 0 $cfg_in
+set_output_delay -clock clk_cfg_out -max 4000 $cfg_out
+set_output_delay -clock clk_cfg_out -min 0 $cfg_out
+
+# Every other port on clk_scan, resets included: test_mode takes them past their synchronizers
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk_scan clk_core clk_l1} && ![string match cfg_* [get_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ne "clk_cfg_out" && ![string match cfg_* [get_name $port]]} {
+    lappend outputs $port
+  }
+}
+set_input_delay {*}[at_mean_arrival clk_scan] -max 4000 $inputs
+set_input_delay {*}[at_mean_arrival clk_scan] -min 0 $inputs
+set_output_delay {*}[at_mean_arrival clk_scan] -max 4000 $outputs
+set_output_delay {*}[at_mean_arrival clk_scan] -min 0 $outputs

@@ -1,0 +1,3 @@
+# Clock tree settings
+
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,4 @@
+# Placed design as DEF
+
+read_db $::env(ODB)
+write_def $::env(DEF)

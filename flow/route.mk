@@ -1,0 +1,3 @@
+# Routing settings
+
+export ROUTING_LAYER_ADJUSTMENT = 0.25

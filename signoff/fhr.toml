@@ -1,0 +1,87 @@
+include = "signoff/fhr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/fhr_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the test enable of the inferred clock gates are wired after the floorplan, and the chains are stitched after placement"
+
+# Resets are released through a synchronizer in each domain that they clear
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_l1_n", "rst_mac_n", "rst_cfg_n"]
+modes = ["func"]
+stages = 3
+reason = "released through a three-stage synchronizer in every domain that the reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_l1_n", "rst_mac_n", "rst_cfg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes each reset past its synchronizers, so the tester drives the registers' resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["occ_trigger"]
+reason = "the tester's capture trigger, synchronized into clk_core and clk_l1 inside each OCC"
+
+# Gray pointers of the link and L1 FIFOs, and the phase bits of the crossing resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_ingress[*].u_ingress.u_cplane_fifo.read_gray", "g_ingress[*].u_ingress.u_cplane_fifo.write_gray",
+        "g_ingress[*].u_ingress.u_uplane_fifo.read_gray", "g_ingress[*].u_ingress.u_uplane_fifo.write_gray",
+        "g_l1[*].u_l1_out.read_gray", "g_l1[*].u_l1_out.write_gray",
+        "g_l1[*].u_l1_out.tag_read_gray", "g_l1[*].u_l1_out.tag_write_gray",
+        "u_clocks.u_l1_xing.u_side_a.phase", "u_clocks.u_l1_xing.u_side_b.phase",
+        "u_clocks.u_mac_xing.u_side_a.phase", "u_clocks.u_mac_xing.u_side_b.phase"]
+reason = "Gray-coded FIFO pointers and reset phase bits, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_ingress[*].u_ingress.u_cplane_fifo.memory", "g_ingress[*].u_ingress.u_uplane_fifo.memory"]
+to = ["g_ingress[*].u_ingress.u_cplane_fifo.r_data", "g_ingress[*].u_ingress.u_uplane_fifo.r_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_l1[*].u_l1_out.tag_store"]
+to = ["l1_0_tuser", "l1_1_tuser"]
+reason = "tile tags, read only once the synchronized tag write pointer shows them written"
+
+# Capture runs the configuration domain on clk_scan against the at-speed core clock
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clocks.u_cfg_reset.stretched",
+        "u_clocks.u_cfg_divider.clk_div"]
+modes = ["capture"]
+reason = "paths between the configuration and core domains are not captured at speed; the capture constraints bound them to a core period"
