@@ -3,6 +3,14 @@
 # Clocks
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
+# The chip's PLL clocks run in shift too. Only the OCC controls, the divider and the
+# configuration reset synchronizer sit on them, and they hold the OCC switch while the
+# tester shifts.
+create_clock -name clk_core -period 740.7 [get_ports clk_core]
+create_clock -name clk_l1 -period 833.3 [get_ports clk_l1]
+set_clock_uncertainty -setup 22.2 [get_clocks clk_core]
+set_clock_uncertainty -setup 25.0 [get_clocks clk_l1]
+
 # The configuration master runs from this port, on clk_scan through the static test mux
 create_generated_clock -name clk_cfg_out -source [get_ports clk_scan] -master_clock clk_scan \
   -combinational [get_ports clk_cfg_out]

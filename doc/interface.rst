@@ -313,7 +313,8 @@ A tile is open while it takes PRBs. It closes when every PRB that it needs is pr
 strobe in the cycle of the allocation counts. The tile table is swept one tile a core cycle,
 so an expired tile closes at most 200 core cycles after the strobe that ends its age. Once
 every PRB taken before the close is written, the tile is queued for an L1 port, at most 600
-core cycles after it closed, and ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts it then. A tile
+core cycles after the later of its close and the write of the last of those PRBs, and
+``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts it then. A tile
 leaves whole, as 48 beats, on one port. Which port takes a tile, and the order of tiles, are
 free, but the beats of one tile are never interleaved with another's on a port.
 

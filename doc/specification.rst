@@ -270,7 +270,7 @@ than a symbol).
      - eAxC index, slot tag, symbol, PRB block
    * - State
      - 3
-     - Free, open, closing, settled or left (queued and draining)
+     - Free, open, closing, settled, queued or left (offered to the drain and draining)
    * - Present
      - 16
      - Slots claimed by a PRB
@@ -310,13 +310,14 @@ Lifecycle
        dispatcher.
    * - Settled
      - Queued
-     - At the next scanner visit, so at least 192 cycles after the last command was retired.
-       ``TILES_COMPLETE`` or ``TILES_EXPIRED`` counts, and the key enters the recently queued
-       list.
+     - At the next scanner visit, so at least 192 cycles after the last command was retired,
+       whether or not the drain can take a tile. ``TILES_COMPLETE`` or ``TILES_EXPIRED``
+       counts, and the key enters the recently queued list.
    * - Queued
-     - Draining
-     - A drain port takes the tile.
-   * - Draining
+     - Left
+     - The tile is offered to the drain, one at a time, picked with a rotating priority, and a
+       drain port takes it.
+   * - Left
      - Free
      - The tile's tag has been popped on the L1 side and 16 more core cycles have passed with
        the L1 crossing running.

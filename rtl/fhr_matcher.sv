@@ -41,6 +41,7 @@ module fhr_matcher
   localparam int CREDITS = 4;
   localparam int CANCEL_DEPTH = 4;
   localparam int COMMANDS = 4;
+  localparam int QUEUE_DEPTH = 4;
 
   // tile key, in the bit order of the tile tag
   typedef struct packed {
@@ -65,11 +66,13 @@ module fhr_matcher
     logic        first;
   } walk_t;
 
-  // Cancels and tile departures borrow a pipeline slot to use its read and write ports.
+  // Cancels, queueing and offers to the drain borrow a pipeline slot to use its read and
+  // write ports.
   typedef enum logic [1:0] {
     OP_BLOCK  = 2'd0,
     OP_CANCEL = 2'd1,
-    OP_LEAVE  = 2'd2
+    OP_QUEUE  = 2'd2,
+    OP_OFFER  = 2'd3
   } op_t;
 
   // request in stages 1 to 3
@@ -168,6 +171,7 @@ module fhr_matcher
   logic [TILES-1:0]               tile_open;
   logic [TILES-1:0]               tile_closing;
   logic [TILES-1:0]               tile_settling;
+  logic [TILES-1:0]               tile_queued;
   logic [TILES-1:0]               tile_expired;
   logic [TILES-1:0][KEY_BITS-1:0] tile_key;
   logic [TILES-1:0][5:0]          tile_stamp;
@@ -247,8 +251,13 @@ module fhr_matcher
   logic [LINKS-1:0]          issue_upper;
   logic                      issue;
   logic                      op_issue;
-  logic                      leave_pending;
-  logic [7:0]                leave_tile;
+  logic                      queue_take;
+  logic [QUEUE_DEPTH-1:0][7:0] queue_list;
+  logic [2:0]                  queue_count;
+  logic                      offer_want;
+  logic                      offer_take;
+  logic                      offer_valid;
+  logic [7:0]                offer_index;
   walk_t                     issue_walk;
   request_t                  walk_request [LINKS];
   request_t                  issue_request;
@@ -302,11 +311,13 @@ module fhr_matcher
                       & {LINKS{cancel_count == '0}};
   assign accept_grant = round_robin(accept_ready, accept_upper) & ~link_kill;
 
-  // One request a cycle: a newly accepted header first, then a cancel or a departing tile,
-  // then the other walks. Kills and withdrawals stay out of this arbiter for timing, so a
-  // request issued in such a cycle is dropped from stage 1 next.
-  assign op_issue = !(|fresh) && (cancel_count != '0 || leave_pending);
+  // One request a cycle: a newly accepted header first, then a cancel, a tile to queue or an
+  // offer to the drain, then the other walks. Kills and withdrawals stay out of this arbiter
+  // for timing, so a request issued in such a cycle is dropped from stage 1 next.
+  assign op_issue = !(|fresh) && (cancel_count != '0 || queue_count != '0 || offer_want);
   assign cancel_take = op_issue && cancel_count != '0;
+  assign queue_take = op_issue && cancel_count == '0 && queue_count != '0;
+  assign offer_take = op_issue && cancel_count == '0 && queue_count == '0;
   assign issue_ready = walk_valid & credit_ok;
   assign issue_other = round_robin(issue_ready, issue_upper);
   assign issue_grant = (|fresh) ? fresh : (op_issue ? '0 : issue_other);
@@ -336,9 +347,12 @@ module fhr_matcher
       op_request.op = OP_CANCEL;
       op_request.tile = cancel_head.tile;
       op_request.slots = cancel_head.slots;
+    end else if (queue_count != '0) begin
+      op_request.op = OP_QUEUE;
+      op_request.tile = queue_list[0];
     end else begin
-      op_request.op = OP_LEAVE;
-      op_request.tile = leave_tile;
+      op_request.op = OP_OFFER;
+      op_request.tile = offer_index;
     end
   end
 
@@ -487,7 +501,8 @@ module fhr_matcher
   logic             s3_same;
   logic             s3_block;
   logic             s3_cancel;
-  logic             s3_leave;
+  logic             s3_queue;
+  logic             s3_offer;
   logic [LINKS-1:0] lookup_found;
   logic [7:0]       read_index;
   logic [TILES-1:0] read_select;
@@ -527,7 +542,8 @@ module fhr_matcher
 
   assign s3_block = s3_valid && s3.op == OP_BLOCK;
   assign s3_cancel = s3_valid && s3.op == OP_CANCEL;
-  assign s3_leave = s3_valid && s3.op == OP_LEAVE;
+  assign s3_queue = s3_valid && s3.op == OP_QUEUE;
+  assign s3_offer = s3_valid && s3.op == OP_OFFER;
 
   // The request just ahead may have allocated the tile for this key, which the compare did
   // not see and the table does not show yet.
@@ -726,8 +742,9 @@ module fhr_matcher
   logic             scan_claimed;
   logic             scan_expire;
   logic             scan_settle;
-  logic             leave_busy;
-  logic             leave_done;
+  logic             scan_queue;
+  logic             queue_push;
+  logic             queue_room;
 
   always_comb begin
     scan_stamp = '0;
@@ -755,47 +772,140 @@ module fhr_matcher
 
   // A closing tile settles once no command holds claims on it, and it is queued at the next
   // visit, a whole round later. That round bounds the time from the last retirement to the
-  // last write of the tile.
+  // last write of the tile. A settled tile met with the count list full waits a round more.
+  assign queue_push = scan_settling && queue_room;
+  assign queue_room = queue_count != 3'(QUEUE_DEPTH);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_select <= TILES'(1);
       scan_index <= '0;
       scan_expire <= 1'b0;
       scan_settle <= 1'b0;
-      leave_pending <= 1'b0;
-      leave_tile <= '0;
-      leave_busy <= 1'b0;
+      scan_queue <= 1'b0;
     end else begin
       scan_select <= {scan_select[TILES-2:0], scan_select[TILES-1]};
       scan_index <= (scan_index == 8'(TILES - 1)) ? 8'd0 : scan_index + 8'd1;
       scan_expire <= scan_open && (symbol_count - scan_stamp) >= age;
       scan_settle <= scan_closing && !scan_claimed;
-      if (scan_settling && !leave_busy && !q_valid) begin
-        leave_pending <= 1'b1;
-        leave_tile <= scan_index;
-        leave_busy <= 1'b1;
-      end else begin
-        if (op_issue && cancel_count == '0) begin
-          leave_pending <= 1'b0;
+      scan_queue <= queue_push;
+    end
+  end
+
+  // hold queued tiles until counted
+
+  // Counts go ahead of offers in the pipeline, so a tile is counted and its key enters the
+  // recently queued list before the drain can take it, and the key read is never stale.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_take);
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_take) begin
+        if (queue_push && 3'(entry) == queue_count - 3'd1) begin
+          queue_list[entry] <= scan_index;
+        end else if (entry < QUEUE_DEPTH - 1) begin
+          queue_list[entry] <= queue_list[entry+1];
         end
-        if (s3_leave) begin
-          leave_busy <= 1'b0;
-        end
+      end else if (queue_push && 3'(entry) == queue_count) begin
+        queue_list[entry] <= scan_index;
       end
     end
   end
 
-  // offer the departing tile to the drain
+  // count the tile and keep its key
+  logic                queue_done;
+  logic [KEY_BITS-1:0] queue_key;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_done <= 1'b0;
+      ev_tile_complete <= 1'b0;
+      ev_tile_expired <= 1'b0;
+    end else begin
+      queue_done <= s3_queue;
+      ev_tile_complete <= s3_queue && !table_expired;
+      ev_tile_expired <= s3_queue && table_expired;
+    end
+    queue_key <= table_key;
+  end
+
+  // pick the next tile to offer
+
+  logic [TILES-1:0]         rotate_mask;
+  logic [TILES/16-1:0]      group_after;
+  logic [TILES/16-1:0]      group_same;
+  logic [15:0]              member_after;
+  logic                     rotate_valid;
+  logic [7:0]               rotate_index;
+  logic                     offer_found;
+  logic [7:0]               offer_next;
+  logic                     offer_busy;
+
+  always_comb begin
+    for (int group = 0; group < TILES / 16; group++) begin
+      group_after[group] = 4'(group) > rotate_index[7:4];
+      group_same[group] = 4'(group) == rotate_index[7:4];
+    end
+    for (int member = 0; member < 16; member++) begin
+      member_after[member] = 4'(member) > rotate_index[3:0];
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      rotate_mask[tile] = !rotate_valid || group_after[tile / 16]
+                        || (group_same[tile / 16] && member_after[tile % 16]);
+    end
+  end
+
+  fhr_matcher_first #(
+    .WIDTH(TILES),
+    .GROUP_BITS(4),
+    .INDEX_BITS(8)
+  ) u_offer_first (
+    .request (tile_queued & rotate_mask),
+    .found   (offer_found),
+    .index   (offer_next)
+  );
+
+  // One offer is in flight at a time, and the pick is made again only once its tile has
+  // left the queued state. A search past the last tile that finds nothing starts again from
+  // tile 0 in the next cycle. An offer starts only once the drain has taken the last one,
+  // which keeps q_ready, a long wire from the drain, out of the request arbiter.
+  assign offer_want = offer_valid && !q_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= 1'b0;
+      offer_index <= '0;
+      offer_busy <= 1'b0;
+      rotate_valid <= 1'b0;
+      rotate_index <= '0;
+    end else begin
+      offer_valid <= offer_found && !offer_busy && !offer_take;
+      offer_index <= offer_next;
+      if (offer_take) begin
+        offer_busy <= 1'b1;
+      end else if (s3_offer) begin
+        offer_busy <= 1'b0;
+      end
+      if (offer_take) begin
+        rotate_valid <= 1'b1;
+        rotate_index <= offer_index;
+      end else if (!offer_found) begin
+        rotate_valid <= 1'b0;
+      end
+    end
+  end
+
+  // offer the tile to the drain
 
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
       q_tile <= '0;
-      leave_done <= 1'b0;
-      ev_tile_complete <= 1'b0;
-      ev_tile_expired <= 1'b0;
     end else begin
-      if (s3_leave) begin
+      if (s3_offer) begin
         q_valid <= 1'b1;
         q_tile.tile <= s3.tile;
         q_tile.tag <= {table_expired, table_key};
@@ -803,9 +913,6 @@ module fhr_matcher
       end else if (q_ready) begin
         q_valid <= 1'b0;
       end
-      leave_done <= s3_leave;
-      ev_tile_complete <= s3_leave && !table_expired;
-      ev_tile_expired <= s3_leave && table_expired;
     end
   end
 
@@ -841,8 +948,8 @@ module fhr_matcher
     .rst        (rst),
     .symbol     (symbol_count),
     .age        (age),
-    .insert     (leave_done),
-    .insert_key (q_tile.tag[KEY_BITS-1:0]),
+    .insert     (queue_done),
+    .insert_key (queue_key),
     .lookup_key (s1.key),
     .hit        (freed_hit)
   );
@@ -864,12 +971,14 @@ module fhr_matcher
       .complete      (write_select[tile] && complete),
       .expire        (scan_previous[tile] && scan_expire),
       .settle        (scan_previous[tile] && scan_settle),
-      .leave         (read_select[tile] && s3_leave),
+      .enqueue       (scan_previous[tile] && scan_queue),
+      .leave         (read_select[tile] && s3_offer),
       .release_tile  (release_select[0][tile] || release_select[1][tile]),
       .is_free       (tile_free[tile]),
       .is_open       (tile_open[tile]),
       .is_closing    (tile_closing[tile]),
       .is_settling   (tile_settling[tile]),
+      .is_queued     (tile_queued[tile]),
       .key           (tile_key[tile]),
       .stamp         (tile_stamp[tile]),
       .present       (tile_present[tile]),

@@ -14,12 +14,14 @@ module fhr_tile_entry #(
   input  logic                complete,
   input  logic                expire,
   input  logic                settle,
+  input  logic                enqueue,
   input  logic                leave,
   input  logic                release_tile,
   output logic                is_free,
   output logic                is_open,
   output logic                is_closing,
   output logic                is_settling,
+  output logic                is_queued,
   output logic [KEY_BITS-1:0] key,
   output logic [5:0]          stamp,
   output logic [15:0]         present,
@@ -31,7 +33,8 @@ module fhr_tile_entry #(
     OPEN     = 3'd1,
     CLOSING  = 3'd2,
     SETTLING = 3'd3,
-    LEFT     = 3'd4
+    QUEUED   = 3'd4,
+    LEFT     = 3'd5
   } state_t;
 
   state_t              state;
@@ -43,6 +46,7 @@ module fhr_tile_entry #(
   assign is_open     = state == OPEN;
   assign is_closing  = state == CLOSING;
   assign is_settling = state == SETTLING;
+  assign is_queued   = state == QUEUED;
 
   // lifecycle
   always_ff @(posedge clk) begin
@@ -53,7 +57,8 @@ module fhr_tile_entry #(
         FREE:     if (allocate) state <= complete ? CLOSING : OPEN;
         OPEN:     if (complete || expire) state <= CLOSING;
         CLOSING:  if (settle) state <= SETTLING;
-        SETTLING: if (leave) state <= LEFT;
+        SETTLING: if (enqueue) state <= QUEUED;
+        QUEUED:   if (leave) state <= LEFT;
         LEFT:     if (release_tile) state <= FREE;
         default:  state <= FREE;
       endcase

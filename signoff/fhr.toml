@@ -18,6 +18,20 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The PLL clocks also run in scan shift, where they clock only the OCC controls, the
+# clk_cfg divider and the configuration reset synchronizer
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 0.7407
+uncertainty_ns = [0.010, 0.0222]
+
+[[timing.clock]]
+name = ["clk_l1"]
+modes = ["shift"]
+period_ns = 0.8333
+uncertainty_ns = [0.010, 0.0250]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

@@ -129,6 +129,10 @@ module tb_matcher;
   int          outstanding[TILES];
   logic [15:0] claimed[TILES];
   int          offers_seen;
+  int          counted_at[$];
+  int          expired_at[$];
+  logic        held_valid;
+  drain_tile_t held_tile;
 
   // settings of the models
   int ack_delay;
@@ -222,6 +226,13 @@ module tb_matcher;
         end
       end
 
+      if (held_valid && !(q_valid && q_tile == held_tile)) begin
+        errors++;
+        $display("  FAIL cycle %0d: offered tile changed before the drain took it", cycle);
+      end
+      held_valid = q_valid && !q_ready;
+      held_tile = q_tile;
+
       if (q_valid) begin
         offers_seen++;
         check(outstanding[q_tile.tile] == 0,
@@ -243,6 +254,12 @@ module tb_matcher;
       overflows += int'(ev_tile_overflow);
       completes += int'(ev_tile_complete);
       expiries += int'(ev_tile_expired);
+      if (ev_tile_complete) begin
+        counted_at.push_back(cycle);
+      end
+      if (ev_tile_expired) begin
+        expired_at.push_back(cycle);
+      end
     end
   end
 
@@ -366,6 +383,9 @@ module tb_matcher;
     completes = 0;
     expiries = 0;
     offers_seen = 0;
+    counted_at.delete();
+    expired_at.delete();
+    held_valid = 1'b0;
     next_cycle(4);
     rst = 1'b0;
     next_cycle(2);
@@ -838,6 +858,67 @@ module tb_matcher;
     check(tiles_in_use == 1, "one tile for the known section");
   endtask
 
+  // Queueing and its count must not wait for the drain, which here takes nothing.
+  localparam int QUEUE_BOUND = 600;
+  localparam int EXPIRY_BOUND = 200;
+
+  task automatic test_queue_without_drain();
+    int closes[$];
+    int strobe_at;
+    int worst;
+    $display("test: tiles queued and counted while the drain takes none");
+    reset_all();
+    drain_enable = 1'b0;
+    tile_age = 6'd1;
+    for (int index = 0; index < 6; index++) begin
+      offer_at(cycle + 1, index % LINKS, section(20 + index, 2, 4, 1, 0, 16));
+    end
+    for (int index = 0; index < 3; index++) begin
+      offer_at(cycle + 1, index % LINKS, section(30 + index, 2, 4, 1, 16 * index, 5));
+    end
+    next_cycle(40);
+    check(commands.size() == 9, "nine commands");
+    foreach (commands[index]) begin
+      if (commands[index].keep == 16'hffff) begin
+        closes.push_back(commands[index].at);
+      end
+    end
+    check(closes.size() == 6, "six tiles complete at their claim");
+
+    // expire the partial tiles
+    strobe_at = cycle + 1;
+    strobes.push_back(strobe_at);
+    while (cycle < strobe_at + EXPIRY_BOUND + QUEUE_BOUND) begin
+      next_cycle();
+    end
+    check(completes == 6 && expiries == 3, $sformatf("counted %0d complete and %0d expired",
+                                                     completes, expiries));
+    check(takes.size() == 0 && q_valid, "one tile offered, none taken");
+    check(tiles_in_use == 9, "every tile still in use");
+
+    // each count within the bound of its close, earliest close first
+    closes.sort();
+    counted_at.sort();
+    worst = 0;
+    foreach (counted_at[index]) begin
+      if (index < closes.size()) begin
+        worst = (counted_at[index] - closes[index] > worst) ? counted_at[index] - closes[index] : worst;
+      end
+    end
+    $display("  complete tiles counted at most %0d cycles after they closed", worst);
+    check(counted_at.size() == 6 && worst <= QUEUE_BOUND, "complete tiles counted within the bound");
+    foreach (expired_at[index]) begin
+      check(expired_at[index] - strobe_at <= EXPIRY_BOUND + QUEUE_BOUND,
+            $sformatf("expired tile counted %0d cycles after the strobe", expired_at[index] - strobe_at));
+    end
+
+    // release the drain
+    drain_enable = 1'b1;
+    wait_idle();
+    check(takes.size() == 9 && tiles_in_use == 0, "every tile taken and freed");
+    check(completes == 6 && expiries == 3, "nothing counted twice");
+  endtask
+
   initial begin
     rst = 1'b1;
     hdr_valid = '0;
@@ -865,6 +946,7 @@ module tb_matcher;
     test_overflow();
     test_kill_and_cancel();
     test_unknown_section();
+    test_queue_without_drain();
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
