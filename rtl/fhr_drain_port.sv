@@ -89,10 +89,25 @@ module fhr_drain_port
   assign pop = done_delay[15] && head != tail;
   assign head_next = pop ? head + 3'd1 : head;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entries[tail[1:0]] <= incoming;
+  // The row at the tail is not in use until the port is full, so it loads the
+  // queued tile in every such cycle, behind a clock gate of its own. A take then
+  // only moves the tail, and the row's enable is made of registers alone.
+  for (genvar row = 0; row < 4; row++) begin : g_entry
+    logic   entry_clock;
+    entry_t entry;
+
+    fhr_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (tail[1:0] == 2'(row) && (tail - head) != 3'd4),
+      .test_enable(1'b0),
+      .gclk       (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= incoming;
     end
+
+    assign entries[row] = entry;
   end
 
   // free tiles in order
@@ -106,9 +121,13 @@ module fhr_drain_port
     end
   end
 
+  logic [7:0] free_tile_n;
+
   always_ff @(posedge clk) begin
-    free_tile <= entries[head[1:0]].tile;
+    free_tile_n <= ~entries[head[1:0]].tile;
   end
+
+  assign free_tile = ~free_tile_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,9 +182,26 @@ module fhr_drain_port
     end
   end
 
+  // load the tag between tiles
+  logic tag_clock;
+
+  fhr_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (!current_valid),
+    .test_enable(1'b0),
+    .gclk       (tag_clock)
+  );
+
+  logic [TAG_BITS-1:0] tag_n;
+
+  always_ff @(posedge tag_clock) begin
+    tag_n <= ~((send != tail) ? next_entry.tag : incoming.tag);
+  end
+
+  assign tag = ~tag_n;
+
   always_ff @(posedge clk) begin
     if (!current_valid) begin
-      tag <= (send != tail) ? next_entry.tag : incoming.tag;
       present <= (send != tail) ? next_entry.present : incoming.present;
       rd_addr <= (send != tail) ? next_entry.start : incoming.start;
       slot <= 4'd0;

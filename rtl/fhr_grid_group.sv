@@ -71,12 +71,18 @@ module fhr_grid_group
     end
   end
 
+  // The port register is held inverted, because the library's flops have an
+  // inverted output only and the macro then needs no inverter.
+  grid_wr_t port_n;
+
   always_ff @(posedge clk) begin
-    write_data <= selected.data;
-    write_macro <= selected.addr.macro;
-    write_row <= selected.addr.row;
-    write_tile <= selected.tile;
+    port_n <= ~selected;
   end
+
+  assign write_data = ~port_n.data;
+  assign write_macro = ~port_n.addr.macro;
+  assign write_row = ~port_n.addr.row;
+  assign write_tile = ~port_n.tile;
 
   // share each macro port, write first
   logic [3:0]        macro_write;
@@ -113,13 +119,21 @@ module fhr_grid_group
     read_select <= macro_read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= ({128{read_select[0]}} & macro_data[0])
-                 | ({128{read_select[1]}} & macro_data[1])
-                 | ({128{read_select[2]}} & macro_data[2])
-                 | ({128{read_select[3]}} & macro_data[3]);
-    end
+  // load the read register behind a clock gate
+  logic read_clock;
+
+  fhr_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_pending),
+    .test_enable(1'b0),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= ({128{read_select[0]}} & macro_data[0])
+               | ({128{read_select[1]}} & macro_data[1])
+               | ({128{read_select[2]}} & macro_data[2])
+               | ({128{read_select[3]}} & macro_data[3]);
   end
 
 endmodule

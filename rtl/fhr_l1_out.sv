@@ -153,10 +153,23 @@ module fhr_l1_out
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (tag_valid && tag_ready) begin
-      tag_store[tag_write_count[1:0]] <= tag;
+  // write each tag row behind a clock gate of its own
+  for (genvar row = 0; row < 4; row++) begin : g_tag
+    logic                tag_clock;
+    logic [TAG_BITS-1:0] tag_row;
+
+    fhr_clock_gate u_tag_gate (
+      .clk        (clk_core),
+      .enable     (tag_valid && tag_ready && tag_write_count[1:0] == 2'(row)),
+      .test_enable(1'b0),
+      .gclk       (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tag_row <= tag;
     end
+
+    assign tag_store[row] = tag_row;
   end
 
   fhr_sync #(

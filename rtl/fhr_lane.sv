@@ -13,23 +13,25 @@ module fhr_lane
   input  logic      wr_grant
 );
 
-  // job as held by the lane, values left-aligned, I0 on top
+  // job fields other than the values
   typedef struct packed {
-    logic [127:0] values;
-    logic [4:0]   shift;
-    logic [7:0]   tile;
-    logic [3:0]   slot;
-    logic [1:0]   word;
-  } held_job_t;
+    logic [4:0] shift;
+    logic [7:0] tile;
+    logic [3:0] slot;
+    logic [1:0] word;
+  } job_info_t;
 
   logic [7:0][15:0] field;
-  held_job_t        incoming;
-  held_job_t        pending;
+  logic [127:0]     incoming_values;
+  job_info_t        incoming_info;
+  logic [127:0]     pending_values;
+  job_info_t        pending_info;
   logic             pending_valid;
-  held_job_t        active;
+  logic [127:0]     active_values;
+  job_info_t        active_info;
   logic             active_valid;
   logic [1:0]       step;
-  logic [95:0]      done_elements;
+  logic [2:0][31:0] done_elements;
   logic [15:0]      value_i;
   logic [15:0]      value_q;
   logic             out_free;
@@ -39,7 +41,7 @@ module fhr_lane
   logic             take_pending;
   logic             take_input;
 
-  // unpack the incoming job
+  // unpack the incoming job, values left-aligned, I0 on top
   fhr_lane_unpack u_unpack (
     .data  (job.data),
     .width (job.width),
@@ -48,12 +50,12 @@ module fhr_lane
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      incoming.values[127 - 16 * n -: 16] = field[n];
+      incoming_values[127 - 16 * n -: 16] = field[n];
     end
-    incoming.shift = ((job.width == 4'd0) ? 5'd10 : 5'(job.width) - 5'd6) + 5'(job.exponent);
-    incoming.tile = job.tile;
-    incoming.slot = job.slot;
-    incoming.word = job.word;
+    incoming_info.shift = ((job.width == 4'd0) ? 5'd10 : 5'(job.width) - 5'd6) + 5'(job.exponent);
+    incoming_info.tile = job.tile;
+    incoming_info.slot = job.slot;
+    incoming_info.word = job.word;
   end
 
   // hold two jobs
@@ -76,12 +78,6 @@ module fhr_lane
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready && !take_input) begin
-      pending <= incoming;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       active_valid <= 1'b0;
       step <= 2'd0;
@@ -93,36 +89,106 @@ module fhr_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_pending) begin
-      active <= pending;
-    end else if (take_input) begin
-      active <= incoming;
-    end else if (advance) begin
-      active.values <= {active.values[95:0], 32'd0};
+  // The wide registers hold their data behind clock gates instead of feedback
+  // multiplexers. Their enables are made of registers only, because job_valid
+  // arrives late in the cycle. An empty slot loads whatever the job port carries,
+  // which is harmless while its valid bit is low.
+
+  // The values are stored with alternate elements inverted, so that a shift passes
+  // each bit from one flop's inverted output straight into the next flop. The
+  // pending values use the opposite pattern for the same reason.
+  localparam logic [127:0] FLIP = {{32{1'b1}}, {32{1'b0}}, {32{1'b1}}, {32{1'b0}}};
+
+  logic         pending_clock;
+  logic         info_clock;
+  logic         values_clock;
+  logic         word_clock;
+  logic [127:0] pending_stored;
+  logic [127:0] active_stored;
+  grid_wr_t     word_n;
+
+  // load the pending job while empty
+  fhr_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (!pending_valid),
+    .test_enable(1'b0),
+    .gclk       (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_stored <= incoming_values ^ ~FLIP;
+    pending_info <= incoming_info;
+  end
+
+  assign pending_values = pending_stored ^ ~FLIP;
+
+  // load the active job
+  fhr_clock_gate u_info_gate (
+    .clk        (clk),
+    .enable     (active_free),
+    .test_enable(1'b0),
+    .gclk       (info_clock)
+  );
+
+  always_ff @(posedge info_clock) begin
+    active_info <= pending_valid ? pending_info : incoming_info;
+  end
+
+  // load or shift the active values
+  fhr_clock_gate u_values_gate (
+    .clk        (clk),
+    .enable     (active_free || advance),
+    .test_enable(1'b0),
+    .gclk       (values_clock)
+  );
+
+  always_ff @(posedge values_clock) begin
+    if (!active_free) begin
+      active_stored <= {active_values[95:0], 32'd0} ^ FLIP;
+    end else if (pending_valid) begin
+      active_stored <= pending_values ^ FLIP;
+    end else begin
+      active_stored <= incoming_values ^ FLIP;
     end
   end
 
+  assign active_values = active_stored ^ FLIP;
+
   // scale one element per cycle
   fhr_lane_scale u_scale_i (
-    .value  (active.values[127:112]),
-    .shift  (active.shift),
+    .value  (active_values[127:112]),
+    .shift  (active_info.shift),
     .result (value_i)
   );
 
   fhr_lane_scale u_scale_q (
-    .value  (active.values[111:96]),
-    .shift  (active.shift),
+    .value  (active_values[111:96]),
+    .shift  (active_info.shift),
     .result (value_q)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance && step != 2'd3) begin
-      done_elements <= {value_q, value_i, done_elements[95:32]};
+  // keep elements 0..2 in place
+  for (genvar element = 0; element < 3; element++) begin : g_element
+    logic        element_clock;
+    logic [31:0] element_value;
+
+    fhr_clock_gate u_element_gate (
+      .clk        (clk),
+      .enable     (active_valid && step == 2'(element)),
+      .test_enable(1'b0),
+      .gclk       (element_clock)
+    );
+
+    always_ff @(posedge element_clock) begin
+      element_value <= {value_q, value_i};
     end
+
+    assign done_elements[element] = element_value;
   end
 
-  // compute the grid address over spare cycles
+  // The address steps run every cycle. Steps 0..2 of a job take three cycles in a
+  // row and the job stays put while its word waits, so the address has settled
+  // when the word is loaded.
   logic [5:0] tile_third;
   logic [1:0] tile_rest;
   logic [5:0] prb_word;
@@ -132,28 +198,22 @@ module fhr_lane
   grid_addr_t address;
 
   always_ff @(posedge clk) begin
-    if (advance && step == 2'd0) begin
-      tile_third <= 6'(active.tile / 8'd3);
-      tile_rest <= 2'(active.tile % 8'd3);
-      prb_word <= 6'(3 * active.slot + active.word);
-    end
+    tile_third <= 6'(active_info.tile / 8'd3);
+    tile_rest <= 2'(active_info.tile % 8'd3);
+    prb_word <= 6'(3 * active_info.slot + active_info.word);
   end
 
   assign offset = 8'(48 * tile_rest) + 8'(prb_word);
 
   always_ff @(posedge clk) begin
-    if (advance && step == 2'd1) begin
-      row_low <= 2'(offset / 8'd36);
-      row_word <= 6'(offset % 8'd36);
-    end
+    row_low <= 2'(offset / 8'd36);
+    row_word <= 6'(offset % 8'd36);
   end
 
   always_ff @(posedge clk) begin
-    if (advance && step == 2'd2) begin
-      address.group <= 4'(row_word % 6'd9);
-      address.macro <= 2'(row_word / 6'd9);
-      address.row <= {tile_third, row_low};
-    end
+    address.group <= 4'(row_word % 6'd9);
+    address.macro <= 2'(row_word / 6'd9);
+    address.row <= {tile_third, row_low};
   end
 
   // hold the finished word until granted
@@ -167,12 +227,20 @@ module fhr_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      wr.data <= {value_q, value_i, done_elements};
-      wr.addr <= address;
-      wr.tile <= active.tile;
-    end
+  fhr_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (finish),
+    .test_enable(1'b0),
+    .gclk       (word_clock)
+  );
+
+  // hold the word inverted for the port
+  always_ff @(posedge word_clock) begin
+    word_n.data <= ~{value_q, value_i, done_elements};
+    word_n.addr <= ~address;
+    word_n.tile <= ~active_info.tile;
   end
+
+  assign wr = ~word_n;
 
 endmodule

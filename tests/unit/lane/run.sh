@@ -8,7 +8,7 @@ cd "$root"
 echo "building lane testbench"
 verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl \
   --Mdir "$build" --top-module tb_lane -o tb_lane \
-  rtl/fhr_pkg.sv rtl/fhr_lane_unpack.sv rtl/fhr_lane_scale.sv rtl/fhr_lane.sv \
+  rtl/fhr_pkg.sv models/ICGx2_ASAP7_75t_R.sv rtl/fhr_clock_gate.sv rtl/fhr_lane_unpack.sv rtl/fhr_lane_scale.sv rtl/fhr_lane.sv \
   tests/unit/lane/tb_lane.sv > "$build/build.log"
 echo "running lane testbench"
 "$build/tb_lane" | tee "$build/run.log"
