@@ -58,8 +58,9 @@ module fhr_dispatch
   logic [LINKS-1:0]         malformed;
 
   // shared eAxC lookup, offered to one link a cycle in turn
-  // A granted link takes its header in that cycle, waits while the ID is
-  // compared, and reads the registered result in the cycle after.
+  // A granted link takes its header in that cycle, waits two cycles while the
+  // ID is compared and the match encoded, and reads the registered result in
+  // the cycle after.
   logic [1:0]       lookup_turn;
   logic [1:0]       lookup_link;
   logic [LINKS-1:0] lookup_grant;
@@ -74,7 +75,7 @@ module fhr_dispatch
   logic             lookup_range_bad;
 
   assign lookup_header = uplane_hdr_t'(up_word[lookup_turn].data);
-  assign lookup_link = lookup_turn - 2'd1;
+  assign lookup_link = lookup_turn - 2'd2;
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -106,7 +107,7 @@ module fhr_dispatch
     .carrier     (lookup_carrier)
   );
 
-  // section range against the carrier, from the link in the compare cycle
+  // section range against the carrier, from the link in the encode cycle
   always_ff @(posedge clk) begin
     lookup_end <= {1'b0, hdr[lookup_link].start_prb} + {3'b000, hdr[lookup_link].num_prb};
     lookup_empty <= (hdr[lookup_link].num_prb == 8'd0);
@@ -220,6 +221,17 @@ module fhr_dispatch
     end
   end
 
+  // word select of the upper lanes, one-hot
+  logic [LANES-1:FIXED][2:0] lane_select;
+
+  always_ff @(posedge clk) begin
+    for (int i = FIXED; i < LANES; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        lane_select[i][k] <= issue ? (word_taken[i] == 2'(k)) : (word_idle[i] == 2'(k));
+      end
+    end
+  end
+
   // Pick the link that may issue in the next cycle, so that the job data is
   // selected from a register and only the command's keep bit arrives late.
   // A link whose first command is due goes first, then links holding a command.
@@ -277,27 +289,43 @@ module fhr_dispatch
   // selected PRB
   logic [3:0]          issue_exponent;
   logic [3:0]          issue_width;
-  logic [2:0][127:0]   issue_words;
   logic [7:0]          issue_tile;
   logic [3:0]          issue_slot;
 
   always_comb begin
     issue_exponent = '0;
     issue_width = '0;
-    issue_words = '0;
     issue_tile = '0;
     issue_slot = '0;
     for (int link = 0; link < LINKS; link++) begin
       if (owner[link]) begin
         issue_exponent |= exponent[link];
         issue_width |= width[link];
-        issue_words[0] |= word0[link];
-        issue_words[1] |= word1[link];
-        issue_words[2] |= word2[link];
         issue_tile |= tile[link];
         issue_slot |= slot[link];
       end
     end
+  end
+
+  // Register the words of the next owner, so that the lanes unpack them
+  // straight from flops. A link is picked only while its PRB is staged, and a
+  // staged PRB holds its words until the cycle after its release.
+  logic [2:0][127:0] next_words;
+  logic [2:0][127:0] issue_words;
+
+  always_comb begin
+    next_words = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (next_owner[link]) begin
+        next_words[0] |= word0[link];
+        next_words[1] |= word1[link];
+        next_words[2] |= word2[link];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_words <= next_words;
   end
 
   // word jobs
@@ -309,9 +337,9 @@ module fhr_dispatch
       if (i < FIXED) begin
         job[i].data = issue_words[i % 3];
       end else begin
-        job[i].data = ({128{lane_word[i] == 2'd0}} & issue_words[0])
-                    | ({128{lane_word[i] == 2'd1}} & issue_words[1])
-                    | ({128{lane_word[i] == 2'd2}} & issue_words[2]);
+        job[i].data = ({128{lane_select[i][0]}} & issue_words[0])
+                    | ({128{lane_select[i][1]}} & issue_words[1])
+                    | ({128{lane_select[i][2]}} & issue_words[2]);
       end
       job[i].tile = issue_tile;
       job[i].slot = issue_slot;

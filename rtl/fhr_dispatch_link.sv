@@ -59,7 +59,8 @@ module fhr_dispatch_link
     STATE_ACTIVE = 3'd3,
     STATE_KILL   = 3'd4,
     STATE_CANCEL = 3'd5,
-    STATE_WAIT   = 3'd6
+    STATE_WAIT   = 3'd6,
+    STATE_ENCODE = 3'd7
   } state_t;
 
   state_t      state;
@@ -161,7 +162,15 @@ module fhr_dispatch_link
 
   assign command_present = (command_count != 3'd0) || cmd_valid;
   assign command = (command_count != 3'd0) ? head : cmd;
-  assign keep = command.keep[prb_slot];
+
+  // Select the keep bit of both sources before the FIFO state, which then
+  // drives one multiplexer on the issue path instead of all 16 bits.
+  logic head_keep;
+  logic bypass_keep;
+
+  assign head_keep = head.keep[prb_slot];
+  assign bypass_keep = cmd.keep[prb_slot];
+  assign keep = (command_count != 3'd0) ? head_keep : bypass_keep;
   assign ready_prb = (state == STATE_ACTIVE) && link_run && accepted && staged && command_present;
   assign issue_request = ready_prb && keep;
   assign consume = issue_grant || (ready_prb && !keep);
@@ -287,6 +296,9 @@ module fhr_dispatch_link
           end
         end
         STATE_WAIT: begin
+          state <= STATE_ENCODE;
+        end
+        STATE_ENCODE: begin
           state <= STATE_LOOKUP;
         end
         STATE_LOOKUP: begin

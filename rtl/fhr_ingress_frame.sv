@@ -182,11 +182,16 @@ module fhr_ingress_frame
 
   // Header beats from beat 2 on overwrite the fields that the walker reads,
   // so they wait until it has finished the previous frame.
-  logic header_wait;
-  logic word_wait;
+  // The waits take the section start from the registered flags, not from this
+  // beat, to keep the link inputs off rx_tready. The flags are final from beat 3
+  // on, and before that both starts give the same waits.
+  logic [2:0] ready_start;
+  logic       header_wait;
+  logic       word_wait;
 
-  assign header_wait = walk_busy && (index >= 3'd2) && (index <= start_index);
-  assign word_wait = (index >= start_index) && !discard && !ring_room;
+  assign ready_start = (!msg_user && vlan) ? 3'd4 : 3'd3;
+  assign header_wait = walk_busy && (index >= 3'd2) && (index <= ready_start);
+  assign word_wait = (index >= ready_start) && !discard && !ring_room;
   assign rx_tready = run && (skip || !(walk_pending || header_wait || word_wait));
   assign accept = rx_tvalid && rx_tready;
   assign take = accept && !skip;

@@ -17,7 +17,7 @@ module fhr_sectab_intake
   output logic               ev_malformed
 );
 
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 3;
 
   logic [1:0]    pointer;
   logic [1:0]    pick;
@@ -25,6 +25,8 @@ module fhr_sectab_intake
   logic          fire;
   logic          stage_a_valid;
   cplane_entry_t stage_a_entry;
+  logic          stage_encode_valid;
+  cplane_entry_t stage_encode_entry;
   logic          stage_b_valid;
   cplane_entry_t stage_entry;
   logic          stage_b_hit;
@@ -49,8 +51,10 @@ module fhr_sectab_intake
   end
 
   // Pop a link only while the queue has room for every entry that could still reach it.
-  // This keeps the eAxC lookup free of stalls, because its result is registered once only.
-  assign fire = pick_valid && ((3'(queue_count) + 3'(stage_b_insert) + 3'(stage_a_valid)) < 3'(QUEUE_DEPTH));
+  // This keeps the eAxC lookup free of stalls, because its stages cannot hold.
+  assign fire = pick_valid
+                && ((3'(queue_count) + 3'(stage_b_insert) + 3'(stage_encode_valid) + 3'(stage_a_valid))
+                    < 3'(QUEUE_DEPTH));
 
   always_comb begin
     cp_ready = '0;
@@ -61,11 +65,13 @@ module fhr_sectab_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_a_valid <= 1'b0;
+      stage_encode_valid <= 1'b0;
       stage_b_valid <= 1'b0;
       pointer <= '0;
     end else begin
       stage_a_valid <= fire;
-      stage_b_valid <= stage_a_valid;
+      stage_encode_valid <= stage_a_valid;
+      stage_b_valid <= stage_encode_valid;
       if (fire) begin
         pointer <= pick + 2'd1;
       end
@@ -73,10 +79,11 @@ module fhr_sectab_intake
     if (fire) begin
       stage_a_entry <= cp_entry[pick];
     end
-    stage_entry <= stage_a_entry;
+    stage_encode_entry <= stage_a_entry;
+    stage_entry <= stage_encode_entry;
   end
 
-  // eAxC index lookup
+  // eAxC index lookup, two cycles
   fhr_eaxc_lookup u_lookup (
     .clk         (clk),
     .map_valid   (cfg.eaxc_valid),
@@ -112,12 +119,14 @@ module fhr_sectab_intake
       queue_count <= queue_tail + 2'(stage_b_insert);
     end
     if (queue_pop) begin
-      queue_eaxc[0] <= queue_eaxc[1];
-      queue_rec[0] <= queue_rec[1];
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        queue_eaxc[i] <= queue_eaxc[i+1];
+        queue_rec[i] <= queue_rec[i+1];
+      end
     end
     if (stage_b_insert) begin
-      queue_eaxc[queue_tail[0]] <= stage_b_index;
-      queue_rec[queue_tail[0]] <= stage_entry.rec;
+      queue_eaxc[queue_tail] <= stage_b_index;
+      queue_rec[queue_tail] <= stage_entry.rec;
     end
   end
 
