@@ -211,17 +211,34 @@ module fhr_matcher
     end else begin
       cancel_count <= cancel_count + 3'(cancel_valid) - 3'(cancel_take);
     end
-    for (int entry = 0; entry < CANCEL_DEPTH; entry++) begin
-      if (cancel_take) begin
-        if (cancel_valid && 3'(entry) == cancel_count - 3'd1) begin
-          cancel_queue[entry] <= cancel;
-        end else if (entry < CANCEL_DEPTH - 1) begin
-          cancel_queue[entry] <= cancel_queue[entry+1];
-        end
-      end else if (cancel_valid && 3'(entry) == cancel_count) begin
-        cancel_queue[entry] <= cancel;
-      end
+  end
+
+  // The first empty entry is loaded whether or not a cancel arrives, so that the gates
+  // depend on registers only.
+  for (genvar entry = 0; entry < CANCEL_DEPTH; entry++) begin : g_cancel
+    logic    entry_clock;
+    cancel_t entry_cancel;
+    cancel_t entry_stored;
+
+    fhr_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (cancel_take || 3'(entry) == cancel_count),
+      .test_enable(1'b0),
+      .gclk       (entry_clock)
+    );
+
+    if (entry < CANCEL_DEPTH - 1) begin : g_shift
+      assign entry_cancel = (cancel_take && !(cancel_valid && 3'(entry) == cancel_count - 3'd1))
+                          ? cancel_queue[entry+1] : cancel;
+    end else begin : g_last
+      assign entry_cancel = cancel;
     end
+
+    always_ff @(posedge entry_clock) begin
+      entry_stored <= entry_cancel;
+    end
+
+    assign cancel_queue[entry] = entry_stored;
   end
 
 
@@ -420,14 +437,39 @@ module fhr_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int link = 0; link < LINKS; link++) begin
+  for (genvar link = 0; link < LINKS; link++) begin : g_walk
+    logic       header_clock;
+    walk_t      header;
+    logic [4:0] block;
+    logic       first;
+
+    // An idle link loads every offered header, so that the accept needs no enable here.
+    fhr_clock_gate u_header_gate (
+      .clk        (clk),
+      .enable     (!walk_valid[link]),
+      .test_enable(1'b0),
+      .gclk       (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      header <= walk_load[link];
+    end
+
+    // step through the blocks
+    always_ff @(posedge clk) begin
       if (accept_grant[link]) begin
-        walk[link] <= walk_load[link];
+        block <= walk_load[link].block;
+        first <= 1'b1;
       end else if (issue_grant[link]) begin
-        walk[link].block <= walk[link].block + 5'd1;
-        walk[link].first <= 1'b0;
+        block <= block + 5'd1;
+        first <= 1'b0;
       end
+    end
+
+    always_comb begin
+      walk[link] = header;
+      walk[link].block = block;
+      walk[link].first = first;
     end
   end
 
@@ -435,6 +477,7 @@ module fhr_matcher
 
   logic             freed_hit;
   logic [TILES-1:0] compare_hit;
+  logic [7:0]       compare_index;
   logic [1:0]       same_key;
 
   always_ff @(posedge clk) begin
@@ -461,6 +504,7 @@ module fhr_matcher
     for (int tile = 0; tile < TILES; tile++) begin
       compare_hit[tile] = (!tile_free[tile] || allocate_select[tile]) && tile_key[tile] == s1.key;
     end
+    compare_index = tile_index(compare_hit);
   end
 
   // keys of the block requests one and two ahead
@@ -469,8 +513,10 @@ module fhr_matcher
 
   // forward the allocation of the request two ahead
 
-  logic             s2_any;
-  logic [7:0]       s2_index;
+  logic [TILES/16-1:0] s2_group_hit;
+  logic [3:0]          s2_member;
+  logic                s2_any;
+  logic [7:0]          s2_index;
   logic             s2_freed;
   logic [1:0]       s2_same;
   logic             same_ahead;
@@ -484,10 +530,23 @@ module fhr_matcher
                && (s1.op != OP_BLOCK || !(link_kill[s1.link] || dropped_issue[s1.link]));
     end
     s2 <= s1;
-    s2_any <= |compare_hit;
-    s2_index <= tile_index(compare_hit);
+    for (int group = 0; group < TILES / 16; group++) begin
+      s2_group_hit[group] <= |compare_hit[16*group +: 16];
+    end
+    s2_member <= compare_index[3:0];
     s2_freed <= freed_hit;
     s2_same <= same_key;
+  end
+
+  // finish the hit and its index
+  always_comb begin
+    s2_any = |s2_group_hit;
+    s2_index = {4'd0, s2_member};
+    for (int group = 0; group < TILES / 16; group++) begin
+      if (s2_group_hit[group]) begin
+        s2_index[7:4] = s2_index[7:4] | 4'(group);
+      end
+    end
   end
 
   assign same_ahead = s2_same[0] && s3_valid;
@@ -534,10 +593,16 @@ module fhr_matcher
       s3_valid <= s2_valid && (s2.op != OP_BLOCK || !link_kill[s2.link]);
     end
     s3 <= s2;
-    s3_same <= same_ahead;
+    s3_same <= same_ahead && s2.op == OP_BLOCK;
     s3_freed <= s2_freed;
     s3_hit <= forward_s4 || s2_any;
-    s3_index <= forward_s4 ? s4.tile : s2_index;
+    if (s2.op != OP_BLOCK) begin
+      s3_index <= s2.tile;
+    end else if (forward_s4) begin
+      s3_index <= s4.tile;
+    end else begin
+      s3_index <= s2_index;
+    end
   end
 
   assign s3_block = s3_valid && s3.op == OP_BLOCK;
@@ -546,9 +611,10 @@ module fhr_matcher
   assign s3_offer = s3_valid && s3.op == OP_OFFER;
 
   // The request just ahead may have allocated the tile for this key, which the compare did
-  // not see and the table does not show yet.
+  // not see and the table does not show yet. The table is read at the compared tile anyway,
+  // to keep this choice off the read path, and the slots then come from stage 4.
   assign pending_new = s3_same && s4_valid && s4.allocate;
-  assign read_index = (s3.op != OP_BLOCK) ? s3.tile : (pending_new ? s4.tile : s3_index);
+  assign read_index = s3_index;
   assign read_select = tile_select(1'b1, read_index);
 
   // read the tile, with the slot write of the request just ahead
@@ -565,7 +631,8 @@ module fhr_matcher
     table_expired = |(read_select & tile_expired);
   end
 
-  assign hit_present = (s4_write && s4.tile == read_index) ? s4.present : table_present;
+  assign hit_present = (pending_new || (s4_write && s4.tile == read_index)) ? s4.present
+                                                                            : table_present;
   assign hit = pending_new || s3_hit;
   assign covered = &(hit_present | ~slot_range(4'd0, s3.last_slot));
 
@@ -579,7 +646,7 @@ module fhr_matcher
     allocating = 1'b0;
     keep = '0;
     dropped = '0;
-    claim_tile = read_index;
+    claim_tile = pending_new ? s4.tile : read_index;
     if (hit) begin
       if (!(pending_new || table_open) || covered) begin
         late = 1'b1;
@@ -722,11 +789,24 @@ module fhr_matcher
   end
 
 
-  always_ff @(posedge clk) begin
-    for (int link = 0; link < LINKS; link++) begin
-      if (s4_valid && s4.link == 2'(link)) begin
-        command_tile[link][command_head[link] + command_count[link][1:0]] <= s4.tile;
+  for (genvar link = 0; link < LINKS; link++) begin : g_command
+    for (genvar entry = 0; entry < COMMANDS; entry++) begin : g_entry
+      logic       entry_clock;
+      logic [7:0] entry_tile;
+
+      fhr_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (s4_valid && s4.link == 2'(link)
+                     && command_head[link] + command_count[link][1:0] == 2'(entry)),
+        .test_enable(1'b0),
+        .gclk       (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_tile <= s4.tile;
       end
+
+      assign command_tile[link][entry] = entry_tile;
     end
   end
 
@@ -802,17 +882,33 @@ module fhr_matcher
     end else begin
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_take);
     end
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (queue_take) begin
-        if (queue_push && 3'(entry) == queue_count - 3'd1) begin
-          queue_list[entry] <= scan_index;
-        end else if (entry < QUEUE_DEPTH - 1) begin
-          queue_list[entry] <= queue_list[entry+1];
-        end
-      end else if (queue_push && 3'(entry) == queue_count) begin
-        queue_list[entry] <= scan_index;
-      end
+  end
+
+  // load the first empty entry at every visit, as for the cancels
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic       entry_clock;
+    logic [7:0] entry_tile;
+    logic [7:0] entry_stored;
+
+    fhr_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (queue_take || 3'(entry) == queue_count),
+      .test_enable(1'b0),
+      .gclk       (entry_clock)
+    );
+
+    if (entry < QUEUE_DEPTH - 1) begin : g_shift
+      assign entry_tile = (queue_take && !(queue_push && 3'(entry) == queue_count - 3'd1))
+                        ? queue_list[entry+1] : scan_index;
+    end else begin : g_last
+      assign entry_tile = scan_index;
     end
+
+    always_ff @(posedge entry_clock) begin
+      entry_stored <= entry_tile;
+    end
+
+    assign queue_list[entry] = entry_stored;
   end
 
   // count the tile and keep its key
@@ -900,19 +996,32 @@ module fhr_matcher
 
   // offer the tile to the drain
 
+  logic q_tile_clock;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
+    end else if (s3_offer) begin
+      q_valid <= 1'b1;
+    end else if (q_ready) begin
+      q_valid <= 1'b0;
+    end
+  end
+
+  fhr_clock_gate u_q_tile_gate (
+    .clk        (clk),
+    .enable     (s3_offer || rst),
+    .test_enable(1'b0),
+    .gclk       (q_tile_clock)
+  );
+
+  always_ff @(posedge q_tile_clock) begin
+    if (rst) begin
       q_tile <= '0;
     end else begin
-      if (s3_offer) begin
-        q_valid <= 1'b1;
-        q_tile.tile <= s3.tile;
-        q_tile.tag <= {table_expired, table_key};
-        q_tile.present <= hit_present;
-      end else if (q_ready) begin
-        q_valid <= 1'b0;
-      end
+      q_tile.tile <= s3.tile;
+      q_tile.tag <= {table_expired, table_key};
+      q_tile.present <= hit_present;
     end
   end
 

@@ -51,11 +51,25 @@ module fhr_matcher_freed #(
   end
 
   // held inverted to suit the flops' inverted output
-  always_ff @(posedge clk) begin
-    if (insert) begin
-      key_inverted[head] <= ~insert_key;
-      stamp_inverted[head] <= ~symbol;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                entry_clock;
+    logic [KEY_BITS-1:0] entry_key_inverted;
+    logic [5:0]          entry_stamp_inverted;
+
+    fhr_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (insert && head == POINTER_BITS'(entry)),
+      .test_enable(1'b0),
+      .gclk       (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_key_inverted <= ~insert_key;
+      entry_stamp_inverted <= ~symbol;
     end
+
+    assign key_inverted[entry] = entry_key_inverted;
+    assign stamp_inverted[entry] = entry_stamp_inverted;
   end
 
   // compare every entry

@@ -68,14 +68,31 @@ module fhr_tile_entry #(
   // The key and stamp follow the matcher's candidate for the next allocation while the tile
   // is free, so the allocation itself only changes the state. Key, stamp and slots are held
   // inverted because the small flops only have an inverted output.
-  always_ff @(posedge clk) begin
-    if (reserve) begin
-      key_inverted <= ~reserve_key;
-      stamp_inverted <= ~reserve_stamp;
-    end
-    if (write) begin
-      present_inverted <= ~write_slots;
-    end
+  logic reserve_clock;
+  logic write_clock;
+
+  fhr_clock_gate u_reserve_gate (
+    .clk        (clk),
+    .enable     (reserve),
+    .test_enable(1'b0),
+    .gclk       (reserve_clock)
+  );
+
+  always_ff @(posedge reserve_clock) begin
+    key_inverted <= ~reserve_key;
+    stamp_inverted <= ~reserve_stamp;
+  end
+
+  // load the slots at a claim or cancel
+  fhr_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write),
+    .test_enable(1'b0),
+    .gclk       (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    present_inverted <= ~write_slots;
   end
 
   assign key = ~key_inverted;

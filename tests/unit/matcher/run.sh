@@ -10,6 +10,8 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-li
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Irtl --top-module tb_matcher -Mdir "$build/obj" \
   rtl/fhr_pkg.sv \
+  models/ICGx2_ASAP7_75t_R.sv \
+  rtl/fhr_clock_gate.sv \
   rtl/fhr_tile_entry.sv \
   rtl/fhr_matcher_first.sv \
   rtl/fhr_matcher_freed.sv \
