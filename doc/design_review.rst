@@ -20,14 +20,16 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
      - High
      - Each PRB becomes three word jobs on three lanes in one cycle, whose words fall into three
        groups and are written together at cycle 12.
-     - Pending: latency test timing the third word
+     - Latency test (tests/latency): 12 cycles at W = 6 and 16, with and without a VLAN tag,
+       timed to the third word
    * - R2
      - An untagged U-plane header accepted on beat 3 leaves the first PRB's bytes about ten
        cycles behind at W = 16, so its last element is expanded near cycle 12.
      - High
      - A header is offered only once the section's first PRB (at most 49 bytes) is staged, which
        the 16-entry link FIFO holds without back-pressure.
-     - Pending: latency test at W = 6 and 16, with and without a VLAN tag
+     - Latency test (tests/latency), same four cases; testbench case workload
+       (``bench_rx_stall_cycles`` 0)
    * - R3
      - Random keys in two single-row ways lose the first insert at about 105 live sections and
        117 of 512 on average.
@@ -67,9 +69,12 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
      - A tile expires between a claim and its write and is drained with old data, or is queued
        twice under L1 back-pressure, or a late PRB opens a second copy.
      - Medium
-     - Tile states open, closing, queued and draining with a count of writes in flight, expiry
-       of open tiles only, and late and duplicate PRBs dropped and counted.
-     - Murphi run tile_lifecycle, testbench case lifecycle
+     - Tile states open, closing, settled, queued and left; a tile is queued only a full sweep
+       after the last command that claimed PRBs on it retired, which the grid's bound on the time
+       from job to write makes safe; expiry of open tiles only; late and duplicate PRBs dropped
+       and counted.
+     - Murphi run tile_lifecycle, testbench case lifecycle, grid unit test (time from job to
+       write at most 192 cycles, 37 measured at twelve lanes)
    * - R9
      - A ``clk_core`` root on the south edge gives 367 to 510 ps of insertion against 380 ps,
        and ``clk_cfg`` up to 595 ps against 450 ps.
@@ -116,9 +121,12 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
        and the port can hang waiting for it.
      - High
      - The drain stops while the L1 crossing is not running and sends every unfreed tile again
-       from beat 0 with its tag. A tile is freed only when its tag is popped on the L1 side,
-       and the core side sees every pop before it clears.
+       from beat 0 with its tag. A tile is freed 16 cycles after its tag is popped on the L1
+       side, and held frees are dropped when the crossing stops, so a tile whose last beat met
+       the reset is sent again.
      - Murphi run tile_lifecycle and its failing configurations, testbench case reset_l1
+       (a mid-tile reset on each port, resets at set distances after a last beat), output unit
+       test
    * - C4
      - A reset asserted asynchronously into synchronous-reset flops takes effect in some
        flops of a FIFO's pointer logic a cycle before others, next to logic that still runs, and
@@ -127,7 +135,9 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
      - Assertion is synchronized too, each side of a crossing blocks first and clears only once
        the other side has stopped, and the minimum reset lengths cover the longest crossing
        with a margin of about two.
-     - Testbench cases reset_core and reset_all, four-state simulation after reset
+     - Testbench cases reset_mac, reset_core, reset_l1 and reset_all (each reset alone at
+       minimum length, swept over the phases of a crossing), four-state reset check
+       (tests/xcheck)
    * - C5
      - The ``clk_scan`` edges that a handshake mux in the OCC needs at a change of ``scan_en``
        also clock the mac and cfg scan registers and disturb their captured state.

@@ -558,6 +558,10 @@ in the first cycle in which the handshake is high again.
 Test modes
 ----------
 
+With ``test_mode`` at 0 the block ignores ``clk_scan``, ``scan_en``, ``scan_in`` and
+``occ_trigger``, which may toggle. ``clk_cfg_out`` is held low while ``rst_core_n`` and
+``rst_cfg_n`` are both asserted, and runs while either is released.
+
 With ``test_mode`` at 1 the resets bypass their synchronizers, so the tester drives them
 directly. In scan shift (``scan_en`` at 1) every register runs on ``clk_scan``. In capture
 (``scan_en`` at 0) a rising edge of ``occ_trigger`` gives exactly two pulses of
