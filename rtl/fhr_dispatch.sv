@@ -157,78 +157,97 @@ module fhr_dispatch
   end
 
   // lanes for the three words
-  // Below FIXED, lane i takes only word i mod 3, so that its job data needs no
-  // select. The lanes above take any word that found no fixed lane.
+  // Any three ready lanes take a PRB, searched from a start lane that moves on by three
+  // with every issue. A fixed order would refill the same lanes each time they free up
+  // together, and lanes beyond a multiple of three would never be used.
   // A lane slot is taken only by a job, so the next cycle's picks are made now
   // for both outcomes of this cycle's issue. Only the check that the picked
   // lanes are still ready sees job_ready late.
-  localparam int FIXED = (LANES >= 5) ? 3 * ((LANES - 2) / 3) : 0;
+  localparam int INDEX_BITS = $clog2(LANES);
 
-  logic [LANES-1:0][1:0] lane_word;
   logic [LANES-1:0]      lane_pick;
+  logic [LANES-1:0][2:0] lane_select;
+  logic [INDEX_BITS-1:0] lane_start;
+  logic [INDEX_BITS-1:0] start_next;
+  logic [INDEX_BITS-1:0] start_after;
   logic                  lanes_free;
   logic                  lanes_ready;
-  logic [LANES-1:0][1:0] word_idle;
   logic [LANES-1:0]      pick_idle;
+  logic [LANES-1:0][2:0] select_idle;
   logic                  free_idle;
-  logic [LANES-1:0][1:0] word_taken;
   logic [LANES-1:0]      pick_taken;
+  logic [LANES-1:0][2:0] select_taken;
   logic                  free_taken;
   logic                  issue;
 
-  function automatic logic choose(input logic [LANES-1:0] ready, output logic [LANES-1:0] pick,
-                                  output logic [LANES-1:0][1:0] word);
-    logic [2:0] found;
-    found = '0;
-    pick = '0;
-    word = '0;
-    for (int i = 0; i < FIXED; i++) begin
-      if (ready[i] && !found[i % 3]) begin
-        pick[i] = 1'b1;
-        word[i] = 2'(i % 3);
-        found[i % 3] = 1'b1;
-      end
-    end
-    for (int i = FIXED; i < LANES; i++) begin
-      if (ready[i] && found != 3'b111) begin
-        pick[i] = 1'b1;
-        word[i] = !found[0] ? 2'd0 : !found[1] ? 2'd1 : 2'd2;
-        found = found | (!found[0] ? 3'b001 : !found[1] ? 3'b010 : 3'b100);
-      end
-    end
-    return (found == 3'b111);
+  // add two counts held as {>= 3, >= 2, >= 1}
+  function automatic logic [2:0] add_count(input logic [2:0] first, input logic [2:0] second);
+    return {first[2] | second[2] | (first[1] & second[0]) | (first[0] & second[1]),
+            first[1] | second[1] | (first[0] & second[0]),
+            first[0] | second[0]};
   endfunction
 
+  // first three ready lanes at or above start, then below it, with word k to the k-th
+  function automatic logic choose(input logic [LANES-1:0] ready, input logic [INDEX_BITS-1:0] start,
+                                  output logic [LANES-1:0] pick, output logic [LANES-1:0][2:0] select);
+    logic [LANES-1:0]   upper;
+    logic [2*LANES-1:0] order;
+    logic [2:0]         scan [2*LANES];
+    logic [2:0]         count;
+    for (int i = 0; i < LANES; i++) begin
+      upper[i] = (INDEX_BITS'(i) >= start);
+    end
+    order = {ready & ~upper, ready & upper};
+
+    // running count of ready lanes in search order
+    for (int n = 0; n < 2 * LANES; n++) begin
+      scan[n] = {2'b00, order[n]};
+    end
+    for (int distance = 1; distance < 2 * LANES; distance *= 2) begin
+      for (int n = 2 * LANES - 1; n >= distance; n--) begin
+        scan[n] = add_count(scan[n - distance], scan[n]);
+      end
+    end
+
+    // lanes before the count reaches three
+    pick = '0;
+    select = '0;
+    for (int n = 0; n < 2 * LANES; n++) begin
+      count = (n == 0) ? 3'b000 : scan[n - 1];
+      if (order[n] && !count[2]) begin
+        pick[n % LANES] = 1'b1;
+        select[n % LANES] = {count[1], count[0] & !count[1], !count[0]};
+      end
+    end
+    return scan[2 * LANES - 1][2];
+  endfunction
+
+  assign start_after = (start_next >= INDEX_BITS'(LANES - 3)) ? start_next - INDEX_BITS'(LANES - 3)
+                                                              : start_next + INDEX_BITS'(3);
+
   always_comb begin
-    free_idle = choose(job_ready, pick_idle, word_idle);
-    free_taken = choose(job_ready & ~lane_pick, pick_taken, word_taken);
+    free_idle = choose(job_ready, lane_start, pick_idle, select_idle);
+    free_taken = choose(job_ready & ~lane_pick, start_next, pick_taken, select_taken);
     lanes_ready = ((job_ready | ~lane_pick) == '1);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_word <= '0;
       lane_pick <= '0;
+      lane_select <= '0;
+      lane_start <= '0;
+      start_next <= INDEX_BITS'(3);
       lanes_free <= 1'b0;
     end else if (issue) begin
-      lane_word <= word_taken;
       lane_pick <= pick_taken;
+      lane_select <= select_taken;
+      lane_start <= start_next;
+      start_next <= start_after;
       lanes_free <= free_taken;
     end else begin
-      lane_word <= word_idle;
       lane_pick <= pick_idle;
+      lane_select <= select_idle;
       lanes_free <= free_idle;
-    end
-  end
-
-  // word select of the upper lanes, one-hot
-  logic [LANES-1:FIXED][2:0] lane_select;
-
-  always_ff @(posedge clk) begin
-    for (int i = FIXED; i < LANES; i++) begin
-      for (int k = 0; k < 3; k++) begin
-        lane_select[i][k] <= issue ? (word_taken[i] == 2'(k)) : (word_idle[i] == 2'(k));
-      end
     end
   end
 
@@ -286,46 +305,52 @@ module fhr_dispatch
     end
   end
 
-  // selected PRB
-  logic [3:0]          issue_exponent;
-  logic [3:0]          issue_width;
-  logic [7:0]          issue_tile;
-  logic [3:0]          issue_slot;
+  // tile of the owner, which can come from a command that arrives in this cycle
+  logic [7:0] issue_tile;
 
   always_comb begin
-    issue_exponent = '0;
-    issue_width = '0;
     issue_tile = '0;
-    issue_slot = '0;
     for (int link = 0; link < LINKS; link++) begin
       if (owner[link]) begin
-        issue_exponent |= exponent[link];
-        issue_width |= width[link];
         issue_tile |= tile[link];
-        issue_slot |= slot[link];
       end
     end
   end
 
-  // Register the words of the next owner, so that the lanes unpack them
+  // Register the staged PRB of the next owner, so that the lanes unpack it
   // straight from flops. A link is picked only while its PRB is staged, and a
-  // staged PRB holds its words until the cycle after its release.
+  // staged PRB holds its words, exponent and slot until the cycle after its release.
   logic [2:0][127:0] next_words;
   logic [2:0][127:0] issue_words;
+  logic [3:0]        next_exponent;
+  logic [3:0]        next_width;
+  logic [3:0]        next_slot;
+  logic [3:0]        issue_exponent;
+  logic [3:0]        issue_width;
+  logic [3:0]        issue_slot;
 
   always_comb begin
     next_words = '0;
+    next_exponent = '0;
+    next_width = '0;
+    next_slot = '0;
     for (int link = 0; link < LINKS; link++) begin
       if (next_owner[link]) begin
         next_words[0] |= word0[link];
         next_words[1] |= word1[link];
         next_words[2] |= word2[link];
+        next_exponent |= exponent[link];
+        next_width |= width[link];
+        next_slot |= slot[link];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     issue_words <= next_words;
+    issue_exponent <= next_exponent;
+    issue_width <= next_width;
+    issue_slot <= next_slot;
   end
 
   // word jobs
@@ -334,16 +359,12 @@ module fhr_dispatch
       job_valid[i] = issue && lane_pick[i];
       job[i].exponent = issue_exponent;
       job[i].width = issue_width;
-      if (i < FIXED) begin
-        job[i].data = issue_words[i % 3];
-      end else begin
-        job[i].data = ({128{lane_select[i][0]}} & issue_words[0])
-                    | ({128{lane_select[i][1]}} & issue_words[1])
-                    | ({128{lane_select[i][2]}} & issue_words[2]);
-      end
+      job[i].data = ({128{lane_select[i][0]}} & issue_words[0])
+                  | ({128{lane_select[i][1]}} & issue_words[1])
+                  | ({128{lane_select[i][2]}} & issue_words[2]);
       job[i].tile = issue_tile;
       job[i].slot = issue_slot;
-      job[i].word = lane_word[i];
+      job[i].word = {lane_select[i][2], lane_select[i][1]};
     end
   end
 

@@ -62,6 +62,7 @@ module fhr_sectab
     MOVE_WAIT,
     MOVE_HOLD,
     WRITE,
+    STASH_PUT,
     SWEEP_READ,
     SWEEP_WAIT,
     SWEEP_CHECK
@@ -199,9 +200,12 @@ module fhr_sectab
   logic [63:0]           macro_wdata;
   logic [WAYS-1:0][63:0] macro_rdata;
   row_t                  read_row [WAYS];
-  logic [WAYS-1:0]       address_valid;
+  logic [WAYS-1:0]       lookup_valid;
+  logic [WAYS-1:0]       insert_valid;
   logic [WAYS-1:0]       sample_valid;
   logic [WAYS-1:0]       read_valid;
+  logic                  stage2_valid;
+  sect_key_t             stage2_key;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     fhr_sram_256x64 u_sram (
@@ -214,59 +218,67 @@ module fhr_sectab
     );
   end
 
-  // Sample the valid bit of the row being read, and register read data next to the macros.
-  // The valid bit then lines up with the row through both stages.
+  // lookup rows
+  logic [6:0] lookup_common;
+  logic [7:0] lookup_row [WAYS];
+
+  assign lookup_common = common_row(lk_key.eaxc, lk_key.section_id, lk_key.slot_tag);
+  assign lookup_row[0] = {lk_key.eaxc[4], lookup_common};
+  assign lookup_row[1] = {lk_key.eaxc[4] ^ lk_key.eaxc[5], lookup_common};
+
+  // Register read data next to the macros, with the valid bit of the row read. An insert
+  // samples the bit with its read, and a lookup takes it in cycle 2 from its registered
+  // row. A bit set by then belongs to a write that the macro read already saw, and a bit
+  // cleared by then belongs to an expired row.
+  logic       set_pending;
+  logic       set_way;
+  logic [7:0] set_row;
+  logic [7:0] stage2_row [WAYS];
+
+  assign stage2_row[0] = {stage2_key.eaxc[4],
+                          common_row(stage2_key.eaxc, stage2_key.section_id, stage2_key.slot_tag)};
+  assign stage2_row[1] = {stage2_key.eaxc[4] ^ stage2_key.eaxc[5],
+                          common_row(stage2_key.eaxc, stage2_key.section_id, stage2_key.slot_tag)};
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      address_valid[way] = row_valid[way][macro_addr[way]];
+      lookup_valid[way] = row_valid[way][stage2_row[way]];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
-      sample_valid[way] <= address_valid[way];
       read_row[way] <= row_t'(macro_rdata[way]);
     end
-    read_valid <= sample_valid;
+    sample_valid <= insert_valid;
+    read_valid <= stage2_valid ? lookup_valid : sample_valid;
   end
 
-  // lookup rows and stash compare in cycle 1
-  logic [6:0]       lookup_common;
-  logic [7:0]       lookup_row [WAYS];
-  logic [10:0]      lookup_end;
+  // stash compare in cycle 1
   logic [STASH-1:0] lookup_stash_match;
 
-  assign lookup_common = common_row(lk_key.eaxc, lk_key.section_id, lk_key.slot_tag);
-  assign lookup_row[0] = {lk_key.eaxc[4], lookup_common};
-  assign lookup_row[1] = {lk_key.eaxc[4] ^ lk_key.eaxc[5], lookup_common};
-  assign lookup_end = {1'b0, lk_key.start_prb} + {3'b000, lk_key.num_prb};
-
-  // The stash key compare serves the lookup, or the insert in a cycle without one.
-  logic [5:0]       compare_eaxc;
-  logic [11:0]      compare_section;
-  logic [3:0]       compare_slot_tag;
+  // Stash compare, all but the PRB end in cycle 1. The end is checked in cycle 2
+  // against the same entries, which hold still meanwhile: a write in cycle 1 goes only
+  // to a free entry, because a replacement in place waits for a cycle without a lookup.
   logic [STASH-1:0] stash_key_match;
-
-  assign compare_eaxc = lk_valid ? lk_key.eaxc : req_eaxc;
-  assign compare_section = lk_valid ? lk_key.section_id : req_rec.section_id;
-  assign compare_slot_tag = lk_valid ? lk_key.slot_tag : req_rec.slot_tag;
 
   always_comb begin
     for (int i = 0; i < STASH; i++) begin
-      stash_key_match[i] = stash_valid[i]
-          && (stash[i].eaxc == compare_eaxc)
-          && (stash[i].section_id == compare_section)
-          && (stash[i].slot_tag == compare_slot_tag);
-      lookup_stash_match[i] = stash_key_match[i]
-          && covers(lk_key.symbol, lk_key.start_prb, lookup_end, stash[i].range);
+      lookup_stash_match[i] = stash_valid[i]
+          && (stash[i].eaxc == lk_key.eaxc)
+          && (stash[i].section_id == lk_key.section_id)
+          && (stash[i].slot_tag == lk_key.slot_tag)
+          && (lk_key.symbol >= stash[i].range.first_symbol)
+          && (lk_key.symbol <= stash[i].range.last_symbol)
+          && (lk_key.start_prb >= stash[i].range.first_prb);
     end
   end
 
   // lookup cycles 2 and 3
-  logic                  stage2_valid;
-  sect_key_t             stage2_key;
   logic [STAMP_BITS-1:0] stage2_epoch;
   logic [1:0]            stage2_depth;
+  logic [STASH-1:0]      stage2_stash_match;
+  logic [10:0]           stage2_end;
   logic                  stage2_stash_hit;
   logic                  stage3_valid;
   sect_key_t             stage3_key;
@@ -285,14 +297,23 @@ module fhr_sectab
       stage3_valid <= stage2_valid;
     end
     stage2_key <= lk_key;
+    stage2_end <= {1'b0, lk_key.start_prb} + {3'b000, lk_key.num_prb};
     stage2_epoch <= epoch;
     stage2_depth <= depth;
-    stage2_stash_hit <= |lookup_stash_match;
+    stage2_stash_match <= lookup_stash_match;
     stage3_key <= stage2_key;
-    stage3_end <= {1'b0, stage2_key.start_prb} + {3'b000, stage2_key.num_prb};
+    stage3_end <= stage2_end;
     stage3_epoch <= stage2_epoch;
     stage3_depth <= stage2_depth;
     stage3_stash_hit <= stage2_stash_hit;
+  end
+
+  // stash PRB end in cycle 2
+  always_comb begin
+    stage2_stash_hit = 1'b0;
+    for (int i = 0; i < STASH; i++) begin
+      stage2_stash_hit |= stage2_stash_match[i] && (stage2_end <= stash[i].range.prb_end);
+    end
   end
 
   always_comb begin
@@ -311,6 +332,7 @@ module fhr_sectab
   // request as stored
   logic [6:0]  insert_common;
   logic [1:0]  home_top;
+  range_t      request_range;
   range_t      insert_range;
   logic [4:0]  insert_symbol_end;
   row_t        insert_row;
@@ -320,13 +342,19 @@ module fhr_sectab
   assign home_top[1] = req_eaxc[4] ^ req_eaxc[5];
   assign insert_symbol_end = {1'b0, req_rec.start_symbol}
       + ((req_rec.num_symbol == 4'd0) ? 5'd0 : {1'b0, req_rec.num_symbol} - 5'd1);
-  assign insert_range = '{
+  assign request_range = '{
     first_symbol: req_rec.start_symbol,
     last_symbol:  insert_symbol_end[4] ? 4'd15 : insert_symbol_end[3:0],
     first_prb:    req_rec.start_prb,
     prb_end:      (req_rec.num_prb == 8'd0) ? 11'h7FF
                                             : {1'b0, req_rec.start_prb} + {3'b000, req_rec.num_prb}
   };
+  // The head of the queue stays for at least a cycle before its first write, so its
+  // range is taken from a register.
+  always_ff @(posedge clk) begin
+    insert_range <= request_range;
+  end
+
   assign insert_row = '{
     spare:        '0,
     stamp:        write_stamp,
@@ -362,6 +390,10 @@ module fhr_sectab
     stash_free = 1'b0;
     stash_free_index = '0;
     for (int i = STASH - 1; i >= 0; i--) begin
+      stash_key_match[i] = stash_valid[i]
+          && (stash[i].eaxc == req_eaxc)
+          && (stash[i].section_id == req_rec.section_id)
+          && (stash[i].slot_tag == req_rec.slot_tag);
       if (stash_key_match[i]) begin
         stash_hit = 1'b1;
         stash_hit_index = 3'(i);
@@ -379,6 +411,9 @@ module fhr_sectab
   // written. Two moves reach any free row of the four, because a chain of three passes
   // the other home row, whose own chain is then shorter.
   state_t          state;
+  logic            start_stash_hit;
+  logic [2:0]      start_stash_index;
+  logic            away_read;
   logic [WAYS-1:0] home_live;
   logic [WAYS-1:0] home_high;
   logic [1:0]      near_live [WAYS];
@@ -436,27 +471,52 @@ module fhr_sectab
   assign source_slot = (step == 2'd2) ? plan_slot[1] : plan_slot[0];
   assign write_grant = (state == WRITE) && !lk_valid;
   assign insert_read = !lk_valid
-      && ((state == START) || (state == READ_AWAY) || (state == MOVE_READ) || (state == SWEEP_READ));
+      && ((state == START) || (state == WAIT_HOME) || (state == READ_AWAY) || (state == MOVE_READ)
+          || (state == SWEEP_READ));
   assign macro_wdata = (step == 2'd0) ? insert_row : move_row;
 
   // macro ports, lookups first
+  logic [7:0] insert_addr [WAYS];
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
+      if (state == WRITE) begin
+        insert_addr[way] = {write_slot[0], insert_common};
+      end else if (state == MOVE_READ) begin
+        insert_addr[way] = {source_slot[0], insert_common};
+      end else if ((state == WAIT_HOME) || (state == READ_AWAY)) begin
+        insert_addr[way] = {!home_top[way], insert_common};
+      end else if (state == SWEEP_READ) begin
+        insert_addr[way] = sweep_row;
+      end else begin
+        insert_addr[way] = {home_top[way], insert_common};
+      end
       macro_enable[way] = lk_valid || insert_read || (write_grant && (write_slot[1] == 1'(way)));
       macro_write[way] = write_grant && (write_slot[1] == 1'(way));
-      if (lk_valid) begin
-        macro_addr[way] = lookup_row[way];
-      end else if (state == WRITE) begin
-        macro_addr[way] = {write_slot[0], insert_common};
-      end else if (state == MOVE_READ) begin
-        macro_addr[way] = {source_slot[0], insert_common};
-      end else if (state == READ_AWAY) begin
-        macro_addr[way] = {!home_top[way], insert_common};
-      end else if (state == SWEEP_READ) begin
-        macro_addr[way] = sweep_row;
-      end else begin
-        macro_addr[way] = {home_top[way], insert_common};
-      end
+      macro_addr[way] = lk_valid ? lookup_row[way] : insert_addr[way];
+    end
+  end
+
+  // The row of an insert is one of the two of its common index, so the state only picks
+  // between two valid bits. A write sets its bit one cycle late, so a read of that row in
+  // between takes the bit from the pending set instead.
+  logic [1:0] common_valid [WAYS];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      common_valid[way][0] = row_valid[way][{1'b0, insert_common}];
+      common_valid[way][1] = row_valid[way][{1'b1, insert_common}];
+      insert_valid[way] = common_valid[way][insert_addr[way][7]]
+          || (set_pending && (set_way == 1'(way)) && (set_row == insert_addr[way]));
+    end
+  end
+
+  // valid bits of the swept row, sampled while the row is read
+  logic [WAYS-1:0] sweep_valid;
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      sweep_valid[way] <= row_valid[way][sweep_row];
     end
   end
 
@@ -501,19 +561,23 @@ module fhr_sectab
       START: begin
         if (!req_valid) begin
           state_next = IDLE;
-        end else if (!lk_valid && stash_hit) begin
-          stash_write = 1'b1;
-          stash_write_index = stash_hit_index;
-          finish = 1'b1;
-        end else if (insert_read && (address_valid != 2'b00)) begin
-          state_next = WAIT_HOME;
         end else if (insert_read) begin
-          plan_load = 1'b1;
-          state_next = WRITE;
+          state_next = WAIT_HOME;
         end
       end
       WAIT_HOME: begin
-        state_next = CHECK_HOME;
+        if (start_stash_hit) begin
+          if (!lk_valid) begin
+            stash_write = 1'b1;
+            stash_write_index = start_stash_index;
+            finish = 1'b1;
+          end
+        end else if (sample_valid == 2'b00) begin
+          plan_load = 1'b1;
+          state_next = WRITE;
+        end else begin
+          state_next = CHECK_HOME;
+        end
       end
       CHECK_HOME: begin
         if (home_match[0]) begin
@@ -530,6 +594,8 @@ module fhr_sectab
           plan_load = 1'b1;
           plan_way = 1'b1;
           state_next = WRITE;
+        end else if (away_read) begin
+          state_next = PLAN;
         end else begin
           state_next = READ_AWAY;
         end
@@ -546,13 +612,17 @@ module fhr_sectab
         if (chain_found != 2'b00) begin
           plan_moves_load = 1'b1;
           state_next = MOVE_READ;
-        end else if (stash_free) begin
+        end else begin
+          state_next = STASH_PUT;
+        end
+      end
+      STASH_PUT: begin
+        if (stash_free) begin
           stash_write = 1'b1;
-          finish = 1'b1;
         end else begin
           overflow = 1'b1;
-          finish = 1'b1;
         end
+        finish = 1'b1;
       end
       MOVE_READ: begin
         if (insert_read) begin
@@ -643,6 +713,18 @@ module fhr_sectab
         plan_slot[hop] <= pick_second ? chain[1][hop] : chain[0][hop];
       end
     end
+
+    // The stash match is used from a register in the cycle after START. Only the insert
+    // sequence writes the stash, so the match still holds then.
+    if (state == START) begin
+      start_stash_hit <= stash_hit;
+      start_stash_index <= stash_hit_index;
+    end
+
+    // The other rows are read while the home rows are checked, and used if both are taken.
+    if (state == WAIT_HOME) begin
+      away_read <= insert_read;
+    end
     if (state == CHECK_HOME) begin
       home_live <= read_live;
       home_high[0] <= read_row[0].eaxc_high;
@@ -653,17 +735,38 @@ module fhr_sectab
     end
   end
 
-  // valid bits: set by a write, cleared by the sweep
+  // Valid bits are set and cleared one cycle after the write or the sweep check, to keep
+  // the row decode off the grant. A late clear is harmless, because the stamp of an
+  // expired row already fails every compare.
+  logic [WAYS-1:0] clear_pending;
+  logic [7:0]      clear_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_pending <= 1'b0;
+      clear_pending <= '0;
+    end else begin
+      set_pending <= write_grant;
+      for (int way = 0; way < WAYS; way++) begin
+        clear_pending[way] <= sweep_done && sweep_valid[way]
+            && !fresh(read_row[way].stamp, epoch, depth);
+      end
+    end
+    set_way <= write_slot[1];
+    set_row <= {write_slot[0], insert_common};
+    clear_row <= sweep_row;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_valid <= '0;
     end else begin
       for (int way = 0; way < WAYS; way++) begin
-        if (write_grant && (write_slot[1] == 1'(way))) begin
-          row_valid[way][{write_slot[0], insert_common}] <= 1'b1;
+        if (set_pending && (set_way == 1'(way))) begin
+          row_valid[way][set_row] <= 1'b1;
         end
-        if (sweep_done && read_valid[way] && !read_live[way]) begin
-          row_valid[way][sweep_row] <= 1'b0;
+        if (clear_pending[way]) begin
+          row_valid[way][clear_row] <= 1'b0;
         end
       end
     end
