@@ -100,7 +100,7 @@ class Expected:
 
 
 class Model:
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=7):
         self.lanes = lanes
         self.regs = {}
         self.reset_cfg()

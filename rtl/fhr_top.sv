@@ -3,7 +3,7 @@
 module fhr_top
   import fhr_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // west: links and core clock
   input  logic         clk_core,
