@@ -1,0 +1,31 @@
+# Placed netlist for the equivalence check
+
+read_db $::env(EQ_ODB)
+set block [ord::get_db_block]
+
+# Take the scan outputs off this copy, as off the reference
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# Feed the scan inputs that the flow leaves open from scan_in[0] until the chains are
+# stitched. Held scan_en keeps them unseen, and a free input proves that.
+set scan_in [[$block findBTerm {scan_in[0]}] getNet]
+if {$scan_in eq "NULL"} {
+  set scan_in [odb::dbNet_create $block scan_in_eqcheck]
+  [$block findBTerm {scan_in[0]}] connect $scan_in
+}
+set open 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL" && [$si getNet] eq "NULL"} {
+    $si connect $scan_in
+    incr open
+  }
+}
+puts "eqcheck: $open open scan inputs fed from scan_in\[0\] in this copy"
+
+# Taps carry no logic
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(EQ_NETLIST)
