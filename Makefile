@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-LANES ?= 8
+LANES ?= 7
 TOP = fhr_top
 
 BUILD = build/flow
@@ -16,6 +16,9 @@ STAMPS = $(BUILD)/stamps
 RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
   rtl/fhr_pkg.sv $(filter-out rtl/fhr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 FUNC_SDC = constraints/func.sdc
+
+# Input clocks, as design.json lists them
+CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 
 # ASAP7 slow corner in three thresholds, memories last
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -47,8 +50,11 @@ define stamp
 endef
 
 # Synthesis
+SYNTH_INPUTS = $(RTL) tools/synth.tcl $(FUNC_SDC)
+SYNTH_SETTINGS = $(LANES) $(SYNTH_LIBS) $(DONT_USE)
+
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),$(LANES) $(SYNTH_LIBS) $(DONT_USE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth
 	@echo "synthesis: $(words $(RTL)) sources, LANES=$(LANES), $(NUM_CORES) threads"
@@ -117,6 +123,78 @@ $(BUILD)/final.def: $(RESULTS)/6_final.odb
 
 model:
 	model/murphi/run.sh
+
+# Checks of CI, each with a verdict in a tally under build/ci
+CI_DIR = build/ci
+STEP = python3 scripts/run_step.py
+SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
+
+.PHONY: test eqcheck early layout-check slack-check ci
+
+# Own tests, built under build/ci where a script lets its build folder be set
+test: export GRID_BUILD = $(abspath $(CI_DIR))/unit/grid
+test: export MATCHER_BUILD = $(CI_DIR)/unit/matcher
+test:
+	@mkdir -p $(CI_DIR)
+	@rm -rf $(CI_DIR)/test.txt $(CI_DIR)/test.logs
+	@for script in tests/unit/*/run.sh; do \
+	  $(STEP) $(CI_DIR)/test.txt unit/$$(basename $$(dirname $$script)) $$script; \
+	done
+	@$(STEP) $(CI_DIR)/test.txt occ env BUILD=$(abspath $(CI_DIR))/occ tests/occ/run
+	@$(STEP) $(CI_DIR)/test.txt xcheck env BUILD=$(abspath $(CI_DIR))/xcheck tests/xcheck/run top
+	@$(STEP) $(CI_DIR)/test.txt latency tests/latency/run
+	@$(STEP) $(CI_DIR)/test.txt model python3 model/fhr_model.py
+	@$(STEP) --show "^run_bench: " $(CI_DIR)/test.txt bench env BENCH_BUILD=$(CI_DIR)/bench tb/run_bench.sh
+	@$(STEP) --fails-with "FAIL  no memory rotated" $(CI_DIR)/test.txt floorplan_rotated \
+	  python3 scripts/check_floorplan.py tests/cases/floorplan_rotated.def
+	@$(STEP) --fails-with "unparsed report" $(CI_DIR)/test.txt slack_unparsed \
+	  python3 scripts/check_slack.py tests/cases/placed_timing_unparsed.rpt
+	@$(STEP) --summary test $(CI_DIR)/test.txt
+
+# Equivalence of the placed netlist with the RTL. A placed design from other sources
+# would fail as not equivalent, so it is refused first.
+eqcheck:
+	@{ cat $(SYNTH_INPUTS); printf '%s\n' '$(SYNTH_SETTINGS)'; } | sha256sum | cmp -s - $(STAMPS)/synth \
+	  || { echo "eqcheck: FAIL, the sources changed after synthesis; run make flow"; exit 1; }
+	@cmp -s $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v && [ $(RESULTS)/3_place.odb -nt $(RESULTS)/1_2_yosys.v ] \
+	  || { echo "eqcheck: FAIL, the placed design is older than the synthesized netlist; run make flow"; exit 1; }
+	@$(EQCHECK_CMD)
+
+# Constraints and taps of the placed design
+early:
+	@mkdir -p build/signoff
+	signoff run signoff/fhr.toml --early $(BUILD)/placed.def --out build/signoff/early 2>&1 | tee build/signoff/early.log
+	@grep -q "^SIGNOFF PARTIAL" build/signoff/early.log && ! grep -q "^FAIL" build/signoff/early.log
+
+# Macros and supplies of the placed design
+layout-check:
+	@mkdir -p build/signoff
+	signoff run signoff/fhr.toml --only macros,grid -D layout_def=$(BUILD)/placed.def --out build/signoff/layout 2>&1 \
+	  | tee build/signoff/layout.log
+	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
+
+# Placed slack, unless signoff/pending lists the miss
+slack-check:
+	python3 scripts/check_slack.py $(REPORTS)/placed_timing.rpt
+
+# The checks of every landing; the placed checks run only on a flow that passed
+ci: NUM_CORES = 8
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -rf $(CI_DIR)/ci.txt $(CI_DIR)/ci.logs
+	@echo "ci: $(NUM_CORES) threads, logs in $(CI_DIR)/ci.logs"
+	@$(STEP) --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt signoff \
+	  signoff run signoff/fhr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(CI_DIR)/ci.txt test \
+	  $(MAKE) --no-print-directory test
+	@$(STEP) --show "^(synthesis|outline|floorplan|scan|wns|tns|worst|cells|utilization|overflow)" $(CI_DIR)/ci.txt flow \
+	  $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
+	@$(STEP) --after flow --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
+	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
+	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --summary ci $(CI_DIR)/ci.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -1,9 +1,13 @@
 include = "signoff/fhr.limits.toml"
 design = "design.json"
 
+# CI points the layout checks at the placed DEF with -D layout_def=build/flow/placed.def
+[vars]
+layout_def = "build/flow/final.def"
+
 [files]
 synth = "build/flow/synth/fhr_top.v"
-def = "build/flow/final.def"
+def = "$layout_def"
 gds = "build/flow/results/6_final.gds"
 
 [[mode]]
