@@ -7,7 +7,7 @@ mkdir -p "$build"
 cd "$root"
 
 echo "build tb_cfg"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+"$root/tools/verilate" --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS -O0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Irtl --top-module tb_cfg -Mdir "$build" \
   rtl/fhr_pkg.sv rtl/fhr_cfg_counters.sv rtl/fhr_cfg.sv \

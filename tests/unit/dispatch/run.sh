@@ -7,7 +7,7 @@ mkdir -p "$build"
 cd "$root"
 
 echo "dispatch: building"
-verilator --binary --timing -j 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+"$root/tools/verilate" --binary --timing -j 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   -Irtl --top-module tb_dispatch -Mdir "$build" \
   rtl/fhr_pkg.sv rtl/fhr_eaxc_lookup.sv rtl/fhr_dispatch_gearbox.sv \
   rtl/fhr_dispatch_link.sv rtl/fhr_dispatch.sv \

@@ -7,7 +7,7 @@ mkdir -p "$build"
 cd "$root"
 
 echo "ingress: building"
-verilator --binary --timing -j 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+"$root/tools/verilate" --binary --timing -j 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   -Irtl --top-module tb_ingress -Mdir "$build" \
   rtl/fhr_pkg.sv rtl/fhr_sync.sv rtl/fhr_clock_gate.sv models/ICGx2_ASAP7_75t_R.sv rtl/fhr_async_fifo.sv \
   rtl/fhr_ingress_frame.sv rtl/fhr_ingress_align.sv rtl/fhr_ingress.sv \

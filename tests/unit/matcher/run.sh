@@ -6,7 +6,7 @@ build=${MATCHER_BUILD:-build/unit_matcher}
 mkdir -p "$build"
 
 echo "matcher: building in $build"
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+tools/verilate --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Irtl --top-module tb_matcher -Mdir "$build/obj" \
   rtl/fhr_pkg.sv \

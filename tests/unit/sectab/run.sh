@@ -7,7 +7,7 @@ mkdir -p "$build"
 cd "$root"
 
 echo "build tb_sectab"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+"$root/tools/verilate" --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS -O0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Irtl --top-module tb_sectab -Mdir "$build" \
   rtl/fhr_pkg.sv rtl/fhr_sram_256x64.sv rtl/fhr_eaxc_lookup.sv \
