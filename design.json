@@ -36,6 +36,7 @@
   "rtl/fhr_sram_256x128.sv",
   "rtl/fhr_sram_256x64.sv",
   "rtl/fhr_sync.sv",
+  "rtl/fhr_test_mux.sv",
   "rtl/fhr_tile_entry.sv",
   "rtl/fhr_top.sv",
   "rtl/fhr_xing_reset.sv",

@@ -226,56 +226,63 @@ module fhr_drain_port
     end
   end
 
-  // The free count misses the words written in this and the last cycle, so room is
-  // counted against every word issued since.
+  // The free count misses the word in the L1 FIFO's write register and the words
+  // written in the last two cycles, so room is counted against every word issued since.
   logic [6:0] committed;
   logic [6:0] room;
-  logic       wrote;
+  logic [1:0] wrote;
   logic [6:0] committed_issue;
   logic [6:0] committed_idle;
 
   // the read grant arrives late, so both sums are ready before it
   assign room = {1'b0, out_free} - committed;
-  assign committed_issue = committed + 7'd1 - 7'(wrote);
-  assign committed_idle = committed - 7'(wrote);
+  assign committed_issue = committed + 7'd1 - 7'(wrote[1]);
+  assign committed_idle = committed - 7'(wrote[1]);
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
       committed <= '0;
-      wrote <= 1'b0;
+      wrote <= '0;
       allow <= 1'b0;
     end else begin
       committed <= issue ? committed_issue : committed_idle;
-      wrote <= out_valid;
+      wrote <= {wrote[0], out_valid};
       allow <= issue ? ($signed(room) >= 2) : ($signed(room) >= 1);
     end
   end
 
   // track each word until its data returns
-  logic [2:0] stage_valid;
+  logic [3:0] stage_valid;
   logic [2:0] stage_zero;
-  logic [2:0] stage_last;
+  logic [3:0] stage_last;
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], issue};
+      stage_valid <= {stage_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_zero <= {stage_zero[1:0], zero_issue};
-    stage_last <= {stage_last[1:0], last_beat};
+    stage_last <= {stage_last[2:0], last_beat};
   end
 
-  assign out_valid = run && stage_valid[2];
-  assign out_data = stage_zero[2] ? '0 : rd_data;
-  assign out_last = stage_last[2];
+  // The grid's read registers sit beside macros across the whole die, so the word
+  // is registered once after the group mux on its way to the L1 FIFO.
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      out_data <= stage_zero[2] ? '0 : rd_data;
+    end
+  end
+
+  assign out_valid = run && stage_valid[3];
+  assign out_last = stage_last[3];
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(out_valid && !stage_zero[2]) || rd_data_valid) else $error("grid read data missing");
+      assert (!(run && stage_valid[2] && !stage_zero[2]) || rd_data_valid) else $error("grid read data missing");
     end
   end
 

@@ -58,6 +58,28 @@ module fhr_l1_out
   assign l1_clear = x_clear_l1;
   assign l1_stop = rst_l1 || x_clear_l1;
 
+  // Register the word beside the macros, because the drain's register is far from
+  // the east edge. A word held here when the crossing stops is dropped, and the drain
+  // sends its tile again.
+  logic         held_valid;
+  logic [127:0] held_data;
+  logic         held_last;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= wr_valid && x_run_core;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (wr_valid) begin
+      held_data <= wr_data;
+      held_last <= wr_last;
+    end
+  end
+
   // write the data FIFO
   logic       push;
   logic [5:0] write_count;
@@ -67,7 +89,7 @@ module fhr_l1_out
   logic [5:0] read_count_core;
   logic [5:0] used;
 
-  assign push = wr_valid && x_run_core;
+  assign push = held_valid && x_run_core;
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
@@ -113,7 +135,7 @@ module fhr_l1_out
   logic [5:0]   read_count;
   logic [5:0]   read_gray;
 
-  assign write_word = {9'd0, wr_last, wr_data};
+  assign write_word = {9'd0, held_last, held_data};
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     fhr_regfile_32x46 u_regfile (

@@ -46,6 +46,11 @@ module fhr_reset_sync #(
   end
 
   // let the tester drive the reset directly
-  assign rst = test_mode ? !rst_n : stretched;
+  fhr_test_mux u_bypass (
+    .test_mode (test_mode),
+    .functional(stretched),
+    .test      (!rst_n),
+    .out       (rst)
+  );
 
 endmodule

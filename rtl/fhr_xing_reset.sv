@@ -44,9 +44,32 @@ module fhr_xing_reset (
   );
 
   // let the tester drive the crossing directly
-  assign run_a = test_mode ? !request : side_run_a;
-  assign clear_a = test_mode ? request : side_clear_a;
-  assign run_b = test_mode ? !request : side_run_b;
-  assign clear_b = test_mode ? request : side_clear_b;
+  fhr_test_mux u_run_a_bypass (
+    .test_mode (test_mode),
+    .functional(side_run_a),
+    .test      (!request),
+    .out       (run_a)
+  );
+
+  fhr_test_mux u_clear_a_bypass (
+    .test_mode (test_mode),
+    .functional(side_clear_a),
+    .test      (request),
+    .out       (clear_a)
+  );
+
+  fhr_test_mux u_run_b_bypass (
+    .test_mode (test_mode),
+    .functional(side_run_b),
+    .test      (!request),
+    .out       (run_b)
+  );
+
+  fhr_test_mux u_clear_b_bypass (
+    .test_mode (test_mode),
+    .functional(side_clear_b),
+    .test      (request),
+    .out       (clear_b)
+  );
 
 endmodule
