@@ -182,8 +182,8 @@ class Case:
         self.model.strobe_ns = self.strobe_period * CORE_NS
         self.command("STROBES", self.strobe_period, first)
 
-    def wait_strobe(self, strobe):
-        if self.strobe_time(strobe) < self.now + 50:
+    def wait_strobe(self, strobe, margin=50):
+        if self.strobe_time(strobe) < self.now + margin:
             raise ModelError("%s: the wait for strobe %d comes %.0f ns after it"
                              % (self.name, strobe, self.now - self.strobe_time(strobe)))
         self.now = self.strobe_time(strobe)
@@ -311,7 +311,9 @@ class Case:
         lengths = dict(MINIMUM_PS, **(lengths or {}))
         self.command("RESET", domains | (delay_ps << 4), trigger << 28 | argument,
                      lengths[MAC] << 16 | lengths[CORE], lengths[L1] << 16 | lengths[CFG])
-        self.advance(200 + max(lengths[d] for d in lengths if domains & d) / 1000.0)
+        # a triggered reset waits for its trigger, one at once only for its delay
+        wait = 200 if trigger != NOW else 20 + delay_ps / 1000.0
+        self.advance(wait + max(lengths[d] for d in lengths if domains & d) / 1000.0)
         if domains & CORE:
             self.model.reset_core()
         if domains & CFG:

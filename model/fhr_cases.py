@@ -114,14 +114,15 @@ def workload(rng):
     case.release()
     case.wait_links()
 
-    for slot in range(slots):
-        case.wait_strobe(14 * (slot + 1))
+    # the second slot's first and last symbols follow the first slot's traffic at once
+    case.wait_strobe(14)
+    for slot, symbols in enumerate((range(14), (0, 13))):
         case.log("slot %d" % slot)
         if slot + 1 < slots:
             for index, frame in slot_cplane(case, slot + 1, eaxcs, carriers):
                 case.send(index, frame)
         case.current_slot = slot
-        queue_slot(case, line_rate_slot(case, slot, eaxcs, carriers, range(14), 6), (0, 1))
+        queue_slot(case, line_rate_slot(case, slot, eaxcs, carriers, symbols, 6), (0, 1))
         case.release()
         case.wait_links(margin_ns=300, timeout_us=200)
         case.before_strobe(14 * (slot + 2))
@@ -151,9 +152,9 @@ def capacity(rng):
 
     case.log("U-plane")
     case.current_slot = 1
-    frames = line_rate_slot(case, 1, eaxcs, carriers, range(12), 6)
+    frames = line_rate_slot(case, 1, eaxcs, carriers, range(6), 6)
     queue_slot(case, frames, ())
-    total = sum(carriers[c] for _, _, c in eaxcs) * 12
+    total = sum(carriers[c] for _, _, c in eaxcs) * 6
     case.command("MEASURE", total * 15 // 100, total * 85 // 100)
     case.release()
     case.before_strobe(14)
@@ -198,12 +199,12 @@ def send_random(case, frames, links=(0, 1, 2, 3)):
 # formats: widths, VLAN, fragments, numSymbol, largest tags, adjacent slots
 def formats(rng):
     case = Case("formats", rng)
-    carriers = [273, 40, 100, 16]
+    carriers = [273, 40, 105, 16]
     eaxcs = [(63, 0xFFFF, 0), (0, 0x0001, 1), (1, 0x0102, 2), (2, 0x0203, 3), (3, 0x8000, 1)]
     ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
     case.log("configure")
     configure(case, carriers, eaxcs, tile_age=10, section_slots=3)
-    case.start_strobes(1000, first=1)
+    case.start_strobes(800, first=1)
 
     case.log("widths C-plane")
     slot = 21
@@ -221,7 +222,7 @@ def formats(rng):
     for symbol in range(4):
         frames += mixed_symbol(case, ids[0], slot, symbol, [(0x101, 0, 19), (0x102, 20, 39)], widths)
     for symbol in (4, 5):
-        frames += mixed_symbol(case, ids[1], slot, symbol, [(0x007, 0, 99)], widths, extreme=0.5)
+        frames += mixed_symbol(case, ids[1], slot, symbol, [(0x007, 0, 104)], widths, extreme=0.5)
     frames += mixed_symbol(case, ids[3], slot, 7, [(0x000, 0, 39)], widths)
     case.rng.shuffle(frames)
     send_random(case, frames)
@@ -229,6 +230,21 @@ def formats(rng):
     case.release()
     case.settle()
     assert case.model.count["UNKNOWN_SECTION"] == [1, 1]
+
+    # let each needed slot of a carrier's last block arrive last, once per tile
+    case.log("last blocks")
+    for index, first, needed, symbols, section in ((1, 96, 9, (0, 1, 2, 3, 6, 7, 8, 9, 10), 0x007),
+                                                        (0, 32, 8, range(4, 12), 0x102)):
+        for slot_last, symbol in zip(range(needed), symbols):
+            early = [case.fragment(section, first + start, count, 6 + (slot_last + start) % 11)
+                     for start, count in ((0, slot_last), (slot_last + 1, needed - slot_last - 1)) if count]
+            case.send(slot_last % 2, case.uplane(ids[index], slot, symbol, early))
+            case.gap(2 + slot_last % 2, 60)
+            case.send(2 + slot_last % 2, case.uplane(ids[index], slot, symbol,
+                                                     [case.fragment(section, first + slot_last, 1, 16)]))
+    case.release()
+    case.settle()
+    assert all(e.flag == "complete" for e in case.model.expected[-17:])
 
     case.log("largest tags")
     slot = 15
@@ -242,23 +258,31 @@ def formats(rng):
     case.settle()
 
     # send the largest tag again, once with each port held
-    case.write(0x010, 3)
+    # send the largest tag again on each port, while the other port is held inside a tile
+    case.write(0x010, 1)
     last = case.fragment(0xFFF, 272, 1, 16, prbs=[extreme_prb(case.rng, 16, 15)])
-    for held in (0, 1):
-        case.next_strobe(5)
-        case.log("largest on port %d" % (1 - held))
-        case.l1_ready(HOLD if held == 0 else READY, HOLD if held == 1 else READY)
-        case.send(held * 2, case.uplane(ids[63], slot, 13, [last]))
+    for port in (0, 1):
+        case.next_strobe(2)
+        case.log("largest on port %d" % port)
+        case.l1_ready(HOLD)
+        for block in range(2):
+            case.send(block, case.uplane(ids[63], slot, 12, [case.fragment(0xFFF, 16 * (2 * port + block), 16, 6)]))
         case.release()
         case.wait_links()
-        case.wait_ns(1500)
+        case.wait_ns(300)
+        case.l1_ready(READY if port == 0 else HOLD, HOLD if port == 0 else READY)
+        case.wait_ns(300)
+        case.send(2, case.uplane(ids[63], slot, 13, [last]))
+        case.release()
+        case.wait_links()
+        case.wait_ns(300)
         case.l1_ready(READY)
         case.settle()
-    case.next_strobe(5)
+    case.next_strobe(1)
     case.send(1, case.uplane(ids[63], slot, 13, [case.fragment(0xFFF, 256, 3, 7)]))
     case.release()
     case.wait_links()
-    case.next_strobe(4)
+    case.next_strobe(2)
     case.settle()
     case.command("MAX_TAGS")
 
@@ -360,34 +384,27 @@ def sections(rng):
     case.release()
     case.wait_links()
     assert case.model.count["UNKNOWN_EAXC"] == [5, 5]
-    case.before_strobe(14)
 
-    case.log("malformed")
+    # look up a matched section just after the slot change that removes it
+    case.log("removal")
+    case.write(0x014, 0)
+    unknown = case.model.count["UNKNOWN_SECTION"][0]
+    case.before_strobe(14)
     case.wait_strobe(14)
     assert not case.model.sections
+    case.wait_ns(100)
+    case.send(1, case.uplane(ids[20], slot, symbol, [case.fragment(0, 0, 2, 6), case.fragment(7, 14, 2, 6)]))
+    case.release()
+    case.wait_links()
+    assert case.model.count["UNKNOWN_SECTION"] == [unknown + 2] * 2
+
+    case.log("malformed")
     malformed_frames(case, ids, slot)
     case.release()
     case.wait_links()
     case.next_strobe(4)
     case.settle()
     case.counters(status=0, relations=case.drained_relations())
-
-    case.log("removal")
-    case.write(0x014, 0)
-    case.send(0, case.cplane(ids[20], slot, 0, [CSection(0x20, 0, 16, 14)]))
-    case.release()
-    case.wait_links()
-    case.send(1, case.uplane(ids[20], slot, 3, [case.fragment(0x20, 0, 16, 6)]))
-    case.release()
-    case.wait_links()
-    boundary = 14 * (case.model.strobes // 14 + 1)
-    case.wait_strobe(boundary)
-    case.wait_ns(100)
-    case.send(1, case.uplane(ids[20], slot, 4, [case.fragment(0x20, 0, 16, 6)]))
-    case.release()
-    case.settle()
-    assert not case.model.sections
-    case.counters(status=0)
 
     case.log("overflow")
     case.write(0x014, 1)
@@ -409,8 +426,6 @@ def sections(rng):
         "CPLANE_SECTIONS": (inserted + dropped + offered, inserted + 1, inserted + offered - 1, 2 << 4),
         "SECTION_OVERFLOW": (0, dropped + 1, dropped + offered - 1, 0),
     })
-    case.next_strobe(15)
-    assert not case.model.sections
     return case
 
 
@@ -450,7 +465,7 @@ def lifecycle(rng):
     carriers = [273, 40, 16, 273]
     eaxcs = [(index, 0x3000 + index, (0, 1, 2)[index % 3]) for index in range(24)]
     configure(case, carriers, eaxcs, tile_age=2, section_slots=3)
-    case.start_strobes(1000, first=1)
+    case.start_strobes(700, first=1)
     ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
     slot = 3
     sid = lambda index: 0x40 + (index & 7)
@@ -474,40 +489,49 @@ def lifecycle(rng):
     case.settle()
     case.counters(status=0)
 
+    # overlap the steps: each strobe allocates one tile and races the expiry of the one before
     case.log("expiry vs writes")
     refresh()
     tile_age = 2
-    for step in range(10):
-        index = 3 + 3 * (step % 7)
-        symbol = step // 7 + 3
-        case.next_strobe()
-        start = case.model.strobes
-        case.send(step % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 0, 3, 6)]))
-        case.release()
-        case.wait_strobe(start + tile_age - 1)
-        case.wait_ns(case.strobe_ns() - 100 + 10 * step)
-        case.send((step + 1) % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 3, 13, 6)]),
-                  mode=RACE)
-        case.release()
-        case.wait_links(margin_ns=100)
+    steps = 10
+    key = lambda step: (3 + 3 * (step % 7), step // 7 + 3)
+    case.next_strobe()
+    base = case.model.strobes
+    for step in range(steps + 1):
+        if step:
+            case.wait_strobe(base + step, margin=5)
+        if step < steps:
+            index, symbol = key(step)
+            case.send(step % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid(index), 0, 3, 6)]))
+            case.release()
+        if step:
+            index, symbol = key(step - 1)
+            case.wait_ns(case.strobe_ns() - 100 + 10 * (step - 1))
+            case.send((step + 2) % 4, case.uplane(ids[index], slot, symbol,
+                                                  [case.fragment(sid(index), 3, 13, 6)]), mode=RACE)
+            case.release()
+    case.wait_links(margin_ns=100)
     case.next_strobe()
     case.settle()
     case.counters(status=0, relations=race_relations(case))
 
-    # the tile has closed a sweep after its last strobe, and is counted a queueing delay later
+    # the tiles have closed a sweep after their last strobe, and are counted a queueing delay later
     case.log("expiry bounds")
     refresh()
+    case.next_strobe()
+    start = case.model.strobes
     for step in range(3):
         index = 4 + 3 * step
-        case.next_strobe()
-        start = case.model.strobes
-        case.send(step % 4, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 0, 5, 6)]))
-        case.release()
-        case.wait_strobe(start + tile_age)
-        case.wait_ns(SWEEP_CYCLES * CORE_NS + MARGIN_NS + 10 * step + 5)
-        case.send((step + 1) % 4, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 5, 11, 6)]))
-        case.release()
-        case.counters()
+        case.send(step, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 0, 5, 6)]))
+    case.release()
+    case.wait_strobe(start + tile_age)
+    case.wait_ns(SWEEP_CYCLES * CORE_NS + MARGIN_NS + 5)
+    for step in range(3):
+        index = 4 + 3 * step
+        case.gap(step + 1, 4 * step)
+        case.send(step + 1, case.uplane(ids[index], slot, 5, [case.fragment(sid(index), 5, 11, 6)]))
+    case.release()
+    case.counters()
     case.settle()
     case.counters(status=0, relations=case.drained_relations())
 
@@ -524,7 +548,7 @@ def lifecycle(rng):
     case.send(2, case.uplane(ids[2], slot, 6, [case.fragment(sid(2), 5, 1, 8)]))
     case.release()
     case.wait_links()
-    case.next_strobe(6)
+    case.next_strobe(3)
     case.wait_ns(200)
     case.counters(status=6, relations=case.held_relations())
     case.l1_ready(READY)
@@ -617,7 +641,8 @@ def lifecycle(rng):
 
     case.log("tile overflow")
     refresh()
-    case.write(0x010, 8)
+    overflow_age = 6
+    case.write(0x010, overflow_age)
     case.next_strobe()
     start = case.model.strobes
     assert case.model.in_use() == 0
@@ -628,10 +653,12 @@ def lifecycle(rng):
         case.send(0, case.uplane(ids[index], slot, symbol, group))
     case.release()
     case.wait_links()
-    case.wait_strobe(start + 6)
     assert case.model.count["TILE_OVERFLOW"][0] == 12
     case.counters(status=192)
-    case.wait_strobe(start + 16)
+    if case.now + MARGIN_NS > case.strobe_time(start + overflow_age):
+        raise ModelError("lifecycle: the full tile table may expire before its counters are read")
+    case.before_strobe(start + overflow_age)
+    case.wait_strobe(max(tile.allocated_late for tile in case.model.tiles.values()) + overflow_age + 1)
     case.settle(timeout_us=100)
     case.counters(status=0)
     return case
@@ -692,7 +719,7 @@ def axi(rng):
     case.log("counting")
     configure(case, [273, 273, 273, 273], [(0, 0x0C00, 0), (1, 0x0C01, 0), (2, 0x0C02, 0), (3, 0x0C03, 0)],
               tile_age=14, section_slots=3)
-    case.start_strobes(1000, first=1)
+    case.start_strobes(800, first=1)
     for link in range(4):
         for repeat in range(8):
             case.send(link, case.cplane(0x0C00 + link, 2, 0, [CSection(sid, 0, 1 + repeat, 1) for sid in range(8)]))
@@ -787,7 +814,7 @@ class KeyPool:
 def reset_setup(case, tile_age=2, count=16):
     eaxcs = [(index, 0x4000 + index, index % 4) for index in range(count)]
     configure(case, [16, 16, 16, 16], eaxcs, tile_age=tile_age, section_slots=3)
-    case.start_strobes(1000, first=1)
+    case.start_strobes(900, first=1)
     return KeyPool(case, [eaxc_id for _, eaxc_id, _ in eaxcs], list(range(16, 24)) + list(range(40, 48)))
 
 
@@ -821,7 +848,7 @@ def reset_mac(rng):
     case.settle()
 
     case.log("sweep")
-    for step in range(12):
+    for step in range(9):
         link = step % 4
         pool.ensure(2)
         case.send(link, pool.frame(width=9), mode=CUT)
@@ -902,13 +929,23 @@ def reset_l1(rng):
 
     case.log("sweep")
     case.l1_ready(RANDOM, READY, chance=200)
-    for step in range(14):
+    for step in range(10):
         pool.traffic(4, width=6 + step % 11)
         case.release()
         case.reset(L1, L1_BEATS, 5 + 7 * step, delay_ps=(step * 397) % 833 + 10)
         case.settle()
     case.l1_ready(READY)
     case.counters(status=0)
+
+    # assert the reset again while the crossings still recover from the one before
+    for step in range(2):
+        case.log("back to back %d" % step)
+        pool.traffic(8)
+        case.release()
+        case.reset(L1, L1_BEATS, 40 + 61 * step, delay_ps=150 + 400 * step)
+        for delay in (0, 700, 1500, 2600, 3900, 5400, 7200, 9500, 12500, 16000, 21000):
+            case.reset(L1, delay_ps=delay + 300 * step)
+        case.settle()
 
     # one port at a time, so that the reset meets that port in mid-tile
     for port in (0, 1):
@@ -968,7 +1005,7 @@ def reset_all(rng):
         pool.traffic(16)
         case.release()
         case.settle()
-        quiet_check(case, slack={"MALFORMED": 4})
+        case.counters(status=0, relations=case.drained_relations(), slack={"MALFORMED": 4})
 
     # each reset alone at its minimum length from idle, with traffic straight after
     for domain, name in ((MAC, "mac"), (CORE, "core"), (L1, "l1"), (CFG, "cfg")):

@@ -115,6 +115,8 @@ module fhr_tb;
   bit link_idle [4];
   int link_phase_beats [4];
   longint stall_cycles = 0;
+  longint link_stalls [4];
+  longint longest_stall [4];
   int phase = 0;
 
   // L1 ports
@@ -180,6 +182,17 @@ module fhr_tb;
   int strobe_first = 0;
   real strobe_origin = 0.0;
 
+  // scan inputs, which functional mode ignores
+  real scan_ns = 10.0;
+  logic clk_scan = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic occ_trigger = 1'b0;
+
+  // configuration clock hold while both resets are asserted
+  localparam int CFG_HOLD_CYCLES = 12;
+  real both_reset_at = 0.0;
+  bit both_reset = 1'b1;
+
   // test
   logic [31:0] scan_out;
   int errors = 0;
@@ -243,12 +256,12 @@ module fhr_tb;
     .cfg_rready  (cfg_rready),
     .sym_strobe  (sym_strobe),
     .sym_slot    (sym_slot),
-    .clk_scan    (1'b0),
+    .clk_scan    (clk_scan),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (32'h0),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
-    .occ_trigger (1'b0)
+    .occ_trigger (occ_trigger)
   );
 
   // report a failure
@@ -333,6 +346,38 @@ module fhr_tb;
       edge_near = 1'b0;
       #(mac_ns / 2.0);
       clk_mac = 1'b0;
+    end
+  end
+
+  // scan clock, trigger and chain inputs toggle as a tester would, with test_mode low
+  initial begin
+    #3.1;
+    forever begin
+      #(scan_ns / 2.0);
+      clk_scan = 1'b1;
+      if ($urandom % 16 == 0) begin
+        occ_trigger = !occ_trigger;
+      end
+      #(scan_ns / 2.0);
+      clk_scan = 1'b0;
+      scan_in = $urandom;
+    end
+  end
+
+  // clk_cfg_out stays low while rst_core_n and rst_cfg_n are both asserted
+  always @(rst_core_n or rst_cfg_n) begin
+    if (!rst_core_n && !rst_cfg_n && !both_reset) begin
+      both_reset = 1'b1;
+      both_reset_at = $realtime;
+    end else if (rst_core_n || rst_cfg_n) begin
+      both_reset = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core or negedge clk_core) begin
+    if (both_reset && clk_cfg_out !== 1'b0 && $realtime - both_reset_at > CFG_HOLD_CYCLES * core_ns) begin
+      fail($sformatf("clk_cfg_out is %b %0.1f ns after rst_core_n and rst_cfg_n were both asserted", clk_cfg_out,
+                     $realtime - both_reset_at));
     end
   end
 
@@ -484,6 +529,10 @@ module fhr_tb;
     bit accepted;
     bit was_reset;
     int idle;
+    longint run_length;
+    run_length = 0;
+    link_stalls[link] = 0;
+    longest_stall[link] = 0;
     valid = 1'b0;
     was_reset = 1'b0;
     idle = 0;
@@ -503,6 +552,13 @@ module fhr_tb;
       end
       if (valid && !rx_tready[link]) begin
         stall_cycles++;
+        link_stalls[link]++;
+        run_length++;
+        if (run_length > longest_stall[link]) begin
+          longest_stall[link] = run_length;
+        end
+      end else begin
+        run_length = 0;
       end
       @(negedge clk_mac);
 
@@ -1398,6 +1454,9 @@ module fhr_tb;
     report_missing(tile_count);
     $display("fhr_tb: %s: %0d tiles seen, %0d sent again after an L1 reset, %0d PRBs, %0d link stall cycles, %0d errors",
              test, tiles_seen, repeats, seen_total_prbs, stall_cycles, errors);
+    $display("fhr_tb: %s: link stall cycles %0d %0d %0d %0d, longest %0d %0d %0d %0d", test, link_stalls[0],
+             link_stalls[1], link_stalls[2], link_stalls[3], longest_stall[0], longest_stall[1], longest_stall[2],
+             longest_stall[3]);
     if (test == "workload") begin
       $display("FIGURE rx_stall_cycles %0d", stall_cycles);
     end

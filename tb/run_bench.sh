@@ -34,14 +34,14 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fh
   exit 1
 fi
 
-# run each case from the project's root
+# run each case from the project's root, from another folder of cases if BENCH_CASES names one
 failed=0
 total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$(echo "$name" | tr '=,+' '___').log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/fhr_tb" $run +period_ns=0.7407 > "$log" 2>&1
+  timeout 300 "$build/obj/fhr_tb" $run ${BENCH_CASES:+"+cases=$BENCH_CASES"} +period_ns=0.7407 > "$log" 2>&1
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
