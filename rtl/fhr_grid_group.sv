@@ -23,9 +23,6 @@ module fhr_grid_group
 );
 
   logic [LANES-1:0] grant;
-  grid_wr_t         selected;
-  logic [127:0]     write_data;
-  logic [7:0]       write_row;
 
   // grant one lane, registered
   fhr_grid_arbiter #(
@@ -37,14 +34,6 @@ module fhr_grid_group
     .pick    (pick),
     .grant   (grant)
   );
-
-  // select the granted word
-  always_comb begin
-    selected = '0;
-    for (int l = 0; l < LANES; l++) begin
-      selected = selected | (lane_word[l] & {$bits(grid_wr_t){grant[l]}});
-    end
-  end
 
   // Macro that the port register writes next cycle. A granted lane still holds its
   // word, so its macro bits registered a cycle ago keep the lane wires off this path.
@@ -71,18 +60,91 @@ module fhr_grid_group
     end
   end
 
-  // The port register is held inverted, because the library's flops have an
-  // inverted output only and the macro then needs no inverter.
-  grid_wr_t port_n;
+  // Each half of the column has its own grant, word select and port register, because
+  // one port register loading macros on both sides of the band leaves wires too long for
+  // the cycle. The half grants differ, which also keeps synthesis from merging the copies.
+  typedef struct packed {
+    logic [127:0] data;
+    logic [7:0]   row;
+    logic         macro;
+  } half_port_t;
 
+  logic [1:0][LANES-1:0] half_grant;
+  logic [1:0]            half_load;
+  logic [1:0]            half_valid;
+  logic [1:0]            half_clock;
+  half_port_t [1:0]      half_selected;
+  half_port_t [1:0]      port;
+
+  // split the grant by the half of the granted macro
   always_ff @(posedge clk) begin
-    port_n <= ~selected;
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        half_grant[0][l] <= 1'b0;
+        half_grant[1][l] <= 1'b0;
+      end else begin
+        half_grant[0][l] <= pick[l] && !lane_word[l].addr.macro[1];
+        half_grant[1][l] <= pick[l] && lane_word[l].addr.macro[1];
+      end
+    end
   end
 
-  assign write_data = ~port_n.data;
-  assign write_macro = ~port_n.addr.macro;
-  assign write_row = ~port_n.addr.row;
-  assign write_tile = ~port_n.tile;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= '0;
+    end else begin
+      half_valid <= half_load;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_load[h] = half_grant[h] != '0;
+
+    // select the granted word for this half
+    always_comb begin
+      half_selected[h] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        half_selected[h] = half_selected[h]
+                           | ({lane_word[l].data, lane_word[l].addr.row, lane_word[l].addr.macro[0]}
+                              & {$bits(half_port_t){half_grant[h][l]}});
+      end
+    end
+
+    fhr_clock_gate u_port_gate (
+      .clk        (clk),
+      .enable     (half_load[h]),
+      .test_enable(1'b0),
+      .gclk       (half_clock[h])
+    );
+
+    // The port register is held inverted, because the library's flops have an
+    // inverted output only and the macro then needs no inverter.
+    half_port_t port_n;
+
+    always_ff @(posedge half_clock[h]) begin
+      port_n <= ~half_selected[h];
+    end
+
+    assign port[h] = ~port_n;
+  end
+
+  // hold the granted tile for the acknowledge
+  logic [7:0] selected_tile;
+  logic [7:0] tile_n;
+
+  always_comb begin
+    selected_tile = '0;
+    for (int l = 0; l < LANES; l++) begin
+      selected_tile = selected_tile | (lane_word[l].tile & {8{grant[l]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_n <= ~selected_tile;
+  end
+
+  assign write_tile = ~tile_n;
+  assign write_macro = {half_valid[1], half_valid[1] ? port[1].macro : port[0].macro};
 
   // share each macro port, write first
   logic [3:0]        macro_write;
@@ -90,15 +152,17 @@ module fhr_grid_group
   logic [3:0][127:0] macro_data;
 
   for (genvar m = 0; m < GROUP_MACROS; m++) begin : g_macro
-    assign macro_write[m] = write_valid && write_macro == 2'(m);
+    localparam int HALF = m / 2;
+
+    assign macro_write[m] = half_valid[HALF] && port[HALF].macro == 1'(m % 2);
     assign macro_read[m] = read_enable && read_macro == 2'(m);
 
     fhr_sram_256x128 u_sram (
       .clk    (clk),
       .enable (macro_write[m] || macro_read[m]),
       .write  (macro_write[m]),
-      .addr   (macro_write[m] ? write_row : read_row),
-      .wdata  (write_data),
+      .addr   (macro_write[m] ? port[HALF].row : read_row),
+      .wdata  (port[HALF].data),
       .rdata  (macro_data[m])
     );
   end
