@@ -27,7 +27,7 @@ fi
 # build with the macro and clock gate models
 sources=(rtl/fhr_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fhr_pkg.sv$') models/*.sv tb/*.sv)
 echo "run_bench: building fhr_tb from ${#sources[@]} files"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fhr_tb -j 4 \
+if ! "$root/tools/verilate" --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fhr_tb -j 4 \
     --Mdir "$build/obj" -o fhr_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "run_bench: build failed, see $build/build.log"

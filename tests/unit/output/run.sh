@@ -6,7 +6,7 @@ build="$root/build/unit_data/output"
 mkdir -p "$build"
 cd "$root"
 echo "building output testbench"
-verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl \
+"$root/tools/verilate" --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl \
   --Mdir "$build" --top-module tb_output -o tb_output \
   rtl/fhr_pkg.sv models/ICGx2_ASAP7_75t_R.sv rtl/fhr_clock_gate.sv models/fakeram_256x128.sv models/fakeregfile_32x46.sv \
   rtl/fhr_sram_256x128.sv rtl/fhr_regfile_32x46.sv rtl/fhr_sync.sv \
