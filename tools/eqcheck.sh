@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed or routed netlist with the RTL
 set -uo pipefail
 
 fail() {

@@ -1,4 +1,4 @@
-# Placed netlist for the equivalence check
+# Placed or routed netlist for the equivalence check
 
 read_db $::env(EQ_ODB)
 set block [ord::get_db_block]
@@ -27,5 +27,13 @@ foreach inst [$block getInsts] {
 }
 puts "eqcheck: $open open scan inputs fed from scan_in\[0\] in this copy"
 
-# Taps carry no logic
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(EQ_NETLIST)
+# Taps, fill and decap cells carry no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(EQ_NETLIST)
