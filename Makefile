@@ -72,17 +72,21 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || { cp $< $@; rm -f $(RESULTS)/1_synth.odb; echo "new netlist for the flow"; }
 
-$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+# The layout's constraints are the functional ones with the scan enable left free
+FLOW_SDC = $(FUNC_SDC) flow/scan_free.sdc
+
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
-	@cmp -s $< $@ || { cp $< $@; rm -f $(RESULTS)/1_synth.odb; echo "new constraints for the flow"; }
+	@cat $^ > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || { mv -f $@.new $@; rm -f $(RESULTS)/1_synth.odb; echo "new constraints for the flow"; }
 
 # Each stage restarts when its own settings or scripts change
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,flow/config.mk flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl,$(DONT_USE),rm -f $(RESULTS)/2_1_floorplan.odb;)
+	$(call stamp,flow/config.mk flow/rc.tcl flow/fastroute.tcl flow/route.mk flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl,$(DONT_USE),rm -f $(RESULTS)/2_1_floorplan.odb;)
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/place.mk flow/pins.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
+	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.mk,,rm -f $(RESULTS)/4_1_cts.odb;)
+	$(call stamp,flow/cts.mk flow/post_cts.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.mk,,rm -f $(RESULTS)/5_1_grt.odb;)
 
@@ -169,7 +173,7 @@ early:
 # Macros and supplies of the placed design
 layout-check:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only macros,grid -D layout_def=$(BUILD)/placed.def --out build/signoff/layout 2>&1 \
+	signoff run signoff/fhr.toml --only macros,grid -D layout=placed -D build=$(BUILD) --out build/signoff/layout 2>&1 \
 	  | tee build/signoff/layout.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
 

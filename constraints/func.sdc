@@ -10,7 +10,7 @@ create_clock -name clk_mac -period 2560 [get_ports clk_mac]
 set divider_net [get_name [get_nets -of_objects [get_pins u_clocks.u_cfg_divider.clk_div*/QN]]]
 set divider_out {}
 set nets [list [get_nets clk_cfg_out]]
-for {set depth 0} {$depth < 4 && ![llength $divider_out]} {incr depth} {
+for {set depth 0} {$depth < 16 && ![llength $divider_out]} {incr depth} {
   set earlier {}
   foreach net $nets {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -94,6 +94,9 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 296.3 $test_in
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $test_in
 set_output_delay {*}[at_mean_arrival clk_core] -max 296.3 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_out*]
+# Each scan output carries its chain's last register, which the tester samples only in shift, on
+# clk_scan; in functional mode the port has no timing
+set_false_path -to [get_ports scan_out*]
 
 # Resets are asserted at any time and released through a synchronizer in each domain they clear: bound
 # each to a period of its fastest domain so that every synchronizer releases in the same cycle.

@@ -15,6 +15,14 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# Setup is repaired at the slow corner and hold at the fast one, macros in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Wire estimates, with clock wires at M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # Memories
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_32x46
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)

@@ -1,3 +1,13 @@
 # Clock tree settings
 
+# SLVT buffers, and a skew bound below the specification's 60 ps that leaves room for routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 45 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Repair after the tree, with the ports timed from it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FHR_FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold is repaired at the fast corner with a small margin
 export HOLD_SLACK_MARGIN = 10

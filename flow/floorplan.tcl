@@ -39,20 +39,24 @@ set grid_master [[lindex $grid 0] getMaster]
 set macro_width [expr {[$grid_master getWidth] / $dbu}]
 set macro_height [expr {[$grid_master getHeight] / $dbu}]
 
-# Split the height: four macros a column, a clearance at north and south, the band in between
+# Split the height: four macros a column, a clearance at north and south, the band in between.
+# Stacked macros stand two rows apart and paired columns ten sites apart: abutted, their M4
+# obstructions break the spacing rules.
 set clearance [snap 4.32 $row_height]
-set band [expr {$core_height - 4 * $macro_height - 2 * $clearance}]
+set stack_gap [expr {2 * $row_height}]
+set pair_gap [expr {10 * $site_width}]
+set band [expr {$core_height - 4 * $macro_height - 2 * $stack_gap - 2 * $clearance}]
 if {$band < 20} {
   utl::error FLW 902 "floorplan: the core is [format %.1f $core_height] um high, which leaves a band of only [format %.1f $band] um"
 }
 set lower_y [snap [expr {$core_y0 + $clearance}] $row_height]
-set upper_y [snap [expr {$core_y1 - $clearance - 2 * $macro_height}] $row_height]
-set band_y0 [expr {$lower_y + 2 * $macro_height}]
+set upper_y [snap [expr {$core_y1 - $clearance - 2 * $macro_height - $stack_gap}] $row_height]
+set band_y0 [expr {$lower_y + 2 * $macro_height + $stack_gap}]
 set band_y1 $upper_y
 
 # Split the width: west strip, column 0 and its pair, four channels between the pairs, column 8,
 # east strip. Each channel faces the pin edges of two columns.
-set free [expr {$core_width - 9 * $macro_width}]
+set free [expr {$core_width - 9 * $macro_width - 4 * $pair_gap}]
 set channel [expr {0.55 * $free / 4}]
 set west [expr {0.6 * 0.45 * $free}]
 set east [expr {$free - 4 * $channel - $west}]
@@ -64,6 +68,8 @@ for {set column 0} {$column < 9} {incr column} {
   set x [expr {$x + $macro_width}]
   if {$column % 2 == 1} {
     set x [expr {$x + $channel}]
+  } elseif {$column < 8} {
+    set x [expr {$x + $pair_gap}]
   }
 }
 
@@ -79,7 +85,7 @@ proc grid_place {name} {
 foreach inst $grid {
   lassign [grid_place [$inst getName]] group slot
   set x [lindex $column_x $group]
-  set y [expr {$slot < 2 ? $lower_y + $slot * $macro_height : $upper_y + ($slot - 2) * $macro_height}]
+  set y [expr {$slot < 2 ? $lower_y + $slot * ($macro_height + $stack_gap) : $upper_y + ($slot - 2) * ($macro_height + $stack_gap)}]
 
   # Odd columns are mirrored so that their pins face the channel to the east
   set orient [expr {$group % 2 == 1 ? "MY" : "R0"}]

@@ -38,6 +38,10 @@ edge_pins top 0.01 0.05 [ports clk_cfg_out rst_cfg_n]
 edge_pins top 0.06 0.60 [ports cfg_*]
 edge_pins top 0.62 0.70 [ports sym_*]
 
-# South: test controls at the west end, scan chain ends across the edge
+# South: test controls at the west end, then each chain's input beside its output across the edge
 edge_pins bottom 0.02 0.10 [ports clk_scan test_mode scan_en occ_trigger]
-edge_pins bottom 0.12 0.96 [ports scan_in* scan_out*]
+set chain_ends {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend chain_ends "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+edge_pins bottom 0.12 0.96 [ports {*}$chain_ends]

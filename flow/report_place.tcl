@@ -41,8 +41,7 @@ puts $out [format "utilization %.1f%% (cells, taps and macros over %.0f um2 of c
 puts $out [format "cells %d placed, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
 
 # Congestion from a trial global route, not saved
-set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source [file dirname [info script]]/fastroute.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt -verbose
 close $out
 file rename -force $report.new $report

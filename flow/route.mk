@@ -1,3 +1,4 @@
 # Routing settings
 
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Layer reserves for global routing, set once at the floorplan
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

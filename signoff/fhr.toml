@@ -1,14 +1,16 @@
-include = "signoff/fhr.limits.toml"
+include = ["signoff/fhr.limits.toml", "signoff/fhr.bumps.toml"]
 design = "design.json"
 
-# CI points the layout checks at the placed DEF with -D layout_def=build/flow/placed.def
+# The layout checks read $build/$layout.def: the routed "final" layout, or "placed" for the
+# checks that CI runs on the placed design
 [vars]
-layout_def = "build/flow/final.def"
+build = "build/flow"
+layout = "final"
 
 [files]
-synth = "build/flow/synth/fhr_top.v"
-def = "$layout_def"
-gds = "build/flow/results/6_final.gds"
+synth = "$build/synth/fhr_top.v"
+def = "$build/$layout.def"
+gds = "$build/results/6_final.gds"
 
 [[mode]]
 name = "func"

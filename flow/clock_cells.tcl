@@ -1,0 +1,80 @@
+# Clock cells beside their ports
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set core [$block getCoreArea]
+
+# Cells on a clock's way from its port to the tree's root: the unit's own cells by name, and the
+# gates that synthesis made of its muxes, found from the port and the gates' outputs
+proc clock_path_cells {block port patterns} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  set nets [list [[$block findBTerm $port] getNet]]
+  dict for {name inst} $found {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set loads [$net getITerms]
+      if {[llength $loads] > 12} {
+        continue
+      }
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [dict exists $found [$inst getName]] || [regexp {^(S?DF|ICG|fake)} $master]} {
+          continue
+        }
+        dict set found [$inst getName] $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
+# Set cells in rows just inside the core next to a port; detailed placement legalizes them
+proc place_beside {block port cells} {
+  set dbu [expr {double([$block getDefUnits])}]
+  set core [$block getCoreArea]
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_x [$pin xCenter]
+  set pin_y [$pin yCenter]
+  set inward [expr {$pin_x < [$core xCenter] ? 1 : -1}]
+  set start_x [expr {$inward > 0 ? [$core xMin] + int(1.0 * $dbu) : [$core xMax] - int(6.0 * $dbu)}]
+  set x $start_x
+  set y [expr {$pin_y - int(1.0 * $dbu)}]
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + $width}]
+    if {abs($x - $start_x) > int(5.0 * $dbu)} {
+      set x $start_x
+      set y [expr {$y + int(0.27 * $dbu)}]
+    }
+  }
+  puts [format "clocks: %d cells beside %s at %.1f %.1f um" [llength $cells] $port [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# OCC_core and the divider at the middle of the west edge, OCC_l1 at the east edge, and the link
+# clock's test mux beside clk_mac
+place_beside $block clk_core [clock_path_cells $block clk_core {u_clocks.u_occ_core.* u_clocks.u_cfg_divider.* u_clocks.u_divider_sync.*}]
+place_beside $block clk_l1 [clock_path_cells $block clk_l1 {u_clocks.u_occ_l1.*}]
+place_beside $block clk_mac [clock_path_cells $block clk_mac {}]
