@@ -28,10 +28,10 @@ LAYPNR_RUN = LIBS="$(SYNTH_LIBS)" RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) \
   $(LAYPNR) -no_init -exit
 
-# Equivalence of the placed netlist with the RTL, in a folder of CI's own
+# Equivalence of the routed netlist with the RTL, in a folder of CI's own
 EQCHECK_WALL ?= 900
 EQCHECK_CMD = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
   EQ_WORK=$(CI_DIR)/eqcheck EQ_TOP=$(TOP) EQ_LANES=$(LANES) EQ_RTL="$(abspath $(RTL))" \
-  EQ_LIBS="$(SYNTH_LIBS)" EQ_CLOCKS="$(CLOCKS)" EQ_ODB=$(RESULTS)/3_place.odb EQ_STAGES=$(SYNTH_DIR)/stages \
+  EQ_LIBS="$(SYNTH_LIBS)" EQ_CLOCKS="$(CLOCKS)" EQ_ODB=$(EQCHECK_DB) EQ_STAGES=$(SYNTH_DIR)/stages \
   EQ_SCRIPT=$(abspath tools/eqcheck.tcl) EQ_THREADS=$(NUM_CORES) EQ_WALL=$(EQCHECK_WALL) \
   tools/eqcheck.sh
