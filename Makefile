@@ -40,7 +40,7 @@ include tools/tools.mk
 
 .PHONY: all flow synth floorplan place cts route gds model clean FORCE
 all: flow
-flow: place
+flow: gds
 
 # Record a stage's inputs by content; the stamp changes only when they do
 define stamp
@@ -120,6 +120,8 @@ route: cts $(STAMPS)/route
 gds: route
 	@$(ORFS_CMD) finish
 	$(MAKE) --no-print-directory $(BUILD)/final.def
+	@grep -h "GRT-9038" $(LOGS)/5_1_grt.log | tail -1 | sed 's/.*Overflow: /routed: global-route overflow /'
+	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*= /routed: router violations /'
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb
 	@echo "writing $@"
@@ -133,7 +135,7 @@ CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
 SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
 
-.PHONY: test eqcheck early layout-check slack-check ci
+.PHONY: test eqcheck early layout-check slack-check routed-check ci
 
 # Own tests, built under build/ci where a script lets its build folder be set
 test: export GRID_BUILD = $(abspath $(CI_DIR))/unit/grid
@@ -155,13 +157,15 @@ test:
 	  python3 scripts/check_slack.py tests/cases/placed_timing_unparsed.rpt
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
-# Equivalence of the placed netlist with the RTL. A placed design from other sources
+# Equivalence of the routed netlist with the RTL. A routed design from other sources
 # would fail as not equivalent, so it is refused first.
+EQCHECK_DB = $(RESULTS)/6_final.odb
+
 eqcheck:
 	@{ cat $(SYNTH_INPUTS); printf '%s\n' '$(SYNTH_SETTINGS)'; } | sha256sum | cmp -s - $(STAMPS)/synth \
-	  || { echo "eqcheck: FAIL, the sources changed after synthesis; run make flow"; exit 1; }
-	@cmp -s $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v && [ $(RESULTS)/3_place.odb -nt $(RESULTS)/1_2_yosys.v ] \
-	  || { echo "eqcheck: FAIL, the placed design is older than the synthesized netlist; run make flow"; exit 1; }
+	  || { echo "eqcheck: FAIL, the sources changed after synthesis; run make gds"; exit 1; }
+	@cmp -s $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v && [ $(EQCHECK_DB) -nt $(RESULTS)/1_2_yosys.v ] \
+	  || { echo "eqcheck: FAIL, the routed design is older than the synthesized netlist; run make gds"; exit 1; }
 	@$(EQCHECK_CMD)
 
 # Constraints and taps of the placed design
@@ -177,6 +181,13 @@ layout-check:
 	  | tee build/signoff/layout.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
 
+# Routing, router violations, supplies and slack of the routed design, misses in signoff/pending aside
+routed-check:
+	@mkdir -p build/signoff
+	signoff run signoff/fhr.toml --only placement,macros,grid,routing,slack -D build=$(BUILD) --out build/signoff/routed 2>&1 \
+	  | tee build/signoff/routed.log
+	@grep -q "^SIGNOFF PARTIAL" build/signoff/routed.log && ! grep -q "^FAIL" build/signoff/routed.log
+
 # Placed slack, unless signoff/pending lists the miss
 slack-check:
 	python3 scripts/check_slack.py $(REPORTS)/placed_timing.rpt
@@ -188,14 +199,15 @@ ci:
 	@rm -rf $(CI_DIR)/ci.txt $(CI_DIR)/ci.logs
 	@echo "ci: $(NUM_CORES) threads, logs in $(CI_DIR)/ci.logs"
 	@$(STEP) --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt signoff \
-	  signoff run signoff/fhr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	  signoff run signoff/fhr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(CI_DIR)/ci.txt test \
 	  $(MAKE) --no-print-directory test
-	@$(STEP) --show "^(synthesis|outline|floorplan|scan|wns|tns|worst|cells|utilization|overflow)" $(CI_DIR)/ci.txt flow \
+	@$(STEP) --show "^(synthesis|outline|floorplan|clocks|wns|tns|worst|cells|utilization|overflow|routed)" $(CI_DIR)/ci.txt flow \
 	  $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
 	@$(STEP) --after flow --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-check $(MAKE) --no-print-directory routed-check
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
 	@$(STEP) --summary ci $(CI_DIR)/ci.txt

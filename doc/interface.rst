@@ -370,7 +370,8 @@ Registers
 
 Registers are 32 bits wide and word aligned. An access to an address that is not in the
 table, or a write to a read-only register, answers ``SLVERR`` and changes nothing; a read
-of such an address gives 0. Byte strobes apply to writes. Unlisted bits read 0.
+of such an address gives 0. Byte strobes apply to writes. Unlisted bits read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
