@@ -672,8 +672,10 @@ derives the band from the core height less four macros (336 um) and a clearance 
 the north and south edges for rows and pin escapes. At the estimate above the band is 55 to
 72 um high.
 
-The nine columns take 150.5 um of width. Columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 abut
-back to back, the odd column mirrored (MY) so that its pins face east, and no macro is rotated.
+The nine columns take 150.5 um of width. Columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 stand
+back to back, 0.54 um apart, the odd column mirrored (MY) so that its pins face east, and no
+macro is rotated. The two macros of a stack stand two rows (0.54 um) apart. Abutted, their M4
+obstructions break the spacing rules at every shared edge, and no cell row fits in either gap.
 A channel follows each pair, so each of the four channels faces the pin edges of two columns,
 and column 8 faces the last channel. Of the remaining width, 27% goes to the west strip, 55% to
 the four channels and 18% to the east strip. At a core 254 um wide that is a 28 um west strip,
@@ -802,6 +804,38 @@ port. Clock buffers are SLVT and clock wires are estimated at M5 resistance, whi
 slightly to cover the macros' 50 ps input hold, within the 60 ps skew limit. ``clk_l1`` enters
 at the middle of the east edge with OCC_l1 beside it. The ``clk_cfg`` divider sits beside
 OCC_core, and its insertion limit is 450 ps.
+
+After global placement a script moves the OCCs, the divider and the link clock's test mux into
+the rows beside their clock ports, so that the tree starts at the port. The tree builder uses
+SLVT buffers with a skew bound of 45 ps, which leaves 15 ps of the limit for routing. Timing is
+repaired after the tree, with the port budgets taken from the tree's own arrivals, setup at the
+slow corner and hold at the fast one.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Global routing keeps a quarter of the M2 to M4 tracks for the
+detailed router's pin access, and a tenth of M5 to M7. Over the memories only M5 to M7 are free,
+and M6 carries every east-west wire there, so a quarter on M6 left the first layout with 1,449
+tracks of global-route overflow, 1,286 of them on M6 over the grid columns, while the detailed
+router finished the same nets with no violation outside the memory edges.
+
+Scan chains
+~~~~~~~~~~~
+
+The 32 chains are stitched by location after global placement, each inside one clock domain, so
+that no chain needs a lockup latch. A domain gets chains in proportion to its scan flops, at
+least one. Within a domain the flops are cut into stripes of equal count across the core's
+width, one chain a stripe, and each chain runs north through the west half of its stripe and
+back south through the east half. The chains are then given to the scan port pairs from west to
+east, and ``scan_in[i]`` and ``scan_out[i]`` stand side by side on the south edge. The clock
+unit's flops (OCC controls and reset synchronizers) are not scanned. No chain ends on a
+synchronizer stage, whose output must reach only the next stage and the next scan input.
+
+The layout's constraints leave ``scan_en`` free, so that hold is repaired on the shift paths
+(each scan input, timed at the functional clock of its domain). Setup on a scan input is not
+repaired, because the chains shift at 10 ns. The stitcher writes the chain, domain and length of
+each chain to ``scan_chains.csv`` among the flow's reports.
 
 Protocol models
 ---------------

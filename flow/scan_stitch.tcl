@@ -198,7 +198,8 @@ proc flop_output {block inst} {
   return $net
 }
 
-# Stitch each chain from scan_in to scan_out, through the port's own output buffer
+# Stitch each chain from scan_in to scan_out
+set released [dict create]
 set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
 puts $report "chain,domain,length"
 foreach port $ports entry $chains {
@@ -213,36 +214,54 @@ foreach port $ports entry $chains {
     set previous [flop_output $block $inst]
   }
 
-  # Drive the port's buffer from the last flop, or the port itself where it has no buffer
+  # Give the port a net of its own from the last flop. The net it leaves can also carry
+  # constants that synthesis tied to the same cell, so its driver and loads stay as they are.
   set bterm [$block findBTerm "scan_out\[$index\]"]
-  set out_net [$bterm getNet]
-  set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    [[$driver getInst] findITerm A] disconnect
-    [[$driver getInst] findITerm A] connect $previous
-  } else {
-    if {$driver ne "NULL"} {
-      $driver disconnect
-    }
-    $bterm disconnect
-    $bterm connect $previous
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $previous
+  if {$old_net ne "NULL"} {
+    dict set released [$old_net getName] 1
   }
   puts $report "$index,$domain,[llength $order]"
   puts [format "scan: chain %2d %-4s %5d flops, stripe at x %.1f um" $index $domain [llength $order] $center]
 }
 close $report
 
-# Remove the tie cell that held the scan outputs low, once nothing reads it
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+# Remove the buffers and ties that drove only the scan outputs
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      break
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
     }
   }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set input_nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend input_nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input_net $input_nets {
+      if {[llength [$input_net getITerms]] == 1} {
+        set tie [[lindex [$input_net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $input_net
+        }
+      }
+    }
+  }
+  odb::dbNet_destroy $net
 }
