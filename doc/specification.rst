@@ -58,8 +58,8 @@ headers and payload. Everything from the FIFO read sides to the L1 FIFO write si
    * - Grid
      - ``fhr_grid``
      - core
-     - Nine write groups of four 256x128 macros, a round-robin arbiter and a port register per
-       group, and two read ports for the drain.
+     - Nine write groups of four 256x128 macros, a round-robin arbiter per group, a write port
+       register and a read register for each half of a group, and two read ports for the drain.
    * - Drain
      - ``fhr_drain``
      - core
@@ -102,7 +102,8 @@ path. The limit is 12 core cycles (8.9 ns).
    * - 1
      - Section-table ways and stash read, tile table and recently freed keys compared
    * - 2
-     - Read data registered next to the macros
+     - Read data registered next to the macros, slots and state of the hit tile read and
+       registered
    * - 3
      - Key and symbol-range compare, tile hit or allocation, claims
    * - 4
@@ -257,7 +258,8 @@ Tiles
 A tile is keyed by eAxC index, slot tag, symbol and PRB block (19 bits). The tile table has
 192 entries in flops. Only what must be read at once is kept per tile, and the rest of the
 lifecycle is run by a scanner that visits one tile a core cycle (a 192-cycle sweep, far shorter
-than a symbol).
+than a symbol). The scanner reads a tile in one cycle, decides in the next and changes the
+tile's state at the end of the cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +377,12 @@ no other stall or bypass (see Protocol models).
   request ahead. A design that allocates a freed tile no earlier than the second cycle after its
   free (for example a free tile reserved one cycle ahead) meets the key condition without
   comparing the key, because no request ahead can then reuse that tile in time.
+
+The hits of cycle 1 are registered as one bit per tile, and the hit tile's slots and state are
+read with them in cycle 2 and registered, so cycle 3 decides from registers. The read in cycle 2
+takes in what changes the tile at the end of that cycle (the claim, completion or allocation of
+the request two ahead, and an expiry by the scanner), and cycle 3 takes in the claim of the
+request just ahead, so cycle 3 sees the table as it stands.
 
 A section cut on a link (a drop mark or the mac crossing leaving run) raises ``link_kill`` for
 one cycle. The matcher drops that link's block requests in stages 0 to 3 and gives their command

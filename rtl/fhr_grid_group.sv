@@ -69,22 +69,29 @@ module fhr_grid_group
     logic         macro;
   } half_port_t;
 
-  logic [1:0][LANES-1:0] half_grant;
-  logic [1:0]            half_load;
-  logic [1:0]            half_valid;
-  logic [1:0]            half_clock;
-  half_port_t [1:0]      half_selected;
-  half_port_t [1:0]      port;
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 128 / SLICES;
 
-  // split the grant by the half of the granted macro
+  logic [1:0][SLICES-1:0][LANES-1:0] half_grant;
+  logic [1:0]                        half_load;
+  logic [1:0]                        half_valid;
+  logic [1:0]                        half_clock;
+  half_port_t [1:0]                  half_selected;
+  half_port_t [1:0]                  port;
+
+  // Split the grant by the half of the granted macro. Each 32-bit slice of the word has
+  // its own copy of the grant, because one copy fanned out to the whole port register
+  // took most of the cycle in buffers.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (rst) begin
-        half_grant[0][l] <= 1'b0;
-        half_grant[1][l] <= 1'b0;
-      end else begin
-        half_grant[0][l] <= pick[l] && !lane_word[l].addr.macro[1];
-        half_grant[1][l] <= pick[l] && lane_word[l].addr.macro[1];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (rst) begin
+          half_grant[0][s][l] <= 1'b0;
+          half_grant[1][s][l] <= 1'b0;
+        end else begin
+          half_grant[0][s][l] <= pick[l] && !lane_word[l].addr.macro[1];
+          half_grant[1][s][l] <= pick[l] && lane_word[l].addr.macro[1];
+        end
       end
     end
   end
@@ -98,15 +105,21 @@ module fhr_grid_group
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign half_load[h] = half_grant[h] != '0;
+    assign half_load[h] = half_grant[h][0] != '0;
 
-    // select the granted word for this half
+    // select the granted word for this half, the address with the first slice
     always_comb begin
       half_selected[h] = '0;
       for (int l = 0; l < LANES; l++) begin
-        half_selected[h] = half_selected[h]
-                           | ({lane_word[l].data, lane_word[l].addr.row, lane_word[l].addr.macro[0]}
-                              & {$bits(half_port_t){half_grant[h][l]}});
+        for (int s = 0; s < SLICES; s++) begin
+          half_selected[h].data[SLICE_BITS*s +: SLICE_BITS] =
+            half_selected[h].data[SLICE_BITS*s +: SLICE_BITS]
+            | (lane_word[l].data[SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{half_grant[h][s][l]}});
+        end
+        half_selected[h].row = half_selected[h].row
+                               | (lane_word[l].addr.row & {8{half_grant[h][0][l]}});
+        half_selected[h].macro = half_selected[h].macro
+                                 | (lane_word[l].addr.macro[0] && half_grant[h][0][l]);
       end
     end
 
@@ -183,8 +196,11 @@ module fhr_grid_group
     read_select <= macro_read;
   end
 
-  // load the read register behind a clock gate
-  logic read_clock;
+  // Each half has its own read register beside its macros, because one register reading
+  // both sides of the band left the macro output with too long a wire. Both load at every
+  // read of the group and the half not read loads zero, so the word needs no select.
+  logic              read_clock;
+  logic [1:0][127:0] half_read;
 
   fhr_clock_gate u_read_gate (
     .clk        (clk),
@@ -193,11 +209,13 @@ module fhr_grid_group
     .gclk       (read_clock)
   );
 
-  always_ff @(posedge read_clock) begin
-    read_data <= ({128{read_select[0]}} & macro_data[0])
-               | ({128{read_select[1]}} & macro_data[1])
-               | ({128{read_select[2]}} & macro_data[2])
-               | ({128{read_select[3]}} & macro_data[3]);
+  for (genvar h = 0; h < 2; h++) begin : g_read
+    always_ff @(posedge read_clock) begin
+      half_read[h] <= ({128{read_select[2*h]}} & macro_data[2*h])
+                    | ({128{read_select[2*h+1]}} & macro_data[2*h+1]);
+    end
   end
+
+  assign read_data = half_read[0] | half_read[1];
 
 endmodule

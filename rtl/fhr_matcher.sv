@@ -106,9 +106,18 @@ module fhr_matcher
     drop_t       reason;
   } outcome_t;
 
+  // decode the group and the member apart, so that each index bit drives a few gates
   function automatic logic [TILES-1:0] tile_select(input logic enable, input logic [7:0] index);
+    logic [TILES/16-1:0] group_line;
+    logic [15:0]         member_line;
+    for (int group = 0; group < TILES / 16; group++) begin
+      group_line[group] = enable && index[7:4] == 4'(group);
+    end
+    for (int member = 0; member < 16; member++) begin
+      member_line[member] = index[3:0] == 4'(member);
+    end
     for (int tile = 0; tile < TILES; tile++) begin
-      tile_select[tile] = enable && index == 8'(tile);
+      tile_select[tile] = group_line[tile / 16] && member_line[tile % 16];
     end
   endfunction
 
@@ -178,6 +187,8 @@ module fhr_matcher
   logic [TILES-1:0][15:0]         tile_present;
   logic [TILES-1:0]               write_select;
   logic [TILES-1:0]               allocate_select;
+  logic [TILES-1:0]               scan_acting;
+  logic                           scan_expire;
 
   // symbol count and tile age
   logic       strobe;
@@ -291,6 +302,9 @@ module fhr_matcher
   logic                      s4_valid;
   logic                      s4_write;
   outcome_t                  s4;
+  logic                      s4_written;
+  logic                      s4_allocated;
+  logic [15:0]               s4_keep;
 
   assign hdr_accept = fresh;
 
@@ -393,6 +407,26 @@ module fhr_matcher
     issue_request = (|fresh) ? fresh_request : (op_issue ? op_request : other_request);
   end
 
+  // Compare every link's next key with the requests in stages 1 and 2 ahead of the grant,
+  // so that stage 1 gets the result from a register instead of comparing after the wide
+  // fanout of its own key.
+  logic [1:0][LINKS-1:0] link_same;
+  logic [1:0]            issue_same;
+
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      link_same[0][link] = s1.op == OP_BLOCK && walk_request[link].key == s1.key;
+      link_same[1][link] = s2.op == OP_BLOCK && walk_request[link].key == s2.key;
+    end
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      if (|fresh) begin
+        issue_same[ahead] = |(fresh & link_same[ahead]);
+      end else begin
+        issue_same[ahead] = !op_issue && |(issue_other & link_same[ahead]);
+      end
+    end
+  end
+
   // requests dropped by a kill give their credit back
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -477,18 +511,19 @@ module fhr_matcher
 
   logic             freed_hit;
   logic [TILES-1:0] compare_hit;
-  logic [7:0]       compare_index;
-  logic [1:0]       same_key;
+  logic [1:0]       s1_same;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s1 <= '0;
+      s1_same <= '0;
       lk_valid <= 1'b0;
       lk_key <= '0;
     end else begin
       s1_valid <= issue || op_issue;
       s1 <= issue_request;
+      s1_same <= issue_same;
       lk_valid <= issue && issue_walk.first;
       lk_key.eaxc <= issue_walk.eaxc;
       lk_key.section_id <= issue_walk.section_id;
@@ -504,23 +539,17 @@ module fhr_matcher
     for (int tile = 0; tile < TILES; tile++) begin
       compare_hit[tile] = (!tile_free[tile] || allocate_select[tile]) && tile_key[tile] == s1.key;
     end
-    compare_index = tile_index(compare_hit);
   end
 
-  // keys of the block requests one and two ahead
-  assign same_key[0] = s2.op == OP_BLOCK && s2.key == s1.key;
-  assign same_key[1] = s3.op == OP_BLOCK && s3.key == s1.key;
+  // register the hits as the tile to read
 
-  // forward the allocation of the request two ahead
-
-  logic [TILES/16-1:0] s2_group_hit;
-  logic [3:0]          s2_member;
+  logic [TILES-1:0]    s2_read;
+  logic [TILES-1:0]    s2_operation;
   logic                s2_any;
   logic [7:0]          s2_index;
-  logic             s2_freed;
-  logic [1:0]       s2_same;
-  logic             same_ahead;
-  logic             forward_s4;
+  logic [1:0]          s2_same;
+  logic                same_ahead;
+  logic                forward_s4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -530,27 +559,67 @@ module fhr_matcher
                && (s1.op != OP_BLOCK || !(link_kill[s1.link] || dropped_issue[s1.link]));
     end
     s2 <= s1;
-    for (int group = 0; group < TILES / 16; group++) begin
-      s2_group_hit[group] <= |compare_hit[16*group +: 16];
-    end
-    s2_member <= compare_index[3:0];
-    s2_freed <= freed_hit;
-    s2_same <= same_key;
+    s2_read <= (s1.op == OP_BLOCK) ? compare_hit : tile_select(1'b1, s1.tile);
+    s2_same <= s1_same;
   end
 
-  // finish the hit and its index
+  // The key and the expired flag are read for cancels, queueing and offers only, from a
+  // select of their own that keeps these loads off the slot read.
+  always_ff @(posedge clk) begin
+    s2_operation <= tile_select(s1.op != OP_BLOCK, s1.tile);
+  end
+
+  // find the index, forward the allocation of the request two ahead
+  assign s2_any = |s2_read;
+  assign s2_index = tile_index(s2_read);
+  assign same_ahead = s2_same[0] && s3_valid;
+  assign forward_s4 = s2_same[1] && s4_valid && s4_allocated;
+
+  // read the tile
+  logic [TILES-1:0]    open_after;
+  logic [15:0]         read_present;
+  logic                read_open;
+  logic [KEY_BITS-1:0] read_key;
+  logic                read_expired;
+  logic                write_ahead;
+  logic                complete;
+
+  // The scanner closes a tile by age at the end of this cycle, which stage 3 must see.
+  assign open_after = tile_open & ~(scan_acting & {TILES{scan_expire}});
+
   always_comb begin
-    s2_any = |s2_group_hit;
-    s2_index = {4'd0, s2_member};
-    for (int group = 0; group < TILES / 16; group++) begin
-      if (s2_group_hit[group]) begin
-        s2_index[7:4] = s2_index[7:4] | 4'(group);
+    read_present = '0;
+    read_key = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (s2_read[tile]) begin
+        read_present = read_present | tile_present[tile];
+      end
+      if (s2_operation[tile]) begin
+        read_key = read_key | tile_key[tile];
       end
     end
+    read_open = |(s2_read & open_after);
+    read_expired = |(s2_operation & tile_expired);
+    write_ahead = |(s2_read & write_select);
   end
 
-  assign same_ahead = s2_same[0] && s3_valid;
-  assign forward_s4 = s2_same[1] && s4_valid && s4.allocate;
+  // Stage 4 writes the slots at the end of this cycle, and with a forwarded allocation it
+  // writes the tile that this request takes.
+  logic [15:0]         s3_present;
+  logic                s3_open;
+  logic [KEY_BITS-1:0] s3_key;
+  logic                s3_expired;
+
+  always_ff @(posedge clk) begin
+    s3_present <= (forward_s4 || write_ahead) ? s4.present : read_present;
+    if (forward_s4) begin
+      s3_open <= !complete;
+    end else begin
+      s3_open <= (read_open || (write_ahead && s4.allocate)) && !(write_ahead && complete);
+    end
+    s3_key <= read_key;
+    s3_expired <= read_expired;
+  end
 
   // take the hit or allocate, claim the slots
 
@@ -564,11 +633,7 @@ module fhr_matcher
   logic             s3_offer;
   logic [LINKS-1:0] lookup_found;
   logic [7:0]       read_index;
-  logic [TILES-1:0] read_select;
-  logic [15:0]      table_present;
-  logic             table_open;
-  logic [KEY_BITS-1:0] table_key;
-  logic             table_expired;
+  logic [TILES-1:0] offer_select;
   logic             pending_new;
   logic             hit;
   logic [15:0]      hit_present;
@@ -593,8 +658,8 @@ module fhr_matcher
       s3_valid <= s2_valid && (s2.op != OP_BLOCK || !link_kill[s2.link]);
     end
     s3 <= s2;
-    s3_same <= same_ahead && s2.op == OP_BLOCK;
-    s3_freed <= s2_freed;
+    s3_same <= same_ahead;
+    s3_freed <= freed_hit;
     s3_hit <= forward_s4 || s2_any;
     if (s2.op != OP_BLOCK) begin
       s3_index <= s2.tile;
@@ -611,28 +676,14 @@ module fhr_matcher
   assign s3_offer = s3_valid && s3.op == OP_OFFER;
 
   // The request just ahead may have allocated the tile for this key, which the compare did
-  // not see and the table does not show yet. The table is read at the compared tile anyway,
-  // to keep this choice off the read path, and the slots then come from stage 4.
-  assign pending_new = s3_same && s4_valid && s4.allocate;
+  // not see and the table does not show yet. The slots then come from stage 4.
+  assign pending_new = s3_same && s4_valid && s4_allocated;
   assign read_index = s3_index;
-  assign read_select = tile_select(1'b1, read_index);
+  assign offer_select = tile_select(s3_offer, read_index);
 
-  // read the tile, with the slot write of the request just ahead
-  always_comb begin
-    table_present = '0;
-    table_key = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (read_select[tile]) begin
-        table_present = table_present | tile_present[tile];
-        table_key = table_key | tile_key[tile];
-      end
-    end
-    table_open = |(read_select & tile_open);
-    table_expired = |(read_select & tile_expired);
-  end
-
-  assign hit_present = (pending_new || (s4_write && s4.tile == read_index)) ? s4.present
-                                                                            : table_present;
+  // take the slot write of the request just ahead
+  assign hit_present = (pending_new || (s4_written && s4.tile == read_index)) ? s4.present
+                                                                              : s3_present;
   assign hit = pending_new || s3_hit;
   assign covered = &(hit_present | ~slot_range(4'd0, s3.last_slot));
 
@@ -648,7 +699,7 @@ module fhr_matcher
     dropped = '0;
     claim_tile = pending_new ? s4.tile : read_index;
     if (hit) begin
-      if (!(pending_new || table_open) || covered) begin
+      if (!(pending_new || s3_open) || covered) begin
         late = 1'b1;
         dropped = s3.slots;
       end else begin
@@ -668,12 +719,18 @@ module fhr_matcher
     end
   end
 
-  assign consume_free = s3_block && !kill && found && allocating;
+  // The section lookup answers late in the cycle from across the core, so the block is
+  // classified as if its section were found and stage 4 applies the answer. A free tile
+  // taken by a block of an unknown section is not allocated and stays free.
+  assign consume_free = s3_block && !kill && allocating;
+  assign claim_write = s3_block && !kill && keep != '0;
 
   // slot write and allocation of the request in stage 4
-  assign write_select = tile_select(s4_write, s4.tile);
+  assign s4_written = s4_write && s4.found;
+  assign s4_allocated = s4.allocate && s4.found;
+  assign s4_keep = s4.keep & {16{s4.found}};
+  assign write_select = tile_select(s4_written, s4.tile);
   assign allocate_select = s4.allocate ? write_select : '0;
-  assign claim_write = s3_block && !kill && found && keep != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -686,10 +743,10 @@ module fhr_matcher
       s4_write <= claim_write || s3_cancel;
       s4.link <= s3.link;
       s4.first <= s3.first;
-      s4.found <= found;
+      s4.found <= found || !s3_block;
       s4.tile <= s3_block ? claim_tile : s3.tile;
       s4.allocate <= consume_free;
-      s4.keep <= keep & {16{found}};
+      s4.keep <= keep;
       if (s3_cancel) begin
         s4.present <= hit_present & ~s3.slots;
       end else if (allocating) begin
@@ -698,7 +755,7 @@ module fhr_matcher
         s4.present <= hit_present | keep;
       end
       s4.last_slot <= s3.last_slot;
-      s4.dropped <= dropped & {16{found}};
+      s4.dropped <= dropped;
       s4.reason <= late ? DROP_LATE : (overflow ? DROP_OVERFLOW : DROP_DUPLICATE);
       if (s3_block && s3.first) begin
         lookup_found[s3.link] <= lk_hit;
@@ -719,32 +776,48 @@ module fhr_matcher
     .GROUP_BITS(4),
     .INDEX_BITS(8)
   ) u_free_first (
+    .clk     (clk),
     .request (tile_free & ~reserve_select & ~allocate_select),
     .found   (next_found),
     .index   (next_index)
   );
 
+  // The search result is registered every cycle and the choice between it and the tile
+  // kept from the cycle before is made after the registers, so the late consume only
+  // drives a one-bit register instead of the end of the search.
+  logic       free_take;
+  logic       searched_found;
+  logic [7:0] searched_index;
+  logic       kept_found;
+  logic [7:0] kept_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_found <= 1'b0;
-      free_index <= '0;
-    end else if (!free_found || consume_free) begin
-      free_found <= next_found;
-      free_index <= next_index;
+      free_take <= 1'b1;
+      searched_found <= 1'b0;
+      kept_found <= 1'b0;
+    end else begin
+      free_take <= !free_found || consume_free;
+      searched_found <= next_found;
+      kept_found <= free_found;
     end
+    searched_index <= next_index;
+    kept_index <= free_index;
   end
+
+  assign free_found = free_take ? searched_found : kept_found;
+  assign free_index = free_take ? searched_index : kept_index;
 
   // issue the command, write the slots, count drops
 
-  logic             complete;
   logic [4:0]       drop_count;
 
   assign cmd_valid = s4_valid;
   assign cmd_link = s4.link;
   assign cmd.tile = s4.tile;
-  assign cmd.keep = s4.keep;
+  assign cmd.keep = s4_keep;
 
-  assign complete = s4_valid && s4.keep != '0 && &(s4.present | ~slot_range(4'd0, s4.last_slot));
+  assign complete = s4_valid && s4_keep != '0 && &(s4.present | ~slot_range(4'd0, s4.last_slot));
   assign drop_count = slot_count(s4.dropped);
 
   always_ff @(posedge clk) begin
@@ -755,9 +828,9 @@ module fhr_matcher
       ev_tile_overflow <= '0;
     end else begin
       ev_unknown_section <= s4_valid && s4.first && !s4.found;
-      ev_duplicate_prb <= (s4_valid && s4.reason == DROP_DUPLICATE) ? drop_count : 5'd0;
-      ev_late_prb <= (s4_valid && s4.reason == DROP_LATE) ? drop_count : 5'd0;
-      ev_tile_overflow <= (s4_valid && s4.reason == DROP_OVERFLOW) ? drop_count : 5'd0;
+      ev_duplicate_prb <= (s4_valid && s4.found && s4.reason == DROP_DUPLICATE) ? drop_count : 5'd0;
+      ev_late_prb <= (s4_valid && s4.found && s4.reason == DROP_LATE) ? drop_count : 5'd0;
+      ev_tile_overflow <= (s4_valid && s4.found && s4.reason == DROP_OVERFLOW) ? drop_count : 5'd0;
     end
   end
 
@@ -780,7 +853,7 @@ module fhr_matcher
           command_head[link] <= command_head[link] + 2'd1;
         end
         if (s4_valid && s4.link == 2'(link)) begin
-          command_live[link][command_head[link] + command_count[link][1:0]] <= s4.keep != '0;
+          command_live[link][command_head[link] + command_count[link][1:0]] <= s4_keep != '0;
         end
         command_count[link] <= command_count[link] + 3'(s4_valid && s4.link == 2'(link))
                              - 3'(cmd_pop[link]);
@@ -810,17 +883,20 @@ module fhr_matcher
     end
   end
 
-  // visit one tile a cycle: expire, settle and queue
+  // visit one tile a cycle: read it, decide in the next cycle, act in the one after
 
   logic [TILES-1:0] scan_select;
-  logic [TILES-1:0] scan_previous;
   logic [7:0]       scan_index;
   logic             scan_open;
   logic             scan_closing;
   logic             scan_settling;
   logic [5:0]       scan_stamp;
+  logic             scan_open_read;
+  logic             scan_closing_read;
+  logic             scan_settling_read;
+  logic [5:0]       scan_stamp_read;
+  logic [7:0]       scan_index_read;
   logic             scan_claimed;
-  logic             scan_expire;
   logic             scan_settle;
   logic             scan_queue;
   logic             queue_push;
@@ -832,20 +908,35 @@ module fhr_matcher
       if (scan_select[tile]) begin
         scan_stamp = scan_stamp | tile_stamp[tile];
       end
-      scan_previous[tile] = scan_select[(tile + 1) % TILES];
+      scan_acting[tile] = scan_select[(tile + 2) % TILES];
     end
     scan_open = |(scan_select & tile_open);
     scan_closing = |(scan_select & tile_closing);
     scan_settling = |(scan_select & tile_settling);
   end
 
-  // A claim in stage 4 reaches the command list at the end of the cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_open_read <= 1'b0;
+      scan_closing_read <= 1'b0;
+      scan_settling_read <= 1'b0;
+    end else begin
+      scan_open_read <= scan_open;
+      scan_closing_read <= scan_closing;
+      scan_settling_read <= scan_settling;
+    end
+    scan_stamp_read <= scan_stamp;
+    scan_index_read <= scan_index;
+  end
+
+  // A claim in stage 4 reaches the command list at the end of the cycle. A tile read as
+  // closing takes no more claims, so checking them a cycle after the read is enough.
   always_comb begin
-    scan_claimed = s4_valid && s4.keep != '0 && s4.tile == scan_index;
+    scan_claimed = s4_valid && s4_keep != '0 && s4.tile == scan_index_read;
     for (int link = 0; link < LINKS; link++) begin
       for (int entry = 0; entry < COMMANDS; entry++) begin
         scan_claimed = scan_claimed
-                     || (command_live[link][entry] && command_tile[link][entry] == scan_index);
+                     || (command_live[link][entry] && command_tile[link][entry] == scan_index_read);
       end
     end
   end
@@ -853,7 +944,7 @@ module fhr_matcher
   // A closing tile settles once no command holds claims on it, and it is queued at the next
   // visit, a whole round later. That round bounds the time from the last retirement to the
   // last write of the tile. A settled tile met with the count list full waits a round more.
-  assign queue_push = scan_settling && queue_room;
+  assign queue_push = scan_settling_read && queue_room;
   assign queue_room = queue_count != 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -866,8 +957,8 @@ module fhr_matcher
     end else begin
       scan_select <= {scan_select[TILES-2:0], scan_select[TILES-1]};
       scan_index <= (scan_index == 8'(TILES - 1)) ? 8'd0 : scan_index + 8'd1;
-      scan_expire <= scan_open && (symbol_count - scan_stamp) >= age;
-      scan_settle <= scan_closing && !scan_claimed;
+      scan_expire <= scan_open_read && (symbol_count - scan_stamp_read) >= age;
+      scan_settle <= scan_closing_read && !scan_claimed;
       scan_queue <= queue_push;
     end
   end
@@ -899,9 +990,9 @@ module fhr_matcher
 
     if (entry < QUEUE_DEPTH - 1) begin : g_shift
       assign entry_tile = (queue_take && !(queue_push && 3'(entry) == queue_count - 3'd1))
-                        ? queue_list[entry+1] : scan_index;
+                        ? queue_list[entry+1] : scan_index_read;
     end else begin : g_last
-      assign entry_tile = scan_index;
+      assign entry_tile = scan_index_read;
     end
 
     always_ff @(posedge entry_clock) begin
@@ -922,10 +1013,10 @@ module fhr_matcher
       ev_tile_expired <= 1'b0;
     end else begin
       queue_done <= s3_queue;
-      ev_tile_complete <= s3_queue && !table_expired;
-      ev_tile_expired <= s3_queue && table_expired;
+      ev_tile_complete <= s3_queue && !s3_expired;
+      ev_tile_expired <= s3_queue && s3_expired;
     end
-    queue_key <= table_key;
+    queue_key <= s3_key;
   end
 
   // pick the next tile to offer
@@ -939,6 +1030,7 @@ module fhr_matcher
   logic                     offer_found;
   logic [7:0]               offer_next;
   logic                     offer_busy;
+  logic                     offer_left;
 
   always_comb begin
     for (int group = 0; group < TILES / 16; group++) begin
@@ -957,17 +1049,20 @@ module fhr_matcher
   fhr_matcher_first #(
     .WIDTH(TILES),
     .GROUP_BITS(4),
-    .INDEX_BITS(8)
+    .INDEX_BITS(8),
+    .REGISTERED(1'b1)
   ) u_offer_first (
+    .clk     (clk),
     .request (tile_queued & rotate_mask),
     .found   (offer_found),
     .index   (offer_next)
   );
 
-  // One offer is in flight at a time, and the pick is made again only once its tile has
-  // left the queued state. A search past the last tile that finds nothing starts again from
-  // tile 0 in the next cycle. An offer starts only once the drain has taken the last one,
-  // which keeps q_ready, a long wire from the drain, out of the request arbiter.
+  // One offer is in flight at a time. The search runs over two cycles, so the pick is made
+  // again only a cycle after its tile has left the queued state. A search past the last
+  // tile that finds nothing starts again from tile 0. An offer starts only once the drain
+  // has taken the last one, which keeps q_ready, a long wire from the drain, out of the
+  // request arbiter.
   assign offer_want = offer_valid && !q_valid;
 
   always_ff @(posedge clk) begin
@@ -975,14 +1070,16 @@ module fhr_matcher
       offer_valid <= 1'b0;
       offer_index <= '0;
       offer_busy <= 1'b0;
+      offer_left <= 1'b0;
       rotate_valid <= 1'b0;
       rotate_index <= '0;
     end else begin
       offer_valid <= offer_found && !offer_busy && !offer_take;
       offer_index <= offer_next;
+      offer_left <= s3_offer;
       if (offer_take) begin
         offer_busy <= 1'b1;
-      end else if (s3_offer) begin
+      end else if (offer_left) begin
         offer_busy <= 1'b0;
       end
       if (offer_take) begin
@@ -1020,7 +1117,7 @@ module fhr_matcher
       q_tile <= '0;
     end else begin
       q_tile.tile <= s3.tile;
-      q_tile.tag <= {table_expired, table_key};
+      q_tile.tag <= {s3_expired, s3_key};
       q_tile.present <= hit_present;
     end
   end
@@ -1037,7 +1134,7 @@ module fhr_matcher
       tiles_in_use <= '0;
     end else begin
       release_valid <= free_valid;
-      tiles_in_use <= tiles_in_use + 8'(s4_valid && s4.allocate)
+      tiles_in_use <= tiles_in_use + 8'(s4_valid && s4_allocated)
                     - 8'(release_valid[0]) - 8'(release_valid[1]);
     end
     release_tile <= free_tile;
@@ -1078,10 +1175,10 @@ module fhr_matcher
       .write         (write_select[tile]),
       .write_slots   (s4.present),
       .complete      (write_select[tile] && complete),
-      .expire        (scan_previous[tile] && scan_expire),
-      .settle        (scan_previous[tile] && scan_settle),
-      .enqueue       (scan_previous[tile] && scan_queue),
-      .leave         (read_select[tile] && s3_offer),
+      .expire        (scan_acting[tile] && scan_expire),
+      .settle        (scan_acting[tile] && scan_settle),
+      .enqueue       (scan_acting[tile] && scan_queue),
+      .leave         (offer_select[tile]),
       .release_tile  (release_select[0][tile] || release_select[1][tile]),
       .is_free       (tile_free[tile]),
       .is_open       (tile_open[tile]),

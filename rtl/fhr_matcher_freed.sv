@@ -72,12 +72,16 @@ module fhr_matcher_freed #(
     assign stamp_inverted[entry] = entry_stamp_inverted;
   end
 
-  // compare every entry
-  always_comb begin
-    hit = 1'b0;
+  // Each entry is compared in the lookup cycle and the hits are combined in the next, so
+  // hit belongs to the key of the cycle before.
+  logic [ENTRIES-1:0] match;
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      hit = hit | (valid[entry] && ~key_inverted[entry] == lookup_key);
+      match[entry] <= valid[entry] && ~key_inverted[entry] == lookup_key;
     end
   end
+
+  assign hit = |match;
 
 endmodule

@@ -2,7 +2,7 @@
 # Lane unit test
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit_data/lane"
+build=${LANE_BUILD:-$root/build/unit_data/lane}
 mkdir -p "$build"
 cd "$root"
 echo "building lane testbench"

@@ -591,7 +591,7 @@ module tb_matcher;
       wait_idle();
       tile = commands.size() == 1 ? commands[0].tile : 0;
       // The scanner expires the tile at its first visit after the strobe, and the tile is
-      // closed two cycles after that visit. Strobe just after a visit, so that the next one
+      // closed three cycles after that visit. Strobe just after a visit, so that the next one
       // comes a whole round later.
       while (int'(u_matcher.scan_index) != (tile + 1) % TILES) begin
         next_cycle();
@@ -600,14 +600,14 @@ module tb_matcher;
       base = cycle + TILES - 1 - offset - 1;
       offer_at(base, 1, section(4, 1, 1, 2, 52, 4));
       wait_idle();
-      expect_late = (offset + 2) <= 3;
+      expect_late = (offset + 3) <= 3;
       check(accepts[1].size() == 1 && accepts[1][0] == base + 1, "second header accepted on time");
       check(commands.size() == 2, "two commands");
       if (commands.size() == 2) begin
         check(commands[1].tile == commands[0].tile, "same tile");
         check(commands[1].keep == (expect_late ? 16'h0000 : 16'h00f0),
               $sformatf("visit at accept %0d, tile closes in cycle %0d: keep %h", offset,
-                        offset + 2, commands[1].keep));
+                        offset + 3, commands[1].keep));
       end
       check(lates == (expect_late ? 4 : 0), $sformatf("late count %0d", lates));
       check(takes.size() == 1 && expiries == 1, "tile expired once");
@@ -636,6 +636,46 @@ module tb_matcher;
       end
       check(lates == 2 && duplicates == 0, $sformatf("late %0d duplicate %0d", lates, duplicates));
       check(takes.size() == 1 && completes == 1 && expiries == 0, "one complete tile");
+    end
+  endtask
+
+  // A tile completed under a smaller carrier takes no more PRBs from a request that reads it
+  // two or more cycles later, whether the tile was new or open before.
+  task automatic test_complete_before_read();
+    int spacings[] = '{2, 3, 4, 6};
+    $display("test: tile completed under a smaller carrier two or more cycles ahead");
+    for (int existing = 0; existing < 2; existing++) begin
+      foreach (spacings[index]) begin
+        int spacing;
+        int base;
+        int first;
+        spacing = spacings[index];
+        reset_all();
+        first = 0;
+        if (existing != 0) begin
+          offer_at(cycle + 1, 2, section(15, 1, 2, 3, 32, 4, 40));
+          wait_idle();
+          first = 1;
+        end
+        base = cycle + 2;
+        offer_at(base, 0, section(15, 1, 2, 1, existing != 0 ? 36 : 32, existing != 0 ? 4 : 8, 40));
+        offer_at(base + spacing, 1, section(15, 1, 2, 2, 40, 4, 48));
+        wait_idle();
+        check(commands.size() == first + 2, "one command per section");
+        if (commands.size() == first + 2) begin
+          check(commands[first + 1].at - commands[first].at == spacing,
+                $sformatf("commands %0d cycles apart", commands[first + 1].at - commands[first].at));
+          check(commands[first].keep == (existing != 0 ? 16'h00f0 : 16'h00ff), "tile completed");
+          check(commands[first + 1].keep == 16'h0000,
+                $sformatf("%s tile, spacing %0d: keep %h after the completion",
+                          existing != 0 ? "open" : "new", spacing, commands[first + 1].keep));
+        end
+        check(lates == 4 && duplicates == 0, $sformatf("late %0d duplicate %0d", lates, duplicates));
+        check(takes.size() == 1 && completes == 1, "one complete tile");
+        if (takes.size() == 1) begin
+          check(takes[0].present == 16'h00ff, "slots of the completed tile");
+        end
+      end
     end
   endtask
 
@@ -677,6 +717,14 @@ module tb_matcher;
     held = words.size();
     check(held == 12, $sformatf("%0d words held", held));
     check(offers_seen == 0 && takes.size() == 0 && expiries == 0, "tile waits for its writes");
+
+    // two more sweeps of the scanner, each visiting the closed tile with its command held
+    next_cycle(2 * TILES);
+    if (commands.size() == 1) begin
+      check(u_matcher.tile_closing[commands[0].tile],
+            "expired tile stays closing while its command is held");
+    end
+    check(offers_seen == 0 && expiries == 0, "no count while the command is held");
     ack_hold = 1'b0;
     pop_hold[0] = 1'b0;
     wait_idle();
@@ -858,6 +906,49 @@ module tb_matcher;
     check(tiles_in_use == 1, "one tile for the known section");
   endtask
 
+  // A block of an unknown section neither allocates, writes nor counts drops, also for the
+  // requests right behind it that share its tile key.
+  task automatic test_unknown_ahead();
+    int spacings[] = '{1, 2, 3};
+    $display("test: known sections right behind an unknown section of the same tile");
+    foreach (spacings[index]) begin
+      int spacing;
+      int base;
+      spacing = spacings[index];
+      reset_all();
+      base = cycle + 2;
+      offer_at(base, 0, section(16, 0, 1, 12'h801, 32, 8));
+      offer_at(base + spacing, 1, section(16, 0, 1, 2, 36, 4));
+      wait_idle();
+      check(commands.size() == 2, "two commands");
+      if (commands.size() == 2) begin
+        check(commands[1].at - commands[0].at == spacing, "commands at the spacing");
+        check(commands[0].keep == '0 && commands[1].keep == 16'h00f0,
+              $sformatf("new tile, spacing %0d: keep %h then %h", spacing, commands[0].keep,
+                        commands[1].keep));
+      end
+      check(unknown == 1 && duplicates == 0 && lates == 0 && overflows == 0, "counted once");
+      check(tiles_in_use == 1, $sformatf("tiles in use %0d", tiles_in_use));
+
+      reset_all();
+      offer_at(cycle + 1, 2, section(17, 0, 1, 3, 32, 4));
+      wait_idle();
+      base = cycle + 2;
+      offer_at(base, 0, section(17, 0, 1, 12'h802, 32, 8));
+      offer_at(base + spacing, 1, section(17, 0, 1, 4, 36, 4));
+      wait_idle();
+      check(commands.size() == 3, "three commands");
+      if (commands.size() == 3) begin
+        check(commands[1].keep == '0 && commands[2].keep == 16'h00f0
+              && commands[2].tile == commands[0].tile,
+              $sformatf("open tile, spacing %0d: keep %h then %h", spacing, commands[1].keep,
+                        commands[2].keep));
+      end
+      check(unknown == 1 && duplicates == 0 && lates == 0, "nothing dropped");
+      check(tiles_in_use == 1, $sformatf("tiles in use %0d", tiles_in_use));
+    end
+  endtask
+
   // Queueing and its count must not wait for the drain, which here takes nothing.
   localparam int QUEUE_BOUND = 600;
   localparam int EXPIRY_BOUND = 200;
@@ -940,12 +1031,14 @@ module tb_matcher;
     test_single_tile();
     test_shared_new_tile();
     test_close_after_hit();
+    test_complete_before_read();
     test_duplicate();
     test_expiry_in_flight();
     test_late_after_free();
     test_overflow();
     test_kill_and_cancel();
     test_unknown_section();
+    test_unknown_ahead();
     test_queue_without_drain();
 
     $display("%0d passed, %0d failed", checks - errors, errors);
