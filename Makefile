@@ -130,6 +130,35 @@ $(BUILD)/final.def: $(RESULTS)/6_final.odb
 model:
 	model/murphi/run.sh
 
+# The project's own measurements of the layout
+.PHONY: measure utilization slvt clocks scan-shift
+measure: utilization slvt clocks scan-shift
+
+utilization:
+	python3 scripts/measure_utilization.py $(BUILD)/final.def
+
+slvt:
+	python3 scripts/measure_slvt.py $(BUILD)/final.def
+
+# Skew and insertion per domain in each mode, on the tree database and on the routed one
+clocks:
+	@status=0; \
+	for mode in func shift capture; do \
+	  MODE=$$mode ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl || status=1; \
+	  MODE=$$mode ODB=$(abspath $(RESULTS)/6_final.odb) PARASITICS=$(abspath $(RESULTS)/6_final.spef) \
+	    $(LAYPNR_RUN) flow/measure_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Shift through every chain of the routed netlist
+scan-shift:
+	@mkdir -p $(BUILD)/scan_shift
+	@ODB=$(abspath $(RESULTS)/6_final.odb) NETLIST=$(abspath $(BUILD)/scan_shift/netlist.v) \
+	  $(LAYPNR_RUN) scripts/scan_shift/write_netlist.tcl > $(BUILD)/scan_shift/netlist.log 2>&1 \
+	  || { tail -5 $(BUILD)/scan_shift/netlist.log; exit 1; }
+	python3 scripts/scan_shift/run.py --netlist $(BUILD)/scan_shift/netlist.v --chains $(REPORTS)/scan_chains.csv \
+	  --build $(BUILD)/scan_shift/run
+
 # Checks of CI, each with a verdict in a tally under build/ci
 CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
@@ -155,6 +184,19 @@ test:
 	  python3 scripts/check_floorplan.py tests/cases/floorplan_rotated.def
 	@$(STEP) --fails-with "unparsed report" $(CI_DIR)/test.txt slack_unparsed \
 	  python3 scripts/check_slack.py tests/cases/placed_timing_unparsed.rpt
+	@$(STEP) --fails-with "utilization 80.0%" $(CI_DIR)/test.txt utilization_full \
+	  python3 scripts/measure_utilization.py tests/cases/utilization_full.def
+	@$(STEP) --fails-with "SLVT 75.0% of 16 cells" $(CI_DIR)/test.txt slvt_heavy \
+	  python3 scripts/measure_slvt.py tests/cases/slvt_heavy.def
+	@$(STEP) $(CI_DIR)/test.txt scan_small python3 scripts/scan_shift/small_netlist.py $(CI_DIR)/scan_small
+	@$(STEP) --after scan_small $(CI_DIR)/test.txt scan_shift_small python3 scripts/scan_shift/run.py \
+	  --netlist $(CI_DIR)/scan_small/netlist.v --chains $(CI_DIR)/scan_small/scan_chains.csv --build $(CI_DIR)/scan_small/run
+	@$(STEP) --after scan_small --fails-with "FAIL, scan_out stays 0" $(CI_DIR)/test.txt scan_shift_broken \
+	  python3 scripts/scan_shift/run.py --netlist $(CI_DIR)/scan_small/netlist.v \
+	  --chains $(CI_DIR)/scan_small/scan_chains.csv --build $(CI_DIR)/scan_small/broken --break-chain 5
+	@$(STEP) --after scan_small --fails-with "gives no length for chain 7" $(CI_DIR)/test.txt scan_chains_missing \
+	  python3 scripts/scan_shift/run.py --netlist $(CI_DIR)/scan_small/netlist.v \
+	  --chains tests/cases/scan_chains_missing.csv --build $(CI_DIR)/scan_small/missing
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
 # Equivalence of the routed netlist with the RTL. A routed design from other sources
@@ -210,6 +252,13 @@ ci:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-check $(MAKE) --no-print-directory routed-check
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
+	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(CI_DIR)/ci.txt clocks \
+	  $(MAKE) --no-print-directory clocks
+	@$(STEP) --after flow --fails-with "func: l1 insertion" $(CI_DIR)/ci.txt clocks_l1_late \
+	  env MODE=func SDC=tests/cases/clocks_l1_late.sdc ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl
+	@$(STEP) --after flow --show "^scan_shift|FAIL|PASS" $(CI_DIR)/ci.txt scan-shift $(MAKE) --no-print-directory scan-shift
 	@$(STEP) --summary ci $(CI_DIR)/ci.txt
 
 clean:

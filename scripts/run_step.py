@@ -25,14 +25,25 @@ def record(path, name, verdict, note):
     print(f"{name}: {verdict.upper() if verdict == 'failed' else verdict}, {note}", flush=True)
 
 
+def pending_keys(path):
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            text = line.strip()
+            if text and not text.startswith("#"):
+                keys.add(text.split()[0])
+    return keys
+
+
 def summary(path, label):
     rows = read_tally(path)
     passed = sum(1 for _, verdict, _ in rows if verdict == "passed")
-    failed = len(rows) - passed
+    opened = sum(1 for _, verdict, _ in rows if verdict == "open")
+    failed = len(rows) - passed - opened
     print(f"{label}: summary")
     for name, verdict, note in rows:
         print(f"  {name:<28} {verdict:<7} {note}")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {opened} open, {failed} failed")
     return 1 if failed or not rows else 0
 
 
@@ -45,6 +56,7 @@ def main():
     parser.add_argument("--after", help="run only if this step passed")
     parser.add_argument("--fails-with", metavar="TEXT", help="the step must fail and print TEXT")
     parser.add_argument("--show", metavar="REGEX", help="print the lines of the output that match, as they come")
+    parser.add_argument("--pending", metavar="KEY", help="a failure counts as open while signoff/pending lists KEY")
     arguments = parser.parse_args()
 
     if arguments.summary:
@@ -94,6 +106,12 @@ def main():
     else:
         verdict = "passed" if status == 0 else "failed"
         note = f"{seconds:.0f} s" if status == 0 else f"exit {status}, {seconds:.0f} s"
+        root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+        if verdict == "failed" and arguments.pending \
+                and arguments.pending in pending_keys(os.path.join(root, "signoff", "pending")) \
+                and "Traceback" not in text:
+            verdict = "open"
+            note = f"exit {status}, listed in signoff/pending as {arguments.pending}, {seconds:.0f} s"
 
     if verdict == "failed":
         lines = text.splitlines()

@@ -88,21 +88,29 @@ reason = "Gray-coded FIFO pointers and reset phase bits, each into a two-stage s
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_ingress[*].u_ingress.u_cplane_fifo.memory", "g_ingress[*].u_ingress.u_uplane_fifo.memory"]
-to = ["g_ingress[*].u_ingress.u_cplane_fifo.r_data", "g_ingress[*].u_ingress.u_uplane_fifo.r_data"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
+from = ["g_ingress[*].u_ingress.u_cplane_fifo.g_row[*].row_data", "g_ingress[*].u_ingress.u_uplane_fifo.g_row[*].row_data"]
+to = ["g_ingress[*].u_ingress.u_cplane_fifo.out_data_n", "g_ingress[*].u_ingress.u_uplane_fifo.out_data_n"]
+reason = "FIFO rows, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_l1[*].u_l1_out.tag_store"]
+from = ["g_l1[*].u_l1_out.g_tag[*].tag_row"]
 to = ["l1_0_tuser", "l1_1_tuser"]
 reason = "tile tags, read only once the synchronized tag write pointer shows them written"
+
+# The last register of each chain drives its scan output, which functional and capture timing
+# relate to clk_core
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "the tester samples scan_out only in shift, on clk_scan; in the other modes the port carries no data"
 
 # Capture runs the configuration domain on clk_scan against the at-speed core clock
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clocks.u_cfg_reset.stretched",
-        "u_clocks.u_cfg_divider.clk_div"]
+from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clocks.u_cfg_divider.clk_div"]
 modes = ["capture"]
 reason = "paths between the configuration and core domains are not captured at speed; the capture constraints bound them to a core period"
 
