@@ -109,7 +109,9 @@
    "+test=reset_mac",
    "+test=reset_core",
    "+test=reset_l1",
-   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11"
+   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=hazards",
+   "+test=capture"
   ]
  },
  "spec": "doc/specification.rst",

@@ -23,7 +23,7 @@ OP = {
     "WAIT_MUST": 0x05, "WRITE": 0x06, "READ": 0x07, "COUNTERS": 0x08, "L1_READY": 0x09,
     "RESET": 0x0A, "WRITE_BG": 0x0B, "MEASURE": 0x0C, "STROBE_LT": 0x0D, "MAC_PERIOD": 0x0E,
     "LOG": 0x0F, "STROBES": 0x10, "WRITE_READ": 0x11, "STALLS": 0x12, "WAIT_QUIET": 0x13,
-    "MAX_TAGS": 0x15, "END": 0xFF,
+    "MAX_TAGS": 0x15, "BURSTS": 0x16, "L1_PERIOD": 0x17, "END": 0xFF,
 }
 
 # link records
@@ -202,6 +202,14 @@ class Case:
         self.advance(ns)
         self.command("WAIT_NS", 0, int(ns))
 
+    def bursts(self, count):
+        """Capture bursts, one every two clk_scan cycles"""
+        self.advance(20.0 * count + 10.0)
+        self.command("BURSTS", count)
+
+    def l1_period(self, tenths_ps):
+        self.command("L1_PERIOD", tenths_ps)
+
     def before_strobe(self, strobe):
         self.command("STROBE_LT", strobe)
 
@@ -308,7 +316,7 @@ class Case:
         """Reset domains once the trigger has fired; cut lists the frames that the reset meets"""
         if cut:
             self.apply(cut)
-        lengths = dict(MINIMUM_PS, **(lengths or {}))
+        lengths = {**MINIMUM_PS, **(lengths or {})}
         self.command("RESET", domains | (delay_ps << 4), trigger << 28 | argument,
                      lengths[MAC] << 16 | lengths[CORE], lengths[L1] << 16 | lengths[CFG])
         # a triggered reset waits for its trigger, one at once only for its delay

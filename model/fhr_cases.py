@@ -426,6 +426,24 @@ def sections(rng):
         "CPLANE_SECTIONS": (inserted + dropped + offered, inserted + 1, inserted + offered - 1, 2 << 4),
         "SECTION_OVERFLOW": (0, dropped + 1, dropped + offered - 1, 0),
     })
+
+    # a longer lifetime keeps the section of the malformed step, written one slot change ago,
+    # past the next change
+    case.log("longer lifetime")
+    case.write(0x014, 3)
+    case.before_strobe(28)
+    case.wait_strobe(28)
+
+    # inserts that meet the sweep of the table after the slot change, into a table whose
+    # room is not known
+    case.model.room_unknown = True
+    case.send(1, case.cplane(ids[12], slot + 3, 0, [CSection(sid, 0, 1, 1) for sid in range(24)]))
+    case.release()
+    case.model.room_unknown = False
+    case.wait_ns(100)
+    case.send(0, case.uplane(ids[11], slot, 10, [case.fragment(0x30, 0, 16, 11)]))
+    case.release()
+    case.settle()
     return case
 
 
@@ -456,6 +474,23 @@ def malformed_frames(case, ids, slot):
     ]
     for number, frame in enumerate(bad):
         case.send(number % 4, frame)
+
+    # frames that end inside a PRB, at every byte of a word, inside a section header and
+    # before the sections that they announce
+    prbs = [random_prb(rng, 9) for _ in range(5)]
+    whole = len(case.uplane(eaxc, slot, 5, [USection(0x30, 0, 9, prbs)]))
+    for cut in range(8):
+        case.send(cut % 4, case.uplane(eaxc, slot, 5 + cut, [USection(0x30, 0, 9, prbs)],
+                                       truncate=whole - 28 - 3 * cut))
+    case.send(1, case.uplane(eaxc, slot, 13, good(2, 8), tail=bytes(3)))
+    case.send(2, case.cplane(eaxc, slot, 0, [CSection(0x37, 0, 16, 14)], number=3))
+
+    # a frame shorter than its addresses right after one whose many short sections keep the
+    # section walker busy past its end
+    many = [USection(0x30, prb, 6, [random_prb(rng, 6)]) for prb in range(12)]
+    case.send(3, case.uplane(eaxc, slot, 0, many))
+    case.send(3, bytes(range(12)))
+    case.send(3, case.uplane(eaxc, slot, 2, good(2, 4)))
 
 
 # lifecycle: expiry, expiry against writes, back-pressure, late and duplicate PRBs, overflow
@@ -972,6 +1007,18 @@ def reset_l1(rng):
         case.wait_ns(300)
         case.l1_ready(READY)
         case.settle()
+
+    # With clk_l1 six times slower than clk_core the core side sees the release and the
+    # other side's phase long before the L1 side does. The reset is held for 8 cycles of the
+    # slow clock and 4 of the fast one, with margin.
+    case.log("slow L1 clock")
+    case.l1_period(50000)
+    case.wait_ns(100)
+    case.reset(L1, lengths={L1: 60000})
+    pool.traffic(4)
+    case.release()
+    case.settle()
+    case.l1_period(8333)
     case.next_strobe()
     case.wait_quiet()
     case.counters(status=0, relations=case.drained_relations())
@@ -1021,7 +1068,221 @@ def reset_all(rng):
     return case
 
 
-RUNS = [workload, capacity, formats, sections, lifecycle, axi, reset_mac, reset_core, reset_l1, reset_all]
+# hazards: PRBs that meet the completion of their tile, the whole recently queued list, moves
+# and the stash of the section table
+def hazards(rng):
+    case = Case("hazards", rng)
+    case.log("configure")
+    carriers = [40, 1, 273, 16]
+    # even parity, so that no two keys of the recent list differ in one bit
+    recent = [index for index in range(1, 64) if bin(index).count("1") % 2 == 0][:16]
+    group = [7, 23, 39, 55]
+    eaxcs = [(0, 0x6000, 0)] + [(index, 0x6100 + index, 1) for index in sorted(set(recent + group))]
+    ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
+    configure(case, carriers, eaxcs, tile_age=20, section_slots=3)
+    case.start_strobes(1200, first=1)
+
+    # the last block of a 40-PRB carrier needs slots 0 to 7, and its last PRB arrives on
+    # every link at once, so that later copies meet the completing one in the pipeline
+    case.log("twin completion")
+    slot = 5
+    sid = 0x021
+    case.send(0, case.cplane(ids[0], slot, 0, [CSection(sid, 0, 0, 14)]))
+    case.release()
+    case.wait_links()
+    symbols = range(8)
+    for symbol in symbols:
+        case.send(symbol % 4, case.uplane(ids[0], slot, symbol, [case.fragment(sid, 32, 7, 6 + symbol)]))
+    case.release()
+    case.wait_links()
+    for symbol in symbols:
+        last = case.fragment(sid, 39, 1, 6 + 2 * symbol % 11)
+        for link in range(4):
+            if symbol >= 4 and link == symbol % 4:
+                case.gap(link, 1)
+            case.send(link, case.uplane(ids[0], slot, symbol, [last]))
+        case.release()
+        case.wait_links(margin_ns=100)
+    case.settle()
+    assert case.model.count["LATE_PRB"][0] == 3 * len(symbols)
+    case.counters(status=0)
+
+    # queue 32 one-PRB tiles, which fill the recently queued list, then send each key again
+    # once every tile has been freed
+    case.log("recent list")
+    case.next_strobe()
+    for index in recent:
+        for slot, symbol in ((8, 0), (9, 1)):
+            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(0x010, 0, 1, 14)]))
+    case.release()
+    case.wait_links()
+    keys = [(index, slot, symbol) for index in recent for slot, symbol in ((8, 0), (9, 1))]
+    for number, (index, slot, symbol) in enumerate(keys):
+        case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(0x010, 0, 1, 7)]))
+    case.release()
+    case.settle()
+    case.wait_ns(200)
+    late = case.model.count["LATE_PRB"][0]
+    for number, (index, slot, symbol) in enumerate(reversed(keys)):
+        case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(0x010, 0, 1, 9)]))
+    case.release()
+    case.wait_links()
+    assert case.model.count["LATE_PRB"][0] == late + len(keys)
+    case.wait_ns(400)
+    case.counters(status=0)
+
+    # Fill two groups of four rows (eAxC indices 7, 23, 39 and 55, one section_id[2:0]). The
+    # fourth key of the first needs one move, and the fourth of the second two, because
+    # index 23 takes two rows there. Every further key of the full first group goes to the
+    # stash, and from the ninth on they are dropped. Each of these inserts reads the rows
+    # again, which the lookups of the other links can delay.
+    case.log("table moves")
+    slot = 12
+    rows = [(7, 0x001), (39, 0x001), (55, 0x001), (23, 0x001), (7, 0x002), (23, 0x002), (39, 0x002), (23, 0x00A)]
+    stashed = [(index, sid) for sid in (0x009, 0x011) for index in group]
+    stash_symbol = lambda sid: 1 + (sid >> 3)
+    for index, sid in rows:
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14)]))
+    for index, sid in stashed + [(7, 0x019)]:
+        case.send(0, case.cplane(ids[index], slot, stash_symbol(sid), [CSection(sid, 0, 1, 1)]))
+    for index in group:
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 1) for sid in range(0x021, 0x061, 8)]))
+
+    # one-PRB sections on the other links look up the twin section meanwhile
+    for symbol in range(8, 14):
+        for first in range(0, 40, 8):
+            sections = [case.fragment(0x021, prb, 1, 6) for prb in range(first, first + 8)]
+            case.send(1 + (symbol + first // 8) % 3, case.uplane(ids[0], 5, symbol, sections))
+    overflow = case.model.count["SECTION_OVERFLOW"][0]
+    case.release()
+    case.wait_links()
+    assert case.model.count["SECTION_OVERFLOW"][0] == overflow + 33
+    assert sum(1 for entry in case.model.sections.values() if entry.stashed) == 8
+
+    # look up every entry, each in a tile of its own
+    case.log("table lookups")
+    lookups = [(index, sid, 0 if sid & 7 == 1 else 1) for index, sid in rows if sid != 0x00A]
+    lookups += [(23, 0x00A, 5)] + [(index, sid, stash_symbol(sid)) for index, sid in stashed + [(7, 0x019)]]
+    for number, (index, sid, symbol) in enumerate(lookups):
+        case.send(1 + number % 3, case.uplane(ids[index], slot, symbol, [case.fragment(sid, 0, 1, 8)]))
+    case.release()
+    case.settle()
+
+    # replace an entry in the stash and one in the rows with all 14 symbols
+    case.log("table replace")
+    for index, sid in ((23, 0x009), (55, 0x001)):
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14)]))
+    case.release()
+    case.wait_links()
+    for number, (index, sid) in enumerate(((23, 0x009), (55, 0x001))):
+        case.send(2 + number, case.uplane(ids[index], slot, 9, [case.fragment(sid, 0, 1, 10)]))
+    case.release()
+    case.settle()
+    case.counters(status=0, relations=case.drained_relations())
+
+    # Fill the tile table with L1 held and let port 1 alone take the tiles, then fill it
+    # again. Every tile that port 1 freed must be taken once more.
+    case.log("every tile twice")
+    ones = sorted(set(recent + group))
+    for index in ones:
+        for slot in (20, 21):
+            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(0x013, 0, 1, 14)]))
+    case.release()
+    case.wait_links()
+    keys = [(index, symbol) for symbol in range(14) for index in ones]
+    for slot, count in ((20, 192), (21, 204)):
+        case.l1_ready(HOLD)
+        overflow = case.model.count["TILE_OVERFLOW"][0]
+        for number, (index, symbol) in enumerate(keys[:count]):
+            case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(0x013, 0, 1, 6)]))
+        case.release()
+        case.wait_links()
+        assert case.model.count["TILE_OVERFLOW"][0] == overflow + count - 192
+        case.counters(status=192)
+        if slot == 20:
+            case.l1_ready(HOLD, READY)
+            case.wait_ns(192 * 48 * 0.8333)
+        case.l1_ready(READY)
+        case.settle(timeout_us=30)
+        case.counters(status=0, relations=case.drained_relations())
+    return case
+
+
+# capture: test_mode high, the links and registers on clk_scan, the core and L1 registers on
+# capture bursts alone
+def capture(rng):
+    case = Case("capture", rng)
+    case.mac_ns = 10.0
+    case.log("configure")
+    case.read(0x000)
+    eaxcs = [(0, 0x5A00, 0), (1, 0x5A01, 0)]
+    ids = {index: eaxc_id for index, eaxc_id, _ in eaxcs}
+    configure(case, [273] * 4, eaxcs, section_slots=3)
+
+    # with no burst the core takes nothing, and one burst is too short for a record to cross
+    case.log("no bursts")
+    slot = 1
+    case.send(0, case.cplane(ids[0], slot, 0, [CSection(sid, 16 * sid, 16, 14) for sid in range(8)]))
+    case.release()
+    case.wait_links()
+    case.wait_ns(400)
+    case.read_counter("CPLANE_SECTIONS", exact=0)
+    case.bursts(1)
+    case.read_counter("CPLANE_SECTIONS", exact=0)
+    case.bursts(60)
+    case.counters(status=0)
+
+    # the link FIFO holds a short section whole, so that the link needs no burst to finish
+    case.log("U-plane")
+    for link, fragment in ((1, case.fragment(2, 32, 3, 6)), (3, case.fragment(3, 48, 2, 8))):
+        case.send(link, case.uplane(ids[0], slot, 3, [fragment]))
+        case.release()
+        case.wait_links()
+        case.bursts(40)
+    case.counters(status=2)
+
+    # a link reset clears both sides of the link FIFOs, so that no old record is read again
+    case.log("link reset")
+    case.reset(MAC, lengths={MAC: 60000})
+    case.bursts(20)
+    case.counters(status=2)
+    case.send(2, case.cplane(ids[1], slot, 0, [CSection(sid, 0, 0, 14) for sid in range(8)]))
+    case.release()
+    case.wait_links()
+    case.bursts(60)
+    case.counters(status=2)
+
+    case.log("core reset")
+    case.reset(CORE, lengths={CORE: 60000})
+    case.bursts(10)
+    case.counters(status=0)
+    case.read(0x100)
+
+    # Without bursts the C-plane FIFO fills, and the section walker holds the last three
+    # sections of a frame that the link has sent whole. A frame shorter than its addresses
+    # then ends while the walker is busy. It is dropped and the next frame stands.
+    case.log("short frames")
+    for slot, short in ((2, bytes(range(12))), (3, case.uplane(ids[1], 3, 0, [], truncate=16))):
+        case.send(0, case.cplane(ids[slot - 2], slot, 0, [CSection(sid, 0, 0, 14) for sid in range(11)]))
+        case.send(0, short)
+        case.send(0, case.cplane(ids[3 - slot], slot, 0, [CSection(0x20, 0, 0, 14)]))
+        case.release()
+        case.wait_ns(500)
+        case.bursts(100)
+        case.wait_links()
+        case.bursts(40)
+        case.counters(status=0)
+
+    case.log("cfg and L1 reset")
+    case.reset(CFG | L1)
+    case.read(0x100)
+    case.read(0x010)
+    case.counters(status=0)
+    return case
+
+
+RUNS = [workload, capacity, formats, sections, lifecycle, axi, reset_mac, reset_core, reset_l1, reset_all,
+        hazards, capture]
 
 
 def main(arguments):

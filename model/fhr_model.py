@@ -7,6 +7,11 @@ from fhr_frames import code_width, prb_words, unpack_bits
 TILES = 192
 RECENT = 32
 SECTIONS = 512
+STASH = 8
+
+# eAxC index bits 5:4 of the two keys that share a row of their group; the other pairs
+# (00 with 01, 10 with 11) share none
+SHARED_ROW = ((0, 2), (0, 3), (1, 2), (1, 3))
 
 # expiry and queueing bounds, in core cycles, and the slack on the bench's time estimates
 CORE_NS = 0.7407
@@ -62,6 +67,7 @@ class Entry:
         self.last_prb = first_prb + prbs - 1 if prbs else 1 << 20
         self.written = written
         self.maybe = maybe
+        self.stashed = False
 
 
 class Tile:
@@ -289,14 +295,18 @@ class Model:
     def malformed(self):
         self.bump("MALFORMED", maybe=self.uncertain())
 
+    def cut_short(self):
+        """A frame that ends inside a header: what came before stands, and MALFORMED may count"""
+        self.bump("MALFORMED", maybe=True)
+
     def parse(self, data):
         position = 12
         if len(data) < 14:
-            raise ModelError("frame shorter than its addresses")
+            return self.cut_short()
         if data[12] == 0x81 and data[13] == 0x00:
             position = 16
         if len(data) < position + 10:
-            raise ModelError("frame ends inside its headers")
+            return self.cut_short()
         if data[position] != 0xAE or data[position + 1] != 0xFE:
             return self.malformed()
         position += 2
@@ -329,7 +339,7 @@ class Model:
             return self.bump("UNKNOWN_EAXC", number, maybe=self.uncertain())
         for _ in range(number):
             if len(data) < position + 8:
-                raise ModelError("C-plane section cut by the frame's end")
+                return self.cut_short()
             section = data[position:position + 8]
             if section[1] >> 3 & 1 or section[6] >> 7:
                 return self.malformed()
@@ -341,18 +351,21 @@ class Model:
                                                         self.slot_changes, self.uncertain()))
             position += 8
 
-    def guaranteed(self, key):
-        """The table holds every live entry of its eAxC index with distinct section_id[2:0] ^ {tag[0], 00}"""
-        index = key[0]
-        seen = {}
-        for other in list(self.sections) + [key]:
-            if other[0] != index:
-                continue
-            code = (other[1] & 7) ^ ((other[2] & 1) << 2)
-            if seen.setdefault(code, other) != other:
-                return False
-        return len([k for k in self.sections if k[0] == index] + [key]) <= 8 and \
-            len(self.sections) + (key not in self.sections) <= SECTIONS
+    @staticmethod
+    def group(key):
+        """The four rows that a key can reach: eAxC index bits 3:0 and section_id[2:0] ^ {tag[0], 00}"""
+        index, section_id, tag = key
+        return index & 15, (section_id & 7) ^ ((tag & 1) << 2)
+
+    def fits(self, key):
+        """A new key finds a row of its group, moving others, when at most two keys of one
+        eAxC index, three of two indices that share a row and four in all are in the rows"""
+        count = [0] * 4
+        for other, entry in list(self.sections.items()) + [(key, None)]:
+            if self.group(other) == self.group(key) and (entry is None or not entry.stashed):
+                count[other[0] >> 4] += 1
+        return max(count) <= 2 and sum(count) <= 4 and \
+            all(count[a] + count[b] <= 3 for a, b in SHARED_ROW)
 
     def insert(self, key, entry):
         if self.room_unknown and not self.uncertain():
@@ -367,8 +380,17 @@ class Model:
             self.sections[key] = entry
             self.bump("CPLANE_SECTIONS", maybe=True)
             return
-        if key not in self.sections and not self.guaranteed(key):
-            raise ModelError("section %r is outside the guaranteed pattern" % (key,))
+        # A live key is replaced where it stands. Beyond the rows of its group a key goes to
+        # the stash, which the model fills in the order of the frames, so a case keeps such
+        # inserts on one link.
+        if key in self.sections:
+            entry.stashed = self.sections[key].stashed
+        elif not self.fits(key):
+            if any(other.maybe for other in self.sections.values()):
+                raise ModelError("section %r may go to the stash among uncertain entries" % (key,))
+            if sum(1 for other in self.sections.values() if other.stashed) >= STASH:
+                return self.bump("SECTION_OVERFLOW")
+            entry.stashed = True
         self.sections[key] = entry
         self.bump("CPLANE_SECTIONS")
 
@@ -382,7 +404,9 @@ class Model:
         sections = 0
         while position < len(data):
             if len(data) < position + 6:
-                raise ModelError("U-plane section header cut by the frame's end")
+                if index is None:
+                    raise ModelError("unknown eAxC frame cut inside a section header")
+                return self.cut_short()
             header = data[position:position + 6]
             rb = header[1] >> 3 & 1
             prbs = header[3]

@@ -32,6 +32,8 @@ module fhr_tb;
   localparam logic [7:0] OP_STALLS = 8'h12;
   localparam logic [7:0] OP_WAIT_QUIET = 8'h13;
   localparam logic [7:0] OP_MAX_TAGS = 8'h15;
+  localparam logic [7:0] OP_BURSTS = 8'h16;
+  localparam logic [7:0] OP_L1_PERIOD = 8'h17;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [7:0] LINK_BEAT = 8'h00;
@@ -188,6 +190,11 @@ module fhr_tb;
   logic [31:0] scan_in = '0;
   logic occ_trigger = 1'b0;
 
+  // In capture mode the links and the configuration port run on clk_scan, and the core and
+  // L1 registers see only the bursts of the clock controllers.
+  logic test_mode = 1'b0;
+  wire link_clock = test_mode ? clk_scan : clk_mac;
+
   // configuration clock hold while both resets are asserted
   localparam int CFG_HOLD_CYCLES = 12;
   real both_reset_at = 0.0;
@@ -257,7 +264,7 @@ module fhr_tb;
     .sym_strobe  (sym_strobe),
     .sym_slot    (sym_slot),
     .clk_scan    (clk_scan),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
@@ -339,8 +346,10 @@ module fhr_tb;
     #0.257;
     forever begin
       #(mac_ns / 2.0 - 0.001);
-      -> mac_pre;
-      edge_near = 1'b1;
+      if (!test_mode) begin
+        -> mac_pre;
+        edge_near = 1'b1;
+      end
       #0.001;
       clk_mac = 1'b1;
       edge_near = 1'b0;
@@ -349,13 +358,22 @@ module fhr_tb;
     end
   end
 
-  // scan clock, trigger and chain inputs toggle as a tester would, with test_mode low
+  // scan clock, trigger and chain inputs toggle as a tester would, and in capture mode only
+  // the bursts move the trigger
   initial begin
     #3.1;
     forever begin
-      #(scan_ns / 2.0);
+      #(scan_ns / 2.0 - 0.001);
+      if (test_mode) begin
+        -> mac_pre;
+        edge_near = 1'b1;
+      end
+      #0.001;
       clk_scan = 1'b1;
-      if ($urandom % 16 == 0) begin
+      if (test_mode) begin
+        edge_near = 1'b0;
+      end
+      if ($urandom % 16 == 0 && !test_mode) begin
         occ_trigger = !occ_trigger;
       end
       #(scan_ns / 2.0);
@@ -363,6 +381,16 @@ module fhr_tb;
       scan_in = $urandom;
     end
   end
+
+  // one capture burst per rising edge of occ_trigger, raised on a rising edge of clk_scan
+  task automatic capture_bursts(int count);
+    repeat (count) begin
+      @(posedge clk_scan);
+      occ_trigger = 1'b1;
+      @(posedge clk_scan);
+      occ_trigger = 1'b0;
+    end
+  endtask
 
   // clk_cfg_out stays low while rst_core_n and rst_cfg_n are both asserted
   always @(rst_core_n or rst_cfg_n) begin
@@ -375,13 +403,13 @@ module fhr_tb;
   end
 
   always @(posedge clk_core or negedge clk_core) begin
-    if (both_reset && clk_cfg_out !== 1'b0 && $realtime - both_reset_at > CFG_HOLD_CYCLES * core_ns) begin
+    if (both_reset && !test_mode && clk_cfg_out !== 1'b0 && $realtime - both_reset_at > CFG_HOLD_CYCLES * core_ns) begin
       fail($sformatf("clk_cfg_out is %b %0.1f ns after rst_core_n and rst_cfg_n were both asserted", clk_cfg_out,
                      $realtime - both_reset_at));
     end
   end
 
-  always @(posedge clk_mac) begin
+  always @(posedge link_clock) begin
     if ($realtime > mac_reset_at) mac_edges[0]++;
     if ($realtime > core_reset_at) mac_edges[1]++;
   end
@@ -560,7 +588,7 @@ module fhr_tb;
       end else begin
         run_length = 0;
       end
-      @(negedge clk_mac);
+      @(negedge link_clock);
 
       // the link's own MAC is reset with rst_mac_n, so the frame ends there
       if (!rst_mac_n) begin
@@ -1102,6 +1130,11 @@ module fhr_tb;
         join_none
       end
     end
+    // in capture mode the core and L1 registers reset only on the bursts' pulses
+    while (test_mode && !((!domains[0] || rst_mac_n) && (!domains[1] || rst_core_n) && (!domains[2] || rst_l1_n) &&
+                          (!domains[3] || rst_cfg_n))) begin
+      capture_bursts(1);
+    end
     wait ((!domains[0] || rst_mac_n) && (!domains[1] || rst_core_n) && (!domains[2] || rst_l1_n) &&
           (!domains[3] || rst_cfg_n));
   endtask
@@ -1122,7 +1155,7 @@ module fhr_tb;
     case (kind)
       1: begin
         while (link_phase_beats[argument >> 24] < (argument & 32'hFFFF) && $realtime - start < 100000.0) begin
-          @(posedge clk_mac);
+          @(posedge link_clock);
         end
       end
       2: begin
@@ -1260,6 +1293,7 @@ module fhr_tb;
       folder = "tests/cases";
     end
     folder = {folder, "/", test};
+    test_mode = test == "capture";
     for (int link = 0; link < 4; link++) begin
       rx_tvalid[link] = 1'b0;
     end
@@ -1286,6 +1320,13 @@ module fhr_tb;
       rst_l1_n = 1'b0;
       rst_cfg_n = 1'b0;
       reset_domains(4'hF, lengths);
+    end else if (test_mode) begin
+      cfg_ns = scan_ns;
+      capture_bursts(8);
+      rst_core_n = 1'b1;
+      rst_mac_n = 1'b1;
+      rst_l1_n = 1'b1;
+      rst_cfg_n = 1'b1;
     end else begin
       #100.0;
       rst_core_n = 1'b1;
@@ -1317,14 +1358,14 @@ module fhr_tb;
           for (int link = 0; link < 4; link++) begin
             link_idle[link] = 1'b0;
           end
-          @(negedge clk_mac);
+          @(negedge link_clock);
         end
         OP_WAIT_LINKS: begin
           deadline = $realtime + real'(command[95:64]);
-          @(negedge clk_mac);
-          @(negedge clk_mac);
+          @(negedge link_clock);
+          @(negedge link_clock);
           while (!(link_idle[0] && link_idle[1] && link_idle[2] && link_idle[3]) && $realtime < deadline) begin
-            @(negedge clk_mac);
+            @(negedge link_clock);
           end
           if ($realtime >= deadline) begin
             fail($sformatf("links still busy after %0.0f ns (pointers %0d %0d %0d %0d)", real'(command[95:64]),
@@ -1409,6 +1450,8 @@ module fhr_tb;
           end
         end
         OP_MAC_PERIOD: mac_ns = real'(command[119:96]) / 1000.0;
+        OP_L1_PERIOD: l1_ns = real'(command[119:96]) / 10000.0;
+        OP_BURSTS: capture_bursts(int'(command[119:96]));
         OP_LOG: begin
           label = "";
           for (int index = 14; index >= 0; index--) begin

@@ -19,6 +19,8 @@ runs=(
   "+test=reset_core"
   "+test=reset_l1"
   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11"
+  "+test=hazards"
+  "+test=capture"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
