@@ -221,6 +221,8 @@ foreach port $ports entry $chains {
   $bterm disconnect
   $bterm connect $previous
   if {$old_net ne "NULL"} {
+    # The net keeps the port's name; rename it, or the netlist names two nets alike
+    $old_net rename "scan_out_${index}_released"
     dict set released [$old_net getName] 1
   }
   puts $report "$index,$domain,[llength $order]"
