@@ -182,6 +182,8 @@ test:
 	@$(STEP) --show "^run_bench: " $(CI_DIR)/test.txt bench env BENCH_BUILD=$(CI_DIR)/bench tb/run_bench.sh
 	@$(STEP) --fails-with "FAIL  no memory rotated" $(CI_DIR)/test.txt floorplan_rotated \
 	  python3 scripts/check_floorplan.py tests/cases/floorplan_rotated.def
+	@$(STEP) --fails-with "FAIL  each chain ends at its own scan_out (1 do not)" $(CI_DIR)/test.txt chain_broken \
+	  python3 scripts/check_floorplan.py tests/cases/chain_broken.def
 	@$(STEP) --fails-with "unparsed report" $(CI_DIR)/test.txt slack_unparsed \
 	  python3 scripts/check_slack.py tests/cases/placed_timing_unparsed.rpt
 	@$(STEP) --fails-with "utilization 80.0%" $(CI_DIR)/test.txt utilization_full \

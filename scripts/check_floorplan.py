@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed design."""
+"""Floorplan, scan and chain check of a placed or routed design."""
 
 import argparse
 import glob
@@ -104,9 +104,49 @@ def scan_enable_loads(design):
             master = design["components"].get(inst, ("",))[0]
             if pin == "SE" and not inverted:
                 loads.add(inst)
-            elif master.startswith(("BUF", "INV")) and pin == "A" and (inst, "Y") in net_of:
-                pending.append((net_of[(inst, "Y")], inverted ^ master.startswith("INV")))
+            elif master.startswith(("BUF", "INV", "CKINV")) and pin == "A" and (inst, "Y") in net_of:
+                pending.append((net_of[(inst, "Y")], inverted ^ master.startswith(("INV", "CKINV"))))
     return loads
+
+
+def scan_chains(design):
+    """Each chain from its scan_in pin to its scan_out pin, through buffers, as a list of flops."""
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    chains = {}
+    for name in design["pins"]:
+        found = re.match(r"scan_in\[(\d+)\]$", name)
+        if not found:
+            continue
+        index = int(found.group(1))
+        flops = []
+        net = net_of.get(("PIN", name))
+        end = None
+        seen = set()
+        while net and net not in seen and end is None:
+            seen.add(net)
+            pending = [net]
+            following = []
+            while pending:
+                current = pending.pop()
+                for inst, pin in design["nets"].get(current, []):
+                    master = design["components"].get(inst, ("",))[0]
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        end = pin
+                    elif pin == "SI":
+                        following.append(inst)
+                    elif master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A" and (inst, "Y") in net_of:
+                        pending.append(net_of[(inst, "Y")])
+            if end is not None or len(following) != 1:
+                if len(following) > 1:
+                    end = f"{len(following)} scan inputs"
+                break
+            flops.append(following[0])
+            net = net_of.get((following[0], "QN"))
+        chains[index] = (flops, end)
+    return chains
 
 
 def check(design, settings, sizes):
@@ -223,6 +263,21 @@ def check(design, settings, sizes):
     enabled = scan_enable_loads(design)
     loose = [name for name in scan if name not in enabled]
     expect(not loose, f"every scan flop's SE on scan_en ({len(loose)} are not)")
+
+    print("chains")
+    chains = scan_chains(design)
+    expect(sorted(chains) == list(range(32)), f"{len(chains)} chains from scan_in")
+    ended = [index for index, (_, end) in chains.items() if end == f"scan_out[{index}]"]
+    expect(len(ended) == len(chains), f"each chain ends at its own scan_out ({len(chains) - len(ended)} do not)")
+    stitched = [flop for flops, _ in chains.values() for flop in flops]
+    expect(len(stitched) == len(set(stitched)) and set(stitched) == set(scan),
+           f"{len(set(stitched))} of {len(scan)} scan flops on a chain, {len(stitched) - len(set(stitched))} twice")
+    synchronizer_ends = [index for index, (flops, _) in chains.items()
+                         if flops and re.search(r"sync\.stage", flops[-1].replace("\\", ""))]
+    expect(not synchronizer_ends, f"no chain ends on a synchronizer stage ({len(synchronizer_ends)} do)")
+    lengths = [len(flops) for flops, _ in chains.values()]
+    if lengths:
+        print(f"        chain lengths {min(lengths)} to {max(lengths)}")
     return failures
 
 
