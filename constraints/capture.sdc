@@ -27,6 +27,13 @@ set_case_analysis 0 [get_ports clk_mac]
 # only their PLL clocks.
 set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_scan_gate.u_icg u_clocks.u_occ_l1.u_scan_gate.u_icg}]
 
+# The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on
+# SI that no case analysis turns off, so capture timing drops the scan paths here.
+set_false_path -to [get_pins -hierarchical */SI]
+
+# Each scan output carries its chain's last register, which the tester samples only in shift
+set_false_path -to [get_ports scan_out*]
+
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -85,6 +92,9 @@ set_false_path -hold -from [get_ports occ_trigger]
 set_max_delay -ignore_clock_latency 740 -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
 # Hold is not checked on a reset that stays put during capture
 set_false_path -hold -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
+# Through the bypass a reset also reaches the ready outputs without a register. The tester holds
+# the resets steady while it captures, so no such path changes an output then.
+set_false_path -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}] -to [all_outputs]
 
 # Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration
 # domains meet the core and L1 domains here. Bound them to a core period, as in

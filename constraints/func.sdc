@@ -5,29 +5,24 @@ create_clock -name clk_core -period 740.7 [get_ports clk_core]
 create_clock -name clk_l1 -period 833.3 [get_ports clk_l1]
 create_clock -name clk_mac -period 2560 [get_ports clk_mac]
 
-# Take clk_cfg on the cell that the divider register drives toward clk_cfg_out, found by walking back
-# from the port: a generated clock on the register's own output stops the tree builder
-set divider_net [get_name [get_nets -of_objects [get_pins u_clocks.u_cfg_divider.clk_div*/QN]]]
+# Take clk_cfg at the output of the test mux, the first cell with more than one input on the way
+# back from clk_cfg_out. Defined at the divider register, it stops the tree builder; defined at a
+# buffer that the tree builder puts ahead of the inverter after the register, it reaches the
+# registers inverted and its edges no longer match clk_cfg_out.
 set divider_out {}
-set nets [list [get_nets clk_cfg_out]]
-for {set depth 0} {$depth < 16 && ![llength $divider_out]} {incr depth} {
-  set earlier {}
-  foreach net $nets {
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        set input_net [get_nets -quiet -of_objects $input]
-        if {[get_name $input_net] eq $divider_net} {
-          lappend divider_out [get_full_name $driver]
-        } elseif {[llength $input_net]} {
-          lappend earlier $input_net
-        }
-      }
-    }
+set net [get_nets clk_cfg_out]
+for {set depth 0} {$depth < 32 && ![llength $divider_out]} {incr depth} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    break
   }
-  set nets $earlier
+  set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  if {[llength $inputs] > 1} {
+    set divider_out $driver
+  } else {
+    set net [get_nets -of_objects $inputs]
+  }
 }
-set divider_out [get_pins [lsort -unique $divider_out]]
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $divider_out
 
 # The chip clocks its configuration master from this port
@@ -97,6 +92,9 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_out*]
 # Each scan output carries its chain's last register, which the tester samples only in shift, on
 # clk_scan; in functional mode the port has no timing
 set_false_path -to [get_ports scan_out*]
+# The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on
+# SI that no case analysis turns off, so functional timing drops the scan paths here.
+set_false_path -to [get_pins -hierarchical */SI]
 
 # Resets are asserted at any time and released through a synchronizer in each domain they clear: bound
 # each to a period of its fastest domain so that every synchronizer releases in the same cycle.

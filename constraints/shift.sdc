@@ -23,6 +23,27 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The link clock stops while test_mode puts its domain on clk_scan
+set_case_analysis 0 [get_ports clk_mac]
+
+# The OCCs hold their fast gates shut while scan_en is 1, but OpenSTA still passes the PLL clocks
+# through a gate whose enable is not constant: disable the gates' clock arcs so that the core and
+# L1 registers see clk_scan alone.
+set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_fast_gate.u_icg u_clocks.u_occ_l1.u_fast_gate.u_icg}]
+
+# The scan gates' enables come from the fast clocks' registers. They change only while the tester
+# holds clk_scan low at the switch into shift, and stay constant while it shifts.
+set_false_path -to [get_pins {u_clocks.u_occ_core.u_scan_gate.u_icg/ENA u_clocks.u_occ_l1.u_scan_gate.u_icg/ENA}]
+
+# test_mode selects clk_scan at the configuration clock's test mux, so the divider's output reaches
+# no register in shift; stopping it there also drops a gating check of clk_scan against it
+set_disable_timing -from CLK -to QN [get_cells u_clocks.u_cfg_divider.clk_div*]
+
+# Every scan flop takes SI while scan_en is 1, and the clock unit's synchronizers sample other
+# domains. The kit's scan flop keeps a check on D that no case analysis turns off, so shift timing
+# drops the D pins and keeps the chains.
+set_false_path -to [get_pins -hierarchical */D]
+
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -49,7 +70,7 @@ set_output_delay -clock clk_cfg_out -min 0 $cfg_out
 # Every other port on clk_scan, resets included: test_mode takes them past their synchronizers
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_name $port] ni {clk_scan clk_core clk_l1} && ![string match cfg_* [get_name $port]]} {
+  if {[get_name $port] ni {clk_scan clk_core clk_l1 clk_mac} && ![string match cfg_* [get_name $port]]} {
     lappend inputs $port
   }
 }

@@ -3,5 +3,7 @@
 # only while clk_scan is held low, so it has no timing of its own.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# The chains shift on clk_scan at 10 ns, so only their hold is repaired at the functional clocks
+# The chains shift on clk_scan at 10 ns, so only their hold is repaired at the functional clocks:
+# the functional constraints drop the scan paths, and here they come back for hold
+unset_path_exceptions -to [get_pins -hierarchical */SI]
 set_false_path -setup -to [get_pins -hierarchical */SI]
