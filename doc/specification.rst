@@ -789,17 +789,17 @@ You derive the IR feed points from the placed database with these rules, which a
 applies by query:
 
 #. Bump sites lie on a square lattice of 35 um pitch. One row of sites lies on the band's
-   centre line, and one column on the core's centre line. Every site whose 25 x 25 um pad lies
-   wholly inside the core is kept.
-#. Counting columns i and rows j from the centre site, a site is VDD when i + j is even and VSS
-   when it is odd. Each rail's nearest bumps are then 49.5 um apart (diagonal), and the centre
-   row over the band holds bumps of both rails.
+   centre line, and one column 12.5 um inside the core's east edge, where the drain and the L1
+   outputs draw most. Every site whose 25 x 25 um pad lies on the die is kept.
+#. Counting columns i from the east and rows j from the band's centre line, a site is VDD when
+   i + j is even and VSS when it is odd. Each rail's nearest bumps are then 49.5 um apart
+   (diagonal), and the centre row over the band holds bumps of both rails.
 #. Each site feeds every M9 stripe of its own net whose centre line lies inside its pad, at
    points 5 um apart along the stripe within the pad, at least one point per stripe.
 
-A 254 x 408 um core holds 7 columns and 11 rows, 77 sites, about 38 per rail. At 150 mW and
-0.7 V each rail carries about 214 mA, some 5.6 mA per bump. The measured drop is set after the
-first IR run.
+The frozen die holds 8 columns and 11 rows, 88 sites, 44 per rail. The first IR run used a
+lattice centred on the core, whose last column lay 29 um inside the east edge, and read 75 mV
+(10.8%) at the L1 register files at the band's east end, against no more than 18 mV elsewhere.
 
 Clock tree
 ~~~~~~~~~~
@@ -959,10 +959,33 @@ them in the build folder after ``make model``. Each counterexample is also a tes
        section is written beyond those whole before the cut, and the next section's PRBs land
        in their own tile.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit bcf8e2e. The freeze fixes the outline that the floorplan script
+derived from that commit's netlist at 66% utilization and 1.6:1 (height over width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 273.024
+     - 436.860
+   * - Core, 2.16 um inside the die
+     - 268.704
+     - 432.540
+
+The flow keeps this core (``FROZEN_CORE_UM``) and prints what the netlist alone would size.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
+
 Open figures
 ------------
 
-``LANES``, the cell count, the core size, the band height, the utilization reached, skew and
-insertion per domain, the static IR drop and the measured throughput are set after the first
-synthesis and layout, and recorded with their runs. Figures that rest on the macros' typical
-Liberty views carry a 10% derate in timing and are estimates.
+``LANES`` (7), the cell count, the band height, the utilization reached, skew and insertion per
+domain, the static IR drop and the measured throughput are recorded with the runs that made
+them. Figures that rest on the macros' typical Liberty views carry a 10% derate in timing and
+are estimates.

@@ -6,6 +6,10 @@ export FLOORPLAN_UTILIZATION = 0.66
 export FLOORPLAN_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
 
+# Core fixed at the RTL freeze (commit bcf8e2e sized it at 66% and 1.6:1); the die is 2.16 um
+# larger on each side, 273.024 x 436.860 um
+export FROZEN_CORE_UM = 268.704 432.540
+
 # Scan flops go in once the core is sized
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

@@ -54,6 +54,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # Snap the core to whole sites and rows
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# Keep the core that the RTL freeze fixed, and report what the netlist alone would have sized
+if {[info exists ::env(FROZEN_CORE_UM)]} {
+  puts [format "outline: the netlist alone sizes a core of %.3f x %.3f um" $core_width $core_height]
+  lassign $::env(FROZEN_CORE_UM) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

@@ -27,6 +27,7 @@ def macro_height(lef_path):
 
 def read_def(path):
     units = None
+    die = None
     rows = []
     macros = []
     stripes = {"VDD": [], "VSS": []}
@@ -36,6 +37,8 @@ def read_def(path):
         for line in def_file:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die = [float(value) for value in re.findall(r"-?\d+", line)[:4]]
             elif line.startswith("ROW "):
                 fields = line.split()
                 count = float(fields[fields.index("DO") + 1])
@@ -58,14 +61,15 @@ def read_def(path):
                     if match.group(4) not in ("*", match.group(2)):
                         continue
                     stripes[net].append((x, float(match.group(3)), float(match.group(5))))
-    if units is None or not rows:
-        fail(f"{path}: no units or rows")
+    if units is None or not rows or die is None:
+        fail(f"{path}: no units, rows or die area")
     scale = 1.0 / units
+    die = [value * scale for value in die]
     rows = [(x0 * scale, y * scale, x1 * scale) for x0, y, x1 in rows]
     macros = [(x * scale, y * scale) for x, y in macros]
     for name in stripes:
         stripes[name] = [(x * scale, y0 * scale, y1 * scale) for x, y0, y1 in stripes[name]]
-    return rows, macros, stripes
+    return die, rows, macros, stripes
 
 
 def main():
@@ -75,7 +79,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
-    rows, macros, stripes = read_def(args.def_file)
+    die, rows, macros, stripes = read_def(args.def_file)
     if len(macros) != 36:
         fail(f"{len(macros)} grid memories in {args.def_file}, expected 36")
     if not stripes["VDD"] or not stripes["VSS"]:
@@ -94,18 +98,19 @@ def main():
     lower_top = max(y + height for _, y in macros if y + height / 2 < middle)
     upper_bottom = min(y for _, y in macros if y + height / 2 > middle)
     band_y = (lower_top + upper_bottom) / 2
-    centre_x = (core_x0 + core_x1) / 2
+    # the lattice starts at the east edge of the core, where the drain and L1 outputs draw most
+    east_x = core_x1 - PAD / 2
     print(f"bump_map: core {core_x0:.2f} {core_y0:.2f} {core_x1:.2f} {core_y1:.2f} um, band centre at y {band_y:.2f} um")
 
-    # sites on the lattice whose pads lie inside the core
+    # sites on the lattice whose pads lie on the die
     half = PAD / 2
-    columns = range(-math.floor((centre_x - core_x0 - half) / PITCH), math.floor((core_x1 - half - centre_x) / PITCH) + 1)
-    rows_j = range(-math.floor((band_y - core_y0 - half) / PITCH), math.floor((core_y1 - half - band_y) / PITCH) + 1)
+    columns = range(0, math.floor((east_x - half - die[0]) / PITCH) + 1)
+    rows_j = range(-math.floor((band_y - half - die[1]) / PITCH), math.floor((die[3] - half - band_y) / PITCH) + 1)
     points = {"VDD": [], "VSS": []}
     sites = {"VDD": 0, "VSS": 0}
     for i in columns:
         for j in rows_j:
-            x = centre_x + i * PITCH
+            x = east_x - i * PITCH
             y = band_y + j * PITCH
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             fed = 0
