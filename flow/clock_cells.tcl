@@ -73,6 +73,19 @@ proc place_beside {block port cells} {
   puts [format "clocks: %d cells beside %s at %.1f %.1f um" [llength $cells] $port [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# Buffer the link clock's port, which otherwise drives its test mux directly
+set mac_port [$block findBTerm clk_mac]
+set mac_net [$mac_port getNet]
+set mac_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clk_mac_buffer]
+set mac_loads [$mac_net getITerms]
+set buffered [odb::dbNet_create $block clk_mac_buffered]
+foreach iterm $mac_loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$mac_buffer findITerm A] connect $mac_net
+[$mac_buffer findITerm Y] connect $buffered
+
 # OCC_core and the divider at the middle of the west edge, OCC_l1 at the east edge, and the link
 # clock's test mux beside clk_mac
 place_beside $block clk_core [clock_path_cells $block clk_core {u_clocks.u_occ_core.* u_clocks.u_cfg_divider.* u_clocks.u_divider_sync.*}]

@@ -200,6 +200,7 @@ proc flop_output {block inst} {
 
 # Stitch each chain from scan_in to scan_out
 set released [dict create]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
 puts $report "chain,domain,length"
 foreach port $ports entry $chains {
@@ -214,12 +215,19 @@ foreach port $ports entry $chains {
     set previous [flop_output $block $inst]
   }
 
-  # Give the port a net of its own from the last flop. The net it leaves can also carry
-  # constants that synthesis tied to the same cell, so its driver and loads stay as they are.
+  # Drive the port through a buffer of its own from the last flop. The net it leaves can also
+  # carry constants that synthesis tied to the same cell, so its driver and loads stay as they are.
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_${index}_buffer"]
+  set last_box [[$block findInst [lindex $order end 0]] getBBox]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_${index}_net"]
+  [$buffer findITerm Y] connect $out_net
+  $bterm connect $out_net
   if {$old_net ne "NULL"} {
     # The net keeps the port's name; rename it, or the netlist names two nets alike
     $old_net rename "scan_out_${index}_released"
