@@ -29,7 +29,10 @@ set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_scan_gat
 
 # The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on
 # SI that no case analysis turns off, so capture timing drops the scan paths here.
-set_false_path -to [get_pins -hierarchical */SI]
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -to $scan_inputs
+}
 
 # Each scan output carries its chain's last register, which the tester samples only in shift
 set_false_path -to [get_ports scan_out*]

@@ -94,7 +94,10 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 # The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on
 # SI that no case analysis turns off, so functional timing drops the scan paths here.
-set_false_path -to [get_pins -hierarchical */SI]
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -to $scan_inputs
+}
 
 # Resets are asserted at any time and released through a synchronizer in each domain they clear: bound
 # each to a period of its fastest domain so that every synchronizer releases in the same cycle.
