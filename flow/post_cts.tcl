@@ -1,5 +1,32 @@
 # Timing repair against the built tree
 
+# Clock the clk_cfg divider straight from the clk_core port. The tree builder balances it with the
+# core registers, which starts the clk_cfg tree about 300 ps late and spends that on every path
+# between the two domains.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk_core] getNet]
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.u_cfg_divider.clk_div* [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+    puts "clocks: [$inst getName] clocked from the clk_core port"
+
+    # Remove the tree buffers that now drive nothing
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      if {![string match clkbuf* [$driver getName]]} {
+        break
+      }
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $input_net
+    }
+  }
+}
+
 # Time the ports from the tree's own arrivals
 set ::clock_tree_built 1
 read_sdc $::env(FHR_FLOW_SDC)
