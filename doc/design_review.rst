@@ -3,7 +3,8 @@ Lyndenor-FHR design review
 
 Each row is a fault that was shown on the plan with a concrete case, before any design work,
 together with the fix that the design now carries and the test or run that covers it. The fixes
-are described in *Lyndenor-FHR specification*. A test marked pending does not exist yet.
+are described in *Lyndenor-FHR specification*. A figure in the last column comes from the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,9 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
      - High
      - Root at the middle of the west edge with the OCC and divider, a trunk along the band, SLVT
        clock buffers and wires estimated at M5 resistance.
-     - Pending: skew and insertion script on the clock-tree database
+     - Skew and insertion script (``make clocks``) on the tree and routed databases; routed core
+       insertion 393.0 ps in functional mode and 511.9 ps in shift, still over the limit (see
+       the run records)
    * - R10
      - Four 84 um macros and a 60 um band take 396 um, the whole core height, leaving no rows or
        pin escapes at the north and south edges.
@@ -94,7 +97,8 @@ are described in *Lyndenor-FHR specification*. A test marked pending does not ex
      - Medium
      - Each bump feeds its rail's straps under its whole pad, and a row of bumps lies over the
        band.
-     - Pending: sign-off IR check with the specification's bump map
+     - Sign-off IR check with the specification's bump map; the first whole run read 10.8% at
+       the east edge, and the lattice was moved there (see the run records)
    * - R12
      - A handshake clock mux in the OCC is glitch-free only under a tester sequence that the plan
        did not give.

@@ -3,3 +3,7 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-23,907c27f,placement,8,186696,216892,-385,-105225,18.6,3433,,67.8,2026-12-23-first-synthesis.rst
 2026-12-23,497da01,placement,7,115491,137599,-352.1,-22837.8,16.4,103,,67.4,2026-12-23-placement-lanes7.rst
 2026-12-23,89c000e,placement,7,121730,146661,-228.4,-15857.0,20.1,1224,,67.4,2026-12-23-placement-timing.rst
+2026-12-23,b1209cf,route,7,121730,148129,-275.6,-19267.4,5.0,36,0,69.7,2026-12-23-first-routed-layout.rst
+2026-12-23,918a1b3,route,7,125560,150734,-306.6,-16310.9,-9.1,5,0,69.7,2026-12-23-first-routed-layout.rst
+2026-12-23,918a1b3,signoff,7,125516,,-4884.0,,-532.6,,4971,69.7,2026-12-23-first-signoff.rst
+2026-12-23,4babcee,route,7,125560,151511,-303.5,-13820.4,-10.3,14,0,69.6,2026-12-23-first-routed-layout.rst

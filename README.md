@@ -10,7 +10,7 @@ scan shift and at-speed capture modes.
 
 ![Placed macros and pins](doc/placed.png)
 
-The picture shows the placed design of the commit named below: the split grid of nine group
+The picture shows a placed design of an earlier commit (89c000e): the split grid of nine group
 columns with the band between its halves, the section-table macros in the west strip and the
 L1 register files in the east strip. `flow/picture.tcl` draws it from the placed DEF.
 
@@ -18,46 +18,63 @@ L1 register files in the east strip. `flow/picture.tcl` draws it from the placed
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed, slow corner | 740.7 ps, WNS about -37 ps or better | WNS -228.4 ps, TNS -15.9 ns | `runs/2026-12-23-placement-timing.rst` |
-| Hold, placed, slow corner | 0 ps or better | +20.1 ps | same |
-| Placed cells | about 84,000 | 146,661 (121,730 synthesized) | same |
+| Core clock, routed, functional, slow corner | 740.7 ps, no setup or hold miss | met by the project's timing of commit 4babcee's layout (the flow's final report: clk_core 723 ps); the whole sign-off of commit 918a1b3 missed on scan inputs and `cfg_rdata`, since corrected | `runs/2026-12-23-first-signoff.rst` |
+| Capture and shift timing | no miss | capture setup -221 ps, shift hold -64 ps (commit 4babcee, project's timing) | `signoff/pending` |
+| Core clock, placed, before repair | WNS about -37 ps or better | WNS -303.5 ps, TNS -13.8 ns (commit 4babcee) | `runs/2026-12-23-first-routed-layout.rst` |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 393.0 / 177.0 / 425.5 ps; shift 511.9 / 590.8 ps (commit 4babcee, routed) | same |
+| Clock skew, core and L1 | 60 ps | 41.2 and 7.7 ps | same |
+| Static IR drop | 2.5% per rail | 10.8% at the L1 register files (commit 918a1b3); the new bump lattice and M7 straps not yet judged | `runs/2026-12-23-first-signoff.rst` |
+| Routing, DRC, LVS | no violation | router 0, LVS passes; 4,971 grid-via markers (commit 918a1b3), grid since corrected | same |
+| Placed cells | about 84,000 | 151,511 (125,560 synthesized) | `runs/runs.csv` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 67.4% placed | same as the first row |
-| Outline | 1.6:1, west and east edges long | 271.6 x 434.7 um die | same |
-| SLVT share of cells | at most 25% | 7.5% placed | same |
+| Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 69.6% routed | commit 4babcee |
+| Outline | 1.6:1, west and east edges long | die 273.024 x 436.860 um, frozen | `doc/specification.rst` |
+| SLVT share of cells | at most 25% | 10.3% routed | commit 4babcee |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
-| Throughput at saturation | at least 0.49 PRB a core cycle | 0.558 | bench run capacity |
+| Throughput at saturation | at least 0.49 PRB a core cycle | 0.556 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 | bench run workload |
 | OCC pulses per capture trigger | exactly 2, none in shift, no glitch | 2, none, none | `tests/occ` |
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | sign-off mutants check |
-| Clock skew, insertion, static IR, routing, DRC, LVS | as the specification | not run yet: the flow stops at placement | |
+| Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% | sign-off coverage check |
 
+The design is **not signed off**. The first whole sign-off run (commit 918a1b3, 93 minutes)
+ended in SIGNOFF FAIL with 24 checks passed and ir, drc, slack and electrical failed; the
+fixes that followed are in the commits named in its record, and every miss that remains is
+listed in `signoff/pending` with its figure. What is closed and what is open:
 
-The design is **not signed off**. The figures come from commit 89c000e, the runs in
-`runs/` named in each row. What is closed and what is open:
-
-- Closed: the RTL of every unit with its unit tests; the reference model and the ten-run
-  testbench, which pass; the Murphi models (`make model`); the three mode constraints, which
-  pass the early sign-off run; the flow to placement on the designed floorplan; the
-  equivalence check of the placed netlist; the floorplan check.
-- Open, and listed in `signoff/pending`: placed setup slack (-228.4 ps, worst in the matcher's
-  stage-3 tile read) and the mutant score (23 of 30).
-- Open, not yet run: scan stitching, clock trees, routing, GDS and the whole sign-off run; the
-  skew, insertion, SLVT and utilization scripts on routed databases; coverage.
-- Known gaps: the design is about 75% over its planned cell count, mostly registers with the
-  inverted-output scan flop of the kit and their enables; the section table does not store the
-  beam ID and compression header of a C-plane section, which no unit reads.
+- Closed: the RTL of every unit with its unit tests, frozen at commit bcf8e2e; the reference
+  model and the twelve-run testbench; coverage and mutants; the Murphi models (`make model`);
+  the three mode constraints; the flow from synthesis to a routed GDS with no router violation
+  on the designed floorplan, with 32 scan chains and the bump map; equivalence of the routed
+  netlist; the project's measurements of utilization, SLVT share, skew and insertion, and the
+  scan-shift simulation.
+- Open, and listed in `signoff/pending`: placed setup before repair, clock insertion (core 13 ps
+  over in functional mode, and the shift trees that start at `clk_scan` on the south edge),
+  slack in the capture and shift modes, static IR and the grid's DRC until a whole run judges
+  the corrected grid.
+- Known gaps: the design is about 80% over its planned cell count (151,511 placed), mostly
+  registers with the inverted-output scan flop of the kit and their enables, which also puts
+  it above the size for which a whole sign-off run was expected to fit (it fitted, in 93
+  minutes); the section table does not store the beam ID and compression header of a C-plane
+  section, which no unit reads; the workload's power reads 324 mW against the 150 mW
+  estimate of the specification's IR budget.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the ten testbench runs, and the floorplan check on a bad input |
-| `make flow` | Synthesis, floorplan, scan-flop swap, power grid, placement, placed timing and a trial global route, under `build/flow/` |
-| `make ci` | What CI runs: sign-off of lock, design, bench and mutants, `make test`, `make flow`, the early sign-off run on the placed DEF, the layout and slack checks, the equivalence check and the floorplan check |
+| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the twelve testbench runs, and the project's checks on their bad inputs |
+| `make flow` | Synthesis, floorplan, scan-flop swap, power grid, placement with scan stitching, clock trees, routing and the GDS, under `build/flow/` |
+| `make measure` | Utilization, SLVT share, skew and insertion per domain and mode, and the scan-shift simulation, on the routed layout |
+| `make eqcheck` | Equivalence of the routed netlist with the RTL |
+| `make ci` | What CI runs: sign-off of lock, design, bench, mutants and coverage, `make test`, `make flow`, the early sign-off run on the placed DEF, the placed and routed sign-off checks, the slack check, the equivalence check, the floorplan and chain check and the measurements |
 | `make model` | The Murphi models of the tile lifecycle and the matcher pipeline (needs `rumur`, not run in CI) |
-| `make cts route gds` | The rest of the flow, on stock settings for now |
+
+A whole sign-off of the routed layout is `signoff run signoff/fhr.toml` after `make flow`
+(about 90 minutes on 8 threads). The bump map that it reads is generated by
+`python3 scripts/bump_map.py build/flow/final.def --out signoff/fhr.bumps.toml`.
 
 `build/` holds every result and is never committed; point it at a folder of your own (for
 example under `/var/cache`) before the first run. CI calls `.ci/run`, which checks the tools and
