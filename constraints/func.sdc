@@ -96,7 +96,11 @@ set_false_path -to [get_ports scan_out*]
 # SI that no case analysis turns off, so functional timing drops the scan paths here.
 set scan_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_inputs]} {
-  set_false_path -to $scan_inputs
+  set_false_path -from [all_registers] -to $scan_inputs
+  # scan_in reaches only the first scan input of each chain, which may lie in another domain:
+  # bound it to a clk_scan period
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to $scan_inputs
+  set_false_path -hold -from [get_ports scan_in*] -to $scan_inputs
 }
 
 # Resets are asserted at any time and released through a synchronizer in each domain they clear: bound

@@ -32,17 +32,33 @@ set_case_analysis 0 [get_ports clk_mac]
 set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_fast_gate.u_icg u_clocks.u_occ_l1.u_fast_gate.u_icg}]
 
 # The scan gates' enables come from the fast clocks' registers. They change only while the tester
-# holds clk_scan low at the switch into shift, and stay constant while it shifts.
-set_false_path -to [get_pins {u_clocks.u_occ_core.u_scan_gate.u_icg/ENA u_clocks.u_occ_l1.u_scan_gate.u_icg/ENA}]
+# holds clk_scan low at the switch into shift, and stay constant while it shifts: bound them to a
+# clk_scan period.
+set scan_gate_enables [get_pins {u_clocks.u_occ_core.u_scan_gate.u_icg/ENA u_clocks.u_occ_l1.u_scan_gate.u_icg/ENA}]
+set_max_delay -ignore_clock_latency 10000 -to $scan_gate_enables
+set_false_path -hold -to $scan_gate_enables
 
 # test_mode selects clk_scan at the configuration clock's test mux, so the divider's output reaches
 # no register in shift; stopping it there also drops a gating check of clk_scan against it
 set_disable_timing -from CLK -to QN [get_cells u_clocks.u_cfg_divider.clk_div*]
 
-# Every scan flop takes SI while scan_en is 1, and the clock unit's synchronizers sample other
-# domains. The kit's scan flop keeps a check on D that no case analysis turns off, so shift timing
-# drops the D pins and keeps the chains.
-set_false_path -to [get_pins -hierarchical */D]
+# Every scan flop takes SI while scan_en is 1. The kit's scan flop keeps a check on D that no case
+# analysis turns off, so shift timing drops the scan flops' D pins and keeps the chains.
+set scan_data {}
+set clock_unit_data {}
+foreach pin [get_pins -hierarchical */D] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend scan_data $pin
+  } else {
+    lappend clock_unit_data $pin
+  }
+}
+set_false_path -to $scan_data
+
+# The clock unit's registers are not scanned. Their synchronizers sample the tester's inputs and
+# the other domains, which hold still while the chains shift: bound them to a clk_scan period.
+set_max_delay -ignore_clock_latency 10000 -to $clock_unit_data
+set_false_path -hold -to $clock_unit_data
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
