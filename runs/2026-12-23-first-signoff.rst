@@ -68,3 +68,25 @@ In functional mode 9 of 81,405 endpoints missed setup at SS, the scan inputs' fi
 among them, and no endpoint missed hold; the project's own timing of the same layout puts the
 worst register-to-register path at -0.13 ps. Not run in this whole run: the fixes above, which need a new layout; their own
 figures are in the table of runs and in ``signoff/pending``.
+
+Checks after the fixes
+----------------------
+
+Sign-off's electrical, slack, power, IR and DRC checks then ran on the layout of commit 4babcee
+(``--only electrical,slack,drc,power,ir``, 55 minutes):
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        49 of 54 items passed
+   OPEN  ir           drop/VDD: 9.1711 % (at most 2.5), 64.2 mV at g_l1[1]...u_regfile.u_macro (267.8, 229.2)
+   FAIL  drc          pending/*: nothing fails under the pending row fhr:drc: remove the row
+
+Functional setup and hold now meet at every corner. What stays open in slack is in the test
+modes: capture setup -201 ps from ``rst_core_n`` into the L1 crossing's write-pointer copy (a
+reset bound of one core period), capture hold -8 ps at the fast corner on link inputs, and shift
+hold -68 ps (``scan_in`` into the first flop of the L1 chain, and the L1 register files' read
+enables). The grid's DRC markers are gone. The IR figure still used the feed points of the old
+lattice, because the generated file had not been regenerated; it was regenerated afterwards and
+is not yet judged.

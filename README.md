@@ -18,13 +18,13 @@ L1 register files in the east strip. `flow/picture.tcl` draws it from the placed
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, routed, functional, slow corner | 740.7 ps, no setup or hold miss | met by the project's timing of commit 4babcee's layout (the flow's final report: clk_core 723 ps); the whole sign-off of commit 918a1b3 missed on scan inputs and `cfg_rdata`, since corrected | `runs/2026-12-23-first-signoff.rst` |
-| Capture and shift timing | no miss | capture setup -221 ps, shift hold -64 ps (commit 4babcee, project's timing) | `signoff/pending` |
+| Functional timing, routed, every corner | 740.7 ps, no setup or hold miss | met (sign-off's slack check on commit 4babcee's layout) | `runs/2026-12-23-first-signoff.rst` |
+| Capture and shift timing | no miss | capture setup -201 ps, capture hold -8 ps, shift hold -68 ps (same check) | `signoff/pending` |
 | Core clock, placed, before repair | WNS about -37 ps or better | WNS -303.5 ps, TNS -13.8 ns (commit 4babcee) | `runs/2026-12-23-first-routed-layout.rst` |
 | Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 393.0 / 177.0 / 425.5 ps; shift 511.9 / 590.8 ps (commit 4babcee, routed) | same |
 | Clock skew, core and L1 | 60 ps | 41.2 and 7.7 ps | same |
-| Static IR drop | 2.5% per rail | 10.8% at the L1 register files (commit 918a1b3); the new bump lattice and M7 straps not yet judged | `runs/2026-12-23-first-signoff.rst` |
-| Routing, DRC, LVS | no violation | router 0, LVS passes; 4,971 grid-via markers (commit 918a1b3), grid since corrected | same |
+| Static IR drop | 2.5% per rail | 9.2% at the L1 register files (commit 4babcee, old bump lattice); the east-edge lattice not yet judged | `runs/2026-12-23-first-signoff.rst` |
+| Routing, DRC, LVS | no violation | router 0, DRC passes (commit 4babcee), LVS passes (commit 918a1b3) | same |
 | Placed cells | about 84,000 | 151,511 (125,560 synthesized) | `runs/runs.csv` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
 | Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 69.6% routed | commit 4babcee |
@@ -52,8 +52,7 @@ listed in `signoff/pending` with its figure. What is closed and what is open:
   scan-shift simulation.
 - Open, and listed in `signoff/pending`: placed setup before repair, clock insertion (core 13 ps
   over in functional mode, and the shift trees that start at `clk_scan` on the south edge),
-  slack in the capture and shift modes, static IR and the grid's DRC until a whole run judges
-  the corrected grid.
+  slack in the capture and shift modes, and static IR.
 - Known gaps: the design is about 80% over its planned cell count (151,511 placed), mostly
   registers with the inverted-output scan flop of the kit and their enables, which also puts
   it above the size for which a whole sign-off run was expected to fit (it fitted, in 93
