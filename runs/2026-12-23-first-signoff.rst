@@ -88,5 +88,15 @@ modes: capture setup -201 ps from ``rst_core_n`` into the L1 crossing's write-po
 reset bound of one core period), capture hold -8 ps at the fast corner on link inputs, and shift
 hold -68 ps (``scan_in`` into the first flop of the L1 chain, and the L1 register files' read
 enables). The grid's DRC markers are gone. The IR figure still used the feed points of the old
-lattice, because the generated file had not been regenerated; it was regenerated afterwards and
-is not yet judged.
+lattice, because the generated file had not been regenerated. With the regenerated feed points
+(88 sites) the IR check read:
+
+.. code-block:: text
+
+   OPEN  ir   drop/VDD: 7.05 % (at most 2.5), 49.4 mV at g_l1[0]...g_macro[1].u_regfile.u_macro (267.8, 187.3)
+              drop/VSS: 6.5629 % (at most 2.5), 45.9 mV at g_l1[1]...g_macro[0].u_regfile.u_macro (267.8, 228.4)
+
+The worst drop stays in a strip about 30 um wide along the east edge at the band's height, next
+to bumps of both rails, so the register files' own connection to the grid (M5 straps over
+their M4 pins, tied to the M6 straps) is the next thing to examine. Elsewhere the drop reaches
+about 18 mV (2.6%) along the south edge. Not examined further in this session.

@@ -23,7 +23,7 @@ L1 register files in the east strip. `flow/picture.tcl` draws it from the placed
 | Core clock, placed, before repair | WNS about -37 ps or better | WNS -303.5 ps, TNS -13.8 ns (commit 4babcee) | `runs/2026-12-23-first-routed-layout.rst` |
 | Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 393.0 / 177.0 / 425.5 ps; shift 511.9 / 590.8 ps (commit 4babcee, routed) | same |
 | Clock skew, core and L1 | 60 ps | 41.2 and 7.7 ps | same |
-| Static IR drop | 2.5% per rail | 9.2% at the L1 register files (commit 4babcee, old bump lattice); the east-edge lattice not yet judged | `runs/2026-12-23-first-signoff.rst` |
+| Static IR drop | 2.5% per rail | 7.05% at the L1 register files (commit 4babcee's layout, east-edge bump lattice) | `runs/2026-12-23-first-signoff.rst` |
 | Routing, DRC, LVS | no violation | router 0, DRC passes (commit 4babcee), LVS passes (commit 918a1b3) | same |
 | Placed cells | about 84,000 | 151,511 (125,560 synthesized) | `runs/runs.csv` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
