@@ -31,11 +31,33 @@ set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_scan_gat
 # SI that no case analysis turns off, so capture timing drops the scan paths here.
 set scan_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_inputs]} {
-  set_false_path -from [all_registers] -to $scan_inputs
   # scan_in reaches only the first scan input of each chain, which may lie in another domain:
-  # bound it to a clk_scan period
-  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to $scan_inputs
-  set_false_path -hold -from [get_ports scan_in*] -to $scan_inputs
+  # bound those to a clk_scan period and drop the rest
+  set heads [dict create]
+  set nets [get_nets -of_objects [get_ports scan_in*]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      if {[get_name $pin] eq "SI"} {
+        dict set heads [get_full_name $pin] 1
+      } else {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          lappend next [get_nets -of_objects $output]
+        }
+      }
+    }
+    set nets $next
+  }
+  set chain_heads [get_pins [dict keys $heads]]
+  set chain_links {}
+  foreach pin $scan_inputs {
+    if {![dict exists $heads [get_full_name $pin]]} {
+      lappend chain_links $pin
+    }
+  }
+  set_false_path -to $chain_links
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to $chain_heads
+  set_false_path -hold -from [get_ports scan_in*] -to $chain_heads
 }
 
 # Each scan output carries its chain's last register, which the tester samples only in shift
