@@ -99,7 +99,7 @@ if {[llength $scan_inputs]} {
   # scan_in reaches only the first scan input of each chain, which may lie in another domain:
   # bound those to a clk_scan period and drop the rest
   set heads [dict create]
-  set nets [get_nets -of_objects [get_ports scan_in*]]
+  set nets [get_nets -quiet {scan_in[*]}]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
