@@ -84,7 +84,7 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 $(STAMPS)/floorplan: FORCE
 	$(call stamp,flow/config.mk flow/rc.tcl flow/fastroute.tcl flow/route.mk flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl,$(DONT_USE),rm -f $(RESULTS)/2_1_floorplan.odb;)
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
+	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
 $(STAMPS)/cts: FORCE
 	$(call stamp,flow/cts.mk flow/post_cts.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
@@ -106,7 +106,7 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.odb
 
 $(REPORTS)/placed_timing.rpt: $(RESULTS)/3_place.odb
 	@echo "timing and trial global route of the placed design"
-	@$(LAYPNR_RUN) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
+	@FHR_FUNC_SDC=$(abspath $(FUNC_SDC)) $(LAYPNR_RUN) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
 	@grep "GRT-9038" $(LOGS)/report_place.log | tail -1 | sed 's/.*Overflow/overflow after trial global route/' >> $@
 	@grep -E "^(wns|tns|worst|cells|utilization|overflow)" $@
 

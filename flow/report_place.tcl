@@ -4,8 +4,10 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Time the placed design as sign-off times the functional mode
+read_sdc $::env(FHR_FUNC_SDC)
+source [file dirname [info script]]/rc.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/placed_timing.rpt
