@@ -7,5 +7,5 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-23,918a1b3,route,7,125560,150734,-306.6,-16310.9,-9.1,5,0,69.7,2026-12-23-first-routed-layout.rst
 2026-12-23,918a1b3,signoff,7,125516,,-4884.0,,-532.6,,4971,69.7,2026-12-23-first-signoff.rst
 2026-12-23,4babcee,route,7,125560,151511,-303.5,-13820.4,-10.3,14,0,69.6,2026-12-23-first-routed-layout.rst
-2026-12-23,HEAD,placement,7,125560,151109,-35.9,-221.3,13.4,4,,67.4,2026-12-23-placement-repair.rst
-2026-12-23,HEAD,route,7,125560,176232,-15.1,-17.4,,85,0,69.4,2026-12-23-placement-repair.rst
+2026-12-23,713d9ef,placement,7,125560,151109,-35.9,-221.3,13.4,4,,67.4,2026-12-23-placement-repair.rst
+2026-12-23,713d9ef,route,7,125560,176232,-15.1,-17.4,,85,0,69.4,2026-12-23-placement-repair.rst
