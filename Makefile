@@ -225,10 +225,11 @@ layout-check:
 	  | tee build/signoff/layout.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
 
-# Routing, router violations, supplies and slack of the routed design, misses in signoff/pending aside
+# Routing, router violations and slack of the routed design, misses in signoff/pending aside. The
+# macros and the grid stay as the floorplan made them, so layout-check judges them on the placed design.
 routed-check:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only placement,macros,grid,routing,slack -D build=$(BUILD) --out build/signoff/routed 2>&1 \
+	signoff run signoff/fhr.toml --only placement,routing,slack -j 6 -D build=$(BUILD) --out build/signoff/routed 2>&1 \
 	  | tee build/signoff/routed.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/routed.log && ! grep -q "^FAIL" build/signoff/routed.log
 
@@ -236,24 +237,45 @@ routed-check:
 slack-check:
 	python3 scripts/check_slack.py $(REPORTS)/placed_timing.rpt
 
-# The checks of every landing; the placed checks run only on a flow that passed
+# The checks of every landing, in two lanes side by side: the logic checks, and the flow with the
+# checks of its layout, which run only on a flow that passed. The routed check, the longest, runs
+# beside the checks of the placed design and the measurements of the routed one.
+.PHONY: ci-logic ci-layout ci-routed ci-placed ci-measure
 ci: NUM_CORES = 8
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -rf $(CI_DIR)/ci.txt $(CI_DIR)/ci.logs
-	@echo "ci: $(NUM_CORES) threads, logs in $(CI_DIR)/ci.logs"
+	@echo "ci: $(NUM_CORES) threads for the flow, logs in $(CI_DIR)/ci.logs"
+	@$(MAKE) --no-print-directory ci-logic & \
+	  $(MAKE) --no-print-directory ci-layout NUM_CORES=$(NUM_CORES); \
+	  wait
+	@$(STEP) --summary ci $(CI_DIR)/ci.txt
+
+ci-logic:
 	@$(STEP) --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt signoff \
 	  signoff run signoff/fhr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(CI_DIR)/ci.txt test \
 	  $(MAKE) --no-print-directory test
-	@$(STEP) --show "^(synthesis|outline|floorplan|clocks|wns|tns|worst|cells|utilization|overflow|routed)" $(CI_DIR)/ci.txt flow \
-	  $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
+
+ci-layout:
+	@$(STEP) --show "^(synthesis|outline|floorplan|placement|clocks|wns|tns|worst|cells|utilization|overflow|routed)" \
+	  $(CI_DIR)/ci.txt flow $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
+	@$(MAKE) --no-print-directory ci-routed & \
+	  $(MAKE) --no-print-directory ci-placed; \
+	  $(MAKE) --no-print-directory ci-measure NUM_CORES=4; \
+	  wait
+
+ci-routed:
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-check $(MAKE) --no-print-directory routed-check
+
+ci-placed:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
 	@$(STEP) --after flow --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-check $(MAKE) --no-print-directory routed-check
-	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+
+ci-measure:
+	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(CI_DIR)/ci.txt clocks \
@@ -261,7 +283,6 @@ ci:
 	@$(STEP) --after flow --fails-with "func: l1 insertion" $(CI_DIR)/ci.txt clocks_l1_late \
 	  env MODE=func SDC=tests/cases/clocks_l1_late.sdc ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl
 	@$(STEP) --after flow --show "^scan_shift|FAIL|PASS" $(CI_DIR)/ci.txt scan-shift $(MAKE) --no-print-directory scan-shift
-	@$(STEP) --summary ci $(CI_DIR)/ci.txt
 
 clean:
 	rm -rf $(BUILD)
