@@ -815,9 +815,10 @@ OCC_core, and its insertion limit is 450 ps.
 
 After global placement a script moves the OCCs, the divider and the link clock's test mux into
 the rows beside their clock ports, so that the tree starts at the port. The tree builder uses
-SLVT buffers with a skew bound of 45 ps, which leaves 15 ps of the limit for routing. Timing is
-repaired after the tree, with the port budgets taken from the tree's own arrivals, setup at the
-slow corner and hold at the fast one.
+SLVT buffers with a skew bound of 45 ps, which leaves 15 ps of the limit for routing. Setup is
+first repaired at the end of detailed placement with ideal clocks, so that the tree starts from a
+design within about 5% of the period. Timing is repaired again after the tree, with the port
+budgets taken from the tree's own arrivals, setup at the slow corner and hold at the fast one.
 
 Routing layers
 ~~~~~~~~~~~~~~
