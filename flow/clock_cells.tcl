@@ -58,8 +58,26 @@ proc place_beside {block port cells} {
   set pin_y [$pin yCenter]
   set inward [expr {$pin_x < [$core xCenter] ? 1 : -1}]
   set start_x [expr {$inward > 0 ? [$core xMin] + int(1.0 * $dbu) : [$core xMax] - int(6.0 * $dbu)}]
-  set x $start_x
   set y [expr {$pin_y - int(1.0 * $dbu)}]
+
+  # Step inward past a macro in front of the port (an L1 register file at clk_l1), so that
+  # legalization does not scatter the cells around it
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMin] < $start_x + int(6.0 * $dbu) && [$box xMax] > $start_x - int(1.0 * $dbu) &&
+          [$box yMin] < $y + int(3.0 * $dbu) && [$box yMax] > $y} {
+        set start_x [expr {$inward > 0 ? [$box xMax] + int(1.0 * $dbu) : [$box xMin] - int(6.0 * $dbu)}]
+        set moved 1
+      }
+    }
+  }
+  set x $start_x
   foreach inst $cells {
     set width [[$inst getMaster] getWidth]
     $inst setLocation $x $y
@@ -91,3 +109,23 @@ foreach iterm $mac_loads {
 place_beside $block clk_core [clock_path_cells $block clk_core {u_clocks.u_occ_core.* u_clocks.u_cfg_divider.* u_clocks.u_divider_sync.*}]
 place_beside $block clk_l1 [clock_path_cells $block clk_l1 {u_clocks.u_occ_l1.*}]
 place_beside $block clk_mac [clock_path_cells $block clk_mac {}]
+
+# Hold each OCC's two gates and the OR after them beside the port, the OR at the size that the tree
+# builder gives it. Left free, the tree builder moved OCC_core's fast gate and OR to the middle of
+# the core on one placement, behind three buffers and 91 ps from the port, and it moves OCC_l1's
+# 51 um away from the scan gate.
+set or_master [[ord::get_db] findMaster OR2x6_ASAP7_75t_SL]
+foreach occ {u_occ_core u_occ_l1} {
+  set fast_gate [$block findInst u_clocks.$occ.u_fast_gate.u_icg]
+  set scan_gate [$block findInst u_clocks.$occ.u_scan_gate.u_icg]
+  foreach iterm [[[$fast_gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match OR2x* [[$inst getMaster] getName]]} {
+      $inst swapMaster $or_master
+      $inst setDoNotTouch 1
+      puts "clocks: [$inst getName] after $occ held as [$or_master getName]"
+    }
+  }
+  $fast_gate setDoNotTouch 1
+  $scan_gate setDoNotTouch 1
+}
