@@ -110,6 +110,79 @@ place_beside $block clk_core [clock_path_cells $block clk_core {u_clocks.u_occ_c
 place_beside $block clk_l1 [clock_path_cells $block clk_l1 {u_clocks.u_occ_l1.*}]
 place_beside $block clk_mac [clock_path_cells $block clk_mac {}]
 
+# Buffer clk_scan from its pin on the south edge to the OCCs and the test muxes, one SLVT buffer
+# every 70 um at most. The layout's constraints hold clk_scan low, so the tree builder never builds
+# it, and repair strung three RVT x3 buffers along its 480 um. The buffers are held so that repair
+# keeps them.
+set scan_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set scan_step [expr {int(70.0 * $dbu)}]
+set ::scan_buffers 0
+set ::scan_cells {}
+
+# Add a buffer at a place and return the net that it drives
+proc scan_buffer {block master input x y} {
+  set index $::scan_buffers
+  incr ::scan_buffers
+  set inst [odb::dbInst_create $block $master clk_scan_buffer_$index]
+  set output [odb::dbNet_create $block clk_scan_$index]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::scan_cells $inst
+  return $output
+}
+
+# Start each step of a straight run with a buffer, and return the net that reaches its end
+proc scan_run {block master input from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $step)))}]
+  set net $input
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set net [scan_buffer $block $master $net [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  }
+  return $net
+}
+
+# Sort the loads by side and find where each side sits
+set scan_net [[$block findBTerm clk_scan] getNet]
+set scan_loads [dict create west {} east {}]
+foreach iterm [$scan_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set side [expr {[$box xCenter] < [$core xCenter] ? "west" : "east"}]
+  dict lappend scan_loads $side [list $iterm [$box xCenter] [$box yCenter]]
+}
+foreach side {west east} {
+  set xs [lmap load [dict get $scan_loads $side] {lindex $load 1}]
+  set ys [lmap load [dict get $scan_loads $side] {lindex $load 2}]
+  dict set scan_ends $side [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Run north from the pin to the west loads, then east along their row to the east loads
+set scan_pin [[$block findBTerm clk_scan] getBBox]
+set scan_x [$scan_pin xCenter]
+set scan_start [list $scan_x [expr {[$core yMin] + int(0.5 * $dbu)}]]
+set scan_junction [list $scan_x [lindex [dict get $scan_ends west] 1]]
+set west_net [scan_run $block $scan_master $scan_net $scan_start $scan_junction $scan_step]
+set east_net [scan_run $block $scan_master $west_net $scan_junction [dict get $scan_ends east] $scan_step]
+foreach side {west east} net [list $west_net $east_net] {
+  foreach load [dict get $scan_loads $side] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Hold the buffers and their nets once they are wired
+foreach inst $::scan_cells {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts [format "clocks: clk_scan buffered by %d cells, %d loads west and %d east" $::scan_buffers \
+  [llength [dict get $scan_loads west]] [llength [dict get $scan_loads east]]]
+
 # Hold each OCC's two gates and the OR after them beside the port, the OR at the size that the tree
 # builder gives it. Left free, the tree builder moved OCC_core's fast gate and OR to the middle of
 # the core on one placement, behind three buffers and 91 ps from the port, and it moves OCC_l1's
