@@ -1,9 +1,11 @@
 # Clock tree settings
 
 # SLVT buffers up to x24 and leaf clusters of up to 32 sinks within 40 um, which took 23 ps off
-# the core insertion of the stock clusters. A skew bound below the specification's 60 ps leaves
-# room for routing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 45 \
+# the core insertion of the stock clusters.
+#
+# The skew bound is the specification's 60 ps. The tree builder counts its own reserve for routing
+# (50 to 56 ps) inside the bound, so at 45 ps it overran the bound and built a core tree 36 ps later.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
