@@ -116,10 +116,15 @@ set_max_delay -ignore_clock_latency 740 -from [get_ports occ_trigger]
 # Hold is not checked on an input into a synchronizer
 set_false_path -hold -from [get_ports occ_trigger]
 
-# The tester holds the resets while it captures, and test_mode takes them past their synchronizers
-# straight to the registers: bound them as in functional mode.
+# test_mode takes each reset past its synchronizers, so in capture a reset goes from the tester
+# straight to the core and L1 registers, a crossing from clk_scan that is not captured at speed.
+# The tester changes a reset on a clk_scan edge, at the latest the one that raises occ_trigger, and
+# the first OCC pulse comes three fast cycles after the edge at which the trigger's first
+# synchronizer stage takes it. One core period bounds the resets as it bounds the other crossings
+# from clk_scan, and keeps two of those cycles in hand.
 set_max_delay -ignore_clock_latency 740 -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
-# Hold is not checked on a reset that stays put during capture
+# Hold is not checked on the resets: the next clk_scan edge, and so the next change of a reset,
+# comes 10 ns after the trigger, when both pulses have passed
 set_false_path -hold -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
 # Through the bypass a reset also reaches the ready outputs without a register. The tester holds
 # the resets steady while it captures, so no such path changes an output then.
