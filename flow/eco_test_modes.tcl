@@ -1,0 +1,182 @@
+# Test-mode repair on the routed layout
+
+foreach name {MODE ODB_IN LIBS FAST_LIBS DONT_USE_CELLS PLATFORM_DIR REPORTS_DIR RESULTS_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "eco: $name is not set"
+    exit 1
+  }
+}
+set mode $::env(MODE)
+if {$mode ni {func shift capture}} {
+  puts "eco: no mode named '$mode'"
+  exit 1
+}
+set flow_dir [file dirname [file normalize [info script]]]
+set started [clock seconds]
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# Load both corners and the routed design
+define_corners slow fast
+foreach lib $::env(LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB_IN)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires with the platform's rules, as the final report does
+proc extract_wires {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(RESULTS_DIR) eco_$::mode.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+extract_wires
+
+# Time the mode from the tree's own arrivals
+set ::clock_tree_built 1
+read_sdc [file join $flow_dir .. constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+source [file join $flow_dir rc.tcl]
+
+proc report_slack {stage} {
+  set worst 0
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts [format "eco: %s %s %s: setup %.1f ps, hold %.1f ps" $::mode $stage $corner $setup $hold]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  set file [file join $::env(REPORTS_DIR) eco_${::mode}_$stage.rpt]
+  report_checks -path_delay min_max -corner slow -group_path_count 20 -format end > $file
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $file
+  return $worst
+}
+
+# Check functional mode after the test modes' repairs, and stop the flow if they broke it
+if {$mode eq "func"} {
+  if {[report_slack check] < 0} {
+    puts "eco: FAIL, the test-mode repairs left functional paths that miss"
+    exit 1
+  }
+  puts "eco: functional setup and hold meet at both corners"
+  exit
+}
+if {![info exists ::env(ODB_OUT)]} {
+  puts "eco: ODB_OUT is not set"
+  exit 1
+}
+set worst [report_slack before]
+
+# Repair in rounds until the mode meets on its own wires
+set filler_masters {}
+for {set round 1} {$round <= 3 && $worst < 0} {incr round} {
+  # Note each cell's master and place, so that the nets of changed cells can be found later
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      if {[$master getName] ni $filler_masters} {
+        lappend filler_masters [$master getName]
+      }
+      continue
+    }
+    dict set cells_before [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Free the rows, and let the global router follow the edits
+  remove_fillers
+  source [file join $flow_dir fastroute.tcl]
+  global_route -start_incremental
+
+  # In shift the L1 registers get clk_scan over 480 um of wire from the south edge, through
+  # repeaters that were sized as data buffers because clk_scan is constant in the flow's
+  # constraints. That put them 180 ps behind the other shift registers, and hold buffers on their
+  # port paths (l1_P_tready into the register files' read enables) broke functional setup there.
+  # Strengthen the repeaters that feed the L1 scan gate alone instead.
+  if {$mode eq "shift" && $round == 1} {
+    set net [[$block findITerm u_clocks.u_occ_l1.u_scan_gate.u_icg/CLK] getNet]
+    while {[llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set repeater [$driver getInst]
+      if {![string match BUF* [[$repeater getMaster] getName]]} {
+        break
+      }
+      puts "eco: shift: [$repeater getName] [[$repeater getMaster] getName] to BUFx12f_ASAP7_75t_SL"
+      replace_cell [get_cells [$repeater getName]] BUFx12f_ASAP7_75t_SL
+      set net [[$repeater findITerm A] getNet]
+    }
+  }
+
+  # Repair with buffers and sizes only, so that no net is taken apart. Hold is aimed just under
+  # zero, because the router's repair pads every end that meets a margin narrowly: at the flow's
+  # 10 ps it added 6,433 buffers for 67 ends in shift. This timer reads the test-mode misses 6
+  # to 13 ps worse than sign-off does, which leaves that much in hand.
+  if {$mode eq "capture"} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+  repair_timing -hold -hold_margin -0.001 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Collect the nets of new, resized and moved cells
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[dict get $cells_before $name] ne $now} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: $mode round $round: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+
+  # Take the old wires off the touched nets and route them again
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco: $mode round $round: router violations $violations"
+
+  # Fill the rows again and tie the new cells' supplies
+  filler_placement $filler_masters
+  global_connect
+  check_placement
+
+  # Time the result on its own wires
+  extract_wires
+  set worst [report_slack "round$round"]
+}
+
+if {$worst < 0} {
+  puts "eco: FAIL, $mode still misses after [expr {$round - 1}] rounds"
+  exit 1
+}
+if {[info exists violations] && $violations > 0} {
+  puts "eco: FAIL, the router left $violations violations"
+  exit 1
+}
+write_db $::env(ODB_OUT)
+puts "eco: $mode: wrote [file tail $::env(ODB_OUT)] in [expr {[clock seconds] - $started}] s"
