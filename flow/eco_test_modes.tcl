@@ -47,12 +47,15 @@ set_propagated_clock [all_clocks]
 source [file join $flow_dir rc.tcl]
 
 proc report_slack {stage} {
-  set worst 0
+  set worst {}
   foreach corner {slow fast} {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     puts [format "eco: %s %s %s: setup %.1f ps, hold %.1f ps" $::mode $stage $corner $setup $hold]
-    set worst [expr {min($worst, $setup, $hold)}]
+    if {![llength $worst]} {
+      set worst [list $setup $hold]
+    }
+    set worst [list [expr {min([lindex $worst 0], $setup)}] [expr {min([lindex $worst 1], $hold)}]]
   }
   set file [file join $::env(REPORTS_DIR) eco_${::mode}_$stage.rpt]
   report_checks -path_delay min_max -corner slow -group_path_count 20 -format end > $file
@@ -62,7 +65,7 @@ proc report_slack {stage} {
 
 # Check functional mode after the test modes' repairs, and stop the flow if they broke it
 if {$mode eq "func"} {
-  if {[report_slack check] < 0} {
+  if {[tcl::mathfunc::min {*}[report_slack check]] < 0} {
     puts "eco: FAIL, the test-mode repairs left functional paths that miss"
     exit 1
   }
@@ -73,11 +76,13 @@ if {![info exists ::env(ODB_OUT)]} {
   puts "eco: ODB_OUT is not set"
   exit 1
 }
-set worst [report_slack before]
+lassign [report_slack before] setup hold
 
-# Repair in rounds until the mode meets on its own wires
+# Repair in rounds until the mode meets on its own wires, hold with the flow's own margin of
+# 10 ps, because sign-off read the scan_in heads up to 7 ps worse than this timer
+set hold_margin 10
 set filler_masters {}
-for {set round 1} {$round <= 3 && $worst < 0} {incr round} {
+for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr round} {
   # Note each cell's master and place, so that the nets of changed cells can be found later
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -114,14 +119,16 @@ for {set round 1} {$round <= 3 && $worst < 0} {incr round} {
     }
   }
 
-  # Repair with buffers and sizes only, so that no net is taken apart. Hold is aimed just under
-  # zero, because the router's repair pads every end that meets a margin narrowly: at the flow's
-  # 10 ps it added 6,433 buffers for 67 ends in shift. This timer reads the test-mode misses 6
-  # to 13 ps worse than sign-off does, which leaves that much in hand.
+  # Repair with buffers and sizes only, so that no net is taken apart. The hold margin goes onto
+  # the hold uncertainty (10 ps in every mode's SDC) while the repair runs, which aims just under
+  # zero: given as -hold_margin, the router's repair also pads every end that meets the margin
+  # narrowly, and took 6,433 buffers for 67 ends in shift.
   if {$mode eq "capture"} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
+  set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
   repair_timing -hold -hold_margin -0.001 -verbose
+  set_clock_uncertainty -hold 10 [all_clocks]
   detailed_placement
   check_placement -verbose
 
@@ -167,12 +174,15 @@ for {set round 1} {$round <= 3 && $worst < 0} {incr round} {
 
   # Time the result on its own wires
   extract_wires
-  set worst [report_slack "round$round"]
+  lassign [report_slack "round$round"] setup hold
 }
 
-if {$worst < 0} {
+if {$setup < 0 || $hold < 0} {
   puts "eco: FAIL, $mode still misses after [expr {$round - 1}] rounds"
   exit 1
+}
+if {$hold < $hold_margin} {
+  puts [format "eco: %s: hold %.1f ps, inside the %d ps margin" $mode $hold $hold_margin]
 }
 if {[info exists violations] && $violations > 0} {
   puts "eco: FAIL, the router left $violations violations"
