@@ -103,9 +103,9 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
 
   # In shift the L1 registers get clk_scan over 480 um of wire from the south edge, through
   # repeaters that were sized as data buffers because clk_scan is constant in the flow's
-  # constraints. That put them 180 ps behind the other shift registers, and hold buffers on their
-  # port paths (l1_P_tready into the register files' read enables) broke functional setup there.
-  # Strengthen the repeaters that feed the L1 scan gate alone instead.
+  # constraints. That puts them 180 ps behind the other shift registers. Hold buffers on their
+  # port paths (l1_P_tready into the register files' read enables) cost 26 ps more than the
+  # functional setup slack there, so strengthen the repeaters that feed the L1 scan gate alone.
   if {$mode eq "shift" && $round == 1} {
     set net [[$block findITerm u_clocks.u_occ_l1.u_scan_gate.u_icg/CLK] getNet]
     while {[llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"} {
