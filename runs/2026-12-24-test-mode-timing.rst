@@ -106,7 +106,8 @@ new, resized or moved cell, routes those nets incrementally, fills the rows agai
 times again. It repeats up to three rounds while setup misses or hold is under 10 ps, and ends
 with a check of functional mode that stops the flow if anything misses there. The result is
 saved as ``5_4_eco_capture.odb`` and ``5_5_eco_shift.odb``, and the GDS is made from the
-second.
+second. A second run of the stage, at commit 95a13d1, gave the same databases and the same
+final DEF (equal checksums).
 
 A first version repaired hold to zero on the router's timer. Sign-off then read four scan
 inputs of the matcher's chains at -3.7 ps in shift at the fast corner (commit 6e1d8d7), where
