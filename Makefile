@@ -116,32 +116,40 @@ cts: place $(STAMPS)/cts
 
 route: cts $(STAMPS)/route
 	@$(ORFS_CMD) route
-	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_shift.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_shift.odb
 
-# Repair the test modes on the routed layout, capture and then shift, and check functional mode
-# after both. The result stands in for the routed database that the GDS is made from.
-ECO_INPUTS = flow/eco_test_modes.tcl flow/rc.tcl flow/fastroute.tcl \
+# Repair each mode on the routed layout, with its own constraints and the extracted wires:
+# functional mode first, where routing leaves some crossbar paths a few picoseconds short, then
+# capture and shift, and check functional mode after all three. The result stands in for the
+# routed database that the GDS is made from.
+ECO_INPUTS = flow/eco_repair.tcl flow/rc.tcl flow/fastroute.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 ECO_RUN = FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS))" DONT_USE_CELLS="$(DONT_USE)" $(LAYPNR_RUN) \
-  flow/eco_test_modes.tcl
+  flow/eco_repair.tcl
 
 $(STAMPS)/eco: FORCE
 	$(call stamp,$(ECO_INPUTS),$(DONT_USE))
 
-$(RESULTS)/5_4_eco_capture.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
-	@echo "test-mode repair: capture"
-	@MODE=capture ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_4_eco_capture.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_4_eco_capture.log; exit 1; }
-	@grep "^eco: " $(LOGS)/5_4_eco_capture.log
+$(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	@echo "routed repair: func"
+	@MODE=func ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_4_eco_func.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_4_eco_func.log; exit 1; }
+	@grep "^eco: " $(LOGS)/5_4_eco_func.log
 
-$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_capture.odb
-	@echo "test-mode repair: shift"
-	@MODE=shift ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_5_eco_shift.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_5_eco_shift.log; exit 1; }
-	@grep "^eco: " $(LOGS)/5_5_eco_shift.log
-	@MODE=func ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_6_eco_func.log 2>&1 \
-	  || { grep "^eco: " $(LOGS)/5_6_eco_func.log; rm -f $@; exit 1; }
-	@grep "^eco: " $(LOGS)/5_6_eco_func.log
+$(RESULTS)/5_5_eco_capture.odb: $(RESULTS)/5_4_eco_func.odb
+	@echo "routed repair: capture"
+	@MODE=capture ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_5_eco_capture.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_5_eco_capture.log; exit 1; }
+	@grep "^eco: " $(LOGS)/5_5_eco_capture.log
+
+$(RESULTS)/5_6_eco_shift.odb: $(RESULTS)/5_5_eco_capture.odb
+	@echo "routed repair: shift"
+	@MODE=shift ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_6_eco_shift.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_6_eco_shift.log; exit 1; }
+	@grep "^eco: " $(LOGS)/5_6_eco_shift.log
+	@MODE=func ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_7_eco_check.log 2>&1 \
+	  || { grep "^eco: " $(LOGS)/5_7_eco_check.log; rm -f $@; exit 1; }
+	@grep "^eco: " $(LOGS)/5_7_eco_check.log
 	@cp $@ $(RESULTS)/5_route.odb
 
 gds: route
@@ -149,8 +157,9 @@ gds: route
 	$(MAKE) --no-print-directory $(BUILD)/final.def
 	@grep -h "GRT-9038" $(LOGS)/5_1_grt.log | tail -1 | sed 's/.*Overflow: /routed: global-route overflow /'
 	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*= /routed: router violations /'
-	@grep -h "cells added" $(LOGS)/5_4_eco_capture.log $(LOGS)/5_5_eco_shift.log | sed 's/^eco: /routed: test-mode repair, /'
-	@grep -h "router violations" $(LOGS)/5_5_eco_shift.log | tail -1 | sed 's/^eco: .*: /routed: after the test-mode repair, /'
+	@grep -h "cells added" $(LOGS)/5_4_eco_func.log $(LOGS)/5_5_eco_capture.log $(LOGS)/5_6_eco_shift.log \
+	  | sed 's/^eco: /routed: repair, /'
+	@grep -h "router violations" $(LOGS)/5_6_eco_shift.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb
 	@echo "writing $@"

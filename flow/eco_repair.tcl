@@ -1,4 +1,4 @@
-# Test-mode repair on the routed layout
+# Repair of each mode on the routed layout
 
 foreach name {MODE ODB_IN LIBS FAST_LIBS DONT_USE_CELLS PLATFORM_DIR REPORTS_DIR RESULTS_DIR} {
   if {![info exists ::env($name)]} {
@@ -63,8 +63,8 @@ proc report_slack {stage} {
   return $worst
 }
 
-# Check functional mode after the test modes' repairs, and stop the flow if they broke it
-if {$mode eq "func"} {
+# Without an output, check functional mode after the repairs, and stop the flow if they broke it
+if {$mode eq "func" && ![info exists ::env(ODB_OUT)]} {
   if {[tcl::mathfunc::min {*}[report_slack check]] < 0} {
     puts "eco: FAIL, the test-mode repairs left functional paths that miss"
     exit 1
@@ -110,7 +110,7 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
     set net [[$block findITerm u_clocks.u_occ_l1.u_scan_gate.u_icg/CLK] getNet]
     while {[llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"} {
       set repeater [$driver getInst]
-      if {![string match BUF* [[$repeater getMaster] getName]]} {
+      if {![string match BUF* [[$repeater getMaster] getName]] || [$repeater isDoNotTouch]} {
         break
       }
       puts "eco: shift: [$repeater getName] [[$repeater getMaster] getName] to BUFx12f_ASAP7_75t_SL"
@@ -123,7 +123,7 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
   # the hold uncertainty (10 ps in every mode's SDC) while the repair runs, which aims just under
   # zero: given as -hold_margin, the router's repair also pads every end that meets the margin
   # narrowly, and took 6,433 buffers for 67 ends in shift.
-  if {$mode eq "capture"} {
+  if {$mode in {func capture}} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
   set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]

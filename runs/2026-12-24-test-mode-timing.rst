@@ -4,7 +4,7 @@ Test-mode timing on the routed layout
 The routed layout met functional setup and hold at every corner, but missed in the capture
 and shift modes, which the flow never times: its own constraints are the functional ones with
 the scan enable left free. The misses are now closed by a repair stage on the routed database,
-``flow/eco_test_modes.tcl``, which the Makefile runs after routing and before the GDS. The
+``flow/eco_test_modes.tcl`` (now ``flow/eco_repair.tcl``, which repairs functional mode first), which the Makefile runs after routing and before the GDS. The
 figures below come from sign-off's slack check (``--only slack -j 4``, about 30 minutes) on the
 starting layout of commit 7b0c4e1 and on the layout of commit a3f2f0a.
 
