@@ -814,11 +814,19 @@ at the middle of the east edge with OCC_l1 beside it. The ``clk_cfg`` divider si
 OCC_core, and its insertion limit is 450 ps.
 
 After global placement a script moves the OCCs, the divider and the link clock's test mux into
-the rows beside their clock ports, so that the tree starts at the port. The tree builder uses
-SLVT buffers with a skew bound of 45 ps, which leaves 15 ps of the limit for routing. Setup is
+the rows beside their clock ports, so that the tree starts at the port, and holds each OCC's two
+gates and the OR after them there. Left free, the tree builder once moved OCC_core's gate to the
+middle of the core, 91 ps behind the port. The same script buffers ``clk_scan`` from its pin at
+the west end of the south edge to both OCCs with held SLVT buffers no more than 70 um apart,
+because the flow's constraints hold ``clk_scan`` low and never build it as a clock. The tree
+builder uses SLVT buffers with the specification's skew bound of 60 ps; it counts its own
+reserve for routing inside the bound, and at 45 ps it built a core tree 36 ps later. Setup is
 first repaired at the end of detailed placement with ideal clocks, so that the tree starts from a
 design within about 5% of the period. Timing is repaired again after the tree, with the port
 budgets taken from the tree's own arrivals, setup at the slow corner and hold at the fast one.
+Once routed, each mode is repaired on the extracted wires with its own constraints, functional
+first, then capture and shift, which the flow's own constraints never time, and functional mode
+is checked again at the end.
 
 Routing layers
 ~~~~~~~~~~~~~~
