@@ -102,16 +102,17 @@ def main():
     east_x = core_x1 - PAD / 2
     print(f"bump_map: core {core_x0:.2f} {core_y0:.2f} {core_x1:.2f} {core_y1:.2f} um, band centre at y {band_y:.2f} um")
 
-    # sites on the lattice whose pads lie on the die
+    # rows stand half a pitch off the band's centre line: the die then holds twelve rather than
+    # eleven, the outer rows come 15 um nearer the north and south edges, and two rows lie over the band
     half = PAD / 2
     columns = range(0, math.floor((east_x - half - die[0]) / PITCH) + 1)
-    rows_j = range(-math.floor((band_y - half - die[1]) / PITCH), math.floor((die[3] - half - band_y) / PITCH) + 1)
+    rows_j = range(math.ceil((die[1] + half - band_y) / PITCH - 0.5), math.floor((die[3] - half - band_y) / PITCH - 0.5) + 1)
     points = {"VDD": [], "VSS": []}
     sites = {"VDD": 0, "VSS": 0}
     for i in columns:
         for j in rows_j:
             x = east_x - i * PITCH
-            y = band_y + j * PITCH
+            y = band_y + (j + 0.5) * PITCH
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             fed = 0
             for stripe_x, y0, y1 in stripes[net]:
