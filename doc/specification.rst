@@ -755,32 +755,50 @@ Power grid
    * - M5
      - North-south
      - 0.12
-     - 5.4 (2.7 over macros)
+     - 5.4 (2.7 over the memories, 0.9 over the register files)
      - Straps, over the macros to reach their M4 pins
    * - M6
      - East-west
      - 0.288
      - 5.4
      - Straps
+   * - M7
+     - North-south
+     - 0.544
+     - 20, and a second pair over the register files
+     - Straps between M6 and M8
    * - M8
      - East-west
-     - 1.6
-     - 20
+     - 1.8
+     - 6
      - Mesh
    * - M9
      - North-south
-     - 1.6
-     - 20
+     - 1.8
+     - 6
      - Mesh, fed from the bumps
 
-VDD and VSS stripes of a mesh layer are 2.6 um apart within each 20 um pitch. Signals route on
-M2 to M7.
+VDD and VSS stripes of a mesh layer are 2.8 um apart, centre to centre, within each 6 um pitch,
+and the two rails together cover 60% of M8 and of M9. M7 straps are at most 0.64 um wide, V6
+cuts are placed at a pitch of 0.34 by 0.08 um, and V8 cuts at 0.114 um, which the DRC deck and
+the stream-out need. Signals route on M2 to M7.
 
 For static IR the macros draw 2.0 mW per grid macro, 1.2 mW per section-table macro and 0.8 mW
 per register file, 79.2 mW in all. The cells draw about 70 mW at the typical corner (estimate),
-which gives about 1.5 W/mm2 over the core and more over the band. The drop limit is 2.5% per
-rail. A single feed point per bump at a 50 um pitch was estimated at 2.7% at 1.6 W/mm2, so each
-bump feeds its rail's straps under its whole pad, and a row of bumps lies over the band.
+which gives about 1.5 W/mm2 over the core and more over the band. The IR analysis adds the
+macro figures to each macro's own power from its Liberty view at the workload's activity, so
+that a register file draws 7.8 mW (11 mA at 0.7 V) and a grid macro 5.8 mW, and with the cells
+at the workload's activity it loads about 320 mW, 2.8 W/mm2 over the core. The drop limit is
+2.5% per rail (17.5 mV). A single feed point per bump at a 50 um pitch was estimated at 2.7% at
+1.6 W/mm2, so each bump feeds its rail's straps under its whole pad, and two rows of bumps lie
+over the band.
+
+The grid is sized for two loads. Over most of the core the mesh carries the current from the
+bumps, and at 30% cover per rail and layer its drop stays under 8 mV. The six register files
+stand in one 6 um column at the east edge and draw 66 mA a rail. Each of them is fed from two
+M7 straps a rail, three M6 straps a rail and seven M5 strap pairs, so that 21 M5 to M6 vias a
+rail share its current. Note that the M5 straps over a register file must end on its M4 pins,
+whose ends lie 0.096 um inside the macro, or they get no via.
 
 Bump map
 ~~~~~~~~
@@ -788,18 +806,29 @@ Bump map
 You derive the IR feed points from the placed database with these rules, which a script
 applies by query:
 
-#. Bump sites lie on a square lattice of 35 um pitch. One row of sites lies on the band's
-   centre line, and one column 12.5 um inside the core's east edge, where the drain and the L1
-   outputs draw most. Every site whose 25 x 25 um pad lies on the die is kept.
-#. Counting columns i from the east and rows j from the band's centre line, a site is VDD when
-   i + j is even and VSS when it is odd. Each rail's nearest bumps are then 49.5 um apart
-   (diagonal), and the centre row over the band holds bumps of both rails.
+#. Bump sites lie on a square lattice of 35 um pitch. The rows stand half a pitch (17.5 um)
+   either side of the band's centre line, and one column lies 12.5 um inside the core's east
+   edge, where the drain and the L1 register files draw most. Every site whose 25 x 25 um pad
+   lies on the die is kept.
+#. Counting columns i from the east and rows j from the first row above the band's centre line
+   (rows below it negative), a site is VDD when i + j is even and VSS when it is odd. Each
+   rail's nearest bumps are then 49.5 um apart (diagonal), and the two rows over the band hold
+   bumps of both rails.
 #. Each site feeds every M9 stripe of its own net whose centre line lies inside its pad, at
    points 5 um apart along the stripe within the pad, at least one point per stripe.
 
-The frozen die holds 8 columns and 11 rows, 88 sites, 44 per rail. The first IR run used a
-lattice centred on the core, whose last column lay 29 um inside the east edge, and read 75 mV
-(10.8%) at the L1 register files at the band's east end, against no more than 18 mV elsewhere.
+The frozen die holds 8 columns and 12 rows, 96 sites, 48 per rail, with four or five M9
+stripes of its rail under each pad and 990 feed points a rail. The outer rows lie 24 um from the core's
+north and south edges. In the east column the register files of port 0 lie under a VDD and a
+VSS site, and so do those of port 1.
+
+The first IR run used a lattice centred on the core, whose last column lay 29 um inside the
+east edge, and read 75 mV (10.8%) at the register files. A lattice with a row on the band's
+centre line holds only 11 rows, whose outer rows lay 41 um from the north and south edges, and
+with the grid of 20 um mesh pitch it read 49.3 mV (7.05%) at the register files and 17.8 mV
+along the south edge. With the present grid and lattice, sign-off's IR check reads 16.7 mV
+(2.39%) on VDD and 16.1 mV (2.30%) on VSS, both at the register files, and under 8 mV elsewhere
+(run record *Static IR drop at the register files*).
 
 Clock tree
 ~~~~~~~~~~
