@@ -14,11 +14,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps tie M6 to M8, so no via stack runs from M6 to M9. The offset puts the east pair over
-# the register file column (x 264.76 to 270.84), and a second pair is added there with a pitch
-# longer than what is left of the core, so it is placed once. Each register file then hangs on
-# two M7 straps a rail, and the rest of the core keeps one pair in 20 um of M7.
+# the register file column, and a second pair is added there with a pitch longer than what is
+# left of the core, so it is placed once. Each register file then hangs on two M7 straps a rail,
+# and the rest of the core keeps one pair in 20 um of M7.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 20 -offset 4.24
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.356 -pitch 20 -offset 263.04 -starts_with POWER
+
+# Find the register file column and stand the second pair inside it, 0.44 um in from its west edge
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend column_x [[$inst getBBox] xMin]
+  }
+}
+set column_offset [expr {([tcl::mathfunc::min {*}$column_x] - [[$block getCoreArea] xMin]) / $dbu + 0.44}]
+puts [format "floorplan: second M7 pair at %.3f um into the core" $column_offset]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.356 -pitch 20 -offset $column_offset -starts_with POWER
 
 # Mesh: M8 and M9 carry no signals, so they are dense. At 6 um the V7 cuts reach each M7 strap
 # every 6 um, and a 25 um bump pad covers four M9 stripes of its own net.
