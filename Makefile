@@ -116,12 +116,13 @@ cts: place $(STAMPS)/cts
 
 route: cts $(STAMPS)/route
 	@$(ORFS_CMD) route
-	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_shift.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_7_eco_func.odb
 
 # Repair each mode on the routed layout, with its own constraints and the extracted wires:
 # functional mode first, where routing leaves some crossbar paths a few picoseconds short, then
-# capture and shift, and check functional mode after all three. The result stands in for the
-# routed database that the GDS is made from.
+# capture and shift, which the flow's constraints never time, and functional mode again, since
+# the test modes' hold cells can slow its ports. Then every mode is checked. The result stands in
+# for the routed database that the GDS is made from.
 ECO_INPUTS = flow/eco_repair.tcl flow/rc.tcl flow/fastroute.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 ECO_RUN = FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS))" DONT_USE_CELLS="$(DONT_USE)" $(LAYPNR_RUN) \
@@ -130,26 +131,30 @@ ECO_RUN = FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS))" DONT_USE_CELLS=
 $(STAMPS)/eco: FORCE
 	$(call stamp,$(ECO_INPUTS),$(DONT_USE))
 
+# Run one repair: $(1) mode, $(2) input database
+define eco_repair
+	@echo "routed repair: $(1)"
+	@MODE=$(1) ODB_IN=$(abspath $(2)) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -20 $(LOGS)/$(basename $(notdir $@)).log; exit 1; }
+	@grep "^eco: " $(LOGS)/$(basename $(notdir $@)).log
+endef
+
 $(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
-	@echo "routed repair: func"
-	@MODE=func ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_4_eco_func.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_4_eco_func.log; exit 1; }
-	@grep "^eco: " $(LOGS)/5_4_eco_func.log
+	$(call eco_repair,func,$<)
 
 $(RESULTS)/5_5_eco_capture.odb: $(RESULTS)/5_4_eco_func.odb
-	@echo "routed repair: capture"
-	@MODE=capture ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_5_eco_capture.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_5_eco_capture.log; exit 1; }
-	@grep "^eco: " $(LOGS)/5_5_eco_capture.log
+	$(call eco_repair,capture,$<)
 
 $(RESULTS)/5_6_eco_shift.odb: $(RESULTS)/5_5_eco_capture.odb
-	@echo "routed repair: shift"
-	@MODE=shift ODB_IN=$(abspath $<) ODB_OUT=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_6_eco_shift.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_6_eco_shift.log; exit 1; }
-	@grep "^eco: " $(LOGS)/5_6_eco_shift.log
-	@MODE=func ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_7_eco_check.log 2>&1 \
-	  || { grep "^eco: " $(LOGS)/5_7_eco_check.log; rm -f $@; exit 1; }
-	@grep "^eco: " $(LOGS)/5_7_eco_check.log
+	$(call eco_repair,shift,$<)
+
+$(RESULTS)/5_7_eco_func.odb: $(RESULTS)/5_6_eco_shift.odb
+	$(call eco_repair,func,$<)
+	@for mode in func capture shift; do \
+	  MODE=$$mode ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_8_eco_check_$$mode.log 2>&1 \
+	    || { grep "^eco: " $(LOGS)/5_8_eco_check_$$mode.log; rm -f $@; exit 1; }; \
+	  grep "^eco: " $(LOGS)/5_8_eco_check_$$mode.log; \
+	done
 	@cp $@ $(RESULTS)/5_route.odb
 
 gds: route
@@ -157,9 +162,8 @@ gds: route
 	$(MAKE) --no-print-directory $(BUILD)/final.def
 	@grep -h "GRT-9038" $(LOGS)/5_1_grt.log | tail -1 | sed 's/.*Overflow: /routed: global-route overflow /'
 	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*= /routed: router violations /'
-	@grep -h "cells added" $(LOGS)/5_4_eco_func.log $(LOGS)/5_5_eco_capture.log $(LOGS)/5_6_eco_shift.log \
-	  | sed 's/^eco: /routed: repair, /'
-	@grep -h "router violations" $(LOGS)/5_6_eco_shift.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
+	@grep -h "cells added" $(LOGS)/5_[4-7]_eco_*.log | sed 's/^eco: /routed: repair, /'
+	@grep -h "router violations" $(LOGS)/5_[4-7]_eco_*.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb
 	@echo "writing $@"

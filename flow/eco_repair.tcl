@@ -63,13 +63,13 @@ proc report_slack {stage} {
   return $worst
 }
 
-# Without an output, check functional mode after the repairs, and stop the flow if they broke it
-if {$mode eq "func" && ![info exists ::env(ODB_OUT)]} {
+# Without an output, only check the mode, and stop the flow if an earlier repair broke it
+if {![info exists ::env(ODB_OUT)]} {
   if {[tcl::mathfunc::min {*}[report_slack check]] < 0} {
-    puts "eco: FAIL, the test-mode repairs left functional paths that miss"
+    puts "eco: FAIL, $mode has paths that miss after the repairs"
     exit 1
   }
-  puts "eco: functional setup and hold meet at both corners"
+  puts "eco: $mode setup and hold meet at both corners"
   exit
 }
 if {![info exists ::env(ODB_OUT)]} {
@@ -123,8 +123,10 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
   # the hold uncertainty (10 ps in every mode's SDC) while the repair runs, which aims just under
   # zero: given as -hold_margin, the router's repair also pads every end that meets the margin
   # narrowly, and took 6,433 buffers for 67 ends in shift.
+  # Aim setup 5 ps past zero, because the repairs of the other modes follow and their hold cells
+  # can take a few picoseconds from the same paths (an L1 output port in one layout)
   if {$mode in {func capture}} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
   set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
   repair_timing -hold -hold_margin -0.001 -verbose
