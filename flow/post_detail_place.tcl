@@ -6,6 +6,10 @@ read_sdc $::env(FHR_FLOW_SDC)
 estimate_parasitics -placement
 puts [format "placement: wns %.1f ps before setup repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
+# Keep the repair off the platform's barred cells; this stage does not set them itself, and the
+# first repair here put about 9,000 of the weakest inverters and delay cells into the netlist
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair setup only, since hold waits for the clock trees
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
