@@ -9,3 +9,7 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-23,4babcee,route,7,125560,151511,-303.5,-13820.4,-10.3,14,0,69.6,2026-12-23-first-routed-layout.rst
 2026-12-23,713d9ef,placement,7,125560,151109,-35.9,-221.3,13.4,4,,67.4,2026-12-23-placement-repair.rst
 2026-12-23,713d9ef,route,7,125560,176232,-15.1,-17.4,,85,0,69.4,2026-12-23-placement-repair.rst
+2026-12-24,2d79cf9,route,7,125560,175435,6.1,0.0,10.8,50,0,69.4,2026-12-24-integrated-layout.rst
+2026-12-24,2d79cf9,signoff,7,125516,,4.8,,1.7,,0,69.4,2026-12-24-integrated-layout.rst
+2026-12-24,fd3f3fa,placement,7,125560,148803,23.2,0.0,13.1,1,,67.4,2026-12-24-integrated-layout.rst
+2026-12-24,fd3f3fa,route,7,125560,176168,8.0,0.0,10.5,4,0,69.8,2026-12-24-integrated-layout.rst

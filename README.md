@@ -10,26 +10,28 @@ scan shift and at-speed capture modes.
 
 ![Placed macros and pins](doc/placed.png)
 
-The picture shows a placed design of an earlier commit (89c000e): the split grid of nine group
-columns with the band between its halves, the section-table macros in the west strip and the
-L1 register files in the east strip. `flow/picture.tcl` draws it from the placed DEF.
+The picture shows the placed macros of commit fd3f3fa: the split grid of nine group columns
+with the band between its halves, the section-table macros in the west strip and the L1
+register files in the east strip. `flow/picture.tcl` draws it from the placed DEF.
 
 ## Targets and results
 
+Layout figures come from the routed layout of commit fd3f3fa (`make flow` on 8 threads) unless
+a row names another commit.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Functional timing, routed, every corner | 740.7 ps, no setup or hold miss | met (sign-off's slack check on commit 4babcee's layout) | `runs/2026-12-23-first-signoff.rst` |
-| Capture and shift timing | no miss | capture setup -201 ps, capture hold -8 ps, shift hold -68 ps (same check) | `signoff/pending` |
-| Core clock, placed, before repair | WNS about -37 ps or better | WNS -303.5 ps, TNS -13.8 ns (commit 4babcee) | `runs/2026-12-23-first-routed-layout.rst` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 393.0 / 177.0 / 425.5 ps; shift 511.9 / 590.8 ps (commit 4babcee, routed) | same |
-| Clock skew, core and L1 | 60 ps | 41.2 and 7.7 ps | same |
-| Static IR drop | 2.5% per rail | 7.05% at the L1 register files (commit 4babcee's layout, east-edge bump lattice) | `runs/2026-12-23-first-signoff.rst` |
-| Routing, DRC, LVS | no violation | router 0, DRC passes (commit 4babcee), LVS passes (commit 918a1b3) | same |
-| Placed cells | about 84,000 | 151,511 (125,560 synthesized) | `runs/runs.csv` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (sign-off's slack check, 54 of 54, on commit 2d79cf9's layout); the flow's own check of fd3f3fa: setup 8.0 ps, hold 10.5 ps worst over the three modes | `runs/2026-12-24-integrated-layout.rst` |
+| Core clock, placed | WNS about -37 ps or better | +23.2 ps after the placement's setup repair (-209.1 ps before it) | `runs/2026-12-23-placement-repair.rst` |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 416.2 / 167.8 / 435.9 ps; shift 503.0 / 377.0 ps | `runs/2026-12-24-clock-insertion.rst`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 51.3 and 8.4 ps | same |
+| Static IR drop | 2.5% per rail | passes (sign-off's IR check on commit 2d79cf9's layout; 2.39% and 2.30% on the layout of the IR record) | `runs/2026-12-24-ir-drop.rst` |
+| Routing, DRC, LVS | no violation | router 0, global-route overflow 4 tracks; DRC and LVS pass (commit 2d79cf9) | `runs/2026-12-24-integrated-layout.rst` |
+| Placed cells | about 84,000 | 148,803 placed, 176,168 routed (125,560 synthesized) | `runs/runs.csv` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 69.6% routed | commit 4babcee |
+| Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 69.8% routed | `make utilization` |
 | Outline | 1.6:1, west and east edges long | die 273.024 x 436.860 um, frozen | `doc/specification.rst` |
-| SLVT share of cells | at most 25% | 10.3% routed | commit 4babcee |
+| SLVT share of cells | at most 25% | 10.2% routed | `make slvt` |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.556 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 | bench run workload |
@@ -39,26 +41,31 @@ L1 register files in the east strip. `flow/picture.tcl` draws it from the placed
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | sign-off coverage check |
 
-The design is **not signed off**. The first whole sign-off run (commit 918a1b3, 93 minutes)
-ended in SIGNOFF FAIL with 24 checks passed and ir, drc, slack and electrical failed; the
-fixes that followed are in the commits named in its record, and every miss that remains is
-listed in `signoff/pending` with its figure. What is closed and what is open:
+The second whole sign-off run (commit 2d79cf9's layout, 8 threads) passed every check that
+it judges; its verdict and figures are in `runs/2026-12-24-integrated-layout.rst` and
+`runs/signoff.csv`. The design is **not signed off** all the same: the project's own clock
+insertion target is missed (listed in `signoff/pending`), and the layout of commit fd3f3fa,
+which bars the platform's weakest cells from the placement's setup repair, differs from the
+one that run judged. On fd3f3fa's layout CI's checks, the flow's own three-mode check, the
+equivalence check, the floorplan and chain check and the scan-shift simulation pass; a whole
+run on it was not finished in that session. What is closed and what is open:
 
 - Closed: the RTL of every unit with its unit tests, frozen at commit bcf8e2e; the reference
   model and the twelve-run testbench; coverage and mutants; the Murphi models (`make model`);
-  the three mode constraints; the flow from synthesis to a routed GDS with no router violation
-  on the designed floorplan, with 32 scan chains and the bump map; equivalence of the routed
-  netlist; the project's measurements of utilization, SLVT share, skew and insertion, and the
+  the three mode constraints; the flow from synthesis to a routed GDS with setup repair at
+  placement, 32 scan chains, clock trees, routing and a repair of each mode on the routed
+  database; static IR with the specification's bump map; equivalence of the routed netlist;
+  the project's measurements of utilization, SLVT share, skew and insertion, and the
   scan-shift simulation.
-- Open, and listed in `signoff/pending`: placed setup before repair, clock insertion (core 13 ps
-  over in functional mode, and the shift trees that start at `clk_scan` on the south edge),
-  slack in the capture and shift modes, and static IR.
-- Known gaps: the design is about 80% over its planned cell count (151,511 placed), mostly
-  registers with the inverted-output scan flop of the kit and their enables, which also puts
-  it above the size for which a whole sign-off run was expected to fit (it fitted, in 93
-  minutes); the section table does not store the beam ID and compression header of a C-plane
-  section, which no unit reads; the workload's power reads 324 mW against the 150 mW
-  estimate of the specification's IR budget.
+- Open, and listed in `signoff/pending`: core clock insertion (416 ps in func and capture,
+  503 ps in shift, against 380 ps).
+- Known gaps: the design is about 77% over its planned cell count (148,803 placed), mostly
+  registers with the inverted-output scan flop of the kit and their enables, and over 15,000
+  hold buffers on the chains' scan inputs; the section table does not store the beam ID and
+  compression header of a C-plane section, which no unit reads; the workload's power reads
+  324 mW against the 150 mW estimate of the specification's IR budget, and the IR check loads
+  each L1 register file with its Liberty power (about 7 mW) on top of the specification's
+  0.8 mW.
 
 ## Using it
 
@@ -68,7 +75,7 @@ listed in `signoff/pending` with its figure. What is closed and what is open:
 | `make flow` | Synthesis, floorplan, scan-flop swap, power grid, placement with scan stitching, clock trees, routing and the GDS, under `build/flow/` |
 | `make measure` | Utilization, SLVT share, skew and insertion per domain and mode, and the scan-shift simulation, on the routed layout |
 | `make eqcheck` | Equivalence of the routed netlist with the RTL |
-| `make ci` | What CI runs: sign-off of lock, design, bench, mutants and coverage, `make test`, `make flow`, the early sign-off run on the placed DEF, the placed and routed sign-off checks, the slack check, the equivalence check, the floorplan and chain check and the measurements |
+| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make flow` followed by the early sign-off run on the placed DEF, the placed and routed sign-off checks, the slack check, the equivalence check, the floorplan and chain check and the measurements (about 60 minutes on 15 cores, over the 30-minute aim because sign-off's routing and three-mode slack checks of the routed layout take about 40) |
 | `make model` | The Murphi models of the tile lifecycle and the matcher pipeline (needs `rumur`, not run in CI) |
 
 A whole sign-off of the routed layout is `signoff run signoff/fhr.toml` after `make flow`
