@@ -77,7 +77,10 @@ Test modes
 ----------
 
 Drive ``test_mode`` statically: 0 in functional mode, 1 for scan. In test mode the resets bypass
-their synchronizers, so the tester drives them directly. There are 32 scan chains between
+their synchronizers, so the tester drives them directly. It must change a reset on a
+``clk_scan`` edge no later than the one that raises ``occ_trigger``, and hold it until both
+capture pulses have passed, because the capture constraints bound each reset to one core period
+ahead of the first pulse. There are 32 scan chains between
 ``scan_in`` and ``scan_out``. The tester changes ``scan_en`` only with ``clk_scan`` held low
 and keeps ``clk_core`` and ``clk_l1`` running around each change and after each
 ``occ_trigger`` edge, as *Lyndenor-FHR interface*, section Test modes, states. Both OCCs then
