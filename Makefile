@@ -271,7 +271,7 @@ layout-check:
 # macros and the grid stay as the floorplan made them, so layout-check judges them on the placed design.
 routed-check:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only placement,routing,slack -j 6 -D build=$(BUILD) --out build/signoff/routed 2>&1 \
+	signoff run signoff/fhr.toml --only placement,routing,slack -j 4 -D build=$(BUILD) --out build/signoff/routed 2>&1 \
 	  | tee build/signoff/routed.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/routed.log && ! grep -q "^FAIL" build/signoff/routed.log
 
