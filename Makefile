@@ -172,6 +172,25 @@ $(BUILD)/final.def: $(RESULTS)/6_final.odb
 model:
 	model/murphi/run.sh
 
+# Hand-off views of the routed layout: GDS, abstract, netlists, SPEF, each mode's constraints and
+# a functional timing model for each corner, written in a session of its own
+VIEWS = build/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	@cp $(RESULTS)/6_final.gds $(VIEWS)/fhr_top.gds
+	@cp $(RESULTS)/6_final.spef $(VIEWS)/fhr_top.spef
+	@cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/
+	@for view in layout SS TT FF; do \
+	  echo "views: writing $$view"; \
+	  VIEW=$$view ODB=$(abspath $<) SPEF=$(abspath $(RESULTS)/6_final.spef) OUT=$(abspath $(VIEWS)) \
+	    $(LAYPNR_RUN) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+
 # The project's own measurements of the layout
 .PHONY: measure utilization slvt clocks scan-shift
 measure: utilization slvt clocks scan-shift
@@ -325,6 +344,32 @@ ci-measure:
 	@$(STEP) --after flow --fails-with "func: l1 insertion" $(CI_DIR)/ci.txt clocks_l1_late \
 	  env MODE=func SDC=tests/cases/clocks_l1_late.sdc ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl
 	@$(STEP) --after flow --show "^scan_shift|FAIL|PASS" $(CI_DIR)/ci.txt scan-shift $(MAKE) --no-print-directory scan-shift
+
+# A whole sign-off from the checkout: the layout and its views, every check of the sign-off
+# command, and the project's own checks of what the command does not measure. Misses that
+# signoff/pending lists count as open.
+SIGNOFF_TALLY = build/signoff/whole.txt
+
+.PHONY: signoff
+signoff: NUM_CORES = 8
+signoff:
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_TALLY)
+	@$(STEP) --show "^(synthesis|outline|placement|wns|cells|utilization|overflow|routed)" $(SIGNOFF_TALLY) flow \
+	  $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
+	@$(STEP) --after flow --show "^views: writing" $(SIGNOFF_TALLY) views $(MAKE) --no-print-directory views
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(SIGNOFF_TALLY) signoff \
+	  signoff run signoff/fhr.toml -j $(NUM_CORES) --record
+	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
+	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
+	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(SIGNOFF_TALLY) clocks \
+	  $(MAKE) --no-print-directory clocks
+	@$(STEP) --after flow --show "^scan_shift|FAIL|PASS" $(SIGNOFF_TALLY) scan-shift $(MAKE) --no-print-directory scan-shift
+	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(SIGNOFF_TALLY) test \
+	  $(MAKE) --no-print-directory test
+	@$(STEP) --summary signoff $(SIGNOFF_TALLY)
 
 clean:
 	rm -rf $(BUILD)

@@ -10,9 +10,11 @@ what the chip must provide around it.
 Views
 -----
 
-The build gives the GDS, the LEF abstract, a Liberty timing view, the routed netlist, the
-parasitics (SPEF) and the constraints of each mode (SDC). The Liberty view of the block rests
-on the macros' typical views with a 10% derate, so its figures are estimates.
+``make views`` writes the GDS, the LEF abstract, the routed netlist with and without supply
+connections, the parasitics (SPEF), the constraints of each mode (SDC) and a Liberty timing
+view of functional mode at each of the SS, TT and FF corners. The Liberty views are written
+without the board's drivers, loads and port budgets, since your level supplies its own. They
+rest on the macros' typical views, so their figures are estimates.
 
 Clocks
 ------
@@ -118,8 +120,47 @@ Pins
      - ``clk_scan``
      - 40% of the period
 
+Each group of pins below is placed as one block inside its region of the edge. Regions count
+from the south end of the west and east edges and from the west end of the north and south
+edges. Within a link or an L1 port the pins run northward in the order ``tdata``, ``tkeep`` or
+``tuser``, ``tlast``, ``tvalid``, ``tready``, and each scan input stands beside the scan output of
+its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Region of the edge
+     - Ports
+   * - West
+     - 3 to 24%, 25 to 46%
+     - ``rx0_``, ``rx1_``
+   * - West
+     - 47 to 53%
+     - ``clk_mac``, ``rst_mac_n``, ``clk_core``, ``rst_core_n``
+   * - West
+     - 54 to 75%, 76 to 97%
+     - ``rx2_``, ``rx3_``
+   * - East
+     - 4 to 46%
+     - ``l1_0_``
+   * - East
+     - 48 to 52%
+     - ``clk_l1``, ``rst_l1_n``
+   * - East
+     - 54 to 96%
+     - ``l1_1_``
+   * - North
+     - 1 to 5%, 6 to 60%, 62 to 70%
+     - ``clk_cfg_out`` and ``rst_cfg_n``, ``cfg_``, ``sym_strobe`` and ``sym_slot``
+   * - South
+     - 2 to 10%, 12 to 96%
+     - ``clk_scan``, ``test_mode``, ``scan_en``, ``occ_trigger``, then ``scan_in[0]``,
+       ``scan_out[0]`` to ``scan_in[31]``, ``scan_out[31]``
+
 The budgets assume that a BUFx4_ASAP7_75t_R drives every input and that every output sees 5 fF.
-The minimum input and output delays are 0 ps. The exact pin positions are in the LEF.
+The minimum input and output delays are 0 ps. The exact pin positions are in the LEF abstract
+that ``make views`` writes.
 
 What you must provide
 ---------------------
