@@ -241,3 +241,63 @@ modes is measured against that older layout.
 
 Not run: the rest of sign-off (its clock, electrical and routing checks among them), the fast
 corner of the project's clock measurement, and IR drop.
+
+Spacing and slew on the final placement
+---------------------------------------
+
+The tree builder was run again, alone, on the placement of commit fd3f3fa with the flow's
+settings and one change each, and read at its own estimate (``CTS-0901``, slow corner, before
+routing). The routed tree of that layout reads 416.2 ps against an estimate of 403.5 ps, so an
+estimate near 365 ps would be needed to meet 380 ps after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Core latency (ps)
+     - Skew (ps)
+     - Levels
+     - Slew at a register (ps)
+   * - None (the flow's tree)
+     - 376.6 to 403.5
+     - 26.9
+     - 11 to 15
+     - 44.9
+   * - Buffers at most 60 um apart
+     - 426.4 to 452.0
+     - 25.6
+     - 14 to 18
+     - 37.6
+   * - At most 120 um apart
+     - 396.9 to 422.0
+     - 25.0
+     - 11 to 17
+     - 37.7
+   * - At most 200 um apart
+     - the same tree as the flow's
+     -
+     -
+     -
+   * - Slew aim 60 ps
+     - 359.8 to 395.0
+     - 35.2
+     - 10 to 15
+     - 58.5
+   * - Slew aim 75 ps
+     - 368.1 to 410.4
+     - 42.3
+     - 9 to 16
+     - 74.2
+   * - Slew aim 60 ps, clusters of 24 within 30 um
+     - 361.4 to 407.5
+     - 46.1
+     - 10 to 15
+     - 60.1
+   * - Slew aim 60 ps, clusters of 48 within 50 um
+     - 381.6 to 410.3
+     - 28.7
+     - 9 to 15
+     - 59.8
+
+The best of these gains 8.5 ps at the estimate and spends the slew that sign-off bounds at
+60 ps at the typical corner, so none was taken into the flow.
