@@ -42,9 +42,43 @@ extract_wires
 
 # Time the mode from the tree's own arrivals
 set ::clock_tree_built 1
-read_sdc [file join $flow_dir .. constraints $mode.sdc]
+set sdc [file join $flow_dir .. constraints $mode.sdc]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source [file join $flow_dir rc.tcl]
+
+# Keep the mode's case analysis, to lift it while slew and load are judged
+set case_lines {}
+set sdc_file [open $sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_case_analysis\s} $line]} {
+    lappend case_lines $line
+  }
+}
+close $sdc_file
+
+proc lift_case_analysis {} {
+  foreach line $::case_lines {
+    regexp {^\s*set_case_analysis\s+\S+\s+(.*)$} $line -> objects
+    eval unset_case_analysis $objects
+  }
+}
+
+proc restore_case_analysis {} {
+  foreach line $::case_lines {
+    eval $line
+  }
+}
+
+# Count slew and load misses with the test controls free, as sign-off reads them. Case analysis
+# gives a held net no slew at all, and the inverted test_mode that feeds the clock bypasses
+# broke the slew limit unseen (INVx1 on 90 um of wire).
+proc electrical_misses {} {
+  lift_case_analysis
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  restore_case_analysis
+  return $misses
+}
 
 proc report_slack {stage} {
   set worst {}
@@ -69,6 +103,12 @@ if {![info exists ::env(ODB_OUT)]} {
     puts "eco: FAIL, $mode has paths that miss after the repairs"
     exit 1
   }
+  set electrical [electrical_misses]
+  puts "eco: $mode check: $electrical slew and load misses with the test controls free"
+  if {$electrical > 0} {
+    puts "eco: FAIL, $mode has slew or load misses after the repairs"
+    exit 1
+  }
   puts "eco: $mode setup and hold meet at both corners"
   exit
 }
@@ -77,12 +117,14 @@ if {![info exists ::env(ODB_OUT)]} {
   exit 1
 }
 lassign [report_slack before] setup hold
+set electrical [electrical_misses]
+puts "eco: $mode before: $electrical slew and load misses with the test controls free"
 
 # Repair in rounds until the mode meets on its own wires, hold with the flow's own margin of
 # 10 ps, because sign-off read the scan_in heads up to 7 ps worse than this timer
 set hold_margin 10
 set filler_masters {}
-for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr round} {
+for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin || $electrical > 0)} {incr round} {
   # Note each cell's master and place, so that the nets of changed cells can be found later
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -125,6 +167,12 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
   # narrowly, and took 6,433 buffers for 67 ends in shift.
   # Aim setup 5 ps past zero, because the repairs of the other modes follow and their hold cells
   # can take a few picoseconds from the same paths (an L1 output port in one layout)
+  # Repair slew and load first, with a 10% margin, since sign-off extracts the wires anew
+  if {$electrical > 0} {
+    lift_case_analysis
+    repair_design -slew_margin 10 -cap_margin 10
+    restore_case_analysis
+  }
   if {$mode in {func capture}} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
@@ -177,9 +225,11 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin)} {incr ro
   # Time the result on its own wires
   extract_wires
   lassign [report_slack "round$round"] setup hold
+  set electrical [electrical_misses]
+  puts "eco: $mode round $round: $electrical slew and load misses with the test controls free"
 }
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
   puts "eco: FAIL, $mode still misses after [expr {$round - 1}] rounds"
   exit 1
 }
