@@ -855,7 +855,9 @@ design within about 5% of the period. Timing is repaired again after the tree, w
 budgets taken from the tree's own arrivals, setup at the slow corner and hold at the fast one.
 Once routed, each mode is repaired on the extracted wires with its own constraints, functional
 first, then capture and shift, which the flow's own constraints never time, and functional mode
-is checked again at the end.
+is checked again at the end. Slew and load are judged there with each mode's case analysis
+lifted, because a net that case analysis holds constant gets no slew in the timer, while
+sign-off reads it (the inverted ``test_mode`` that feeds the clock bypasses was found so).
 
 Routing layers
 ~~~~~~~~~~~~~~

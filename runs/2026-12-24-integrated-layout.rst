@@ -140,3 +140,58 @@ rests on the memories' Liberty power plus the specification's figures.
 
 That run judged commit 2d79cf9's layout, which still held the barred cells described above.
 The project's own clock insertion target is not one of its checks and stays missed.
+
+CI rehearsal and the third whole run
+------------------------------------
+
+CI's command (``.ci/run``) ran on a clean clone of commit a4c68e2 with an empty HOME and passed
+in 2,995 s on 15 cores. The flow took 758 s and built the layout of commit fd3f3fa again (the
+same routed DEF, byte for byte). The routed check, sign-off's placement, routing and three-mode
+slack checks on 4 cores, took 2,236 s of the total.
+
+.. code-block:: text
+
+   flow                         passed  758 s
+   early                        passed  471 s
+   layout-check                 passed  105 s
+   eqcheck                      passed  44 s
+   clocks                       open    exit 2, listed in signoff/pending as clock_insertion, 56 s
+   routed-check                 passed  2236 s
+   13 passed, 1 open, 0 failed
+
+The whole sign-off (``make signoff``, 8 threads) then ran on the same layout and ended in
+SIGNOFF FAIL after 5,436 s, with 27 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2793 s
+           fail slew/func/SS: 10 pins over; worst load_slew60682/A 0.3404 ns (at most 0.32),
+                u_clocks.u_mac_xing.u_run_b_bypass.u_cell/B1 0.3401 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 2806 s
+   PASS  ir           2 of 2 items passed, 2846 s
+   PASS  routing      6 of 6 items passed, 5310 s
+   SIGNOFF FAIL fhr (not signed off): 27 passed; failed: electrical
+
+The ten pins are the loads of one net, the inverted ``test_mode`` that selects the bypasses of
+the clk_mac reset and crossing handshakes. An INVx1 drives it over 90 um of wire (18.3 fF). Every
+mode holds ``test_mode`` by case analysis, so the flow's timer gave the net no slew and no
+repair touched it. With the case analysis lifted, the flow's own timer reads the same ten pins at
+355 to 357 ps. Sign-off's other figures on that layout: setup +3.1 ps, hold +4.6 ps, IR drop
+2.40% on VDD and 2.30% on VSS, power 323.9 mW on the workload.
+
+Commit 44ea265 has the routed repair count slew and load misses with the case analysis lifted,
+repair them with a 10% margin, and fail its closing checks on any. The functional round now
+reads:
+
+.. code-block:: text
+
+   eco: func before: 10 slew and load misses with the test controls free
+   eco: func round 1: 24 cells added, 4 resized or moved, 54 nets to route again
+   eco: func round 1: 0 slew and load misses with the test controls free
+   eco: shift check fast: setup 369.4 ps, hold 10.6 ps
+   eco: shift check: 0 slew and load misses with the test controls free
+
+Every other figure of the layout stays within a tenth of a picosecond or a few cells: 176,170
+routed cells, utilization 69.8%, SLVT 10.2%, worst setup 6.3 ps (capture) and hold 10.6 ps
+(shift) in the flow's closing checks, 4 tracks of global-route overflow and 0 router
+violations.

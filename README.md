@@ -77,7 +77,7 @@ run on it was not finished in that session. What is closed and what is open:
 | `make eqcheck` | Equivalence of the routed netlist with the RTL |
 | `make views` | The hand-off views under `build/views/`: GDS, LEF abstract, netlists with and without supplies, SPEF, the three mode constraints, and a functional Liberty timing model at SS, TT and FF |
 | `make signoff` | From a clean checkout: `make flow` and `make views` on 8 threads, the whole sign-off run (recorded in `runs/signoff.csv`), the equivalence check, the floorplan and chain check, the measurements and `make test`, with a summary in `build/signoff/whole.txt` (about two hours) |
-| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make flow` followed by the early sign-off run on the placed DEF, the placed and routed sign-off checks, the slack check, the equivalence check, the floorplan and chain check and the measurements (about 60 minutes on 15 cores, over the 30-minute aim because sign-off's routing and three-mode slack checks of the routed layout take about 40) |
+| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make flow` followed by the early sign-off run on the placed DEF, the placed and routed sign-off checks, the slack check, the equivalence check, the floorplan and chain check and the measurements (50 minutes on 15 cores in a clean clone of commit a4c68e2 with an empty HOME, over the 30-minute aim because sign-off's routing and three-mode slack checks of the routed layout take 37 of them) |
 | `make model` | The Murphi models of the tile lifecycle and the matcher pipeline (needs `rumur`, not run in CI) |
 
 The sign-off run alone, on a layout already built, is `signoff run signoff/fhr.toml` (about
