@@ -83,8 +83,8 @@ records.
      - Root at the middle of the west edge with the OCC and divider, a trunk along the band, SLVT
        clock buffers and wires estimated at M5 resistance.
      - Skew and insertion script (``make clocks``) on the tree and routed databases; routed core
-       insertion 416.2 ps in functional mode and 503.0 ps in shift on commit fd3f3fa's layout,
-       still over the limit, with ``clk_cfg`` at 435.9 ps and L1 within 380 ps in every mode
+       insertion 416.1 ps in functional mode and 503.0 ps in shift on commit 44ea265's layout,
+       still over the limit, with ``clk_cfg`` at 436.0 ps and L1 within 380 ps in every mode
        (see the run records)
    * - R10
      - Four 84 um macros and a 60 um band take 396 um, the whole core height, leaving no rows or
@@ -100,7 +100,8 @@ records.
        band.
      - Sign-off IR check with the specification's bump map; the first whole run read 10.8% at
        the east edge; with the lattice moved there, a denser M8 and M9 mesh and the register
-       files' own straps, the second whole run read 2.40% and 2.30% (see the run records)
+       files' own straps, the second and the last whole runs read 2.40% and 2.30% (see the run
+       records)
    * - R12
      - A handshake clock mux in the OCC is glitch-free only under a tester sequence that the plan
        did not give.

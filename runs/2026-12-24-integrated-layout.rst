@@ -195,3 +195,36 @@ Every other figure of the layout stays within a tenth of a picosecond or a few c
 routed cells, utilization 69.8%, SLVT 10.2%, worst setup 6.3 ps (capture) and hold 10.6 ps
 (shift) in the flow's closing checks, 4 tracks of global-route overflow and 0 router
 violations.
+
+The fourth whole run (``make signoff`` on commit 44ea265, 8 threads) ended in SIGNOFF PASS after
+5,400 s, with 28 checks passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2704 s
+   PASS  slack        54 of 54 items passed, 2715 s
+   PASS  drc          3 of 3 items passed, 3524 s
+   PASS  routing      6 of 6 items passed, 5383 s
+   SIGNOFF PASS fhr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst item
+   * - Setup, func and capture at SS
+     - +3.1 ps, ``u_clocks.u_divider_sync.stage[2]`` to ``u_clocks.u_cfg_reset.stretched``
+   * - Hold, func and capture at FF
+     - +11.8 ps, a lane's element register into its word register
+   * - Hold, shift at FF
+     - +4.6 ps, ``scan_in[20]`` into a matcher chain head
+   * - IR drop, VDD and VSS
+     - 2.40% (16.8 mV) and 2.30% (16.1 mV), at the L1 register files
+   * - Power, workload
+     - 323.9 mW
+
+The project's own checks in the same call: equivalence, the floorplan and chain check,
+utilization (69.8%), SLVT share (10.2%), the scan-shift simulation of all 32 chains and
+``make test`` passed. The clock measurement failed as listed in ``signoff/pending``: core
+insertion 416.1 ps in func and capture and 503.0 ps in shift, skew 51.3 ps, L1 167.9 ps in
+func and 377.1 ps in shift.

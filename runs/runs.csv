@@ -15,3 +15,4 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-24,fd3f3fa,route,7,125560,176168,8.0,0.0,10.5,4,0,69.8,2026-12-24-integrated-layout.rst
 2026-12-24,fd3f3fa,signoff,7,125516,,3.1,,4.6,,0,69.8,2026-12-24-integrated-layout.rst
 2026-12-24,44ea265,route,7,125560,176170,6.3,0.0,10.6,4,0,69.8,2026-12-24-integrated-layout.rst
+2026-12-24,44ea265,signoff,7,125516,,3.1,,4.6,,0,69.8,2026-12-24-integrated-layout.rst

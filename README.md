@@ -16,18 +16,18 @@ register files in the east strip. `flow/picture.tcl` draws it from the placed DE
 
 ## Targets and results
 
-Layout figures come from the routed layout of commit fd3f3fa (`make flow` on 8 threads) unless
-a row names another commit.
+Layout figures come from the routed layout of commit 44ea265 (`make signoff` on 8 threads)
+unless a row names another commit. Its placement is that of commit fd3f3fa.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (sign-off's slack check, 54 of 54, on commit 2d79cf9's layout); the flow's own check of fd3f3fa: setup 8.0 ps, hold 10.5 ps worst over the three modes | `runs/2026-12-24-integrated-layout.rst` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (sign-off's slack check, 54 of 54): worst setup +3.1 ps, worst hold +4.6 ps | `runs/2026-12-24-integrated-layout.rst` |
 | Core clock, placed | WNS about -37 ps or better | +23.2 ps after the placement's setup repair (-209.1 ps before it) | `runs/2026-12-23-placement-repair.rst` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 416.2 / 167.8 / 435.9 ps; shift 503.0 / 377.0 ps | `runs/2026-12-24-clock-insertion.rst`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 51.3 and 8.4 ps | same |
-| Static IR drop | 2.5% per rail | passes (sign-off's IR check on commit 2d79cf9's layout; 2.39% and 2.30% on the layout of the IR record) | `runs/2026-12-24-ir-drop.rst` |
-| Routing, DRC, LVS | no violation | router 0, global-route overflow 4 tracks; DRC and LVS pass (commit 2d79cf9) | `runs/2026-12-24-integrated-layout.rst` |
-| Placed cells | about 84,000 | 148,803 placed, 176,168 routed (125,560 synthesized) | `runs/runs.csv` |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 416.1 / 167.9 / 436.0 ps; shift 503.0 / 377.1 ps | `runs/2026-12-24-clock-insertion.rst`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 51.3 and 8.5 ps | same |
+| Static IR drop | 2.5% per rail | 2.40% on VDD and 2.30% on VSS (sign-off's IR check) | `runs/2026-12-24-ir-drop.rst` |
+| Routing, DRC, LVS, slew and load | no violation | router 0, global-route overflow 4 tracks; DRC, LVS and the electrical check pass | `runs/2026-12-24-integrated-layout.rst` |
+| Placed cells | about 84,000 | 148,803 placed, 176,170 routed (125,560 synthesized) | `runs/runs.csv` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
 | Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 69.8% routed | `make utilization` |
 | Outline | 1.6:1, west and east edges long | die 273.024 x 436.860 um, frozen | `doc/specification.rst` |
@@ -41,14 +41,13 @@ a row names another commit.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | sign-off coverage check |
 
-The second whole sign-off run (commit 2d79cf9's layout, 8 threads) passed every check that
-it judges; its verdict and figures are in `runs/2026-12-24-integrated-layout.rst` and
-`runs/signoff.csv`. The design is **not signed off** all the same: the project's own clock
-insertion target is missed (listed in `signoff/pending`), and the layout of commit fd3f3fa,
-which bars the platform's weakest cells from the placement's setup repair, differs from the
-one that run judged. On fd3f3fa's layout CI's checks, the flow's own three-mode check, the
-equivalence check, the floorplan and chain check and the scan-shift simulation pass; a whole
-run on it was not finished in that session. What is closed and what is open:
+The whole sign-off run on commit 44ea265's layout (`make signoff`, 8 threads, 90 minutes)
+ended in **SIGNOFF PASS**, with every check that it judges passed; its figures are in
+`runs/2026-12-24-integrated-layout.rst` and `runs/signoff.csv`. The design is **not signed off**
+all the same, because the project's own clock measurement still finds the core clock insertion
+over its limit (listed in `signoff/pending`); the rest of the project's own checks pass on that
+layout (equivalence, floorplan and chains, utilization, SLVT share, scan shift, `make test`).
+What is closed and what is open:
 
 - Closed: the RTL of every unit with its unit tests, frozen at commit bcf8e2e; the reference
   model and the twelve-run testbench; coverage and mutants; the Murphi models (`make model`);
@@ -56,7 +55,7 @@ run on it was not finished in that session. What is closed and what is open:
   placement, 32 scan chains, clock trees, routing and a repair of each mode on the routed
   database; static IR with the specification's bump map; equivalence of the routed netlist;
   the project's measurements of utilization, SLVT share, skew and insertion, and the
-  scan-shift simulation.
+  scan-shift simulation; the hand-off views (`make views`).
 - Open, and listed in `signoff/pending`: core clock insertion (416 ps in func and capture,
   503 ps in shift, against 380 ps).
 - Known gaps: the design is about 77% over its planned cell count (148,803 placed), mostly
@@ -65,7 +64,9 @@ run on it was not finished in that session. What is closed and what is open:
   compression header of a C-plane section, which no unit reads; the workload's power reads
   324 mW against the 150 mW estimate of the specification's IR budget, and the IR check loads
   each L1 register file with its Liberty power (about 7 mW) on top of the specification's
-  0.8 mW.
+  0.8 mW; sign-off's margins are thin (setup +3.1 ps, hold +4.6 ps on the scan input of a
+  chain head), and the figures that touch the memories are estimates, because their timing
+  views are typical only.
 
 ## Using it
 
