@@ -99,4 +99,4 @@ lattice, because the generated file had not been regenerated. With the regenerat
 The worst drop stays in a strip about 30 um wide along the east edge at the band's height, next
 to bumps of both rails, so the register files' own connection to the grid (M5 straps over
 their M4 pins, tied to the M6 straps) is the next thing to examine. Elsewhere the drop reaches
-about 18 mV (2.6%) along the south edge. Not examined further in this session.
+about 18 mV (2.6%) along the south edge. Not examined further in that run record.

@@ -51,7 +51,7 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Commit 7b0c4e1 (last session)
+     - Commit 7b0c4e1
      - Commit 2d79cf9
      - Commit fd3f3fa
    * - Placed WNS / TNS (functional constraints)
