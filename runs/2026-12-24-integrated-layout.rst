@@ -228,3 +228,7 @@ utilization (69.8%), SLVT share (10.2%), the scan-shift simulation of all 32 cha
 ``make test`` passed. The clock measurement failed as listed in ``signoff/pending``: core
 insertion 416.1 ps in func and capture and 503.0 ps in shift, skew 51.3 ps, L1 167.9 ps in
 func and 377.1 ps in shift.
+
+CI's command then ran on a clean clone of commit af554c8 with an empty HOME and passed in
+3,076 s (13 passed, the clock measurement open as listed). Its flow built the same routed DEF
+that the fourth whole run judged, byte for byte.
