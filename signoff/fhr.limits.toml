@@ -120,3 +120,8 @@ min = 0.49
 [[goal]]
 figure = "bench_rx_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 273.024 x 436.860 um, sized for 66% utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 119274
