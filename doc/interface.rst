@@ -287,7 +287,8 @@ Sections and tiles
 ------------------
 
 Each C-plane section becomes an entry of the section table, keyed by eAxC index (the
-``EAXC_MAP`` entry that holds the frame's eAxC ID), ``sectionId`` and slot tag. The slot tag
+``EAXC_MAP`` entry that holds the frame's eAxC ID), ``sectionId`` and slot tag, and holding the
+section's ``beamId`` and the frame's ``udCompHdr``. The slot tag
 is ``{subframeId[1:0], slotId[1:0]}``. It tells apart any two slots less than four slots
 apart, so that the sections and tiles of one slot never take PRBs of the next. An entry with
 the key of a live entry replaces it. An entry covers the symbols ``startSymbolId`` to
@@ -297,8 +298,13 @@ to ``startPrbc + numPrbc - 1`` (``numPrbc`` 0 means every PRB from ``startPrbc``
 A U-plane section matches an entry when the eAxC index, ``sectionId`` and slot tag are
 equal, its ``symbolId`` lies in the entry's symbols, and all its PRBs lie in the entry's
 PRBs. A section that matches no entry is dropped whole, and ``UNKNOWN_SECTION`` counts one.
-A section whose PRBs reach the carrier's PRB count (``CARRIER_PRBS``) or beyond is dropped
-whole, and ``MALFORMED`` counts one.
+A section that matches an entry whose ``udCompHdr`` differs from the section's own
+``udCompHdr`` byte (``udIqWidth`` in bits 7:4, ``udCompMeth`` in bits 3:0) is dropped whole, and
+``COMP_MISMATCH`` counts one instead. A section whose PRBs reach the carrier's PRB count
+(``CARRIER_PRBS``) or beyond is dropped whole, and ``MALFORMED`` counts one. The rules of the
+U-plane section header come first, so a section that breaks one of them counts in
+``MALFORMED`` and is never compared. Every dropped section that the matcher took still counts
+in ``UPLANE_SECTIONS``.
 
 A PRB with number ``n`` belongs to the tile keyed by eAxC index, slot tag, ``symbolId`` and
 block ``n div 16``, in slot ``n mod 16``. A tile is allocated by its first PRB. It needs
@@ -406,6 +412,17 @@ them are ignored.
      - RW
      - 273
      - Bits 8:0, PRBs of carrier c, 1 to 273
+   * - 0x030
+     - ``SECTION_QUERY``
+     - RW
+     - 0
+     - Bits 5:0 eAxC index, bits 17:6 ``sectionId``, bits 21:18 slot tag. Each write starts
+       one lookup of this key.
+   * - 0x034
+     - ``SECTION_RESULT``
+     - RO
+     - 0
+     - Bit 31 done, bit 30 found, bits 22:8 beam ID, bits 7:0 ``udCompHdr`` of the entry found
    * - 0x100 + 4i
      - ``EAXC_MAP[i]``, i = 0 to 63
      - RW
@@ -471,11 +488,28 @@ them are ignored.
      - RO
      - 0
      - U-plane sections taken by the matcher, matched or not
+   * - 0x230
+     - ``COMP_MISMATCH``
+     - RO
+     - 0
+     - U-plane sections whose ``udCompHdr`` differs from that of the section they matched
    * - 0x300
      - ``STATUS``
      - RO
      - 0
      - Bits 7:0, tiles in use
+
+A write of ``SECTION_QUERY`` clears ``SECTION_RESULT`` to 0 and starts a lookup of the key in
+the section table. The symbol and PRBs are not compared. Once the lookup has finished, done
+is 1, found is 1 if a live entry holds the key, and then the beam ID and ``udCompHdr`` are that
+entry's (otherwise they read 0). The lookup takes a cycle that the table does not need for
+U-plane lookups and C-plane inserts, so U-plane and C-plane traffic are never held back by it.
+The lookup starts in the first core cycle after the write in which the table has neither a
+U-plane lookup nor an insert step, and done is set three core cycles later. With no C-plane
+section waiting that is within a few core cycles. While C-plane sections arrive faster than the
+table inserts them, which only C-plane traffic near line rate does, the lookup waits until
+they have been inserted, so poll done until it is 1. ``rst_cfg_n`` clears ``SECTION_RESULT``, and
+a lookup in flight at that time gives no result.
 
 Counters wrap at 2\ :sup:`32`. They count in the core clock, are cleared by ``rst_core_n``
 and are not cleared by ``rst_cfg_n``. ``EAXC_MAP``, ``CARRIER_PRBS`` and ``SECTION_SLOTS``
@@ -511,6 +545,9 @@ Requests that meet
    * - A section-table entry removed at a ``sym_slot`` change while a U-plane section
        looks it up
      - The lookup sees the table as it stood before the removal.
+   * - A ``SECTION_QUERY`` lookup and a C-plane insert, or a removal at a ``sym_slot``
+       change, of the same key in one cycle
+     - The query sees the table as it stood before the insert or the removal.
 
 Resets
 ------

@@ -27,6 +27,13 @@ module fhr_cfg
   output logic        rvalid,
   input  logic        rready,
   output cfg_t        cfg,
+  output logic        query_request,
+  output query_key_t  query_key,
+  input  logic        answer_valid,
+  input  logic        answer_tag,
+  input  logic        answer_found,
+  input  logic [14:0] answer_beam,
+  input  logic [7:0]  answer_comp,
   input  logic        ev_cplane_section,
   input  logic        ev_section_overflow,
   input  logic        ev_cplane_unknown_eaxc,
@@ -35,6 +42,7 @@ module fhr_cfg
   input  logic [2:0]  ev_uplane_malformed,
   input  logic        ev_prb_written,
   input  logic        ev_unknown_section,
+  input  logic        ev_comp_mismatch,
   input  logic        ev_uplane_section,
   input  logic [4:0]  ev_duplicate_prb,
   input  logic [4:0]  ev_late_prb,
@@ -56,6 +64,8 @@ module fhr_cfg
     REG_TILE_AGE,
     REG_SECTION_SLOTS,
     REG_CARRIER,
+    REG_QUERY,
+    REG_RESULT,
     REG_EAXC,
     REG_COUNTER,
     REG_STATUS
@@ -68,7 +78,7 @@ module fhr_cfg
     if (addr[11:8] == 4'h1) begin
       return REG_EAXC;
     end
-    if (addr[11:6] == 6'b0010_00 && addr[5:2] < 4'd12) begin
+    if (addr[11:6] == 6'b0010_00 && addr[5:2] < 4'd13) begin
       return REG_COUNTER;
     end
     case (addr)
@@ -80,17 +90,20 @@ module fhr_cfg
       12'h024,
       12'h028,
       12'h02C: return REG_CARRIER;
+      12'h030: return REG_QUERY;
+      12'h034: return REG_RESULT;
       12'h300: return REG_STATUS;
       default: return REG_NONE;
     endcase
   endfunction
 
   function automatic logic writable(input reg_kind_t kind);
-    return (kind == REG_TILE_AGE) || (kind == REG_SECTION_SLOTS) || (kind == REG_CARRIER) || (kind == REG_EAXC);
+    return (kind == REG_TILE_AGE) || (kind == REG_SECTION_SLOTS) || (kind == REG_CARRIER) || (kind == REG_EAXC)
+        || (kind == REG_QUERY);
   endfunction
 
   // core-domain counters
-  logic [11:0][31:0] count;
+  logic [12:0][31:0] count;
   logic [7:0]        status;
 
   fhr_cfg_counters u_counters (
@@ -104,6 +117,7 @@ module fhr_cfg
     .ev_uplane_malformed    (ev_uplane_malformed),
     .ev_prb_written         (ev_prb_written),
     .ev_unknown_section     (ev_unknown_section),
+    .ev_comp_mismatch       (ev_comp_mismatch),
     .ev_uplane_section      (ev_uplane_section),
     .ev_duplicate_prb       (ev_duplicate_prb),
     .ev_late_prb            (ev_late_prb),
@@ -176,13 +190,18 @@ module fhr_cfg
   logic                         load_section_slots;
   logic [CARRIERS-1:0][1:0]     load_carrier;
   logic [EAXC_ENTRIES-1:0][3:0] load_eaxc;
+  logic [2:0]                   load_query;
+  logic                         query_write;
   logic [31:0]                  eaxc_value;
   logic [8:0]                   carrier_value;
+  logic [21:0]                  query_value;
 
   // Reset loads the reset values through the same enables as a write, so that every
   // register bit needs one multiplexer only.
   assign eaxc_value = rst_cfg ? 32'd0 : w_data;
   assign carrier_value = rst_cfg ? 9'd273 : w_data[8:0];
+  assign query_value = rst_cfg ? 22'd0 : w_data[21:0];
+  assign query_write = commit && write_kind == REG_QUERY;
 
   always_comb begin
     load_tile_age = rst_cfg || (commit && write_kind == REG_TILE_AGE && w_strb[0]);
@@ -198,6 +217,9 @@ module fhr_cfg
         load_eaxc[i][lane] = rst_cfg
             || (commit && write_kind == REG_EAXC && aw_addr[7:2] == 6'(i) && w_strb[lane]);
       end
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      load_query[lane] = rst_cfg || (query_write && w_strb[lane]);
     end
   end
 
@@ -228,7 +250,34 @@ module fhr_cfg
         cfg.eaxc_valid[i] <= eaxc_value[31];
       end
     end
+    if (load_query[0]) begin
+      query_key[7:0] <= query_value[7:0];
+    end
+    if (load_query[1]) begin
+      query_key[15:8] <= query_value[15:8];
+    end
+    if (load_query[2]) begin
+      query_key[21:16] <= query_value[21:16];
+    end
   end
+
+  // Each write of SECTION_QUERY flips the request. The section table answers from core
+  // registers, tagged with the request that it served, so the answer of an older request
+  // never shows as done. The answer is not used until the first write after rst_cfg.
+  logic query_armed;
+  logic query_done;
+
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      query_request <= 1'b0;
+      query_armed <= 1'b0;
+    end else if (query_write) begin
+      query_request <= !query_request;
+      query_armed <= 1'b1;
+    end
+  end
+
+  assign query_done = query_armed && answer_valid && (answer_tag == query_request);
 
   // read channel, address registered before the value
   logic        read_pending;
@@ -247,8 +296,9 @@ module fhr_cfg
     rvalid_next = read_pending || (rvalid && !rready);
   end
 
-  // The counters and STATUS are clk_core registers sampled on clk_cfg. The clocks are
-  // related, so this is a timed path of one core period and needs no synchronizer.
+  // The counters, STATUS and the query answer are clk_core registers sampled on clk_cfg.
+  // The clocks are related, so this is a timed path of one core period and needs no
+  // synchronizer.
   always_comb begin
     case (read_kind)
       REG_VERSION: read_value = VERSION;
@@ -256,6 +306,8 @@ module fhr_cfg
       REG_TILE_AGE: read_value = {26'd0, cfg.tile_age};
       REG_SECTION_SLOTS: read_value = {30'd0, cfg.section_slots};
       REG_CARRIER: read_value = {23'd0, cfg.carrier_prbs[ar_addr[3:2]]};
+      REG_QUERY: read_value = {10'd0, query_key};
+      REG_RESULT: read_value = query_done ? {1'b1, answer_found, 7'd0, answer_beam, answer_comp} : 32'd0;
       REG_EAXC: read_value = {cfg.eaxc_valid[ar_addr[7:2]], 5'd0, cfg.eaxc_carrier[ar_addr[7:2]], 8'd0, cfg.eaxc_id[ar_addr[7:2]]};
       REG_COUNTER: read_value = count[ar_addr[5:2]];
       REG_STATUS: read_value = {24'd0, status};

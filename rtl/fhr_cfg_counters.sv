@@ -11,6 +11,7 @@ module fhr_cfg_counters (
   input  logic [2:0]        ev_uplane_malformed,
   input  logic              ev_prb_written,
   input  logic              ev_unknown_section,
+  input  logic              ev_comp_mismatch,
   input  logic              ev_uplane_section,
   input  logic [4:0]        ev_duplicate_prb,
   input  logic [4:0]        ev_late_prb,
@@ -18,11 +19,11 @@ module fhr_cfg_counters (
   input  logic              ev_tile_complete,
   input  logic              ev_tile_expired,
   input  logic [7:0]        tiles_in_use,
-  output logic [11:0][31:0] count,
+  output logic [12:0][31:0] count,
   output logic [7:0]        status
 );
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
 
   logic [COUNTERS-1:0][4:0] increment;
   logic [COUNTERS-1:0][4:0] increment_q;
@@ -41,6 +42,7 @@ module fhr_cfg_counters (
     increment[9] = 5'(ev_tile_expired);
     increment[10] = 5'(ev_prb_written);
     increment[11] = 5'(ev_uplane_section);
+    increment[12] = 5'(ev_comp_mismatch);
   end
 
   // register the events, then count

@@ -81,7 +81,6 @@ module fhr_dispatch_link
   match_req_t  section_n;
   match_req_t  section_load;
   match_req_t  section_value;
-  logic [3:0]  width_n;
   logic        header_take;
   logic [3:0]  section_width;
 
@@ -95,6 +94,7 @@ module fhr_dispatch_link
     section_value.start_prb = header_in.start_prb;
     section_value.num_prb = header_in.num_prb;
     section_value.carrier_prbs = lookup_carrier_prbs;
+    section_value.width = header_in.width;
     section_load = {$bits(match_req_t){header_take}};
     section_load.eaxc = {6{state == STATE_LOOKUP}};
     section_load.carrier_prbs = {9{state == STATE_LOOKUP}};
@@ -102,11 +102,10 @@ module fhr_dispatch_link
 
   always_ff @(posedge clk) begin
     section_n <= (section_n & ~section_load) | (~section_value & section_load);
-    width_n <= (width_n & ~{4{header_take}}) | (~header_in.width & {4{header_take}});
   end
 
   assign hdr = ~section_n;
-  assign section_width = ~width_n;
+  assign section_width = hdr.width;
 
   // gearbox
   logic       gear_flush;

@@ -14,6 +14,7 @@ module fhr_matcher
   output logic                      lk_valid,
   output sect_key_t                 lk_key,
   input  logic                      lk_hit,
+  input  logic                      lk_mismatch,
   output logic                      cmd_valid,
   output logic [1:0]                cmd_link,
   output block_cmd_t                cmd,
@@ -28,6 +29,7 @@ module fhr_matcher
   input  logic [L1_PORTS-1:0]       free_valid,
   input  logic [L1_PORTS-1:0][7:0]  free_tile,
   output logic                      ev_unknown_section,
+  output logic                      ev_comp_mismatch,
   output logic                      ev_uplane_section,
   output logic [4:0]                ev_duplicate_prb,
   output logic [4:0]                ev_late_prb,
@@ -63,6 +65,7 @@ module fhr_matcher
     logic [4:0]  last_block;
     logic [3:0]  final_slot;
     logic [8:0]  carrier_last;
+    logic [3:0]  width;
     logic        first;
   } walk_t;
 
@@ -330,6 +333,7 @@ module fhr_matcher
       walk_load[link].last_block = end_prb[link][8:4];
       walk_load[link].final_slot = end_prb[link][3:0];
       walk_load[link].carrier_last = hdr[link].carrier_prbs - 9'd1;
+      walk_load[link].width = hdr[link].width;
       walk_load[link].first = 1'b1;
     end
   end
@@ -531,6 +535,7 @@ module fhr_matcher
       lk_key.symbol <= issue_walk.symbol;
       lk_key.start_prb <= issue_walk.start_prb;
       lk_key.num_prb <= issue_walk.num_prb;
+      lk_key.width <= issue_walk.width;
     end
   end
 
@@ -823,11 +828,13 @@ module fhr_matcher
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_unknown_section <= 1'b0;
+      ev_comp_mismatch <= 1'b0;
       ev_duplicate_prb <= '0;
       ev_late_prb <= '0;
       ev_tile_overflow <= '0;
     end else begin
-      ev_unknown_section <= s4_valid && s4.first && !s4.found;
+      ev_unknown_section <= s4_valid && s4.first && !s4.found && !lk_mismatch;
+      ev_comp_mismatch <= s4_valid && s4.first && lk_mismatch;
       ev_duplicate_prb <= (s4_valid && s4.found && s4.reason == DROP_DUPLICATE) ? drop_count : 5'd0;
       ev_late_prb <= (s4_valid && s4.found && s4.reason == DROP_LATE) ? drop_count : 5'd0;
       ev_tile_overflow <= (s4_valid && s4.found && s4.reason == DROP_OVERFLOW) ? drop_count : 5'd0;

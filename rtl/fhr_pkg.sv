@@ -77,9 +77,10 @@ package fhr_pkg;
     logic [9:0]  start_prb;
     logic [7:0]  num_prb;
     logic [8:0]  carrier_prbs;
+    logic [3:0]  width;
   } match_req_t;
 
-  // section-table lookup key
+  // section-table lookup key, with the udIqWidth of the U-plane section
   typedef struct packed {
     logic [5:0]  eaxc;
     logic [11:0] section_id;
@@ -87,7 +88,15 @@ package fhr_pkg;
     logic [3:0]  symbol;
     logic [9:0]  start_prb;
     logic [7:0]  num_prb;
+    logic [3:0]  width;
   } sect_key_t;
+
+  // section query from the configuration port
+  typedef struct packed {
+    logic [3:0]  slot_tag;
+    logic [11:0] section_id;
+    logic [5:0]  eaxc;
+  } query_key_t;
 
   // one command per PRB block of an accepted section, in block order
   typedef struct packed {

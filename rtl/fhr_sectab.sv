@@ -14,6 +14,14 @@ module fhr_sectab
   input  logic               lk_valid,
   input  sect_key_t          lk_key,
   output logic               lk_hit,
+  output logic               lk_mismatch,
+  input  logic               query_request,
+  input  query_key_t         query_key,
+  output logic               answer_valid,
+  output logic               answer_tag,
+  output logic               answer_found,
+  output logic [14:0]        answer_beam,
+  output logic [7:0]         answer_comp,
   output logic               ev_cplane_section,
   output logic               ev_section_overflow,
   output logic               ev_unknown_eaxc,
@@ -23,24 +31,26 @@ module fhr_sectab
   localparam int WAYS = 2;
   localparam int ROWS = 256;
   localparam int STASH = 8;
-  localparam int STAMP_BITS = 8;
 
-  // entry ranges as stored, with the last symbol and the PRB end worked out at insert
+  // Entry ranges as stored, with the last symbol and the PRB end worked out at insert. The
+  // matcher looks up only PRBs below CARRIER_PRBS, at most 511, so both PRB bounds are held
+  // at 511 without changing a compare.
   typedef struct packed {
-    logic [3:0]  first_symbol;
-    logic [3:0]  last_symbol;
-    logic [9:0]  first_prb;
-    logic [10:0] prb_end;
+    logic [3:0] first_symbol;
+    logic [3:0] last_symbol;
+    logic [8:0] first_prb;
+    logic [8:0] prb_end;
   } range_t;
 
   // macro row, less the key bits that the row index gives
   typedef struct packed {
-    logic [12:0]           spare;
-    logic [STAMP_BITS-1:0] stamp;
-    logic                  eaxc_high;
-    logic [8:0]            section_high;
-    logic [3:0]            slot_tag;
-    range_t                range;
+    logic        spare;
+    logic [14:0] beam_id;
+    logic [7:0]  comp_hdr;
+    logic        eaxc_high;
+    logic [8:0]  section_high;
+    logic [3:0]  slot_tag;
+    range_t      range;
   } row_t;
 
   typedef struct packed {
@@ -48,6 +58,8 @@ module fhr_sectab
     logic [11:0] section_id;
     logic [3:0]  slot_tag;
     range_t      range;
+    logic [14:0] beam_id;
+    logic [7:0]  comp_hdr;
   } stash_t;
 
   typedef enum logic [3:0] {
@@ -62,10 +74,7 @@ module fhr_sectab
     MOVE_WAIT,
     MOVE_HOLD,
     WRITE,
-    STASH_PUT,
-    SWEEP_READ,
-    SWEEP_WAIT,
-    SWEEP_CHECK
+    STASH_PUT
   } state_t;
 
   // fragment inside an entry's symbols and PRBs
@@ -77,8 +86,8 @@ module fhr_sectab
   );
     return (symbol >= range.first_symbol)
         && (symbol <= range.last_symbol)
-        && (frag_start >= range.first_prb)
-        && (frag_end <= range.prb_end);
+        && (frag_start >= {1'b0, range.first_prb})
+        && (frag_end <= {2'b00, range.prb_end});
   endfunction
 
   function automatic logic [6:0] common_row(
@@ -87,17 +96,6 @@ module fhr_sectab
     input logic [3:0]  slot_tag
   );
     return {eaxc[3:0], section_id[2:0] ^ {slot_tag[0], 2'b00}};
-  endfunction
-
-  // stamp still inside the live depth
-  function automatic logic fresh(
-    input logic [STAMP_BITS-1:0] stamp,
-    input logic [STAMP_BITS-1:0] epoch,
-    input logic [1:0]            depth
-  );
-    logic [STAMP_BITS-1:0] age;
-    age = epoch - stamp;
-    return (age[STAMP_BITS-1:2] == '0) && (age[1:0] < depth);
   endfunction
 
   // age one stash entry at a slot change, giving {valid, age}
@@ -168,30 +166,45 @@ module fhr_sectab
     end
   end
 
-  // Rows carry the epoch of their write instead of an age. An entry is live while fewer
-  // than depth slot changes have passed since then. Depth follows SECTION_SLOTS one slot
-  // change at a time, so that entries age as if each had its own counter.
-  logic [STAMP_BITS-1:0] epoch;
-  logic [1:0]            depth;
-  logic [STAMP_BITS-1:0] write_stamp;
+  // Each row holds in flops the slot-change count of its write modulo 3, or FREE. Live rows
+  // are at most two changes old, so three values tell them apart. In the cycle after a
+  // change every row whose age reaches the limit is freed at once, and so is every row of
+  // the new count, which is three changes old. Lookups sample the rows in their cycle 2, so
+  // a lookup whose cycle 1 is the change still sees the rows from before it.
+  localparam logic [1:0] FREE = 2'd3;
+
+  logic [1:0] epoch;
+  logic [1:0] epoch_next;
+  logic [1:0] write_stamp;
+  logic       kill;
+  logic [3:0] kill_stamp;
+
+  assign epoch_next = (epoch == 2'd2) ? 2'd0 : epoch + 2'd1;
+  assign write_stamp = tick ? epoch_next : epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       epoch <= '0;
-      depth <= 2'd3;
-    end else if (tick) begin
-      epoch <= epoch + 1'b1;
-      depth <= (depth < limit_q) ? depth + 2'd1 : limit_q;
+      kill <= 1'b0;
+    end else begin
+      if (tick) begin
+        epoch <= epoch_next;
+      end
+      kill <= tick;
     end
+    for (int stamp = 0; stamp < 3; stamp++) begin
+      kill_stamp[stamp] <= (2'(stamp) == epoch_next)
+          || ((2'(stamp) == epoch) && (limit_q <= 2'd1))
+          || ((2'(stamp) != epoch) && (2'(stamp) != epoch_next) && (limit_q <= 2'd2));
+    end
+    kill_stamp[FREE] <= 1'b0;
   end
 
-  assign write_stamp = epoch + STAMP_BITS'(tick);
-
-  // valid bits in flops, stash in flops
-  logic [WAYS-1:0][ROWS-1:0] row_valid;
-  logic [STASH-1:0]          stash_valid;
-  logic [STASH-1:0][1:0]     stash_age;
-  stash_t                    stash [STASH];
+  // row states in flops, stash in flops
+  logic [WAYS-1:0][ROWS-1:0][1:0] row_state;
+  logic [STASH-1:0]               stash_valid;
+  logic [STASH-1:0][1:0]          stash_age;
+  stash_t                         stash [STASH];
 
   // macros
   logic [WAYS-1:0]       macro_enable;
@@ -201,10 +214,9 @@ module fhr_sectab
   logic [WAYS-1:0][63:0] macro_rdata;
   row_t                  read_row [WAYS];
   logic [WAYS-1:0]       lookup_valid;
-  logic [WAYS-1:0]       insert_valid;
-  logic [WAYS-1:0]       sample_valid;
   logic [WAYS-1:0]       read_valid;
   logic                  stage2_valid;
+  logic                  stage2_query;
   sect_key_t             stage2_key;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
@@ -226,13 +238,35 @@ module fhr_sectab
   assign lookup_row[0] = {lk_key.eaxc[4], lookup_common};
   assign lookup_row[1] = {lk_key.eaxc[4] ^ lk_key.eaxc[5], lookup_common};
 
-  // Register read data next to the macros, with the valid bit of the row read. An insert
-  // samples the bit with its read, and a lookup takes it in cycle 2 from its registered
-  // row. A bit set by then belongs to a write that the macro read already saw, and a bit
-  // cleared by then belongs to an expired row.
-  logic       set_pending;
-  logic       set_way;
-  logic [7:0] set_row;
+  // query request from the configuration clock, registered with its key
+  logic       request_q;
+  query_key_t query_q;
+  logic       query_pending;
+  logic       query_issue;
+  logic [6:0] query_common;
+  logic [7:0] query_row [WAYS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_q <= 1'b0;
+      answer_tag <= 1'b0;
+    end else begin
+      request_q <= query_request;
+      if (query_issue) begin
+        answer_tag <= request_q;
+      end
+    end
+    query_q <= query_key;
+  end
+
+  assign query_pending = request_q != answer_tag;
+  assign query_common = common_row(query_q.eaxc, query_q.section_id, query_q.slot_tag);
+  assign query_row[0] = {query_q.eaxc[4], query_common};
+  assign query_row[1] = {query_q.eaxc[4] ^ query_q.eaxc[5], query_common};
+
+  // Register read data next to the macros, and the valid bit of the row read, sampled in
+  // cycle 2 from the registered key. A bit set by then belongs to a write that the macro
+  // read already saw, and a bit cleared by then belongs to a row that expired before it.
   logic [7:0] stage2_row [WAYS];
 
   assign stage2_row[0] = {stage2_key.eaxc[4],
@@ -242,7 +276,7 @@ module fhr_sectab
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      lookup_valid[way] = row_valid[way][stage2_row[way]];
+      lookup_valid[way] = row_state[way][stage2_row[way]] != FREE;
     end
   end
 
@@ -250,16 +284,16 @@ module fhr_sectab
     for (int way = 0; way < WAYS; way++) begin
       read_row[way] <= row_t'(macro_rdata[way]);
     end
-    sample_valid <= insert_valid;
-    read_valid <= stage2_valid ? lookup_valid : sample_valid;
+    read_valid <= lookup_valid;
   end
 
   // stash compare in cycle 1
   logic [STASH-1:0] lookup_stash_match;
 
-  // Stash compare, all but the PRB end in cycle 1. The end is checked in cycle 2
-  // against the same entries, which hold still meanwhile: a write in cycle 1 goes only
-  // to a free entry, because a replacement in place waits for a cycle without a lookup.
+  // Stash compare, all but the PRB end in cycle 1. The end and the compression header are
+  // checked in cycle 2 against the same entries, which hold still meanwhile: a write in
+  // cycle 1 goes only to a free entry, because a replacement in place waits for a cycle
+  // without a lookup.
   logic [STASH-1:0] stash_key_match;
 
   always_comb begin
@@ -270,64 +304,97 @@ module fhr_sectab
           && (stash[i].slot_tag == lk_key.slot_tag)
           && (lk_key.symbol >= stash[i].range.first_symbol)
           && (lk_key.symbol <= stash[i].range.last_symbol)
-          && (lk_key.start_prb >= stash[i].range.first_prb);
+          && (lk_key.start_prb >= {1'b0, stash[i].range.first_prb});
     end
   end
 
   // lookup cycles 2 and 3
-  logic [STAMP_BITS-1:0] stage2_epoch;
-  logic [1:0]            stage2_depth;
-  logic [STASH-1:0]      stage2_stash_match;
-  logic [10:0]           stage2_end;
-  logic                  stage2_stash_hit;
-  logic                  stage3_valid;
-  sect_key_t             stage3_key;
-  logic [10:0]           stage3_end;
-  logic [STAMP_BITS-1:0] stage3_epoch;
-  logic [1:0]            stage3_depth;
-  logic                  stage3_stash_hit;
-  logic [WAYS-1:0]       way_hit;
+  logic [STASH-1:0] stage2_stash_match;
+  logic [10:0]      stage2_end;
+  logic [7:0]       stage2_comp;
+  logic             stage2_stash_hit;
+  logic             stage2_stash_mismatch;
+  logic             stage3_valid;
+  logic             stage3_query;
+  sect_key_t        stage3_key;
+  logic [10:0]      stage3_end;
+  logic [7:0]       stage3_comp;
+  logic             stage3_stash_hit;
+  logic             stage3_stash_mismatch;
+  logic [WAYS-1:0]  way_key;
+  logic [WAYS-1:0]  way_match;
+  logic [WAYS-1:0]  way_comp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
+      stage2_query <= 1'b0;
       stage3_valid <= 1'b0;
+      stage3_query <= 1'b0;
     end else begin
       stage2_valid <= lk_valid;
+      stage2_query <= query_issue;
       stage3_valid <= stage2_valid;
+      stage3_query <= stage2_query;
     end
     stage2_key <= lk_key;
+    if (query_issue) begin
+      stage2_key.eaxc <= query_q.eaxc;
+      stage2_key.section_id <= query_q.section_id;
+      stage2_key.slot_tag <= query_q.slot_tag;
+    end
     stage2_end <= {1'b0, lk_key.start_prb} + {3'b000, lk_key.num_prb};
-    stage2_epoch <= epoch;
-    stage2_depth <= depth;
     stage2_stash_match <= lookup_stash_match;
     stage3_key <= stage2_key;
     stage3_end <= stage2_end;
-    stage3_epoch <= stage2_epoch;
-    stage3_depth <= stage2_depth;
+    stage3_comp <= stage2_comp;
     stage3_stash_hit <= stage2_stash_hit;
+    stage3_stash_mismatch <= stage2_stash_mismatch;
   end
 
-  // stash PRB end in cycle 2
+  // The ingress passes on U-plane sections with udCompMeth 1 only, so the section's
+  // udCompHdr byte is its width and 1.
+  assign stage2_comp = {stage2_key.width, 4'd1};
+
+  // stash PRB end and compression header in cycle 2
   always_comb begin
     stage2_stash_hit = 1'b0;
+    stage2_stash_mismatch = 1'b0;
     for (int i = 0; i < STASH; i++) begin
-      stage2_stash_hit |= stage2_stash_match[i] && (stage2_end <= stash[i].range.prb_end);
+      if (stage2_stash_match[i] && ({1'b0, stage2_end} <= {3'b000, stash[i].range.prb_end})) begin
+        if (stash[i].comp_hdr == stage2_comp) begin
+          stage2_stash_hit = 1'b1;
+        end else begin
+          stage2_stash_mismatch = 1'b1;
+        end
+      end
     end
   end
 
+  // key, range and compression header of each way in cycle 3
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      way_hit[way] = read_valid[way]
-          && fresh(read_row[way].stamp, stage3_epoch, stage3_depth)
+      way_key[way] = read_valid[way]
           && (read_row[way].eaxc_high == stage3_key.eaxc[5])
           && (read_row[way].section_high == stage3_key.section_id[11:3])
-          && (read_row[way].slot_tag == stage3_key.slot_tag)
+          && (read_row[way].slot_tag == stage3_key.slot_tag);
+      way_match[way] = way_key[way]
           && covers(stage3_key.symbol, stage3_key.start_prb, stage3_end, read_row[way].range);
+      way_comp[way] = read_row[way].comp_hdr == stage3_comp;
     end
   end
 
-  assign lk_hit = stage3_valid && (|way_hit || stage3_stash_hit);
+  assign lk_hit = stage3_valid && (|(way_match & way_comp) || stage3_stash_hit);
+
+  // A match with another compression header is reported a cycle later, beside the
+  // matcher's stage 4, which counts it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lk_mismatch <= 1'b0;
+    end else begin
+      lk_mismatch <= stage3_valid && (|(way_match & ~way_comp) || stage3_stash_mismatch);
+    end
+  end
 
   // request as stored
   logic [6:0]  insert_common;
@@ -335,6 +402,7 @@ module fhr_sectab
   range_t      request_range;
   range_t      insert_range;
   logic [4:0]  insert_symbol_end;
+  logic [10:0] insert_prb_end;
   row_t        insert_row;
 
   assign insert_common = common_row(req_eaxc, req_rec.section_id, req_rec.slot_tag);
@@ -342,12 +410,13 @@ module fhr_sectab
   assign home_top[1] = req_eaxc[4] ^ req_eaxc[5];
   assign insert_symbol_end = {1'b0, req_rec.start_symbol}
       + ((req_rec.num_symbol == 4'd0) ? 5'd0 : {1'b0, req_rec.num_symbol} - 5'd1);
+  assign insert_prb_end = {1'b0, req_rec.start_prb} + {3'b000, req_rec.num_prb};
   assign request_range = '{
     first_symbol: req_rec.start_symbol,
     last_symbol:  insert_symbol_end[4] ? 4'd15 : insert_symbol_end[3:0],
-    first_prb:    req_rec.start_prb,
-    prb_end:      (req_rec.num_prb == 8'd0) ? 11'h7FF
-                                            : {1'b0, req_rec.start_prb} + {3'b000, req_rec.num_prb}
+    first_prb:    req_rec.start_prb[9] ? 9'h1FF : req_rec.start_prb[8:0],
+    prb_end:      ((req_rec.num_prb == 8'd0) || (insert_prb_end[10:9] != 2'b00)) ? 9'h1FF
+                                                                                 : insert_prb_end[8:0]
   };
   // The head of the queue stays for at least a cycle before its first write, so its
   // range is taken from a register.
@@ -356,27 +425,53 @@ module fhr_sectab
   end
 
   assign insert_row = '{
-    spare:        '0,
-    stamp:        write_stamp,
+    spare:        1'b0,
+    beam_id:      req_rec.beam_id,
+    comp_hdr:     req_rec.comp_hdr,
     eaxc_high:    req_eaxc[5],
     section_high: req_rec.section_id[11:3],
     slot_tag:     req_rec.slot_tag,
     range:        insert_range
   };
 
-  // live rows just read, for the insert and the sweep
+  // States of the four rows of the common index. Live is the state at the end of this
+  // cycle, with this cycle's expiry applied.
+  logic [1:0][1:0] common_state [WAYS];
+  logic [1:0]      common_live [WAYS];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      for (int top = 0; top < 2; top++) begin
+        common_state[way][top] = row_state[way][{1'(top), insert_common}];
+        common_live[way][top] = (common_state[way][top] != FREE) && !(kill && kill_stamp[common_state[way][top]]);
+      end
+    end
+  end
+
+  // The insert sequence reads live bits when it decides, two or more cycles after its last
+  // write, so every set has landed by then.
+  state_t          state;
   logic [WAYS-1:0] read_live;
   logic [WAYS-1:0] home_match;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      read_live[way] = read_valid[way] && fresh(read_row[way].stamp, epoch, depth);
+      read_live[way] = common_live[way][(state == PLAN) ? !home_top[way] : home_top[way]];
       home_match[way] = read_live[way]
           && (read_row[way].eaxc_high == req_eaxc[5])
           && (read_row[way].section_high == req_rec.section_id[11:3])
           && (read_row[way].slot_tag == req_rec.slot_tag);
     end
   end
+
+  // The stash key compare serves the insert in START and the query otherwise.
+  logic [5:0]  compare_eaxc;
+  logic [11:0] compare_section;
+  logic [3:0]  compare_slot_tag;
+
+  assign compare_eaxc = (state == START) ? req_eaxc : query_q.eaxc;
+  assign compare_section = (state == START) ? req_rec.section_id : query_q.section_id;
+  assign compare_slot_tag = (state == START) ? req_rec.slot_tag : query_q.slot_tag;
 
   // stash match and free entry for the insert
   logic             stash_hit;
@@ -391,9 +486,9 @@ module fhr_sectab
     stash_free_index = '0;
     for (int i = STASH - 1; i >= 0; i--) begin
       stash_key_match[i] = stash_valid[i]
-          && (stash[i].eaxc == req_eaxc)
-          && (stash[i].section_id == req_rec.section_id)
-          && (stash[i].slot_tag == req_rec.slot_tag);
+          && (stash[i].eaxc == compare_eaxc)
+          && (stash[i].section_id == compare_section)
+          && (stash[i].slot_tag == compare_slot_tag);
       if (stash_key_match[i]) begin
         stash_hit = 1'b1;
         stash_hit_index = 3'(i);
@@ -410,7 +505,6 @@ module fhr_sectab
   // rows are kept for the plan, and a moved row is read again just before its copy is
   // written. Two moves reach any free row of the four, because a chain of three passes
   // the other home row, whose own chain is then shorter.
-  state_t          state;
   logic            start_stash_hit;
   logic [2:0]      start_stash_index;
   logic            away_read;
@@ -464,16 +558,19 @@ module fhr_sectab
   logic [1:0] source_slot;
   row_t       move_row;
   logic       write_grant;
+  logic       insert_busy;
   logic       insert_read;
-  logic [7:0] sweep_row;
 
   assign write_slot = (step == 2'd2) ? plan_slot[2] : (step == 2'd1) ? plan_slot[1] : plan_slot[0];
   assign source_slot = (step == 2'd2) ? plan_slot[1] : plan_slot[0];
   assign write_grant = (state == WRITE) && !lk_valid;
-  assign insert_read = !lk_valid
-      && ((state == START) || (state == WAIT_HOME) || (state == READ_AWAY) || (state == MOVE_READ)
-          || (state == SWEEP_READ));
+  assign insert_busy = (state == START) || (state == WAIT_HOME) || (state == READ_AWAY)
+      || (state == MOVE_READ) || (state == WRITE);
+  assign insert_read = !lk_valid && insert_busy && (state != WRITE);
   assign macro_wdata = (step == 2'd0) ? insert_row : move_row;
+
+  // A query takes a cycle that neither a lookup nor the insert sequence uses.
+  assign query_issue = query_pending && !lk_valid && !insert_busy;
 
   // macro ports, lookups first
   logic [7:0] insert_addr [WAYS];
@@ -486,41 +583,19 @@ module fhr_sectab
         insert_addr[way] = {source_slot[0], insert_common};
       end else if ((state == WAIT_HOME) || (state == READ_AWAY)) begin
         insert_addr[way] = {!home_top[way], insert_common};
-      end else if (state == SWEEP_READ) begin
-        insert_addr[way] = sweep_row;
-      end else begin
+      end else if (state == START) begin
         insert_addr[way] = {home_top[way], insert_common};
+      end else begin
+        insert_addr[way] = query_row[way];
       end
-      macro_enable[way] = lk_valid || insert_read || (write_grant && (write_slot[1] == 1'(way)));
+      macro_enable[way] = lk_valid || insert_read || query_issue
+          || (write_grant && (write_slot[1] == 1'(way)));
       macro_write[way] = write_grant && (write_slot[1] == 1'(way));
       macro_addr[way] = lk_valid ? lookup_row[way] : insert_addr[way];
     end
   end
 
-  // The row of an insert is one of the two of its common index, so the state only picks
-  // between two valid bits. A write sets its bit one cycle late, so a read of that row in
-  // between takes the bit from the pending set instead.
-  logic [1:0] common_valid [WAYS];
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      common_valid[way][0] = row_valid[way][{1'b0, insert_common}];
-      common_valid[way][1] = row_valid[way][{1'b1, insert_common}];
-      insert_valid[way] = common_valid[way][insert_addr[way][7]]
-          || (set_pending && (set_way == 1'(way)) && (set_row == insert_addr[way]));
-    end
-  end
-
-  // valid bits of the swept row, sampled while the row is read
-  logic [WAYS-1:0] sweep_valid;
-
-  always_ff @(posedge clk) begin
-    for (int way = 0; way < WAYS; way++) begin
-      sweep_valid[way] <= row_valid[way][sweep_row];
-    end
-  end
-
-  // insert sequence, with sweep steps in between
+  // insert sequence
   state_t     state_next;
   logic       finish;
   logic       stash_write;
@@ -530,17 +605,11 @@ module fhr_sectab
   logic       plan_way;
   logic       plan_moves_load;
   logic       pick_second;
-  logic       sweep_active;
-  logic       sweep_turn;
-  logic [2:0] insert_count;
-  logic       sweep_start;
-  logic       sweep_done;
 
   // shortest chain, way 0 first on a tie
   assign pick_second = !chain_found[0] || (chain_found[1] && (chain_moves[1] < chain_moves[0]));
 
   always_comb begin
-    sweep_start = sweep_active && (!req_valid || sweep_turn);
     state_next = state;
     finish = 1'b0;
     stash_write = 1'b0;
@@ -549,12 +618,9 @@ module fhr_sectab
     plan_load = 1'b0;
     plan_way = 1'b0;
     plan_moves_load = 1'b0;
-    sweep_done = 1'b0;
     case (state)
       IDLE: begin
-        if (sweep_start) begin
-          state_next = SWEEP_READ;
-        end else if (req_valid) begin
+        if (req_valid) begin
           state_next = START;
         end
       end
@@ -572,7 +638,7 @@ module fhr_sectab
             stash_write_index = start_stash_index;
             finish = 1'b1;
           end
-        end else if (sample_valid == 2'b00) begin
+        end else if (!common_live[0][home_top[0]] && !common_live[1][home_top[1]]) begin
           plan_load = 1'b1;
           state_next = WRITE;
         end else begin
@@ -644,24 +710,12 @@ module fhr_sectab
           end
         end
       end
-      SWEEP_READ: begin
-        if (insert_read) begin
-          state_next = SWEEP_WAIT;
-        end
-      end
-      SWEEP_WAIT: begin
-        state_next = SWEEP_CHECK;
-      end
-      SWEEP_CHECK: begin
-        sweep_done = 1'b1;
-        state_next = req_valid ? START : IDLE;
-      end
       default: begin
         state_next = IDLE;
       end
     endcase
     if (finish) begin
-      state_next = (sweep_active && sweep_turn) ? SWEEP_READ : START;
+      state_next = START;
     end
   end
 
@@ -671,10 +725,6 @@ module fhr_sectab
     if (rst) begin
       state <= IDLE;
       step <= '0;
-      sweep_active <= 1'b0;
-      sweep_turn <= 1'b0;
-      sweep_row <= '0;
-      insert_count <= '0;
     end else begin
       state <= state_next;
       if (plan_load) begin
@@ -683,26 +733,6 @@ module fhr_sectab
         step <= pick_second ? chain_moves[1] : chain_moves[0];
       end else if (write_grant && (step != 2'd0)) begin
         step <= step - 2'd1;
-      end
-
-      // Sweep every row once after each slot change, clearing rows that have expired.
-      // Every eighth insert gives way to a sweep step, so that no stamp can come round
-      // again before its row is cleared.
-      if (sweep_done) begin
-        sweep_row <= sweep_row + 8'd1;
-        sweep_turn <= 1'b0;
-        if (sweep_row == 8'hFF) begin
-          sweep_active <= 1'b0;
-        end
-      end
-      if (tick) begin
-        sweep_active <= 1'b1;
-      end
-      if (finish) begin
-        insert_count <= insert_count + 3'd1;
-        if (insert_count == 3'd7) begin
-          sweep_turn <= 1'b1;
-        end
       end
     end
     if (plan_load) begin
@@ -735,38 +765,45 @@ module fhr_sectab
     end
   end
 
-  // Valid bits are set and cleared one cycle after the write or the sweep check, to keep
-  // the row decode off the grant. A late clear is harmless, because the stamp of an
-  // expired row already fails every compare.
-  logic [WAYS-1:0] clear_pending;
-  logic [7:0]      clear_row;
+  // Row states are set one cycle after the write, to keep the row decode off the grant. A
+  // copy takes the state of its source at the write, and an expiry in the cycle after it,
+  // so that it expires with its source. A new entry takes the count of its write.
+  logic       set_pending;
+  logic       set_copy;
+  logic       set_way;
+  logic [7:0] set_row;
+  logic [1:0] set_written;
+  logic [1:0] set_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       set_pending <= 1'b0;
-      clear_pending <= '0;
     end else begin
       set_pending <= write_grant;
-      for (int way = 0; way < WAYS; way++) begin
-        clear_pending[way] <= sweep_done && sweep_valid[way]
-            && !fresh(read_row[way].stamp, epoch, depth);
-      end
     end
+    set_copy <= step != 2'd0;
     set_way <= write_slot[1];
     set_row <= {write_slot[0], insert_common};
-    clear_row <= sweep_row;
+    if (step == 2'd0) begin
+      set_written <= write_stamp;
+    end else if (common_live[source_slot[1]][source_slot[0]]) begin
+      set_written <= common_state[source_slot[1]][source_slot[0]];
+    end else begin
+      set_written <= FREE;
+    end
   end
 
+  assign set_state = (set_copy && kill && kill_stamp[set_written]) ? FREE : set_written;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      row_valid <= '0;
-    end else begin
-      for (int way = 0; way < WAYS; way++) begin
-        if (set_pending && (set_way == 1'(way))) begin
-          row_valid[way][set_row] <= 1'b1;
-        end
-        if (clear_pending[way]) begin
-          row_valid[way][clear_row] <= 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (rst) begin
+          row_state[way][row] <= FREE;
+        end else if (set_pending && (set_way == 1'(way)) && (set_row == 8'(row))) begin
+          row_state[way][row] <= set_state;
+        end else if (kill && kill_stamp[row_state[way][row]]) begin
+          row_state[way][row] <= FREE;
         end
       end
     end
@@ -789,8 +826,48 @@ module fhr_sectab
         eaxc:       req_eaxc,
         section_id: req_rec.section_id,
         slot_tag:   req_rec.slot_tag,
-        range:      insert_range
+        range:      insert_range,
+        beam_id:    req_rec.beam_id,
+        comp_hdr:   req_rec.comp_hdr
       };
+    end
+  end
+
+  // Query answer. The stash is compared in the query's cycle 1 and its entry read in cycle 2,
+  // before a replacement in place can land, and a way's row overrides it in cycle 3.
+  logic [STASH-1:0] query_stash_match;
+  logic [14:0]      query_stash_beam;
+  logic [7:0]       query_stash_comp;
+
+  always_comb begin
+    query_stash_beam = '0;
+    query_stash_comp = '0;
+    for (int i = 0; i < STASH; i++) begin
+      if (query_stash_match[i]) begin
+        query_stash_beam = query_stash_beam | stash[i].beam_id;
+        query_stash_comp = query_stash_comp | stash[i].comp_hdr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= (answer_valid || stage3_query) && !query_pending;
+    end
+    if (query_issue) begin
+      query_stash_match <= stash_key_match;
+    end
+    if (stage2_query) begin
+      answer_found <= |query_stash_match;
+      answer_beam <= query_stash_beam;
+      answer_comp <= query_stash_comp;
+    end
+    if (stage3_query && (way_key != 2'b00)) begin
+      answer_found <= 1'b1;
+      answer_beam <= way_key[0] ? read_row[0].beam_id : read_row[1].beam_id;
+      answer_comp <= way_key[0] ? read_row[0].comp_hdr : read_row[1].comp_hdr;
     end
   end
 

@@ -136,6 +136,7 @@ module fhr_top
   logic [2:0]  ev_uplane_malformed;
   logic        ev_prb_written;
   logic        ev_unknown_section;
+  logic        ev_comp_mismatch;
   logic        ev_uplane_section;
   logic [4:0]  ev_duplicate_prb;
   logic [4:0]  ev_late_prb;
@@ -143,6 +144,13 @@ module fhr_top
   logic        ev_tile_complete;
   logic        ev_tile_expired;
   logic [7:0]  tiles_in_use;
+  logic        query_request;
+  query_key_t  query_key;
+  logic        answer_valid;
+  logic        answer_tag;
+  logic        answer_found;
+  logic [14:0] answer_beam;
+  logic [7:0]  answer_comp;
 
   fhr_cfg #(
     .LANES(LANES)
@@ -169,6 +177,13 @@ module fhr_top
     .rvalid                 (cfg_rvalid),
     .rready                 (cfg_rready),
     .cfg                    (cfg),
+    .query_request          (query_request),
+    .query_key              (query_key),
+    .answer_valid           (answer_valid),
+    .answer_tag             (answer_tag),
+    .answer_found           (answer_found),
+    .answer_beam            (answer_beam),
+    .answer_comp            (answer_comp),
     .ev_cplane_section      (ev_cplane_section),
     .ev_section_overflow    (ev_section_overflow),
     .ev_cplane_unknown_eaxc (ev_cplane_unknown_eaxc),
@@ -177,6 +192,7 @@ module fhr_top
     .ev_uplane_malformed    (ev_uplane_malformed),
     .ev_prb_written         (ev_prb_written),
     .ev_unknown_section     (ev_unknown_section),
+    .ev_comp_mismatch       (ev_comp_mismatch),
     .ev_uplane_section      (ev_uplane_section),
     .ev_duplicate_prb       (ev_duplicate_prb),
     .ev_late_prb            (ev_late_prb),
@@ -236,6 +252,7 @@ module fhr_top
   logic      lk_valid;
   sect_key_t lk_key;
   logic      lk_hit;
+  logic      lk_mismatch;
 
   fhr_sectab u_sectab (
     .clk                 (gclk_core),
@@ -249,6 +266,14 @@ module fhr_top
     .lk_valid            (lk_valid),
     .lk_key              (lk_key),
     .lk_hit              (lk_hit),
+    .lk_mismatch         (lk_mismatch),
+    .query_request       (query_request),
+    .query_key           (query_key),
+    .answer_valid        (answer_valid),
+    .answer_tag          (answer_tag),
+    .answer_found        (answer_found),
+    .answer_beam         (answer_beam),
+    .answer_comp         (answer_comp),
     .ev_cplane_section   (ev_cplane_section),
     .ev_section_overflow (ev_section_overflow),
     .ev_unknown_eaxc     (ev_cplane_unknown_eaxc),
@@ -286,6 +311,7 @@ module fhr_top
     .lk_valid           (lk_valid),
     .lk_key             (lk_key),
     .lk_hit             (lk_hit),
+    .lk_mismatch        (lk_mismatch),
     .cmd_valid          (cmd_valid),
     .cmd_link           (cmd_link),
     .cmd                (cmd),
@@ -300,6 +326,7 @@ module fhr_top
     .free_valid         (free_valid),
     .free_tile          (free_tile),
     .ev_unknown_section (ev_unknown_section),
+    .ev_comp_mismatch   (ev_comp_mismatch),
     .ev_uplane_section  (ev_uplane_section),
     .ev_duplicate_prb   (ev_duplicate_prb),
     .ev_late_prb        (ev_late_prb),

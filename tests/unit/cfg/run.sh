@@ -2,7 +2,7 @@
 # Configuration unit test in Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_sectab/cfg
+build=${CFG_BUILD:-$root/build/unit_sectab/cfg}
 mkdir -p "$build"
 cd "$root"
 

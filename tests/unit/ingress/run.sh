@@ -2,7 +2,7 @@
 # Build and run the link ingress testbench
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit_link/ingress"
+build=${INGRESS_BUILD:-$root/build/unit_link/ingress}
 mkdir -p "$build"
 cd "$root"
 

@@ -24,6 +24,7 @@ module tb_matcher;
   logic                     lk_valid;
   sect_key_t                lk_key;
   logic                     lk_hit;
+  logic                     lk_mismatch;
   logic                     cmd_valid;
   logic [1:0]               cmd_link;
   block_cmd_t               cmd;
@@ -38,6 +39,7 @@ module tb_matcher;
   logic [L1_PORTS-1:0]      free_valid;
   logic [L1_PORTS-1:0][7:0] free_tile;
   logic                     ev_unknown_section;
+  logic                     ev_comp_mismatch;
   logic                     ev_uplane_section;
   logic [4:0]               ev_duplicate_prb;
   logic [4:0]               ev_late_prb;
@@ -58,6 +60,7 @@ module tb_matcher;
     .lk_valid           (lk_valid),
     .lk_key             (lk_key),
     .lk_hit             (lk_hit),
+    .lk_mismatch        (lk_mismatch),
     .cmd_valid          (cmd_valid),
     .cmd_link           (cmd_link),
     .cmd                (cmd),
@@ -72,6 +75,7 @@ module tb_matcher;
     .free_valid         (free_valid),
     .free_tile          (free_tile),
     .ev_unknown_section (ev_unknown_section),
+    .ev_comp_mismatch   (ev_comp_mismatch),
     .ev_uplane_section  (ev_uplane_section),
     .ev_duplicate_prb   (ev_duplicate_prb),
     .ev_late_prb        (ev_late_prb),
@@ -145,6 +149,7 @@ module tb_matcher;
   // event totals
   int sections;
   int unknown;
+  int mismatches;
   int duplicates;
   int lates;
   int overflows;
@@ -179,13 +184,23 @@ module tb_matcher;
     end
   end
 
-  // stand-in section table, which knows no section ID with bit 11 set
+  // Stand-in section table, which knows no section ID with bit 11 set, and holds udCompHdr
+  // 0x91 for section IDs with bit 10 set, 0x01 for the others. A mismatch is reported a
+  // cycle after the miss.
   logic lookup_stage2;
   logic lookup_stage3;
+  logic mismatch_stage2;
+  logic mismatch_stage3;
+  logic comp_same;
+
+  assign comp_same = lk_key.width == (lk_key.section_id[10] ? 4'd9 : 4'd0);
 
   always @(posedge clk) begin
-    lookup_stage2 <= lk_valid && !lk_key.section_id[11];
+    lookup_stage2 <= lk_valid && !lk_key.section_id[11] && comp_same;
     lookup_stage3 <= lookup_stage2;
+    mismatch_stage2 <= lk_valid && !lk_key.section_id[11] && !comp_same;
+    mismatch_stage3 <= mismatch_stage2;
+    lk_mismatch <= mismatch_stage3;
   end
 
   assign lk_hit = lookup_stage3;
@@ -249,6 +264,7 @@ module tb_matcher;
 
       sections += int'(ev_uplane_section);
       unknown += int'(ev_unknown_section);
+      mismatches += int'(ev_comp_mismatch);
       duplicates += int'(ev_duplicate_prb);
       lates += int'(ev_late_prb);
       overflows += int'(ev_tile_overflow);
@@ -377,6 +393,7 @@ module tb_matcher;
     tile_age = 6'd14;
     sections = 0;
     unknown = 0;
+    mismatches = 0;
     duplicates = 0;
     lates = 0;
     overflows = 0;
@@ -393,7 +410,7 @@ module tb_matcher;
 
   function automatic match_req_t section(input int eaxc, input int slot_tag, input int symbol,
                                          input int section_id, input int start, input int count,
-                                         input int carrier = 273);
+                                         input int carrier = 273, input int width = 0);
     section.eaxc = 6'(eaxc);
     section.slot_tag = 4'(slot_tag);
     section.symbol = 4'(symbol);
@@ -401,6 +418,7 @@ module tb_matcher;
     section.start_prb = 10'(start);
     section.num_prb = 8'(count);
     section.carrier_prbs = 9'(carrier);
+    section.width = 4'(width);
   endfunction
 
   task automatic offer_at(input int at, input int link, input match_req_t request);
@@ -949,6 +967,42 @@ module tb_matcher;
     end
   endtask
 
+  // A section whose entry holds another udCompHdr keeps nothing and counts as a mismatch, not
+  // as unknown, also with a section of its tile right behind it.
+  task automatic test_comp_mismatch();
+    int spacings[] = '{1, 2, 3};
+    $display("test: section with another compression header than its C-plane section");
+    reset_all();
+    offer_at(cycle + 1, 0, section(14, 0, 0, 12'h405, 0, 20, 273, 6));
+    offer_at(cycle + 1, 1, section(14, 0, 0, 12'h406, 20, 4, 273, 9));
+    offer_at(cycle + 1, 2, section(14, 0, 0, 12'h007, 24, 4, 273, 9));
+    wait_idle();
+    check(commands.size() == 4, "four commands");
+    foreach (commands[i]) begin
+      check(commands[i].keep == ((commands[i].link == 1) ? 16'h00f0 : 16'h0000),
+            $sformatf("link %0d keeps %h", commands[i].link, commands[i].keep));
+    end
+    check(mismatches == 2 && unknown == 0 && sections == 3 && lates == 0 && overflows == 0
+          && duplicates == 0, $sformatf("mismatches %0d, unknown %0d", mismatches, unknown));
+    check(tiles_in_use == 1, "one tile for the matched section");
+
+    foreach (spacings[index]) begin
+      int base;
+      reset_all();
+      base = cycle + 2;
+      offer_at(base, 0, section(16, 0, 1, 12'h401, 32, 8, 273, 16));
+      offer_at(base + spacings[index], 1, section(16, 0, 1, 12'h402, 36, 4, 273, 9));
+      wait_idle();
+      check(commands.size() == 2, "two commands");
+      if (commands.size() == 2) begin
+        check(commands[0].keep == '0 && commands[1].keep == 16'h00f0,
+              $sformatf("spacing %0d: keep %h then %h", spacings[index], commands[0].keep, commands[1].keep));
+      end
+      check(mismatches == 1 && unknown == 0 && duplicates == 0 && lates == 0, "counted once as a mismatch");
+      check(tiles_in_use == 1, $sformatf("tiles in use %0d", tiles_in_use));
+    end
+  endtask
+
   // Queueing and its count must not wait for the drain, which here takes nothing.
   localparam int QUEUE_BOUND = 600;
   localparam int EXPIRY_BOUND = 200;
@@ -1039,6 +1093,7 @@ module tb_matcher;
     test_kill_and_cancel();
     test_unknown_section();
     test_unknown_ahead();
+    test_comp_mismatch();
     test_queue_without_drain();
 
     $display("%0d passed, %0d failed", checks - errors, errors);

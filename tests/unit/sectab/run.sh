@@ -2,7 +2,7 @@
 # Section-table unit test in Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_sectab/sectab
+build=${SECTAB_BUILD:-$root/build/unit_sectab/sectab}
 mkdir -p "$build"
 cd "$root"
 

@@ -16,6 +16,14 @@ module tb_sectab;
   logic             lk_valid = 1'b0;
   sect_key_t        lk_key = '0;
   logic             lk_hit;
+  logic             lk_mismatch;
+  logic             query_request = 1'b0;
+  query_key_t       query_key = '0;
+  logic             answer_valid;
+  logic             answer_tag;
+  logic             answer_found;
+  logic [14:0]      answer_beam;
+  logic [7:0]       answer_comp;
   logic             ev_cplane_section;
   logic             ev_section_overflow;
   logic             ev_unknown_eaxc;
@@ -45,15 +53,20 @@ module tb_sectab;
   int background_percent;
   int lookups_checked;
 
-  // lookup pipeline: index 2 is the lookup whose lk_hit is due now
-  logic pipe_valid [3];
-  logic pipe_expect [3];
-  int   pipe_key [3];
+  int mismatches_checked;
+
+  // lookup pipeline: index 2 is the lookup whose lk_hit is due now, index 3 the one whose
+  // lk_mismatch is due
+  logic pipe_valid [4];
+  logic pipe_expect [4];
+  logic pipe_mismatch [4];
+  int   pipe_key [4];
 
   // direct lookup request from the sequence
   logic      direct_valid;
   sect_key_t direct_key;
   logic      direct_expect;
+  logic      direct_mismatch;
 
   function automatic int key_of(logic [5:0] eaxc, logic [11:0] section_id, logic [3:0] slot_tag);
     return int'({eaxc, section_id, slot_tag});
@@ -67,6 +80,7 @@ module tb_sectab;
     return (eaxc_id[15:12] == 4'h2 && eaxc_id[5:0] == 6'h15) ? int'(eaxc_id[11:6]) : -1;
   endfunction
 
+  // key, symbols and PRBs match; the compression header is checked apart
   function automatic logic model_hit(cplane_rec_t rec, logic [3:0] symbol, logic [9:0] start_prb, logic [7:0] num_prb);
     int symbols;
     symbols = (rec.num_symbol == 0) ? 1 : int'(rec.num_symbol);
@@ -87,7 +101,7 @@ module tb_sectab;
     rec.start_prb = 10'($urandom_range(0, 272));
     rec.num_prb = ($urandom_range(0, 7) == 0) ? 8'd0 : 8'($urandom_range(1, 255));
     rec.beam_id = 15'($urandom);
-    rec.comp_hdr = 8'($urandom);
+    rec.comp_hdr = {4'($urandom), 4'd1};
     return rec;
   endfunction
 
@@ -95,6 +109,7 @@ module tb_sectab;
     sect_key_t lookup;
     int symbols;
     int room;
+    int limit;
     symbols = (rec.num_symbol == 0) ? 1 : int'(rec.num_symbol);
     if (int'(rec.start_symbol) + symbols > 16) begin
       symbols = 16 - int'(rec.start_symbol);
@@ -103,10 +118,18 @@ module tb_sectab;
     lookup.section_id = 12'(key >> 4);
     lookup.slot_tag = 4'(key);
     lookup.symbol = 4'(int'(rec.start_symbol) + $urandom_range(0, symbols - 1));
-    room = (rec.num_prb == 0) ? 255 : int'(rec.num_prb);
-    lookup.start_prb = 10'(int'(rec.start_prb) + $urandom_range(0, room - 1));
-    room = (rec.num_prb == 0) ? 255 : int'(rec.start_prb) + int'(rec.num_prb) - int'(lookup.start_prb);
+    // The dispatcher passes only PRBs below CARRIER_PRBS, at most 511.
+    limit = (rec.num_prb == 0) ? 511 : int'(rec.start_prb) + int'(rec.num_prb);
+    if (limit > 511) begin
+      limit = 511;
+    end
+    lookup.start_prb = 10'($urandom_range(int'(rec.start_prb), limit - 1));
+    room = limit - int'(lookup.start_prb);
+    if (room > 255) begin
+      room = 255;
+    end
     lookup.num_prb = 8'($urandom_range(1, room));
+    lookup.width = rec.comp_hdr[7:4];
     return lookup;
   endfunction
 
@@ -124,7 +147,8 @@ module tb_sectab;
     cycle_count++;
 
     // control outputs known once reset has been applied
-    if (!rst && $isunknown({cp_ready, lk_hit, ev_cplane_section, ev_section_overflow, ev_unknown_eaxc, ev_malformed})) begin
+    if (!rst && $isunknown({cp_ready, lk_hit, lk_mismatch, answer_valid, answer_tag, ev_cplane_section,
+                            ev_section_overflow, ev_unknown_eaxc, ev_malformed})) begin
       $display("ERROR: cycle %0d unknown control output", cycle_count);
       errors++;
     end
@@ -168,12 +192,23 @@ module tb_sectab;
     end
 
     // lookup result due in this cycle
-    pipe_valid[2] = pipe_valid[1];
-    pipe_expect[2] = pipe_expect[1];
-    pipe_key[2] = pipe_key[1];
-    pipe_valid[1] = pipe_valid[0];
-    pipe_expect[1] = pipe_expect[0];
-    pipe_key[1] = pipe_key[0];
+    for (int i = 3; i > 0; i--) begin
+      pipe_valid[i] = pipe_valid[i-1];
+      pipe_expect[i] = pipe_expect[i-1];
+      pipe_mismatch[i] = pipe_mismatch[i-1];
+      pipe_key[i] = pipe_key[i-1];
+    end
+    if (pipe_valid[3]) begin
+      if (lk_mismatch !== pipe_mismatch[3]) begin
+        $display("ERROR: cycle %0d lookup of key %06h gave mismatch %b, expected %b", cycle_count, pipe_key[3],
+                 lk_mismatch, pipe_mismatch[3]);
+        errors++;
+      end
+      mismatches_checked += int'(pipe_mismatch[3]);
+    end else if (lk_mismatch !== 1'b0) begin
+      $display("ERROR: cycle %0d lk_mismatch without lookup", cycle_count);
+      errors++;
+    end
     if (pipe_valid[2]) begin
       lookups_checked++;
       if (lk_hit !== pipe_expect[2]) begin
@@ -187,6 +222,7 @@ module tb_sectab;
 
     // drive the next lookup
     pipe_valid[0] = 1'b0;
+    pipe_mismatch[0] = 1'b0;
     lk_valid = 1'b0;
     lk_key = sect_key_t'($urandom);
     if (direct_valid) begin
@@ -194,6 +230,7 @@ module tb_sectab;
       lk_key = direct_key;
       pipe_valid[0] = 1'b1;
       pipe_expect[0] = direct_expect;
+      pipe_mismatch[0] = direct_mismatch;
       pipe_key[0] = key_of(direct_key.eaxc, direct_key.section_id, direct_key.slot_tag);
       direct_valid = 1'b0;
     end else if (background_percent > 0 && live_keys.size() > 0 && $urandom_range(1, 100) <= background_percent) begin
@@ -261,6 +298,20 @@ module tb_sectab;
     direct_valid = 1'b1;
     direct_key = key;
     direct_expect = expect_hit;
+    direct_mismatch = 1'b0;
+    step_cycle();
+  endtask
+
+  // lookup whose outcome follows the model, compression header included
+  task automatic lookup_model(sect_key_t key);
+    int index;
+    logic matched;
+    index = key_of(key.eaxc, key.section_id, key.slot_tag);
+    matched = live.exists(index) && model_hit(live[index], key.symbol, key.start_prb, key.num_prb);
+    direct_valid = 1'b1;
+    direct_key = key;
+    direct_expect = matched && (live[index].comp_hdr == {key.width, 4'd1});
+    direct_mismatch = matched && (live[index].comp_hdr != {key.width, 4'd1});
     step_cycle();
   endtask
 
@@ -280,13 +331,8 @@ module tb_sectab;
     run_cycles(4);
   endtask
 
-  // a row is live while its valid bit is set and its stamp lies within the live depth
   function automatic logic row_live(int way, int row);
-    logic [63:0] data;
-    logic [7:0]  age;
-    data = (way == 0) ? dut.g_way[0].u_sram.u_macro.mem[row] : dut.g_way[1].u_sram.u_macro.mem[row];
-    age = dut.epoch - data[50:43];
-    return dut.row_valid[way][row] && (age < 8'(dut.depth));
+    return dut.row_state[way][row] != dut.FREE;
   endfunction
 
   function automatic int table_count();
@@ -303,6 +349,139 @@ module tb_sectab;
   function automatic int stash_count();
     return $countones(dut.stash_valid);
   endfunction
+
+  // where the last query found its key: way 0, way 1, stash or nowhere
+  int query_source;
+  int query_sources [4];
+  int query_wait_max;
+
+  always @(negedge clk) begin
+    if (dut.stage3_query) begin
+      query_source = dut.way_key[0] ? 0 : dut.way_key[1] ? 1 : (|dut.query_stash_match) ? 2 : 3;
+    end
+  end
+
+  // ask for one key and wait for the answer
+  task automatic query(int index, output logic found, output logic [14:0] beam, output logic [7:0] comp);
+    int waited;
+    query_key = '{slot_tag: 4'(index), section_id: 12'(index >> 4), eaxc: 6'(index >> 16)};
+    query_request = !query_request;
+    waited = 0;
+    step_cycle();
+    while (!(answer_valid && answer_tag == query_request)) begin
+      step_cycle();
+      waited++;
+      if (waited > 100000) begin
+        $display("ERROR: query of key %06h never answered", index);
+        errors++;
+        $finish;
+      end
+    end
+    if (waited > query_wait_max) begin
+      query_wait_max = waited;
+    end
+    found = answer_found;
+    beam = answer_beam;
+    comp = answer_comp;
+  endtask
+
+  // query a key and check the answer against the model
+  task automatic query_model(int index);
+    logic        found;
+    logic [14:0] beam;
+    logic [7:0]  comp;
+    query(index, found, beam, comp);
+    query_sources[query_source]++;
+    if (found !== live.exists(index)) begin
+      $display("ERROR: query of key %06h found %b, expected %b", index, found, live.exists(index));
+      errors++;
+    end else if (found && (beam !== live[index].beam_id || comp !== live[index].comp_hdr)) begin
+      $display("ERROR: query of key %06h gave beam %04h comp %02h, expected %04h %02h", index, beam, comp,
+               live[index].beam_id, live[index].comp_hdr);
+      errors++;
+    end else if (!found && (beam !== '0 || comp !== '0)) begin
+      $display("ERROR: query of key %06h found nothing but gave fields %04h %02h", index, beam, comp);
+      errors++;
+    end
+  endtask
+
+  // every live key's row or stash entry holds the fields of its section
+  task automatic check_fields();
+    foreach (live_keys[i]) begin
+      int          index;
+      cplane_rec_t expect_rec;
+      logic [5:0]  eaxc;
+      logic [11:0] section_id;
+      logic [3:0]  tag;
+      logic [6:0]  common;
+      logic [63:0] data;
+      logic [8:0]  first_prb;
+      logic [8:0]  prb_end;
+      logic [3:0]  last_symbol;
+      int          places;
+      index = live_keys[i];
+      expect_rec = live[index];
+      eaxc = 6'(index >> 16);
+      section_id = 12'(index >> 4);
+      tag = 4'(index);
+      common = {eaxc[3:0], section_id[2:0] ^ {tag[0], 2'b00}};
+      first_prb = (expect_rec.start_prb > 10'd511) ? 9'd511 : expect_rec.start_prb[8:0];
+      if (expect_rec.num_prb == 0 || int'(expect_rec.start_prb) + int'(expect_rec.num_prb) > 511) begin
+        prb_end = 9'd511;
+      end else begin
+        prb_end = 9'(int'(expect_rec.start_prb) + int'(expect_rec.num_prb));
+      end
+      last_symbol = 4'(int'(expect_rec.start_symbol) + ((expect_rec.num_symbol == 0) ? 0 : int'(expect_rec.num_symbol) - 1));
+      if (int'(expect_rec.start_symbol) + ((expect_rec.num_symbol == 0) ? 0 : int'(expect_rec.num_symbol) - 1) > 15) begin
+        last_symbol = 4'd15;
+      end
+      places = 0;
+      for (int way = 0; way < 2; way++) begin
+        logic [7:0] row;
+        row = {(way == 0) ? eaxc[4] : eaxc[4] ^ eaxc[5], common};
+        data = (way == 0) ? dut.g_way[0].u_sram.u_macro.mem[row] : dut.g_way[1].u_sram.u_macro.mem[row];
+        if (row_live(way, row) && data[39] == eaxc[5] && data[38:30] == section_id[11:3] && data[29:26] == tag) begin
+          places++;
+          if (data[63] !== 1'b0 || data[62:48] !== expect_rec.beam_id || data[47:40] !== expect_rec.comp_hdr
+              || data[25:22] !== expect_rec.start_symbol || data[21:18] !== last_symbol
+              || data[17:9] !== first_prb || data[8:0] !== prb_end) begin
+            $display("ERROR: row %0d of way %0d for key %06h holds %016h", row, way, index, data);
+            errors++;
+          end
+        end
+      end
+      for (int entry = 0; entry < 8; entry++) begin
+        if (dut.stash_valid[entry] && dut.stash[entry].eaxc == eaxc && dut.stash[entry].section_id == section_id
+            && dut.stash[entry].slot_tag == tag) begin
+          places++;
+          if (dut.stash[entry].beam_id !== expect_rec.beam_id || dut.stash[entry].comp_hdr !== expect_rec.comp_hdr
+              || dut.stash[entry].range.first_symbol !== expect_rec.start_symbol
+              || dut.stash[entry].range.last_symbol !== last_symbol
+              || dut.stash[entry].range.first_prb !== first_prb || dut.stash[entry].range.prb_end !== prb_end) begin
+            $display("ERROR: stash entry %0d for key %06h holds other fields", entry, index);
+            errors++;
+          end
+        end
+      end
+      if (places != 1) begin
+        $display("ERROR: key %06h is held in %0d places", index, places);
+        errors++;
+      end
+    end
+  endtask
+
+  // slot change every third cycle with a lookup in every cycle
+  task automatic rapid_changes(int changes, int index, cplane_rec_t expect_rec, logic expect_hit);
+    for (int i = 0; i < 3 * changes; i++) begin
+      sym_strobe = (i % 3 == 0);
+      if (i % 3 == 0) begin
+        sym_slot = sym_slot + 8'd1;
+      end
+      lookup(key_inside(index, expect_rec), expect_hit);
+    end
+    sym_strobe = 1'b0;
+    run_cycles(4);
+  endtask
 
   int          order [512];
   int          keys [512];
@@ -329,8 +508,9 @@ module tb_sectab;
     end
     cfg.tile_age = 6'd14;
     cfg.section_slots = 2'd2;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       pipe_valid[i] = 1'b0;
+      pipe_mismatch[i] = 1'b0;
     end
     direct_valid = 1'b0;
     background_percent = 0;
@@ -437,7 +617,8 @@ module tb_sectab;
         errors++;
       end
     end
-    probe = '{eaxc: 6'd5, section_id: 12'h808, slot_tag: 4'h0, symbol: 4'd0, start_prb: 10'd0, num_prb: 8'd1};
+    probe = '{eaxc: 6'd5, section_id: 12'h808, slot_tag: 4'h0, symbol: 4'd0, start_prb: 10'd0, num_prb: 8'd1,
+              width: 4'd0};
     lookup(probe, 1'b0);
     checked_errors = errors;
     check_all_live(1'b1);
@@ -492,6 +673,63 @@ module tb_sectab;
     end
     $display("  replaced 2 keys in place, table %0d + stash %0d", table_count(), stash_count());
 
+    // stored fields of every row and stash entry
+    $display("row and stash fields");
+    checked_errors = errors;
+    check_fields();
+    if (errors == checked_errors) begin
+      $display("  beam ID, udCompHdr, symbols and PRB bounds of %0d sections as written", live_keys.size());
+    end
+
+    // a fragment that matches key, symbol and PRBs but carries another udIqWidth
+    $display("compression header mismatch");
+    checked_errors = errors;
+    base_written = mismatches_checked;
+    for (int i = 0; i < 200; i++) begin
+      key = (i < 8) ? stash_keys[i] : live_keys[$urandom_range(0, live_keys.size() - 1)];
+      probe = key_inside(key, live[key]);
+      if (i % 2 == 0) begin
+        probe.width = probe.width ^ 4'(1 + $urandom_range(0, 14));
+      end
+      lookup_model(probe);
+    end
+    rec = live[stash_keys[0]];
+    probe = key_inside(stash_keys[0], rec);
+    probe.width = rec.comp_hdr[7:4] ^ 4'h8;
+    probe.symbol = (rec.start_symbol == 4'd0) ? 4'd15 : rec.start_symbol - 4'd1;
+    lookup_model(probe);
+    run_cycles(4);
+    if (errors == checked_errors) begin
+      $display("  %0d mismatches reported a cycle after a miss, the rest hit", mismatches_checked - base_written);
+    end
+    if (mismatches_checked - base_written < 90) begin
+      $display("ERROR: too few mismatches seen");
+      errors++;
+    end
+
+    // queries of every live key and of keys never written, with and without lookups
+    $display("section queries");
+    checked_errors = errors;
+    query_wait_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      query_sources[i] = 0;
+    end
+    foreach (live_keys[i]) begin
+      background_percent = (i % 2 == 0) ? 0 : 90;
+      query_model(live_keys[i]);
+    end
+    for (int i = 0; i < 50; i++) begin
+      query_model(key_of(6'($urandom), 12'hF00 + 12'(i), 4'($urandom)));
+    end
+    background_percent = 0;
+    run_cycles(4);
+    $display("  found in way 0: %0d, way 1: %0d, stash: %0d, not found: %0d, longest wait %0d cycles",
+             query_sources[0], query_sources[1], query_sources[2], query_sources[3], query_wait_max);
+    if (query_sources[0] == 0 || query_sources[1] == 0 || query_sources[2] != 8 || query_sources[3] != 50) begin
+      $display("ERROR: queries did not reach every place");
+      errors++;
+    end
+
     // open-ended ranges: num_symbol 0 is one symbol, num_prb 0 has no upper bound
     $display("range edges");
     key = keys[200];
@@ -507,7 +745,7 @@ module tb_sectab;
     probe.start_prb = 10'd40;
     probe.num_prb = 8'd255;
     lookup(probe, 1'b1);
-    probe.start_prb = 10'd1000;
+    probe.start_prb = 10'd256;
     lookup(probe, 1'b1);
     probe.symbol = 4'd6;
     lookup(probe, 1'b0);
@@ -691,6 +929,103 @@ module tb_sectab;
       end
       run_cycles(3);
     end
+
+    // queries while 256 sections are written again with new beam IDs
+    $display("section queries during inserts");
+    cfg.section_slots = 2'd3;
+    slot_change(8'd40);
+    slot_change(8'd41);
+    slot_change(8'd42);
+    slot_change(8'd43);
+    live.delete();
+    live_keys.delete();
+    for (int i = 0; i < 512; i++) begin
+      queue_entry(i % LINKS, 1'b0, recs[i]);
+    end
+    drain_inserts();
+    for (int i = 0; i < 256; i++) begin
+      rec = recs[i];
+      rec.beam_id = ~rec.beam_id;
+      recs[i] = rec;
+      queue_entry(i % LINKS, 1'b0, rec);
+    end
+    checked_errors = errors;
+    query_wait_max = 0;
+    background_percent = 50;
+    fork
+      drain_inserts();
+      begin
+        for (int i = 0; i < 60; i++) begin
+          query_model(keys[256 + $urandom_range(0, 255)]);
+          query_model(key_of(6'($urandom), 12'hE00 + 12'(i), 4'($urandom)));
+        end
+      end
+    join
+    background_percent = 0;
+    $display("  120 queries answered while inserting, longest wait %0d cycles", query_wait_max);
+    for (int i = 0; i < 256; i++) begin
+      query_model(keys[i]);
+    end
+    if (errors == checked_errors) begin
+      $display("  new beam IDs of the 256 rewritten sections read back");
+    end
+
+    // expiry at every SECTION_SLOTS setting, with slot changes three cycles apart
+    $display("exact expiry with slot changes three cycles apart and a lookup in every cycle");
+    for (int slots = 1; slots <= 3; slots++) begin
+      cfg.section_slots = 2'(slots);
+      slot_change(sym_slot + 8'd1);
+      slot_change(sym_slot + 8'd1);
+      slot_change(sym_slot + 8'd1);
+      live.delete();
+      live_keys.delete();
+      for (int i = 0; i < 64; i++) begin
+        queue_entry(i % LINKS, 1'b0, recs[8 * i]);
+      end
+      drain_inserts();
+      // The first two lookups after the strobe have their cycle 1 up to the change, the third
+      // comes after it.
+      for (int change = 1; change <= slots; change++) begin
+        sym_strobe = 1'b1;
+        sym_slot = sym_slot + 8'd1;
+        lookup(key_inside(keys[0], recs[0]), 1'b1);
+        sym_strobe = 1'b0;
+        lookup(key_inside(keys[0], recs[0]), 1'b1);
+        lookup(key_inside(keys[0], recs[0]), change < slots);
+        run_cycles(4);
+        if (table_count() != ((change < slots) ? 64 : 0)) begin
+          $display("ERROR: SECTION_SLOTS %0d, %0d rows live after %0d changes", slots, table_count(), change);
+          errors++;
+        end
+      end
+      rapid_changes(300, keys[0], recs[0], 1'b0);
+      if (table_count() != 0) begin
+        $display("ERROR: SECTION_SLOTS %0d, rows came back after 300 changes", slots);
+        errors++;
+      end
+    end
+
+    // lowering SECTION_SLOTS applies to entries already written
+    cfg.section_slots = 2'd3;
+    for (int i = 0; i < 64; i++) begin
+      queue_entry(i % LINKS, 1'b0, recs[8 * i]);
+    end
+    drain_inserts();
+    slot_change(sym_slot + 8'd1);
+    cfg.section_slots = 2'd1;
+    run_cycles(3);
+    if (table_count() != 64) begin
+      $display("ERROR: rows lost before the lowered limit applied");
+      errors++;
+    end
+    slot_change(sym_slot + 8'd1);
+    if (table_count() != 0) begin
+      $display("ERROR: lowered SECTION_SLOTS left %0d rows", table_count());
+      errors++;
+    end
+    $display("  each setting expires at its own change, and no row returns");
+    live.delete();
+    live_keys.delete();
 
     $display("%0d lookups checked, %0d cycles", lookups_checked, cycle_count);
     if (errors != 0) begin
