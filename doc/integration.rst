@@ -5,16 +5,83 @@ Lyndenor-FHR is delivered as one hard block, ``fhr_top``, one of six identical s
 uplink reassembler. You place it with its west edge toward the Ethernet subsystem and its east
 edge toward the baseband fabric. Its ports, frames and registers are specified in
 *Lyndenor-FHR interface*, and its structure in *Lyndenor-FHR specification*. These notes give
-what the chip must provide around it.
+what the chip must provide around it and what the hand-off views contain.
+
+The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
+pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
+``make test`` fails while the exception tables differ from the constraints. The copies in this
+revision come from the routed layout of commit 44ea265, and so do the other layout figures
+unless a run is named with them.
 
 Views
 -----
 
-``make views`` writes the GDS, the LEF abstract, the routed netlist with and without supply
-connections, the parasitics (SPEF), the constraints of each mode (SDC) and a Liberty timing
-view of functional mode at each of the SS, TT and FF corners. The Liberty views are written
-without the board's drivers, loads and port budgets, since your level supplies its own. They
-rest on the macros' typical views, so their figures are estimates.
+``make views`` writes the hand-off views of the routed layout into the ``views`` folder beside
+the build's ``flow`` folder, and then reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fhr_top.gds``
+     - Layout, with the memories as empty cells
+   * - ``fhr_top.lef``
+     - Abstract
+   * - ``fhr_top.v``, ``fhr_top.pg.v``
+     - Routed netlist, without and with supply connections
+   * - ``fhr_top.spef``
+     - Parasitics of the routed wires
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - Constraints of each mode, every value resolved
+   * - ``fhr_top_SS.lib``, ``fhr_top_TT.lib``, ``fhr_top_FF.lib``
+     - Liberty timing model of functional mode at each corner
+
+Each delivered SDC is the project's constraints of one mode as the timer reads them on the
+routed design, written back by the timer's own SDC writer. It sources no other file. The chain
+heads, the divider pin that ``clk_cfg`` starts from and the scan flops' data pins are listed by
+name, and each port budget counts from a named register clock pin near the mean clock arrival
+(``-reference_pin``), as sign-off counts it. The reference pins are chosen at the slow corner.
+
+Each Liberty model is written in a timer session of its own, because with several corners loaded
+the fast model took the slow corner's clock to output. The models leave out the board's drivers,
+loads and port budgets, since your level supplies its own. Their clock-to-output arcs carry no
+derate, so your level's derates apply to them as to any cell, while their setup and hold checks
+already hold the block's 5% derates. Every arc is related to a clock port, so the configuration
+port is timed against ``clk_core`` in the model (see Known limits).
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views`` ends with ``make views-check``, which reads the views back in fresh timer
+sessions, one for each mode and two for each corner:
+
+#. For each mode at SS, the abstract with the netlist, the SPEF and the mode's SDC. The abstract
+   must carry every port of the netlist with its direction. The SDC must source nothing, read
+   with no error, find an object with every query and leave no endpoint unconstrained. An
+   endpoint that only a path delay bounds counts as constrained, and so does a clock that
+   leaves by a port.
+#. For each corner, the flat netlist with its SPEF, and the Liberty model in a wrapper on the
+   abstract. Both are timed with the functional constraints' clocks, exceptions and derates, a
+   zero delay at every port against its port clock, 20 ps of transition at every input and 5 fF
+   on every output. The setup and hold of every input and the longest and shortest clock to
+   output of every output are compared port by port.
+
+The model must agree with the flat block within 5 ps on every arc. That is under a quarter of the
+smallest setup uncertainty of the constraints (22.2 ps on ``clk_core``), so a chip timed with the
+model keeps almost all of that margin, and it is over twice the largest difference seen, which
+comes from the interpolation of the model's tables. The resets and ``occ_trigger``, which the
+constraints bound by path delays alone, and ``scan_in`` and ``scan_out``, which functional mode
+bounds or drops, are not compared, because a Liberty model cannot carry those exceptions.
+
+On the layout of commit 44ea265 every mode read with no error and no unconstrained endpoint.
+Eleven endpoints in functional mode and 13 in capture are bounded by a path delay alone, all of
+them first stages of synchronizers fed from input ports. At each corner 719 ports were compared,
+and the largest difference was 2.0 ps, on the setup of the ``rx3_`` inputs. With the slow model
+put in place of the fast one, 97 arcs of the port groups failed, by up to 462 ps. ``make test`` runs
+the same check on a small block, once on its views as ``make views`` writes them, which must
+pass, once with a fast model written from typical cells and once with constraints that leave an
+output free, which must both fail.
 
 Clocks
 ------
@@ -57,40 +124,63 @@ pin is. ``clk_cfg_out`` stops while ``rst_core_n`` and ``rst_cfg_n`` are both as
 the divider is held then, and it restarts with a known phase. In the test modes it carries
 ``clk_scan``.
 
+Insertion at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables give, for each domain, the earliest and latest clock arrival at its registers and
+memories, measured from the pin it enters by, in the late analysis with the block's derates.
+The skew is their difference. The 35 registers of the clock unit that sit on a bare port clock,
+next to the pin, are left out. In shift every domain runs from ``clk_scan``, so that pin presents
+the widest range of all four.
+
+.. include:: integration_clocks.rst
+
 Resets
 ------
 
 Each reset is active low and may be asserted and released at any time, with no order between
-them. Hold each for at least its minimum length, given in *Lyndenor-FHR interface*, section
-Resets. The lengths cover the reset handshake of every crossing that the reset touches, as
-*Lyndenor-FHR specification*, section Resets, derives. At power-up, assert all four with the clocks running and release them after
-their minimum lengths.
+them. Hold each for at least its minimum length, as *Lyndenor-FHR interface*, section Resets,
+specifies. The lengths cover the reset handshake of every crossing that the reset touches, as
+*Lyndenor-FHR specification*, section Resets, derives.
 
-A reset of one domain alone is safe in mid-traffic. While a reset is in progress the ports in
-front of its crossings refuse transfers: ``rxN_tready`` is low for ``rst_mac_n`` and
-``rst_core_n``, ``l1_P_tvalid`` is low for ``rst_core_n`` and ``rst_l1_n``, and the AXI4-Lite
-readies are low for ``rst_cfg_n``. A transfer may start in the first cycle in which the
-handshake is high again. After ``rst_l1_n`` a port sends again, from beat 0 and with its tag,
-every tile whose last beat had not left, so your L1 receiver must drop a tile that it received
-in part before the reset. A frame that a link was sending during ``rst_mac_n`` or
-``rst_core_n`` is dropped to its end, and your MAC need not stop at a frame boundary.
+.. list-table::
+   :header-rows: 1
 
-Test modes
-----------
+   * - Reset
+     - Clears
+     - Minimum length
+     - Handshake held low
+   * - ``rst_mac_n``
+     - The links, the link FIFOs and the links' sections in flight
+     - 48 ns
+     - ``rxN_tready``
+   * - ``rst_core_n``
+     - The core, the counters, the link FIFOs and the L1 FIFOs
+     - 48 ns
+     - ``rxN_tready`` and ``l1_P_tvalid``
+   * - ``rst_l1_n``
+     - The L1 FIFOs
+     - 16 ns
+     - ``l1_P_tvalid``
+   * - ``rst_cfg_n``
+     - The AXI4-Lite slave and the registers
+     - 32 ns
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
 
-Drive ``test_mode`` statically: 0 in functional mode, 1 for scan. In test mode the resets bypass
-their synchronizers, so the tester drives them directly. It must change a reset on a
-``clk_scan`` edge no later than the one that raises ``occ_trigger``, and hold it until both
-capture pulses have passed, because the capture constraints bound each reset to one core period
-ahead of the first pulse. There are 32 scan chains between
-``scan_in`` and ``scan_out``. The tester changes ``scan_en`` only with ``clk_scan`` held low
-and keeps ``clk_core`` and ``clk_l1`` running around each change and after each
-``occ_trigger`` edge, as *Lyndenor-FHR interface*, section Test modes, states. Both OCCs then
-switch without a glitch, and each trigger gives exactly two pulses of ``clk_core`` and of
-``clk_l1``. Cross-domain paths are not captured at speed.
+At power-up, assert all four with the clocks running and release them after their minimum
+lengths. A reset of one domain alone is safe in mid-traffic. A transfer may start in the first
+cycle in which the handshake is high again. After ``rst_l1_n`` a port sends again, from beat 0
+and with its tag, every tile whose last beat had not left, so your L1 receiver must drop a tile
+that it received in part before the reset. A frame that a link was sending during ``rst_mac_n``
+or ``rst_core_n`` is dropped to its end, and your MAC need not stop at a frame boundary.
 
 Pins
 ----
+
+The west edge carries the four links with ``clk_mac``, ``rst_mac_n``, ``clk_core`` and
+``rst_core_n``, the east edge the two L1 ports with ``clk_l1`` and ``rst_l1_n``, the north edge
+the configuration port with ``clk_cfg_out`` and ``rst_cfg_n`` and the symbol timing, and the
+south edge the test ports. The constraints give each interface its budget at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -100,67 +190,137 @@ Pins
      - Clock
      - Budget at the pin
    * - West
-     - ``rx0_`` to ``rx3_``, with ``clk_mac``, ``rst_mac_n``, ``clk_core`` and ``rst_core_n`` at
-       mid height between links 1 and 2
+     - ``rx0_`` to ``rx3_``
      - ``clk_mac``
      - Inputs 1,150 ps, ``tready`` output 1,150 ps
    * - East
-     - ``l1_0_`` in the south half, ``l1_1_`` in the north half, ``clk_l1`` and ``rst_l1_n``
-       between them
+     - ``l1_0_``, ``l1_1_``
      - ``clk_l1``
      - Outputs 375 ps, ``tready`` input 375 ps
    * - North
-     - ``clk_cfg_out`` and ``rst_cfg_n`` at the west end, then ``cfg_``, then ``sym_strobe`` and
-       ``sym_slot``
+     - ``cfg_``, ``sym_strobe``, ``sym_slot``
      - ``clk_cfg_out``, ``sym_`` on ``clk_core``
      - 740 ps each way, ``sym_`` inputs 300 ps
    * - South
-     - ``clk_scan``, ``test_mode``, ``scan_en``, ``occ_trigger`` at the west end, then
-       ``scan_in`` and ``scan_out``
+     - ``test_mode``, ``scan_en``, ``occ_trigger``, ``scan_in``, ``scan_out``
      - ``clk_scan``
      - 40% of the period
 
-Each group of pins below is placed as one block inside its region of the edge. Regions count
-from the south end of the west and east edges and from the west end of the north and south
-edges. Within a link or an L1 port the pins run northward in the order ``tdata``, ``tkeep`` or
-``tuser``, ``tlast``, ``tvalid``, ``tready``, and each scan input stands beside the scan output of
-its chain.
+The budgets assume that a BUFx4_ASAP7_75t_R drives every input and that every output sees 5 fF.
+The minimum input and output delays are 0 ps. The tables below give every pin of the west and
+east edges in order from the south end, and the groups of the north and south edges in order
+from the west end, with their positions in um from the die's south-west corner.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with its top mesh on M8 and M9. Sign-off computes
+power on the testbench's workload, which runs in functional mode, so no figure is given for
+shift or capture. The whole sign-off run on commit 44ea265's layout (``make signoff``, 8
+threads, run record *Integrated layout and second whole sign-off*, section *CI rehearsal and
+the third whole run*) read these figures at the typical corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Region of the edge
-     - Ports
-   * - West
-     - 3 to 24%, 25 to 46%
-     - ``rx0_``, ``rx1_``
-   * - West
-     - 47 to 53%
-     - ``clk_mac``, ``rst_mac_n``, ``clk_core``, ``rst_core_n``
-   * - West
-     - 54 to 75%, 76 to 97%
-     - ``rx2_``, ``rx3_``
-   * - East
-     - 4 to 46%
-     - ``l1_0_``
-   * - East
-     - 48 to 52%
-     - ``clk_l1``, ``rst_l1_n``
-   * - East
-     - 54 to 96%
-     - ``l1_1_``
-   * - North
-     - 1 to 5%, 6 to 60%, 62 to 70%
-     - ``clk_cfg_out`` and ``rst_cfg_n``, ``cfg_``, ``sym_strobe`` and ``sym_slot``
-   * - South
-     - 2 to 10%, 12 to 96%
-     - ``clk_scan``, ``test_mode``, ``scan_en``, ``occ_trigger``, then ``scan_in[0]``,
-       ``scan_out[0]`` to ``scan_in[31]``, ``scan_out[31]``
+   * - Mode
+     - Group
+     - Power (mW)
+   * - Functional, workload
+     - Memories
+     - 264.5
+   * - Functional, workload
+     - Registers
+     - 26.4
+   * - Functional, workload
+     - Clock network
+     - 18.3
+   * - Functional, workload
+     - Logic
+     - 14.6
+   * - Functional, workload
+     - Total, of which 6.0 mW leakage
+     - 323.9
+   * - Scan shift, at-speed capture
+     - Not measured
+     -
 
-The budgets assume that a BUFx4_ASAP7_75t_R drives every input and that every output sees 5 fF.
-The minimum input and output delays are 0 ps. The exact pin positions are in the LEF abstract
-that ``make views`` writes.
+That is over twice the 150 mW that the specification's IR budget assumed, mostly in the
+memories, whose Liberty power is typical only. Feed the block through bumps on M9 as the bump
+map of *Lyndenor-FHR specification*, section *Bump map*, gives. It places 96 sites, 48 a rail,
+on a 35 um lattice, with each rail's bumps about 50 um apart and two rows over the band, and
+``scripts/bump_map.py`` derives the feed points from the routed DEF. With that map the same run
+read a static drop of 2.40% (16.8 mV) on VDD and 2.30% (16.1 mV) on VSS, at the L1 register
+files, against the block's share of 2.5% a rail. The IR check loads each register file with its
+Liberty power (about 7 mW). Any drop in the chip's own grid adds to these figures.
+
+Timing exceptions
+-----------------
+
+The tables give every exception of the three mode constraints, one row for each line of the
+SDC, with the reason from the comment above it. Capture times the core and L1 domains at speed
+and the link and configuration domains on ``clk_scan``, so every path between ``clk_scan`` and
+the at-speed clocks, and every path across the L1 FIFOs, is bounded to a core period instead of
+captured at speed.
+
+.. include:: integration_exceptions.rst
+
+Test modes
+----------
+
+Hold ``test_mode`` at 0 in functional mode and at 1 for scan. In test mode the resets bypass
+their synchronizers, so the tester drives them directly. There are 32 scan chains between
+``scan_in`` and ``scan_out``. In shift (``scan_en`` at 1) every register runs on ``clk_scan``.
+In capture (``scan_en`` at 0) each rising edge of ``occ_trigger`` gives exactly two pulses of
+``clk_core`` to the core registers and two of ``clk_l1`` to the L1 registers, and the link and
+configuration registers capture on ``clk_scan``. Both OCCs switch without a glitch as long as
+the tester keeps to this sequence at each change of ``scan_en``, which *Lyndenor-FHR
+interface*, section Test modes, specifies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Shift to capture
+     - Capture to shift
+   * - 1
+     - Hold ``clk_scan`` low after the last shift edge
+     - Wait 20 ns after the rising ``clk_scan`` edge that raised ``occ_trigger``, then hold
+       ``clk_scan`` low
+   * - 2
+     - Lower ``scan_en``
+     - Raise ``scan_en``
+   * - 3
+     - Keep ``clk_scan`` low for 20 ns with ``clk_core`` and ``clk_l1`` running
+     - Keep ``clk_scan`` low for 20 ns with ``clk_core`` and ``clk_l1`` running
+   * - 4
+     - Raise ``occ_trigger`` on a rising edge of ``clk_scan`` for each capture
+     - Shift on ``clk_scan``
+
+Change a reset in test mode on a ``clk_scan`` edge no later than the one that raises
+``occ_trigger``, and hold it until both capture pulses have passed, because the capture
+constraints bound each reset to one core period ahead of the first pulse.
+
+Abstract
+--------
+
+The abstract is a block of 273.024 by 436.860 um. It blocks every routing layer from M1 to M9,
+and the threshold and implant layers, over the whole die, so nothing of your level can be
+routed over it. The signal pins lie at the die edge, on M4 on the west and east edges and on M5
+on the north and south edges (the Layer column of the pin tables). VDD and VSS are pins on M9,
+45 and 46 stripes 1.8 um wide at a 6 um pitch in the layout of commit 44ea265, and your bumps
+land on them.
+
+GDS
+---
+
+``fhr_top.gds`` holds the standard cells and the routing, and names the memories without their
+layout. The kit's memories have no layout, so the cells ``fakeram_256x128`` (36 instances),
+``fakeram_256x64`` (2) and ``fakeregfile_32x46`` (6) are empty in the delivered GDS. Merge the
+layout of each memory under its cell name when you stream out the chip, and run DRC and LVS
+after the merge, since the block's own checks could not see inside them.
 
 What you must provide
 ---------------------
@@ -188,16 +348,24 @@ What you must provide
      - Frames as the interface gives them, with at least three idle cycles between frames
    * - Power
      - A supply whose own drop leaves the block its 2.5% share, fed through bumps on M9 as the
-       specification's bump map gives (each rail's bumps about 50 um apart, a row over the
-       band)
+       specification's bump map gives
+   * - Memories
+     - The layout of the three memory macros, merged into the GDS
    * - Tester
      - ``test_mode`` static, and the scan sequence above
 
-Power
------
+Known limits
+------------
 
-The block draws about 150 mW at the typical corner (79.2 mW of macros by the specified figures
-and about 70 mW of cells, an estimate). It has one supply pair, VDD and VSS, with its top mesh
-on M8 and M9. The static drop inside the block is held to 2.5% per rail, so any drop in the
-chip's own grid adds to that figure. The measured power and drop are recorded with the layout
-runs.
+* The memories have typical timing views only. Every figure that touches them (their paths, the
+  clock arrival at their pins, the Liberty model's arcs through them and the power) is an
+  estimate, and the constraints derate them by 10% instead of the 5% of the other cells.
+* The Liberty model has no arc from ``clk_core`` to ``clk_cfg_out``, and relates the
+  configuration port to ``clk_core``. Take the delay to ``clk_cfg_out`` from the clock tables
+  above, or time the configuration port with the netlist, the SPEF and ``func.sdc``.
+* The model cannot carry path-delay bounds or false paths, so the resets, ``occ_trigger`` and the
+  scan ports appear with plain setup and clock-to-output arcs. Their real bounds are in the
+  delivered SDC.
+* The model describes functional mode only. Time the test modes with the netlist, the SPEF and
+  ``shift.sdc`` or ``capture.sdc``.
+* Power was measured in functional mode only.

@@ -8,23 +8,54 @@ foreach name {ODB LIBS VIEW OUT} {
 }
 set flow_dir [file dirname [file normalize [info script]]]
 set out $::env(OUT)
+set view $::env(VIEW)
 
-# Read the corner's cells; the layout view takes the slow ones
+# Read the corner's cells; the layout and constraint views take the slow ones
 set corner SS
-if {$::env(VIEW) ne "layout"} {
-  set corner $::env(VIEW)
+if {$view in {SS TT FF}} {
+  set corner $view
 }
 foreach lib $::env(LIBS) {
   read_liberty [string map [list _SS_nldm_ _${corner}_nldm_] $lib]
 }
 read_db $::env(ODB)
+set top [[ord::get_db_block] getName]
 
 # Write the abstract and the netlists
-if {$::env(VIEW) eq "layout"} {
-  write_abstract_lef -bloat_occupied_layers $out/fhr_top.lef
-  write_verilog $out/fhr_top.v
-  write_verilog -include_pwr_gnd $out/fhr_top.pg.v
-  puts "views: fhr_top.lef, fhr_top.v, fhr_top.pg.v"
+if {$view eq "layout"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  write_verilog $out/$top.v
+  write_verilog -include_pwr_gnd $out/$top.pg.v
+  puts "views: $top.lef, $top.v, $top.pg.v"
+  exit 0
+}
+
+source [file join $flow_dir rc.tcl]
+read_spef $::env(SPEF)
+
+# Write one mode's constraints with every value resolved. The port budgets count from the tree's
+# mean arrival, so they are read with the tree marked as built, as sign-off reads them.
+if {$view in {func shift capture}} {
+  set sdc [file join $flow_dir .. constraints $view.sdc]
+  if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/$view.sdc
+
+  # Refuse a file that still reads another
+  set written [open $out/$view.sdc]
+  set lines [split [read $written] "\n"]
+  close $written
+  foreach line $lines {
+    if {[regexp {^\s*source\s} $line]} {
+      puts "views: $view.sdc still sources a file: $line"
+      exit 1
+    }
+  }
+  puts "views: $view.sdc from [file tail $sdc]"
   exit 0
 }
 
@@ -35,10 +66,12 @@ proc set_driving_cell {args} {}
 proc set_load {args} {}
 proc set_input_delay {args} {}
 proc set_output_delay {args} {}
-read_sdc [file join $flow_dir .. constraints func.sdc]
+set sdc [file join $flow_dir .. constraints func.sdc]
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-source [file join $flow_dir rc.tcl]
-read_spef $::env(SPEF)
 
-write_timing_model -library_name fhr_top_$corner $out/fhr_top_$corner.lib
-puts "views: fhr_top_$corner.lib from the functional constraints"
+write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+puts "views: ${top}_$corner.lib from [file tail $sdc]"

@@ -1,0 +1,649 @@
+.. Written by scripts/pin_tables.py from the routed DEF (make pin-tables, run by make views).
+   Edit the script, not this file.
+
+The die is 273.024 um wide and 436.860 um high. Positions are pin centres.
+
+West edge, 304 pins from the south end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Order", "Pin", "Direction", "Layer", "y (um)", "Edge (%)"
+
+   "1", "``rx0_tdata[63]``", "input", "M4", "97.740", "22.4"
+   "2", "``rx0_tdata[62]``", "input", "M4", "97.836", "22.4"
+   "3", "``rx0_tdata[61]``", "input", "M4", "97.932", "22.4"
+   "4", "``rx0_tdata[60]``", "input", "M4", "98.028", "22.4"
+   "5", "``rx0_tdata[59]``", "input", "M4", "98.124", "22.5"
+   "6", "``rx0_tdata[58]``", "input", "M4", "98.220", "22.5"
+   "7", "``rx0_tdata[57]``", "input", "M4", "98.316", "22.5"
+   "8", "``rx0_tdata[56]``", "input", "M4", "98.412", "22.5"
+   "9", "``rx0_tdata[55]``", "input", "M4", "98.508", "22.5"
+   "10", "``rx0_tdata[54]``", "input", "M4", "98.604", "22.6"
+   "11", "``rx0_tdata[53]``", "input", "M4", "98.700", "22.6"
+   "12", "``rx0_tdata[52]``", "input", "M4", "98.796", "22.6"
+   "13", "``rx0_tdata[51]``", "input", "M4", "98.892", "22.6"
+   "14", "``rx0_tdata[50]``", "input", "M4", "98.988", "22.7"
+   "15", "``rx0_tdata[49]``", "input", "M4", "99.084", "22.7"
+   "16", "``rx0_tdata[48]``", "input", "M4", "99.180", "22.7"
+   "17", "``rx0_tdata[47]``", "input", "M4", "99.276", "22.7"
+   "18", "``rx0_tdata[46]``", "input", "M4", "99.372", "22.7"
+   "19", "``rx0_tdata[45]``", "input", "M4", "99.468", "22.8"
+   "20", "``rx0_tdata[44]``", "input", "M4", "99.564", "22.8"
+   "21", "``rx0_tdata[43]``", "input", "M4", "99.660", "22.8"
+   "22", "``rx0_tdata[42]``", "input", "M4", "99.756", "22.8"
+   "23", "``rx0_tdata[41]``", "input", "M4", "99.852", "22.9"
+   "24", "``rx0_tdata[40]``", "input", "M4", "99.948", "22.9"
+   "25", "``rx0_tdata[39]``", "input", "M4", "100.044", "22.9"
+   "26", "``rx0_tdata[38]``", "input", "M4", "100.140", "22.9"
+   "27", "``rx0_tdata[37]``", "input", "M4", "100.236", "22.9"
+   "28", "``rx0_tdata[36]``", "input", "M4", "100.332", "23.0"
+   "29", "``rx0_tdata[35]``", "input", "M4", "100.428", "23.0"
+   "30", "``rx0_tdata[34]``", "input", "M4", "100.524", "23.0"
+   "31", "``rx0_tdata[33]``", "input", "M4", "100.620", "23.0"
+   "32", "``rx0_tdata[32]``", "input", "M4", "100.716", "23.1"
+   "33", "``rx0_tdata[31]``", "input", "M4", "100.812", "23.1"
+   "34", "``rx0_tdata[30]``", "input", "M4", "100.908", "23.1"
+   "35", "``rx0_tdata[29]``", "input", "M4", "101.004", "23.1"
+   "36", "``rx0_tdata[28]``", "input", "M4", "101.100", "23.1"
+   "37", "``rx0_tdata[27]``", "input", "M4", "101.196", "23.2"
+   "38", "``rx0_tdata[26]``", "input", "M4", "101.292", "23.2"
+   "39", "``rx0_tdata[25]``", "input", "M4", "101.388", "23.2"
+   "40", "``rx0_tdata[24]``", "input", "M4", "101.484", "23.2"
+   "41", "``rx0_tdata[23]``", "input", "M4", "101.580", "23.3"
+   "42", "``rx0_tdata[22]``", "input", "M4", "101.676", "23.3"
+   "43", "``rx0_tdata[21]``", "input", "M4", "101.772", "23.3"
+   "44", "``rx0_tdata[20]``", "input", "M4", "101.868", "23.3"
+   "45", "``rx0_tdata[19]``", "input", "M4", "101.964", "23.3"
+   "46", "``rx0_tdata[18]``", "input", "M4", "102.060", "23.4"
+   "47", "``rx0_tdata[17]``", "input", "M4", "102.156", "23.4"
+   "48", "``rx0_tdata[16]``", "input", "M4", "102.252", "23.4"
+   "49", "``rx0_tdata[15]``", "input", "M4", "102.348", "23.4"
+   "50", "``rx0_tdata[14]``", "input", "M4", "102.444", "23.5"
+   "51", "``rx0_tdata[13]``", "input", "M4", "102.540", "23.5"
+   "52", "``rx0_tdata[12]``", "input", "M4", "102.636", "23.5"
+   "53", "``rx0_tdata[11]``", "input", "M4", "102.732", "23.5"
+   "54", "``rx0_tdata[10]``", "input", "M4", "102.828", "23.5"
+   "55", "``rx0_tdata[9]``", "input", "M4", "102.924", "23.6"
+   "56", "``rx0_tdata[8]``", "input", "M4", "103.020", "23.6"
+   "57", "``rx0_tdata[7]``", "input", "M4", "103.116", "23.6"
+   "58", "``rx0_tdata[6]``", "input", "M4", "103.212", "23.6"
+   "59", "``rx0_tdata[5]``", "input", "M4", "103.308", "23.6"
+   "60", "``rx0_tdata[4]``", "input", "M4", "103.404", "23.7"
+   "61", "``rx0_tdata[3]``", "input", "M4", "103.500", "23.7"
+   "62", "``rx0_tdata[2]``", "input", "M4", "103.596", "23.7"
+   "63", "``rx0_tdata[1]``", "input", "M4", "103.692", "23.7"
+   "64", "``rx0_tdata[0]``", "input", "M4", "103.788", "23.8"
+   "65", "``rx0_tkeep[7]``", "input", "M4", "103.884", "23.8"
+   "66", "``rx0_tkeep[6]``", "input", "M4", "103.980", "23.8"
+   "67", "``rx0_tkeep[5]``", "input", "M4", "104.076", "23.8"
+   "68", "``rx0_tkeep[4]``", "input", "M4", "104.172", "23.8"
+   "69", "``rx0_tkeep[3]``", "input", "M4", "104.268", "23.9"
+   "70", "``rx0_tkeep[2]``", "input", "M4", "104.364", "23.9"
+   "71", "``rx0_tkeep[1]``", "input", "M4", "104.460", "23.9"
+   "72", "``rx0_tkeep[0]``", "input", "M4", "104.556", "23.9"
+   "73", "``rx0_tlast``", "input", "M4", "104.652", "24.0"
+   "74", "``rx0_tvalid``", "input", "M4", "104.748", "24.0"
+   "75", "``rx0_tready``", "output", "M4", "104.844", "24.0"
+   "76", "``rx1_tdata[63]``", "input", "M4", "193.836", "44.4"
+   "77", "``rx1_tdata[62]``", "input", "M4", "193.932", "44.4"
+   "78", "``rx1_tdata[61]``", "input", "M4", "194.028", "44.4"
+   "79", "``rx1_tdata[60]``", "input", "M4", "194.124", "44.4"
+   "80", "``rx1_tdata[59]``", "input", "M4", "194.220", "44.5"
+   "81", "``rx1_tdata[58]``", "input", "M4", "194.316", "44.5"
+   "82", "``rx1_tdata[57]``", "input", "M4", "194.412", "44.5"
+   "83", "``rx1_tdata[56]``", "input", "M4", "194.508", "44.5"
+   "84", "``rx1_tdata[55]``", "input", "M4", "194.604", "44.5"
+   "85", "``rx1_tdata[54]``", "input", "M4", "194.700", "44.6"
+   "86", "``rx1_tdata[53]``", "input", "M4", "194.796", "44.6"
+   "87", "``rx1_tdata[52]``", "input", "M4", "194.892", "44.6"
+   "88", "``rx1_tdata[51]``", "input", "M4", "194.988", "44.6"
+   "89", "``rx1_tdata[50]``", "input", "M4", "195.084", "44.7"
+   "90", "``rx1_tdata[49]``", "input", "M4", "195.180", "44.7"
+   "91", "``rx1_tdata[48]``", "input", "M4", "195.276", "44.7"
+   "92", "``rx1_tdata[47]``", "input", "M4", "195.372", "44.7"
+   "93", "``rx1_tdata[46]``", "input", "M4", "195.468", "44.7"
+   "94", "``rx1_tdata[45]``", "input", "M4", "195.564", "44.8"
+   "95", "``rx1_tdata[44]``", "input", "M4", "195.660", "44.8"
+   "96", "``rx1_tdata[43]``", "input", "M4", "195.756", "44.8"
+   "97", "``rx1_tdata[42]``", "input", "M4", "195.852", "44.8"
+   "98", "``rx1_tdata[41]``", "input", "M4", "195.948", "44.9"
+   "99", "``rx1_tdata[40]``", "input", "M4", "196.044", "44.9"
+   "100", "``rx1_tdata[39]``", "input", "M4", "196.140", "44.9"
+   "101", "``rx1_tdata[38]``", "input", "M4", "196.236", "44.9"
+   "102", "``rx1_tdata[37]``", "input", "M4", "196.332", "44.9"
+   "103", "``rx1_tdata[36]``", "input", "M4", "196.428", "45.0"
+   "104", "``rx1_tdata[35]``", "input", "M4", "196.524", "45.0"
+   "105", "``rx1_tdata[34]``", "input", "M4", "196.620", "45.0"
+   "106", "``rx1_tdata[33]``", "input", "M4", "196.716", "45.0"
+   "107", "``rx1_tdata[32]``", "input", "M4", "196.812", "45.1"
+   "108", "``rx1_tdata[31]``", "input", "M4", "196.908", "45.1"
+   "109", "``rx1_tdata[30]``", "input", "M4", "197.004", "45.1"
+   "110", "``rx1_tdata[29]``", "input", "M4", "197.100", "45.1"
+   "111", "``rx1_tdata[28]``", "input", "M4", "197.196", "45.1"
+   "112", "``rx1_tdata[27]``", "input", "M4", "197.292", "45.2"
+   "113", "``rx1_tdata[26]``", "input", "M4", "197.388", "45.2"
+   "114", "``rx1_tdata[25]``", "input", "M4", "197.484", "45.2"
+   "115", "``rx1_tdata[24]``", "input", "M4", "197.580", "45.2"
+   "116", "``rx1_tdata[23]``", "input", "M4", "197.676", "45.2"
+   "117", "``rx1_tdata[22]``", "input", "M4", "197.772", "45.3"
+   "118", "``rx1_tdata[21]``", "input", "M4", "197.868", "45.3"
+   "119", "``rx1_tdata[20]``", "input", "M4", "197.964", "45.3"
+   "120", "``rx1_tdata[19]``", "input", "M4", "198.060", "45.3"
+   "121", "``rx1_tdata[18]``", "input", "M4", "198.156", "45.4"
+   "122", "``rx1_tdata[17]``", "input", "M4", "198.252", "45.4"
+   "123", "``rx1_tdata[16]``", "input", "M4", "198.348", "45.4"
+   "124", "``rx1_tdata[15]``", "input", "M4", "198.444", "45.4"
+   "125", "``rx1_tdata[14]``", "input", "M4", "198.540", "45.4"
+   "126", "``rx1_tdata[13]``", "input", "M4", "198.636", "45.5"
+   "127", "``rx1_tdata[12]``", "input", "M4", "198.732", "45.5"
+   "128", "``rx1_tdata[11]``", "input", "M4", "198.828", "45.5"
+   "129", "``rx1_tdata[10]``", "input", "M4", "198.924", "45.5"
+   "130", "``rx1_tdata[9]``", "input", "M4", "199.020", "45.6"
+   "131", "``rx1_tdata[8]``", "input", "M4", "199.116", "45.6"
+   "132", "``rx1_tdata[7]``", "input", "M4", "199.212", "45.6"
+   "133", "``rx1_tdata[6]``", "input", "M4", "199.308", "45.6"
+   "134", "``rx1_tdata[5]``", "input", "M4", "199.404", "45.6"
+   "135", "``rx1_tdata[4]``", "input", "M4", "199.500", "45.7"
+   "136", "``rx1_tdata[3]``", "input", "M4", "199.596", "45.7"
+   "137", "``rx1_tdata[2]``", "input", "M4", "199.692", "45.7"
+   "138", "``rx1_tdata[1]``", "input", "M4", "199.788", "45.7"
+   "139", "``rx1_tdata[0]``", "input", "M4", "199.884", "45.8"
+   "140", "``rx1_tkeep[7]``", "input", "M4", "199.980", "45.8"
+   "141", "``rx1_tkeep[6]``", "input", "M4", "200.076", "45.8"
+   "142", "``rx1_tkeep[5]``", "input", "M4", "200.172", "45.8"
+   "143", "``rx1_tkeep[4]``", "input", "M4", "200.268", "45.8"
+   "144", "``rx1_tkeep[3]``", "input", "M4", "200.364", "45.9"
+   "145", "``rx1_tkeep[2]``", "input", "M4", "200.460", "45.9"
+   "146", "``rx1_tkeep[1]``", "input", "M4", "200.556", "45.9"
+   "147", "``rx1_tkeep[0]``", "input", "M4", "200.652", "45.9"
+   "148", "``rx1_tlast``", "input", "M4", "200.748", "46.0"
+   "149", "``rx1_tvalid``", "input", "M4", "200.844", "46.0"
+   "150", "``rx1_tready``", "output", "M4", "200.940", "46.0"
+   "151", "``clk_mac``", "input", "M4", "205.356", "47.0"
+   "152", "``rst_mac_n``", "input", "M4", "205.452", "47.0"
+   "153", "``clk_core``", "input", "M4", "205.548", "47.1"
+   "154", "``rst_core_n``", "input", "M4", "205.644", "47.1"
+   "155", "``rx2_tdata[63]``", "input", "M4", "235.980", "54.0"
+   "156", "``rx2_tdata[62]``", "input", "M4", "236.076", "54.0"
+   "157", "``rx2_tdata[61]``", "input", "M4", "236.172", "54.1"
+   "158", "``rx2_tdata[60]``", "input", "M4", "236.268", "54.1"
+   "159", "``rx2_tdata[59]``", "input", "M4", "236.364", "54.1"
+   "160", "``rx2_tdata[58]``", "input", "M4", "236.460", "54.1"
+   "161", "``rx2_tdata[57]``", "input", "M4", "236.556", "54.1"
+   "162", "``rx2_tdata[56]``", "input", "M4", "236.652", "54.2"
+   "163", "``rx2_tdata[55]``", "input", "M4", "236.748", "54.2"
+   "164", "``rx2_tdata[54]``", "input", "M4", "236.844", "54.2"
+   "165", "``rx2_tdata[53]``", "input", "M4", "236.940", "54.2"
+   "166", "``rx2_tdata[52]``", "input", "M4", "237.036", "54.3"
+   "167", "``rx2_tdata[51]``", "input", "M4", "237.132", "54.3"
+   "168", "``rx2_tdata[50]``", "input", "M4", "237.228", "54.3"
+   "169", "``rx2_tdata[49]``", "input", "M4", "237.324", "54.3"
+   "170", "``rx2_tdata[48]``", "input", "M4", "237.420", "54.3"
+   "171", "``rx2_tdata[47]``", "input", "M4", "237.516", "54.4"
+   "172", "``rx2_tdata[46]``", "input", "M4", "237.612", "54.4"
+   "173", "``rx2_tdata[45]``", "input", "M4", "237.708", "54.4"
+   "174", "``rx2_tdata[44]``", "input", "M4", "237.804", "54.4"
+   "175", "``rx2_tdata[43]``", "input", "M4", "237.900", "54.5"
+   "176", "``rx2_tdata[42]``", "input", "M4", "237.996", "54.5"
+   "177", "``rx2_tdata[41]``", "input", "M4", "238.092", "54.5"
+   "178", "``rx2_tdata[40]``", "input", "M4", "238.188", "54.5"
+   "179", "``rx2_tdata[39]``", "input", "M4", "238.284", "54.5"
+   "180", "``rx2_tdata[38]``", "input", "M4", "238.380", "54.6"
+   "181", "``rx2_tdata[37]``", "input", "M4", "238.476", "54.6"
+   "182", "``rx2_tdata[36]``", "input", "M4", "238.572", "54.6"
+   "183", "``rx2_tdata[35]``", "input", "M4", "238.668", "54.6"
+   "184", "``rx2_tdata[34]``", "input", "M4", "238.764", "54.7"
+   "185", "``rx2_tdata[33]``", "input", "M4", "238.860", "54.7"
+   "186", "``rx2_tdata[32]``", "input", "M4", "238.956", "54.7"
+   "187", "``rx2_tdata[31]``", "input", "M4", "239.052", "54.7"
+   "188", "``rx2_tdata[30]``", "input", "M4", "239.148", "54.7"
+   "189", "``rx2_tdata[29]``", "input", "M4", "239.244", "54.8"
+   "190", "``rx2_tdata[28]``", "input", "M4", "239.340", "54.8"
+   "191", "``rx2_tdata[27]``", "input", "M4", "239.436", "54.8"
+   "192", "``rx2_tdata[26]``", "input", "M4", "239.532", "54.8"
+   "193", "``rx2_tdata[25]``", "input", "M4", "239.628", "54.9"
+   "194", "``rx2_tdata[24]``", "input", "M4", "239.724", "54.9"
+   "195", "``rx2_tdata[23]``", "input", "M4", "239.820", "54.9"
+   "196", "``rx2_tdata[22]``", "input", "M4", "239.916", "54.9"
+   "197", "``rx2_tdata[21]``", "input", "M4", "240.012", "54.9"
+   "198", "``rx2_tdata[20]``", "input", "M4", "240.108", "55.0"
+   "199", "``rx2_tdata[19]``", "input", "M4", "240.204", "55.0"
+   "200", "``rx2_tdata[18]``", "input", "M4", "240.300", "55.0"
+   "201", "``rx2_tdata[17]``", "input", "M4", "240.396", "55.0"
+   "202", "``rx2_tdata[16]``", "input", "M4", "240.492", "55.1"
+   "203", "``rx2_tdata[15]``", "input", "M4", "240.588", "55.1"
+   "204", "``rx2_tdata[14]``", "input", "M4", "240.684", "55.1"
+   "205", "``rx2_tdata[13]``", "input", "M4", "240.780", "55.1"
+   "206", "``rx2_tdata[12]``", "input", "M4", "240.876", "55.1"
+   "207", "``rx2_tdata[11]``", "input", "M4", "240.972", "55.2"
+   "208", "``rx2_tdata[10]``", "input", "M4", "241.068", "55.2"
+   "209", "``rx2_tdata[9]``", "input", "M4", "241.164", "55.2"
+   "210", "``rx2_tdata[8]``", "input", "M4", "241.260", "55.2"
+   "211", "``rx2_tdata[7]``", "input", "M4", "241.356", "55.2"
+   "212", "``rx2_tdata[6]``", "input", "M4", "241.452", "55.3"
+   "213", "``rx2_tdata[5]``", "input", "M4", "241.548", "55.3"
+   "214", "``rx2_tdata[4]``", "input", "M4", "241.644", "55.3"
+   "215", "``rx2_tdata[3]``", "input", "M4", "241.740", "55.3"
+   "216", "``rx2_tdata[2]``", "input", "M4", "241.836", "55.4"
+   "217", "``rx2_tdata[1]``", "input", "M4", "241.932", "55.4"
+   "218", "``rx2_tdata[0]``", "input", "M4", "242.028", "55.4"
+   "219", "``rx2_tkeep[7]``", "input", "M4", "242.124", "55.4"
+   "220", "``rx2_tkeep[6]``", "input", "M4", "242.220", "55.4"
+   "221", "``rx2_tkeep[5]``", "input", "M4", "242.316", "55.5"
+   "222", "``rx2_tkeep[4]``", "input", "M4", "242.412", "55.5"
+   "223", "``rx2_tkeep[3]``", "input", "M4", "242.508", "55.5"
+   "224", "``rx2_tkeep[2]``", "input", "M4", "242.604", "55.5"
+   "225", "``rx2_tkeep[1]``", "input", "M4", "242.700", "55.6"
+   "226", "``rx2_tkeep[0]``", "input", "M4", "242.796", "55.6"
+   "227", "``rx2_tlast``", "input", "M4", "242.892", "55.6"
+   "228", "``rx2_tvalid``", "input", "M4", "242.988", "55.6"
+   "229", "``rx2_tready``", "output", "M4", "243.084", "55.6"
+   "230", "``rx3_tdata[63]``", "input", "M4", "332.076", "76.0"
+   "231", "``rx3_tdata[62]``", "input", "M4", "332.172", "76.0"
+   "232", "``rx3_tdata[61]``", "input", "M4", "332.268", "76.1"
+   "233", "``rx3_tdata[60]``", "input", "M4", "332.364", "76.1"
+   "234", "``rx3_tdata[59]``", "input", "M4", "332.460", "76.1"
+   "235", "``rx3_tdata[58]``", "input", "M4", "332.556", "76.1"
+   "236", "``rx3_tdata[57]``", "input", "M4", "332.652", "76.1"
+   "237", "``rx3_tdata[56]``", "input", "M4", "332.748", "76.2"
+   "238", "``rx3_tdata[55]``", "input", "M4", "332.844", "76.2"
+   "239", "``rx3_tdata[54]``", "input", "M4", "332.940", "76.2"
+   "240", "``rx3_tdata[53]``", "input", "M4", "333.036", "76.2"
+   "241", "``rx3_tdata[52]``", "input", "M4", "333.132", "76.3"
+   "242", "``rx3_tdata[51]``", "input", "M4", "333.228", "76.3"
+   "243", "``rx3_tdata[50]``", "input", "M4", "333.324", "76.3"
+   "244", "``rx3_tdata[49]``", "input", "M4", "333.420", "76.3"
+   "245", "``rx3_tdata[48]``", "input", "M4", "333.516", "76.3"
+   "246", "``rx3_tdata[47]``", "input", "M4", "333.612", "76.4"
+   "247", "``rx3_tdata[46]``", "input", "M4", "333.708", "76.4"
+   "248", "``rx3_tdata[45]``", "input", "M4", "333.804", "76.4"
+   "249", "``rx3_tdata[44]``", "input", "M4", "333.900", "76.4"
+   "250", "``rx3_tdata[43]``", "input", "M4", "333.996", "76.5"
+   "251", "``rx3_tdata[42]``", "input", "M4", "334.092", "76.5"
+   "252", "``rx3_tdata[41]``", "input", "M4", "334.188", "76.5"
+   "253", "``rx3_tdata[40]``", "input", "M4", "334.284", "76.5"
+   "254", "``rx3_tdata[39]``", "input", "M4", "334.380", "76.5"
+   "255", "``rx3_tdata[38]``", "input", "M4", "334.476", "76.6"
+   "256", "``rx3_tdata[37]``", "input", "M4", "334.572", "76.6"
+   "257", "``rx3_tdata[36]``", "input", "M4", "334.668", "76.6"
+   "258", "``rx3_tdata[35]``", "input", "M4", "334.764", "76.6"
+   "259", "``rx3_tdata[34]``", "input", "M4", "334.860", "76.7"
+   "260", "``rx3_tdata[33]``", "input", "M4", "334.956", "76.7"
+   "261", "``rx3_tdata[32]``", "input", "M4", "335.052", "76.7"
+   "262", "``rx3_tdata[31]``", "input", "M4", "335.148", "76.7"
+   "263", "``rx3_tdata[30]``", "input", "M4", "335.244", "76.7"
+   "264", "``rx3_tdata[29]``", "input", "M4", "335.340", "76.8"
+   "265", "``rx3_tdata[28]``", "input", "M4", "335.436", "76.8"
+   "266", "``rx3_tdata[27]``", "input", "M4", "335.532", "76.8"
+   "267", "``rx3_tdata[26]``", "input", "M4", "335.628", "76.8"
+   "268", "``rx3_tdata[25]``", "input", "M4", "335.724", "76.8"
+   "269", "``rx3_tdata[24]``", "input", "M4", "335.820", "76.9"
+   "270", "``rx3_tdata[23]``", "input", "M4", "335.916", "76.9"
+   "271", "``rx3_tdata[22]``", "input", "M4", "336.012", "76.9"
+   "272", "``rx3_tdata[21]``", "input", "M4", "336.108", "76.9"
+   "273", "``rx3_tdata[20]``", "input", "M4", "336.204", "77.0"
+   "274", "``rx3_tdata[19]``", "input", "M4", "336.300", "77.0"
+   "275", "``rx3_tdata[18]``", "input", "M4", "336.396", "77.0"
+   "276", "``rx3_tdata[17]``", "input", "M4", "336.492", "77.0"
+   "277", "``rx3_tdata[16]``", "input", "M4", "336.588", "77.0"
+   "278", "``rx3_tdata[15]``", "input", "M4", "336.684", "77.1"
+   "279", "``rx3_tdata[14]``", "input", "M4", "336.780", "77.1"
+   "280", "``rx3_tdata[13]``", "input", "M4", "336.876", "77.1"
+   "281", "``rx3_tdata[12]``", "input", "M4", "336.972", "77.1"
+   "282", "``rx3_tdata[11]``", "input", "M4", "337.068", "77.2"
+   "283", "``rx3_tdata[10]``", "input", "M4", "337.164", "77.2"
+   "284", "``rx3_tdata[9]``", "input", "M4", "337.260", "77.2"
+   "285", "``rx3_tdata[8]``", "input", "M4", "337.356", "77.2"
+   "286", "``rx3_tdata[7]``", "input", "M4", "337.452", "77.2"
+   "287", "``rx3_tdata[6]``", "input", "M4", "337.548", "77.3"
+   "288", "``rx3_tdata[5]``", "input", "M4", "337.644", "77.3"
+   "289", "``rx3_tdata[4]``", "input", "M4", "337.740", "77.3"
+   "290", "``rx3_tdata[3]``", "input", "M4", "337.836", "77.3"
+   "291", "``rx3_tdata[2]``", "input", "M4", "337.932", "77.4"
+   "292", "``rx3_tdata[1]``", "input", "M4", "338.028", "77.4"
+   "293", "``rx3_tdata[0]``", "input", "M4", "338.124", "77.4"
+   "294", "``rx3_tkeep[7]``", "input", "M4", "338.220", "77.4"
+   "295", "``rx3_tkeep[6]``", "input", "M4", "338.316", "77.4"
+   "296", "``rx3_tkeep[5]``", "input", "M4", "338.412", "77.5"
+   "297", "``rx3_tkeep[4]``", "input", "M4", "338.508", "77.5"
+   "298", "``rx3_tkeep[3]``", "input", "M4", "338.604", "77.5"
+   "299", "``rx3_tkeep[2]``", "input", "M4", "338.700", "77.5"
+   "300", "``rx3_tkeep[1]``", "input", "M4", "338.796", "77.6"
+   "301", "``rx3_tkeep[0]``", "input", "M4", "338.892", "77.6"
+   "302", "``rx3_tlast``", "input", "M4", "338.988", "77.6"
+   "303", "``rx3_tvalid``", "input", "M4", "339.084", "77.6"
+   "304", "``rx3_tready``", "output", "M4", "339.180", "77.6"
+
+East edge, 304 pins from the south end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Order", "Pin", "Direction", "Layer", "y (um)", "Edge (%)"
+
+   "1", "``l1_0_tdata[127]``", "output", "M4", "180.396", "41.3"
+   "2", "``l1_0_tdata[126]``", "output", "M4", "180.492", "41.3"
+   "3", "``l1_0_tdata[125]``", "output", "M4", "180.588", "41.3"
+   "4", "``l1_0_tdata[124]``", "output", "M4", "180.684", "41.4"
+   "5", "``l1_0_tdata[123]``", "output", "M4", "180.780", "41.4"
+   "6", "``l1_0_tdata[122]``", "output", "M4", "180.876", "41.4"
+   "7", "``l1_0_tdata[121]``", "output", "M4", "180.972", "41.4"
+   "8", "``l1_0_tdata[120]``", "output", "M4", "181.068", "41.4"
+   "9", "``l1_0_tdata[119]``", "output", "M4", "181.164", "41.5"
+   "10", "``l1_0_tdata[118]``", "output", "M4", "181.260", "41.5"
+   "11", "``l1_0_tdata[117]``", "output", "M4", "181.356", "41.5"
+   "12", "``l1_0_tdata[116]``", "output", "M4", "181.452", "41.5"
+   "13", "``l1_0_tdata[115]``", "output", "M4", "181.548", "41.6"
+   "14", "``l1_0_tdata[114]``", "output", "M4", "181.644", "41.6"
+   "15", "``l1_0_tdata[113]``", "output", "M4", "181.740", "41.6"
+   "16", "``l1_0_tdata[112]``", "output", "M4", "181.836", "41.6"
+   "17", "``l1_0_tdata[111]``", "output", "M4", "181.932", "41.6"
+   "18", "``l1_0_tdata[110]``", "output", "M4", "182.028", "41.7"
+   "19", "``l1_0_tdata[109]``", "output", "M4", "182.124", "41.7"
+   "20", "``l1_0_tdata[108]``", "output", "M4", "182.220", "41.7"
+   "21", "``l1_0_tdata[107]``", "output", "M4", "182.316", "41.7"
+   "22", "``l1_0_tdata[106]``", "output", "M4", "182.412", "41.8"
+   "23", "``l1_0_tdata[105]``", "output", "M4", "182.508", "41.8"
+   "24", "``l1_0_tdata[104]``", "output", "M4", "182.604", "41.8"
+   "25", "``l1_0_tdata[103]``", "output", "M4", "182.700", "41.8"
+   "26", "``l1_0_tdata[102]``", "output", "M4", "182.796", "41.8"
+   "27", "``l1_0_tdata[101]``", "output", "M4", "182.892", "41.9"
+   "28", "``l1_0_tdata[100]``", "output", "M4", "182.988", "41.9"
+   "29", "``l1_0_tdata[99]``", "output", "M4", "183.084", "41.9"
+   "30", "``l1_0_tdata[98]``", "output", "M4", "183.180", "41.9"
+   "31", "``l1_0_tdata[97]``", "output", "M4", "183.276", "42.0"
+   "32", "``l1_0_tdata[96]``", "output", "M4", "183.372", "42.0"
+   "33", "``l1_0_tdata[95]``", "output", "M4", "183.468", "42.0"
+   "34", "``l1_0_tdata[94]``", "output", "M4", "183.564", "42.0"
+   "35", "``l1_0_tdata[93]``", "output", "M4", "183.660", "42.0"
+   "36", "``l1_0_tdata[92]``", "output", "M4", "183.756", "42.1"
+   "37", "``l1_0_tdata[91]``", "output", "M4", "183.852", "42.1"
+   "38", "``l1_0_tdata[90]``", "output", "M4", "183.948", "42.1"
+   "39", "``l1_0_tdata[89]``", "output", "M4", "184.044", "42.1"
+   "40", "``l1_0_tdata[88]``", "output", "M4", "184.140", "42.2"
+   "41", "``l1_0_tdata[87]``", "output", "M4", "184.236", "42.2"
+   "42", "``l1_0_tdata[86]``", "output", "M4", "184.332", "42.2"
+   "43", "``l1_0_tdata[85]``", "output", "M4", "184.428", "42.2"
+   "44", "``l1_0_tdata[84]``", "output", "M4", "184.524", "42.2"
+   "45", "``l1_0_tdata[83]``", "output", "M4", "184.620", "42.3"
+   "46", "``l1_0_tdata[82]``", "output", "M4", "184.716", "42.3"
+   "47", "``l1_0_tdata[81]``", "output", "M4", "184.812", "42.3"
+   "48", "``l1_0_tdata[80]``", "output", "M4", "184.908", "42.3"
+   "49", "``l1_0_tdata[79]``", "output", "M4", "185.004", "42.3"
+   "50", "``l1_0_tdata[78]``", "output", "M4", "185.100", "42.4"
+   "51", "``l1_0_tdata[77]``", "output", "M4", "185.196", "42.4"
+   "52", "``l1_0_tdata[76]``", "output", "M4", "185.292", "42.4"
+   "53", "``l1_0_tdata[75]``", "output", "M4", "185.388", "42.4"
+   "54", "``l1_0_tdata[74]``", "output", "M4", "185.484", "42.5"
+   "55", "``l1_0_tdata[73]``", "output", "M4", "185.580", "42.5"
+   "56", "``l1_0_tdata[72]``", "output", "M4", "185.676", "42.5"
+   "57", "``l1_0_tdata[71]``", "output", "M4", "185.772", "42.5"
+   "58", "``l1_0_tdata[70]``", "output", "M4", "185.868", "42.5"
+   "59", "``l1_0_tdata[69]``", "output", "M4", "185.964", "42.6"
+   "60", "``l1_0_tdata[68]``", "output", "M4", "186.060", "42.6"
+   "61", "``l1_0_tdata[67]``", "output", "M4", "186.156", "42.6"
+   "62", "``l1_0_tdata[66]``", "output", "M4", "186.252", "42.6"
+   "63", "``l1_0_tdata[65]``", "output", "M4", "186.348", "42.7"
+   "64", "``l1_0_tdata[64]``", "output", "M4", "186.444", "42.7"
+   "65", "``l1_0_tdata[63]``", "output", "M4", "186.540", "42.7"
+   "66", "``l1_0_tdata[62]``", "output", "M4", "186.636", "42.7"
+   "67", "``l1_0_tdata[61]``", "output", "M4", "186.732", "42.7"
+   "68", "``l1_0_tdata[60]``", "output", "M4", "186.828", "42.8"
+   "69", "``l1_0_tdata[59]``", "output", "M4", "186.924", "42.8"
+   "70", "``l1_0_tdata[58]``", "output", "M4", "187.020", "42.8"
+   "71", "``l1_0_tdata[57]``", "output", "M4", "187.116", "42.8"
+   "72", "``l1_0_tdata[56]``", "output", "M4", "187.212", "42.9"
+   "73", "``l1_0_tdata[55]``", "output", "M4", "187.308", "42.9"
+   "74", "``l1_0_tdata[54]``", "output", "M4", "187.404", "42.9"
+   "75", "``l1_0_tdata[53]``", "output", "M4", "187.500", "42.9"
+   "76", "``l1_0_tdata[52]``", "output", "M4", "187.596", "42.9"
+   "77", "``l1_0_tdata[51]``", "output", "M4", "187.692", "43.0"
+   "78", "``l1_0_tdata[50]``", "output", "M4", "187.788", "43.0"
+   "79", "``l1_0_tdata[49]``", "output", "M4", "187.884", "43.0"
+   "80", "``l1_0_tdata[48]``", "output", "M4", "187.980", "43.0"
+   "81", "``l1_0_tdata[47]``", "output", "M4", "188.076", "43.1"
+   "82", "``l1_0_tdata[46]``", "output", "M4", "188.172", "43.1"
+   "83", "``l1_0_tdata[45]``", "output", "M4", "188.268", "43.1"
+   "84", "``l1_0_tdata[44]``", "output", "M4", "188.364", "43.1"
+   "85", "``l1_0_tdata[43]``", "output", "M4", "188.460", "43.1"
+   "86", "``l1_0_tdata[42]``", "output", "M4", "188.556", "43.2"
+   "87", "``l1_0_tdata[41]``", "output", "M4", "188.652", "43.2"
+   "88", "``l1_0_tdata[40]``", "output", "M4", "188.748", "43.2"
+   "89", "``l1_0_tdata[39]``", "output", "M4", "188.844", "43.2"
+   "90", "``l1_0_tdata[38]``", "output", "M4", "188.940", "43.2"
+   "91", "``l1_0_tdata[37]``", "output", "M4", "189.036", "43.3"
+   "92", "``l1_0_tdata[36]``", "output", "M4", "189.132", "43.3"
+   "93", "``l1_0_tdata[35]``", "output", "M4", "189.228", "43.3"
+   "94", "``l1_0_tdata[34]``", "output", "M4", "189.324", "43.3"
+   "95", "``l1_0_tdata[33]``", "output", "M4", "189.420", "43.4"
+   "96", "``l1_0_tdata[32]``", "output", "M4", "189.516", "43.4"
+   "97", "``l1_0_tdata[31]``", "output", "M4", "189.612", "43.4"
+   "98", "``l1_0_tdata[30]``", "output", "M4", "189.708", "43.4"
+   "99", "``l1_0_tdata[29]``", "output", "M4", "189.804", "43.4"
+   "100", "``l1_0_tdata[28]``", "output", "M4", "189.900", "43.5"
+   "101", "``l1_0_tdata[27]``", "output", "M4", "189.996", "43.5"
+   "102", "``l1_0_tdata[26]``", "output", "M4", "190.092", "43.5"
+   "103", "``l1_0_tdata[25]``", "output", "M4", "190.188", "43.5"
+   "104", "``l1_0_tdata[24]``", "output", "M4", "190.284", "43.6"
+   "105", "``l1_0_tdata[23]``", "output", "M4", "190.380", "43.6"
+   "106", "``l1_0_tdata[22]``", "output", "M4", "190.476", "43.6"
+   "107", "``l1_0_tdata[21]``", "output", "M4", "190.572", "43.6"
+   "108", "``l1_0_tdata[20]``", "output", "M4", "190.668", "43.6"
+   "109", "``l1_0_tdata[19]``", "output", "M4", "190.764", "43.7"
+   "110", "``l1_0_tdata[18]``", "output", "M4", "190.860", "43.7"
+   "111", "``l1_0_tdata[17]``", "output", "M4", "190.956", "43.7"
+   "112", "``l1_0_tdata[16]``", "output", "M4", "191.052", "43.7"
+   "113", "``l1_0_tdata[15]``", "output", "M4", "191.148", "43.8"
+   "114", "``l1_0_tdata[14]``", "output", "M4", "191.244", "43.8"
+   "115", "``l1_0_tdata[13]``", "output", "M4", "191.340", "43.8"
+   "116", "``l1_0_tdata[12]``", "output", "M4", "191.436", "43.8"
+   "117", "``l1_0_tdata[11]``", "output", "M4", "191.532", "43.8"
+   "118", "``l1_0_tdata[10]``", "output", "M4", "191.628", "43.9"
+   "119", "``l1_0_tdata[9]``", "output", "M4", "191.724", "43.9"
+   "120", "``l1_0_tdata[8]``", "output", "M4", "191.820", "43.9"
+   "121", "``l1_0_tdata[7]``", "output", "M4", "191.916", "43.9"
+   "122", "``l1_0_tdata[6]``", "output", "M4", "192.012", "44.0"
+   "123", "``l1_0_tdata[5]``", "output", "M4", "192.108", "44.0"
+   "124", "``l1_0_tdata[4]``", "output", "M4", "192.204", "44.0"
+   "125", "``l1_0_tdata[3]``", "output", "M4", "192.300", "44.0"
+   "126", "``l1_0_tdata[2]``", "output", "M4", "192.396", "44.0"
+   "127", "``l1_0_tdata[1]``", "output", "M4", "192.492", "44.1"
+   "128", "``l1_0_tdata[0]``", "output", "M4", "192.588", "44.1"
+   "129", "``l1_0_tuser[19]``", "output", "M4", "192.684", "44.1"
+   "130", "``l1_0_tuser[18]``", "output", "M4", "192.780", "44.1"
+   "131", "``l1_0_tuser[17]``", "output", "M4", "192.876", "44.2"
+   "132", "``l1_0_tuser[16]``", "output", "M4", "192.972", "44.2"
+   "133", "``l1_0_tuser[15]``", "output", "M4", "193.068", "44.2"
+   "134", "``l1_0_tuser[14]``", "output", "M4", "193.164", "44.2"
+   "135", "``l1_0_tuser[13]``", "output", "M4", "193.260", "44.2"
+   "136", "``l1_0_tuser[12]``", "output", "M4", "193.356", "44.3"
+   "137", "``l1_0_tuser[11]``", "output", "M4", "193.452", "44.3"
+   "138", "``l1_0_tuser[10]``", "output", "M4", "193.548", "44.3"
+   "139", "``l1_0_tuser[9]``", "output", "M4", "193.644", "44.3"
+   "140", "``l1_0_tuser[8]``", "output", "M4", "193.740", "44.3"
+   "141", "``l1_0_tuser[7]``", "output", "M4", "193.836", "44.4"
+   "142", "``l1_0_tuser[6]``", "output", "M4", "193.932", "44.4"
+   "143", "``l1_0_tuser[5]``", "output", "M4", "194.028", "44.4"
+   "144", "``l1_0_tuser[4]``", "output", "M4", "194.124", "44.4"
+   "145", "``l1_0_tuser[3]``", "output", "M4", "194.220", "44.5"
+   "146", "``l1_0_tuser[2]``", "output", "M4", "194.316", "44.5"
+   "147", "``l1_0_tuser[1]``", "output", "M4", "194.412", "44.5"
+   "148", "``l1_0_tuser[0]``", "output", "M4", "194.508", "44.5"
+   "149", "``l1_0_tlast``", "output", "M4", "194.604", "44.5"
+   "150", "``l1_0_tvalid``", "output", "M4", "194.700", "44.6"
+   "151", "``l1_0_tready``", "input", "M4", "194.796", "44.6"
+   "152", "``clk_l1``", "input", "M4", "209.772", "48.0"
+   "153", "``rst_l1_n``", "input", "M4", "209.868", "48.0"
+   "154", "``l1_1_tdata[127]``", "output", "M4", "238.764", "54.7"
+   "155", "``l1_1_tdata[126]``", "output", "M4", "238.860", "54.7"
+   "156", "``l1_1_tdata[125]``", "output", "M4", "238.956", "54.7"
+   "157", "``l1_1_tdata[124]``", "output", "M4", "239.052", "54.7"
+   "158", "``l1_1_tdata[123]``", "output", "M4", "239.148", "54.7"
+   "159", "``l1_1_tdata[122]``", "output", "M4", "239.244", "54.8"
+   "160", "``l1_1_tdata[121]``", "output", "M4", "239.340", "54.8"
+   "161", "``l1_1_tdata[120]``", "output", "M4", "239.436", "54.8"
+   "162", "``l1_1_tdata[119]``", "output", "M4", "239.532", "54.8"
+   "163", "``l1_1_tdata[118]``", "output", "M4", "239.628", "54.9"
+   "164", "``l1_1_tdata[117]``", "output", "M4", "239.724", "54.9"
+   "165", "``l1_1_tdata[116]``", "output", "M4", "239.820", "54.9"
+   "166", "``l1_1_tdata[115]``", "output", "M4", "239.916", "54.9"
+   "167", "``l1_1_tdata[114]``", "output", "M4", "240.012", "54.9"
+   "168", "``l1_1_tdata[113]``", "output", "M4", "240.108", "55.0"
+   "169", "``l1_1_tdata[112]``", "output", "M4", "240.204", "55.0"
+   "170", "``l1_1_tdata[111]``", "output", "M4", "240.300", "55.0"
+   "171", "``l1_1_tdata[110]``", "output", "M4", "240.396", "55.0"
+   "172", "``l1_1_tdata[109]``", "output", "M4", "240.492", "55.1"
+   "173", "``l1_1_tdata[108]``", "output", "M4", "240.588", "55.1"
+   "174", "``l1_1_tdata[107]``", "output", "M4", "240.684", "55.1"
+   "175", "``l1_1_tdata[106]``", "output", "M4", "240.780", "55.1"
+   "176", "``l1_1_tdata[105]``", "output", "M4", "240.876", "55.1"
+   "177", "``l1_1_tdata[104]``", "output", "M4", "240.972", "55.2"
+   "178", "``l1_1_tdata[103]``", "output", "M4", "241.068", "55.2"
+   "179", "``l1_1_tdata[102]``", "output", "M4", "241.164", "55.2"
+   "180", "``l1_1_tdata[101]``", "output", "M4", "241.260", "55.2"
+   "181", "``l1_1_tdata[100]``", "output", "M4", "241.356", "55.2"
+   "182", "``l1_1_tdata[99]``", "output", "M4", "241.452", "55.3"
+   "183", "``l1_1_tdata[98]``", "output", "M4", "241.548", "55.3"
+   "184", "``l1_1_tdata[97]``", "output", "M4", "241.644", "55.3"
+   "185", "``l1_1_tdata[96]``", "output", "M4", "241.740", "55.3"
+   "186", "``l1_1_tdata[95]``", "output", "M4", "241.836", "55.4"
+   "187", "``l1_1_tdata[94]``", "output", "M4", "241.932", "55.4"
+   "188", "``l1_1_tdata[93]``", "output", "M4", "242.028", "55.4"
+   "189", "``l1_1_tdata[92]``", "output", "M4", "242.124", "55.4"
+   "190", "``l1_1_tdata[91]``", "output", "M4", "242.220", "55.4"
+   "191", "``l1_1_tdata[90]``", "output", "M4", "242.316", "55.5"
+   "192", "``l1_1_tdata[89]``", "output", "M4", "242.412", "55.5"
+   "193", "``l1_1_tdata[88]``", "output", "M4", "242.508", "55.5"
+   "194", "``l1_1_tdata[87]``", "output", "M4", "242.604", "55.5"
+   "195", "``l1_1_tdata[86]``", "output", "M4", "242.700", "55.6"
+   "196", "``l1_1_tdata[85]``", "output", "M4", "242.796", "55.6"
+   "197", "``l1_1_tdata[84]``", "output", "M4", "242.892", "55.6"
+   "198", "``l1_1_tdata[83]``", "output", "M4", "242.988", "55.6"
+   "199", "``l1_1_tdata[82]``", "output", "M4", "243.084", "55.6"
+   "200", "``l1_1_tdata[81]``", "output", "M4", "243.180", "55.7"
+   "201", "``l1_1_tdata[80]``", "output", "M4", "243.276", "55.7"
+   "202", "``l1_1_tdata[79]``", "output", "M4", "243.372", "55.7"
+   "203", "``l1_1_tdata[78]``", "output", "M4", "243.468", "55.7"
+   "204", "``l1_1_tdata[77]``", "output", "M4", "243.564", "55.8"
+   "205", "``l1_1_tdata[76]``", "output", "M4", "243.660", "55.8"
+   "206", "``l1_1_tdata[75]``", "output", "M4", "243.756", "55.8"
+   "207", "``l1_1_tdata[74]``", "output", "M4", "243.852", "55.8"
+   "208", "``l1_1_tdata[73]``", "output", "M4", "243.948", "55.8"
+   "209", "``l1_1_tdata[72]``", "output", "M4", "244.044", "55.9"
+   "210", "``l1_1_tdata[71]``", "output", "M4", "244.140", "55.9"
+   "211", "``l1_1_tdata[70]``", "output", "M4", "244.236", "55.9"
+   "212", "``l1_1_tdata[69]``", "output", "M4", "244.332", "55.9"
+   "213", "``l1_1_tdata[68]``", "output", "M4", "244.428", "56.0"
+   "214", "``l1_1_tdata[67]``", "output", "M4", "244.524", "56.0"
+   "215", "``l1_1_tdata[66]``", "output", "M4", "244.620", "56.0"
+   "216", "``l1_1_tdata[65]``", "output", "M4", "244.716", "56.0"
+   "217", "``l1_1_tdata[64]``", "output", "M4", "244.812", "56.0"
+   "218", "``l1_1_tdata[63]``", "output", "M4", "244.908", "56.1"
+   "219", "``l1_1_tdata[62]``", "output", "M4", "245.004", "56.1"
+   "220", "``l1_1_tdata[61]``", "output", "M4", "245.100", "56.1"
+   "221", "``l1_1_tdata[60]``", "output", "M4", "245.196", "56.1"
+   "222", "``l1_1_tdata[59]``", "output", "M4", "245.292", "56.1"
+   "223", "``l1_1_tdata[58]``", "output", "M4", "245.388", "56.2"
+   "224", "``l1_1_tdata[57]``", "output", "M4", "245.484", "56.2"
+   "225", "``l1_1_tdata[56]``", "output", "M4", "245.580", "56.2"
+   "226", "``l1_1_tdata[55]``", "output", "M4", "245.676", "56.2"
+   "227", "``l1_1_tdata[54]``", "output", "M4", "245.772", "56.3"
+   "228", "``l1_1_tdata[53]``", "output", "M4", "245.868", "56.3"
+   "229", "``l1_1_tdata[52]``", "output", "M4", "245.964", "56.3"
+   "230", "``l1_1_tdata[51]``", "output", "M4", "246.060", "56.3"
+   "231", "``l1_1_tdata[50]``", "output", "M4", "246.156", "56.3"
+   "232", "``l1_1_tdata[49]``", "output", "M4", "246.252", "56.4"
+   "233", "``l1_1_tdata[48]``", "output", "M4", "246.348", "56.4"
+   "234", "``l1_1_tdata[47]``", "output", "M4", "246.444", "56.4"
+   "235", "``l1_1_tdata[46]``", "output", "M4", "246.540", "56.4"
+   "236", "``l1_1_tdata[45]``", "output", "M4", "246.636", "56.5"
+   "237", "``l1_1_tdata[44]``", "output", "M4", "246.732", "56.5"
+   "238", "``l1_1_tdata[43]``", "output", "M4", "246.828", "56.5"
+   "239", "``l1_1_tdata[42]``", "output", "M4", "246.924", "56.5"
+   "240", "``l1_1_tdata[41]``", "output", "M4", "247.020", "56.5"
+   "241", "``l1_1_tdata[40]``", "output", "M4", "247.116", "56.6"
+   "242", "``l1_1_tdata[39]``", "output", "M4", "247.212", "56.6"
+   "243", "``l1_1_tdata[38]``", "output", "M4", "247.308", "56.6"
+   "244", "``l1_1_tdata[37]``", "output", "M4", "247.404", "56.6"
+   "245", "``l1_1_tdata[36]``", "output", "M4", "247.500", "56.7"
+   "246", "``l1_1_tdata[35]``", "output", "M4", "247.596", "56.7"
+   "247", "``l1_1_tdata[34]``", "output", "M4", "247.692", "56.7"
+   "248", "``l1_1_tdata[33]``", "output", "M4", "247.788", "56.7"
+   "249", "``l1_1_tdata[32]``", "output", "M4", "247.884", "56.7"
+   "250", "``l1_1_tdata[31]``", "output", "M4", "247.980", "56.8"
+   "251", "``l1_1_tdata[30]``", "output", "M4", "248.076", "56.8"
+   "252", "``l1_1_tdata[29]``", "output", "M4", "248.172", "56.8"
+   "253", "``l1_1_tdata[28]``", "output", "M4", "248.268", "56.8"
+   "254", "``l1_1_tdata[27]``", "output", "M4", "248.364", "56.9"
+   "255", "``l1_1_tdata[26]``", "output", "M4", "248.460", "56.9"
+   "256", "``l1_1_tdata[25]``", "output", "M4", "248.556", "56.9"
+   "257", "``l1_1_tdata[24]``", "output", "M4", "248.652", "56.9"
+   "258", "``l1_1_tdata[23]``", "output", "M4", "248.748", "56.9"
+   "259", "``l1_1_tdata[22]``", "output", "M4", "248.844", "57.0"
+   "260", "``l1_1_tdata[21]``", "output", "M4", "248.940", "57.0"
+   "261", "``l1_1_tdata[20]``", "output", "M4", "249.036", "57.0"
+   "262", "``l1_1_tdata[19]``", "output", "M4", "249.132", "57.0"
+   "263", "``l1_1_tdata[18]``", "output", "M4", "249.228", "57.0"
+   "264", "``l1_1_tdata[17]``", "output", "M4", "249.324", "57.1"
+   "265", "``l1_1_tdata[16]``", "output", "M4", "249.420", "57.1"
+   "266", "``l1_1_tdata[15]``", "output", "M4", "249.516", "57.1"
+   "267", "``l1_1_tdata[14]``", "output", "M4", "249.612", "57.1"
+   "268", "``l1_1_tdata[13]``", "output", "M4", "249.708", "57.2"
+   "269", "``l1_1_tdata[12]``", "output", "M4", "249.804", "57.2"
+   "270", "``l1_1_tdata[11]``", "output", "M4", "249.900", "57.2"
+   "271", "``l1_1_tdata[10]``", "output", "M4", "249.996", "57.2"
+   "272", "``l1_1_tdata[9]``", "output", "M4", "250.092", "57.2"
+   "273", "``l1_1_tdata[8]``", "output", "M4", "250.188", "57.3"
+   "274", "``l1_1_tdata[7]``", "output", "M4", "250.284", "57.3"
+   "275", "``l1_1_tdata[6]``", "output", "M4", "250.380", "57.3"
+   "276", "``l1_1_tdata[5]``", "output", "M4", "250.476", "57.3"
+   "277", "``l1_1_tdata[4]``", "output", "M4", "250.572", "57.4"
+   "278", "``l1_1_tdata[3]``", "output", "M4", "250.668", "57.4"
+   "279", "``l1_1_tdata[2]``", "output", "M4", "250.764", "57.4"
+   "280", "``l1_1_tdata[1]``", "output", "M4", "250.860", "57.4"
+   "281", "``l1_1_tdata[0]``", "output", "M4", "250.956", "57.4"
+   "282", "``l1_1_tuser[19]``", "output", "M4", "251.052", "57.5"
+   "283", "``l1_1_tuser[18]``", "output", "M4", "251.148", "57.5"
+   "284", "``l1_1_tuser[17]``", "output", "M4", "251.244", "57.5"
+   "285", "``l1_1_tuser[16]``", "output", "M4", "251.340", "57.5"
+   "286", "``l1_1_tuser[15]``", "output", "M4", "251.436", "57.6"
+   "287", "``l1_1_tuser[14]``", "output", "M4", "251.532", "57.6"
+   "288", "``l1_1_tuser[13]``", "output", "M4", "251.628", "57.6"
+   "289", "``l1_1_tuser[12]``", "output", "M4", "251.724", "57.6"
+   "290", "``l1_1_tuser[11]``", "output", "M4", "251.820", "57.6"
+   "291", "``l1_1_tuser[10]``", "output", "M4", "251.916", "57.7"
+   "292", "``l1_1_tuser[9]``", "output", "M4", "252.012", "57.7"
+   "293", "``l1_1_tuser[8]``", "output", "M4", "252.108", "57.7"
+   "294", "``l1_1_tuser[7]``", "output", "M4", "252.204", "57.7"
+   "295", "``l1_1_tuser[6]``", "output", "M4", "252.300", "57.8"
+   "296", "``l1_1_tuser[5]``", "output", "M4", "252.396", "57.8"
+   "297", "``l1_1_tuser[4]``", "output", "M4", "252.492", "57.8"
+   "298", "``l1_1_tuser[3]``", "output", "M4", "252.588", "57.8"
+   "299", "``l1_1_tuser[2]``", "output", "M4", "252.684", "57.8"
+   "300", "``l1_1_tuser[1]``", "output", "M4", "252.780", "57.9"
+   "301", "``l1_1_tuser[0]``", "output", "M4", "252.876", "57.9"
+   "302", "``l1_1_tlast``", "output", "M4", "252.972", "57.9"
+   "303", "``l1_1_tvalid``", "output", "M4", "253.068", "57.9"
+   "304", "``l1_1_tready``", "input", "M4", "253.164", "58.0"
+
+North edge, 117 pins in 4 groups from the west end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Group", "Pins", "Order", "x (um)", "Edge (%)", "Ports"
+
+   "``clk_cfg_out``", "1", "1", "2.796", "1.0", "``clk_cfg_out``"
+   "``rst_cfg_n``", "1", "2", "2.892", "1.1", "``rst_cfg_n``"
+   "``cfg_``", "106", "3 to 108", "16.428 to 26.508", "6.0 to 9.7", "``cfg_arready``, ``cfg_arvalid``, ``cfg_awready``, ``cfg_awvalid``, ``cfg_bready``, ``cfg_bvalid``, ``cfg_rready``, ``cfg_rvalid``, ``cfg_wready``, ``cfg_wvalid``, ``cfg_araddr``, ``cfg_awaddr``, ``cfg_bresp``, ``cfg_rdata``, ``cfg_rresp``, ``cfg_wdata``, ``cfg_wstrb``"
+   "``sym_``", "9", "109 to 117", "190.284 to 191.052", "69.7 to 70.0", "``sym_strobe``, ``sym_slot``"
+
+South edge, 68 pins in 5 groups from the west end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Group", "Pins", "Order", "x (um)", "Edge (%)", "Ports"
+
+   "``clk_scan``", "1", "1", "5.484", "2.0", "``clk_scan``"
+   "``test_mode``", "1", "2", "5.580", "2.0", "``test_mode``"
+   "``scan_en``", "1", "3", "5.676", "2.1", "``scan_en``"
+   "``occ_trigger``", "1", "4", "5.772", "2.1", "``occ_trigger``"
+   "``scan_``", "64", "5 to 68", "256.044 to 262.092", "93.8 to 96.0", "``scan_in``, ``scan_out``"
