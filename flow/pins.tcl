@@ -38,38 +38,10 @@ edge_pins top 0.01 0.05 [ports clk_cfg_out rst_cfg_n]
 edge_pins top 0.06 0.60 [ports cfg_*]
 edge_pins top 0.62 0.70 [ports sym_*]
 
-# South: test controls at the west end, and clk_scan alone in the middle, in the grid channel nearest
-# the die's centre line, where its spine runs north to the core's clock root. Each chain's input
-# sits beside its output on either side of it.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [expr {double([$die dx])}]
-set channel_x ""
-set columns {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram_256x128* [[$inst getMaster] getName]]} {
-    lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
-set columns [lsort -unique -integer -index 0 $columns]
-foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-  set gap_x [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
-  if {[lindex $right 0] - [lindex $left 1] > 5 * [$block getDefUnits] &&
-      ($channel_x eq "" || abs($gap_x - $die_width / 2) < abs($channel_x - $die_width / 2))} {
-    set channel_x $gap_x
-  }
-}
-set scan_share [expr {$channel_x / $die_width}]
-edge_pins bottom 0.02 0.10 [ports test_mode scan_en occ_trigger]
-edge_pins bottom [expr {$scan_share - 0.005}] [expr {$scan_share + 0.005}] [ports clk_scan]
-set west_ends {}
-set east_ends {}
+# South: test controls at the west end, then each chain's input beside its output across the edge
+edge_pins bottom 0.02 0.10 [ports clk_scan test_mode scan_en occ_trigger]
+set chain_ends {}
 for {set chain 0} {$chain < 32} {incr chain} {
-  if {$chain < 16} {
-    lappend west_ends "scan_in\[$chain\]" "scan_out\[$chain\]"
-  } else {
-    lappend east_ends "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
+  lappend chain_ends "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-edge_pins bottom 0.12 [expr {$scan_share - 0.02}] [ports {*}$west_ends]
-edge_pins bottom [expr {$scan_share + 0.02}] 0.96 [ports {*}$east_ends]
+edge_pins bottom 0.12 0.96 [ports {*}$chain_ends]

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Re-order the chains by clock leaf before any hold repair
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time the ports from the tree's own arrivals
 set ::clock_tree_built 1
 read_sdc $::env(FHR_FLOW_SDC)

@@ -6,7 +6,7 @@ set chain_count 32
 
 # Follow a clock net up through gates and buffers to the clock unit's output that feeds it
 proc clock_root {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return [$net getName]
