@@ -38,7 +38,8 @@ headers and payload. Everything from the FIFO read sides to the L1 FIFO write si
      - ``fhr_sectab``
      - core
      - Merges the four C-plane streams, looks up the eAxC ID, and keeps the sections in two
-       hashed ways and a stash. Answers one lookup a cycle for the matcher.
+       hashed ways and a stash. Answers one lookup a cycle for the matcher, and section queries
+       in the cycles left free.
    * - Dispatcher
      - ``fhr_dispatch``
      - core
@@ -80,8 +81,9 @@ headers and payload. Everything from the FIFO read sides to the L1 FIFO write si
      - Both OCCs, the ``clk_cfg`` divider, the test muxes, the reset synchronizers and the
        crossing reset controllers.
 
-``LANES`` is 4 to 12. You set it after the first synthesis to bring the placed cell count
-nearest 84,000, but never below 7 (see Throughput).
+``LANES`` is 4 to 12, and is never set below 7 (see Throughput). The design is built with 7,
+the lowest count that carries the line rate with margin, because every further lane adds
+registers to a design that is already far over its first plan (see Size).
 
 Latency
 ~~~~~~~
@@ -160,6 +162,85 @@ Six lanes would leave 2% over 0.49 at 97% load, so ``LANES`` is never set below 
 target). At W = 9 a PRB takes 28 bytes, the links carry 0.33 PRB a cycle, and four lanes still
 keep up, which is why 4 is the lowest accepted value.
 
+Size
+~~~~
+
+At ``LANES`` = 7 the block synthesizes to about 126,000 cells with about 37,600 scan flops, and
+places at about 150,000. Registers dominate the design (the tile table, the ingress FIFOs and
+the lanes' pipelines). ASAP7's only scan flop has an inverted output, so a register costs a
+flop and, wherever its true output is read, an inverter (18,509 inverters in the synthesized
+netlist). The first plan of about 84,000 placed cells allowed for neither.
+
+The table gives the synthesized netlist of commit 44ea265's layout, which the whole sign-off run
+of the run record *Integrated layout and second whole sign-off* judged. Registers are counted by
+their instance names. Every other cell is counted in the unit of the nearest register, clock
+gate or macro that it feeds, so the split of those cells between units is approximate. Macros
+are not counted as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - Matcher and tile table
+     - 35,921
+     - 11,271
+   * - Ingress (x4)
+     - 18,969
+     - 8,544
+   * - Grid with the write crossbar
+     - 17,730
+     - 5,539
+   * - Decompress lanes (x7)
+     - 14,761
+     - 4,011
+   * - Dispatcher
+     - 13,222
+     - 2,880
+   * - Section table
+     - 8,949
+     - 1,748
+   * - Configuration
+     - 7,438
+     - 1,802
+   * - Drain
+     - 4,751
+     - 946
+   * - L1 output (x2)
+     - 2,570
+     - 882
+   * - Clocks and resets
+     - 233
+     - 81
+   * - Logic between ports only
+     - 972
+     - 0
+   * - Synthesized
+     - 125,516
+     - 37,704
+   * - Timing repair and port buffers at placement
+     - 23,287
+     -
+   * - Placed (commit fd3f3fa's placement)
+     - 148,803
+     -
+   * - Clock tree buffers
+     - 2,990
+     -
+   * - Hold buffers, mostly on the chains' scan inputs
+     - 23,804
+     -
+   * - Routed repair of each mode, net of the cells it removed
+     - 573
+     -
+   * - Routed
+     - 176,170
+     -
+
+Of the 37,704 registers, 37,623 become scan flops. The rest belong to the clock unit (OCC
+controls and reset synchronizers), which is not scanned.
+
 Grid
 ----
 
@@ -191,9 +272,10 @@ Section table
 -------------
 
 An entry is keyed by eAxC index (6 bits), ``sectionId`` (12 bits) and slot tag (4 bits,
-``{subframeId[1:0], slotId[1:0]}``), and holds the start symbol and symbol count, so that one
-section type 1 serves every symbol it covers. The slot tag keeps the sections of adjacent
-slots apart when they reuse a section ID.
+``{subframeId[1:0], slotId[1:0]}``). It holds the symbols and PRBs of the section, so that one
+section type 1 serves every symbol it covers, and the section's beam ID and the ``udCompHdr``
+of its C-plane frame. The slot tag keeps the sections of adjacent slots apart when they reuse a
+section ID.
 
 Row index
 ~~~~~~~~~
@@ -212,10 +294,59 @@ r = {eaxc[3:0], h} (7 bits).
      - {eaxc[4] XOR eaxc[5], r}
 
 The row gives eaxc[3:0] and h, and each way's top bit gives eaxc[4] once eaxc[5] is known, so
-an entry stores only eaxc[5], section_id[11:3] and the slot tag as its key (14 bits). With
-start symbol (4), symbol count (4), start PRB (10), PRB count (8), beam ID (15) and
-``udCompHdr`` (8) the entry takes 63 of the 64 bits. Valid bits and a 2-bit age per row and
-per stash entry are flops, so that expiry uses no macro cycle.
+an entry stores only eaxc[5], section_id[11:3] and the slot tag as its key (14 bits).
+
+The symbols and PRBs are stored as the bounds that the hit compares, worked out at the insert,
+so that the compare needs no adder. The last symbol is ``startSymbolId + numSymbol - 1``
+(``numSymbol`` 0 counts as 1), held at 15. The PRB end is ``startPrbc + numPrbc``, one past the
+last PRB, or every PRB when ``numPrbc`` is 0. The dispatcher offers the matcher only sections
+whose PRBs lie below ``CARRIER_PRBS``, which is at most 511, so a fragment's first PRB is at
+most 510 and its end at most 511. The first PRB and the end are therefore stored held at 511,
+in 9 bits each, and every compare gives the same answer as with the full values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Width
+   * - 63
+     - Spare, written 0
+     - 1
+   * - 62:48
+     - Beam ID
+     - 15
+   * - 47:40
+     - ``udCompHdr`` of the C-plane frame
+     - 8
+   * - 39
+     - eaxc[5]
+     - 1
+   * - 38:30
+     - section_id[11:3]
+     - 9
+   * - 29:26
+     - Slot tag
+     - 4
+   * - 25:22
+     - First symbol
+     - 4
+   * - 21:18
+     - Last symbol
+     - 4
+   * - 17:9
+     - First PRB, held at 511
+     - 9
+   * - 8:0
+     - PRB end, held at 511
+     - 9
+
+The fields take 63 of the 64 bits. The age of an entry is not in the row. Each row has a
+2-bit state in flops, free or the slot-change count of its write modulo 3, and the stash has
+a valid bit and a 2-bit age per entry in flops. Expiry therefore uses no macro cycle and is
+exact at any rate of slot changes. A stamp kept in the macro would have to be cleared by
+reading its row before it came round again, and lookups, which have priority, can hold such a
+read off for any number of slot changes.
 
 Inserts, moves and stash
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,6 +382,49 @@ valid entry of equal key whose symbols hold the fragment's symbol and whose PRBs
 the fragment's PRBs. At each change of the registered ``sym_slot`` every valid entry ages by
 one, and an entry whose age reaches ``max(SECTION_SLOTS, 1)`` is removed. A lookup in the cycle
 of an insert or a removal sees the table from before it.
+
+A row's age is the slot-change count less its stored count, modulo 3. Live entries are at most
+2 slot changes old, so the three values never alias. The change itself is registered, and in
+the next cycle every row whose age reaches the limit is freed, all in the same cycle, together
+with every row that holds the new count, because such a row is 3 changes old. The stash ages
+at the change. A lookup compares the stash in cycle 1 and samples the row states
+in cycle 2, so the row clear is one cycle behind the stash's, and a lookup whose cycle 1 is the
+cycle of the change still sees both. A move copies the state of its source row with the
+data, so a copy never outlives its source.
+
+Compression header check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress passes on a U-plane section only with ``udCompMeth`` 1, so its ``udCompHdr`` byte is
+{``udIqWidth``, 4'h1}, and the matcher carries the 4-bit ``udIqWidth`` with the lookup key. In
+cycle 3 each way compares the byte with the ``udCompHdr`` of its row beside the key compare, and
+the stash compares it in cycle 2. A way or stash entry that matches key, symbol and PRBs but
+holds another byte gives no hit. Instead the table registers a mismatch, which reaches the
+matcher in cycle 4 beside the block's stage 4. The section is then dropped like an unknown one,
+and ``COMP_MISMATCH`` counts in place of ``UNKNOWN_SECTION``. The compare is eight bits of
+registers against four, so it settles well before the symbol and PRB compares and joins the
+hit's AND beside them.
+
+Section query
+~~~~~~~~~~~~~
+
+A write of ``SECTION_QUERY`` asks the table for the entry of one key (eAxC index, ``sectionId``
+and slot tag). The query goes through the lookup pipeline in a cycle that neither a lookup nor
+the insert sequence uses, so it never delays either. It reads both ways' rows and compares the
+stash in its cycle 1 and samples the row states in cycle 2, as a lookup does, and so sees
+the table as it stood before an insert or removal in its cycle 1. In cycle 3 the key compare of
+each way, without symbols and PRBs, picks the row, and a stash match picks the entry. The
+result (found, beam ID and ``udCompHdr``) is registered in the core domain and read through
+``SECTION_RESULT``.
+
+The insert sequence leaves the macros free in its planning cycles (the check of the home rows,
+the plan and the move holds) and whenever no C-plane section waits, and lookups come at most
+once per U-plane section. A query therefore completes a few cycles after it is written under
+U-plane traffic at line rate. Under C-plane traffic at line rate, which delivers sections
+faster than the table inserts them, inserts of sections whose home rows are both free can use
+every cycle that lookups leave, and a query then waits until the C-plane burst has been
+inserted. There is no bound for that wait in core cycles, because the interface does not bound
+the length of a C-plane burst.
 
 Tiles
 -----
@@ -360,6 +534,8 @@ In cycle 3, for each block request:
 
 The counters are those of *Lyndenor-FHR interface*, section Tile lifecycle. A section that
 matches no entry gives block commands that keep nothing, and ``UNKNOWN_SECTION`` counts once.
+A section that matches an entry with another ``udCompHdr`` gives the same commands, and
+``COMP_MISMATCH`` counts once instead.
 
 Matcher pipeline hazards
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +635,11 @@ Clocks and modes
 
 ``clk_mac`` and ``clk_l1`` are asynchronous to ``clk_core``. ``clk_cfg`` is synchronous to
 ``clk_core``, and the configuration registers are static under traffic, so that crossing is
-timed rather than synchronized.
+timed rather than synchronized. The section query crosses in the same way. A write of
+``SECTION_QUERY`` flips a request bit beside the key, the core registers both and finds the
+request new, and the answer stays in core registers that a read of ``SECTION_RESULT`` samples.
+The core drops its answer in the cycle after it sees a new request, which is before any later
+read can sample it.
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +847,9 @@ utilization, counting cells (each flop as its scan twin), tap cells and macros.
      - 44
      - 52,579
 
-With 12,000 to 18,000 um2 of cells and about 730 um2 of taps the core is 99,000 to
-108,000 um2, about 248 x 399 um to 259 x 417 um. The exact size is set after the first
-synthesis.
+At the size given under Size the cells take 23,411 um2 and the taps about 707 um2, so the core
+is 268.704 x 432.540 um (116,225 um2), the outline that the RTL freeze fixes (floorplan log of
+commit 44ea265's layout).
 
 Grid columns and band
 ~~~~~~~~~~~~~~~~~~~~~
@@ -677,8 +857,8 @@ Grid columns and band
 The grid forms nine group columns of four macros, two below and two above a horizontal band at
 mid height. Group g's macros 0 and 1 sit below the band and 2 and 3 above it. The script
 derives the band from the core height less four macros (336 um) and a clearance of 4.32 um at
-the north and south edges for rows and pin escapes. At the estimate above the band is 55 to
-72 um high.
+the north and south edges for rows and pin escapes. On the frozen core the band is 86.82 um
+high.
 
 The nine columns take 150.5 um of width. Columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 stand
 back to back, 0.54 um apart, the odd column mirrored (MY) so that its pins face east, and no
@@ -783,13 +963,73 @@ and the two rails together cover 60% of M8 and of M9. M7 straps are at most 0.64
 cuts are placed at a pitch of 0.34 by 0.08 um, and V8 cuts at 0.114 um, which the DRC deck and
 the stream-out need. Signals route on M2 to M7.
 
-For static IR the macros draw 2.0 mW per grid macro, 1.2 mW per section-table macro and 0.8 mW
-per register file, 79.2 mW in all. The cells draw about 70 mW at the typical corner (estimate),
-which gives about 1.5 W/mm2 over the core and more over the band. The IR analysis adds the
-macro figures to each macro's own power from its Liberty view at the workload's activity, so
-that a register file draws 7.8 mW (11 mA at 0.7 V) and a grid macro 5.8 mW, and with the cells
-at the workload's activity it loads about 320 mW, 2.8 W/mm2 over the core. The drop limit is
-2.5% per rail (17.5 mV). A single feed point per bump at a 50 um pitch was estimated at 2.7% at
+Static IR is judged at the workload's power at the typical corner in functional mode. Each
+macro draws its own power from its Liberty view at the workload's activity, and the IR analysis
+adds 2.0 mW per grid macro, 1.2 mW per section-table macro and 0.8 mW per register file
+(79.2 mW in all) on top. Sign-off's power check in the whole run on commit 44ea265's layout
+(run record *Integrated layout and second whole sign-off*) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - Grid macros
+     - 36
+     - 5.77 (estimate)
+     - 207.8 (estimate)
+   * - Section-table macros
+     - 2
+     - 4.96 (estimate)
+     - 9.9 (estimate)
+   * - L1 register files
+     - 6
+     - 7.80 (estimate)
+     - 46.8 (estimate)
+   * - Cells, clock trees included
+     - 176,170
+     -
+     - 59.3
+   * - Total
+     -
+     -
+     - 323.9 (estimate)
+
+The memories have typical Liberty views only and draw 82% of the power, so the total and every
+drop figure below are estimates. The first plan counted only the added 79.2 mW for the macros
+and about 70 mW for the cells, about 150 mW in all. At 323.9 mW each rail carries 463 mA at
+0.7 V, 2.8 W/mm2 over the core, and a register file alone draws 11 mA a rail.
+
+The drop limit is 2.5% per rail (17.5 mV). The drop is linear in the current, so the margin of
+each rail also gives the power that the layout can take with the same spread of load. The same
+whole run's IR check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Limit
+     - 17.5 mV (2.5%)
+     - 17.5 mV (2.5%)
+   * - Worst, at the L1 register files (estimate)
+     - 16.8 mV (2.40%)
+     - 16.1 mV (2.30%)
+   * - Worst west of the east strip, x up to 250 um (estimate)
+     - 6.7 mV
+     - 7.4 mV
+   * - Margin
+     - 0.7 mV
+     - 1.4 mV
+   * - Workload power at the limit (estimate)
+     - 338 mW (4% more)
+     - 352 mW (9% more)
+
+The register files set the budget of both rails, so a change of their power or of their straps
+needs a new IR run. A single feed point per bump at a 50 um pitch was estimated at 2.7% at
 1.6 W/mm2, so each bump feeds its rail's straps under its whole pad, and two rows of bumps lie
 over the band.
 
@@ -803,8 +1043,9 @@ whose ends lie 0.096 um inside the macro, or they get no via.
 Bump map
 ~~~~~~~~
 
-You derive the IR feed points from the placed database with these rules, which a script
-applies by query:
+The IR feed points are derived from the routed layout's DEF with these rules. ``make bumps``
+applies them and writes ``signoff/fhr.bumps.toml``, and ``make signoff`` runs it before its
+sign-off step, so that the IR check always reads the bump map of the layout that it judges.
 
 #. Bump sites lie on a square lattice of 35 um pitch. The rows stand half a pitch (17.5 um)
    either side of the band's centre line, and one column lies 12.5 um inside the core's east
@@ -826,9 +1067,8 @@ The first IR run used a lattice centred on the core, whose last column lay 29 um
 east edge, and read 75 mV (10.8%) at the register files. A lattice with a row on the band's
 centre line holds only 11 rows, whose outer rows lay 41 um from the north and south edges, and
 with the grid of 20 um mesh pitch it read 49.3 mV (7.05%) at the register files and 17.8 mV
-along the south edge. With the present grid and lattice, sign-off's IR check reads 16.7 mV
-(2.39%) on VDD and 16.1 mV (2.30%) on VSS, both at the register files, and under 8 mV elsewhere
-(run record *Static IR drop at the register files*).
+along the south edge (run record *Static IR drop at the register files*). The present grid and
+lattice give the drops in the IR table above.
 
 Clock tree
 ~~~~~~~~~~
