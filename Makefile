@@ -86,7 +86,7 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.mk flow/post_cts.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
+	$(call stamp,flow/cts.mk flow/post_cts.tcl flow/scan_reorder.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.mk,,rm -f $(RESULTS)/5_1_grt.odb;)
 
@@ -116,11 +116,12 @@ cts: place $(STAMPS)/cts
 
 route: cts $(STAMPS)/route
 	@$(ORFS_CMD) route
-	$(MAKE) --no-print-directory $(RESULTS)/5_7_eco_func.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_8_eco_func.odb
 
 # Repair each mode on the routed layout, with its own constraints and the extracted wires:
 # functional mode first, where routing leaves some crossbar paths a few picoseconds short, then
-# capture and shift, which the flow's constraints never time, and functional mode again, since
+# capture and shift, which the flow's constraints never time, capture again, because shift's hold
+# cells can slow the reset ports' paths that only capture bounds, and functional mode last, since
 # the test modes' hold cells can slow its ports. Then every mode is checked. The result stands in
 # for the routed database that the GDS is made from.
 ECO_INPUTS = flow/eco_repair.tcl flow/rc.tcl flow/fastroute.tcl \
@@ -148,12 +149,15 @@ $(RESULTS)/5_5_eco_capture.odb: $(RESULTS)/5_4_eco_func.odb
 $(RESULTS)/5_6_eco_shift.odb: $(RESULTS)/5_5_eco_capture.odb
 	$(call eco_repair,shift,$<)
 
-$(RESULTS)/5_7_eco_func.odb: $(RESULTS)/5_6_eco_shift.odb
+$(RESULTS)/5_7_eco_capture.odb: $(RESULTS)/5_6_eco_shift.odb
+	$(call eco_repair,capture,$<)
+
+$(RESULTS)/5_8_eco_func.odb: $(RESULTS)/5_7_eco_capture.odb
 	$(call eco_repair,func,$<)
 	@for mode in func capture shift; do \
-	  MODE=$$mode ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_8_eco_check_$$mode.log 2>&1 \
-	    || { grep "^eco: " $(LOGS)/5_8_eco_check_$$mode.log; rm -f $@; exit 1; }; \
-	  grep "^eco: " $(LOGS)/5_8_eco_check_$$mode.log; \
+	  MODE=$$mode ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_9_eco_check_$$mode.log 2>&1 \
+	    || { grep "^eco: " $(LOGS)/5_9_eco_check_$$mode.log; rm -f $@; exit 1; }; \
+	  grep "^eco: " $(LOGS)/5_9_eco_check_$$mode.log; \
 	done
 	@cp $@ $(RESULTS)/5_route.odb
 
@@ -162,8 +166,8 @@ gds: route
 	$(MAKE) --no-print-directory $(BUILD)/final.def
 	@grep -h "GRT-9038" $(LOGS)/5_1_grt.log | tail -1 | sed 's/.*Overflow: /routed: global-route overflow /'
 	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*= /routed: router violations /'
-	@grep -h "cells added" $(LOGS)/5_[4-7]_eco_*.log | sed 's/^eco: /routed: repair, /'
-	@grep -h "router violations" $(LOGS)/5_[4-7]_eco_*.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
+	@grep -h "cells added" $(LOGS)/5_[4-8]_eco_*.log | sed 's/^eco: /routed: repair, /'
+	@grep -h "router violations" $(LOGS)/5_[4-8]_eco_*.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb
 	@echo "writing $@"
@@ -172,24 +176,111 @@ $(BUILD)/final.def: $(RESULTS)/6_final.odb
 model:
 	model/murphi/run.sh
 
-# Hand-off views of the routed layout: GDS, abstract, netlists, SPEF, each mode's constraints and
-# a functional timing model for each corner, written in a session of its own
-VIEWS = build/views
+# Hand-off views of the routed layout: GDS, abstract, netlists, SPEF, each mode's constraints with
+# every value resolved, and a functional timing model for each corner, each written in a session of
+# its own. The integration notes' pin and clock tables follow the layout, and the views are read
+# back before they are handed off.
+VIEWS = $(dir $(BUILD))views
+MODES = func shift capture
+CORNERS = SS TT FF
+VIEWS_RUN = ODB=$(abspath $(RESULTS)/6_final.odb) SPEF=$(abspath $(RESULTS)/6_final.spef) OUT=$(abspath $(VIEWS)) \
+  $(LAYPNR_RUN) flow/views.tcl
 
-.PHONY: views
+.PHONY: views pin-tables clock-pins views-check
 views: $(RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS)
-	@cp $(RESULTS)/6_final.gds $(VIEWS)/fhr_top.gds
-	@cp $(RESULTS)/6_final.spef $(VIEWS)/fhr_top.spef
-	@cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/
-	@for view in layout SS TT FF; do \
+	@mkdir -p $(VIEWS) $(LOGS)
+	@cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	@cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	@for view in layout $(MODES) $(CORNERS); do \
 	  echo "views: writing $$view"; \
-	  VIEW=$$view ODB=$(abspath $<) SPEF=$(abspath $(RESULTS)/6_final.spef) OUT=$(abspath $(VIEWS)) \
-	    $(LAYPNR_RUN) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
+	  VIEW=$$view $(VIEWS_RUN) > $(LOGS)/views_$$view.log 2>&1 || { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory pin-tables clock-pins
+	@$(MAKE) --no-print-directory views-check
 	@ls $(VIEWS)
 
+# Pins of the west and east edges, and the groups of the north and south edges
+pin-tables:
+	@python3 scripts/pin_tables.py $(BUILD)/final.def --out doc/integration_pins.rst
+
+# Insertion and skew at each clock pin, per mode and corner, on the routed layout
+CLOCK_LOGS = $(VIEWS)/clocks
+CLOCK_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CLOCK_LOGS)/$(mode)_$(corner).log))
+
+clock-pins:
+	@mkdir -p $(CLOCK_LOGS)
+	@$(MAKE) --no-print-directory -j 3 $(CLOCK_RUNS)
+	@python3 scripts/clock_pins.py $(CLOCK_RUNS) --out doc/integration_clocks.rst
+
+# One mode at one corner, with that corner's cells. The measurement fails a mode whose insertion is
+# over the project's limit, which is judged elsewhere, so only a log without its table fails here.
+$(CLOCK_LOGS)/%.log: FORCE
+	@echo "clock-pins: $(subst _, at ,$*)"
+	@MODE=$(word 1,$(subst _, ,$*)) ODB=$(abspath $(RESULTS)/6_final.odb) PARASITICS=$(abspath $(RESULTS)/6_final.spef) \
+	  $(subst _SS_nldm_,_$(word 2,$(subst _, ,$*))_nldm_,$(LAYPNR_RUN)) flow/measure_clocks.tcl > $@ 2>&1 || true
+
+# Read the views back: each mode's constraints on the netlist and SPEF, and each corner's model
+# against the flat block at its ports
+VIEWS_CHECK = $(VIEWS)/check
+CHECK_RUN = VIEWS=$(abspath $(VIEWS)) TOP=$(TOP) TECH_LEF=$(TECH_LEF) LEFS="$(SYNTH_LEFS)" $(LAYPNR_RUN) flow/views_check.tcl
+VIEWS_TOLERANCE = 5
+comma = ,
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	for mode in $(MODES); do \
+	  CHECK=mode MODE=$$mode $(CHECK_RUN) > $(VIEWS_CHECK)/$$mode.log 2>&1; \
+	  grep "^views_check: " $(VIEWS_CHECK)/$$mode.log || tail -5 $(VIEWS_CHECK)/$$mode.log; \
+	  grep -q "^views_check: $$mode: PASS" $(VIEWS_CHECK)/$$mode.log || status=1; \
+	done; \
+	for corner in $(CORNERS); do \
+	  CHECK=flat CORNER=$$corner OUT=$(abspath $(VIEWS_CHECK))/flat_$$corner.tsv $(CHECK_RUN) \
+	    > $(VIEWS_CHECK)/flat_$$corner.log 2>&1 || { tail -5 $(VIEWS_CHECK)/flat_$$corner.log; status=1; continue; }; \
+	  CHECK=model CORNER=$$corner FLAT=$(abspath $(VIEWS_CHECK))/flat_$$corner.tsv OUT=$(abspath $(VIEWS_CHECK))/model_$$corner.tsv \
+	    $(CHECK_RUN) > $(VIEWS_CHECK)/model_$$corner.log 2>&1 || { tail -5 $(VIEWS_CHECK)/model_$$corner.log; status=1; continue; }; \
+	  grep -h "^views_check: " $(VIEWS_CHECK)/flat_$$corner.log $(VIEWS_CHECK)/model_$$corner.log; \
+	done; \
+	$(if $(CORNERS),python3 scripts/compare_views.py --tolerance $(VIEWS_TOLERANCE) \
+	  $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_CHECK)/flat_$(corner).tsv$(comma)$(VIEWS_CHECK)/model_$(corner).tsv) \
+	  || status=1;) \
+	exit $$status
+
+# The README's picture of the routed layout: logic cells, registers, macros, pins and clock pins
+PYTHON_EXE ?= python3
+
+.PHONY: picture
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/final.def flow/picture.py
+	@$(PYTHON_EXE) flow/picture.py $< $@
+
+# The read-back check on a small block, for make test: its views as make views writes them, a copy
+# whose fast model is written from typical cells, and a copy whose constraints leave an output free
+SMALL_CASE = tests/cases/views_small
+SMALL_VIEWS = $(CI_DIR)/views_small
+SMALL_RUN = ODB=$(abspath $(SMALL_VIEWS))/views_small.odb SPEF=$(abspath $(SMALL_CASE))/views_small.spef \
+  SDC=$(abspath $(SMALL_CASE))/func.sdc
+
+.PHONY: views-small
+views-small:
+	@rm -rf $(SMALL_VIEWS)
+	@mkdir -p $(SMALL_VIEWS)/wrong_corner $(SMALL_VIEWS)/unconstrained
+	@cp $(SMALL_CASE)/views_small.v $(SMALL_CASE)/views_small.lef $(SMALL_CASE)/views_small.spef $(SMALL_VIEWS)/
+	@NETLIST=$(SMALL_CASE)/views_small.v TOP=views_small ODB=$(SMALL_VIEWS)/views_small.odb TECH_LEF=$(TECH_LEF) \
+	  LEFS="$(SYNTH_LEFS)" $(LAYPNR_RUN) scripts/views_small.tcl > $(SMALL_VIEWS)/block.log 2>&1 \
+	  || { tail -5 $(SMALL_VIEWS)/block.log; exit 1; }
+	@for view in func $(CORNERS); do \
+	  VIEW=$$view OUT=$(abspath $(SMALL_VIEWS)) $(SMALL_RUN) $(LAYPNR_RUN) flow/views.tcl > $(SMALL_VIEWS)/views_$$view.log 2>&1 \
+	    || { tail -5 $(SMALL_VIEWS)/views_$$view.log; exit 1; }; \
+	done
+	@cp $(SMALL_VIEWS)/views_small.* $(SMALL_VIEWS)/func.sdc $(SMALL_VIEWS)/wrong_corner/
+	@VIEW=FF OUT=$(abspath $(SMALL_VIEWS))/wrong_corner $(SMALL_RUN) $(subst _SS_nldm_,_TT_nldm_,$(LAYPNR_RUN)) flow/views.tcl \
+	  > $(SMALL_VIEWS)/views_wrong_corner.log 2>&1 || { tail -5 $(SMALL_VIEWS)/views_wrong_corner.log; exit 1; }
+	@cp $(SMALL_VIEWS)/views_small.* $(SMALL_VIEWS)/unconstrained/
+	@cp tests/cases/views_unconstrained.sdc $(SMALL_VIEWS)/unconstrained/func.sdc
+	@echo "views_small: views of the small block in $(SMALL_VIEWS)"
+	@$(MAKE) --no-print-directory views-check VIEWS=$(SMALL_VIEWS) TOP=views_small MODES=func
 
 # The project's own measurements of the layout
 .PHONY: measure utilization slvt clocks scan-shift
@@ -260,6 +351,20 @@ test:
 	@$(STEP) --after scan_small --fails-with "gives no length for chain 7" $(CI_DIR)/test.txt scan_chains_missing \
 	  python3 scripts/scan_shift/run.py --netlist $(CI_DIR)/scan_small/netlist.v \
 	  --chains tests/cases/scan_chains_missing.csv --build $(CI_DIR)/scan_small/missing
+	@$(STEP) $(CI_DIR)/test.txt views_small $(MAKE) --no-print-directory views-small
+	@$(STEP) --after views_small --fails-with "FF: clock to output, max of data_out differs" $(CI_DIR)/test.txt \
+	  views_wrong_corner $(MAKE) --no-print-directory views-check VIEWS=$(SMALL_VIEWS)/wrong_corner TOP=views_small MODES= CORNERS=FF
+	@$(STEP) --after views_small --fails-with "func: 1 unconstrained endpoints" $(CI_DIR)/test.txt views_unconstrained \
+	  $(MAKE) --no-print-directory views-check VIEWS=$(SMALL_VIEWS)/unconstrained TOP=views_small MODES=func CORNERS=
+	@$(STEP) $(CI_DIR)/test.txt exception_tables python3 scripts/exception_tables.py --check doc/integration_exceptions.rst
+	@$(STEP) --fails-with "differs from the constraints" $(CI_DIR)/test.txt exception_tables_stale \
+	  python3 scripts/exception_tables.py --check tests/cases/exceptions_stale.rst
+	@rm -rf $(CI_DIR)/tools_path && mkdir -p $(CI_DIR)/tools_path
+	@for tool in bash $$(tools/check_tools.sh --list | sed '$$d'); do \
+	  command -v $$tool > /dev/null && ln -s "$$(command -v $$tool)" $(CI_DIR)/tools_path/$$tool; \
+	done; true
+	@$(STEP) --fails-with "tools: missing $$(tools/check_tools.sh --list | tail -1)" $(CI_DIR)/test.txt tools_missing \
+	  env PATH=$(abspath $(CI_DIR))/tools_path tools/check_tools.sh
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
 # Equivalence of the routed netlist with the RTL. A routed design from other sources
@@ -286,21 +391,34 @@ layout-check:
 	  | tee build/signoff/layout.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
 
-# Routing, router violations and slack of the routed design, misses in signoff/pending aside. The
-# macros and the grid stay as the floorplan made them, so layout-check judges them on the placed design.
-routed-check:
+# Routing, router violations and slack of the routed design, misses in signoff/pending aside, in two
+# runs that CI starts side by side. The macros and the grid stay as the floorplan made them, so
+# layout-check judges them on the placed design.
+.PHONY: routed-routing routed-slack
+routed-check: routed-routing routed-slack
+
+# The router's checker takes one strip of the die at a time on four threads, and sign-off reserves
+# about 6 GB for each timing session of this layout, which allows three at once on this machine.
+# More cores would leave either run no faster.
+routed-routing: ROUTED_ONLY = placement,routing
+routed-routing: ROUTED_CORES = 4
+routed-slack: ROUTED_ONLY = slack
+routed-slack: ROUTED_CORES = 3
+
+routed-routing routed-slack:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only placement,routing,slack -j 4 -D build=$(BUILD) --out build/signoff/routed 2>&1 \
-	  | tee build/signoff/routed.log
-	@grep -q "^SIGNOFF PARTIAL" build/signoff/routed.log && ! grep -q "^FAIL" build/signoff/routed.log
+	signoff run signoff/fhr.toml --only $(ROUTED_ONLY) -j $(ROUTED_CORES) -D build=$(BUILD) --out build/signoff/$@ 2>&1 \
+	  | tee build/signoff/$@.log
+	@grep -q "^SIGNOFF PARTIAL" build/signoff/$@.log && ! grep -q "^FAIL" build/signoff/$@.log
 
 # Placed slack, unless signoff/pending lists the miss
 slack-check:
 	python3 scripts/check_slack.py $(REPORTS)/placed_timing.rpt
 
 # The checks of every landing, in two lanes side by side: the logic checks, and the flow with the
-# checks of its layout, which run only on a flow that passed. The routed check, the longest, runs
-# beside the checks of the placed design and the measurements of the routed one.
+# checks of its layout, which run only on a flow that passed. As soon as the flow ends, the routed
+# check's routing and slack runs start side by side, beside the checks of the placed design and the
+# measurements of the routed one.
 .PHONY: ci-logic ci-layout ci-routed ci-placed ci-measure
 ci: NUM_CORES = 8
 ci:
@@ -327,7 +445,11 @@ ci-layout:
 	  wait
 
 ci-routed:
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-check $(MAKE) --no-print-directory routed-check
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-routing \
+	  $(MAKE) --no-print-directory routed-routing & \
+	  $(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-slack \
+	  $(MAKE) --no-print-directory routed-slack; \
+	  wait
 
 ci-placed:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
@@ -358,7 +480,8 @@ signoff:
 	@$(STEP) --show "^(synthesis|outline|placement|wns|cells|utilization|overflow|routed)" $(SIGNOFF_TALLY) flow \
 	  $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --show "^views: writing" $(SIGNOFF_TALLY) views $(MAKE) --no-print-directory views
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(SIGNOFF_TALLY) signoff \
+	@$(STEP) --after flow --show "^bumps: " $(SIGNOFF_TALLY) bumps $(MAKE) --no-print-directory bumps
+	@$(STEP) --after bumps --show "$(SIGNOFF_LINES)" $(SIGNOFF_TALLY) signoff \
 	  signoff run signoff/fhr.toml -j $(NUM_CORES) --record
 	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
@@ -370,6 +493,17 @@ signoff:
 	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(SIGNOFF_TALLY) test \
 	  $(MAKE) --no-print-directory test
 	@$(STEP) --summary signoff $(SIGNOFF_TALLY)
+
+# Bump map of the routed layout for sign-off's IR check, written over the committed one
+BUMPS_DEF ?= $(BUILD)/final.def
+BUMPS = signoff/fhr.bumps.toml
+
+.PHONY: bumps
+bumps:
+	@mkdir -p $(BUILD)
+	@python3 scripts/bump_map.py $(BUMPS_DEF) --out $(BUILD)/bumps.toml
+	@if cmp -s $(BUILD)/bumps.toml $(BUMPS); then echo "bumps: $(BUMPS) unchanged"; \
+	else cp $(BUILD)/bumps.toml $(BUMPS); echo "bumps: $(BUMPS) changed, commit it with the layout"; fi
 
 clean:
 	rm -rf $(BUILD)
