@@ -365,6 +365,8 @@ test:
 	done; true
 	@$(STEP) --fails-with "tools: missing $$(tools/check_tools.sh --list | tail -1)" $(CI_DIR)/test.txt tools_missing \
 	  env PATH=$(abspath $(CI_DIR))/tools_path tools/check_tools.sh
+	@$(STEP) --fails-with "so the path does not close" $(CI_DIR)/test.txt hold_open \
+	  python3 scripts/count_hold_cells.py tests/cases/hold_open.def
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
 # Equivalence of the routed netlist with the RTL. A routed design from other sources

@@ -14,10 +14,11 @@ foreach name {MODE ODB LIBS PLATFORM_DIR} {
 set mode $::env(MODE)
 
 # Set each domain's clock and limits in ps (insertion, skew) by mode. The core and L1 limits hold
-# in every mode. The mac and cfg domains run on clk_scan in the test modes, where no limit is set.
+# in every mode, and the cfg limit in func and shift. The mac domain, and the cfg domain in capture, run
+# on clk_scan with no limit.
 set modes [dict create \
   func    {core {clk_core 380 60} l1 {clk_l1 380 60} cfg {clk_cfg 450 -} mac {clk_mac 380 -}} \
-  shift   {core {clk_scan 380 60} l1 {clk_scan 380 60} cfg {clk_scan - -} mac {clk_scan - -}} \
+  shift   {core {clk_scan 380 60} l1 {clk_scan 380 60} cfg {clk_scan 450 -} mac {clk_scan - -}} \
   capture {core {clk_core 380 60} l1 {clk_l1 380 60} cfg {clk_scan - -} mac {clk_scan - -}}]
 
 if {![dict exists $modes $mode]} {

@@ -1,5 +1,17 @@
 # Timing repair against the built tree
 
+# Build the clk_cfg tree again with clusters of up to 64 sinks within 100 um. With the stock
+# clusters its 1,382 registers and the clk_cfg_out pin sat six levels behind the test mux, and
+# the tree reached the pin 477 ps after clk_core, over the 450 ps limit.
+set cfg_net [[[ord::get_db_block] findBTerm clk_cfg_out] getNet]
+while {[string match BUF* [[[[$cfg_net getFirstOutput] getInst] getMaster] getName]]} {
+  set cfg_net [[[[$cfg_net getFirstOutput] getInst] findITerm A] getNet]
+}
+clock_tree_synthesis -clk_nets [list [$cfg_net getName]] -max_skew 60 \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+detailed_placement
+
 # Clock the clk_cfg divider straight from the clk_core port. The tree builder balances it with the
 # core registers, which starts the clk_cfg tree about 300 ps late and spends that on every path
 # between the two domains.
