@@ -25,6 +25,16 @@ def configure(case, carriers, eaxcs, tile_age=None, section_slots=None):
         case.write(0x014, section_slots)
 
 
+def comp(width):
+    """udCompHdr of block floating point at mantissa width W"""
+    return (width & 0xF) << 4 | 1
+
+
+def width_sections(first, widths):
+    """A section ID per width, consecutive so that their rows spread over the groups"""
+    return {width: (first + number) & 0xFFF for number, width in enumerate(widths)}
+
+
 def chunks(first, last, size, rng=None, smallest=1):
     """Split PRBs first..last into pieces of at most size, random sizes when rng is given"""
     pieces = []
@@ -164,13 +174,15 @@ def capacity(rng):
     return case
 
 
-def mixed_symbol(case, eaxc_id, slot, symbol, ranges, widths, extreme=0.2, largest=24):
-    """Sections of random widths and sizes, one to three to a frame, out of order"""
+def mixed_symbol(case, eaxc_id, slot, symbol, ranges, extreme=0.2, largest=24):
+    """Sections of random widths and sizes, one to three to a frame, out of order; each range
+    gives the section of every width"""
     rng = case.rng
     sections = []
-    for sid, first, last in ranges:
+    for sections_of, first, last in ranges:
         for start, count in chunks(first, last, largest, rng):
-            width = rng.choice(widths)
+            width = rng.choice(sorted(sections_of))
+            sid = sections_of[width]
             prbs = []
             for _ in range(count):
                 high = rng.randrange(16)
@@ -191,6 +203,10 @@ def mixed_symbol(case, eaxc_id, slot, symbol, ranges, widths, extreme=0.2, large
     return frames
 
 
+def piece(case, sections_of, first, count, width, prbs=None):
+    return case.fragment(sections_of[width], first, count, width, prbs=prbs)
+
+
 def send_random(case, frames, links=(0, 1, 2, 3)):
     for frame in frames:
         case.send(case.rng.choice(links), frame)
@@ -206,53 +222,70 @@ def formats(rng):
     configure(case, carriers, eaxcs, tile_age=10, section_slots=3)
     case.start_strobes(800, first=1)
 
+    # a section of each width, since the C-plane frame gives its sections one udCompHdr
     case.log("widths C-plane")
     slot = 21
-    case.send(0, case.cplane(ids[0], slot, 0, [CSection(0x101, 0, 20, 14, re_mask=0x5A5, beam_id=0x7FFF),
-                                                CSection(0x102, 20, 20, 14, sym_inc=1)], vlan=5,
-                             first_byte=0xFF, comp_header=0x00, payload_size=3))
-    case.send(1, case.cplane(ids[1], slot, 0, [CSection(0x007, 0, 0, 14)]))
-    case.send(2, case.cplane(ids[3], slot, 7, [CSection(0x000, 0, 40, 0)], vlan=0xFFFF))
+    beam = lambda: case.rng.getrandbits(15)
+    low = width_sections(0x101, range(6, 14))
+    high = width_sections(0x111, range(6, 14))
+    wide = width_sections(0x007, range(6, 17))
+    single = width_sections(0x000, range(6, 17))
+    for width in range(6, 14):
+        fields = dict(vlan=5, first_byte=0xFF, payload_size=3) if width == 6 else {}
+        case.send(0, case.cplane(ids[0], slot, 0, [CSection(low[width], 0, 20, 14, re_mask=0x5A5,
+                                                            beam_id=0x7FFF if width == 6 else beam()),
+                                                   CSection(high[width], 20, 20, 14, sym_inc=1, beam_id=beam())],
+                                 comp_header=comp(width), **fields))
+    for width in range(6, 17):
+        case.send(1, case.cplane(ids[1], slot, 0, [CSection(wide[width], 0, 0, 14, beam_id=beam())],
+                                 comp_header=comp(width)))
+        case.send(2, case.cplane(ids[3], slot, 7, [CSection(single[width], 0, 40, 0, beam_id=beam())], vlan=0xFFFF,
+                                 comp_header=comp(width)))
     case.release()
     case.wait_links()
 
     case.log("widths U-plane")
-    widths = list(range(6, 17))
     frames = []
     for symbol in range(4):
-        frames += mixed_symbol(case, ids[0], slot, symbol, [(0x101, 0, 19), (0x102, 20, 39)], widths)
+        frames += mixed_symbol(case, ids[0], slot, symbol, [(low, 0, 19), (high, 20, 39)])
     for symbol in (4, 5):
-        frames += mixed_symbol(case, ids[1], slot, symbol, [(0x007, 0, 104)], widths, extreme=0.5)
-    frames += mixed_symbol(case, ids[3], slot, 7, [(0x000, 0, 39)], widths)
+        frames += mixed_symbol(case, ids[1], slot, symbol, [(wide, 0, 104)], extreme=0.5)
+    frames += mixed_symbol(case, ids[3], slot, 7, [(single, 0, 39)])
     case.rng.shuffle(frames)
     send_random(case, frames)
-    case.send(3, case.uplane(ids[3], slot, 8, [case.fragment(0x000, 0, 4, 8)]))
+    case.send(3, case.uplane(ids[3], slot, 8, [piece(case, single, 0, 4, 8)]))
     case.release()
     case.settle()
     assert case.model.count["UNKNOWN_SECTION"] == [1, 1]
 
     # let each needed slot of a carrier's last block arrive last, once per tile
     case.log("last blocks")
-    for index, first, needed, symbols, section in ((1, 96, 9, (0, 1, 2, 3, 6, 7, 8, 9, 10), 0x007),
-                                                        (0, 32, 8, range(4, 12), 0x102)):
+    for index, first, needed, symbols, sections_of in ((1, 96, 9, (0, 1, 2, 3, 6, 7, 8, 9, 10), wide),
+                                                        (0, 32, 8, range(4, 12), high)):
+        widths = sorted(sections_of)
         for slot_last, symbol in zip(range(needed), symbols):
-            early = [case.fragment(section, first + start, count, 6 + (slot_last + start) % 11)
+            early = [piece(case, sections_of, first + start, count, widths[(slot_last + start) % len(widths)])
                      for start, count in ((0, slot_last), (slot_last + 1, needed - slot_last - 1)) if count]
             case.send(slot_last % 2, case.uplane(ids[index], slot, symbol, early))
             case.gap(2 + slot_last % 2, 60)
             case.send(2 + slot_last % 2, case.uplane(ids[index], slot, symbol,
-                                                     [case.fragment(section, first + slot_last, 1, 16)]))
+                                                     [piece(case, sections_of, first + slot_last, 1, widths[-1])]))
     case.release()
     case.settle()
     assert all(e.flag == "complete" for e in case.model.expected[-17:])
 
+    # the largest key and beam ID read back through the query registers
     case.log("largest tags")
     slot = 15
     assert slot_tag(slot) == 15
-    case.send(3, case.cplane(ids[63], slot, 0, [CSection(0xFFF, 0, 0, 14)]))
+    largest = width_sections(0xFF5, range(6, 17))
+    for width, sid in largest.items():
+        case.send(3, case.cplane(ids[63], slot, 0, [CSection(sid, 0, 0, 14, beam_id=0x7FFF if width == 16 else beam())],
+                                 comp_header=comp(width)))
     case.release()
     case.wait_links()
-    frames = mixed_symbol(case, ids[63], slot, 13, [(0xFFF, 0, 272)], widths, largest=40)
+    case.query(63, 0xFFF, 15)
+    frames = mixed_symbol(case, ids[63], slot, 13, [(largest, 0, 272)], largest=40)
     send_random(case, frames)
     case.release()
     case.settle()
@@ -260,13 +293,13 @@ def formats(rng):
     # send the largest tag again, once with each port held
     # send the largest tag again on each port, while the other port is held inside a tile
     case.write(0x010, 1)
-    last = case.fragment(0xFFF, 272, 1, 16, prbs=[extreme_prb(case.rng, 16, 15)])
+    last = piece(case, largest, 272, 1, 16, prbs=[extreme_prb(case.rng, 16, 15)])
     for port in (0, 1):
         case.next_strobe(2)
         case.log("largest on port %d" % port)
         case.l1_ready(HOLD)
         for block in range(2):
-            case.send(block, case.uplane(ids[63], slot, 12, [case.fragment(0xFFF, 16 * (2 * port + block), 16, 6)]))
+            case.send(block, case.uplane(ids[63], slot, 12, [piece(case, largest, 16 * (2 * port + block), 16, 6)]))
         case.release()
         case.wait_links()
         case.wait_ns(300)
@@ -279,7 +312,7 @@ def formats(rng):
         case.l1_ready(READY)
         case.settle()
     case.next_strobe(1)
-    case.send(1, case.uplane(ids[63], slot, 13, [case.fragment(0xFFF, 256, 3, 7)]))
+    case.send(1, case.uplane(ids[63], slot, 13, [piece(case, largest, 256, 3, 7)]))
     case.release()
     case.wait_links()
     case.next_strobe(2)
@@ -291,7 +324,7 @@ def formats(rng):
     slot = 30
     sid = 0x055
     assert slot_tag(slot) != slot_tag(slot + 1)
-    case.send(3, case.cplane(ids[2], slot, 0, [CSection(sid, 0, 16, 14)]))
+    case.send(3, case.cplane(ids[2], slot, 0, [CSection(sid, 0, 16, 14, beam_id=beam())], comp_header=comp(9)))
     case.release()
     case.wait_links()
     early = []
@@ -311,7 +344,7 @@ def formats(rng):
     for symbol in range(14):
         following += [case.uplane(ids[2], slot + 1, symbol, [case.fragment(sid, start, count, 14)])
                       for start, count in chunks(0, 15, 6, case.rng, 2)]
-    case.send(2, case.cplane(ids[2], slot + 1, 0, [CSection(sid, 0, 16, 14)]))
+    case.send(2, case.cplane(ids[2], slot + 1, 0, [CSection(sid, 0, 16, 14, beam_id=beam())], comp_header=comp(14)))
     for number, frame in enumerate(late):
         case.send((0, 1, 3)[number % 3], frame)
     case.gap(2, 60)
@@ -340,33 +373,66 @@ def sections(rng):
     slot = 9
     symbol = 5
 
+    # Each eAxC takes one random width, and four take a udCompHdr that no U-plane section
+    # carries, so that every section of theirs is dropped.
     case.log("512 sections")
+    tag = slot_tag(slot)
+    widths = {index: rng.randrange(6, 17) for index in range(64)}
+    headers = {index: comp(widths[index]) for index in range(64)}
+    odd = [value for value in range(256) if value not in {comp(width) for width in range(6, 17)}]
+    foreign = rng.sample(range(64), 4)
+    for index in foreign:
+        headers[index] = rng.choice(odd)
     for index in range(64):
-        frame = case.cplane(ids[index], slot, symbol, [CSection(sid, 2 * sid, 2, 1, beam_id=sid)
-                                                       for sid in range(8)], vlan=index if index & 1 else None)
+        frame = case.cplane(ids[index], slot, symbol, [CSection(sid, 2 * sid, 2, 1, beam_id=rng.getrandbits(15))
+                                                       for sid in range(8)], vlan=index if index & 1 else None,
+                            comp_header=headers[index])
         case.send(index % 4, frame)
     case.release()
+
+    # queries of absent keys wait while the inserts fall behind the four links
+    for _ in range(3):
+        case.query(rng.randrange(64), 8 + rng.randrange(8), tag)
     case.wait_links(margin_ns=300)
     assert len(case.model.sections) == 512
     case.counters(status=0)
 
+    # Sections of other widths on every link, among the matched ones, for one random section
+    # each of 16 eAxCs. Queries meanwhile read both ways, the odd headers and two absent keys.
     case.log("512 matched")
+    sent = []
     for index in range(64):
         for half in range(2):
-            group = [case.fragment(sid, 2 * sid, 2, 6 + (index + sid) % 11) for sid in range(4 * half, 4 * half + 4)]
-            case.send((index + half) % 4, case.uplane(ids[index], slot, symbol, group))
+            group = [case.fragment(sid, 2 * sid, 2, widths[index]) for sid in range(4 * half, 4 * half + 4)]
+            sent.append(((index + half) % 4, case.uplane(ids[index], slot, symbol, group)))
+    for number, index in enumerate(rng.sample([i for i in range(64) if i not in foreign], 16)):
+        others = [width for width in range(6, 17) if width != widths[index]]
+        group = [case.fragment(sid, 2 * sid, 2, rng.choice(others)) for sid in rng.sample(range(8), 1 + number % 3)]
+        sent.insert(rng.randrange(len(sent) + 1), (number % 4, case.uplane(ids[index], slot, symbol, group)))
+    for link, frame in sent:
+        case.send(link, frame)
     case.release()
+    for index in foreign + rng.sample(range(64), 20):
+        case.query(index, rng.randrange(8), tag)
+    case.query(rng.randrange(64), 8 + rng.randrange(8), tag)
+    case.query(rng.randrange(64), rng.randrange(8), tag ^ 1)
     case.settle()
     assert case.model.count["UNKNOWN_SECTION"] == [0, 0]
+    assert case.model.count["COMP_MISMATCH"][0] == 4 * 8 + sum(1 + number % 3 for number in range(16))
     case.counters(status=0)
 
+    # the new entries give their own beam ID and udCompHdr, and a section that misses their
+    # symbols is unknown whatever its width
     case.log("replace")
     for index in range(8):
-        case.send(index % 4, case.cplane(ids[index], slot, 6, [CSection(0, 0, 4, 1)]))
+        case.send(index % 4, case.cplane(ids[index], slot, 6, [CSection(0, 0, 4, 1, beam_id=rng.getrandbits(15))],
+                                         comp_header=comp(10)))
     case.release()
     case.wait_links()
     for index in range(8):
-        case.send(index % 4, case.uplane(ids[index], slot, 5, [case.fragment(0, 0, 2, 10)]))
+        case.query(index, 0, tag)
+    for index in range(8):
+        case.send(index % 4, case.uplane(ids[index], slot, 5, [case.fragment(0, 0, 2, (10, 7)[index % 2])]))
         case.send((index + 1) % 4, case.uplane(ids[index], slot, 6, [case.fragment(0, 0, 4, 10)]))
     case.release()
     case.wait_links()
@@ -393,10 +459,13 @@ def sections(rng):
     case.wait_strobe(14)
     assert not case.model.sections
     case.wait_ns(100)
-    case.send(1, case.uplane(ids[20], slot, symbol, [case.fragment(0, 0, 2, 6), case.fragment(7, 14, 2, 6)]))
+    case.send(1, case.uplane(ids[20], slot, symbol, [case.fragment(0, 0, 2, widths[20]),
+                                                     case.fragment(7, 14, 2, widths[20])]))
     case.release()
     case.wait_links()
     assert case.model.count["UNKNOWN_SECTION"] == [unknown + 2] * 2
+    for index, sid in ((20, 0), (20, 7), (0, 0), (foreign[0], 3)):
+        assert case.query(index, sid, tag) is None
 
     case.log("malformed")
     malformed_frames(case, ids, slot)
@@ -418,7 +487,13 @@ def sections(rng):
             group = [CSection(sid, 0, 1, 1) for sid in range(8 * half, 8 * half + 8)]
             case.send(index % 4, case.cplane(ids[index], slot + 2, 0, group), gap=40)
             offered += len(group)
+
+    # While the inserts fall behind, a query reads 0 until it is done, also after one that
+    # found its key.
     case.release()
+    for number in range(8):
+        case.wait_ns(100)
+        case.query(*((5, 0x7FF), (11, 0x30))[number % 2], tag)
     case.wait_links(timeout_us=200)
     case.command("STALLS", 0)
     case.model.room_unknown = False
@@ -441,7 +516,7 @@ def sections(rng):
     case.release()
     case.model.room_unknown = False
     case.wait_ns(100)
-    case.send(0, case.uplane(ids[11], slot, 10, [case.fragment(0x30, 0, 16, 11)]))
+    case.send(0, case.uplane(ids[11], slot, 10, [case.fragment(0x30, 0, 16, 8)]))
     case.release()
     case.settle()
     return case
@@ -450,7 +525,9 @@ def sections(rng):
 def malformed_frames(case, ids, slot):
     rng = case.rng
     eaxc = ids[11]
-    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x30, 0, 16, 14)]))
+    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x30, 0, 16, 14)], comp_header=comp(8)))
+    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x38, 0, 16, 14)], comp_header=comp(9)))
+    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x39, 0, 0, 14)], comp_header=comp(6)))
     case.release()
     case.wait_links()
     good = lambda count=2, first=0: [case.fragment(0x30, first, count, 8)]
@@ -471,6 +548,7 @@ def malformed_frames(case, ids, slot):
         case.uplane(eaxc, slot, 3, good(3, 0) + [USection(0x30, 3, 8, [], num_prb=0)]),
         case.uplane(eaxc, slot, 4, good(2, 14), vlan=7),
         case.uplane(eaxc, slot, 4, good(3, 0) + [USection(0x30, 14, 8, [random_prb(rng, 8)] * 3)]),
+        case.uplane(eaxc, slot, 4, [USection(0x39, 15, 8, [random_prb(rng, 8)] * 2)]),
     ]
     for number, frame in enumerate(bad):
         case.send(number % 4, frame)
@@ -478,16 +556,16 @@ def malformed_frames(case, ids, slot):
     # frames that end inside a PRB, at every byte of a word, inside a section header and
     # before the sections that they announce
     prbs = [random_prb(rng, 9) for _ in range(5)]
-    whole = len(case.uplane(eaxc, slot, 5, [USection(0x30, 0, 9, prbs)]))
+    whole = len(case.uplane(eaxc, slot, 5, [USection(0x38, 0, 9, prbs)]))
     for cut in range(8):
-        case.send(cut % 4, case.uplane(eaxc, slot, 5 + cut, [USection(0x30, 0, 9, prbs)],
+        case.send(cut % 4, case.uplane(eaxc, slot, 5 + cut, [USection(0x38, 0, 9, prbs)],
                                        truncate=whole - 28 - 3 * cut))
     case.send(1, case.uplane(eaxc, slot, 13, good(2, 8), tail=bytes(3)))
     case.send(2, case.cplane(eaxc, slot, 0, [CSection(0x37, 0, 16, 14)], number=3))
 
     # a frame shorter than its addresses right after one whose many short sections keep the
     # section walker busy past its end
-    many = [USection(0x30, prb, 6, [random_prb(rng, 6)]) for prb in range(12)]
+    many = [USection(0x39, prb, 6, [random_prb(rng, 6)]) for prb in range(12)]
     case.send(3, case.uplane(eaxc, slot, 0, many))
     case.send(3, bytes(range(12)))
     case.send(3, case.uplane(eaxc, slot, 2, good(2, 4)))
@@ -505,13 +583,15 @@ def lifecycle(rng):
     slot = 3
     sid = lambda index: 0x40 + (index & 7)
 
-    def refresh():
+    def refresh(widths=None):
+        widths = widths or {}
         for index in range(24):
-            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(sid(index), 0, 0, 14)]))
+            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(sid(index), 0, 0, 14)],
+                                             comp_header=comp(widths.get(index, 6))))
         case.release()
         case.wait_links()
 
-    refresh()
+    refresh({2: 11})
 
     case.log("expiry")
     case.next_strobe()
@@ -571,7 +651,7 @@ def lifecycle(rng):
     case.counters(status=0, relations=case.drained_relations())
 
     case.log("back-pressure")
-    refresh()
+    refresh({2: 8, 4: 8, 7: 8})
     case.l1_ready(HOLD)
     case.next_strobe()
     for symbol in range(4):
@@ -591,7 +671,7 @@ def lifecycle(rng):
     case.counters(status=0)
 
     case.log("late")
-    refresh()
+    refresh({5: 8, 8: 8})
     case.write(0x010, 20)
     case.next_strobe()
     case.send(0, case.uplane(ids[5], slot, 9, [case.fragment(sid(5), 0, 16, 8)]))
@@ -617,20 +697,20 @@ def lifecycle(rng):
     case.counters(status=0)
 
     case.log("duplicates")
-    refresh()
+    refresh({1: 9})
     case.write(0x010, 6)
     case.next_strobe()
     case.send(0, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 0, 6, 9),
                                                case.fragment(sid(1), 4, 4, 9)]))
     case.release()
     case.wait_links()
-    case.send(1, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 3, 1, 12)]))
-    twin = case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 8, 6, 7)])
+    case.send(1, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 3, 1, 9)]))
+    twin = case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 8, 6, 9)])
     case.send(2, twin)
     case.send(3, twin)
     case.release()
     case.wait_links()
-    case.send(0, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 14, 2, 16)]))
+    case.send(0, case.uplane(ids[1], slot, 11, [case.fragment(sid(1), 14, 2, 9)]))
     case.release()
     case.settle()
     assert case.model.count["DUPLICATE_PRB"][0] == 9
@@ -712,7 +792,7 @@ def race_relations(case):
 def axi(rng):
     case = Case("axi", rng)
     case.log("reset values")
-    for address in (0x000, 0x004, 0x010, 0x014, 0x020, 0x024, 0x028, 0x02C, 0x300):
+    for address in (0x000, 0x004, 0x010, 0x014, 0x020, 0x024, 0x028, 0x02C, 0x030, 0x034, 0x300):
         case.read(address)
     for name, address in COUNTERS:
         case.read_counter(name, exact=0)
@@ -720,16 +800,16 @@ def axi(rng):
         case.read(0x100 + 4 * index)
 
     case.log("holes")
-    for address in (0x008, 0x00C, 0x018, 0x01C, 0x030, 0x0FC, 0x230, 0x2FC, 0x304, 0x400, 0xFFC):
+    for address in (0x008, 0x00C, 0x018, 0x01C, 0x038, 0x0FC, 0x234, 0x2FC, 0x304, 0x400, 0xFFC):
         case.read(address)
         case.write(address, 0xFFFFFFFF)
-    for address in (0x000, 0x004, 0x200, 0x21C, 0x22C, 0x300):
+    for address in (0x000, 0x004, 0x034, 0x200, 0x21C, 0x22C, 0x230, 0x300):
         case.write(address, 0x12345678)
         case.read(address)
 
     case.log("fields")
     for address, value in ((0x010, 0xFFFFFFFF), (0x014, 0xFFFFFFFF), (0x020, 0xFFFFFFFF), (0x02C, 0x00000111),
-                           (0x100, 0xFFFFFFFF), (0x1FC, 0x7CFF1234), (0x180, 0x01000ABC)):
+                           (0x030, 0xFFFFFFFF), (0x100, 0xFFFFFFFF), (0x1FC, 0x7CFF1234), (0x180, 0x01000ABC)):
         case.write(address, value)
         case.read(address)
 
@@ -741,6 +821,9 @@ def axi(rng):
     case.read(0x024)
     case.write(0x024, 0x00000000, 0x0)
     case.read(0x024)
+    for lane in range(3):
+        case.write(0x030, 0x00A5A5A5 ^ 0xFF << 8 * lane, 1 << lane)
+        case.read(0x030)
 
     case.log("handshakes")
     for variant in range(1, 4):
@@ -755,15 +838,45 @@ def axi(rng):
     configure(case, [273, 273, 273, 273], [(0, 0x0C00, 0), (1, 0x0C01, 0), (2, 0x0C02, 0), (3, 0x0C03, 0)],
               tile_age=14, section_slots=3)
     case.start_strobes(800, first=1)
-    for link in range(4):
-        for repeat in range(8):
-            case.send(link, case.cplane(0x0C00 + link, 2, 0, [CSection(sid, 0, 1 + repeat, 1) for sid in range(8)]))
-    case.release()
-    for _ in range(24):
+
+    # Eight rounds of the same keys, in two bursts. Queries of an absent key wait while the
+    # second burst is inserted, after a query that found its key.
+    for burst in range(2):
+        for link in range(4):
+            for repeat in range(4 * burst, 4 * burst + 4):
+                case.send(link, case.cplane(0x0C00 + link, 2, 0, [CSection(sid, 0, 1 + repeat, 1,
+                                                                           beam_id=rng.getrandbits(15))
+                                                                  for sid in range(8)],
+                                            comp_header=rng.randrange(256)))
+        case.release()
+        if burst == 0:
+            case.wait_links()
+            case.query(1, 5, slot_tag(2))
+    for number in range(24):
         case.read_counter("CPLANE_SECTIONS")
+        if number % 4 == 3:
+            case.query(2, 8, slot_tag(2))
     case.wait_links()
     case.read_counter("CPLANE_SECTIONS", exact=case.model.count["CPLANE_SECTIONS"][0])
     case.counters(status=0)
+
+    # the last of eight replacements of each key, and a key changed by one byte strobe
+    case.log("queries")
+    for index in range(4):
+        for sid in rng.sample(range(8), 2):
+            case.query(index, sid, slot_tag(2))
+    case.query(1, 0x104, slot_tag(2), strobe=0x1)
+    case.query(3, 4, slot_tag(2), strobe=0x1)
+
+    # the configuration reset clears the query and its result, also with a query in flight
+    case.log("query reset")
+    case.reset(CFG)
+    case.read(0x034)
+    case.read(0x030)
+    case.write_background(0x030, 0x1C5)
+    case.reset(CFG, CFG_EDGE, 1, delay_ps=300)
+    case.read(0x034)
+    case.read(0x030)
 
     case.log("cfg reset")
     for step in range(10):
@@ -806,11 +919,13 @@ class KeyPool:
         self.slots = slots
         self.keys = []
         self.slot = None
-        self.width = 6
 
     def section(self, index, slot):
         # one section per eAxC and slot, and section_id[2:0] differs between the eight slots
         return (index << 4 | (slot & 7)) & 0xFFF
+
+    def width(self, index, slot):
+        return 6 + (index + slot) % 3
 
     def ensure(self, count):
         """Make sure count keys remain and that their sections are in the table"""
@@ -826,20 +941,21 @@ class KeyPool:
         if missing or min(written) + case.model.section_slots() - 1 <= case.model.slot_changes:
             for index, eaxc_id in enumerate(self.ids):
                 case.send(index % 4, case.cplane(eaxc_id, self.slot, 0,
-                                                 [CSection(self.section(index, self.slot), 0, 0, 14)]))
+                                                 [CSection(self.section(index, self.slot), 0, 0, 14)],
+                                                 comp_header=comp(self.width(index, self.slot))))
             case.release()
             case.wait_links()
 
-    def frame(self, prbs=16, width=None):
+    def frame(self, prbs=16):
         symbol, index = self.keys.pop(0)
-        width = self.width if width is None else width
         return self.case.uplane(self.ids[index], self.slot, symbol,
-                                [self.case.fragment(self.section(index, self.slot), 0, prbs, width)])
+                                [self.case.fragment(self.section(index, self.slot), 0, prbs,
+                                                    self.width(index, self.slot))])
 
-    def traffic(self, count, links=(0, 1, 2, 3), mode=None, width=None):
+    def traffic(self, count, links=(0, 1, 2, 3), mode=None):
         self.ensure(count)
         for number in range(count):
-            frame = self.frame(width=width)
+            frame = self.frame()
             if mode is None:
                 self.case.send(links[number % len(links)], frame)
             else:
@@ -886,11 +1002,11 @@ def reset_mac(rng):
     for step in range(9):
         link = step % 4
         pool.ensure(2)
-        case.send(link, pool.frame(width=9), mode=CUT)
+        case.send(link, pool.frame(), mode=CUT)
         case.mark(link)
         case.release()
         case.reset(MAC, LINK_BEATS, link << 24 | step, delay_ps=(step * 853) % 2560 + 20)
-        case.send(link, pool.frame(width=7))
+        case.send(link, pool.frame())
         case.release()
         case.settle()
     quiet_check(case)
@@ -910,8 +1026,11 @@ def reset_core(rng):
     case.log("mid-traffic")
     pool.traffic(32, mode=CUT)
     order = case.release(model=False)
+    live = pool.section(3, pool.slot)
+    assert (3, live, slot_tag(pool.slot)) in case.model.sections
     case.reset(CORE, LINK_BEATS, 2 << 24 | 20, delay_ps=500, cut=order)
     case.log("first cycle")
+    case.query(3, live, slot_tag(pool.slot))
     pool.ensure(16)
     case.read_counter("UNKNOWN_EAXC", exact=0)
     pool.traffic(16)
@@ -923,12 +1042,12 @@ def reset_core(rng):
     for step in range(6):
         link = step % 4
         pool.ensure(2)
-        case.send(link, pool.frame(width=8), mode=CUT)
+        case.send(link, pool.frame(), mode=CUT)
         order = case.release(model=False)
         case.reset(CORE, LINK_BEATS, link << 24 | (2 + step), delay_ps=(step * 1187) % 2560 + 15, cut=order)
         case.wait_links()
         pool.ensure(1)
-        case.send((link + 1) % 4, pool.frame(width=7))
+        case.send((link + 1) % 4, pool.frame())
         case.release()
         case.settle()
 
@@ -936,14 +1055,14 @@ def reset_core(rng):
     for step in range(6):
         pool.ensure(2)
         case.l1_ready(HOLD)
-        case.send(step % 4, pool.frame(width=8))
+        case.send(step % 4, pool.frame())
         case.release()
         case.wait_links()
         case.wait_ns(100)
         case.l1_ready(READY)
         case.reset(CORE, L1_BEATS, 3 + 7 * step, delay_ps=(step * 271) % 833 + 10)
         pool.ensure(1)
-        case.send((step + 1) % 4, pool.frame(width=7))
+        case.send((step + 1) % 4, pool.frame())
         case.release()
         case.settle()
     quiet_check(case, slack={"MALFORMED": 6})
@@ -965,7 +1084,7 @@ def reset_l1(rng):
     case.log("sweep")
     case.l1_ready(RANDOM, READY, chance=200)
     for step in range(10):
-        pool.traffic(4, width=6 + step % 11)
+        pool.traffic(4)
         case.release()
         case.reset(L1, L1_BEATS, 5 + 7 * step, delay_ps=(step * 397) % 833 + 10)
         case.settle()
@@ -1037,7 +1156,7 @@ def reset_all(rng):
 
     for step in range(5):
         case.log("together %d" % step)
-        pool.traffic(24, width=6 + step, mode=CUT)
+        pool.traffic(24, mode=CUT)
         for link in range(4):
             case.mark(link)
         order = case.release(model=False)
@@ -1082,21 +1201,27 @@ def hazards(rng):
     configure(case, carriers, eaxcs, tile_age=20, section_slots=3)
     case.start_strobes(1200, first=1)
 
-    # the last block of a 40-PRB carrier needs slots 0 to 7, and its last PRB arrives on
-    # every link at once, so that later copies meet the completing one in the pipeline
+    # The last block of a 40-PRB carrier needs slots 0 to 7, and its last PRB arrives on
+    # every link at once, so that later copies meet the completing one in the pipeline. Each
+    # symbol has a section of its own width.
     case.log("twin completion")
     slot = 5
     sid = 0x021
-    case.send(0, case.cplane(ids[0], slot, 0, [CSection(sid, 0, 0, 14)]))
-    case.release()
-    case.wait_links()
+    beam = lambda: rng.getrandbits(15)
     symbols = range(8)
+    twins = {symbol: 0x0A0 + symbol for symbol in symbols}
+    case.send(0, case.cplane(ids[0], slot, 0, [CSection(sid, 0, 0, 14, beam_id=beam())]))
     for symbol in symbols:
-        case.send(symbol % 4, case.uplane(ids[0], slot, symbol, [case.fragment(sid, 32, 7, 6 + symbol)]))
+        case.send(0, case.cplane(ids[0], slot, symbol, [CSection(twins[symbol], 0, 0, 1, beam_id=beam())],
+                                 comp_header=comp(6 + symbol)))
     case.release()
     case.wait_links()
     for symbol in symbols:
-        last = case.fragment(sid, 39, 1, 6 + 2 * symbol % 11)
+        case.send(symbol % 4, case.uplane(ids[0], slot, symbol, [case.fragment(twins[symbol], 32, 7, 6 + symbol)]))
+    case.release()
+    case.wait_links()
+    for symbol in symbols:
+        last = case.fragment(twins[symbol], 39, 1, 6 + symbol)
         for link in range(4):
             if symbol >= 4 and link == symbol % 4:
                 case.gap(link, 1)
@@ -1111,20 +1236,25 @@ def hazards(rng):
     # once every tile has been freed
     case.log("recent list")
     case.next_strobe()
+    widths = {}
     for index in recent:
         for slot, symbol in ((8, 0), (9, 1)):
-            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(0x010, 0, 1, 14)]))
+            widths[index, slot] = rng.randrange(6, 17)
+            case.send(index % 4, case.cplane(ids[index], slot, 0, [CSection(0x010, 0, 1, 14, beam_id=beam())],
+                                             comp_header=comp(widths[index, slot])))
     case.release()
     case.wait_links()
     keys = [(index, slot, symbol) for index in recent for slot, symbol in ((8, 0), (9, 1))]
     for number, (index, slot, symbol) in enumerate(keys):
-        case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(0x010, 0, 1, 7)]))
+        case.send(number % 4, case.uplane(ids[index], slot, symbol,
+                                          [case.fragment(0x010, 0, 1, widths[index, slot])]))
     case.release()
     case.settle()
     case.wait_ns(200)
     late = case.model.count["LATE_PRB"][0]
     for number, (index, slot, symbol) in enumerate(reversed(keys)):
-        case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(0x010, 0, 1, 9)]))
+        case.send(number % 4, case.uplane(ids[index], slot, symbol,
+                                          [case.fragment(0x010, 0, 1, widths[index, slot])]))
     case.release()
     case.wait_links()
     assert case.model.count["LATE_PRB"][0] == late + len(keys)
@@ -1135,18 +1265,31 @@ def hazards(rng):
     # fourth key of the first needs one move, and the fourth of the second two, because
     # index 23 takes two rows there. Every further key of the full first group goes to the
     # stash, and from the ninth on they are dropped. Each of these inserts reads the rows
-    # again, which the lookups of the other links can delay.
+    # again, which the lookups of the other links can delay. The first three keys of each
+    # group are written beforehand, so that queries must find them while they move.
+    # Every entry takes a random width and beam ID.
     case.log("table moves")
     slot = 12
+    tag = slot_tag(slot)
     rows = [(7, 0x001), (39, 0x001), (55, 0x001), (23, 0x001), (7, 0x002), (23, 0x002), (39, 0x002), (23, 0x00A)]
     stashed = [(index, sid) for sid in (0x009, 0x011) for index in group]
     stash_symbol = lambda sid: 1 + (sid >> 3)
-    for index, sid in rows:
-        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14)]))
+    for index, sid in rows + stashed + [(7, 0x019)]:
+        widths[index, sid] = rng.randrange(6, 17)
+    earlier = rows[:3] + rows[4:7]
+    for number, (index, sid) in enumerate(earlier + [rows[3], rows[7]]):
+        if number == len(earlier):
+            case.release()
+            case.wait_links()
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14, beam_id=beam())],
+                                 comp_header=comp(widths[index, sid])))
     for index, sid in stashed + [(7, 0x019)]:
-        case.send(0, case.cplane(ids[index], slot, stash_symbol(sid), [CSection(sid, 0, 1, 1)]))
+        case.send(0, case.cplane(ids[index], slot, stash_symbol(sid), [CSection(sid, 0, 1, 1, beam_id=beam())],
+                                 comp_header=comp(widths[index, sid])))
     for index in group:
-        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 1) for sid in range(0x021, 0x061, 8)]))
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 1, beam_id=beam())
+                                                       for sid in range(0x021, 0x061, 8)],
+                                 comp_header=rng.randrange(256)))
 
     # one-PRB sections on the other links look up the twin section meanwhile
     for symbol in range(8, 14):
@@ -1155,27 +1298,51 @@ def hazards(rng):
             case.send(1 + (symbol + first // 8) % 3, case.uplane(ids[0], 5, symbol, sections))
     overflow = case.model.count["SECTION_OVERFLOW"][0]
     case.release()
+
+    # query while the inserts and moves run: entries from before stay found, the new ones
+    # may not be there yet, and the dropped ones never are
+    for index, sid in earlier * 2:
+        case.query(index, sid, tag)
+    for index, sid, query_slot in ((0, 0x021, 5), (recent[3], 0x010, 8), (23, 0x001, slot), (55, 0x011, slot),
+                                   (7, 0x019, slot), (39, 0x031, slot)):
+        case.query(index, sid, slot_tag(query_slot))
     case.wait_links()
     assert case.model.count["SECTION_OVERFLOW"][0] == overflow + 33
     assert sum(1 for entry in case.model.sections.values() if entry.stashed) == 8
 
-    # look up every entry, each in a tile of its own
+    # look up every entry, each in a tile of its own, once with its width and once with another
     case.log("table lookups")
+    for index, sid in rows + stashed + [(7, 0x019), (7, 0x021)]:
+        case.query(index, sid, tag)
     lookups = [(index, sid, 0 if sid & 7 == 1 else 1) for index, sid in rows if sid != 0x00A]
     lookups += [(23, 0x00A, 5)] + [(index, sid, stash_symbol(sid)) for index, sid in stashed + [(7, 0x019)]]
     for number, (index, sid, symbol) in enumerate(lookups):
-        case.send(1 + number % 3, case.uplane(ids[index], slot, symbol, [case.fragment(sid, 0, 1, 8)]))
+        width = widths[index, sid]
+        case.send(1 + number % 3, case.uplane(ids[index], slot, symbol, [case.fragment(sid, 0, 1, width)]))
+        other = rng.choice([value for value in range(6, 17) if value != width])
+        case.send(3 - number % 3, case.uplane(ids[index], slot, symbol, [case.fragment(sid, 0, 1, other)]))
     case.release()
     case.settle()
+    assert case.model.count["COMP_MISMATCH"][0] == len(lookups) - 1
 
-    # replace an entry in the stash and one in the rows with all 14 symbols
+    # Replace every entry of the stash and one in the rows with all 14 symbols, while the
+    # other links look up the twin section, so that replacements meet lookups.
     case.log("table replace")
-    for index, sid in ((23, 0x009), (55, 0x001)):
-        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14)]))
+    replaced = [(index, sid, 9 + (sid >> 4)) for index, sid in stashed] + [(55, 0x001, 11)]
+    case.gap(0, 60)
+    for index, sid, _ in replaced:
+        widths[index, sid] = rng.choice([value for value in range(6, 17) if value != widths[index, sid]])
+        case.send(0, case.cplane(ids[index], slot, 0, [CSection(sid, 0, 1, 14, beam_id=beam())],
+                                 comp_header=comp(widths[index, sid])))
+    for symbol in range(8):
+        for first in range(0, 32, 8):
+            sections = [case.fragment(0x021, prb, 1, 6) for prb in range(first, first + 8)]
+            case.send(1 + (symbol + first // 8) % 3, case.uplane(ids[0], 5, symbol, sections))
     case.release()
     case.wait_links()
-    for number, (index, sid) in enumerate(((23, 0x009), (55, 0x001))):
-        case.send(2 + number, case.uplane(ids[index], slot, 9, [case.fragment(sid, 0, 1, 10)]))
+    for number, (index, sid, symbol) in enumerate(replaced):
+        case.query(index, sid, tag)
+        case.send(number % 4, case.uplane(ids[index], slot, symbol, [case.fragment(sid, 0, 1, widths[index, sid])]))
     case.release()
     case.settle()
     case.counters(status=0, relations=case.drained_relations())
@@ -1234,7 +1401,7 @@ def capture(rng):
 
     # the link FIFO holds a short section whole, so that the link needs no burst to finish
     case.log("U-plane")
-    for link, fragment in ((1, case.fragment(2, 32, 3, 6)), (3, case.fragment(3, 48, 2, 8))):
+    for link, fragment in ((1, case.fragment(2, 32, 3, 6)), (3, case.fragment(3, 48, 2, 6))):
         case.send(link, case.uplane(ids[0], slot, 3, [fragment]))
         case.release()
         case.wait_links()

@@ -24,8 +24,12 @@ REGISTER_RESET = {
     0x010: 14,
     0x014: 2,
     0x020: 273, 0x024: 273, 0x028: 273, 0x02C: 273,
+    0x030: 0,
 }
-REGISTER_MASK = {0x010: 0x3F, 0x014: 0x3, 0x020: 0x1FF, 0x024: 0x1FF, 0x028: 0x1FF, 0x02C: 0x1FF}
+REGISTER_MASK = {0x010: 0x3F, 0x014: 0x3, 0x020: 0x1FF, 0x024: 0x1FF, 0x028: 0x1FF, 0x02C: 0x1FF,
+                 0x030: 0x3FFFFF}
+SECTION_QUERY = 0x030
+SECTION_RESULT = 0x034
 EAXC_MASK = 0x8300FFFF
 
 COUNTERS = [
@@ -41,6 +45,7 @@ COUNTERS = [
     ("TILES_EXPIRED", 0x224),
     ("PRBS_WRITTEN", 0x228),
     ("UPLANE_SECTIONS", 0x22C),
+    ("COMP_MISMATCH", 0x230),
 ]
 STATUS = 0x300
 
@@ -59,8 +64,20 @@ def tuser_of(key, expired):
     return (int(expired) << 19) | (tag << 15) | (index << 9) | ((symbol & 0xF) << 5) | block
 
 
+def query_key(index, section_id, tag):
+    """SECTION_QUERY value of a section-table key"""
+    return (tag & 0xF) << 18 | (section_id & 0xFFF) << 6 | (index & 0x3F)
+
+
+def query_result(entry):
+    """SECTION_RESULT once the lookup is done"""
+    if entry is None:
+        return 1 << 31
+    return 3 << 30 | (entry.beam_id & 0x7FFF) << 8 | entry.comp_header
+
+
 class Entry:
-    def __init__(self, first_symbol, symbols, first_prb, prbs, written, maybe):
+    def __init__(self, first_symbol, symbols, first_prb, prbs, written, maybe, beam_id, comp_header):
         self.first_symbol = first_symbol
         self.last_symbol = first_symbol + max(symbols, 1) - 1
         self.first_prb = first_prb
@@ -68,6 +85,8 @@ class Entry:
         self.written = written
         self.maybe = maybe
         self.stashed = False
+        self.beam_id = beam_id
+        self.comp_header = comp_header
 
 
 class Tile:
@@ -143,11 +162,12 @@ class Model:
     # registers
     def reset_cfg(self):
         self.regs = dict(REGISTER_RESET)
+        self.result = 0
         for index in range(64):
             self.regs[0x100 + 4 * index] = 0
 
     def register_known(self, address):
-        return address in self.regs or address == 0x004 or address == STATUS or \
+        return address in self.regs or address in (0x004, SECTION_RESULT, STATUS) or \
             any(address == counter for _, counter in COUNTERS)
 
     def register_writable(self, address):
@@ -163,7 +183,13 @@ class Model:
                 mask |= 0xFF << (8 * lane)
         field = REGISTER_MASK.get(address, EAXC_MASK)
         self.regs[address] = ((self.regs[address] & ~mask) | (data & mask)) & field
+        if address == SECTION_QUERY:
+            self.result = query_result(self.lookup(self.regs[address]))
         return 0
+
+    def lookup(self, value):
+        """The live entry of a SECTION_QUERY key, without symbols and PRBs"""
+        return self.sections.get((value & 0x3F, (value >> 6) & 0xFFF, (value >> 18) & 0xF))
 
     def read_value(self, address):
         """Value and response of a register that does not count"""
@@ -171,6 +197,8 @@ class Model:
             return self.lanes, 0
         if address == STATUS:
             return self.in_use(), 0
+        if address == SECTION_RESULT:
+            return self.result, 0
         for name, counter in COUNTERS:
             if address == counter:
                 return self.count[name][0], 0
@@ -199,6 +227,7 @@ class Model:
     def reset_core(self):
         self.count = {name: [0, 0] for name, _ in COUNTERS}
         self.sections = {}
+        self.removed = {}
         self.tiles = {}
         self.recent = []
         self.closed = {}
@@ -223,6 +252,7 @@ class Model:
                 self.slot_changes += 1
                 lifetime = self.section_slots()
                 for key in [k for k, e in self.sections.items() if self.slot_changes - e.written >= lifetime]:
+                    self.removed[key] = self.strobes
                     del self.sections[key]
             self.window = (self.strobe_time(self.strobes), self.strobe_time(self.strobes))
             age = self.tile_age()
@@ -330,6 +360,7 @@ class Model:
         subframe, slot, first_symbol = timing >> 12, (timing >> 6) & 0x3F, timing & 0x3F
         tag = ((subframe & 3) << 2) | (slot & 3)
         number = data[position + 4]
+        comp_header = data[position + 6]
         if data[position + 5] != 1:
             return self.malformed()
         position += 8
@@ -347,8 +378,9 @@ class Model:
             first_prb = ((section[1] & 3) << 8) | section[2]
             prbs = section[3]
             symbols = section[5] & 0xF
-            self.insert((index, section_id, tag), Entry(first_symbol, symbols, first_prb, prbs,
-                                                        self.slot_changes, self.uncertain()))
+            beam_id = ((section[6] & 0x7F) << 8) | section[7]
+            self.insert((index, section_id, tag), Entry(first_symbol, symbols, first_prb, prbs, self.slot_changes,
+                                                        self.uncertain(), beam_id, comp_header))
             position += 8
 
     @staticmethod
@@ -431,12 +463,12 @@ class Model:
             position += 6 + prbs * size
             if cut:
                 self.bump("MALFORMED", maybe=True)
-            self.section(index, section_id, tag, symbol, first_prb, prbs, width, payload)
+            self.section(index, section_id, tag, symbol, first_prb, prbs, width, payload, header[4])
         if index is None:
             self.bump("UNKNOWN_EAXC", sections, maybe=self.uncertain())
             self.bump("UPLANE_SECTIONS", sections, maybe=True)
 
-    def section(self, index, section_id, tag, symbol, first_prb, prbs, width, payload):
+    def section(self, index, section_id, tag, symbol, first_prb, prbs, width, payload, comp_header):
         maybe = self.uncertain()
         if first_prb + prbs > self.carrier_prbs(index):
             self.bump("MALFORMED", maybe=maybe)
@@ -451,6 +483,9 @@ class Model:
         if entry is None or not (entry.first_symbol <= symbol <= entry.last_symbol) or \
                 not (entry.first_prb <= first_prb and first_prb + prbs - 1 <= entry.last_prb):
             self.bump("UNKNOWN_SECTION", maybe=maybe)
+            return
+        if comp_header != entry.comp_header:
+            self.bump("COMP_MISMATCH", maybe=maybe)
             return
         size = 3 * width + 1
         for offset in range(len(payload) // size):
@@ -632,6 +667,29 @@ def self_test():
     check("unknown eAxC", model.count["UNKNOWN_EAXC"], [2, 2])
     model.frame(uplane_frame(0x4321, 7, 3, 3, 12, [USection(0x123, 0, 6, prbs[:1])]))
     check("unknown section", model.count["UNKNOWN_SECTION"], [1, 1])
+
+    # check the compression header of a section and the query registers
+    model.frame(cplane_frame(0x4321, 7, 3, 2, 0, [CSection(0x124, 0, 0, 14, beam_id=0x5A5A)], comp_header=0x91))
+    model.write(SECTION_QUERY, query_key(63, 0x124, 14))
+    check("query found", model.read_value(SECTION_RESULT), (0xC05A5A91, 0))
+    model.write(SECTION_QUERY, query_key(63, 0x124, 13))
+    check("query not found", model.read_value(SECTION_RESULT), (0x80000000, 0))
+    model.write(SECTION_QUERY, 0x00FFFFFF, 0x1)
+    check("query byte write", model.read_value(SECTION_QUERY), (query_key(63, 0x127, 13), 0))
+    sections = model.count["UPLANE_SECTIONS"][0]
+    written = model.count["PRBS_WRITTEN"][0]
+    model.frame(uplane_frame(0x4321, 7, 3, 2, 5, [USection(0x124, 0, 6, prbs[:2]), USection(0x124, 2, 9, prbs[:1]),
+                                                  USection(0x124, 8, 16, prbs[:1])]))
+    check("mismatch", model.count["COMP_MISMATCH"], [2, 2])
+    check("mismatch not written", model.count["PRBS_WRITTEN"][0], written + 1)
+    model.frame(uplane_frame(0x4321, 7, 3, 2, 5, [USection(0x124, 0, 6, prbs[:1], comp_meth=2)]))
+    model.frame(uplane_frame(0x4321, 7, 3, 2, 5, [USection(0x124, 19, 6, prbs[:2])]))
+    model.frame(uplane_frame(0x4321, 7, 3, 2, 5, [USection(0x124, 18, 6, prbs[:1])]))
+    check("mismatch after the header rules and the carrier", model.count["COMP_MISMATCH"], [3, 3])
+    check("sections taken", model.count["UPLANE_SECTIONS"][0], sections + 4)
+    model.frame(uplane_frame(0x4321, 7, 3, 2, 5, [USection(0x124, 0, 9, prbs[:2])]))
+    check("mismatch never claims", (model.count["DUPLICATE_PRB"][0], model.count["PRBS_WRITTEN"][0]),
+          (1, written + 3))
 
     # check registers
     check("SLVERR on VERSION", model.write(0x000, 1), 2)

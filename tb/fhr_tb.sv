@@ -9,6 +9,7 @@ module fhr_tb;
   localparam int TILES = 4096;
   localparam int WORDS = 65536;
   localparam int CHECKPOINTS = 32;
+  localparam int CHECK_LINES = 14;
   localparam int TAGS = 1 << 19;
 
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -34,6 +35,7 @@ module fhr_tb;
   localparam logic [7:0] OP_MAX_TAGS = 8'h15;
   localparam logic [7:0] OP_BURSTS = 8'h16;
   localparam logic [7:0] OP_L1_PERIOD = 8'h17;
+  localparam logic [7:0] OP_QUERY = 8'h18;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [7:0] LINK_BEAT = 8'h00;
@@ -51,7 +53,7 @@ module fhr_tb;
   logic [95:0] link_records [4 * LINK_DEPTH];
   logic [127:0] tiles [TILES];
   logic [127:0] words [WORDS];
-  logic [127:0] checks [CHECKPOINTS * 13];
+  logic [127:0] checks [CHECKPOINTS * CHECK_LINES];
   int tile_count = 0;
   int word_count = 0;
   int checkpoint_count = 0;
@@ -200,6 +202,12 @@ module fhr_tb;
   real both_reset_at = 0.0;
   bit both_reset = 1'b1;
 
+  // section queries
+  localparam int QUERY_POLLS = 1000;
+  int queries = 0;
+  int queries_found = 0;
+  bit trace_queries = 1'b0;
+
   // test
   logic [31:0] scan_out;
   int errors = 0;
@@ -296,6 +304,7 @@ module fhr_tb;
       9: return "TILES_EXPIRED";
       10: return "PRBS_WRITTEN";
       11: return "UPLANE_SECTIONS";
+      12: return "COMP_MISMATCH";
       default: return "STATUS";
     endcase
   endfunction
@@ -1184,21 +1193,21 @@ module fhr_tb;
 
   // compare the counters with the model
   task automatic check_counters(int checkpoint);
-    logic [31:0] values [13];
+    logic [31:0] values [CHECK_LINES];
     logic [127:0] line;
     logic [1:0] response;
     bit done;
     longint seen;
     longint expected;
     int partner;
-    for (int index = 0; index < 13; index++) begin
-      axi_read(index == 12 ? 12'h300 : 12'(12'h200 + 4 * index), 0, values[index], response, done);
+    for (int index = 0; index < CHECK_LINES; index++) begin
+      axi_read(index == CHECK_LINES - 1 ? 12'h300 : 12'(12'h200 + 4 * index), 0, values[index], response, done);
       if (!done || response != 2'b00) begin
         fail($sformatf("read of %s: response %0d", counter_name(index), response));
       end
     end
-    for (int index = 0; index < 13; index++) begin
-      line = checks[checkpoint * 13 + index];
+    for (int index = 0; index < CHECK_LINES; index++) begin
+      line = checks[checkpoint * CHECK_LINES + index];
       if (line[3]) begin
         continue;
       end
@@ -1229,8 +1238,70 @@ module fhr_tb;
         end
       end
     end
-    $display("fhr_tb: checkpoint %0d: complete %0d, expired %0d, PRBs %0d, late %0d, duplicate %0d, status %0d",
-             checkpoint, values[8], values[9], values[10], values[6], values[5], values[12]);
+    $display("fhr_tb: checkpoint %0d: complete %0d, expired %0d, PRBs %0d, late %0d, duplicate %0d, mismatch %0d, status %0d",
+             checkpoint, values[8], values[9], values[10], values[6], values[5], values[12], values[13]);
+  endtask
+
+  // look up one key through SECTION_QUERY and poll SECTION_RESULT until its lookup is done
+  task automatic section_query(logic [127:0] command);
+    logic [21:0] key;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    bit either;
+    logic [3:0] strobe;
+    int polls;
+    bit early;
+    string what;
+    key = command[117:96];
+    expected = command[95:64];
+    mask = command[63:32];
+    either = command[0];
+    strobe = command[7:4];
+    what = $sformatf("query of eAxC %0d, section %03h, slot tag %0d", key[5:0], key[17:6], key[21:18]);
+    if (strobe != 4'hF) begin
+      what = $sformatf("%s with byte strobes %b", what, strobe);
+    end
+    axi_write(12'h030, {10'h0, key}, strobe, 0, response, done);
+    if (!done || response != 2'b00) begin
+      fail($sformatf("%s: the write of SECTION_QUERY answered %0d", what, response));
+      return;
+    end
+    queries++;
+    early = 1'b0;
+    for (polls = 1; polls <= QUERY_POLLS; polls++) begin
+      axi_read(12'h034, 0, value, response, done);
+      if (!done || response != 2'b00) begin
+        fail($sformatf("%s: the read of SECTION_RESULT answered %0d", what, response));
+        return;
+      end
+      if (value[31]) begin
+        break;
+      end
+      if (value != '0 && !early) begin
+        fail($sformatf("%s: SECTION_RESULT is %08h before its lookup is done, expected 0", what, value));
+        early = 1'b1;
+      end
+    end
+    if (!value[31]) begin
+      fail($sformatf("%s: not done after %0d reads of SECTION_RESULT", what, QUERY_POLLS));
+      return;
+    end
+    if (value[30]) begin
+      queries_found++;
+    end
+    if (trace_queries) begin
+      $display("fhr_tb: %0.3f ns: %s: %08h after %0d reads", $realtime, what, value, polls);
+    end
+    if (either && value == 32'h8000_0000) begin
+      return;
+    end
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: SECTION_RESULT is %08h, expected %08h%s", what, value & mask, expected & mask,
+                     either ? " or 80000000" : ""));
+    end
   endtask
 
   function automatic bit musts_done(int limit);
@@ -1281,6 +1352,7 @@ module fhr_tb;
       $display("fhr_tb: note: handshakes may stay up for %0d cycles after a reset is asserted", rx_window);
     end
     trace = $test$plusargs("trace_tiles");
+    trace_queries = $test$plusargs("trace_queries");
     mac_edges[0] = 0;
     mac_edges[1] = 0;
     l1_edges[0] = 0;
@@ -1488,6 +1560,10 @@ module fhr_tb;
             end
           end
         end
+        OP_QUERY: begin
+          wait (!axi_busy);
+          section_query(command);
+        end
         OP_END: break;
         default: fail($sformatf("unknown command %02h", command[127:120]));
       endcase
@@ -1500,6 +1576,9 @@ module fhr_tb;
     $display("fhr_tb: %s: link stall cycles %0d %0d %0d %0d, longest %0d %0d %0d %0d", test, link_stalls[0],
              link_stalls[1], link_stalls[2], link_stalls[3], longest_stall[0], longest_stall[1], longest_stall[2],
              longest_stall[3]);
+    if (queries > 0) begin
+      $display("fhr_tb: %s: %0d section queries, %0d found", test, queries, queries_found);
+    end
     if (test == "workload") begin
       $display("FIGURE rx_stall_cycles %0d", stall_cycles);
     end

@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/${BENCH_BUILD:-build/bench}
+build=${BENCH_BUILD:-build/bench}
+[[ $build = /* ]] || build=$root/$build
 mkdir -p "$build"
 cd "$root"
 
