@@ -124,10 +124,13 @@ def endpoint_classes(cell, masters, nets, net_of, cone):
         outputs = [net_of[(driver, pin)] for pin in OUTPUTS if (driver, pin) in net_of]
         if not outputs:
             raise Failure(f"{unescape(cell)}: {unescape(driver)} drives no net, so the path does not close")
-        for net in outputs:
+        loaded = [net for net in outputs if any(inst != driver for inst, pin in nets[net])]
+        if not loaded:
+            raise Failure(f"{unescape(cell)}: net {unescape(outputs[0])} has no load, so the path does not close")
+
+        # An adder may leave one of its two outputs unused
+        for net in loaded:
             loads = [(inst, pin) for inst, pin in nets[net] if inst != driver]
-            if not loads:
-                raise Failure(f"{unescape(cell)}: net {unescape(net)} has no load, so the path does not close")
             for inst, pin in loads:
                 kind = classify(inst, pin, masters)
                 if kind is None:
