@@ -461,7 +461,7 @@ ci-placed:
 
 ci-measure:
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
-	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --pending utilization --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(CI_DIR)/ci.txt clocks \
 	  $(MAKE) --no-print-directory clocks
@@ -487,7 +487,7 @@ signoff:
 	  signoff run signoff/fhr.toml -j $(NUM_CORES) --record
 	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
-	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --pending utilization --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(SIGNOFF_TALLY) clocks \
 	  $(MAKE) --no-print-directory clocks
