@@ -304,15 +304,15 @@ module tb_latency;
     return (SUBFRAME << 12) | (SLOT << 6) | symbol;
   endfunction
 
-  // one C-plane section for every symbol and PRB of the slot
-  function automatic void build_cplane(bit vlan);
+  // one C-plane section for every symbol and PRB of the slot, with the U-plane's udCompHdr
+  function automatic void build_cplane(bit vlan, int width);
     put_headers(vlan, 8'h02, 8 + 8 + 4);
     frame.push_back(8'h10);
     frame.push_back(8'h21);
     put16(timing(0));
     frame.push_back(8'd1);
     frame.push_back(8'd1);
-    frame.push_back(8'h00);
+    frame.push_back({4'(width), 4'h1});
     frame.push_back(8'h00);
     frame.push_back(8'(SECTION_ID >> 4));
     frame.push_back({SECTION_ID[3:0], 4'h0});
@@ -465,7 +465,7 @@ module tb_latency;
     end
 
     // load the section and wait until the table holds it
-    build_cplane(vlan);
+    build_cplane(vlan, width);
     send_frame();
     value = '0;
     wait_count = 0;
