@@ -114,11 +114,9 @@ from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clo
 modes = ["capture"]
 reason = "paths between the configuration and core domains are not captured at speed; the capture constraints bound them to a core period"
 
-# No register holds bits 16 to 23 or 26 to 30, so those data bits and the strobe of byte 2 are
-# never read
+# No register holds bits 22 and 23 or 26 to 30, so those data bits are never read
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
-         "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[26]", "cfg_wdata[27]",
-         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wstrb[2]"]
+names = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
 reason = "no register holds these bits, and the interface ignores writes to unlisted bits"
