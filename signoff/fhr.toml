@@ -110,7 +110,9 @@ reason = "the tester samples scan_out only in shift, on clk_scan; in the other m
 # Capture runs the configuration domain on clk_scan against the at-speed core clock
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clocks.u_cfg_divider.clk_div"]
+from = ["u_cfg.u_counters.count", "u_cfg.u_counters.status", "u_cfg.cfg", "u_clocks.u_cfg_divider.clk_div",
+        "u_cfg.query_request", "u_cfg.query_key", "u_sectab.answer_beam", "u_sectab.answer_comp",
+        "u_sectab.answer_found", "u_sectab.answer_tag", "u_sectab.answer_valid"]
 modes = ["capture"]
 reason = "paths between the configuration and core domains are not captured at speed; the capture constraints bound them to a core period"
 
