@@ -458,6 +458,7 @@ ci-placed:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
 	@$(STEP) --after flow --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 
 ci-measure:
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
@@ -487,6 +488,7 @@ signoff:
 	  signoff run signoff/fhr.toml -j $(NUM_CORES) --record
 	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 	@$(STEP) --after flow --pending utilization --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(SIGNOFF_TALLY) clocks \

@@ -149,7 +149,7 @@ def scan_chains(design):
     return chains
 
 
-def check(design, settings, sizes):
+def check(design, settings, sizes, routed=False):
     failures = []
 
     def expect(condition, message):
@@ -181,8 +181,12 @@ def check(design, settings, sizes):
             macros[name] = (master, x, y, orient, width, height)
     target = float(settings.get("FLOORPLAN_UTILIZATION", 0.66))
     utilization = area / core_area
-    expect(abs(utilization - target) <= 0.04,
-           f"{100 * utilization:.1f}% of {core_area:.0f} um2 of core in cells, taps and macros (target {100 * target:.0f}%)")
+    if routed:
+        print(f"  skip  {100 * utilization:.1f}% of {core_area:.0f} um2 of core; the routed layout's utilization "
+              "is judged by make utilization")
+    else:
+        expect(abs(utilization - target) <= 0.04,
+               f"{100 * utilization:.1f}% of {core_area:.0f} um2 of core in cells, taps and macros (target {100 * target:.0f}%)")
 
     print("macros")
     counts = {}
@@ -288,6 +292,8 @@ def main():
                         help="folder of the flow settings")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override one flow setting")
+    parser.add_argument("--routed", action="store_true",
+                        help="check a routed DEF, whose utilization make utilization judges")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.flow)
@@ -295,7 +301,7 @@ def main():
         name, value = item.split("=", 1)
         settings[name] = value
     print(f"check_floorplan: {arguments.def_file}")
-    failures = check(read_def(arguments.def_file), settings, read_sizes())
+    failures = check(read_def(arguments.def_file), settings, read_sizes(), arguments.routed)
     print(f"check_floorplan: {len(failures)} failed")
     return 1 if failures else 0
 
