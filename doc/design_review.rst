@@ -152,3 +152,184 @@ records.
      - The scan side of each OCC is a clock gate whose latch is transparent while ``clk_scan``
        is low, so the switch needs no ``clk_scan`` edge.
      - OCC simulation in four states
+
+Clock revision and size correction
+----------------------------------
+
+Rows T1 to T5 come from the review of the revised clock plan and of the corrected size, and rows
+F1 to F5 from the review of what the first full pass landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Insertion counts from the pin, so a root in the middle of the band leaves the far
+       corners about 490 um of functional wire from ``clk_core``, and at the plan's rates func
+       comes to 340 to 365 ps and shift to 372 to 397 ps against 380 ps.
+     - High
+     - Each segment is budgeted from its pin, and the wire above the gates would have to run at
+       0.44 ps/um or less. The central root with held spines and a designed trunk were built
+       and measured at the tree estimate (476.1 and 464.4 ps in func), both later than the
+       edge root's tree, so the flow keeps the edge root.
+     - Clock measurement at the tree estimate and routed, per level of the latest sink
+       (``runs/2026-12-24-clock-structure.rst``); open in ``signoff/pending``
+   * - T2
+     - With clk_scan at the middle of the south edge and the divider and its test mux left at
+       the west edge, clk_scan runs about 355 um to the mux and clk_cfg reads 437 to 473 ps in
+       shift.
+     - Medium
+     - clk_scan stays at the west end of the south edge with the divider and the mux, since the
+       root stays at the west edge. The clk_cfg tree is built again with larger clusters,
+       which takes clk_cfg to 446.0 ps in func and 375.2 ps in shift, and the clock measurement
+       now holds clk_cfg to 450 ps in shift too.
+     - Clock measurement of clk_cfg in func and shift; sign-off hold at FF; scan-shift
+       simulation
+   * - T3
+     - The corrected size (about 125,500 synthesized cells) is over the one-level fit that the
+       requirements give, and no lane count meets both the fit and 0.49 PRB a cycle.
+     - Medium
+     - The block stays flat at ``LANES`` = 7, because a whole sign-off at this size completed
+       in under 32 GB. Recovery of the inverter after each inverted-output scan flop was tried
+       at synthesis.
+     - Whole sign-off run; cell counts in ``runs/runs.csv``
+   * - T4
+     - The memories' 50 ps input hold is typical-only and so applies at FF, where a clock lead
+       within the 60 ps skew limit cannot cover it.
+     - Medium
+     - The memory inputs keep their hold cells (5,334 on the current layout). Only the other
+       classes are recovered.
+     - Hold cells by class before and after (``runs/2026-12-24-hold-cells.rst``); sign-off
+       hold at FF
+   * - T5
+     - An H-tree split at the centre would put a lane and a group port 15 um apart on branches
+       that share only the root, which costs about 15 ps of setup and 8 ps of hold under 5%
+       OCV.
+     - Medium
+     - No split at the centre is built. The edge root's tree keeps the band under the
+       builder's balanced tree, and the designed trunk that was tried hung the band on one
+       column node each.
+     - Sign-off setup and hold at SS and FF in every mode
+   * - F1
+     - The core tree is the builder's stock tree from an edge root (416 ps in func, 503 ps in
+       shift).
+     - High
+     - Three structures were built and recorded: a root in the band with held spines, a
+       designed trunk to 30 taps, and clock gates copied by region. None beat the builder's
+       tree from the edge root, which reads 408.3 ps in func and 505.4 ps in shift on the
+       current layout.
+     - Clock measurement in every mode (``runs/2026-12-24-clock-structure.rst``); open in
+       ``signoff/pending``
+   * - F2
+     - About 20,000 hold cells sit on scan paths, against 2,000 planned.
+     - High
+     - The chains are re-ordered by clock leaf after the tree, which takes the tree stage's
+       scan-input hold cells from 8,853 to 104 and the layout's hold cells from 23,895 to
+       14,503.
+     - Hold cells by step and class (``runs/2026-12-24-hold-cells.rst``); scan-shift simulation
+       and chain trace
+   * - F3
+     - The specification puts beam ID and udCompHdr in each section entry, and the RTL's row
+       holds neither.
+     - Medium
+     - The row holds both in 63 of 64 bits, a U-plane section with another udCompHdr is
+       dropped and counted in ``COMP_MISMATCH``, and ``SECTION_QUERY`` reads an entry's beam ID
+       and udCompHdr.
+     - Testbench runs sections, hazards, axi, formats and reset_core; section-table, matcher and
+       configuration unit tests
+   * - F4
+     - Each delivered SDC sources a file of the machine by an absolute path.
+     - Medium
+     - The delivered SDCs are written back by the timer with every value resolved.
+     - Read-back of the views (``make views-check``), and its failing cases in ``make test``
+   * - F5
+     - Smaller items: the planned size, the IR budget's power, the bump map's origin, the
+       tool check outside ``tools/``, CI's length and the README's picture.
+     - Low
+     - The specification plans about 150,000 placed cells and derives the IR budget from the
+       measured 323.9 mW. ``make signoff`` regenerates the bump map, whose file says it is
+       generated. The tool check is ``tools/check_tools.sh``. CI runs the routed check as two
+       runs side by side (about 46 minutes, limited by sign-off's slack run). The README's
+       picture shows cells, macros and pins.
+     - ``make signoff``; CI
+
+Clock build after the revision
+------------------------------
+
+The changes that the flow kept after the clock revision (the clk_cfg tree built a second time,
+the chains re-ordered by clock leaf, the second capture repair) were reviewed once more by a
+reviewer with no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The clk_cfg divider is clocked from the ``clk_core`` port after the tree, so it switches
+       about 300 ps earlier than the reset stretcher that samples it on the tree. The tree's
+       hold repair starts at -178.7 ps on the stretcher's input, and the path from
+       ``u_divider_sync.stage[2]`` to the stretcher was the worst setup of both earlier whole
+       runs (+4.8 and +3.1 ps).
+     - Medium
+     - None yet. The path meets on the current layout, and its margin depends on the placement.
+     - Sign-off setup at SS
+   * - K2
+     - The second clk_cfg build runs before the divider is re-clocked, so it plans skew against
+       a clock relation that the next step changes (spread 122.2 to 151.5 ps).
+     - Low
+     - None yet. The configuration domain has no skew limit, and its hold is repaired after.
+     - Sign-off hold at FF on core-to-configuration paths
+   * - K3
+     - The routed repairs run once in a fixed order, so a setup repair of func or capture that
+       breaks shift hold is only found by the check of every mode at the end, which then stops
+       the flow.
+     - Medium
+     - None yet. The check of every mode after the last change stands, so such a case fails
+       the flow and is never passed on. On the current layout the last two repairs add no cell.
+     - The check of every mode after the repairs (``5_9``)
+   * - K4
+     - The chain check ran only on the placed DEF, written before the re-order.
+     - Medium
+     - The floorplan check also traces the chains of the routed DEF. A check that every flop of
+       a chain shares its domain is still missing; the re-order takes each chain from one
+       domain's own leaves.
+     - ``make signoff`` and CI step chains
+   * - K5
+     - The re-order changes chain lengths by one flop in six chains, against the stated rule.
+     - Low
+     - The specification now gives lengths within one flop of the stitcher's.
+     - Scan-shift simulation, which reads the rewritten chain lengths
+   * - K6
+     - 1,319 of the 2,533 passes between leaves go to a later clock, not mostly to an earlier
+       one as stated.
+     - Low
+     - The specification and the run record now say so.
+     - Hold cells by class
+   * - K7
+     - ``shift.sdc`` selects ``*/D`` pins with a filter that also matches 4,470 pins of gates,
+       so its bound makes them endpoints.
+     - Low
+     - None yet. Sign-off's constraint checks pass on these constraints.
+     - Sign-off sdc, constrained and exceptions checks
+   * - K8
+     - The tree stage reads the flow's constraints over the loaded ones, so its repairs see two
+       stacked sets of port budgets.
+     - Low
+     - None yet. The routed repairs and their final check read each mode's constraints alone.
+     - The check of every mode after the repairs
+   * - K9
+     - ``clk_cfg_out`` reads 446.0 ps against 450 ps, so a slightly different placement can
+       pass the limit.
+     - Low
+     - None yet. A short branch of its own from the clk_cfg root would give it margin.
+     - Clock measurement of clk_cfg in func and shift

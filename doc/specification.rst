@@ -1089,13 +1089,28 @@ middle of the core, 91 ps behind the port. The same script buffers ``clk_scan`` 
 the west end of the south edge to both OCCs with held SLVT buffers no more than 70 um apart,
 because the flow's constraints hold ``clk_scan`` low and never build it as a clock. The tree
 builder uses SLVT buffers with the specification's skew bound of 60 ps; it counts its own
-reserve for routing inside the bound, and at 45 ps it built a core tree 36 ps later. Setup is
+reserve for routing inside the bound, and at 45 ps it built a core tree 36 ps later. The
+``clk_cfg`` tree is then built again with clusters of up to 64 sinks within 100 um, since the
+stock clusters put the ``clk_cfg_out`` pin six levels behind the test mux and over 450 ps. A
+root in the middle of the band with held spines from the clock pins, a designed trunk to one
+tap per channel and macro row, and clock gates copied by region were each built and gave a
+later core tree than the edge root (run record *Core clock structure*), so the core insertion
+stays over its limit, at about 408 ps in func and 505 ps in shift.
+
+The scan chains are re-ordered after the tree and before its hold repair, so that consecutive
+flops share a clock leaf and a chain passes to another leaf only where it must, visiting the
+leaves depth first through the tree with the latest branch first. A link within one leaf meets
+hold with the fast corner's 10 ps uncertainty more often than a link across leaves, which
+carries the 5% derate of the branches that the two flops do not share. Each chain keeps its
+domain and its scan port pair, its length stays within one flop of the stitcher's, and it ends
+on no synchronizer stage. Setup is
 first repaired at the end of detailed placement with ideal clocks, so that the tree starts from a
 design within about 5% of the period. Timing is repaired again after the tree, with the port
 budgets taken from the tree's own arrivals, setup at the slow corner and hold at the fast one.
 Once routed, each mode is repaired on the extracted wires with its own constraints, functional
-first, then capture and shift, which the flow's own constraints never time, and functional mode
-is checked again at the end. Slew and load are judged there with each mode's case analysis
+first, then capture and shift, which the flow's own constraints never time, capture again,
+because shift's hold cells can slow the reset ports' paths that only capture bounds, and
+functional mode last. Every mode is checked at the end. Slew and load are judged there with each mode's case analysis
 lifted, because a net that case analysis holds constant gets no slew in the timer, while
 sign-off reads it (the inverted ``test_mode`` that feeds the clock bypasses was found so).
 
