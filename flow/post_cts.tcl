@@ -42,6 +42,42 @@ foreach inst [$block getInsts] {
 # Re-order the chains by clock leaf before any hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# Give each scan input that reaches a flop directly a buffer of its own at its pin. Sign-off's
+# electrical check fails a port that meets logic with no buffer, and after the re-order one chain
+# head hung on its port with nothing between them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set index [string trim [string range [$bterm getName] 7 end] {[]}]
+  set buffer [odb::dbInst_create $block $port_master "scan_in_${index}_buffer"]
+  set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xCenter] [expr {[[$block getCoreArea] yMin] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  puts "scan: [$bterm getName] buffered at its pin"
+}
+global_connect
+
 # Time the ports from the tree's own arrivals
 set ::clock_tree_built 1
 read_sdc $::env(FHR_FLOW_SDC)
