@@ -16,3 +16,6 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-24,fd3f3fa,signoff,7,125516,,3.1,,4.6,,0,69.8,2026-12-24-integrated-layout.rst
 2026-12-24,44ea265,route,7,125560,176170,6.3,0.0,10.6,4,0,69.8,2026-12-24-integrated-layout.rst
 2026-12-24,44ea265,signoff,7,125516,,3.1,,4.6,,0,69.8,2026-12-24-integrated-layout.rst
+2026-12-24,080da86,route,7,131509,156138,6.4,0.0,11.6,14,0,70.2,2026-12-24-hold-cells.rst
+2026-12-24,320d340,route,7,131509,156138,5.3,0.0,10.9,18,0,70.1,2026-12-24-release.rst
+2026-12-24,320d340,signoff,7,131465,,3.3,,9.7,,0,70.1,2026-12-24-release.rst
