@@ -32,10 +32,13 @@ set_disable_timing -from CLK -to GCLK [get_cells {u_clocks.u_occ_core.u_scan_gat
 set scan_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_inputs]} {
   # scan_in reaches only the first scan input of each chain, which may lie in another domain:
-  # bound those to a clk_scan period and drop the rest
+  # bound those to a clk_scan period and drop the rest, past every buffer that the repairs add
   set heads [dict create]
   set nets [get_nets -quiet {scan_in[*]}]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {[llength $nets]} {incr depth} {
+    if {$depth > 1000} {
+      error "scan_in nets do not end on scan inputs after 1000 cells"
+    }
     set next {}
     foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
       if {[get_name $pin] eq "SI"} {

@@ -38,103 +38,103 @@ Functional mode (``func.sdc``)
      - ports ``scan_out*``
      -
      - Each scan output carries its chain's last register, which the tester samples only in shift, on clk_scan; in functional mode the port has no timing.
-   * - 123
+   * - 126
      - false path
      - any
      - ``$chain_links``
      -
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 124
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 127
      - max delay
      - ports ``scan_in*``
      - ``$chain_heads``
      - 10000 ps, clock latency ignored
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 125
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 128
      - false path, hold
      - ports ``scan_in*``
      - ``$chain_heads``
      -
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 130
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 133
      - max delay
      - ports ``rst_core_n``, ``rst_cfg_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 131
+   * - 134
      - max delay
      - ports ``rst_mac_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 132
+   * - 135
      - max delay
      - ports ``rst_l1_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 134
+   * - 137
      - false path, hold
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
      - any
      -
      - Hold is not checked on an asynchronous reset.
-   * - 137
+   * - 140
      - max delay
      - ports ``occ_trigger``
      - any
      - 740 ps, clock latency ignored
      - occ_trigger comes from the tester and is synchronized inside each OCC.
-   * - 139
+   * - 142
      - false path, hold
      - ports ``occ_trigger``
      - any
      -
      - Hold is not checked on an input into a synchronizer.
-   * - 143
-     - max delay
-     - clocks ``clk_mac``
-     - clocks ``clk_core``
-     - 740 ps, clock latency ignored
-     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
-   * - 144
-     - max delay
-     - clocks ``clk_core``
-     - clocks ``clk_mac``
-     - 740 ps, clock latency ignored
-     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
    * - 146
-     - false path, hold
+     - max delay
      - clocks ``clk_mac``
      - clocks ``clk_core``
-     -
-     - Hold is not checked across the link FIFOs.
+     - 740 ps, clock latency ignored
+     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
    * - 147
-     - false path, hold
+     - max delay
      - clocks ``clk_core``
      - clocks ``clk_mac``
+     - 740 ps, clock latency ignored
+     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
+   * - 149
+     - false path, hold
+     - clocks ``clk_mac``
+     - clocks ``clk_core``
      -
      - Hold is not checked across the link FIFOs.
    * - 150
-     - max delay
+     - false path, hold
      - clocks ``clk_core``
-     - clocks ``clk_l1``
-     - 740 ps, clock latency ignored
-     - L1 FIFOs cross between clk_core and clk_l1 the same way.
-   * - 151
-     - max delay
-     - clocks ``clk_l1``
-     - clocks ``clk_core``
-     - 740 ps, clock latency ignored
-     - L1 FIFOs cross between clk_core and clk_l1 the same way.
+     - clocks ``clk_mac``
+     -
+     - Hold is not checked across the link FIFOs.
    * - 153
+     - max delay
+     - clocks ``clk_core``
+     - clocks ``clk_l1``
+     - 740 ps, clock latency ignored
+     - L1 FIFOs cross between clk_core and clk_l1 the same way.
+   * - 154
+     - max delay
+     - clocks ``clk_l1``
+     - clocks ``clk_core``
+     - 740 ps, clock latency ignored
+     - L1 FIFOs cross between clk_core and clk_l1 the same way.
+   * - 156
      - false path, hold
      - clocks ``clk_core``
      - clocks ``clk_l1``
      -
      - Hold is not checked across the L1 FIFOs.
-   * - 154
+   * - 157
      - false path, hold
      - clocks ``clk_l1``
      - clocks ``clk_core``
@@ -252,103 +252,103 @@ At-speed capture (``capture.sdc``)
      - ``GCLK``
      -
      - The OCCs hold their scan gates shut while scan_en is 0, but OpenSTA still passes clk_scan through a gate whose enable is constant: disable the gates' clock arcs so that the core and L1 registers see only their PLL clocks.
-   * - 58
+   * - 61
      - false path
      - any
      - ``$chain_links``
      -
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 59
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 62
      - max delay
      - ports ``scan_in*``
      - ``$chain_heads``
      - 10000 ps, clock latency ignored
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 60
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 63
      - false path, hold
      - ports ``scan_in*``
      - ``$chain_heads``
      -
-     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest.
-   * - 64
+     - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so capture timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
+   * - 67
      - false path
      - any
      - ports ``scan_out*``
      -
      - Each scan output carries its chain's last register, which the tester samples only in shift.
-   * - 115
+   * - 118
      - max delay
      - ports ``occ_trigger``
      - any
      - 740 ps, clock latency ignored
      - occ_trigger comes from the tester and is synchronized inside each OCC.
-   * - 117
+   * - 120
      - false path, hold
      - ports ``occ_trigger``
      - any
      -
      - Hold is not checked on an input into a synchronizer.
-   * - 125
+   * - 128
      - max delay
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
      - any
      - 740 ps, clock latency ignored
      - test_mode takes each reset past its synchronizers, so in capture a reset goes from the tester straight to the core and L1 registers, a crossing from clk_scan that is not captured at speed. The tester changes a reset on a clk_scan edge, at the latest the one that raises occ_trigger, and the first OCC pulse comes three fast cycles after the edge at which the trigger's first synchronizer stage takes it. One core period bounds the resets as it bounds the other crossings from clk_scan, and keeps two of those cycles in hand.
-   * - 128
+   * - 131
      - false path, hold
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
      - any
      -
      - Hold is not checked on the resets: the next clk_scan edge, and so the next change of a reset, comes 10 ns after the trigger, when both pulses have passed.
-   * - 131
+   * - 134
      - false path
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
      - every output
      -
      - Through the bypass a reset also reaches the ready outputs without a register. The tester holds the resets steady while it captures, so no such path changes an output then.
-   * - 136
-     - max delay
-     - clocks ``clk_scan``, ``clk_cfg_out``
-     - clocks ``clk_core``, ``clk_l1``
-     - 740 ps, clock latency ignored
-     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
-   * - 137
-     - max delay
-     - clocks ``clk_core``, ``clk_l1``
-     - clocks ``clk_scan``, ``clk_cfg_out``
-     - 740 ps, clock latency ignored
-     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
    * - 139
-     - false path, hold
+     - max delay
      - clocks ``clk_scan``, ``clk_cfg_out``
      - clocks ``clk_core``, ``clk_l1``
-     -
-     - Hold is not checked between clk_scan and the at-speed clocks.
+     - 740 ps, clock latency ignored
+     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
    * - 140
+     - max delay
+     - clocks ``clk_core``, ``clk_l1``
+     - clocks ``clk_scan``, ``clk_cfg_out``
+     - 740 ps, clock latency ignored
+     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
+   * - 142
+     - false path, hold
+     - clocks ``clk_scan``, ``clk_cfg_out``
+     - clocks ``clk_core``, ``clk_l1``
+     -
+     - Hold is not checked between clk_scan and the at-speed clocks.
+   * - 143
      - false path, hold
      - clocks ``clk_core``, ``clk_l1``
      - clocks ``clk_scan``, ``clk_cfg_out``
      -
      - Hold is not checked between clk_scan and the at-speed clocks.
-   * - 144
-     - max delay
-     - clocks ``clk_core``
-     - clocks ``clk_l1``
-     - 740 ps, clock latency ignored
-     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
-   * - 145
-     - max delay
-     - clocks ``clk_l1``
-     - clocks ``clk_core``
-     - 740 ps, clock latency ignored
-     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
    * - 147
+     - max delay
+     - clocks ``clk_core``
+     - clocks ``clk_l1``
+     - 740 ps, clock latency ignored
+     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
+   * - 148
+     - max delay
+     - clocks ``clk_l1``
+     - clocks ``clk_core``
+     - 740 ps, clock latency ignored
+     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
+   * - 150
      - false path, hold
      - clocks ``clk_core``
      - clocks ``clk_l1``
      -
      - Hold is not checked across the L1 FIFOs.
-   * - 148
+   * - 151
      - false path, hold
      - clocks ``clk_l1``
      - clocks ``clk_core``
