@@ -84,7 +84,8 @@ read_sdc $::env(FHR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
-repair_timing_helper
+# Repair setup, then hold at both corners. Ends that already meet the hold margin get no padding
+# (the default pads them too); the routed repairs judge every mode on extracted wires.
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose
