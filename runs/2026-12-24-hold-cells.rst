@@ -185,3 +185,75 @@ in capture.
 The scan-shift simulation shifted all 32 chains and the floorplan check's chain trace passed on
 a database with the new order (37,623 of 37,623 flops). Routed utilization is still over the
 project's 70% bound, because the section table's new fields add 5,949 synthesized cells.
+
+Padding of ends that meet the margin
+------------------------------------
+
+The release run's layout (commit 320d340) still carried 13,831 hold cells, 6,555 of them from
+global route, which the classes above put mostly on scan inputs (4,698). Before that repair only
+a few hundred ends missed the margin. The router's help names the cause: with a positive
+``-hold_margin`` the repair also pads ends that meet the margin narrowly, which the routed
+repairs already avoid (they add the margin to the hold uncertainty and aim just under zero). The
+tree and global-route repairs now run with ``-hold_missed_only``, so that an end that meets the
+margin gets no cell (commit 698a83c; the global-route stage takes it through a hook that wraps
+the stage's repair). The routed repairs still judge every mode at both corners on extracted
+wires with the 10 ps margin.
+
+A trial build of that flow (4 threads, the netlist and placement of commit 4ae9d11, which match
+the release's: 156,138 placed cells, WNS +36.7 ps) routed with no violation, and its routed
+repairs met every mode at both corners (setup +6.4 ps at the slow corner, hold +10.8 ps at the
+fast one). Counted with ``scripts/count_hold_cells.py``:
+
+.. list-table:: Hold cells by step and by the input that they delay, before / after
+   :header-rows: 1
+
+   * - Step
+     - SI
+     - D
+     - Macro
+     - Port
+     - Total
+   * - Placement
+     - 6 / 6
+     - 0 / 0
+     - 11 / 11
+     - 0 / 0
+     - 17 / 17
+   * - Tree
+     - 103 / 72
+     - 990 / 858
+     - 4,840 / 4,435
+     - 0 / 0
+     - 6,158 / 5,561
+   * - Global route
+     - 4,698 / 22
+     - 1,330 / 273
+     - 452 / 599
+     - 0 / 0
+     - 6,555 / 901
+   * - Routed repairs
+     - 18 / 33
+     - 210 / 436
+     - 2 / 78
+     - 755 / 906
+     - 1,101 / 1,649
+   * - All
+     - 4,825 / 133
+     - 2,530 / 1,567
+     - 5,305 / 5,123
+     - 755 / 906
+     - 13,831 / 8,128
+
+Totals include the cells that reach more than one class (416 before, 399 after). Hold cells
+fell from 1,086 to 660 um2, and routed utilization from 70.1% to 69.7%. The routed repairs add
+more than before (1,649 against 1,101), mostly on functional paths and ports whose extracted
+wires take them under the margin, which the earlier stages had padded in advance.
+
+The port cells are on the east L1 outputs (``l1_*_tdata``, ``tlast``, ``tvalid``): in shift
+their registers hang on the L1 tree, which reaches them about 130 ps before the mean arrival of
+all ``clk_scan`` registers, and shift's port budgets count from that mean. They stay: the
+budget is the specification's, and the cells cost about 70 um2.
+
+A first trial freed the kit's delay cells (``HB1xp67`` to ``HB4xp67``, which the platform bars
+with every ``*xp*`` cell) for hold repair alone. The tree stage then took 6,774 cells, 516 um2,
+against 6,182 and 502 um2 with buffers alone, mostly ``HB1xp67``, so that was not kept.

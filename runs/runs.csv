@@ -19,3 +19,4 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-24,080da86,route,7,131509,156138,6.4,0.0,11.6,14,0,70.2,2026-12-24-hold-cells.rst
 2026-12-24,320d340,route,7,131509,156138,5.3,0.0,10.9,18,0,70.1,2026-12-24-release.rst
 2026-12-24,320d340,signoff,7,131465,,3.3,,9.7,,0,70.1,2026-12-24-release.rst
+2026-12-24,698a83c,route,7,131509,156138,6.4,0.0,10.8,22,0,69.7,2026-12-24-hold-cells.rst
