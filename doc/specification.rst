@@ -1107,7 +1107,10 @@ on no synchronizer stage. Setup is
 first repaired at the end of detailed placement with ideal clocks, so that the tree starts from a
 design within about 5% of the period. Timing is repaired again after the tree, with the port
 budgets taken from the tree's own arrivals, setup at the slow corner and hold at the fast one.
-Once routed, each mode is repaired on the extracted wires with its own constraints, functional
+There and at global route the hold repair pads only the ends that miss the 10 ps margin; ends
+that meet it get no cell, since the routed repairs judge them again on extracted wires (the
+padding of met ends took 6,555 hold cells at global route, run record *Hold cells and the scan
+chains*). Once routed, each mode is repaired on the extracted wires with its own constraints, functional
 first, then capture and shift, which the flow's own constraints never time, capture again,
 because shift's hold cells can slow the reset ports' paths that only capture bounds, and
 functional mode last. Every mode is checked at the end. Slew and load are judged there with each mode's case analysis

@@ -114,8 +114,9 @@ database all added 6,893 to 6,996 cells: as the flow does, without threshold swa
 repair cut to a few cells at a time, and without threshold swaps or smaller sizes, so the
 setup repair's sizing just before it is not the cause. A tree stage without hold repair left
 the global-route repair 13,284 cells. The memory inputs keep their cells, because the macros'
-typical-only hold applies at the fast corner too. The 908 cells on the scan outputs come from
-shift's port budget at the mean clock arrival, since each chain now ends at its earliest leaf.
+typical-only hold applies at the fast corner too. The 908 port cells were first put down to the
+scan outputs; tracing each output port back on the release layout found none there, and 753 on
+the east L1 outputs (see the next section).
 
 Inverters after the scan flops
 ------------------------------
