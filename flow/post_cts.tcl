@@ -44,7 +44,8 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Give each scan input that reaches a flop directly a buffer of its own at its pin. Sign-off's
 # electrical check fails a port that meets logic with no buffer, and after the re-order one chain
-# head hung on its port with nothing between them.
+# head hung on its port with nothing between them. Every buffer on a scan input is held, since
+# the repairs that follow may otherwise take it out (scan_in[30] on two layouts).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -60,6 +61,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$direct} {
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    puts "scan: [$bterm getName] keeps its buffer"
     continue
   }
   set index [string trim [string range [$bterm getName] 7 end] {[]}]
@@ -74,6 +79,7 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   $buffer setLocation [$pin xCenter] [expr {[[$block getCoreArea] yMin] + $dbu}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "scan: [$bterm getName] buffered at its pin"
 }
 global_connect
