@@ -319,8 +319,10 @@ reviewer with no part in them.
      - ``shift.sdc`` selects ``*/D`` pins with a filter that also matches 4,470 pins of gates,
        so its bound makes them endpoints.
      - Low
-     - None yet. Sign-off's constraint checks pass on these constraints.
-     - Sign-off sdc, constrained and exceptions checks
+     - The selection keeps only the D pins of registers (81 in the clock unit); gates are
+       passed by. The routed shift check read the same worst setup and hold with either
+       selection.
+     - Sign-off sdc, constrained and exceptions checks; the exception tables
    * - K8
      - The tree stage reads the flow's constraints over the loaded ones, so its repairs see two
        stacked sets of port budgets.
