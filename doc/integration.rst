@@ -370,3 +370,8 @@ Known limits
 * The model describes functional mode only. Time the test modes with the netlist, the SPEF and
   ``shift.sdc`` or ``capture.sdc``.
 * Power was measured in functional mode only.
+* The block meets hold with the margin that sign-off reports (worst hold slack in the Targets
+  table of the README, at FF). Flat timing of a level with the block's netlist and SPEF may read
+  hold inside the block a few picoseconds worse than the block alone (4 to 6 ps in the timer's
+  own notes, *signoff help closing*, section *asap7, at 20,000 cells and more*); that figure was
+  not measured here.
