@@ -44,14 +44,15 @@ set_disable_timing -from CLK -to QN [get_cells u_clocks.u_cfg_divider.clk_div*]
 
 # Every scan flop takes SI while scan_en is 1. The kit's scan flop keeps a check on D that no case
 # analysis turns off, so shift timing drops the scan flops' D pins and keeps the chains.
-# Gates with an input named D are passed by.
+# Gates with an input named D are passed by; the kit's registers and latches are named DFF, ASYNC_DFF,
+# DHL and DLL.
 set scan_data {}
 set clock_unit_data {}
 foreach pin [get_pins -hierarchical */D] {
   set cell [get_cells -of_objects $pin]
   if {[string match SDF* [get_property $cell ref_name]]} {
     lappend scan_data $pin
-  } elseif {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} {
+  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} [get_property $cell ref_name]]} {
     lappend clock_unit_data $pin
   }
 }

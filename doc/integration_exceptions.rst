@@ -196,19 +196,19 @@ Scan shift (``shift.sdc``)
      - ``QN``
      -
      - test_mode selects clk_scan at the configuration clock's test mux, so the divider's output reaches no register in shift; stopping it there also drops a gating check of clk_scan against it.
-   * - 58
+   * - 59
      - false path
      - any
      - ``$scan_data``
      -
-     - Every scan flop takes SI while scan_en is 1. The kit's scan flop keeps a check on D that no case analysis turns off, so shift timing drops the scan flops' D pins and keeps the chains. Gates with an input named D are passed by.
-   * - 62
+     - Every scan flop takes SI while scan_en is 1. The kit's scan flop keeps a check on D that no case analysis turns off, so shift timing drops the scan flops' D pins and keeps the chains. Gates with an input named D are passed by; the kit's registers and latches are named DFF, ASYNC_DFF, DHL and DLL.
+   * - 63
      - max delay
      - any
      - ``$clock_unit_data``
      - 10000 ps, clock latency ignored
      - The clock unit's registers are not scanned. Their synchronizers sample the tester's inputs and the other domains, which hold still while the chains shift: bound them to a clk_scan period.
-   * - 63
+   * - 64
      - false path, hold
      - any
      - ``$clock_unit_data``
