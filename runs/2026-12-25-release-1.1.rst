@@ -43,3 +43,26 @@ Review finding K7 was fixed in the same round (commit 352c3a1): the shift constr
 ``D`` inputs of 4,467 gates into the clock unit's bounded data pins; now only its 81 registers.
 On the trial layout of commit 698a83c the routed shift check read the same worst setup and hold
 with either selection.
+
+Second candidate, commit 69a0b2f
+--------------------------------
+
+Changes: every buffer on a scan input held (commit 9aaf65e), the shift constraints' register
+selection (commit 352c3a1) and the two stale rows taken out of ``signoff/pending``.
+
+The flow built the layout in 798 s: 156,138 placed cells (WNS +36.7 ps), global-route overflow
+15 tracks, router violations 0, routed repairs meeting every mode at both corners, 167,468
+routed cells with 7,926 hold cells, and 69.7% routed utilization. Every ``scan_in`` port met a
+buffer. The sign-off run ended after 4,012 s in SIGNOFF FAIL: 18 checks passed (among them DRC,
+LVS, routing, IR at 2.40%, power, gate simulation, equivalence, mutants and coverage), and every
+check that runs the timer failed to run:
+
+.. code-block:: text
+
+   openroad exited with 1: Error: constraints/shift.sdc:50: liberty_cell objects do not have a is_sequential property.
+
+The selection asked each register's library cell for ``is_sequential``, which the flow's timer
+answers and sign-off's does not; the change had been read only in the flow's timer. It now
+tells registers by the kit's cell names (DFF, ASYNC_DFF, DHL, DLL; commit 9b8bda1), which gives
+the same 81 clock-unit registers in both timers on this layout, while the previous selection
+still fails in sign-off's timer there.
