@@ -202,8 +202,8 @@ F1 to F5 from the review of what the first full pass landed.
      - The memories' 50 ps input hold is typical-only and so applies at FF, where a clock lead
        within the 60 ps skew limit cannot cover it.
      - Medium
-     - The memory inputs keep their hold cells (5,334 on the current layout). Only the other
-       classes are recovered.
+     - The memory inputs keep their hold cells (4,939 of 7,926 on the layout of release 1.1).
+       Only the other classes are recovered.
      - Hold cells by class before and after (``runs/2026-12-24-hold-cells.rst``); sign-off
        hold at FF
    * - T5
@@ -221,8 +221,8 @@ F1 to F5 from the review of what the first full pass landed.
      - High
      - Three structures were built and recorded: a root in the band with held spines, a
        designed trunk to 30 taps, and clock gates copied by region. None beat the builder's
-       tree from the edge root, which reads 408.3 ps in func and 505.4 ps in shift on the
-       current layout.
+       tree from the edge root, which reads 410.0 ps in func and 506.4 ps in shift on the
+       layout of release 1.1.
      - Clock measurement in every mode (``runs/2026-12-24-clock-structure.rst``); open in
        ``signoff/pending``
    * - F2
@@ -230,7 +230,8 @@ F1 to F5 from the review of what the first full pass landed.
      - High
      - The chains are re-ordered by clock leaf after the tree, which takes the tree stage's
        scan-input hold cells from 8,853 to 104 and the layout's hold cells from 23,895 to
-       14,503.
+       14,503. The hold repairs before routing then stopped padding ends that already meet the
+       margin, which left 7,926 on the layout of release 1.1.
      - Hold cells by step and class (``runs/2026-12-24-hold-cells.rst``); scan-shift simulation
        and chain trace
    * - F3
@@ -330,8 +331,8 @@ reviewer with no part in them.
      - None yet. The routed repairs and their final check read each mode's constraints alone.
      - The check of every mode after the repairs
    * - K9
-     - ``clk_cfg_out`` reads 446.0 ps against 450 ps, so a slightly different placement can
-       pass the limit.
+     - ``clk_cfg_out`` reads 446.0 ps against 450 ps (445.2 ps on release 1.1), so a slightly
+       different placement can pass the limit.
      - Low
      - None yet. A short branch of its own from the clk_cfg root would give it margin.
      - Clock measurement of clk_cfg in func and shift

@@ -66,3 +66,66 @@ answers and sign-off's does not; the change had been read only in the flow's tim
 tells registers by the kit's cell names (DFF, ASYNC_DFF, DHL, DLL; commit 9b8bda1), which gives
 the same 81 clock-unit registers in both timers on this layout, while the previous selection
 still fails in sign-off's timer there.
+
+Release run, commit 9b8bda1
+---------------------------
+
+The flow built the same layout as the second candidate in 900 s (156,138 placed cells, WNS
++36.7 ps; global-route overflow 15 tracks, router violations 0; 167,468 routed cells, 7,926 hold
+cells, 4,939 of them on memory inputs). Its routed repairs met every mode at both corners
+(worst setup +5.5 ps in capture at SS, worst hold +10.5 ps in shift at FF). The views took
+322 s and read back with every mode constrained and a largest model difference of 1.9 ps (the
+``rx2_`` inputs' setup); the bump map was unchanged. The sign-off run took 5,248 s:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2346 s
+   PASS  slack        54 of 54 items passed, 2364 s
+   PASS  constrained  26 of 26 items passed, 4822 s
+   PASS  routing      6 of 6 items passed, 5229 s
+   SIGNOFF PASS fhr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup +13.6 ps (func and capture at SS), worst hold +10.0 ps (shift at FF); IR 2.40% on
+VDD and 2.28% on VSS; workload power 323.8 mW at the typical corner; mutants 28 of 30 and 18
+of 20 in control; coverage 99.7% of lines and 99.5% of branches. The lock check reads not
+applicable in a checkout outside the project's folder; the limits file is the locked one
+unchanged.
+
+The project's checks of the same run: equivalence passed (54 s), the floorplan check and the
+routed chain trace passed, utilization 69.7% (band 64% to 70%), SLVT 8.7% of 167,468 cells, the
+scan-shift simulation passed on all 32 chains and ``make test`` passed. The clock measurement
+stayed open, as ``signoff/pending`` lists; 111 minutes in all.
+
+.. list-table:: Clock measurement, routed layout, slow corner
+   :header-rows: 1
+
+   * - Mode
+     - Core insertion / skew (ps)
+     - L1 insertion / skew (ps)
+     - clk_cfg insertion (ps)
+   * - func
+     - 410.0 / 44.5
+     - 150.7 / 8.3
+     - 445.2
+   * - shift
+     - 506.4 / 44.5
+     - 372.6 / 8.3
+     - 374.8
+   * - capture
+     - 410.0 / 44.5
+     - 150.7 / 8.3
+     - on clk_scan, no limit
+
+The measurement also prints the tree-stage estimate, which reads clk_cfg 460.5 ps in func and
+L1 439.3 ps in shift; the limits apply to the routed layout, where both meet.
+
+Trial not kept
+--------------
+
+Timing-driven global placement keeps the buffers of its first repair, made at an overflow of
+0.35 (about 24,000 cells, 1,680 um2). With those changes kept only below an overflow of 0
+(``GPL_KEEP_OVERFLOW`` = 0) on the same netlist, placement gave 148,182 cells but 68.4%
+utilization against 68.5%, since the setup repair then resized 39,136 cells, and WNS -21.0 ps
+against +36.7 ps. It was not taken.
+
+Not run on the release commit: a rehearsal of CI's ``.ci/run``.

@@ -20,3 +20,5 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-24,320d340,route,7,131509,156138,5.3,0.0,10.9,18,0,70.1,2026-12-24-release.rst
 2026-12-24,320d340,signoff,7,131465,,3.3,,9.7,,0,70.1,2026-12-24-release.rst
 2026-12-24,698a83c,route,7,131509,156138,6.4,0.0,10.8,22,0,69.7,2026-12-24-hold-cells.rst
+2026-12-25,9b8bda1,route,7,131509,156138,5.5,0.0,10.5,15,0,69.7,2026-12-25-release-1.1.rst
+2026-12-25,9b8bda1,signoff,7,131465,,13.6,,10.0,,0,69.7,2026-12-25-release-1.1.rst

@@ -10,61 +10,58 @@ scan shift and at-speed capture modes.
 
 ![Routed block: standard cells in blue, memories in orange, pins in red and clock pins in green](doc/layout.png)
 
-The picture shows the routed layout of release 1.0 (commit 320d340), drawn from its DEF by
+The picture shows the routed layout of release 1.1 (commit 9b8bda1), drawn from its DEF by
 `make picture`: the split grid of nine group columns with the band of lanes and crossbar between
 its halves, the section-table memories in the west strip and the L1 register files in the east
 strip.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow and checks are those of
-commit 320d340, on which `make signoff` ran once from a clean checkout (115 minutes on 8
-threads); the commit after it changes only this README, the run records, `signoff/pending` and
-the integration notes' figures and tables. It contains the RTL
-(`LANES` = 7), the testbench and reference model, the three mode constraint sets, the flow from
-synthesis to a routed GDS with its routed repairs, and the hand-off views of `make views`.
+Release 1.1 is the commit tagged `v1.1`. Its RTL, constraints, flow and checks are those of
+commit 9b8bda1, on which `make signoff` ran once from a clean checkout (111 minutes on 8
+threads); the commits after it change only this README, its picture, the run records, the
+review table, the wording of `signoff/pending` and the integration notes' figures and tables. It contains the RTL (`LANES` = 7), the testbench and
+reference model, the three mode constraint sets, the flow from synthesis to a routed GDS with
+its routed repairs, and the hand-off views of `make views`.
 
-The sign-off command ended in **SIGNOFF FAIL**, with 26 checks passed and one failed, so the
-design is **not signed off**. Open, and listed in `signoff/pending`:
+The sign-off command ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every project check passed except the
+clock measurement, so the design is **signed off by the sign-off command, with one target of
+the specification open**: core clock insertion (listed in `signoff/pending`, below).
 
-- Sign-off's constrained check: the path from `scan_in[20]` to the head of chain 20 has no bound
-  in capture, because the constraints look for chain heads at most eight cells behind each
-  `scan_in` pin and the repairs left eight cells there. The fix (follow the nets to any depth)
-  changes the functional constraints that the flow reads, so it waits for a new layout and a
-  whole run (`runs/2026-12-24-release.rst`).
-- Core clock insertion: 405.8 ps in func and capture and 505.1 ps in shift, against 380 ps.
-  Three structurally different trees were built and recorded
-  (`runs/2026-12-24-clock-structure.rst`); none beat the tree builder's tree from the west edge.
-- Routed utilization: 70.1% against the outline's 66% and the project's band of 64% to 70%.
-  The section table's beam ID and compression header added 5,949 synthesized cells, and the
-  re-ordered scan chains took about 9,400 hold cells off (`runs/2026-12-24-hold-cells.rst`).
+Since release 1.0 (tag `v1.0`, commit 320d340, SIGNOFF FAIL on one capture crossing): the
+constraints find each chain head behind any number of repair cells; the hold repairs before
+routing pad only ends that miss the margin, which took the hold cells from 13,831 to 7,926 and
+routed utilization from 70.1% to 69.7%; every buffer on a scan input is held through the
+repairs; and the shift constraints bound only registers' data pins (review finding K7). The
+runs are recorded in `runs/2026-12-25-release-1.1.rst`.
 
 ## Targets and results
 
-Layout figures come from the release run on commit 320d340 unless a row names another run.
+Layout figures come from the release run on commit 9b8bda1 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +3.3 ps, worst hold +9.7 ps | sign-off slack check, `runs/signoff.csv` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +13.6 ps, worst hold +10.0 ps | sign-off slack check, `runs/signoff.csv` |
 | Core clock, placed | WNS about -37 ps or better | +36.7 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 405.8 / 150.5 / 441.6 ps; shift 505.1 / 377.1 / 378.8 ps | `make clocks`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 41.9 and 8.2 ps | same |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func 410.0 / 150.7 / 445.2 ps; shift 506.4 / 372.6 / 374.8 ps (routed layout; the tree-stage estimate, which the measurement also prints, reads clk_cfg 460.5 ps in func and L1 439.3 ps in shift) | `make clocks`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 44.5 and 8.3 ps | same |
 | Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
-| Routing, DRC, LVS, slew and load | no violation | router 0, global-route overflow 18 tracks; DRC, LVS, routing and the electrical check pass | sign-off routing, DRC, LVS and electrical checks |
-| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 156,138 placed, 173,476 routed (131,509 synthesized, 39,405 scan flops) | `runs/runs.csv` |
-| Hold cells | recovered except on memory inputs | 14,503 on the trial build of the same flow, 5,334 of them on memory inputs (23,895 on commit 44ea265's layout) | `runs/2026-12-24-hold-cells.rst` |
+| Routing, DRC, LVS, slew and load | no violation | router 0, global-route overflow 15 tracks; DRC, LVS, routing and the electrical check pass | sign-off routing, DRC, LVS and electrical checks |
+| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 156,138 placed, 167,468 routed (131,509 synthesized, 39,405 scan flops) | `runs/runs.csv` |
+| Hold cells | recovered except on memory inputs | 7,926, 4,939 of them on memory inputs (13,831 in release 1.0, 23,895 on commit 44ea265's layout) | `runs/2026-12-24-hold-cells.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps, macros over the core) | 66% | 66.0% sized, 70.1% routed | `make utilization`, `signoff/pending` |
+| Utilization (cells, taps, macros over the core) | 66%, within 64% to 70% | 66.0% sized, 69.7% routed | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
 | SLVT share of cells | at most 25% | 8.7% routed | `make slvt` |
-| Workload power, typical corner | none (IR budget) | 323.9 mW | sign-off power check |
+| Workload power, typical corner | none (IR budget) | 323.8 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.556 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 | bench run workload |
 | OCC pulses per capture trigger | exactly 2, none in shift, no glitch | 2, none, none | `tests/occ` |
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
-| Equivalence of the routed netlist | equivalent | equivalent (58 s) | `make eqcheck` |
+| Equivalence of the routed netlist | equivalent | equivalent (54 s) | `make eqcheck` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.7% and 99.5% | sign-off coverage check |
 | Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.9 ps | `make views-check` |
@@ -75,16 +72,25 @@ What is closed and what is open:
   compression header with the header check and the section query; the reference model and the
   twelve-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
   constraints; the flow from synthesis to a routed GDS with the chains re-ordered by clock leaf
-  and a repair of each mode on the routed database; static IR with the generated bump map;
-  equivalence; the hand-off views with their read-back; the integration notes.
-- Open, and listed in `signoff/pending`: core clock insertion and routed utilization (above).
+  and a repair of each mode on the routed database; routed utilization within its band; static
+  IR with the generated bump map; equivalence; the hand-off views with their read-back; the
+  integration notes.
+- Open, and listed in `signoff/pending`: core clock insertion, 410.0 ps in func and capture and 506.4 ps in shift against 380 ps.
+  Three structurally different trees were built and recorded
+  (`runs/2026-12-24-clock-structure.rst`); none beat the tree builder's tree from the west edge,
+  because every tree needs six to nine levels of 27 to 58 ps from the OCC to a register behind a
+  clock gate.
 - Known gaps: CI takes about 46 minutes against the 30-minute aim, because sign-off's slack
   check of the routed layout alone takes about 33 minutes in three timing sessions at once,
   which is all that this machine's memory allows; the figures that touch the memories are
-  estimates, because their timing views are typical only; the IR budget leaves 0.7 mV on VDD at the L1 register files; the
-  findings K1 to K9 of `doc/design_review.rst` that carry no fix yet (a placement-dependent
-  margin on the clk_cfg divider's reset stretcher, the routed repairs run once, a constraint
-  that also matches gate pins in shift, 4 ps of margin on `clk_cfg_out`).
+  estimates, because their timing views are typical only; the IR budget leaves 0.7 mV on VDD
+  at the L1 register files; the shift constraints time the east L1 outputs against the mean
+  arrival of every `clk_scan` register, which the L1 tree reaches about 130 ps earlier, so
+  about 750 hold cells sit on those ports; the findings of `doc/design_review.rst` that carry
+  no fix yet (K1 a placement-dependent margin on the clk_cfg divider's reset stretcher, K2 the
+  second clk_cfg build before the divider's re-clock, K3 the routed repairs run once, K8 stacked
+  port budgets at the tree stage, K9 the margin of `clk_cfg_out`); no CI run of the release
+  commit was rehearsed before it was tagged.
 
 ## Using it
 
