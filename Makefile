@@ -86,7 +86,7 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.mk flow/post_cts.tcl flow/scan_reorder.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
+	$(call stamp,flow/cts.mk flow/pre_cts.tcl flow/gate_clones.tcl flow/post_cts.tcl flow/scan_reorder.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.mk flow/pre_global_route.tcl,,rm -f $(RESULTS)/5_1_grt.odb;)
 

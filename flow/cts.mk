@@ -9,6 +9,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# OCC_core's gates at SLVT and the core clock gates cloned at the leaves before the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+
 # Repair after the tree, with the ports timed from it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

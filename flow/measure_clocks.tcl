@@ -231,6 +231,56 @@ proc sink_latency {sink clock_name} {
   return $latency
 }
 
+# Print the latest sink's way from its port, a line a cell: the arrival at the cell's output, what
+# the cell adds, and its place in um
+proc breakdown {sink_name clock_name} {
+  global block
+  set dbu [expr {double([$block getDefUnits])}]
+  set iterm [$block findITerm $sink_name]
+  set steps {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set arrival [sink_latency [list pin [$driver getName]] $clock_name]
+    if {$arrival eq ""} {
+      break
+    }
+    set box [$inst getBBox]
+    lappend steps [list [$inst getName] [[$inst getMaster] getName] [expr {[$box xCenter] / $dbu}] \
+      [expr {[$box yCenter] / $dbu}] $arrival]
+    # go up through the input that carries the latest arrival of this clock
+    set next ""
+    set latest ""
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set value [sink_latency [list pin [$input getName]] $clock_name]
+      if {$value ne "" && ($latest eq "" || $value > $latest)} {
+        set latest $value
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set iterm $next
+  }
+  set before 0.0
+  foreach step [lreverse $steps] {
+    lassign $step name master x y arrival
+    puts [format "       %7.1f %+6.1f  %-22s (%5.1f, %5.1f)  %s" $arrival [expr {$arrival - $before}] $master $x $y $name]
+    set before $arrival
+  }
+}
+
 # Measure each domain
 set failures {}
 puts [format "%-6s %-9s %6s %12s %12s %8s %11s %9s" domain clock sinks "earliest ps" "latest ps" "skew ps" "insertion" "skew"]
@@ -286,6 +336,9 @@ foreach domain {core l1 cfg mac} {
     [lindex $first 0] $insertion $skew $insertion_verdict $skew_verdict]
   puts "       earliest at [lindex $first 1]"
   puts "       latest at [lindex $last 1]"
+  if {[lindex $last 1] ne "clk_cfg_out"} {
+    breakdown [lindex $last 1] $clock_name
+  }
 }
 
 # Give the verdict

@@ -16,28 +16,69 @@ detailed_placement
 # core registers, which starts the clk_cfg tree about 300 ps late and spends that on every path
 # between the two domains.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set port_net [[$block findBTerm clk_core] getNet]
-foreach inst [$block getInsts] {
-  if {[string match u_clocks.u_cfg_divider.clk_div* [$inst getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    set old_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $port_net
-    puts "clocks: [$inst getName] clocked from the clk_core port"
+set divider_pin [$block findITerm {u_clocks.u_cfg_divider.clk_div$_DFF_P_/CLK}]
+if {$divider_pin eq "NULL"} {
+  error "clocks: no clk_cfg divider register"
+}
 
-    # Remove the tree buffers that now drive nothing
-    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
-      if {![string match clkbuf* [$driver getName]]} {
-        break
-      }
-      set input_net [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $input_net
+# Clock the divider's synchronizer and the configuration reset from one buffer on the port, beside
+# the divider, since the reset stretcher samples the divider. Left on the tree, 300 ps after the
+# divider, the stretcher took about 180 ps of hold cells at its input, on the path from the
+# synchronizer that also ends there. The buffer keeps their wire off the port net; the stretcher
+# stands 190 um away, where a BUFx4 left 247 ps of slew at its clock pin.
+set unit_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set unit_buffer [odb::dbInst_create $block $unit_master clk_core_unit_buffer]
+set unit_net [odb::dbNet_create $block clk_core_unit]
+$unit_net setSigType CLOCK
+[$unit_buffer findITerm A] connect $port_net
+[$unit_buffer findITerm Y] connect $unit_net
+set divider_box [[$divider_pin getInst] getBBox]
+$unit_buffer setLocation [$divider_box xMin] [expr {[$divider_box yMin] + int(0.27 * $dbu)}]
+$unit_buffer setPlacementStatus PLACED
+$unit_buffer setDoNotTouch 1
+
+# Move a clock pin onto a net, and remove the tree buffers that then drive nothing
+proc move_clock_pin {clock_pin net} {
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match clkbuf* [$driver getName]]} {
+      break
     }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
   }
 }
+move_clock_pin $divider_pin $port_net
+
+# A register behind the counter's gate keeps it, and the gate moves
+set unit_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks\.(u_divider_sync|u_cfg_reset)\.} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend unit_registers $inst
+  }
+}
+set moved {}
+foreach inst $unit_registers {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set inst [$driver getInst]
+  }
+  if {$inst ni $moved} {
+    lappend moved $inst
+    move_clock_pin [$inst findITerm CLK] $unit_net
+  }
+}
+puts "clocks: the clk_cfg divider on the clk_core port, [llength $moved] cells of the clock unit on a buffer beside it"
 
 # Re-order the chains by clock leaf before any hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
