@@ -369,9 +369,10 @@ test:
 	  python3 scripts/count_hold_cells.py tests/cases/hold_open.def
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
-# Equivalence of the routed netlist with the RTL. A routed design from other sources
-# would fail as not equivalent, so it is refused first.
+# Equivalence of the routed netlist with the RTL, by way of the netlist before the tree. A routed
+# design from other sources would fail as not equivalent, so it is refused first.
 EQCHECK_DB = $(RESULTS)/6_final.odb
+EQCHECK_PLACED_DB = $(RESULTS)/3_place.odb
 
 eqcheck:
 	@{ cat $(SYNTH_INPUTS); printf '%s\n' '$(SYNTH_SETTINGS)'; } | sha256sum | cmp -s - $(STAMPS)/synth \
