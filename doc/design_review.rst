@@ -282,8 +282,12 @@ reviewer with no part in them.
        ``u_divider_sync.stage[2]`` to the stretcher was the worst setup of both earlier whole
        runs (+4.8 and +3.1 ps).
      - Medium
-     - None yet. The path meets on the current layout, and its margin depends on the placement.
-     - Sign-off setup at SS
+     - The divider's synchronizer and the configuration reset run on one buffer on the
+       ``clk_core`` port beside the divider, so the stretcher samples the divider with no tree
+       between them. The hold cells moved to the reset's way into the configuration registers,
+       which the ``clk_cfg`` tree reaches about 300 ps later, and the stretcher's paths left
+       the worst thirty of func at SS (+121 ps on the candidate layout of release 1.2).
+     - Sign-off setup at SS and hold at FF
    * - K2
      - The second clk_cfg build runs before the divider is re-clocked, so it plans skew against
        a clock relation that the next step changes (spread 122.2 to 151.5 ps).
@@ -334,5 +338,68 @@ reviewer with no part in them.
      - ``clk_cfg_out`` reads 446.0 ps against 450 ps (445.2 ps on release 1.1), so a slightly
        different placement can pass the limit.
      - Low
-     - None yet. A short branch of its own from the clk_cfg root would give it margin.
+     - No branch of its own yet. ``clk_cfg_out`` reads 431.3 ps routed on the candidate layout
+       of release 1.2, but the tree estimate still reads 450.4 ps, so the margin still depends
+       on the placement.
      - Clock measurement of clk_cfg in func and shift
+
+Fourth clock structure
+----------------------
+
+The plan for a fourth core clock structure was read by two reviewers with no part in it, each
+given the requirements and the plan alone. Both found S1 to S3, and S4 and S5 came from one read
+each. The flow keeps clock gates cloned at the leaves on the west edge root (run record *Core
+clock, fourth structure*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With held spines alone and the builder's own trunk below a root in the band, the plan's
+       own stage figures put shift at 392 to 435 ps once routed.
+     - High
+     - Held branches to taps and a root in the band were built and stopped at the tree
+       estimate: the H-trees read 471.1 and 488.4 ps in func, the root in the band 434.2 ps in
+       func and 471.7 ps in shift. The kept structure reads 462.2 ps in shift on the routed
+       layout, so shift stays open.
+     - Clock measurement per mode on the tree and routed databases, with the latest sink's
+       breakdown; ``signoff/pending``
+   * - S2
+     - Below a root in the band the builder's first split cuts the band, so a lane-to-group
+       write path shares only the root and carries 212 to 245 ps of unshared clock path.
+     - High
+     - The root stays at the west edge, where the crossbar's paths share the builder's trunk as
+       before. The root in the band was not kept, so its common point was not checked.
+     - Sign-off setup and hold in every mode
+   * - S3
+     - Clones given to the builder as plain sinks either arrive a clone delay late at every
+       gated register, or get buffered below them.
+     - High
+     - The clones and their nets are held, the nets are left out of the tree and the clones are
+       marked as leaves, so that the builder balances the register pins through each clone's
+       own delay. No cell follows a clone in the breakdown, and routed skew at register and
+       macro pins is 39.5 ps.
+     - Latest sink's breakdown and skew in the clock measurement; hold cells by class
+   * - S4
+     - A wide gate's enable fans out to clones over up to 200 um, which costs more than the
+       clones' later clock gives.
+     - Medium
+     - The cloned enables were timed at the tree estimate before repair: the worst lost 200.3
+       ps (the U-plane FIFO's output gate), and the tree's setup repair buffered and sized them
+       to meet, so no enable register was copied.
+     - Sign-off slack in every mode
+   * - S5
+     - Gates at the leaves alone leave the builder's trunk in place and gain less than the plan
+       claimed, and no figure decides when a structure is routed.
+     - Medium
+     - The plan gives 20 to 60 ps for the gates at the leaves. Measured: 413.8 to 379.9 ps at
+       the tree estimate and 410.0 to 367.7 ps routed in func. The kept structure was routed at
+       ``CTS-0901`` 360.3 ps, over the 350 ps line, since only a routed figure could be set
+       against release 1.1's.
+     - Run record *Core clock, fourth structure*

@@ -1091,11 +1091,27 @@ because the flow's constraints hold ``clk_scan`` low and never build it as a clo
 builder uses SLVT buffers with the specification's skew bound of 60 ps; it counts its own
 reserve for routing inside the bound, and at 45 ps it built a core tree 36 ps later. The
 ``clk_cfg`` tree is then built again with clusters of up to 64 sinks within 100 um, since the
-stock clusters put the ``clk_cfg_out`` pin six levels behind the test mux and over 450 ps. A
-root in the middle of the band with held spines from the clock pins, a designed trunk to one
-tap per channel and macro row, and clock gates copied by region were each built and gave a
-later core tree than the edge root (run record *Core clock structure*), so the core insertion
-stays over its limit, at about 408 ps in func and 505 ps in shift.
+stock clusters put the ``clk_cfg_out`` pin six levels behind the test mux and over 450 ps.
+
+Before the tree is built, each core clock gate is cloned once for each leaf cluster of its
+registers (at most 32 clock pins within 40 um, the builder's own cluster bound), and each clone
+stands at its cluster's centre as an SLVT ICGx5 with the gate's enable and test enable. The
+clones and their output nets are held, and the builder treats each clone as a leaf: it builds
+nothing below it and balances the register pins through the clone's own delay, so no cell
+follows a clone. A gate with two or three levels below it took 99 to 150 ps, and a clone takes
+about 44 ps. OCC_core's two gates are SLVT, which takes 11 ps off the fixed part ahead of the
+tree. The cloned enables fan out over their gates' spread, and the tree's setup repair buffers
+them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and the divider's
+synchronizer and the configuration reset move onto one buffer beside it, since the reset
+stretcher samples the divider. Left on the tree, 300 ps after the divider, the stretcher needed
+about 180 ps of hold cells at its input, on the same path that carries the synchronizer to it.
+
+The core tree reads 367.7 ps in func and capture on the routed layout, within its limit, and
+462.2 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
+south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
+a designed trunk to one tap per channel and macro row, clock gates copied by region (run record
+*Core clock structure*), held H-trees to 16 and 32 taps and a root in the band below the clones
+(run record *Core clock, fourth structure*) each gave a later tree in func than the edge root.
 
 The scan chains are re-ordered after the tree and before its hold repair, so that consecutive
 flops share a clock leaf and a chain passes to another leaf only where it must, visiting the
