@@ -26,8 +26,7 @@ if {$divider_pin eq "NULL"} {
 # Clock the divider's synchronizer and the configuration reset from one buffer on the port, beside
 # the divider, since the reset stretcher samples the divider. Left on the tree, 300 ps after the
 # divider, the stretcher took about 180 ps of hold cells at its input, on the path from the
-# synchronizer that also ends there. The buffer keeps their wire off the port net; the stretcher
-# stands 190 um away, where a BUFx4 left 247 ps of slew at its clock pin.
+# synchronizer that also ends there. The buffer keeps their wire off the port net.
 set unit_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set unit_buffer [odb::dbInst_create $block $unit_master clk_core_unit_buffer]
 set unit_net [odb::dbNet_create $block clk_core_unit]
@@ -79,6 +78,12 @@ foreach inst $unit_registers {
   }
 }
 puts "clocks: the clk_cfg divider on the clk_core port, [llength $moved] cells of the clock unit on a buffer beside it"
+
+# Build a tree below that buffer, waiting for no other tree. The stretcher stands 190 um from it,
+# and a bare net left 131 ps of slew at its clock pin at TT, against sign-off's 60 ps.
+clock_tree_synthesis -clk_nets [list [$unit_net getName]] -max_skew 60 -no_tree_balance \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+detailed_placement
 
 # Re-order the chains by clock leaf before any hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
