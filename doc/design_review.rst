@@ -282,11 +282,13 @@ reviewer with no part in them.
        ``u_divider_sync.stage[2]`` to the stretcher was the worst setup of both earlier whole
        runs (+4.8 and +3.1 ps).
      - Medium
-     - The divider's synchronizer and the configuration reset run on one buffer on the
-       ``clk_core`` port beside the divider, so the stretcher samples the divider with no tree
-       between them. The hold cells moved to the reset's way into the configuration registers,
-       which the ``clk_cfg`` tree reaches about 300 ps later, and the stretcher's paths left
-       the worst thirty of func at SS (+121 ps on the candidate layout of release 1.2).
+     - The divider's synchronizer and the configuration reset run on a small tree of their own
+       (85.9 to 89.5 ps from the port in the builder's summary) below one buffer beside the
+       divider, which stays on the port, so the stretcher samples the divider about 80 ps after
+       it switches instead of 300 ps. The reset's way into the configuration registers, which
+       the ``clk_cfg`` tree reaches later, now carries the hold cells. On release 1.2 the
+       stretcher's input reads +124.2 ps of setup at SS (+13.6 ps on release 1.1) and +55.3 ps
+       of hold at FF.
      - Sign-off setup at SS and hold at FF
    * - K2
      - The second clk_cfg build runs before the divider is re-clocked, so it plans skew against
@@ -338,9 +340,9 @@ reviewer with no part in them.
      - ``clk_cfg_out`` reads 446.0 ps against 450 ps (445.2 ps on release 1.1), so a slightly
        different placement can pass the limit.
      - Low
-     - No branch of its own yet. ``clk_cfg_out`` reads 431.3 ps routed on the candidate layout
-       of release 1.2, but the tree estimate still reads 450.4 ps, so the margin still depends
-       on the placement.
+     - No branch of its own yet. On release 1.2 ``clk_cfg_out`` reads 424.8 ps routed and
+       443.1 ps at the tree estimate, which read 450.4 ps on the candidate before it, so the
+       margin still depends on the placement.
      - Clock measurement of clk_cfg in func and shift
 
 Fourth clock structure
@@ -366,8 +368,8 @@ clock, fourth structure*).
      - High
      - Held branches to taps and a root in the band were built and stopped at the tree
        estimate: the H-trees read 471.1 and 488.4 ps in func, the root in the band 434.2 ps in
-       func and 471.7 ps in shift. The kept structure reads 462.2 ps in shift on the routed
-       layout, so shift stays open.
+       func and 471.7 ps in shift. The kept structure reads 465.6 ps in shift on the routed
+       layout of release 1.2, so shift stays open.
      - Clock measurement per mode on the tree and routed databases, with the latest sink's
        breakdown; ``signoff/pending``
    * - S2
@@ -384,7 +386,7 @@ clock, fourth structure*).
      - The clones and their nets are held, the nets are left out of the tree and the clones are
        marked as leaves, so that the builder balances the register pins through each clone's
        own delay. No cell follows a clone in the breakdown, and routed skew at register and
-       macro pins is 39.5 ps.
+       macro pins is 39.4 ps on release 1.2.
      - Latest sink's breakdown and skew in the clock measurement; hold cells by class
    * - S4
      - A wide gate's enable fans out to clones over up to 200 um, which costs more than the
@@ -399,7 +401,7 @@ clock, fourth structure*).
        claimed, and no figure decides when a structure is routed.
      - Medium
      - The plan gives 20 to 60 ps for the gates at the leaves. Measured: 413.8 to 379.9 ps at
-       the tree estimate and 410.0 to 367.7 ps routed in func. The kept structure was routed at
+       the tree estimate and 410.0 to 369.0 ps routed in func (release 1.2). The kept structure was routed at
        ``CTS-0901`` 360.3 ps, over the 350 ps line, since only a routed figure could be set
        against release 1.1's.
      - Run record *Core clock, fourth structure*

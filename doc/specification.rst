@@ -1102,12 +1102,14 @@ follows a clone. A gate with two or three levels below it took 99 to 150 ps, and
 about 44 ps. OCC_core's two gates are SLVT, which takes 11 ps off the fixed part ahead of the
 tree. The cloned enables fan out over their gates' spread, and the tree's setup repair buffers
 them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and the divider's
-synchronizer and the configuration reset move onto one buffer beside it, since the reset
-stretcher samples the divider. Left on the tree, 300 ps after the divider, the stretcher needed
-about 180 ps of hold cells at its input, on the same path that carries the synchronizer to it.
+synchronizer and the configuration reset move onto a small tree of their own below one buffer
+beside it, since the reset stretcher samples the divider. Left on the core tree, 300 ps after the
+divider, the stretcher needed about 180 ps of hold cells at its input, on the same path that
+carries the synchronizer to it. The small tree keeps the stretcher's clock edge sharp, since it
+stands 190 um from the buffer.
 
-The core tree reads 367.7 ps in func and capture on the routed layout, within its limit, and
-462.2 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
+The core tree reads 369.0 ps in func and capture on the routed layout of release 1.2, within its
+limit, and 465.6 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
 south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
 a designed trunk to one tap per channel and macro row, clock gates copied by region (run record
 *Core clock structure*), held H-trees to 16 and 32 taps and a root in the band below the clones

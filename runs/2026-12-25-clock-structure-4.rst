@@ -187,6 +187,14 @@ at the reset stretcher's clock pin). Routed figures at SS:
      - +13.6 / +10.0
      - +9.4 / +10.2 (54 of 54, with electrical)
 
+The release candidate of commit 1b8b163 (with the BUFx12) read 372.7 ps in func and capture and
+464.5 ps in shift; at its tree estimate OCC_core's fast gate ended 3.3 ps later than in the trial
+(31.0 against 27.7 ps), since the larger buffer loads the port net more. It failed sign-off's
+clock slew at the reset stretcher, and the release, commit 25dc9e8, builds a tree below the clock
+unit's buffer. Its release run read 369.0 ps in func and capture and 465.6 ps in shift (skew
+39.4 ps), L1 378.7 ps in shift and ``clk_cfg`` 424.8 ps in func (run record *Release 1.2
+sign-off*).
+
 The tree's estimate read 381.2 ps and the routed layout 367.7 ps in func: routing took 13.5 ps
 off the estimate here, where it took 3.8 ps off on release 1.1, and ``CTS-0901``'s latest sink
 (360.3 ps) came out 7.4 ps under the routed figure. Sign-off's structure, equiv, crossings and
@@ -194,8 +202,10 @@ rtl checks passed on the trial build. Shift stays over its limit by 82 ps, the 2
 ``clk_scan`` from its pin to OCC_core included (161.8 ps at the scan gate's output at the tree
 estimate).
 
-Hold cells by step and by the input that they delay (``scripts/count_hold_cells.py`` on the DEF of
-each stage; the routed repairs run func, capture, shift and capture):
+Hold cells by step and by the input that they delay, release 1.1 / release 1.2
+(``scripts/count_hold_cells.py`` on the DEF of each stage; the routed repairs run func, capture,
+shift, capture and func, and the last two added none in either). The trial build above had
+6,285 and the candidate of commit 1b8b163 6,683.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +216,7 @@ each stage; the routed repairs run func, capture, shift and capture):
      - Macro
      - Port
      - Mixed
-     - Total, release 1.1 / trial
+     - Total
    * - Placement
      - 7 / 7
      - 0 / 0
@@ -215,56 +225,57 @@ each stage; the routed repairs run func, capture, shift and capture):
      - 0 / 0
      - 18 / 18
    * - Tree
-     - 65 / 80
-     - 831 / 452
-     - 4,430 / 3,017
+     - 65 / 85
+     - 831 / 540
+     - 4,430 / 3,041
      - 0 / 0
-     - 196 / 132
-     - 5,522 / 3,681
+     - 196 / 123
+     - 5,522 / 3,789
    * - Global route
-     - 19 / 3
-     - 469 / 369
-     - 405 / 874
+     - 19 / 16
+     - 469 / 572
+     - 405 / 1,646
      - 0 / 0
-     - 5 / 13
-     - 898 / 1,259
+     - 5 / 8
+     - 898 / 2,242
    * - Routed, func
      - 0 / 0
-     - 45 / 27
-     - 74 / 296
+     - 45 / 42
+     - 74 / 253
      - 0 / 0
-     - 21 / 8
-     - 140 / 331
+     - 21 / 9
+     - 140 / 304
    * - Routed, capture
      - 0 / 0
-     - 274 / 240
-     - 19 / 44
+     - 274 / 227
+     - 19 / 34
      - 0 / 0
-     - 192 / 176
-     - 485 / 460
+     - 192 / 197
+     - 485 / 458
    * - Routed, shift
-     - 26 / 37
+     - 26 / 32
      - 0 / 0
+     - 0 / 3
+     - 837 / 453
      - 0 / 0
-     - 837 / 499
-     - 0 / 0
-     - 863 / 536
+     - 863 / 488
    * - All
-     - 117 / 127
-     - 1,619 / 1,088
-     - 4,939 / 4,242
-     - 837 / 499
-     - 414 / 329
-     - 7,926 / 6,285
+     - 117 / 140
+     - 1,619 / 1,381
+     - 4,939 / 4,988
+     - 837 / 453
+     - 414 / 337
+     - 7,926 / 7,299
 
-No hold cell sits on a clone's enable. The tree stage pads 1,413 fewer memory inputs, and global
-route and the functional repair take back 791 of them on the extracted wires. The likely cause,
-reasoned and not traced cell by cell, is that the registers that feed the memories mostly sit
-behind gates, which now end one clone after the builder's leaf instead of two or three levels
-below a gate. The port cells in shift are the east L1 outputs, which the shift constraints time
-against the mean arrival of every ``clk_scan`` register. The core's shift tree now ends 44 ps
-earlier, which brings that mean closer to the L1 tree, and 338 fewer cells pad them. The tree
-stage's D cells fell by 379; that change was not traced.
+No hold cell sits on a clone's enable. The tree stage pads 1,389 fewer memory inputs, but global
+route and the routed repairs add 1,438 more there, so the memories' inputs end with 49 more
+cells than in release 1.1. The tree stage reads placement parasitics and the later stages the
+global routes and the extracted wires; why the memories' share moved from the tree to global
+route was not traced. The port cells in shift are the east L1 outputs, which the shift
+constraints time against the mean arrival of every ``clk_scan`` register. The core's shift
+tree now ends 41 ps earlier, which brings that mean closer to the L1 tree, and 384 fewer cells
+pad them (reasoned from the constraints, not traced port by port). The D cells fell by 238,
+which was not traced either.
 
 Equivalence
 -----------
