@@ -10,8 +10,8 @@ what the chip must provide around it and what the hand-off views contain.
 The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
-revision come from the routed layout of release 1.1 (``make signoff`` from a clean checkout of
-commit 9b8bda1), and so do the other layout figures unless a run is named with them.
+revision come from the routed layout of release 1.2 (``make signoff`` from a clean checkout of
+commit 1b8b163), and so do the other layout figures unless a run is named with them.
 
 Views
 -----
@@ -74,7 +74,7 @@ comes from the interpolation of the model's tables. The resets and ``occ_trigger
 constraints bound by path delays alone, and ``scan_in`` and ``scan_out``, which functional mode
 bounds or drops, are not compared, because a Liberty model cannot carry those exceptions.
 
-On the layout of release 1.1 every mode read with no error and no unconstrained endpoint.
+On the layout of release 1.2 every mode read with no error and no unconstrained endpoint.
 Eleven endpoints in functional mode and 13 in capture are bounded by a path delay alone, all of
 them first stages of synchronizers fed from input ports. At each corner 719 ports were compared,
 and the largest difference was 1.9 ps, on the setup of the ``rx2_`` inputs. On commit 44ea265's
@@ -130,8 +130,8 @@ Insertion at the clock pins
 
 The tables give, for each domain, the earliest and latest clock arrival at its registers and
 memories, measured from the pin it enters by, in the late analysis with the block's derates.
-The skew is their difference. The 35 registers of the clock unit that sit on a bare port clock,
-next to the pin, are left out. In shift every domain runs from ``clk_scan``, so that pin presents
+The skew is their difference. The 35 registers of the clock unit that run on a raw port clock,
+ahead of the OCCs, are left out. In shift every domain runs from ``clk_scan``, so that pin presents
 the widest range of all four.
 
 .. include:: integration_clocks.rst
@@ -219,8 +219,8 @@ Power
 
 The block has one supply pair, VDD and VSS, with its top mesh on M8 and M9. Sign-off computes
 power on the testbench's workload, which runs in functional mode, so no figure is given for
-shift or capture. The release run (``make signoff`` on commit 9b8bda1, run record *Release
-1.1 sign-off*) read these figures at the typical corner, with each memory at its Liberty power plus
+shift or capture. The release run (``make signoff`` on commit 25dc9e8, run record *Release
+1.2 sign-off*) read these figures at the typical corner, with each memory at its Liberty power plus
 the specification's load for IR.
 
 .. list-table::
@@ -237,13 +237,13 @@ the specification's load for IR.
      - 27.8
    * - Functional, workload
      - Clock network
-     - 18.3
+     - 20.0
    * - Functional, workload
      - Logic
-     - 13.2
+     - 13.0
    * - Functional, workload
      - Total, of which 6.0 mW leakage
-     - 323.8
+     - 325.3
    * - Scan shift, at-speed capture
      - Not measured
      -
@@ -253,7 +253,7 @@ memories, whose Liberty power is typical only. Feed the block through bumps on M
 map of *Lyndenor-FHR specification*, section *Bump map*, gives. It places 96 sites, 48 a rail,
 on a 35 um lattice, with each rail's bumps about 50 um apart and two rows over the band, and
 ``scripts/bump_map.py`` derives the feed points from the routed DEF. With that map the same run
-read a static drop of 2.40% (16.8 mV) on VDD and 2.28% (15.9 mV) on VSS, at the L1 register
+read a static drop of 2.40% (16.8 mV) on VDD and 2.28% (16.0 mV) on VSS, at the L1 register
 files, against the block's share of 2.5% a rail. The IR check loads each register file with its
 Liberty power (about 7 mW). Any drop in the chip's own grid adds to these figures.
 
@@ -311,7 +311,7 @@ The abstract is a block of 273.024 by 436.860 um. It blocks every routing layer 
 and the threshold and implant layers, over the whole die, so nothing of your level can be
 routed over it. The signal pins lie at the die edge, on M4 on the west and east edges and on M5
 on the north and south edges (the Layer column of the pin tables). VDD and VSS are pins on M9,
-45 and 46 stripes 1.8 um wide at a 6 um pitch in the layout of release 1.1, and your bumps
+45 and 46 stripes 1.8 um wide at a 6 um pitch in the layout of release 1.2, and your bumps
 land on them.
 
 GDS

@@ -22,3 +22,7 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-24,698a83c,route,7,131509,156138,6.4,0.0,10.8,22,0,69.7,2026-12-24-hold-cells.rst
 2026-12-25,9b8bda1,route,7,131509,156138,5.5,0.0,10.5,15,0,69.7,2026-12-25-release-1.1.rst
 2026-12-25,9b8bda1,signoff,7,131465,,13.6,,10.0,,0,69.7,2026-12-25-release-1.1.rst
+2026-12-25,1b8b163,route,7,131509,156138,6.1,0.0,10.7,10,0,69.6,2026-12-25-release-1.2.rst
+2026-12-25,1b8b163,signoff,7,131465,,8.3,,10.2,,0,69.6,2026-12-25-release-1.2.rst
+2026-12-25,25dc9e8,route,7,131509,156138,11.5,0.0,11.1,13,0,69.7,2026-12-25-release-1.2.rst
+2026-12-25,25dc9e8,signoff,7,131465,,14.2,,10.9,,0,69.7,2026-12-25-release-1.2.rst
