@@ -18,8 +18,9 @@ strip.
 ## Release 1.2
 
 Release 1.2 is commit 25dc9e8, on which `make signoff` ran once from a clean checkout (119
-minutes on 8 threads); the commits after it change only this README, its picture, the run
-records, the wording of `signoff/pending` and the integration notes' figures and tables. It
+minutes on 8 threads); the commits after it change only documents: this README, its picture,
+the run records, the review table, the specification's clock section, the tools notes, the
+wording of `signoff/pending` and the integration notes' figures and tables. It
 contains the RTL (`LANES` = 7), the testbench and reference model, the three mode constraint
 sets, the flow from synthesis to a routed GDS with its routed repairs, and the hand-off views of
 `make views`. Earlier releases are commit 9b8bda1 (release 1.1, SIGNOFF PASS) and commit 320d340
