@@ -35,3 +35,9 @@ EQCHECK_CMD = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
   EQ_LIBS="$(SYNTH_LIBS)" EQ_CLOCKS="$(CLOCKS)" EQ_ODB=$(EQCHECK_DB) EQ_PLACED_ODB=$(EQCHECK_PLACED_DB) EQ_STAGES=$(SYNTH_DIR)/stages \
   EQ_SCRIPT=$(abspath tools/eqcheck.tcl) EQ_THREADS=$(NUM_CORES) EQ_WALL=$(EQCHECK_WALL) \
   tools/eqcheck.sh
+
+# Opens in the routed design's wires, and what the router's last pass of each run left
+ROUTED_CHECK_ODB ?= $(RESULTS)/6_final.odb
+ROUTED_DRC_REPORTS ?= $(REPORTS)/5_route_drc.rpt $(wildcard $(REPORTS)/eco_*_drc.rpt)
+ROUTED_CHECK_CMD = ODB=$(abspath $(ROUTED_CHECK_ODB)) DRC_REPORTS="$(abspath $(ROUTED_DRC_REPORTS))" \
+  $(LAYPNR) -no_init -exit -threads 1 $(abspath tools/routed_check.tcl)
