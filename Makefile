@@ -152,13 +152,20 @@ $(RESULTS)/5_6_eco_shift.odb: $(RESULTS)/5_5_eco_capture.odb
 $(RESULTS)/5_7_eco_capture.odb: $(RESULTS)/5_6_eco_shift.odb
 	$(call eco_repair,capture,$<)
 
+# The final check times the three modes side by side, with the threads shared out
+CHECK_CORES = $(shell echo $$(( ($(NUM_CORES) + 2) / 3 )))
+
 $(RESULTS)/5_8_eco_func.odb: $(RESULTS)/5_7_eco_capture.odb
 	$(call eco_repair,func,$<)
-	@for mode in func capture shift; do \
-	  MODE=$$mode ODB_IN=$(abspath $@) $(ECO_RUN) > $(LOGS)/5_9_eco_check_$$mode.log 2>&1 \
-	    || { grep "^eco: " $(LOGS)/5_9_eco_check_$$mode.log; rm -f $@; exit 1; }; \
-	  grep "^eco: " $(LOGS)/5_9_eco_check_$$mode.log; \
-	done
+	@pids=""; \
+	for mode in func capture shift; do \
+	  MODE=$$mode ODB_IN=$(abspath $@) ECO_THREADS=$(CHECK_CORES) $(ECO_RUN) > $(LOGS)/5_9_eco_check_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func capture shift; do grep "^eco: " $(LOGS)/5_9_eco_check_$$mode.log; done; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@cp $@ $(RESULTS)/5_route.odb
 
 gds: route
@@ -168,6 +175,8 @@ gds: route
 	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*= /routed: router violations /'
 	@grep -h "cells added" $(LOGS)/5_[4-8]_eco_*.log | sed 's/^eco: /routed: repair, /'
 	@grep -h "router violations" $(LOGS)/5_[4-8]_eco_*.log | tail -1 | sed 's/^eco: .*: /routed: after the repairs, /'
+	@$(ROUTED_CHECK_CMD) > $(LOGS)/routed_check.log 2>&1 || { grep "^routed_check: " $(LOGS)/routed_check.log; exit 1; }
+	@grep "^routed_check: " $(LOGS)/routed_check.log | sed 's/^routed_check: /routed: /'
 
 $(BUILD)/final.def: $(RESULTS)/6_final.odb
 	@echo "writing $@"
@@ -316,7 +325,7 @@ CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
 SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
 
-.PHONY: test eqcheck early layout-check slack-check routed-check ci
+.PHONY: test eqcheck early layout-check slack-check routed-placement routed-wiring ci
 
 # Own tests, built under build/ci where a script lets its build folder be set
 test: export GRID_BUILD = $(abspath $(CI_DIR))/unit/grid
@@ -367,6 +376,8 @@ test:
 	  env PATH=$(abspath $(CI_DIR))/tools_path tools/check_tools.sh
 	@$(STEP) --fails-with "so the path does not close" $(CI_DIR)/test.txt hold_open \
 	  python3 scripts/count_hold_cells.py tests/cases/hold_open.def
+	@$(STEP) --fails-with "router_drc.rpt: 2 router violations" $(CI_DIR)/test.txt router_violations \
+	  $(MAKE) --no-print-directory routed-wiring ROUTED_DRC_REPORTS=tests/cases/router_drc.rpt ROUTED_CHECK_ODB=tests/cases/none.odb
 	@$(STEP) --summary test $(CI_DIR)/test.txt
 
 # Equivalence of the routed netlist with the RTL, by way of the netlist before the tree. A routed
@@ -381,48 +392,40 @@ eqcheck:
 	  || { echo "eqcheck: FAIL, the routed design is older than the synthesized netlist; run make gds"; exit 1; }
 	@$(EQCHECK_CMD)
 
-# Constraints and taps of the placed design
+# Constraints and taps of the placed design, on two cores beside the rest of the flow in CI
 early:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --early $(BUILD)/placed.def --out build/signoff/early 2>&1 | tee build/signoff/early.log
+	signoff run signoff/fhr.toml --early $(BUILD)/placed.def -j 2 --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/early.log && ! grep -q "^FAIL" build/signoff/early.log
 
 # Macros and supplies of the placed design
 layout-check:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only macros,grid -D layout=placed -D build=$(BUILD) --out build/signoff/layout 2>&1 \
+	signoff run signoff/fhr.toml --only macros,grid -D layout=placed -D build=$(BUILD) -j 2 --out build/signoff/layout 2>&1 \
 	  | tee build/signoff/layout.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/layout.log && ! grep -q "^FAIL" build/signoff/layout.log
 
-# Routing, router violations and slack of the routed design, misses in signoff/pending aside, in two
-# runs that CI starts side by side. The macros and the grid stay as the floorplan made them, so
-# layout-check judges them on the placed design.
-.PHONY: routed-routing routed-slack
-routed-check: routed-routing routed-slack
-
-# The router's checker takes one strip of the die at a time on four threads, and sign-off reserves
-# about 6 GB for each timing session of this layout, which allows three at once on this machine.
-# More cores would leave either run no faster.
-routed-routing: ROUTED_ONLY = placement,routing
-routed-routing: ROUTED_CORES = 4
-routed-slack: ROUTED_ONLY = slack
-routed-slack: ROUTED_CORES = 3
-
-routed-routing routed-slack:
+# Legal placement of the routed design, by the sign-off command. Routing and slack are judged in
+# the flow: the router's own checks after the routed repairs (tools/routed_check.tcl) and the
+# check of every mode at both corners that ends the repairs.
+routed-placement:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --only $(ROUTED_ONLY) -j $(ROUTED_CORES) -D build=$(BUILD) --out build/signoff/$@ 2>&1 \
+	signoff run signoff/fhr.toml --only placement -D build=$(BUILD) --out build/signoff/$@ 2>&1 \
 	  | tee build/signoff/$@.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/$@.log && ! grep -q "^FAIL" build/signoff/$@.log
+
+# Opens and router violations of the routed design, as the flow's last step checks them
+routed-wiring:
+	@$(ROUTED_CHECK_CMD)
 
 # Placed slack, unless signoff/pending lists the miss
 slack-check:
 	python3 scripts/check_slack.py $(REPORTS)/placed_timing.rpt
 
 # The checks of every landing, in two lanes side by side: the logic checks, and the flow with the
-# checks of its layout, which run only on a flow that passed. As soon as the flow ends, the routed
-# check's routing and slack runs start side by side, beside the checks of the placed design and the
-# measurements of the routed one.
-.PHONY: ci-logic ci-layout ci-routed ci-placed ci-measure
+# checks of its layout. The checks of the placed design start as soon as placement ends and run
+# beside the rest of the flow; those of the routed design run once the flow has passed.
+.PHONY: ci-logic ci-layout ci-placed ci-routed ci-measure
 ci: NUM_CORES = 8
 ci:
 	@mkdir -p $(CI_DIR)
@@ -439,30 +442,32 @@ ci-logic:
 	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(CI_DIR)/ci.txt test \
 	  $(MAKE) --no-print-directory test
 
-ci-layout:
-	@$(STEP) --show "^(synthesis|outline|floorplan|placement|clocks|wns|tns|worst|cells|utilization|overflow|routed)" \
-	  $(CI_DIR)/ci.txt flow $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
-	@$(MAKE) --no-print-directory ci-routed & \
-	  $(MAKE) --no-print-directory ci-placed; \
-	  $(MAKE) --no-print-directory ci-measure NUM_CORES=4; \
-	  wait
+FLOW_LINES = ^(synthesis|outline|floorplan|placement|clocks|wns|tns|worst|cells|utilization|overflow|routed|eco: .*(meet|FAIL))
 
-ci-routed:
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-routing \
-	  $(MAKE) --no-print-directory routed-routing & \
-	  $(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-slack \
-	  $(MAKE) --no-print-directory routed-slack; \
+ci-layout:
+	@$(STEP) --show "$(FLOW_LINES)" $(CI_DIR)/ci.txt place $(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
+	@$(MAKE) --no-print-directory ci-placed & \
+	  $(STEP) --after place --show "$(FLOW_LINES)" $(CI_DIR)/ci.txt flow $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES); \
 	  wait
+	@$(MAKE) --no-print-directory ci-routed NUM_CORES=4
 
 ci-placed:
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
-	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
-	@$(STEP) --after flow --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
-	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
-	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
+	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
+	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
+	@$(STEP) --after place --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
+	@$(STEP) --after place --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+
+ci-routed:
+	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-placement \
+	  $(MAKE) --no-print-directory routed-placement & \
+	  $(MAKE) --no-print-directory ci-measure; \
+	  wait
 
 ci-measure:
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
+	@$(STEP) --after flow --fails-with "routed_check: 6_final.odb: 1 opens" $(CI_DIR)/ci.txt routed_wiring_open \
+	  env BREAK_NET=clk_scan_4 $(MAKE) --no-print-directory routed-wiring
+	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 	@$(STEP) --after flow --pending utilization --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(CI_DIR)/ci.txt clocks \

@@ -13,7 +13,9 @@ if {$mode ni {func shift capture}} {
 }
 set flow_dir [file dirname [file normalize [info script]]]
 set started [clock seconds]
-if {[info exists ::env(NUM_CORES)]} {
+if {[info exists ::env(ECO_THREADS)]} {
+  set_thread_count $::env(ECO_THREADS)
+} elseif {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 
