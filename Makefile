@@ -320,6 +320,18 @@ scan-shift:
 	python3 scripts/scan_shift/run.py --netlist $(BUILD)/scan_shift/netlist.v --chains $(REPORTS)/scan_chains.csv \
 	  --build $(BUILD)/scan_shift/run
 
+# Cells and area that each stage adds, by cause, from the databases that the flow saved
+GROWTH = $(BUILD)/growth
+
+.PHONY: growth
+growth:
+	@mkdir -p $(GROWTH)
+	@for odb in $(RESULTS)/[1-6]_*.odb; do \
+	  ODB=$(abspath $$odb) CELLS_TSV=$(abspath $(GROWTH))/$$(basename $$odb .odb).tsv $(LAYPNR_RUN) flow/count_cells.tcl \
+	    > $(GROWTH)/$$(basename $$odb .odb).log 2>&1 || { tail -5 $(GROWTH)/$$(basename $$odb .odb).log; exit 1; }; \
+	done
+	python3 scripts/cell_growth.py $(BUILD) $(GROWTH) --out $(GROWTH)/cell_growth.rst
+
 # Checks of CI, each with a verdict in a tally under build/ci
 CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
