@@ -405,3 +405,66 @@ clock, fourth structure*).
        ``CTS-0901`` 360.3 ps, over the 350 ps line, since only a routed figure could be set
        against release 1.1's.
      - Run record *Core clock, fourth structure*
+
+Surviving mutants
+-----------------
+
+The sign-off run of release 1.2 (commit 25dc9e8) left four mutants that no testbench run
+catches, two of the 30 drawn over all modules and two of the 20 drawn in control logic, which
+is within both bars. A mutant carries the name that Yosys keeps for its net, which can belong
+to another instance on the same wire, so the change column says where the altered gate sits.
+Each mutant was also applied by hand to a copy of that commit's RTL and simulated on the twelve
+testbench runs, and every run still passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 17 30 45
+
+   * - Mutant
+     - Module and line
+     - Change
+     - Reason
+   * - 12 (all)
+     - ``fhr_lane_unpack``, line 13
+     - Bit 0 of the width is read as 0 in the unpacker of lane 5 only, so a width of 1 is
+       decoded as 16 bits. The net is named after lane 0 because every lane takes its width
+       from the dispatcher's one ``issue_width`` register.
+     - Equivalent. ``issue_width`` is 0 or the width of the owner link's section, and a link
+       can request only after it has taken a header that the ingress passed on, whose width it
+       loads. The ingress drops every header whose ``udIqWidth`` is 1 to 5, and a lane writes
+       to the grid only what came with a valid job. No lane saw a width of 1 to 5 in any run.
+   * - 16 (all)
+     - ``fhr_grid_arbiter``, line 54
+     - Grant bit 2 is inverted where group 4's arbiter forms its round-robin mask. A grant to
+       lane 2 then clears the mask, and a grant to lane 3 or above sets it for lanes 3 to 6.
+     - Not settled. The mask decides a pick only when two lanes request the group in one
+       cycle, and no group ever had two requests in the twelve runs or in 15 more runs of cases
+       generated with other seeds. Word ``k`` of a PRB always goes to group ``k``, ``k + 3`` or
+       ``k + 6`` (*Lyndenor-FHR specification*, Grid), so only the same word of two PRBs can
+       meet, and whether the lanes' timing ever lets them meet was not proved. Only the grid
+       unit test drives contention, and it does not count in this check.
+   * - 90 (control)
+     - ``fhr_dispatch``, line 303
+     - ``priority_link`` is loaded in every cycle instead of only at an issue, so priority
+       passes to the link after the owner (link 1 while there is none) even when nothing was
+       issued.
+     - Bench misses it. The links are served in another order, which moved tiles to the other
+       L1 port or to another time in 6 of the 12 runs (in formats, tag ``7ffa3`` left on port 1
+       about 140 ns earlier) and changed the per-link stall cycles in capacity from 970, 955,
+       931 and 957 to 984, 948, 931 and 967. The bench matches tiles by tag on either port in
+       any order, as the specification allows, and bounds stalls only where it expects none.
+       Capacity comes closest.
+   * - 107 (control)
+     - ``fhr_l1_out``, line 185
+     - In L1 output 0 the enable of tag row 2 ignores ``tag_ready``, so the row would be
+       written while the tag FIFO is full. The net is named after the drain port that drives
+       it.
+     - Equivalent. ``tag_valid`` and ``tag_ready`` both require ``l1_run_core``, so a valid tag
+       meets a low ``tag_ready`` only with four tags held. The drain offers a tag only after it
+       has issued all 48 words of the tile before, and never issues more than 32 words past
+       the read pointer that it sees, so the tile before that one has left and its tag has
+       been popped. At most two tags were held after reset in every run.
+
+Only mutant 90 needs a testbench change, a check of the order in which links are served, which
+the specification leaves free, and mutant 16 would need one only if two lanes can be shown to
+request one group together. The testbench is locked in this release, so no test is added here.
