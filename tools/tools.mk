@@ -18,7 +18,7 @@ ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(abspath $(BUILD)) RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
   REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(BUILD)/objects) \
-  DONT_USE_CELLS="$(DONT_USE)" \
+  DONT_USE_CELLS="$(DONT_USE)" GRT_ESTIMATE_TCL=$(abspath tools/grt_estimate.tcl) \
   $(foreach file,$(ORFS_HELD),-o $(file))
 ORFS_HELD = $(abspath $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc) \
   $(abspath flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl)
