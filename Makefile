@@ -88,7 +88,7 @@ $(STAMPS)/place: FORCE
 $(STAMPS)/cts: FORCE
 	$(call stamp,flow/cts.mk flow/pre_cts.tcl flow/gate_clones.tcl flow/post_cts.tcl flow/scan_reorder.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/route.mk flow/pre_global_route.tcl,,rm -f $(RESULTS)/5_1_grt.odb;)
+	$(call stamp,flow/route.mk flow/pre_global_route.tcl tools/grt_estimate.tcl,,rm -f $(RESULTS)/5_1_grt.odb;)
 
 FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan
 
