@@ -12,6 +12,64 @@ clock_tree_synthesis -clk_nets [list [$cfg_net getName]] -max_skew 60 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 detailed_placement
 
+# Swap OCC_l1's gates to SLVT, as OCC_core's are before the tree, and start clk_scan's run to
+# OCC_l1 from the input of the last buffer before the west loads, with a held buffer of its own
+# beside that one. L1 insertion in shift had only 1.3 ps to spare. Taken from the west loads' net,
+# the run began behind their wire and pins (51 ps of slew at its first buffer), which cost about
+# 17 ps; the number of buffers on the way to OCC_l1 stays the same. Both changes wait for the core
+# tree, because a buffer legalized before it moved the builder's clusters and made the core tree
+# 21 ps later.
+set block [ord::get_db_block]
+foreach gate {u_fast_gate u_scan_gate} {
+  set inst [$block findInst u_clocks.u_occ_l1.$gate.u_icg]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  $inst setDoNotTouch 1
+}
+set west_net [[$block findITerm u_clocks.u_occ_core.u_scan_gate.u_icg/CLK] getNet]
+set west_buffer [[$west_net getFirstOutput] getInst]
+set east_buffer ""
+foreach iterm [$west_net getITerms] {
+  if {[string match clk_scan_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+    set east_buffer [$iterm getInst]
+  }
+}
+if {![string match clk_scan_buffer_* [$west_buffer getName]] || $east_buffer eq ""} {
+  error "clocks: no clk_scan run to OCC_l1 behind the west loads"
+}
+set feed_net [[$west_buffer findITerm A] getNet]
+set branch_buffer [odb::dbInst_create $block [$west_buffer getMaster] clk_scan_branch_buffer]
+set branch_net [odb::dbNet_create $block clk_scan_branch]
+foreach object [list $feed_net $west_net $east_buffer] {
+  $object setDoNotTouch 0
+}
+[$branch_buffer findITerm A] connect $feed_net
+[$branch_buffer findITerm Y] connect $branch_net
+[$east_buffer findITerm A] disconnect
+[$east_buffer findITerm A] connect $branch_net
+foreach object [list $feed_net $west_net $east_buffer $branch_buffer $branch_net] {
+  $object setDoNotTouch 1
+}
+$branch_buffer setLocation {*}[$west_buffer getLocation]
+$branch_buffer setPlacementStatus PLACED
+puts "clocks: OCC_l1's gates at SLVT, clk_scan run to OCC_l1 from [$branch_buffer getName] beside [$west_buffer getName]"
+
+# Drive the clk_cfg_out port's buffer from the net one level above its leaf. As a leaf in the
+# corner of the die it was the domain's latest sink, 424.8 ps routed and 443.1 ps at the tree
+# estimate against the 450 ps limit. The port then leads the clk_cfg registers by up to about 30 ps,
+# which the hold repair below covers on the configuration inputs.
+set port_buffer [[[[ord::get_db_block] findBTerm clk_cfg_out] getNet] getFirstOutput]
+set leaf_net [[[$port_buffer getInst] findITerm A] getNet]
+set leaf_buffer [$leaf_net getFirstOutput]
+if {$leaf_buffer eq "NULL" || ![string match clkbuf* [[$leaf_buffer getInst] getName]]} {
+  error "clocks: the clk_cfg_out buffer hangs on no leaf of the clk_cfg tree"
+}
+set parent_net [[[$leaf_buffer getInst] findITerm A] getNet]
+[[$port_buffer getInst] findITerm A] disconnect
+[[$port_buffer getInst] findITerm A] connect $parent_net
+[$port_buffer getInst] setDoNotTouch 1
+puts "clocks: clk_cfg_out buffer [[$port_buffer getInst] getName] on [$parent_net getName], one level above its leaf"
+
 # Clock the clk_cfg divider straight from the clk_core port. The tree builder balances it with the
 # core registers, which starts the clk_cfg tree about 300 ps late and spends that on every path
 # between the two domains.
