@@ -404,10 +404,10 @@ eqcheck:
 	  || { echo "eqcheck: FAIL, the routed design is older than the synthesized netlist; run make gds"; exit 1; }
 	@$(EQCHECK_CMD)
 
-# Constraints and taps of the placed design, on two cores beside the rest of the flow in CI
+# Constraints and taps of the placed design, on four cores beside the rest of the flow in CI
 early:
 	@mkdir -p build/signoff
-	signoff run signoff/fhr.toml --early $(BUILD)/placed.def -j 2 --out build/signoff/early 2>&1 | tee build/signoff/early.log
+	signoff run signoff/fhr.toml --early $(BUILD)/placed.def -j 4 --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@grep -q "^SIGNOFF PARTIAL" build/signoff/early.log && ! grep -q "^FAIL" build/signoff/early.log
 
 # Macros and supplies of the placed design
@@ -436,7 +436,7 @@ slack-check:
 
 # The checks of every landing, in two lanes side by side: the logic checks, and the flow with the
 # checks of its layout. The checks of the placed design start as soon as placement ends and run
-# beside the rest of the flow; those of the routed design run once the flow has passed.
+# beside the rest of the flow, and those of the routed design start once the flow has passed.
 .PHONY: ci-logic ci-layout ci-placed ci-routed ci-measure
 ci: NUM_CORES = 8
 ci:
@@ -459,15 +459,17 @@ FLOW_LINES = ^(synthesis|outline|floorplan|placement|clocks|wns|tns|worst|cells|
 ci-layout:
 	@$(STEP) --show "$(FLOW_LINES)" $(CI_DIR)/ci.txt place $(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	@$(MAKE) --no-print-directory ci-placed & \
-	  $(STEP) --after place --show "$(FLOW_LINES)" $(CI_DIR)/ci.txt flow $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES); \
+	  { $(STEP) --after place --show "$(FLOW_LINES)" $(CI_DIR)/ci.txt flow $(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES); \
+	    $(MAKE) --no-print-directory ci-routed NUM_CORES=4; }; \
 	  wait
-	@$(MAKE) --no-print-directory ci-routed NUM_CORES=4
 
+# The early run is the longest of these: its nine timing sessions share its cores, and its three
+# checks of the exceptions run one after another (24 minutes on two cores beside the flow).
 ci-placed:
-	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
 	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt layout-check $(MAKE) --no-print-directory layout-check
 	@$(STEP) --after place --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
 	@$(STEP) --after place --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
 
 ci-routed:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-placement \
