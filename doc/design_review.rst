@@ -340,9 +340,11 @@ reviewer with no part in them.
      - ``clk_cfg_out`` reads 446.0 ps against 450 ps (445.2 ps on release 1.1), so a slightly
        different placement can pass the limit.
      - Low
-     - No branch of its own yet. On release 1.2 ``clk_cfg_out`` reads 424.8 ps routed and
-       443.1 ps at the tree estimate, which read 450.4 ps on the candidate before it, so the
-       margin still depends on the placement.
+     - The port's buffer hangs on the ``clk_cfg`` tree's net one level above its leaf, after
+       the tree is built, so the port leads the domain's registers by up to 10 ps. The domain's
+       latest sink then reads 427.2 ps at the tree estimate and 406.6 ps routed (a register; the
+       port 396.4 ps), against 443.1 and 424.8 ps on release 1.2 (run record *Area, hold cells
+       and clock margins after release 1.2*).
      - Clock measurement of clk_cfg in func and shift
 
 Fourth clock structure

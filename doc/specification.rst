@@ -1100,13 +1100,25 @@ clones and their output nets are held, and the builder treats each clone as a le
 nothing below it and balances the register pins through the clone's own delay, so no cell
 follows a clone. A gate with two or three levels below it took 99 to 150 ps, and a clone takes
 about 44 ps. OCC_core's two gates are SLVT, which takes 11 ps off the fixed part ahead of the
-tree. The cloned enables fan out over their gates' spread, and the tree's setup repair buffers
+tree. OCC_l1's two gates become SLVT once the core tree is built, and so does ``clk_scan``'s run
+to OCC_l1: it starts from its own held buffer beside the last buffer before the west loads, not
+from the west loads' net, whose wire and pins slowed its first edge. Both wait for the core tree,
+since one buffer legalized before it moved the builder's clusters and made the core tree 21 ps
+later. L1 insertion in shift then reads 355.7 ps routed, 24.3 ps under its limit. The cloned enables fan out over their gates' spread, and the tree's setup repair buffers
 them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and the divider's
 synchronizer and the configuration reset move onto a small tree of their own below one buffer
 beside it, since the reset stretcher samples the divider. Left on the core tree, 300 ps after the
 divider, the stretcher needed about 180 ps of hold cells at its input, on the same path that
 carries the synchronizer to it. The small tree keeps the stretcher's clock edge sharp, since it
-stands 190 um from the buffer.
+stands 190 um from the buffer. The ``clk_cfg_out`` port's buffer hangs on the ``clk_cfg`` tree's
+net one level above its leaf. As a leaf in the north-west corner it was the domain's latest sink
+(443.1 ps at the tree estimate), and now the port leads the domain's registers by up to 10 ps,
+which keeps the domain's latest sink at 406.6 ps routed, 43.4 ps under its limit.
+
+The SRAM clock pins do not lead the registers yet. A lead of about 20 ps at FF (30 ps at SS)
+would fit the skew limit and the memories' setup, but none of three ways of building it held
+(run record *Area, hold cells and clock margins after release 1.2*), so the memory inputs keep
+one or two hold cells each.
 
 The core tree reads 369.0 ps in func and capture on the routed layout of release 1.2, within its
 limit, and 465.6 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
@@ -1128,10 +1140,17 @@ budgets taken from the tree's own arrivals, setup at the slow corner and hold at
 There and at global route the hold repair pads only the ends that miss the 10 ps margin; ends
 that meet it get no cell, since the routed repairs judge them again on extracted wires (the
 padding of met ends took 6,555 hold cells at global route, run record *Hold cells and the scan
-chains*). Once routed, each mode is repaired on the extracted wires with its own constraints, functional
+chains*). Global route times its repairs on wires estimated from the extraction rules, because
+its plain estimate put the upper clock trunks about 18 ps late at the memories and padded their
+inputs (1,646 cells on release 1.2). Once routed, each mode is repaired on the extracted wires with its own constraints, functional
 first, then capture and shift, which the flow's own constraints never time, capture again,
 because shift's hold cells can slow the reset ports' paths that only capture bounds, and
-functional mode last. Every mode is checked at the end. Slew and load are judged there with each mode's case analysis
+functional mode last. Every mode is checked at the end. The routed repairs aim setup 5 ps past
+zero in func and capture and pad hold 10 ps past the 10 ps uncertainty. Both margins come from
+the endpoint correlation of release 1.2's routed layout with sign-off: among the ends within 50 ps
+of failing, the flow read setup at most 3.6 ps and hold at most 7.5 ps better than sign-off, and
+each margin adds a third as a guard. The tree stage and global route keep setup 0 and hold 10 ps,
+since their estimates err by about 40 ps either way and the routed repairs carry the guard. Slew and load are judged there with each mode's case analysis
 lifted, because a net that case analysis holds constant gets no slew in the timer, while
 sign-off reads it (the inverted ``test_mode`` that feeds the clock bypasses was found so).
 

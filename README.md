@@ -109,11 +109,30 @@ What is closed and what is open:
 | `make eqcheck` | Equivalence of the routed netlist with the RTL, through the netlist before the tree: the RTL against it, then it against the routed netlist register by register, with copies of a clock gate taken to power up alike |
 | `make views` | The hand-off views under `build/views/`: GDS, LEF abstract, netlists with and without supplies, SPEF, the three mode constraints with every value resolved, a functional Liberty model at SS, TT and FF; it rewrites the integration notes' pin and clock tables and reads the views back |
 | `make signoff` | From a clean checkout: `make flow` and `make views` on 8 threads, the bump map, the whole sign-off run (recorded in `runs/signoff.csv`), the equivalence check, the floorplan and chain checks, the measurements and `make test`, with a summary in `build/signoff/whole.txt` (about two hours) |
-| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make flow` followed by the early sign-off run on the placed DEF, the placed checks, the routed check as two sign-off runs side by side, the equivalence check, the chain checks and the measurements |
+| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make place`, then the rest of the flow beside the checks of the placed design (the early sign-off run, the macro and grid check, the placed slack and floorplan checks), then the checks of the routed design (sign-off's placement check, equivalence, the chain check and the measurements) |
+| `make growth` | Cells and area that each stage of the flow adds, removes or changes, by cause, from the saved databases, in `build/flow/growth/cell_growth.rst` |
 | `make model` | The Murphi models of the tile lifecycle and the matcher pipeline (needs `rumur`, not run in CI) |
 
 The sign-off run alone, on a layout already built, is `signoff run signoff/fhr.toml` (about
 95 minutes on 8 threads). `make bumps` writes the bump map that it reads from the routed DEF.
+
+CI fails on each condition that the specification gives it, at these steps:
+
+| Condition | Step | What fails it |
+|---|---|---|
+| Unconstrained endpoint | `early` | sign-off's constrained check, every mode and corner, on the placed DEF |
+| Constraint that matches nothing | `early` | sign-off's sdc and exceptions checks on the placed DEF |
+| Illegal macro | `layout-check` | sign-off's macros check on the placed design |
+| Unconnected supply | `layout-check` | sign-off's grid check on the placed design |
+| Unrouted net | `flow` | the flow's last step, `make routed-wiring`: the router's wiring check finds an open (seen to fail in CI step `routed_wiring_open`) |
+| Router DRC violation | `flow` | the routed repairs stop on violations that their routing leaves, and the last step counts every router report (seen to fail in `make test`, step `router_violations`) |
+| Negative slack | `flow`, `slack-check` | the check of every mode at SS and FF after the routed repairs stops the flow; `slack-check` reads the placed timing and lets a miss that `signoff/pending` lists stand open |
+| Failing early run | `early` | any check of sign-off's early run |
+| Equivalence | `eqcheck` | the equivalence check of the routed netlist with the RTL |
+
+The flow's routed check stops on any negative slack, whether or not `signoff/pending` lists it;
+`signoff/pending` lists no slack miss. Sign-off's whole slack and routing checks run in
+`make signoff`.
 
 `build/` holds every result and is never committed; point it at a folder of your own (for
 example under `/var/cache`) before the first run. CI calls `.ci/run`, which checks the tools
