@@ -10,8 +10,8 @@ what the chip must provide around it and what the hand-off views contain.
 The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
-revision come from the routed layout of release 1.2 (``make signoff`` from a clean checkout of
-commit 1b8b163), and so do the other layout figures unless a run is named with them.
+revision come from the routed layout of release 1.3 (``make signoff`` from a clean checkout of
+commit 6639159), and so do the other layout figures unless a run is named with them.
 
 Views
 -----
@@ -74,7 +74,7 @@ comes from the interpolation of the model's tables. The resets and ``occ_trigger
 constraints bound by path delays alone, and ``scan_in`` and ``scan_out``, which functional mode
 bounds or drops, are not compared, because a Liberty model cannot carry those exceptions.
 
-On the layout of release 1.2 every mode read with no error and no unconstrained endpoint.
+On the layout of release 1.3 every mode read with no error and no unconstrained endpoint.
 Eleven endpoints in functional mode and 13 in capture are bounded by a path delay alone, all of
 them first stages of synchronizers fed from input ports. At each corner 719 ports were compared,
 and the largest difference was 1.9 ps, on the setup of the ``rx2_`` inputs. On commit 44ea265's
@@ -219,8 +219,8 @@ Power
 
 The block has one supply pair, VDD and VSS, with its top mesh on M8 and M9. Sign-off computes
 power on the testbench's workload, which runs in functional mode, so no figure is given for
-shift or capture. The release run (``make signoff`` on commit 25dc9e8, run record *Release
-1.2 sign-off*) read these figures at the typical corner, with each memory at its Liberty power plus
+shift or capture. The release run (``make signoff`` on commit 6639159, run record *Release
+1.3 sign-off*) read these figures at the typical corner, with each memory at its Liberty power plus
 the specification's load for IR.
 
 .. list-table::
@@ -234,16 +234,16 @@ the specification's load for IR.
      - 264.5
    * - Functional, workload
      - Registers
-     - 27.8
+     - 27.7
    * - Functional, workload
      - Clock network
      - 20.0
    * - Functional, workload
      - Logic
-     - 13.0
+     - 12.9
    * - Functional, workload
      - Total, of which 6.0 mW leakage
-     - 325.3
+     - 325.0
    * - Scan shift, at-speed capture
      - Not measured
      -
@@ -311,7 +311,7 @@ The abstract is a block of 273.024 by 436.860 um. It blocks every routing layer 
 and the threshold and implant layers, over the whole die, so nothing of your level can be
 routed over it. The signal pins lie at the die edge, on M4 on the west and east edges and on M5
 on the north and south edges (the Layer column of the pin tables). VDD and VSS are pins on M9,
-45 and 46 stripes 1.8 um wide at a 6 um pitch in the layout of release 1.2, and your bumps
+45 and 46 stripes 1.8 um wide at a 6 um pitch in the layout of release 1.3, and your bumps
 land on them.
 
 GDS
@@ -363,7 +363,9 @@ Known limits
   estimate, and the constraints derate them by 10% instead of the 5% of the other cells.
 * The Liberty model has no arc from ``clk_core`` to ``clk_cfg_out``, and relates the
   configuration port to ``clk_core``. Take the delay to ``clk_cfg_out`` from the clock tables
-  above, or time the configuration port with the netlist, the SPEF and ``func.sdc``.
+  above, where ``clk_cfg_out`` is the earliest sink of the cfg rows (its buffer hangs one level
+  above the leaves of the ``clk_cfg`` tree), or time the configuration port with the netlist, the
+  SPEF and ``func.sdc``.
 * The model cannot carry path-delay bounds or false paths, so the resets, ``occ_trigger`` and the
   scan ports appear with plain setup and clock-to-output arcs. Their real bounds are in the
   delivered SDC.

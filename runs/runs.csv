@@ -26,3 +26,6 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-25,1b8b163,signoff,7,131465,,8.3,,10.2,,0,69.6,2026-12-25-release-1.2.rst
 2026-12-25,25dc9e8,route,7,131509,156138,11.5,0.0,11.1,13,0,69.7,2026-12-25-release-1.2.rst
 2026-12-25,25dc9e8,signoff,7,131465,,14.2,,10.9,,0,69.7,2026-12-25-release-1.2.rst
+2026-12-25,022c68a,route,7,131509,156138,9.9,0.0,10.9,18,0,69.5,2026-12-25-release-1.3.rst
+2026-12-25,6639159,route,7,131509,156138,9.9,0.0,10.9,18,0,69.5,2026-12-25-release-1.3.rst
+2026-12-25,6639159,signoff,7,131465,,5.6,,10.2,,0,69.5,2026-12-25-release-1.3.rst
