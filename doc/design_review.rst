@@ -411,9 +411,9 @@ clock, fourth structure*).
 Surviving mutants
 -----------------
 
-The sign-off run of release 1.2 (commit 25dc9e8) left four mutants that no testbench run
-catches, two of the 30 drawn over all modules and two of the 20 drawn in control logic, which
-is within both bars. A mutant carries the name that Yosys keeps for its net, which can belong
+The sign-off runs of release 1.2 (commit 25dc9e8) and release 1.3 (commit 6639159) drew the
+same mutants and left the same four that no testbench run catches, two of the 30 drawn over
+all modules and two of the 20 drawn in control logic, which is within both bars. A mutant carries the name that Yosys keeps for its net, which can belong
 to another instance on the same wire, so the change column says where the altered gate sits.
 Each mutant was also applied by hand to a copy of that commit's RTL and simulated on the twelve
 testbench runs, and every run still passed.

@@ -1120,8 +1120,8 @@ would fit the skew limit and the memories' setup, but none of three ways of buil
 (run record *Area, hold cells and clock margins after release 1.2*), so the memory inputs keep
 one or two hold cells each.
 
-The core tree reads 369.0 ps in func and capture on the routed layout of release 1.2, within its
-limit, and 465.6 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
+The core tree reads 367.8 ps in func and capture on the routed layout of release 1.3, within its
+limit, and 463.5 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
 south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
 a designed trunk to one tap per channel and macro row, clock gates copied by region (run record
 *Core clock structure*), held H-trees to 16 and 32 taps and a root in the band below the clones

@@ -363,6 +363,8 @@ What was not run
 ----------------
 
 The trials were routed and checked by the flow's own timing of every mode and the clock
-measurement, not by sign-off; the release record gives sign-off's figures. TT was not correlated.
+measurement, not by sign-off; the release record gives sign-off's figures. Power was measured
+only by the sign-off runs of the two releases (workload at TT), so the trials' power effect is not
+known; the kept change's effect is the difference between the releases in the release record. TT was not correlated.
 The lead prototypes stopped at global route. The output-port pessimism in shift was traced but not
 corrected, since a credit per port would have to reproduce sign-off's choice of reference pin.

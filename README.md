@@ -10,65 +10,69 @@ scan shift and at-speed capture modes.
 
 ![Routed block: standard cells in blue, memories in orange, pins in red and clock pins in green](doc/layout.png)
 
-The picture shows the routed layout of release 1.2 (commit 25dc9e8), drawn from its DEF by
+The picture shows the routed layout of release 1.3 (commit 6639159), drawn from its DEF by
 `make picture`: the split grid of nine group columns with the band of lanes and crossbar between
 its halves, the section-table memories in the west strip and the L1 register files in the east
 strip.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 25dc9e8, on which `make signoff` ran once from a clean checkout (119
-minutes on 8 threads); the commits after it change only documents: this README, its picture,
-the run records, the review table, the specification's clock section, the tools notes, the
-wording of `signoff/pending` and the integration notes' figures and tables. It
-contains the RTL (`LANES` = 7), the testbench and reference model, the three mode constraint
-sets, the flow from synthesis to a routed GDS with its routed repairs, and the hand-off views of
-`make views`. Earlier releases are commit 9b8bda1 (release 1.1, SIGNOFF PASS) and commit 320d340
+Release 1.3 is commit 6639159, on which `make signoff` ran once from a clean checkout (88
+minutes on 8 threads); the commits after it change only documents (this README, its picture,
+the run records, `signoff/pending`, the integration notes' figures and tables) and the growth
+script's name for one clock buffer. It contains the RTL (`LANES` = 7), the testbench and
+reference model, the three mode constraint sets, the flow from synthesis to a routed GDS with
+its routed repairs, and the hand-off views of `make views`. Earlier releases are commit 25dc9e8
+(release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1, SIGNOFF PASS) and commit 320d340
 (release 1.0, SIGNOFF FAIL on one capture crossing); this repository holds no release tags.
 
 The sign-off command ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passed except the
 clock measurement, so the design is **signed off by the sign-off command, with one target of
 the specification open**: core clock insertion in shift (listed in `signoff/pending`, below).
 
-Since release 1.1: each core clock gate is cloned before the tree, once for each leaf cluster of
-its registers, as a held SLVT ICGx5 that the tree builder treats as a leaf, and OCC_core's gates
-are SLVT. That took core insertion from 410.0 to 369.0 ps in func and capture, within the 380 ps
-limit, and from 506.4 to 465.6 ps in shift. The clk_cfg divider's synchronizer and the
-configuration reset run on a tree of their own below one buffer beside the divider on the
-`clk_core` port (review finding K1), and the equivalence check proves the routed netlist through the netlist before the tree.
-Hold cells fell from 7,926 to 7,299. Two other trunks, held H-trees to taps and a root in the
-band, were built and stopped at the tree estimate. The runs are recorded in
-`runs/2026-12-25-clock-structure-4.rst` and `runs/2026-12-25-release-1.2.rst`.
+Since release 1.2 the RTL, testbench, constraints, placement and core clock tree are unchanged.
+Global route times its repairs on wires estimated from the extraction rules, which took 1,283
+hold cells off the routed layout of the same tree; with the clock changes below, the routed hold
+cells fell from 7,299 to 5,613 (memory inputs 4,988 to 3,635) and the routed utilization from
+69.7% to 69.5%. After the core tree is built, OCC_l1's gates become SLVT, `clk_scan`'s run to
+OCC_l1 starts from a buffer of its own, and the `clk_cfg_out` buffer hangs one level above its
+leaf, which gives L1 in shift 24.3 ps and `clk_cfg` 43.4 ps of margin (1.3 and 25.2 ps before).
+The routed repairs' margins (hold 10 ps, setup 5 ps) are now backed by an endpoint correlation
+with sign-off. CI takes 22.5 minutes (41.5 before): the flow's own checks carry routing and slack,
+and the placed checks run beside the rest of the flow. The recovery trials, the memory lead that
+was not built and the causes of the remaining hold cells are recorded in
+`runs/2026-12-25-area-recovery.rst`, the release in `runs/2026-12-25-release-1.3.rst`.
 
 ## Targets and results
 
-Layout figures come from the release run on commit 25dc9e8 unless a row names another run.
+Layout figures come from the release run on commit 6639159 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +14.2 ps, worst hold +10.9 ps | sign-off slack check, `runs/signoff.csv` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +5.6 ps (capture at SS, `rst_core_n` into an L1 register), worst hold +10.2 ps (shift at FF) | sign-off slack check, `runs/signoff.csv` |
 | Core clock, placed | WNS about -37 ps or better | +36.7 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 369.0 / 148.9 / 424.8 ps; shift 465.6 / 378.7 / 372.8 ps (routed layout; the tree-stage estimate, which the measurement also prints, reads core 383.4 ps in func and capture and L1 440.0 ps in shift) | `make clocks`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 39.4 and 9.3 ps | same |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 367.8 / 136.0 / 406.6 ps; shift 463.5 / 355.7 / 345.7 ps (routed layout; the tree-stage estimate, which the measurement also prints, reads core 383.3 ps in func and capture and L1 410.7 ps in shift) | `make clocks`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 39.2 and 9.4 ps | same |
 | Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
-| Routing, DRC, LVS, slew and load | no violation | router 0, global-route overflow 13 tracks; DRC, LVS, routing and the electrical check pass, and the clock check reads every register clock pin within its slew limit | sign-off routing, DRC, LVS and electrical checks |
-| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 156,138 placed, 165,750 routed (131,509 synthesized, 39,405 scan flops) | `runs/runs.csv` |
-| Hold cells | recovered except on memory inputs | 7,299, 4,988 of them on memory inputs (7,926 in release 1.1, 13,831 in release 1.0) | `runs/2026-12-25-clock-structure-4.rst` |
+| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 18 tracks; DRC, LVS, routing and the electrical check pass, and the clock check reads every register clock pin within its slew limit (48.9 ps at TT against 60 ps) | sign-off routing, DRC, LVS and electrical checks |
+| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 156,138 placed, 163,926 routed (131,509 synthesized, 39,405 scan flops) | `runs/runs.csv` |
+| Hold cells | recovered except on memory inputs | 5,613, 3,635 of them on memory inputs (7,299 in release 1.2, 13,831 in release 1.0) | `runs/2026-12-25-area-recovery.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps, macros over the core) | 66%, within 64% to 70% | 66.0% sized, 69.7% routed | `make utilization` |
+| Utilization (cells, taps, macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.5% placed, 69.5% routed | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
-| SLVT share of cells | at most 25% | 9.0% routed | `make slvt` |
-| Workload power, typical corner | none (IR budget) | 325.3 mW | sign-off power check |
+| SLVT share of cells | at most 25% | 7.7% routed | `make slvt` |
+| Workload power, typical corner | none (IR budget) | 325.0 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.556 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 | bench run workload |
 | OCC pulses per capture trigger | exactly 2, none in shift, no glitch | 2, none, none | `tests/occ` |
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
-| Equivalence of the routed netlist | equivalent | equivalent (43 s for the RTL against the netlist before the tree, 8 s for that netlist against the routed one) | `make eqcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
+| Equivalence of the routed netlist | equivalent | equivalent (35 s for the RTL against the netlist before the tree, 6 s for that netlist against the routed one) | `make eqcheck` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors of release 1.2 are named in `doc/design_review.rst` | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.7% and 99.5% | sign-off coverage check |
 | Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.9 ps | `make views-check` |
+| CI time | 30 minutes | 22.5 minutes (`.ci/run` on a clean clone of commit 6639159 with an empty HOME) | `runs/2026-12-25-release-1.3.rst` |
 
 What is closed and what is open:
 
@@ -77,27 +81,28 @@ What is closed and what is open:
   twelve-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
   constraints; the flow from synthesis to a routed GDS with the core clock gates cloned at the
   leaves, the chains re-ordered by clock leaf and a repair of each mode on the routed database;
-  core clock insertion in func and capture; routed utilization within its band; static IR with
-  the generated bump map; equivalence; the hand-off views with their read-back; the integration
-  notes.
-- Open, and listed in `signoff/pending`: core clock insertion in shift, 465.6 ps against 380 ps.
+  core clock insertion in func and capture; margins of L1 in shift and of `clk_cfg`; routed
+  utilization within its band; static IR with the generated bump map; equivalence; the hand-off
+  views with their read-back; the integration notes; CI within its 30-minute aim.
+- Open, and listed in `signoff/pending`: core clock insertion in shift, 463.5 ps against 380 ps.
   In shift the functional tree runs behind `clk_scan`'s 205 um from its pin at the west end of
-  the south edge to OCC_core, 96.5 ps more than in func. L1 meets in shift with 1.3 ps to spare. Four structures are recorded
+  the south edge to OCC_core. Four structures are recorded
   (`runs/2026-12-24-clock-structure.rst`, `runs/2026-12-25-clock-structure-4.rst`): a root in
   the band, a designed trunk to 30 taps, gates copied by region, and gates cloned at the leaves,
   the last with held H-trees and a root in the band on top of it. The clones on the west edge
   root gave the best figure, the one above.
-- Known gaps: CI takes about 42 minutes against the 30-minute aim (a rehearsal of `.ci/run` on a clean
-  clone of commit 25dc9e8 with an empty HOME passed in 2,493 s), because sign-off's slack
-  check of the routed layout alone takes about 33 minutes in three timing sessions at once,
-  which is all that this machine's memory allows; the figures that touch the memories are
-  estimates, because their timing views are typical only; the IR budget leaves little margin on
-  VDD at the L1 register files; the shift constraints time the east L1 outputs against the mean
-  arrival of every `clk_scan` register, which the L1 tree reaches earlier, so about 450 hold
-  cells sit on those ports; the tree builder's result moves by up to 17 ps with small changes
-  of its input (recorded); the findings of `doc/design_review.rst` that carry no fix yet (K2 the
-  second clk_cfg build before the divider's re-clock, K3 the routed repairs run once, K8 stacked
-  port budgets at the tree stage, K9 no branch of its own for `clk_cfg_out`).
+- Known gaps: the memories' clock pins do not lead the registers, so 3,635 hold cells stay on
+  their inputs (a lead of about 20 ps at FF fits on paper, and three ways of building it failed,
+  `runs/2026-12-25-area-recovery.rst`); the tree builder's result moves by up to 44 ps with a
+  change of the placement or of one cell before the tree, so core insertion in func keeps 12.2
+  ps only on this placement; the flow reads the port budgets of the output ports 29 to 42 ps more
+  pessimistically than sign-off in shift, which puts 678 hold cells on the east L1 outputs; the
+  figures that touch the memories are estimates, because their timing views are typical only;
+  the IR budget leaves little margin on VDD at the L1 register files; mutant 90 survives a bench
+  that does not check the order in which links are served, and mutant 16 is not settled; the
+  findings of `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before
+  the divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
+  stage).
 
 ## Using it
 
