@@ -69,7 +69,7 @@ Layout figures come from the release run on commit 6639159 unless a row names an
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
 | Equivalence of the routed netlist | equivalent | equivalent (35 s for the RTL against the netlist before the tree, 6 s for that netlist against the routed one) | `make eqcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors of release 1.2 are named in `doc/design_review.rst` | sign-off mutants check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors, the same as release 1.2's, are named in `doc/design_review.rst` | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.7% and 99.5% | sign-off coverage check |
 | Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.9 ps | `make views-check` |
 | CI time | 30 minutes | 22.5 minutes (`.ci/run` on a clean clone of commit 6639159 with an empty HOME) | `runs/2026-12-25-release-1.3.rst` |
@@ -96,7 +96,7 @@ What is closed and what is open:
   `runs/2026-12-25-area-recovery.rst`); the tree builder's result moves by up to 44 ps with a
   change of the placement or of one cell before the tree, so core insertion in func keeps 12.2
   ps only on this placement; the flow reads the port budgets of the output ports 29 to 42 ps more
-  pessimistically than sign-off in shift, which puts 678 hold cells on the east L1 outputs; the
+  pessimistically than sign-off in shift, which adds to the 678 hold cells on the east L1 outputs; the
   figures that touch the memories are estimates, because their timing views are typical only;
   the IR budget leaves little margin on VDD at the L1 register files; mutant 90 survives a bench
   that does not check the order in which links are served, and mutant 16 is not settled; the
