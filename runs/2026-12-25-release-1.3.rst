@@ -36,6 +36,10 @@ as CI runs it.
      - place 242 s, flow 698 s, then the routed checks (eqcheck 47 s, clocks 49 s); early run
        960 s on four cores, started after the quick placed checks
      - 16 passed, clocks open
+   * - 247c051 (documents after the release)
+     - 1,152 s
+     - place 173 s, flow 636 s; early run 839 s
+     - 16 passed, clocks open
 
 On release 1.3 the logic lane (sign-off of lock, design, bench, mutants and coverage, 796 s, and
 ``make test``, 49 s) ends well inside the layout lane. The early run is now the longest step
