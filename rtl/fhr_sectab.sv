@@ -151,7 +151,7 @@ module fhr_sectab
       limit_q <= 2'd1;
     end else begin
       strobe_q <= sym_strobe;
-      tick <= strobe_q && slot_seen && (slot_q != last_slot);
+      tick <= strobe_q && (slot_q != last_slot);
       if (strobe_q) begin
         slot_seen <= 1'b1;
       end
@@ -160,8 +160,10 @@ module fhr_sectab
       end
       limit_q <= slot_limit;
     end
+    // Follow the slot on every cycle until the first strobe, so that the first
+    // change after a reset already counts.
     slot_q <= sym_slot;
-    if (strobe_q) begin
+    if (strobe_q || !slot_seen) begin
       last_slot <= slot_q;
     end
   end
@@ -246,10 +248,12 @@ module fhr_sectab
   logic [6:0] query_common;
   logic [7:0] query_row [WAYS];
 
+  // A reset leaves the configuration side's request pending, so that a query
+  // written before or during it is answered once the core runs.
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_q <= 1'b0;
-      answer_tag <= 1'b0;
+      request_q <= query_request;
+      answer_tag <= !query_request;
     end else begin
       request_q <= query_request;
       if (query_issue) begin
