@@ -66,10 +66,13 @@ module fhr_clocks (
   );
 
   // The divider stops only while both the core and the configuration resets
-  // are asserted, which also gives it a known phase after power-up.
+  // are asserted, which also gives it a known phase after power-up. It stops
+  // six cycles after the configuration reset's own synchronizer has seen the
+  // pin, so that rst_cfg meets the AXI4-Lite slave on two or more clk_cfg
+  // edges before the clock is held.
   fhr_sync #(
     .WIDTH (1),
-    .STAGES(3)
+    .STAGES(9)
   ) u_divider_sync (
     .clk(clk_core),
     .d  (!rst_core_n && !rst_cfg_n),
