@@ -172,8 +172,9 @@ At power-up, assert all four with the clocks running and release them after thei
 lengths. A reset of one domain alone is safe in mid-traffic. A transfer may start in the first
 cycle in which the handshake is high again. After ``rst_l1_n`` a port sends again, from beat 0
 and with its tag, every tile whose last beat had not left, so your L1 receiver must drop a tile
-that it received in part before the reset. A frame that a link was sending during ``rst_mac_n``
-or ``rst_core_n`` is dropped to its end, and your MAC need not stop at a frame boundary.
+that it received in part before the reset. A tile cut by ``rst_core_n`` is not sent again. A
+frame in flight on a link during ``rst_mac_n`` or ``rst_core_n`` is dropped to its end, and your
+MAC need not stop at a frame boundary.
 
 Pins
 ----
@@ -337,14 +338,14 @@ What you must provide
    * - Resets
      - Each held for its minimum length with its clocks running
    * - Symbol timing
-     - ``sym_strobe`` a one-cycle pulse at each symbol start and ``sym_slot`` changing only in
-       its cycle, both on ``clk_core``
+     - ``sym_strobe`` a one-cycle pulse at each symbol start, at least 200 core cycles after the
+       previous pulse, and ``sym_slot`` changing only in its cycle, both on ``clk_core``
    * - Configuration
      - ``EAXC_MAP``, ``CARRIER_PRBS`` and ``SECTION_SLOTS`` written while no frame is in flight
        on any link, and ``TILE_AGE`` set before traffic
    * - L1 receiver
      - Accepts the 48 beats of a tile under one ``tuser`` value, and drops a partial tile at
-       ``rst_l1_n``
+       ``rst_l1_n`` or ``rst_core_n``
    * - Links
      - Frames as the interface gives them, with at least three idle cycles between frames
    * - Power

@@ -142,7 +142,8 @@ number (0 to 3) and ``P`` the L1 port number (0 or 1).
      - in
      - 1
      - clk_core
-     - One-cycle pulse at the start of every air-interface symbol
+     - One-cycle pulse at the start of every air-interface symbol, at least 200 core cycles
+       after the previous pulse
    * - ``sym_slot``
      - in
      - 8
@@ -181,6 +182,7 @@ Link frames
 -----------
 
 A frame is one AXI4-Stream packet, from the first valid beat to the beat with ``rxN_tlast``.
+It is in flight from the transfer of its first beat to the transfer of its last.
 Every beat but the last has all eight bytes valid. The MAC has removed the preamble and the
 frame check sequence. At line rate the link gives one beat every ``clk_mac`` cycle within a
 frame and leaves at least three idle cycles between frames (the 24 bytes of frame check
@@ -223,9 +225,10 @@ U-plane frames
 ~~~~~~~~~~~~~~
 
 After the eCPRI header comes the 4-byte application header: data direction, payload version
-and filter index in byte 0 (not checked), ``frameId`` in byte 1, and ``subframeId`` (4 bits),
-``slotId`` (6 bits) and ``symbolId`` (6 bits) in bytes 2 and 3. Sections follow until the
-end of the frame, each with this 6-byte header and its PRBs:
+and filter index in byte 0, ``frameId`` in byte 1, and ``subframeId`` (4 bits), ``slotId``
+(6 bits) and ``symbolId`` (6 bits) in bytes 2 and 3. Only ``symbolId`` is checked, and it
+must be 0 to 13. Sections follow until the end of the frame, each with this 6-byte header and
+its PRBs:
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +270,31 @@ C-plane frames
 ~~~~~~~~~~~~~~
 
 After the eCPRI header comes an 8-byte header: byte 0 (not checked), ``frameId``, then
-``subframeId`` (4 bits), ``slotId`` (6 bits) and ``startSymbolId`` (6 bits), then
-``numberOfSections`` (1 byte), ``sectionType`` (must be 1), ``udCompHdr`` and a reserved
-byte. Then ``numberOfSections`` sections of 8 bytes follow: ``sectionId`` (12 bits), ``rb``
-(must be 0), ``symInc``, ``startPrbc`` (10 bits), ``numPrbc`` (8 bits), ``reMask`` (12
-bits, not used), ``numSymbol`` (4 bits), ``ef`` (must be 0) and ``beamId`` (15 bits). Bytes
-after the last section are ignored.
+``subframeId`` (4 bits), ``slotId`` (6 bits) and ``startSymbolId`` (6 bits, must be 0 to
+13), then ``numberOfSections`` (1 byte), ``sectionType`` (must be 1), ``udCompHdr`` and a
+reserved byte. Then ``numberOfSections`` sections of 8 bytes follow: ``sectionId`` (12
+bits), ``rb`` (must be 0), ``symInc``, ``startPrbc`` (10 bits), ``numPrbc`` (8 bits),
+``reMask`` (12 bits, not used), ``numSymbol`` (4 bits), ``ef`` (must be 0) and ``beamId``
+(15 bits). Bytes after the last section are ignored.
 
 Dropped frames
 ~~~~~~~~~~~~~~
 
 A frame is dropped from the first byte that breaks a rule above to its end, and
-``MALFORMED`` counts one. The sections of the frame before that byte stand. A U-plane
-section whose PRBs are cut short by the frame's end keeps the PRBs that arrived whole.
-A frame whose eAxC ID is in no valid entry of ``EAXC_MAP`` is dropped whole, and
-``UNKNOWN_EAXC`` counts one for each of its sections.
+``MALFORMED`` counts one. The sections of the frame before that byte stand. A frame whose
+eAxC ID is in no valid entry of ``EAXC_MAP`` is dropped whole, and ``UNKNOWN_EAXC`` counts
+one for each of its sections.
+
+A frame that ends inside a header, or before ``numberOfSections`` sections, counts one in
+``MALFORMED``, and its whole sections stand. A U-plane section whose PRBs are cut short by
+the frame's end keeps the PRBs that arrived whole, and ``MALFORMED`` counts one. A U-plane
+section cut before its first whole PRB writes nothing and does not count in
+``UPLANE_SECTIONS``.
+
+Bytes after the last U-plane section, such as the padding of a short Ethernet frame, are read
+as a section header. A frame padded with zeros therefore counts one in ``MALFORMED`` and keeps
+its sections. One section of one PRB at W = 6, for example, makes a frame of 51 bytes, which
+a MAC pads to the minimum length.
 
 Sections and tiles
 ------------------
@@ -342,7 +355,9 @@ These PRBs are dropped and counted, and their data never reaches L1:
 A C-plane section that finds no room in the table is dropped, and ``SECTION_OVERFLOW``
 counts one. No link is ever held back for lack of room in the section table or the tile
 table. Every entry of the section table is removed at the ``SECTION_SLOTS``-th change of
-``sym_slot`` after it was written.
+``sym_slot`` after it was written. The table inserts one C-plane section at a time, in about
+four core cycles (two to five, or up to 13 when entries must move to make room), and U-plane
+lookups go first. C-plane sections that arrive faster hold their links back.
 
 L1 output
 ~~~~~~~~~
@@ -427,7 +442,8 @@ them are ignored.
      - ``EAXC_MAP[i]``, i = 0 to 63
      - RW
      - 0
-     - Bit 31 valid, bits 25:24 carrier, bits 15:0 eAxC ID of eAxC index i
+     - Bit 31 valid, bits 25:24 carrier, bits 15:0 eAxC ID of eAxC index i. If two valid
+       entries hold one eAxC ID, the entry with the lower index is used.
    * - 0x200
      - ``CPLANE_SECTIONS``
      - RO
@@ -513,8 +529,9 @@ a lookup in flight at that time gives no result.
 
 Counters wrap at 2\ :sup:`32`. They count in the core clock, are cleared by ``rst_core_n``
 and are not cleared by ``rst_cfg_n``. ``EAXC_MAP``, ``CARRIER_PRBS`` and ``SECTION_SLOTS``
-may be changed only while no frame is in flight on any link. A change under traffic can
-apply to part of a frame.
+may be changed only while no frame is in flight on any link. A change under traffic, or while
+sections of frames that have ended still wait in the block, can apply to part of a frame. An
+open tile takes a new ``CARRIER_PRBS`` with its next PRB.
 
 Requests that meet
 ------------------
@@ -526,10 +543,14 @@ Requests that meet
      - Outcome
    * - A C-plane insert and a U-plane lookup of the same key in one cycle
      - The lookup sees the table as it stood before the insert. The lookup's section
-       counts in ``UNKNOWN_SECTION`` if no older entry matches.
+       counts in ``UNKNOWN_SECTION`` if no older entry matches. A C-plane section is in the
+       table at most one ``clk_mac`` cycle and 23 core cycles (19.6 ns) after the transfer of
+       the last beat of its frame, while no other C-plane section waits. Each U-plane lookup
+       in that time can add two core cycles.
    * - Two PRBs of one tile in flight
      - Both are written. The order of their writes is free. A PRB whose slot is already
-       present or in flight is a duplicate.
+       present or in flight is a duplicate. Sections of one link are matched in the order in
+       which they arrive, so of two PRBs of one slot from one link the earlier is written.
    * - A drain read and a lane write on one macro in one cycle
      - The write goes first. The read is made in a later cycle. Data on L1 is the same.
    * - Expiry against a write in flight
@@ -591,7 +612,9 @@ in those cycles belongs to the traffic that the reset discards: a link beat is d
 the rest of its frame, an L1 tile is sent again, and an AXI4-Lite write may or may not take
 effect before the registers return to their reset values. The handshakes then stay low
 until both sides of every crossing behind the port are running again. A transfer may start
-in the first cycle in which the handshake is high again.
+in the first cycle in which the handshake is high again. Whether ``MALFORMED`` counts a frame
+cut by ``rst_mac_n`` or ``rst_core_n``, including one that was taken whole but not yet
+parsed, is free.
 
 Test modes
 ----------

@@ -771,11 +771,13 @@ its binary and Gray pointers, its copies of the other side's pointers, and any s
 crossing. Both sides have stopped before either clears, and both have cleared before either
 runs again, so no pointer is ever compared with a stale copy.
 
-The core side of an L1 crossing must turn every tag popped on the L1 side into a
-``tile_done`` pulse before it clears. The tag read pointer and the L1 side's phase reach the
-core through separate synchronizers, so the core side enters Clear no earlier than the
-pointer synchronizer, its register and one pulse per outstanding tag allow (at most four tags).
-A clear that drops an unseen pop makes the drain send that tile a second time.
+The core side of an L1 crossing turns the tags popped on the L1 side into ``tile_done`` pulses
+only until it clears, and it enters Clear without waiting for them. The tag read pointer and
+the L1 side's phase reach the core through separate synchronizers, so the pulse of a tag popped
+in the L1 side's last Run cycle can be lost, and the drain sends that tile again, as
+*Lyndenor-FHR interface*, section Resets, allows. The loss changes nothing, because such a
+pulse would come within the 16 cycles for which the drain holds a free, and the drain drops the
+frees that it holds when the crossing stops (see L1 output).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
