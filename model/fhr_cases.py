@@ -6,8 +6,9 @@ import sys
 
 from fhr_case import (CFG, CORE, CORE_NS, HOLD, L1, L1_BEATS, LINK_BEATS, MAC, MAC_NS, RANDOM,
                       READY, SEEN_PRBS, CFG_EDGE, Case, extreme_prb, random_prb, slot_tag)
-from fhr_frames import CSection, USection, line_cycles
-from fhr_model import COUNTERS, CUT, MARGIN_NS, RACE, SWEEP_CYCLES, ModelError
+from fhr_frames import CSection, USection, line_cycles, prb_words
+from fhr_model import (COUNTERS, CUT, MARGIN_NS, RACE, SWEEP_CYCLES, Expected, ModelError, Tile, query_key,
+                       query_result)
 
 MTU_PRBS = 77
 
@@ -993,19 +994,25 @@ def reset_mac(rng):
         case.mark(link)
     case.release()
     case.reset(MAC, LINK_BEATS, 1 << 24 | 30, delay_ps=1100)
+
+    # The bench's MAC is reset with the links and stops in mid-frame, so the block may take
+    # the first frame after the reset for the rest of the cut one and drop it to its end.
     case.log("first cycle")
-    pool.traffic(16)
+    pool.ensure(16)
+    pool.traffic(4, mode=CUT)
+    pool.traffic(12)
     case.release()
     case.settle()
 
     case.log("sweep")
     for step in range(9):
         link = step % 4
-        pool.ensure(2)
+        pool.ensure(3)
         case.send(link, pool.frame(), mode=CUT)
         case.mark(link)
         case.release()
         case.reset(MAC, LINK_BEATS, link << 24 | step, delay_ps=(step * 853) % 2560 + 20)
+        case.send(link, pool.frame(), mode=CUT)
         case.send(link, pool.frame())
         case.release()
         case.settle()
@@ -1448,8 +1455,272 @@ def capture(rng):
     return case
 
 
+# responses waiting on the configuration port at a reset
+def reset_cfg_response(rng):
+    case = Case("reset_cfg_response", rng)
+    case.log("configure")
+    case.read(0x000)
+    for write in (0, 1):
+        for domains, name in ((CORE | CFG, "core and cfg"), (CFG, "cfg")):
+            case.log("%s %s" % ("write" if write else "read", name))
+            case.command("CFG_RESPONSE", write, domains, 48000)
+            case.advance(150)
+            if domains & CORE:
+                case.model.reset_core()
+            case.model.reset_cfg()
+    case.read(0x010)
+    case.counters(status=0)
+    return case
+
+
+def expect_tile(case, key, needed, must, may, words, flag):
+    """A tile that the model does not follow: must slots present, may slots present or zero"""
+    tile = Tile(key, needed, case.model.strobes, maybe=not must)
+    tile.must = must
+    tile.may = may
+    tile.data = dict(words)
+    tile.queued = (case.now, case.now)
+    case.model.expected.append(Expected(tile, flag))
+
+
+# a section cut short keeps its tile open, and a link reset takes back only the claims it cancels
+def cancel_reopen(rng):
+    case = Case("cancel_reopen", rng)
+    case.log("configure")
+    ids = {12: 0x0C0C, 13: 0x0C0D}
+    configure(case, [273, 273, 273, 273], [(12, ids[12], 1), (13, ids[13], 1)], tile_age=2, section_slots=3)
+    case.start_strobes(2000, first=1)
+    slot = 5
+
+    def cplane():
+        for link, eaxc_id in enumerate(ids.values()):
+            case.send(link, case.cplane(eaxc_id, slot, 0, [CSection(1, 0, 0, 14)]))
+        case.release()
+        case.wait_links()
+
+    # A link reset at every third beat of a frame of three sections. The bench's MAC stops there,
+    # so a frame that is no eCPRI frame takes the drop to the cut frame's end. Every other time
+    # the frame then comes again whole, and the tile completes. Otherwise it expires with what
+    # was written.
+    case.log("link resets")
+    cplane()
+    for step, beat in enumerate(range(2, 44, 3)):
+        case.next_strobe()
+        symbol = step
+        prbs = [random_prb(rng, 6) for _ in range(16)]
+        sections = [USection(1, first, 6, prbs[first:first + count]) for first, count in ((0, 5), (5, 6), (11, 5))]
+        frame = case.uplane(ids[13], slot, symbol, sections)
+        assert len(frame) > 8 * (beat + 2)
+        case.send(1, frame, mode=CUT)
+        case.mark(1)
+        case.release(model=False)
+        case.reset(MAC, LINK_BEATS, 1 << 24 | beat, delay_ps=(step * 733) % 2560 + 40)
+        case.send(1, bytes(range(64)))
+        words = {slot: prb_words(6, prbs[slot][0], prbs[slot][1]) for slot in range(16)}
+        key = (13, slot_tag(slot), symbol, 0)
+        if step % 2 == 0:
+            case.send(1, case.uplane(ids[13], slot, symbol, sections))
+        case.release(model=False)
+        if step % 2 == 0:
+            expect_tile(case, key, 0xFFFF, 0xFFFF, 0, words, "complete")
+        else:
+            expect_tile(case, key, 0xFFFF, 0, 0xFFFF, words, "derived")
+        case.wait_links()
+    case.next_strobe(3)
+    case.settle(timeout_us=5)
+    case.wait_quiet()
+    case.read(0x300)
+
+    # Ten whole PRBs and five bytes of the eleventh, the other six 1,500 core cycles later. A
+    # core reset first clears the counters of the link resets, which the model does not follow.
+    case.log("cut section")
+    case.reset(CORE)
+    cplane()
+    case.next_strobe()
+    prbs = [random_prb(rng, 6) for _ in range(16)]
+    header = len(case.uplane(ids[12], slot, 0, []))
+    case.send(0, case.uplane(ids[12], slot, 0, [USection(1, 0, 6, prbs)], truncate=header + 6 + 10 * 19 + 5))
+    case.release()
+    finish = max(case.link_free)
+    case.wait_links()
+    case.counters(status=1)
+    case.wait_ns(math.ceil(finish + 1500 * CORE_NS - case.now))
+    case.log("rest of section")
+    case.send(0, case.uplane(ids[12], slot, 0, [USection(1, 10, 6, prbs[10:])]))
+    case.release()
+    case.settle(timeout_us=5)
+    case.counters(status=0)
+    return case
+
+
+# a frame that rst_mac_n meets is dropped to its end, though the MAC goes on with it
+def reset_mac_frame(rng):
+    case = Case("reset_mac_frame", rng)
+    case.log("configure")
+    eaxc = 0x2C2C
+    configure(case, [273, 273, 273, 273], [(44, eaxc, 0)], tile_age=1, section_slots=3)
+    case.start_strobes(1500, first=1)
+    slot = 9
+
+    def cplane(link):
+        case.send(link, case.cplane(eaxc, slot, 0, [CSection(4, 0, 0, 14)]))
+        case.release()
+        case.wait_links()
+
+    # the first frames after power-up, from a random state, are taken
+    case.log("first frames")
+    cplane(0)
+    case.next_strobe()
+    for link in range(4):
+        case.send(link, case.uplane(eaxc, slot, 12, [case.fragment(4, 16 * link, 16, 6)]))
+    case.release()
+    case.settle()
+    case.counters(status=0)
+
+    # The reset falls after the 50th beat, and the link's handshake may take up to five more.
+    # From beat 51 to 57, one start a run, the frame's payload spells a U-plane frame of 16 PRBs
+    # of symbol 13, so that it begins at the held beat or at the one after it whatever the
+    # handshake's delay.
+    # The model sees the frame as far as beat 55 and other PRB data after it, so that only
+    # zeros may stand in its PRBs from there on. With rst_core_n the table is written again
+    # long before the payload frame comes.
+    runs = [(MAC, "mac", symbol, 51 + symbol) for symbol in range(7)] + [(CORE, "core", 7, 160)]
+    for domain, name, symbol, start in runs:
+        case.log("%s reset %d" % (name, start))
+        case.next_strobe()
+        outer = case.uplane(eaxc, slot, symbol, [case.fragment(4, 0, 200, 6)])
+        embedded = case.uplane(eaxc, slot, 13, [case.fragment(4, 16 * symbol, 16, 6)])
+        stream = outer[:8 * start] + embedded + outer[8 * start + len(embedded):]
+        assert len(stream) == len(outer)
+        seen = 8 * 56
+        model_frame = stream[:seen] + bytes(byte ^ 0xA5 for byte in stream[seen:])
+        case.command("LINK_HOLD", 1)
+        case.send(0, stream, mode=CUT)
+        case.release(model=False)
+        case.reset(domain, LINK_BEATS, 0 << 24 | 50, delay_ps=600,
+                   cut=[{"frame": model_frame, "mode": CUT, "window": None}])
+        if domain == CORE:
+            cplane(1)
+        case.wait_links()
+        case.command("LINK_HOLD", 0)
+        case.send(0, case.uplane(eaxc, slot, symbol, [case.fragment(4, 224, 16, 6)]))
+        case.release()
+        case.settle()
+        case.next_strobe(2)
+        case.wait_quiet()
+    case.counters(status=0, slack={"MALFORMED": 2})
+
+    # a MAC stopped in mid-frame by its own reset, then both resets with the links idle
+    case.log("both resets")
+    case.next_strobe()
+    case.send(0, case.uplane(eaxc, slot, 8, [case.fragment(4, 240, 33, 6)]), mode=CUT)
+    case.mark(0)
+    order = case.release(model=False)
+    case.reset(MAC, LINK_BEATS, 0 << 24 | 20, delay_ps=900, cut=order)
+    case.wait_links()
+    case.wait_ns(200)
+    case.reset(MAC | CORE)
+    cplane(0)
+    case.next_strobe()
+    case.send(0, case.uplane(eaxc, slot, 9, [case.fragment(4, 240, 16, 6)]))
+    case.send(2, case.uplane(eaxc, slot, 9, [case.fragment(4, 256, 16, 6)]))
+    case.release()
+    case.settle()
+    case.counters(status=0)
+    return case
+
+
+# four links at line rate with sections of one to eight PRBs
+def line_rate_short(rng):
+    case = Case("line_rate_short", rng)
+    case.log("configure")
+    eaxcs = [(20 + link, 0x1400 + link, 0) for link in range(4)]
+    configure(case, [273, 273, 273, 273], eaxcs)
+    slot = 2
+    for link, (_, eaxc_id, _) in enumerate(eaxcs):
+        case.send(link, case.cplane(eaxc_id, slot, 0, [CSection(7, 0, 0, 14)]))
+    case.release()
+    case.wait_links()
+
+    # every PRB of two symbols of each link's eAxC, so that every tile completes
+    symbol = 0
+    for size, per_frame in ((1, 56), (2, 31), (4, 17), (8, 9)):
+        case.log("%d-PRB sections" % size)
+        case.command("STALL_FIGURE", 1)
+        for link, (_, eaxc_id, _) in enumerate(eaxcs):
+            for number in range(2):
+                sections = [case.fragment(7, first, min(size, 273 - first), 6) for first in range(0, 273, size)]
+                for offset in range(0, len(sections), per_frame):
+                    case.send(link, case.uplane(eaxc_id, slot, symbol + number, sections[offset:offset + per_frame]))
+        symbol += 2
+        case.release()
+        case.settle(timeout_us=60)
+        case.command("STALL_FIGURE", 0, size)
+    case.counters(status=0)
+    return case
+
+
+# the first change of sym_slot after a core reset removes an entry of SECTION_SLOTS 1
+def slot_first_change(rng):
+    case = Case("slot_first_change", rng)
+    case.command("SLOT", 0)
+    case.log("configure")
+    eaxc = 0x0303
+    configure(case, [273, 273, 273, 273], [(3, eaxc, 0)], section_slots=1)
+    model = case.model
+
+    def change(value):
+        model.slot_changes += 1
+        for key in [k for k, e in model.sections.items() if model.slot_changes - e.written >= model.section_slots()]:
+            del model.sections[key]
+        case.command("SLOT", value | 1 << 8)
+        case.advance(3)
+
+    for number, value in enumerate((0x00, 0x5A, 0xFF)):
+        case.log("sym_slot %d" % value)
+        if number:
+            change(value)
+            case.wait_ns(100)
+            case.reset(CORE)
+        slot = 4 + number
+        section = 0x20 + number
+        case.send(0, case.cplane(eaxc, slot, 0, [CSection(section, 0, 0, 14, beam_id=0x100 + number)]))
+        case.release()
+        start = case.now
+        case.wait_links(margin_ns=0)
+        case.query(3, section, slot_tag(slot))
+        case.wait_ns(math.ceil(start + 500 * CORE_NS - case.now))
+        change((value + 1) & 0xFF)
+        case.wait_ns(math.ceil(300 * CORE_NS))
+        case.log("after 1 change")
+        case.query(3, section, slot_tag(slot))
+    case.counters(status=0)
+    return case
+
+
+# a query written during rst_core_n completes once the core runs
+def query_core_reset(rng):
+    case = Case("query_core_reset", rng)
+    case.log("configure")
+    eaxc = 0x0909
+    configure(case, [273, 273, 273, 273], [(9, eaxc, 0)])
+    slot = 6
+    case.send(0, case.cplane(eaxc, slot, 0, [CSection(0x55, 0, 0, 14, beam_id=0x1234)]))
+    case.release()
+    case.wait_links()
+    case.query(9, 0x55, slot_tag(slot))
+    case.log("query in reset")
+    case.command("RESET_QUERY", query_key(9, 0x55, slot_tag(slot)), query_result(None), 3000, 100000)
+    case.advance(100 + 3000 * CORE_NS)
+    case.model.reset_core()
+    case.query(9, 0x55, slot_tag(slot))
+    case.counters(status=0)
+    return case
+
+
 RUNS = [workload, capacity, formats, sections, lifecycle, axi, reset_mac, reset_core, reset_l1, reset_all,
-        hazards, capture]
+        hazards, capture, reset_cfg_response, cancel_reopen, reset_mac_frame, line_rate_short, slot_first_change,
+        query_core_reset]
 
 
 def main(arguments):

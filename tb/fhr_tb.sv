@@ -36,6 +36,11 @@ module fhr_tb;
   localparam logic [7:0] OP_BURSTS = 8'h16;
   localparam logic [7:0] OP_L1_PERIOD = 8'h17;
   localparam logic [7:0] OP_QUERY = 8'h18;
+  localparam logic [7:0] OP_CFG_RESPONSE = 8'h19;
+  localparam logic [7:0] OP_LINK_HOLD = 8'h1A;
+  localparam logic [7:0] OP_SLOT = 8'h1B;
+  localparam logic [7:0] OP_RESET_QUERY = 8'h1C;
+  localparam logic [7:0] OP_STALL_FIGURE = 8'h1D;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [7:0] LINK_BEAT = 8'h00;
@@ -99,6 +104,7 @@ module fhr_tb;
   logic clk_core = 1'b0;
   logic clk_l1 = 1'b0;
   logic clk_mac = 1'b0;
+  event core_pre;
   event l1_pre;
   event mac_pre;
   bit edge_near = 1'b0;
@@ -120,6 +126,10 @@ module fhr_tb;
   int link_phase_beats [4];
   longint stall_cycles = 0;
   longint link_stalls [4];
+  longint link_stall_mark [4];
+  longint short_stalls = 0;
+  bit short_figures = 1'b0;
+  bit hold_through_reset [4];
   longint longest_stall [4];
   int phase = 0;
 
@@ -328,6 +338,7 @@ module fhr_tb;
     cfg_ns = 2.0 * core_ns;
     forever begin
       #(core_ns / 2.0 - 0.001);
+      -> core_pre;
       edge_near = 1'b1;
       #0.001;
       clk_core = 1'b1;
@@ -565,9 +576,12 @@ module fhr_tb;
     bit valid;
     bit accepted;
     bit was_reset;
+    bit held;
     int idle;
     longint run_length;
     run_length = 0;
+    held = 1'b0;
+    hold_through_reset[link] = 1'b0;
     link_stalls[link] = 0;
     longest_stall[link] = 0;
     valid = 1'b0;
@@ -581,7 +595,14 @@ module fhr_tb;
     rx_tlast[link] = 1'b0;
     forever begin
       @(mac_pre);
-      accepted = valid && rx_tready[link] && rst_mac_n;
+      accepted = valid && rx_tready[link] && (rst_mac_n || hold_through_reset[link]);
+
+      // a MAC that is not reset itself holds its beat through a reset and goes on with the frame
+      if (hold_through_reset[link] && (!rst_mac_n || !rst_core_n) && valid && !rx_tready[link] && !held) begin
+        held = 1'b1;
+        $display("fhr_tb: %0.3f ns: link %0d holds beat %0d of its phase through the reset", $realtime, link,
+                 link_phase_beats[link]);
+      end
       if (judged && rx_tready[link] &&
           ((!rst_mac_n && mac_edges[0] >= rx_window) || (!rst_core_n && mac_edges[1] >= rx_window))) begin
         fail($sformatf("rx%0d_tready is high %0d clk_mac edges after %s fell", link,
@@ -600,7 +621,7 @@ module fhr_tb;
       @(negedge link_clock);
 
       // the link's own MAC is reset with rst_mac_n, so the frame ends there
-      if (!rst_mac_n) begin
+      if (!rst_mac_n && !hold_through_reset[link]) begin
         if (!was_reset) begin
           skip_to_mark(link);
         end
@@ -614,6 +635,7 @@ module fhr_tb;
       if (accepted) begin
         link_phase_beats[link]++;
         link_pointer[link]++;
+        held = 1'b0;
         if (rx_tlast[link]) begin
           idle = 3;
         end
@@ -807,7 +829,12 @@ module fhr_tb;
     end
     if (index < 0) begin
       if (first < 0) begin
-        fail($sformatf("port %0d sent a tile that no model outcome has, %s", port, tag_text(tile_tag[port])));
+        logic [15:0] filled;
+        for (int slot = 0; slot < 16; slot++) begin
+          filled[slot] = beats[port][3 * slot] != '0 || beats[port][3 * slot + 1] != '0 || beats[port][3 * slot + 2] != '0;
+        end
+        fail($sformatf("port %0d sent a tile that no model outcome has, %s, PRB slots %04h not zero", port,
+                       tag_text(tile_tag[port]), filled));
       end else begin
         fail($sformatf("port %0d, %s, expected tile %0d: %s", port, tag_text(tile_tag[port]), first, first_why));
       end
@@ -1304,6 +1331,228 @@ module fhr_tb;
     end
   endtask
 
+  // Responses waiting at a reset: RVALID and BVALID must be low at every clk_cfg_out edge after
+  // the window that the readies have once the reset falls (high at edges 1 to 3, as sampled at
+  // the edge), and a response may never come without its request (AMBA AXI and ACE Protocol
+  // Specification, A3.1.2).
+  bit response_watch = 1'b0;
+  bit response_released = 1'b0;
+  bit response_failed = 1'b0;
+  int response_edges = 0;
+  int response_after = 0;
+  string response_what = "";
+  logic pre_rvalid = 1'b0;
+  logic pre_bvalid = 1'b0;
+
+  always @(core_pre) begin
+    pre_rvalid = cfg_rvalid;
+    pre_bvalid = cfg_bvalid;
+  end
+
+  always @(posedge clk_cfg_out) begin
+    if (response_watch) begin
+      if (response_released) begin
+        response_after++;
+      end else begin
+        response_edges++;
+      end
+      if (!response_failed && (pre_rvalid || pre_bvalid) && (response_released || response_edges > cfg_window)) begin
+        response_failed = 1'b1;
+        if (response_released) begin
+          fail($sformatf("%s: cfg_%s is 1 at clk_cfg_out rising edge %0d after the reset was released, with no request outstanding",
+                         response_what, pre_rvalid ? "rvalid" : "bvalid", response_after));
+        end else begin
+          fail($sformatf("%s: cfg_%s is still 1 at clk_cfg_out rising edge %0d after the reset pins fell, past the window of %0d",
+                         response_what, pre_rvalid ? "rvalid" : "bvalid", response_edges, cfg_window));
+        end
+      end
+    end
+  end
+
+  // leave a read of VERSION or a write of TILE_AGE unanswered, then reset the domains
+  task automatic response_reset(bit write, logic [3:0] domains, int length_ps);
+    int lengths [4];
+    int cycle;
+    bit address_done;
+    bit data_done;
+    bit waiting;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    string request;
+    string resets;
+    request = write ? "write of TILE_AGE with cfg_bready" : "read of VERSION with cfg_rready";
+    resets = domains[1] ? "rst_core_n and rst_cfg_n" : "rst_cfg_n alone";
+    response_what = $sformatf("%s held low, then %s for %0d ns", request, resets, length_ps / 1000);
+    $display("fhr_tb: %0.3f ns: %s", $realtime, response_what);
+    for (int domain = 0; domain < 4; domain++) begin
+      lengths[domain] = length_ps;
+    end
+
+    // the request, with its response left waiting
+    address_done = 1'b0;
+    data_done = !write;
+    waiting = 1'b0;
+    cfg_edge();
+    for (cycle = 0; cycle < 40 && !waiting; cycle++) begin
+      cfg_awaddr = 12'h010;
+      cfg_wdata = 32'd5;
+      cfg_wstrb = 4'hF;
+      cfg_araddr = 12'h000;
+      cfg_awvalid = write && !address_done;
+      cfg_wvalid = write && !data_done;
+      cfg_arvalid = !write && !address_done;
+      cfg_bready = 1'b0;
+      cfg_rready = 1'b0;
+      cfg_sample();
+      if ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready)) begin
+        address_done = 1'b1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        data_done = 1'b1;
+      end
+      waiting = write ? cfg_bvalid : cfg_rvalid;
+      cfg_edge();
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    if (!waiting) begin
+      fail($sformatf("%s: no response in 40 cycles", response_what));
+      return;
+    end
+    repeat (3) cfg_edge();
+
+    // both pins fall at once and rise at once, the ready rising with them
+    response_edges = 0;
+    response_after = 0;
+    response_released = 1'b0;
+    response_failed = 1'b0;
+    response_watch = 1'b1;
+    fork
+      reset_domains(domains, lengths);
+    join_none
+    #0.01;
+    wait ((!domains[1] || rst_core_n) && (!domains[3] || rst_cfg_n));
+    response_released = 1'b1;
+    cfg_rready = 1'b1;
+    cfg_bready = 1'b1;
+    $display("fhr_tb: %0.3f ns: released after %0d clk_cfg_out edges", $realtime, response_edges);
+    for (cycle = 0; cycle < 2000 && response_after < 24; cycle++) begin
+      @(posedge clk_core);
+    end
+    if (response_after < 24) begin
+      fail($sformatf("%s: clk_cfg_out gave %0d edges in 2000 core cycles after the release", response_what,
+                     response_after));
+    end
+    response_watch = 1'b0;
+    cfg_rready = 1'b0;
+    cfg_bready = 1'b0;
+
+    // the port answers again, with the registers at their reset values
+    axi_read(12'h000, 0, value, response, done);
+    if (!done || response != 2'b00 || value != 32'h46480100) begin
+      fail($sformatf("%s: VERSION read afterwards gave %08h, response %0d", response_what, value, response));
+    end
+    if (write && domains[3]) begin
+      axi_read(12'h010, 0, value, response, done);
+      if (!done || response != 2'b00 || value != 32'd14) begin
+        fail($sformatf("%s: TILE_AGE read afterwards gave %08h, response %0d, expected its reset value 14",
+                       response_what, value, response));
+      end
+    end
+  endtask
+
+  // a query written while rst_core_n is asserted, polled once the core runs again
+  task automatic reset_query(logic [127:0] command);
+    int lengths [4];
+    logic [21:0] key;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    bit early;
+    int reads;
+    real released;
+    real limit;
+    string what;
+    key = command[117:96];
+    expected = command[95:64];
+    limit = real'(command[63:32]) * core_ns;
+    for (int domain = 0; domain < 4; domain++) begin
+      lengths[domain] = int'(command[31:0]);
+    end
+    what = $sformatf("query of eAxC %0d, section %03h, slot tag %0d written during rst_core_n", key[5:0], key[17:6],
+                     key[21:18]);
+    fork
+      reset_domains(4'b0010, lengths);
+    join_none
+    #0.01;
+    wait (!rst_core_n);
+    #20.0;
+    axi_write(12'h030, {10'h0, key}, 4'hF, 0, response, done);
+    if (!done || response != 2'b00) begin
+      fail($sformatf("%s: the write of SECTION_QUERY answered %0d", what, response));
+      return;
+    end
+    if (rst_core_n) begin
+      fail($sformatf("%s: the write ended after the reset, so the run does not test it", what));
+    end
+    queries++;
+    wait (rst_core_n);
+    released = $realtime;
+    early = 1'b0;
+    reads = 0;
+    value = '0;
+    while ($realtime - released < limit) begin
+      axi_read(12'h034, 0, value, response, done);
+      reads++;
+      if (!done || response != 2'b00) begin
+        fail($sformatf("%s: the read of SECTION_RESULT answered %0d", what, response));
+        return;
+      end
+      if (value[31]) begin
+        break;
+      end
+      if (value != '0 && !early) begin
+        fail($sformatf("%s: SECTION_RESULT is %08h before its lookup is done, expected 0", what, value));
+        early = 1'b1;
+      end
+    end
+    if (!value[31]) begin
+      fail($sformatf("%s: SECTION_RESULT done is still 0 after %0d reads over %0.0f core cycles from the release",
+                     what, reads, limit / core_ns));
+      return;
+    end
+    $display("fhr_tb: %0.3f ns: %s: %08h after %0d reads, %0.0f core cycles from the release", $realtime, what,
+             value, reads, ($realtime - released) / core_ns);
+    if (value[30]) begin
+      queries_found++;
+    end
+    if (value != expected) begin
+      fail($sformatf("%s: SECTION_RESULT is %08h, expected %08h", what, value, expected));
+    end
+  endtask
+
+  // links held back within frames since the last mark, as a figure of the short-section run
+  function automatic void stall_figure(int prbs);
+    longint total;
+    longint per_link [4];
+    total = 0;
+    for (int link = 0; link < 4; link++) begin
+      per_link[link] = link_stalls[link] - link_stall_mark[link];
+      total += per_link[link];
+      link_stall_mark[link] = link_stalls[link];
+    end
+    short_stalls += total;
+    short_figures = 1'b1;
+    $display("FIGURE rx_stall_cycles_short_%0dprb %0d", prbs, total);
+    if (total != 0) begin
+      fail($sformatf("sections of %0d PRBs at line rate: rx tready was low with tvalid high for %0d clk_mac cycles within frames (links %0d %0d %0d %0d)",
+                     prbs, total, per_link[0], per_link[1], per_link[2], per_link[3]));
+    end
+  endfunction
+
   function automatic bit musts_done(int limit);
     for (int index = must_scan; index < limit; index++) begin
       if (tiles[index][77] && !consumed[index]) begin
@@ -1378,6 +1627,11 @@ module fhr_tb;
     loaded = 1'b1;
     $display("fhr_tb: %s: %0d expected tiles, %0d checkpoints, watchdog %0.0f ns", test, tile_count,
              checkpoint_count, watchdog_ns);
+
+    // a run whose first command sets sym_slot holds that value through the power-up reset
+    if (commands[1][127:120] == OP_SLOT && !commands[1][104]) begin
+      sym_slot = commands[1][103:96];
+    end
 
     // hold every reset at its minimum length for the random-state run, longer otherwise
     #1.0;
@@ -1564,6 +1818,39 @@ module fhr_tb;
           wait (!axi_busy);
           section_query(command);
         end
+        OP_CFG_RESPONSE: begin
+          wait (!axi_busy);
+          response_reset(command[96], command[67:64], int'(command[63:32]));
+        end
+        OP_LINK_HOLD: begin
+          for (int link = 0; link < 4; link++) begin
+            hold_through_reset[link] = command[96 + link];
+          end
+        end
+        OP_SLOT: begin
+          if (command[104]) begin
+            @(negedge clk_core);
+            sym_strobe = 1'b1;
+            sym_slot = command[103:96];
+            @(negedge clk_core);
+            sym_strobe = 1'b0;
+          end else if (pointer != 2) begin
+            fail("sym_slot may change without a strobe only before the power-up reset");
+          end
+        end
+        OP_RESET_QUERY: begin
+          wait (!axi_busy);
+          reset_query(command);
+        end
+        OP_STALL_FIGURE: begin
+          if (command[96]) begin
+            for (int link = 0; link < 4; link++) begin
+              link_stall_mark[link] = link_stalls[link];
+            end
+          end else begin
+            stall_figure(int'(command[95:64]));
+          end
+        end
         OP_END: break;
         default: fail($sformatf("unknown command %02h", command[127:120]));
       endcase
@@ -1581,6 +1868,9 @@ module fhr_tb;
     end
     if (test == "workload") begin
       $display("FIGURE rx_stall_cycles %0d", stall_cycles);
+    end
+    if (short_figures) begin
+      $display("FIGURE rx_stall_cycles_short %0d", short_stalls);
     end
     if (test == "capacity") begin
       if (measure_done) begin

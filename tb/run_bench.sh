@@ -22,14 +22,22 @@ runs=(
   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11"
   "+test=hazards"
   "+test=capture"
+  "+test=reset_cfg_response"
+  "+test=cancel_reopen"
+  "+test=reset_mac_frame +verilator+rand+reset+2 +verilator+seed+5"
+  "+test=line_rate_short"
+  "+test=slot_first_change"
+  "+test=query_core_reset"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# build with the macro and clock gate models
-sources=(rtl/fhr_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fhr_pkg.sv$') models/*.sv tb/*.sv)
-echo "run_bench: building fhr_tb from ${#sources[@]} files"
+# build with the macro and clock gate models, from another folder of RTL if BENCH_RTL names one
+rtl=${BENCH_RTL:-rtl}
+rtl=${rtl%/}
+sources=("$rtl/fhr_pkg.sv" $(ls "$rtl"/*.sv | grep -v "/fhr_pkg.sv$") models/*.sv tb/*.sv)
+echo "run_bench: building fhr_tb from ${#sources[@]} files in $rtl"
 if ! "$root/tools/verilate" --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fhr_tb -j 4 \
     --Mdir "$build/obj" -o fhr_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
