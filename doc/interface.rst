@@ -587,7 +587,7 @@ condition.
    * - ``rst_mac_n``
      - The four link parsers, the link FIFOs on both sides, and each link's sections in
        flight in the core. PRBs of those sections that were taken but not written are
-       removed from their tiles.
+       removed from their tiles. A frame in flight on a link is dropped to its end.
      - 48 ns
    * - ``rst_core_n``
      - The section table, the tile table, every unit in the core, the counters, the link
@@ -607,12 +607,18 @@ Assertion is synchronized in every domain, so the logic behind a port enters res
 cycles of its clock after the reset pin falls. ``rxN_tready`` falls at most 5 ``clk_mac``
 cycles after ``rst_mac_n`` or ``rst_core_n`` falls, ``l1_P_tvalid`` at most 5 ``clk_l1``
 cycles after ``rst_l1_n`` or ``rst_core_n`` falls, and ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` at most 3 ``clk_cfg_out`` cycles after ``rst_cfg_n`` falls. A transfer made
+``cfg_arready``, and with them ``cfg_bvalid`` and ``cfg_rvalid``, at most 3 ``clk_cfg_out``
+cycles after ``rst_cfg_n`` falls. A transfer made
 in those cycles belongs to the traffic that the reset discards: a link beat is dropped with
 the rest of its frame, an L1 tile is sent again, and an AXI4-Lite write may or may not take
 effect before the registers return to their reset values. The handshakes then stay low
 until both sides of every crossing behind the port are running again. A transfer may start
-in the first cycle in which the handshake is high again. Whether ``MALFORMED`` counts a frame
+in the first cycle in which the handshake is high again.
+
+A link drops the frame that it was taking at the reset up to and including its next beat with
+``rxN_tlast``. A MAC that is itself reset with ``rst_mac_n`` and abandons its frame therefore
+loses its next frame as well. After ``rst_mac_n`` and ``rst_core_n`` asserted together, as at
+power-up, every link takes its next beat as the first of a frame. Whether ``MALFORMED`` counts a frame
 cut by ``rst_mac_n`` or ``rst_core_n``, including one that was taken whole but not yet
 parsed, is free.
 
@@ -620,8 +626,9 @@ Test modes
 ----------
 
 With ``test_mode`` at 0 the block ignores ``clk_scan``, ``scan_en``, ``scan_in`` and
-``occ_trigger``, which may toggle. ``clk_cfg_out`` is held low while ``rst_core_n`` and
-``rst_cfg_n`` are both asserted, and runs while either is released.
+``occ_trigger``, which may toggle. After ``rst_core_n`` and ``rst_cfg_n`` are both
+asserted, ``clk_cfg_out`` gives at most five more rising edges, so that the AXI4-Lite slave
+takes its reset, and is then held low until either is released.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers, so the tester drives them
 directly. In scan shift (``scan_en`` at 1) every register runs on ``clk_scan``. In capture

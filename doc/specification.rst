@@ -717,14 +717,16 @@ What each reset does alone:
    * - Reset
      - Inside the block
    * - ``rst_mac_n``
-     - Resets the parsers and takes the mac crossing of all four links through the crossing
-       reset protocol. While the crossing is not running, the dispatcher kills every link's
+     - Resets the parsers, which skip the frame in flight to its end, and takes the mac
+       crossing of all four links through the crossing reset protocol. While the crossing is not running, the dispatcher kills every link's
        sections, returns their claims as cancels, and takes nothing. Tiles, sections and
        counters stay.
    * - ``rst_core_n``
      - Resets every core unit, both tables and the counters, and takes the mac crossing and
        both L1 crossings through the protocol. The parsers skip the frame in flight to its end.
-       With ``rst_cfg_n`` also asserted the ``clk_cfg`` divider stops.
+       With ``rst_cfg_n`` also asserted the ``clk_cfg`` divider stops, nine ``clk_core`` cycles
+       after the pins, so that the configuration reset has reached the AXI4-Lite slave on at
+       least two ``clk_cfg`` edges.
    * - ``rst_l1_n``
      - Resets the L1 port logic and takes both L1 crossings through the protocol. The drain
        stops, and when the crossing runs again it sends every unfreed tile of the port again
@@ -732,6 +734,10 @@ What each reset does alone:
    * - ``rst_cfg_n``
      - Resets the AXI4-Lite slave and the registers to their reset values. The counters and
        the core logic keep running.
+
+Only ``rst_mac_n`` and ``rst_core_n`` together, as at power-up, clear a parser's record of
+the frame in flight, because that record has no known value before them. The parsers see the
+core reset through a synchronizer of their own on ``clk_mac``.
 
 Crossing reset protocol
 ~~~~~~~~~~~~~~~~~~~~~~~

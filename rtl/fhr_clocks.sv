@@ -20,6 +20,7 @@ module fhr_clocks (
   output logic rst_core,
   output logic rst_l1,
   output logic rst_mac,
+  output logic rst_core_mac,
   output logic rst_cfg,
   output logic mac_run_mac,
   output logic mac_clear_mac,
@@ -120,6 +121,17 @@ module fhr_clocks (
     .enable   (1'b1),
     .test_mode(test_mode),
     .rst      (rst_mac)
+  );
+
+  // The core reset as the links see it, which tells a power-up from a link
+  // reset in mid-frame
+  fhr_reset_sync u_mac_core_reset (
+    .clk      (gclk_mac),
+    .rst_n    (rst_core_n),
+    .extend   (1'b0),
+    .enable   (1'b1),
+    .test_mode(test_mode),
+    .rst      (rst_core_mac)
   );
 
   // The configuration reset runs on clk_core and changes only on the edges

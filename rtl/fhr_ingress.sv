@@ -5,6 +5,7 @@ module fhr_ingress
 (
   input  logic          clk_mac,
   input  logic          rst_mac,
+  input  logic          rst_core_mac,
   input  logic          clk_core,
   input  logic          rst_core,
   input  logic          x_run_mac,
@@ -48,6 +49,7 @@ module fhr_ingress
   fhr_ingress_frame u_frame (
     .clk           (clk_mac),
     .rst           (rst_mac),
+    .rst_core      (rst_core_mac),
     .run           (x_run_mac),
     .rx_tdata      (rx_tdata),
     .rx_tkeep      (rx_tkeep),

@@ -5,6 +5,7 @@ module fhr_ingress_frame
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_core,
   input  logic          run,
 
   // link beats
@@ -196,18 +197,24 @@ module fhr_ingress_frame
   assign accept = rx_tvalid && rx_tready;
   assign take = accept && !skip;
 
-  // skip a frame cut by a crossing reset
+  // Skip the rest of a frame cut by a link or core reset. Only both resets
+  // together, as at power-up, forget the frame in flight, because in_frame
+  // has no known value before them.
+  logic in_frame_next;
+
+  assign in_frame_next = accept ? !rx_tlast : in_frame;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && rst_core) begin
       in_frame <= 1'b0;
       skip <= 1'b0;
-    end else if (!run) begin
-      if (in_frame) begin
-        skip <= 1'b1;
-      end
-    end else if (accept) begin
-      in_frame <= !rx_tlast;
-      if (rx_tlast) begin
+    end else begin
+      in_frame <= in_frame_next;
+      if (rst || !run) begin
+        if (in_frame_next) begin
+          skip <= 1'b1;
+        end
+      end else if (accept && rx_tlast) begin
         skip <= 1'b0;
       end
     end

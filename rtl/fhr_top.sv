@@ -85,6 +85,7 @@ module fhr_top
   logic rst_core;
   logic rst_l1;
   logic rst_mac;
+  logic rst_core_mac;
   logic rst_cfg;
   logic mac_run_mac;
   logic mac_clear_mac;
@@ -115,6 +116,7 @@ module fhr_top
     .rst_core       (rst_core),
     .rst_l1         (rst_l1),
     .rst_mac        (rst_mac),
+    .rst_core_mac   (rst_core_mac),
     .rst_cfg        (rst_cfg),
     .mac_run_mac    (mac_run_mac),
     .mac_clear_mac  (mac_clear_mac),
@@ -228,6 +230,7 @@ module fhr_top
     fhr_ingress u_ingress (
       .clk_mac       (gclk_mac),
       .rst_mac       (rst_mac),
+      .rst_core_mac  (rst_core_mac),
       .clk_core      (gclk_core),
       .rst_core      (rst_core),
       .x_run_mac     (mac_run_mac),
