@@ -57,13 +57,17 @@ module fhr_dispatch
   logic [LINKS-1:0]         unknown;
   logic [LINKS-1:0]         malformed;
 
-  // shared eAxC lookup, offered to one link a cycle in turn
+  // shared eAxC lookup, granted to one waiting link a cycle in rotation
   // A granted link takes its header in that cycle, waits two cycles while the
   // ID is compared and the match encoded, and reads the registered result in
   // the cycle after.
-  logic [1:0]       lookup_turn;
-  logic [1:0]       lookup_link;
+  logic [LINKS-1:0] lookup_request;
   logic [LINKS-1:0] lookup_grant;
+  logic [LINKS-1:0] lookup_upper;
+  logic [1:0]       lookup_next;
+  logic [1:0]       grant_link;
+  logic [1:0]       wait_link;
+  logic [1:0]       lookup_link;
   uplane_hdr_t      lookup_header;
   logic [15:0]      lookup_id;
   logic             lookup_hit;
@@ -74,21 +78,32 @@ module fhr_dispatch
   logic             lookup_empty;
   logic             lookup_range_bad;
 
-  assign lookup_header = uplane_hdr_t'(up_word[lookup_turn].data);
-  assign lookup_link = lookup_turn - 2'd2;
-
+  // pick the first waiting link from the rotating start
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      lookup_grant[link] = (lookup_turn == 2'(link));
+      lookup_upper[link] = lookup_request[link] && (2'(link) >= lookup_next);
+    end
+    lookup_grant = (lookup_upper != '0) ? (lookup_upper & (~lookup_upper + 1'b1))
+                                        : (lookup_request & (~lookup_request + 1'b1));
+    grant_link = '0;
+    lookup_header = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (lookup_grant[link]) begin
+        grant_link |= 2'(link);
+        lookup_header |= uplane_hdr_t'(up_word[link].data);
+      end
     end
   end
 
+  // follow the granted link to the encode cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_turn <= '0;
-    end else begin
-      lookup_turn <= lookup_turn + 2'd1;
+      lookup_next <= '0;
+    end else if (lookup_request != '0) begin
+      lookup_next <= grant_link + 2'd1;
     end
+    wait_link <= grant_link;
+    lookup_link <= wait_link;
   end
 
   // compare in the cycle after the grant
@@ -121,6 +136,7 @@ module fhr_dispatch
       .clk             (clk),
       .rst             (rst),
       .link_run        (link_run),
+      .lookup_request  (lookup_request[link]),
       .lookup_grant    (lookup_grant[link]),
       .lookup_hit      (lookup_hit),
       .lookup_index    (lookup_index),

@@ -8,6 +8,7 @@ module fhr_dispatch_link
   input  logic         link_run,
 
   // shared eAxC lookup
+  output logic         lookup_request,
   input  logic         lookup_grant,
   input  logic         lookup_hit,
   input  logic [5:0]   lookup_index,
@@ -52,18 +53,25 @@ module fhr_dispatch_link
   output logic         ev_malformed
 );
 
-  typedef enum logic [2:0] {
-    STATE_IDLE   = 3'd0,
-    STATE_LOOKUP = 3'd1,
-    STATE_SKIP   = 3'd2,
-    STATE_ACTIVE = 3'd3,
-    STATE_KILL   = 3'd4,
-    STATE_CANCEL = 3'd5,
-    STATE_WAIT   = 3'd6,
-    STATE_ENCODE = 3'd7
+  typedef enum logic [1:0] {
+    STATE_RUN    = 2'd0,
+    STATE_KILL   = 2'd1,
+    STATE_CANCEL = 2'd2
   } state_t;
 
+  // The next header is taken and looked up while the section ahead of it still
+  // issues its last PRB, and the gearbox runs straight on into its payload.
+  typedef enum logic [2:0] {
+    FRONT_IDLE   = 3'd0,
+    FRONT_WAIT   = 3'd1,
+    FRONT_ENCODE = 3'd2,
+    FRONT_LOOKUP = 3'd3,
+    FRONT_OFFER  = 3'd4,
+    FRONT_SKIP   = 3'd5
+  } front_t;
+
   state_t      state;
+  front_t      front;
   uplane_hdr_t header_in;
   logic        head_data;
   logic        head_drop;
@@ -74,6 +82,28 @@ module fhr_dispatch_link
   assign head_drop = up_valid && (up_word.kind == U_DROP);
   assign head_header = up_valid && (up_word.kind == U_HEADER);
 
+  // issuing section and the header ahead of it
+  logic [7:0] prbs_left;
+  logic [3:0] prb_slot;
+  logic [3:0] issue_width;
+  logic       staged;
+  logic       running;
+  logic       data_done;
+  logic       front_looking;
+  logic       front_busy;
+  logic       front_accepted;
+  logic       front_loaded;
+  logic       take_ready;
+  logic       header_take;
+
+  assign running = (state == STATE_RUN) && (prbs_left != 8'd0);
+  assign data_done = (prbs_left == 8'd0) || ((prbs_left == 8'd1) && staged);
+  assign front_looking = (front == FRONT_WAIT) || (front == FRONT_ENCODE) || (front == FRONT_LOOKUP);
+  assign front_busy = front_looking || (front == FRONT_OFFER);
+  assign take_ready = (state == STATE_RUN) && (front == FRONT_IDLE) && data_done && head_header;
+  assign lookup_request = take_ready;
+  assign header_take = take_ready && lookup_grant;
+
   // section registers, offered to the matcher as they stand
   // The library's flops have an inverted output only, so wide registers hold
   // their values inverted, and each hold is written as a mask. A bit then maps
@@ -81,10 +111,6 @@ module fhr_dispatch_link
   match_req_t  section_n;
   match_req_t  section_load;
   match_req_t  section_value;
-  logic        header_take;
-  logic [3:0]  section_width;
-
-  assign header_take = (state == STATE_IDLE) && head_header && lookup_grant;
 
   always_comb begin
     section_value.eaxc = lookup_index;
@@ -96,8 +122,8 @@ module fhr_dispatch_link
     section_value.carrier_prbs = lookup_carrier_prbs;
     section_value.width = header_in.width;
     section_load = {$bits(match_req_t){header_take}};
-    section_load.eaxc = {6{state == STATE_LOOKUP}};
-    section_load.carrier_prbs = {9{state == STATE_LOOKUP}};
+    section_load.eaxc = {6{front == FRONT_LOOKUP}};
+    section_load.carrier_prbs = {9{front == FRONT_LOOKUP}};
   end
 
   always_ff @(posedge clk) begin
@@ -105,29 +131,26 @@ module fhr_dispatch_link
   end
 
   assign hdr = ~section_n;
-  assign section_width = hdr.width;
 
   // gearbox
   logic       gear_flush;
   logic       gear_pop;
-  logic       staged;
   logic       staged_now;
   logic       starved;
   logic       consume;
-  logic [7:0] prbs_left;
-  logic [3:0] prb_slot;
-  logic       accepted;
   logic [1:0] wait_cycles;
 
-  assign gear_flush = (state != STATE_ACTIVE);
+  // The gearbox runs on from one section into the next, and rests only
+  // while the link holds no section.
+  assign gear_flush = (state != STATE_RUN) || (prbs_left == 8'd0);
 
   fhr_dispatch_gearbox u_gearbox (
     .clk          (clk),
     .rst          (rst),
     .flush        (gear_flush),
-    .width        (section_width),
+    .width        (issue_width),
     .stage_enable (prbs_left != 8'd0),
-    .head_valid   ((state == STATE_ACTIVE) && head_data),
+    .head_valid   (running && head_data),
     .head_data    (up_word.data),
     .head_bytes   (up_word.bytes),
     .pop          (gear_pop),
@@ -158,6 +181,7 @@ module fhr_dispatch_link
   logic       done;
   logic       pop;
   logic       cancel_pop;
+  logic       issue_accepted;
 
   assign command_present = (command_count != 3'd0) || cmd_valid;
   assign command = (command_count != 3'd0) ? head : cmd;
@@ -170,14 +194,16 @@ module fhr_dispatch_link
   assign head_keep = head.keep[prb_slot];
   assign bypass_keep = cmd.keep[prb_slot];
   assign keep = (command_count != 3'd0) ? head_keep : bypass_keep;
-  assign ready_prb = (state == STATE_ACTIVE) && link_run && accepted && staged && command_present;
+  // An older section on the issue side was accepted before the front took its header.
+  assign issue_accepted = !(front_busy && front_loaded) || front_accepted;
+  assign ready_prb = running && link_run && issue_accepted && staged && command_present;
   assign issue_request = ready_prb && keep;
   assign consume = issue_grant || (ready_prb && !keep);
   assign retire = consume && ((prb_slot == 4'd15) || (prbs_left == 8'd1));
   assign done = consume && (prbs_left == 8'd1);
   assign pop = retire || cancel_pop;
 
-  assign width = section_width;
+  assign width = issue_width;
   assign tile = command.tile;
   assign slot = prb_slot;
   assign has_command = (command_count != 3'd0);
@@ -222,9 +248,11 @@ module fhr_dispatch_link
   end
 
   // cut detection
+  // A cut of a section still in its lookup waits for the lookup, so that the
+  // section counts its lookup events as it would have without the overlap.
   logic cut;
 
-  assign cut = (state == STATE_ACTIVE) && starved && up_valid && !head_data;
+  assign cut = running && starved && up_valid && !head_data && !(front_loaded && front_looking);
 
   // cancels of claimed PRBs never written
   logic        cancel_first;
@@ -237,30 +265,49 @@ module fhr_dispatch_link
   assign cancel_pop = (state == STATE_CANCEL) && (command_count != 3'd0)
                       && ((cancel_slots == 16'd0) || cancel_grant);
 
+  // header offer and load
+  // A header is offered only once its first PRB is staged, so that a section
+  // cut before a whole PRB never reaches the matcher.
+  logic load;
+  logic accept_now;
+  logic skip;
+  logic lost;
+  logic claimed;
+
+  assign hdr_valid = (front == FRONT_OFFER) && !front_accepted && link_run && front_loaded && staged;
+  assign accept_now = hdr_valid && hdr_accept;
+  assign load = front_busy && !front_loaded && ((prbs_left == 8'd0) || done);
+  assign skip = (front == FRONT_LOOKUP) && (!lookup_hit || lookup_range_bad);
+  assign lost = !link_run || cut;
+  assign claimed = (running && issue_accepted) || (front_busy && (front_accepted || accept_now));
+
   // FIFO head
   always_comb begin
     up_ready = 1'b0;
-    case (state)
-      STATE_IDLE: up_ready = !head_header || lookup_grant;
-      STATE_SKIP: up_ready = head_data;
-      STATE_ACTIVE: up_ready = gear_pop || (cut && head_drop);
-      default: up_ready = 1'b0;
-    endcase
+    if (state == STATE_RUN) begin
+      if (front == FRONT_SKIP) begin
+        up_ready = head_data;
+      end else if (!data_done) begin
+        up_ready = gear_pop || (cut && head_drop);
+      end else if (front == FRONT_IDLE) begin
+        up_ready = !head_header || lookup_grant;
+      end
+    end
   end
 
-  assign ev_malformed = (state == STATE_IDLE && head_drop) || (cut && head_drop)
-                        || (state == STATE_LOOKUP && lookup_hit && lookup_range_bad && link_run);
-  assign ev_unknown_eaxc = (state == STATE_LOOKUP) && !lookup_hit && link_run;
-  assign hdr_valid = (state == STATE_ACTIVE) && staged && !accepted && link_run;
+  assign ev_malformed = ((state == STATE_RUN) && (front == FRONT_IDLE) && data_done && head_drop)
+                        || (cut && head_drop)
+                        || ((front == FRONT_LOOKUP) && lookup_hit && lookup_range_bad && link_run);
+  assign ev_unknown_eaxc = (front == FRONT_LOOKUP) && !lookup_hit && link_run;
   assign link_kill = (state == STATE_KILL);
-  assign candidate = (state == STATE_ACTIVE) && link_run && accepted && staged;
+  assign candidate = running && link_run && issue_accepted && staged;
   assign due = (wait_cycles == 2'd3);
 
   // count cycles from the accept; the first command is due in cycle 4
   always_ff @(posedge clk) begin
-    if (rst || state != STATE_ACTIVE) begin
+    if (rst || state != STATE_RUN) begin
       wait_cycles <= '0;
-    end else if (hdr_valid && hdr_accept) begin
+    end else if (accept_now) begin
       wait_cycles <= 2'd1;
     end else if (wait_cycles != 2'd0) begin
       wait_cycles <= wait_cycles + 2'd1;
@@ -270,58 +317,77 @@ module fhr_dispatch_link
   // section state
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= STATE_IDLE;
-      accepted <= 1'b0;
+      state <= STATE_RUN;
+      front <= FRONT_IDLE;
+      front_accepted <= 1'b0;
+      front_loaded <= 1'b0;
       prbs_left <= '0;
       prb_slot <= '0;
+      issue_width <= '0;
       cancel_first <= 1'b0;
       cmd_pop <= 1'b0;
     end else begin
       cmd_pop <= retire || cancel_pop;
-      if (hdr_valid && hdr_accept) begin
-        accepted <= 1'b1;
+      if (accept_now) begin
+        front_accepted <= 1'b1;
       end
       if (consume) begin
         prbs_left <= prbs_left - 1'b1;
         prb_slot <= prb_slot + 1'b1;
       end
+      if (load) begin
+        prbs_left <= hdr.num_prb;
+        prb_slot <= hdr.start_prb[3:0];
+        issue_width <= hdr.width;
+        front_loaded <= 1'b1;
+      end
       if (cancel_pop) begin
         cancel_first <= 1'b0;
       end
       case (state)
-        STATE_IDLE: begin
-          if (header_take) begin
-            state <= STATE_WAIT;
-          end
-        end
-        STATE_WAIT: begin
-          state <= STATE_ENCODE;
-        end
-        STATE_ENCODE: begin
-          state <= STATE_LOOKUP;
-        end
-        STATE_LOOKUP: begin
-          accepted <= 1'b0;
-          prbs_left <= hdr.num_prb;
-          prb_slot <= hdr.start_prb[3:0];
-          if (!link_run) begin
-            state <= STATE_IDLE;
-          end else if (!lookup_hit || lookup_range_bad) begin
-            state <= STATE_SKIP;
+        STATE_RUN: begin
+          if (lost) begin
+            front <= FRONT_IDLE;
+            prbs_left <= '0;
+            if (claimed) begin
+              state <= STATE_KILL;
+            end
           end else begin
-            state <= STATE_ACTIVE;
-          end
-        end
-        STATE_SKIP: begin
-          if (!link_run || (up_valid && !head_data)) begin
-            state <= STATE_IDLE;
-          end
-        end
-        STATE_ACTIVE: begin
-          if (!link_run || cut) begin
-            state <= (accepted || (hdr_valid && hdr_accept)) ? STATE_KILL : STATE_IDLE;
-          end else if (done) begin
-            state <= STATE_IDLE;
+            case (front)
+              FRONT_IDLE: begin
+                if (header_take) begin
+                  front <= FRONT_WAIT;
+                  front_accepted <= 1'b0;
+                  front_loaded <= 1'b0;
+                end
+              end
+              FRONT_WAIT: begin
+                front <= FRONT_ENCODE;
+              end
+              FRONT_ENCODE: begin
+                front <= FRONT_LOOKUP;
+              end
+              FRONT_LOOKUP: begin
+                if (skip) begin
+                  front <= FRONT_SKIP;
+                  if (front_loaded || load) begin
+                    prbs_left <= '0;
+                  end
+                end else begin
+                  front <= FRONT_OFFER;
+                end
+              end
+              FRONT_OFFER: begin
+                if ((front_accepted || accept_now) && (front_loaded || load)) begin
+                  front <= FRONT_IDLE;
+                end
+              end
+              default: begin
+                if (up_valid && !head_data) begin
+                  front <= FRONT_IDLE;
+                end
+              end
+            endcase
           end
         end
         STATE_KILL: begin
@@ -330,7 +396,7 @@ module fhr_dispatch_link
         end
         default: begin
           if (command_count == 3'd0 || (command_count == 3'd1 && cancel_pop)) begin
-            state <= STATE_IDLE;
+            state <= STATE_RUN;
           end
         end
       endcase

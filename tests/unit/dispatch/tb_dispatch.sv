@@ -19,6 +19,7 @@ module tb_dispatch;
   logic [LINKS-1:0] hdr_valid;
   match_req_t       hdr [LINKS];
   logic [LINKS-1:0] hdr_accept;
+  logic [LINKS-1:0] accept_next = '0;
   logic [LINKS-1:0] link_kill;
   logic             cmd_valid;
   logic [1:0]       cmd_link;
@@ -117,6 +118,7 @@ module tb_dispatch;
   int cancelled = 0;
   int kills = 0;
   bit run_fell = 1'b0;
+  int last_issue_cycle = 0;
   int accept_cycle[$];
   int first_issue_cycle[$];
 
@@ -280,14 +282,26 @@ module tb_dispatch;
       cmd = pending[0].command;
     end
 
-    // accept one staged header, only with a credit and stage 0 free
-    if (!rst && cycle >= busy_until) begin
-      for (int step = 0; step < LINKS; step++) begin
-        int l;
-        l = (accept_link + step) % LINKS;
-        if (hdr_valid[l] && credits[l] > 0 && hdr_accept == '0) begin
-          hdr_accept[l] = 1'b1;
-          accept_link = (l + 1) % LINKS;
+    // Grant one offered header, only with a credit, its link's walk done and stage 0 free. The
+    // accept follows in the next cycle, as the matcher registers it.
+    hdr_accept = accept_next;
+    accept_next = '0;
+    if (!rst) begin
+      int free_at;
+      free_at = busy_until;
+      for (int l = 0; l < LINKS; l++) begin
+        if (hdr_accept[l] && hdr_valid[l]) begin
+          free_at = cycle + (int'(hdr[l].start_prb) + int'(hdr[l].num_prb) - 1) / 16 - int'(hdr[l].start_prb) / 16 + 1;
+        end
+      end
+      if (cycle + 1 >= free_at) begin
+        for (int step = 0; step < LINKS; step++) begin
+          int l;
+          l = (accept_link + step) % LINKS;
+          if (hdr_valid[l] && !hdr_accept[l] && credits[l] > 0 && iterator_section[l] < 0 && accept_next == '0) begin
+            accept_next[l] = 1'b1;
+            accept_link = (l + 1) % LINKS;
+          end
         end
       end
     end
@@ -301,7 +315,7 @@ module tb_dispatch;
   task automatic model_cycle();
     // accepted header
     for (int l = 0; l < LINKS; l++) begin
-      if (hdr_accept[l]) begin
+      if (hdr_accept[l] && hdr_valid[l]) begin
         int s;
         if (offer_next[l] >= link_sections[l].size()) begin
           $display("ERROR: link %0d offered a header with no section left", l);
@@ -489,6 +503,7 @@ module tb_dispatch;
       claim = claims[key];
       claims[key].state = 1;
       issued++;
+      last_issue_cycle = cycle;
       s = claim.section;
       mantissa = sections[s].mantissa;
       base = claim.prb * (3 * mantissa + 1);
@@ -568,6 +583,16 @@ module tb_dispatch;
     claims.delete();
     for (int t = 0; t < 256; t++) tile_owner[t] = -1;
   endtask
+
+  // core cycles per section at line rate: frames of about 1,420 bytes with a VLAN tag (26 bytes of
+  // headers), sections of 6 header bytes and 19 bytes a PRB, 8 bytes a beat, 3 idle beats a frame
+  function automatic real line_rate_section(int size);
+    int sections;
+    int beats;
+    sections = (1420 - 26) / (6 + 19 * size);
+    beats = (26 + sections * (6 + 19 * size) + 7) / 8 + 3;
+    return real'(beats) * 3.456 / sections;
+  endfunction
 
   function automatic int widths(int i);
     int list[11] = '{6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
@@ -715,6 +740,36 @@ module tb_dispatch;
       $display("ERROR: link FIFO backlog reached %0d words at line rate", backlog_max);
       errors++;
     end
+
+    // sections back to back at W=6, against the time that line rate leaves a section
+    $display("sections: W=6 sections of 1, 2, 4 and 8 PRBs back to back, one link and then four");
+    lane_model = 1'b1;
+    for (int links = 1; links <= LINKS; links += LINKS - 1) begin
+      for (int size = 1; size <= 8; size *= 2) begin
+        int count;
+        int start;
+        real taken;
+        real limit;
+        count = 48 / size + 8;
+        start = cycle;
+        for (int i = 0; i < count; i++) begin
+          for (int l = 0; l < links; l++) begin
+            void'(add_section(l, 0, 6, (i * size) % 256, size, 1'b0, 0));
+          end
+        end
+        settle($sformatf("sections of %0d", size));
+        taken = real'(last_issue_cycle - start) / count;
+        limit = line_rate_section(size);
+        $display("FIGURE dispatch_cycles_per_section_%0dprb_%0dlinks %0.1f, line rate %0.1f", size, links, taken,
+                 limit);
+        if (taken > limit) begin
+          $display("ERROR: %0d-PRB sections on %0d links take %0.1f cycles each, more than the %0.1f of line rate",
+                   size, links, taken, limit);
+          errors++;
+        end
+      end
+    end
+    lane_model = 1'b0;
 
     if (errors == 0) begin
       $display("PASS tb_dispatch");
