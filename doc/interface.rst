@@ -329,7 +329,12 @@ Tile lifecycle
 
 A tile is open while it takes PRBs. It closes when every PRB that it needs is present
 (complete), or when ``TILE_AGE`` symbol strobes have passed since its allocation (expired). A
-strobe in the cycle of the allocation counts. The tile table is swept one tile a core cycle,
+strobe in the cycle of the allocation counts. PRBs count as present from the acceptance of
+their section's header, so a tile that closed complete and then loses PRBs to a cut frame or a
+reset (see Dropped frames and Resets) opens again, with its age still counted from its
+allocation, and takes those PRBs when they arrive. If its age has already passed, it closes
+expired at most 200 core cycles after the cut. A PRB of such a tile that is accepted within two
+core cycles of the cut can count in ``LATE_PRB``. The tile table is swept one tile a core cycle,
 so an expired tile closes at most 200 core cycles after the strobe that ends its age. Once
 every PRB taken before the close is written, the tile is queued for an L1 port, at most 600
 core cycles after the later of its close and the write of the last of those PRBs, and

@@ -481,9 +481,12 @@ Lifecycle
        after the strobe). A claim that completes the tile in the cycle of its expiry counts as
        complete.
    * - Closing
+     - Open
+     - A cancel takes back a claim of a tile that closed complete.
+   * - Closing
      - Settled
      - At a scanner visit, no block command that claimed PRBs on the tile is still held by the
-       dispatcher.
+       dispatcher, and no cancel of the tile waits in the matcher or is in stage 1 or 2.
    * - Settled
      - Queued
      - At the next scanner visit, so at least 192 cycles after the last command was retired,
@@ -556,9 +559,11 @@ no other stall or bypass (see Protocol models).
 
 The hits of cycle 1 are registered as one bit per tile, and the hit tile's slots and state are
 read with them in cycle 2 and registered, so cycle 3 decides from registers. The read in cycle 2
-takes in what changes the tile at the end of that cycle (the claim, completion or allocation of
-the request two ahead, and an expiry by the scanner), and cycle 3 takes in the claim of the
-request just ahead, so cycle 3 sees the table as it stands.
+takes in what changes the tile at the end of that cycle (the claim, completion, allocation or
+reopen of the request two ahead, and an expiry by the scanner) and a reopen by the cancel just
+ahead. Cycle 3 takes in the claim of the request just ahead, so cycle 3 sees the table as it
+stands. When a cancel reopens a tile that the claim just ahead of it completed, requests in the
+next two cycles count that tile's PRBs as late.
 
 A section cut on a link (a drop mark or the mac crossing leaving run) raises ``link_kill`` for
 one cycle. The matcher drops that link's block requests in stages 0 to 3 and gives their command
@@ -567,8 +572,10 @@ dispatcher in the kill cycle belongs to the killed section, so the dispatcher ta
 its claims with the others and retires it. Cancels clear the slots' present bits.
 
 A tile whose every claim was cancelled stays open with nothing present until it expires, and
-then leaves with every word zero and tag bit 19 set. A tile that closed complete and then had a
-claim cancelled leaves as complete, with that slot zero.
+then leaves with every word zero and tag bit 19 set. A tile that closed complete and then has a
+claim cancelled is opened again by the cancel's write, keeps its stamp and takes the missing
+PRBs. It closes when they complete it, or at the scanner's next visit once its age has passed,
+and then leaves with tag bit 19 set. A tile closed by age stays closed after a cancel.
 
 L1 output
 ---------
@@ -1209,7 +1216,8 @@ error.
        is queued only with no claim in flight, and the drain never reads a slot before its
        write landed. Beats leave in order under their own tag, no tile is delivered twice or
        freed before its tag popped, write counts match the claims, one live tile per key, and
-       from every state all tiles can be freed.
+       from every state all tiles can be freed. A tile queued as complete has every slot
+       present.
    * - Matcher pipeline
      - 2 links, 2 keys, 2 tiles of 2 slots, 1 command credit per link, stages 0 to 3, the
        command register and the dispatcher's command FIFOs
@@ -1227,8 +1235,8 @@ error.
      - Time
      - Result
    * - Tile lifecycle
-     - 17,391
-     - 155,480
+     - 30,431
+     - 268,239
      - under 1 s
      - No error
    * - Matcher pipeline
@@ -1268,6 +1276,11 @@ them in the build folder after ``make model``. Each counterexample is also a tes
      - Assert ``rst_l1_n`` for 16 ns at each of the first eight ``clk_l1`` cycles after the
        transfer of beat 47 of a tile. That tile never appears again. Tiles whose beat 47 had
        not been transferred appear again from beat 0 with their tags.
+   * - Lifecycle, a cancel leaves a tile that closed complete closed
+     - A tile closes complete on its claims, a cut takes one back, and the tile is queued
+       complete with a slot empty
+     - The bench run ``cancel_reopen``: a section cut after ten whole PRBs, whose other six
+       PRBs come 1,500 core cycles later. The tile leaves complete with all sixteen PRBs.
    * - Lifecycle, tag pops when beat 47 is read into the output stage
      - Beat 47 waits in the output stage under a low ``l1_P_tready``, the tile is freed, and
        the L1 reset empties the stage (tile lost)

@@ -102,6 +102,7 @@ module fhr_matcher
     logic        found;
     logic [7:0]  tile;
     logic        allocate;
+    logic        reopen;
     logic [15:0] keep;
     logic [15:0] present;
     logic [3:0]  last_slot;
@@ -212,7 +213,7 @@ module fhr_matcher
 
   // hold cancels until they get a pipeline slot
 
-  logic [CANCEL_DEPTH-1:0][23:0] cancel_queue;
+  cancel_t [CANCEL_DEPTH-1:0]    cancel_queue;
   logic [2:0]                    cancel_count;
   cancel_t                       cancel_head;
   logic                          cancel_take;
@@ -306,6 +307,7 @@ module fhr_matcher
   logic                      s4_write;
   outcome_t                  s4;
   logic                      s4_written;
+  logic                      s4_cancel;
   logic                      s4_allocated;
   logic [15:0]               s4_keep;
 
@@ -586,6 +588,7 @@ module fhr_matcher
   logic                read_open;
   logic [KEY_BITS-1:0] read_key;
   logic                read_expired;
+  logic                read_closed;
   logic                write_ahead;
   logic                complete;
 
@@ -605,23 +608,45 @@ module fhr_matcher
     end
     read_open = |(s2_read & open_after);
     read_expired = |(s2_operation & tile_expired);
+    read_closed = |(s2_operation & tile_closing & ~tile_expired);
     write_ahead = |(s2_read & write_select);
   end
 
   // Stage 4 writes the slots at the end of this cycle, and with a forwarded allocation it
-  // writes the tile that this request takes.
+  // writes the tile that this request takes. A cancel there reopens a tile that closed
+  // complete, and no tile stays closed complete after a cancel.
   logic [15:0]         s3_present;
   logic                s3_open;
+  logic                s3_closed;
   logic [KEY_BITS-1:0] s3_key;
   logic                s3_expired;
+  logic [7:0]          index_next;
+  logic                reopen;
+  logic                reopen_next;
+
+  always_comb begin
+    if (s2.op != OP_BLOCK) begin
+      index_next = s2.tile;
+    end else if (forward_s4) begin
+      index_next = s4.tile;
+    end else begin
+      index_next = s2_index;
+    end
+  end
+
+  // A cancel in stage 3 reopens this request's tile at the end of the next cycle. It is
+  // taken into the open state here, which keeps it off the classification in stage 3.
+  assign reopen_next = reopen && index_next == s3.tile;
 
   always_ff @(posedge clk) begin
     s3_present <= (forward_s4 || write_ahead) ? s4.present : read_present;
     if (forward_s4) begin
       s3_open <= !complete;
     end else begin
-      s3_open <= (read_open || (write_ahead && s4.allocate)) && !(write_ahead && complete);
+      s3_open <= ((read_open || (write_ahead && (s4.allocate || s4.reopen)))
+                  && !(write_ahead && complete)) || reopen_next;
     end
+    s3_closed <= (read_closed && !(write_ahead && s4_cancel)) || (write_ahead && complete);
     s3_key <= read_key;
     s3_expired <= read_expired;
   end
@@ -640,6 +665,7 @@ module fhr_matcher
   logic [7:0]       read_index;
   logic [TILES-1:0] offer_select;
   logic             pending_new;
+  logic             s3_cancel_ahead;
   logic             hit;
   logic [15:0]      hit_present;
   logic             covered;
@@ -666,13 +692,8 @@ module fhr_matcher
     s3_same <= same_ahead;
     s3_freed <= freed_hit;
     s3_hit <= forward_s4 || s2_any;
-    if (s2.op != OP_BLOCK) begin
-      s3_index <= s2.tile;
-    end else if (forward_s4) begin
-      s3_index <= s4.tile;
-    end else begin
-      s3_index <= s2_index;
-    end
+    s3_index <= index_next;
+    s3_cancel_ahead <= s2.op == OP_CANCEL && s3_cancel && s2.tile == s3.tile;
   end
 
   assign s3_block = s3_valid && s3.op == OP_BLOCK;
@@ -730,8 +751,14 @@ module fhr_matcher
   assign consume_free = s3_block && !kill && allocating;
   assign claim_write = s3_block && !kill && keep != '0;
 
+  // A cancel that finds its tile closed complete reopens it, unless a cancel just ahead does.
+  // A tile that the claim just ahead completes is reopened too but not flagged, to keep the
+  // stage 4 compare off this path, so requests right behind the cancel count as late.
+  assign reopen = s3_cancel && s3_closed && !s3_cancel_ahead;
+
   // slot write and allocation of the request in stage 4
   assign s4_written = s4_write && s4.found;
+  assign s4_cancel = s4_write && !s4_valid;
   assign s4_allocated = s4.allocate && s4.found;
   assign s4_keep = s4.keep & {16{s4.found}};
   assign write_select = tile_select(s4_written, s4.tile);
@@ -751,6 +778,7 @@ module fhr_matcher
       s4.found <= found || !s3_block;
       s4.tile <= s3_block ? claim_tile : s3.tile;
       s4.allocate <= consume_free;
+      s4.reopen <= reopen;
       s4.keep <= keep;
       if (s3_cancel) begin
         s4.present <= hit_present & ~s3.slots;
@@ -903,6 +931,8 @@ module fhr_matcher
   logic             scan_settling_read;
   logic [5:0]       scan_stamp_read;
   logic [7:0]       scan_index_read;
+  logic             scan_cancel;
+  logic             scan_cancel_read;
   logic             scan_claimed;
   logic             scan_settle;
   logic             scan_queue;
@@ -922,6 +952,19 @@ module fhr_matcher
     scan_settling = |(scan_select & tile_settling);
   end
 
+  // The dispatcher's cancel reaches the queue in the cycle after its command leaves the list.
+  // A cancel arriving, waiting or in stage 1 at the read is held until the decision in the
+  // next cycle, where it keeps the tile closing so that the cancel can still reopen it. A
+  // cancel in stage 3 then writes with the settle and takes precedence.
+  always_comb begin
+    scan_cancel = cancel_valid && cancel.tile == scan_index;
+    for (int entry = 0; entry < CANCEL_DEPTH; entry++) begin
+      scan_cancel = scan_cancel
+                  || (3'(entry) < cancel_count && cancel_queue[entry].tile == scan_index);
+    end
+    scan_cancel = scan_cancel || (s1_valid && s1.op == OP_CANCEL && s1.tile == scan_index);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_open_read <= 1'b0;
@@ -932,14 +975,16 @@ module fhr_matcher
       scan_closing_read <= scan_closing;
       scan_settling_read <= scan_settling;
     end
+    scan_cancel_read <= scan_cancel;
     scan_stamp_read <= scan_stamp;
     scan_index_read <= scan_index;
   end
 
   // A claim in stage 4 reaches the command list at the end of the cycle. A tile read as
-  // closing takes no more claims, so checking them a cycle after the read is enough.
+  // closing takes claims again only after a cancel has reopened it, and an open tile ignores
+  // the settle, so checking them a cycle after the read is enough.
   always_comb begin
-    scan_claimed = s4_valid && s4_keep != '0 && s4.tile == scan_index_read;
+    scan_claimed = scan_cancel_read || (s4_valid && s4_keep != '0 && s4.tile == scan_index_read);
     for (int link = 0; link < LINKS; link++) begin
       for (int entry = 0; entry < COMMANDS; entry++) begin
         scan_claimed = scan_claimed
@@ -1182,6 +1227,7 @@ module fhr_matcher
       .write         (write_select[tile]),
       .write_slots   (s4.present),
       .complete      (write_select[tile] && complete),
+      .cancel        (write_select[tile] && s4_cancel),
       .expire        (scan_acting[tile] && scan_expire),
       .settle        (scan_acting[tile] && scan_settle),
       .enqueue       (scan_acting[tile] && scan_queue),

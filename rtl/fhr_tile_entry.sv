@@ -12,6 +12,7 @@ module fhr_tile_entry #(
   input  logic                write,
   input  logic [15:0]         write_slots,
   input  logic                complete,
+  input  logic                cancel,
   input  logic                expire,
   input  logic                settle,
   input  logic                enqueue,
@@ -56,7 +57,10 @@ module fhr_tile_entry #(
       unique case (state)
         FREE:     if (allocate) state <= complete ? CLOSING : OPEN;
         OPEN:     if (complete || expire) state <= CLOSING;
-        CLOSING:  if (settle) state <= SETTLING;
+        // A cancel takes back a claim, so a tile that closed complete opens again. A tile
+        // closed by age stays closed.
+        CLOSING:  if (cancel && !expired) state <= OPEN;
+                  else if (settle) state <= SETTLING;
         SETTLING: if (enqueue) state <= QUEUED;
         QUEUED:   if (leave) state <= LEFT;
         LEFT:     if (release_tile) state <= FREE;

@@ -90,6 +90,7 @@ while read -r model constant value message; do
 done << 'EOF'
 tile_lifecycle DONE_BEFORE_CLEAR false tile delivered twice
 tile_lifecycle POP_AT_TRANSFER false last beat cleared after its tile was released
+tile_lifecycle REOPEN false tile queued complete with a slot empty
 matcher_pipeline BYPASS false one live tile per key
 matcher_pipeline RECHECK 0 claim on a tile that is not open
 matcher_pipeline RECHECK 1 claim on a tile of another key

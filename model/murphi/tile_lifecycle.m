@@ -16,6 +16,10 @@ const
   -- register. A reset then loses that beat while the tile is freed.
   POP_AT_TRANSFER: true;
 
+  -- Set false to leave a tile closed when a cancel takes back a claim after it
+  -- closed complete. The tile then leaves as complete with that slot empty.
+  REOPEN: true;
+
 type
   Tile: scalarset(TILES);
   Key: scalarset(KEYS);
@@ -34,6 +38,7 @@ type
   TileEntry: record
     state: TileState;
     key: Key;
+    expired: boolean;
     present: array [Slot] of boolean;
     writes: WriteCount;
     message: array [Slot] of Message;
@@ -76,6 +81,7 @@ procedure clear_tile(t: Tile);
 begin
   tiles[t].state := FREE;
   undefine tiles[t].key;
+  undefine tiles[t].expired;
   undefine tiles[t].present;
   undefine tiles[t].writes;
   undefine tiles[t].landed;
@@ -196,6 +202,7 @@ ruleset k: Key; s: Slot do
           end;
           tiles[t].state := OPEN;
           tiles[t].key := k;
+          tiles[t].expired := false;
           tiles[t].writes := 0;
           tiles[t].delivered := false;
           claim(t, s);
@@ -219,6 +226,7 @@ ruleset t: Tile do
   ==>
   begin
     tiles[t].state := CLOSING;
+    tiles[t].expired := true;
   end;
 
   rule "queue"
@@ -228,6 +236,7 @@ ruleset t: Tile do
     for s: Slot do
       assert tiles[t].message[s] = NONE "tile queued with a write in flight";
     end;
+    assert tiles[t].expired | complete(t) "tile queued complete with a slot empty";
     tiles[t].state := QUEUED;
   end;
 end;
@@ -301,6 +310,9 @@ ruleset t: Tile; s: Slot do
         tiles[t].present[s] := false;
         tiles[t].writes := tiles[t].writes - 1;
         tiles[t].message[s] := NONE;
+        if REOPEN & !tiles[t].expired then
+          tiles[t].state := OPEN;
+        end;
     else
       error "cancel for a tile that is not open or closing";
     end;

@@ -132,6 +132,10 @@ module tb_matcher;
   cancel_t     cancels[$];
   int          outstanding[TILES];
   logic [15:0] claimed[TILES];
+  command_t    live[LINKS][$];
+  int          cancel_writes[$];
+  logic [TILES-1:0] open_before;
+  int          reopens;
   int          offers_seen;
   int          counted_at[$];
   int          expired_at[$];
@@ -145,6 +149,9 @@ module tb_matcher;
   bit ack_hold;
   bit drain_enable;
   bit pop_hold[LINKS];
+  int pop_jitter;
+  int cut_percent;
+  int needed_carrier;
 
   // event totals
   int sections;
@@ -226,7 +233,15 @@ module tb_matcher;
         entry.tile = int'(cmd.tile);
         entry.keep = cmd.keep;
         commands.push_back(entry);
-        pops[cmd_link].push_back(cycle + pop_delay);
+        live[cmd_link].push_back(entry);
+        pops[cmd_link].push_back(cycle + pop_delay + $urandom_range(pop_jitter));
+        // A claim decided in the cycle of an expiry lands in the closed tile.
+        if (cmd.keep != '0 && !u_matcher.s4.allocate) begin
+          check(u_matcher.tile_open[cmd.tile]
+                || (open_before[cmd.tile] && u_matcher.tile_closing[cmd.tile]
+                    && u_matcher.tile_expired[cmd.tile]),
+                $sformatf("claim %h on tile %0d, which is not open", cmd.keep, cmd.tile));
+        end
         check(pops[cmd_link].size() <= 4, $sformatf("link %0d holds more than 4 commands", cmd_link));
         check((claimed[cmd.tile] & cmd.keep) == '0,
               $sformatf("tile %0d slots %h claimed twice", cmd.tile, cmd.keep));
@@ -256,11 +271,25 @@ module tb_matcher;
         check(q_tile.present == claimed[q_tile.tile],
               $sformatf("tile %0d offered with slots %h, claimed %h", q_tile.tile,
                         q_tile.present, claimed[q_tile.tile]));
+        if (needed_carrier != 0 && !q_tile.tag[19]) begin
+          check(&(q_tile.present | ~needed_slots(int'(q_tile.tag[4:0]), needed_carrier)),
+                $sformatf("tile %0d leaves complete with slots %h", q_tile.tile, q_tile.present));
+        end
         if (q_ready) begin
           takes.push_back('{cycle, int'(q_tile.tile), q_tile.tag, q_tile.present});
           frees.push_back('{cycle + free_delay, int'(q_tile.tile)});
         end
       end
+
+      // count cancels that write a tile closed complete
+      if (u_matcher.s4_write && !u_matcher.s4_valid) begin
+        cancel_writes.push_back(cycle);
+        if (u_matcher.tile_closing[u_matcher.s4.tile]
+            && !u_matcher.tile_expired[u_matcher.s4.tile]) begin
+          reopens++;
+        end
+      end
+      open_before = u_matcher.tile_open;
 
       sections += int'(ev_uplane_section);
       unknown += int'(ev_unknown_section);
@@ -313,12 +342,31 @@ module tb_matcher;
       end
     end
 
-    // command retirement
+    // Retire commands. A cut command cancels its claims from a slot on, in the cycle of its
+    // pop and one cancel a cycle, as the dispatcher does.
     for (int link = 0; link < LINKS; link++) begin
       cmd_pop[link] = 1'b0;
       if (!pop_hold[link] && pops[link].size() != 0 && pops[link][0] <= cycle) begin
-        cmd_pop[link] = 1'b1;
-        void'(pops[link].pop_front());
+        command_t    head;
+        logic [15:0] rest;
+        bit          cut;
+        cut = 1'b0;
+        if (live[link].size() != 0) begin
+          head = live[link][0];
+          cut = head.keep != '0 && $urandom_range(99) < cut_percent;
+        end
+        if (!cut || cancels.size() == 0) begin
+          cmd_pop[link] = 1'b1;
+          void'(pops[link].pop_front());
+          if (live[link].size() != 0) begin
+            void'(live[link].pop_front());
+          end
+          if (cut) begin
+            rest = head.keep & (16'hffff << $urandom_range(15));
+            head.keep = (rest != '0) ? rest : head.keep;
+            cancel_command(head);
+          end
+        end
       end
     end
 
@@ -379,8 +427,14 @@ module tb_matcher;
       staged[link].delete();
       accepts[link].delete();
       pops[link].delete();
+      live[link].delete();
       pop_hold[link] = 1'b0;
     end
+    cancel_writes.delete();
+    reopens = 0;
+    pop_jitter = 0;
+    cut_percent = 0;
+    needed_carrier = 0;
     for (int tile = 0; tile < TILES; tile++) begin
       outstanding[tile] = 0;
       claimed[tile] = '0;
@@ -429,6 +483,13 @@ module tb_matcher;
     kills.push_back(at);
     kill_links.push_back(link);
   endtask
+
+  // slots below the carrier's last PRB
+  function automatic logic [15:0] needed_slots(input int block, input int carrier);
+    for (int slot = 0; slot < 16; slot++) begin
+      needed_slots[slot] = 16 * block + slot < carrier;
+    end
+  endfunction
 
   function automatic logic [19:0] tag_of(input bit expired, input int slot_tag, input int eaxc,
                                          input int symbol, input int block);
@@ -1064,6 +1125,254 @@ module tb_matcher;
     check(completes == 6 && expiries == 3, "nothing counted twice");
   endtask
 
+  // Pop a held command and cancel some of its claims in the same cycle, as the dispatcher
+  // does when a frame ends inside the command.
+  task automatic cut_at(input command_t entry, input logic [15:0] slots);
+    command_t part;
+    part = entry;
+    part.keep = slots;
+    cancel_command(part);
+    pop_hold[entry.link] = 1'b0;
+  endtask
+
+  // A tile closes complete at its claims. A cut that cancels some of them must open it
+  // again, so that it takes the missing PRBs and leaves whole.
+  task automatic test_cancel_reopen();
+    command_t found[$];
+    int tile;
+    $display("test: frame cut short in a tile that closed complete at its claims");
+    reset_all();
+    tile_age = 6'd2;
+    needed_carrier = 273;
+    ack_hold = 1'b1;
+    pop_hold[0] = 1'b1;
+    offer_at(cycle + 1, 0, section(12, 0, 0, 1, 0, 16));
+    next_cycle(40);
+    check(commands.size() == 1 && commands[0].keep == 16'hffff, "all 16 PRBs claimed");
+    if (commands.size() == 1) begin
+      check(u_matcher.tile_closing[commands[0].tile], "tile closed at its claims");
+      cut_at(commands[0], 16'hfc00);
+    end
+    next_cycle();
+    ack_hold = 1'b0;
+    next_cycle(1500);
+    check(takes.size() == 0 && completes == 0 && tiles_in_use == 1,
+          $sformatf("tile stays open with ten PRBs (%0d taken)", takes.size()));
+    offer_at(cycle + 1, 0, section(12, 0, 0, 1, 10, 6));
+    wait_idle();
+    check(commands.size() == 2 && commands[1].keep == 16'hfc00,
+          "the second frame's six PRBs are taken");
+    check(lates == 0 && duplicates == 0, $sformatf("late %0d duplicate %0d", lates, duplicates));
+    check(takes.size() == 1 && completes == 1 && expiries == 0, "tile leaves complete once");
+    if (takes.size() == 1) begin
+      check(takes[0].tag == tag_of(0, 0, 12, 0, 0) && takes[0].present == 16'hffff,
+            $sformatf("tag %h slots %h", takes[0].tag, takes[0].present));
+    end
+    check(tiles_in_use == 0, "tile freed");
+
+    $display("test: cut at each cycle around the scanner's visit of the closed tile");
+    for (int offset = -8; offset <= 8; offset++) begin
+      reset_all();
+      needed_carrier = 273;
+      ack_hold = 1'b1;
+      pop_hold[0] = 1'b1;
+      offer_at(cycle + 1, 0, section(12, 0, 0, 1, 0, 16));
+      next_cycle(40);
+      if (commands.size() != 1) begin
+        check(0, "one command");
+        continue;
+      end
+      tile = commands[0].tile;
+      while (int'(u_matcher.scan_index) != (tile + TILES + offset) % TILES) begin
+        next_cycle();
+      end
+      cut_at(commands[0], 16'hfc00);
+      next_cycle();
+      ack_hold = 1'b0;
+      next_cycle(3 * TILES);
+      check(takes.size() == 0 && tiles_in_use == 1,
+            $sformatf("visit %0d cycles before the cut: tile stays open", offset));
+      offer_at(cycle + 1, 1, section(12, 0, 0, 1, 10, 6));
+      wait_idle();
+      check(lates == 0 && takes.size() == 1 && completes == 1,
+            $sformatf("visit %0d cycles before the cut: late %0d, %0d complete", offset, lates,
+                      completes));
+      if (takes.size() == 1) begin
+        check(takes[0].present == 16'hffff, "tile whole");
+      end
+    end
+  endtask
+
+  // A reopened tile whose age has passed expires at the scanner's next visit.
+  task automatic test_reopen_after_age();
+    int cut_cycle;
+    $display("test: cut in a closed complete tile after its age has passed");
+    reset_all();
+    tile_age = 6'd2;
+    needed_carrier = 273;
+    ack_hold = 1'b1;
+    pop_hold[0] = 1'b1;
+    offer_at(cycle + 1, 0, section(12, 0, 0, 1, 0, 16));
+    next_cycle(40);
+    strobes.push_back(cycle + 1);
+    strobes.push_back(cycle + 3);
+    next_cycle(10);
+    cut_cycle = cycle;
+    if (commands.size() == 1) begin
+      cut_at(commands[0], 16'hfc00);
+    end
+    next_cycle();
+    ack_hold = 1'b0;
+    wait_idle();
+    check(takes.size() == 1 && expiries == 1 && completes == 0, "reopened tile expires");
+    if (takes.size() == 1) begin
+      check(takes[0].tag == tag_of(1, 0, 12, 0, 0) && takes[0].present == 16'h03ff,
+            $sformatf("tag %h slots %h", takes[0].tag, takes[0].present));
+    end
+    if (expired_at.size() == 1) begin
+      $display("  expired tile counted %0d cycles after the cut", expired_at[0] - cut_cycle);
+      check(expired_at[0] - cut_cycle <= EXPIRY_BOUND + QUEUE_BOUND, "counted within the bound");
+    end
+    offer_at(cycle + 1, 0, section(12, 0, 0, 1, 10, 6));
+    wait_idle();
+    check(commands.size() == 2 && commands[1].keep == '0 && lates == 6,
+          "PRBs after the expiry are late");
+  endtask
+
+  // A claim that completes a tile and a cancel of an earlier claim on it, a few cycles apart
+  // in either order. The tile must wait for the cancelled PRBs.
+  task automatic test_cancel_near_claim();
+    command_t held[$];
+    int base;
+    $display("test: cancel and a completing claim on one tile close together");
+    for (int delay = -2; delay <= 8; delay++) begin
+      reset_all();
+      needed_carrier = 273;
+      ack_hold = 1'b1;
+      pop_hold[0] = 1'b1;
+      offer_at(cycle + 1, 0, section(13, 1, 2, 1, 0, 10));
+      next_cycle(40);
+      base = cycle + 4;
+      offer_at(base, 1, section(13, 1, 2, 2, 10, 6));
+      while (cycle < base + delay) begin
+        next_cycle();
+      end
+      if (link_commands(0, held) != 1) begin
+        check(0, "one held command");
+        continue;
+      end
+      cut_at(held[0], 16'h03e0);
+      next_cycle();
+      ack_hold = 1'b0;
+      next_cycle(3 * TILES);
+      check(takes.size() == 0 && tiles_in_use == 1,
+            $sformatf("cut %0d cycles after the offer: tile stays open", delay));
+      offer_at(cycle + 1, 2, section(13, 1, 2, 3, 5, 5));
+      wait_idle();
+      check(lates == 0 && duplicates == 0 && takes.size() == 1 && completes == 1,
+            $sformatf("cut %0d cycles after the offer: late %0d duplicate %0d, %0d complete",
+                      delay, lates, duplicates, completes));
+      if (takes.size() == 1) begin
+        check(takes[0].present == 16'hffff, "tile whole");
+      end
+    end
+
+    // A second cancel, of a tile that stays open, puts a cycle between the first and the claim.
+    $display("test: claims right behind a cancel that reopens their tile");
+    for (int trial = 0; trial < 20; trial++) begin
+      command_t second[$];
+      command_t other[$];
+      int delay;
+      int written;
+      delay = trial % 10 - 3;
+      reset_all();
+      needed_carrier = 273;
+      ack_hold = 1'b1;
+      pop_hold[0] = 1'b1;
+      pop_hold[3] = 1'b1;
+      offer_at(cycle + 1, 0, section(14, 0, 3, 1, 16, 16));
+      if (trial >= 10) begin
+        offer_at(cycle + 1, 3, section(15, 0, 3, 1, 0, 4));
+      end
+      next_cycle(40);
+      base = cycle + 4;
+      offer_at(base, 1, section(14, 0, 3, 2, 8, 16));
+      while (cycle < base + delay) begin
+        next_cycle();
+      end
+      if (link_commands(0, held) != 1) begin
+        check(0, "one held command");
+        continue;
+      end
+      cut_at(held[0], 16'hfff0);
+      next_cycle();
+      if (link_commands(3, other) == 1) begin
+        cut_at(other[0], 16'h000f);
+      end
+      ack_hold = 1'b0;
+      next_cycle(40);
+      if (link_commands(1, second) != 2 || cancel_writes.size() == 0) begin
+        check(0, "two commands and a cancel");
+        continue;
+      end
+      written = cancel_writes[0];
+      $display("  cut %0d cycles after the offer, %0d cancels: claim %0d cycles after the write",
+               delay, cancel_writes.size(), second[1].at - written);
+      if (second[1].at > written) begin
+        check(second[1].keep == 16'h00f0 && duplicates == 4 && lates == 0,
+              $sformatf("claim behind the cancel: keep %h late %0d duplicate %0d",
+                        second[1].keep, lates, duplicates));
+      end else begin
+        check(second[1].keep == 16'h0000 && lates == 8,
+              $sformatf("claim ahead of the cancel: keep %h late %0d", second[1].keep, lates));
+      end
+      next_cycle(3 * TILES);
+      check(takes.size() == 0, "both tiles open");
+      offer_at(cycle + 1, 2, section(14, 0, 3, 3, 0, 32));
+      wait_idle();
+      check(takes.size() == 2 && completes == 2 && expiries == 0, "both tiles complete");
+      foreach (takes[index]) begin
+        check(takes[index].present == 16'hffff, $sformatf("slots %h", takes[index].present));
+      end
+    end
+  endtask
+
+  // Random traffic on few keys, with cut commands and expiries. Every claim must land in an
+  // open tile and every tile that leaves complete must be whole.
+  task automatic test_random_cuts(input int seed);
+    int start;
+    int count;
+    int at;
+    int strobe_at;
+    process::self().srandom(seed);
+    reset_all();
+    tile_age = 6'($urandom_range(1, 2));
+    needed_carrier = 40;
+    cut_percent = 30;
+    pop_jitter = 60;
+    at = cycle + 2;
+    for (int index = 0; index < 600; index++) begin
+      start = $urandom_range(0, 39);
+      count = $urandom_range(1, 40 - start);
+      at += $urandom_range(0, 12);
+      offer_at(at, $urandom_range(0, LINKS - 1),
+               section($urandom_range(0, 1), 0, $urandom_range(0, 1), $urandom_range(1, 3),
+                       start, count, 40));
+    end
+    for (strobe_at = cycle + 300; strobe_at < at; strobe_at += $urandom_range(300, 900)) begin
+      strobes.push_back(strobe_at);
+    end
+    wait_idle(at - cycle + 4000);
+    cut_percent = 0;
+    strobes.push_back(cycle + 1);
+    strobes.push_back(cycle + 3);
+    strobes.push_back(cycle + 5);
+    wait_idle();
+    $display("  seed %0d: %0d tiles left, %0d complete, %0d expired, %0d cancels, %0d reopened",
+             seed, takes.size(), completes, expiries, cancel_writes.size(), reopens);
+    check(tiles_in_use == 0 && takes.size() == completes + expiries, "every tile left once");
+  endtask
+
   initial begin
     rst = 1'b1;
     hdr_valid = '0;
@@ -1095,6 +1404,13 @@ module tb_matcher;
     test_unknown_ahead();
     test_comp_mismatch();
     test_queue_without_drain();
+    test_cancel_reopen();
+    test_reopen_after_age();
+    test_cancel_near_claim();
+    $display("test: random traffic with cut commands");
+    for (int seed = 1; seed <= 8; seed++) begin
+      test_random_cuts(seed);
+    end
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
