@@ -28,7 +28,7 @@ records.
        cycles behind at W = 16, so its last element is expanded near cycle 12.
      - High
      - A header is offered only once the section's first PRB (at most 49 bytes) is staged, which
-       the 16-entry link FIFO holds without back-pressure.
+       the link's two 8-entry U-plane FIFOs hold without back-pressure.
      - Latency test (tests/latency), same four cases; testbench case workload
        (``bench_rx_stall_cycles`` 0)
    * - R3

@@ -17,8 +17,8 @@ Units and pipeline
 ------------------
 
 Data flows from west to east. Each link's frames are parsed on ``clk_mac`` and cross into the
-core through two asynchronous FIFOs, one for C-plane section records and one for U-plane
-headers and payload. Everything from the FIFO read sides to the L1 FIFO write sides runs on
+core through asynchronous FIFOs, one for C-plane section records and two for U-plane headers
+and payload, written and read in turn. Everything from the FIFO read sides to the L1 FIFO write sides runs on
 ``clk_core``.
 
 .. list-table::
@@ -33,7 +33,7 @@ headers and payload. Everything from the FIFO read sides to the L1 FIFO write si
      - mac, then core
      - Parses Ethernet, eCPRI and O-RAN headers. Writes one record per C-plane section into an
        8-entry FIFO, and U-plane section headers, realigned payload words and drop marks into
-       a 16-entry FIFO.
+       two 8-entry FIFOs in turn, up to two entries a ``clk_mac`` cycle.
    * - Section table
      - ``fhr_sectab``
      - core

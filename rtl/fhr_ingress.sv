@@ -77,9 +77,12 @@ module fhr_ingress
   logic          c_push;
   cplane_entry_t c_entry;
   logic [3:0]    c_free;
+  logic          u_room;
+  logic          u_room_second;
   logic          u_push;
   uplane_word_t  u_word;
-  logic [4:0]    u_free;
+  logic          u_push_second;
+  uplane_word_t  u_word_second;
 
   fhr_ingress_align u_align (
     .clk           (clk_mac),
@@ -104,9 +107,12 @@ module fhr_ingress
     .c_free        (c_free),
     .c_push        (c_push),
     .c_entry       (c_entry),
-    .u_free        (u_free),
+    .u_room        (u_room),
+    .u_room_second (u_room_second),
     .u_push        (u_push),
-    .u_word        (u_word)
+    .u_word        (u_word),
+    .u_push_second (u_push_second),
+    .u_word_second (u_word_second)
   );
 
   // crossings
@@ -130,24 +136,79 @@ module fhr_ingress
     .r_ready (cplane_ready)
   );
 
+  // The U-plane entries alternate between two FIFOs, so that the walker can
+  // write two in one cycle and the core reads them back in order. A pair is
+  // written only on the even turn, which keeps the even FIFO's data off a
+  // multiplexer. Each turn bit clears with the pointers on its own side.
+  logic         write_turn;
+  logic         read_turn;
+  logic [3:0]   even_free;
+  logic [3:0]   odd_free;
+  logic         even_valid;
+  logic         odd_valid;
+  uplane_word_t even_word;
+  uplane_word_t odd_word;
+
+  assign u_room = (write_turn ? odd_free : even_free) != 4'd0;
+  assign u_room_second = !write_turn && (odd_free != 4'd0);
+
+  always_ff @(posedge clk_mac) begin
+    if (rst_mac || x_clear_mac) begin
+      write_turn <= 1'b0;
+    end else if (u_push && !u_push_second) begin
+      write_turn <= !write_turn;
+    end
+  end
+
   fhr_async_fifo #(
     .WIDTH ($bits(uplane_word_t)),
-    .DEPTH (16)
-  ) u_uplane_fifo (
+    .DEPTH (8)
+  ) u_uplane_fifo_even (
     .wclk    (clk_mac),
     .wrst    (rst_mac),
     .w_run   (x_run_mac),
     .w_clear (x_clear_mac),
-    .w_push  (u_push),
+    .w_push  (u_push && !write_turn),
     .w_data  (u_word),
-    .w_free  (u_free),
+    .w_free  (even_free),
     .rclk    (clk_core),
     .rrst    (rst_core),
     .r_run   (x_run_core),
     .r_clear (x_clear_core),
-    .r_valid (uplane_valid),
-    .r_data  (uplane_word),
-    .r_ready (uplane_ready)
+    .r_valid (even_valid),
+    .r_data  (even_word),
+    .r_ready (uplane_ready && !read_turn)
   );
+
+  fhr_async_fifo #(
+    .WIDTH ($bits(uplane_word_t)),
+    .DEPTH (8)
+  ) u_uplane_fifo_odd (
+    .wclk    (clk_mac),
+    .wrst    (rst_mac),
+    .w_run   (x_run_mac),
+    .w_clear (x_clear_mac),
+    .w_push  (write_turn ? u_push : u_push_second),
+    .w_data  (write_turn ? u_word : u_word_second),
+    .w_free  (odd_free),
+    .rclk    (clk_core),
+    .rrst    (rst_core),
+    .r_run   (x_run_core),
+    .r_clear (x_clear_core),
+    .r_valid (odd_valid),
+    .r_data  (odd_word),
+    .r_ready (uplane_ready && read_turn)
+  );
+
+  assign uplane_valid = read_turn ? odd_valid : even_valid;
+  assign uplane_word = read_turn ? odd_word : even_word;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || x_clear_core) begin
+      read_turn <= 1'b0;
+    end else if (uplane_valid && uplane_ready) begin
+      read_turn <= !read_turn;
+    end
+  end
 
 endmodule

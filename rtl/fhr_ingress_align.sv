@@ -3,7 +3,7 @@
 module fhr_ingress_align
   import fhr_pkg::*;
 #(
-  parameter int WORDS = 4
+  parameter int WORDS = 3
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -35,10 +35,13 @@ module fhr_ingress_align
   output logic          c_push,
   output cplane_entry_t c_entry,
 
-  // U-plane FIFO write port
-  input  logic [4:0]    u_free,
+  // U-plane FIFO write ports, the second entry behind the first
+  input  logic          u_room,
+  input  logic          u_room_second,
   output logic          u_push,
-  output uplane_word_t  u_word
+  output uplane_word_t  u_word,
+  output logic          u_push_second,
+  output uplane_word_t  u_word_second
 );
 
   localparam int INDEX = $clog2(WORDS);
@@ -65,23 +68,25 @@ module fhr_ingress_align
   logic [7:0]       section;
 
   // Words of one frame only, the oldest in slot 0. A slot loads the link word
-  // or the word of the slot above it, behind a clock gate of its own.
+  // or the word one or two slots above it, behind a clock gate of its own.
   logic [63:0]      ring [WORDS];
   logic [INDEX:0]   fill;
-  logic             pop;
+  logic [1:0]       pops;
 
-  assign fill = held - (INDEX + 1)'(pop);
+  assign fill = held - (INDEX + 1)'(pops);
 
   for (genvar slot = 0; slot < WORDS; slot++) begin : g_word
     logic        word_clock;
     logic        load_link;
+    logic        shift;
     logic [63:0] word;
 
     assign load_link = word_write && (fill == (INDEX + 1)'(slot));
+    assign shift = (pops != 2'd0) && (held > (INDEX + 1)'(slot) + (INDEX + 1)'(pops));
 
     fhr_clock_gate u_word_gate (
       .clk        (clk),
-      .enable     (load_link || (pop && (held > (INDEX + 1)'(slot + 1)))),
+      .enable     (load_link || shift),
       .test_enable(1'b0),
       .gclk       (word_clock)
     );
@@ -90,9 +95,13 @@ module fhr_ingress_align
       always_ff @(posedge word_clock) begin
         word <= word_data;
       end
-    end else begin : g_lower
+    end else if (slot == WORDS - 2) begin : g_middle
       always_ff @(posedge word_clock) begin
         word <= load_link ? word_data : ring[slot+1];
+      end
+    end else begin : g_lower
+      always_ff @(posedge word_clock) begin
+        word <= load_link ? word_data : (pops[1] ? ring[slot+2] : ring[slot+1]);
       end
     end
 
@@ -102,25 +111,33 @@ module fhr_ingress_align
   // bytes on hand from the read offset
   logic        valid0;
   logic        valid1;
+  logic        valid2;
   logic [3:0]  count0;
   logic [3:0]  count1;
+  logic [3:0]  count2;
   logic [4:0]  available;
+  logic [4:0]  available_wide;
   logic        end_known;
   logic [63:0] window;
+  logic [63:0] ahead;
   logic [7:0]  head [8];
 
   assign valid0 = (held != '0);
   assign valid1 = (held > (INDEX + 1)'(1));
+  assign valid2 = (held > (INDEX + 1)'(2));
   assign count0 = (tail_in && held == (INDEX + 1)'(1)) ? tail_count : 4'd8;
   assign count1 = (tail_in && held == (INDEX + 1)'(2)) ? tail_count : 4'd8;
+  assign count2 = (tail_in && held == (INDEX + 1)'(3)) ? tail_count : 4'd8;
   assign available = !valid0 ? 5'd0
                      : 5'(count0) - 5'(offset) + (valid1 ? 5'(count1) : 5'd0);
+  assign available_wide = available + (valid2 ? 5'(count2) : 5'd0);
   assign end_known = tail_in && (held <= (INDEX + 1)'(2));
 
+  // eight bytes from the read offset, and the eight after them
   always_comb begin
-    logic [127:0] pair;
-    pair = {ring[1], ring[0]};
-    window = pair[8 * offset +: 64];
+    logic [191:0] triple;
+    triple = {ring[2], ring[1], ring[0]};
+    {ahead, window} = triple[8 * offset +: 128];
     for (int k = 0; k < 8; k++) begin
       head[k] = window[8*k +: 8];
     end
@@ -143,8 +160,7 @@ module fhr_ingress_align
 
   assign section_good = !head[1][3] && !head[6][7];
 
-  // walk one step per cycle
-  logic         u_room;
+  // walk one step
   logic         c_room;
   logic         push_u;
   logic         push_c;
@@ -156,7 +172,6 @@ module fhr_ingress_align
   logic         done;
   state_t       state_next;
 
-  assign u_room = (u_free != 5'd0);
   assign c_room = (c_free != 4'd0);
   assign take = (remaining >= 14'd8) ? 4'd8 : remaining[3:0];
 
@@ -250,6 +265,21 @@ module fhr_ingress_align
     end
   end
 
+  // A whole data word that leaves more of its section takes the next one
+  // along in the same cycle, when the ring holds its bytes and the FIFO of the
+  // second entry has room. The walker then outruns the link, although each
+  // section costs a header and a partial word more than its bytes.
+  logic       pair;
+  logic [3:0] take_second;
+  logic [4:0] consume_all;
+  state_t     state_walk;
+
+  assign take_second = (remaining >= 14'd16) ? 4'd8 : 4'(remaining - 14'd8);
+  assign pair = push_u && u_room_second && (state == STATE_U_DATA) && (consume == 4'd8)
+                && (remaining != 14'd8) && (available_wide >= 5'd8 + 5'(take_second));
+  assign consume_all = 5'(consume) + (pair ? 5'(take_second) : 5'd0);
+  assign state_walk = (pair && (remaining <= 14'd16)) ? STATE_U_HEAD : state_next;
+
   // frame hand-over
   state_t frame_state;
 
@@ -262,10 +292,10 @@ module fhr_ingress_align
   end
 
   // ring fill
-  logic [3:0] offset_sum;
+  logic [4:0] offset_sum;
 
-  assign offset_sum = 4'(offset) + consume;
-  assign pop = (consume != 4'd0) && offset_sum[3];
+  assign offset_sum = 5'(offset) + consume_all;
+  assign pops = offset_sum[4:3];
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
@@ -274,7 +304,7 @@ module fhr_ingress_align
       held <= '0;
       tail_in <= 1'b0;
     end else begin
-      state <= state_next;
+      state <= state_walk;
       if (state == STATE_IDLE) begin
         if (pending) begin
           state <= pending_uplane ? STATE_DROP_U : STATE_DROP_C;
@@ -286,7 +316,7 @@ module fhr_ingress_align
         // only a frame that ended before its sections gets here
         pending <= 1'b1;
       end
-      if (done || state == STATE_SKIP) begin
+      if (done || state_walk == STATE_SKIP) begin
         held <= '0;
       end else begin
         held <= fill + (INDEX + 1)'(word_write);
@@ -318,16 +348,20 @@ module fhr_ingress_align
     if (push_u && u_kind == U_HEADER) begin
       remaining <= payload_bytes;
     end else if (push_u && u_kind == U_DATA) begin
-      remaining <= remaining - 14'(consume);
+      remaining <= remaining - 14'(consume_all);
     end
   end
 
   assign walk_busy = (state != STATE_IDLE);
   assign walk_pending = pending;
-  // A full ring still takes a beat while a whole payload word leaves it. The
-  // test is kept short because rx_tready depends on it.
+  // A full ring still takes a beat when this cycle's step is sure to free a
+  // word, or ends in a skip that drops the beat anyway. The test reads
+  // registers only, because rx_tready depends on it.
   assign ring_room = (held != (INDEX + 1)'(WORDS))
-                     || ((state == STATE_U_DATA) && (remaining[13:3] != '0) && u_room);
+                     || ((state == STATE_U_DATA) && u_room
+                         && ((remaining[13:3] != '0) || (4'(offset) + {1'b0, remaining[2:0]} >= 4'd8)))
+                     || ((state == STATE_U_HEAD) && u_room && (offset >= 3'd2))
+                     || ((state == STATE_C_SECT) && c_room);
 
   // U-plane FIFO entry
   uplane_hdr_t header;
@@ -347,6 +381,12 @@ module fhr_ingress_align
   assign u_word.kind = u_kind;
   assign u_word.bytes = u_bytes;
   assign u_word.data = (u_kind == U_HEADER) ? header : window;
+
+  // second entry
+  assign u_push_second = pair && run;
+  assign u_word_second.kind = U_DATA;
+  assign u_word_second.bytes = 3'(take_second - 4'd1);
+  assign u_word_second.data = ahead;
 
   // C-plane FIFO entry, all zero but the flag when dropped
   always_comb begin

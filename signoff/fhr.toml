@@ -79,7 +79,8 @@ reason = "the tester's capture trigger, synchronized into clk_core and clk_l1 in
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_ingress[*].u_ingress.u_cplane_fifo.read_gray", "g_ingress[*].u_ingress.u_cplane_fifo.write_gray",
-        "g_ingress[*].u_ingress.u_uplane_fifo.read_gray", "g_ingress[*].u_ingress.u_uplane_fifo.write_gray",
+        "g_ingress[*].u_ingress.u_uplane_fifo_even.read_gray", "g_ingress[*].u_ingress.u_uplane_fifo_even.write_gray",
+        "g_ingress[*].u_ingress.u_uplane_fifo_odd.read_gray", "g_ingress[*].u_ingress.u_uplane_fifo_odd.write_gray",
         "g_l1[*].u_l1_out.read_gray", "g_l1[*].u_l1_out.write_gray",
         "g_l1[*].u_l1_out.tag_read_gray", "g_l1[*].u_l1_out.tag_write_gray",
         "u_clocks.u_l1_xing.u_side_a.phase", "u_clocks.u_l1_xing.u_side_b.phase",
@@ -88,8 +89,10 @@ reason = "Gray-coded FIFO pointers and reset phase bits, each into a two-stage s
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_ingress[*].u_ingress.u_cplane_fifo.g_row[*].row_data", "g_ingress[*].u_ingress.u_uplane_fifo.g_row[*].row_data"]
-to = ["g_ingress[*].u_ingress.u_cplane_fifo.out_data_n", "g_ingress[*].u_ingress.u_uplane_fifo.out_data_n"]
+from = ["g_ingress[*].u_ingress.u_cplane_fifo.g_row[*].row_data", "g_ingress[*].u_ingress.u_uplane_fifo_even.g_row[*].row_data",
+        "g_ingress[*].u_ingress.u_uplane_fifo_odd.g_row[*].row_data"]
+to = ["g_ingress[*].u_ingress.u_cplane_fifo.out_data_n", "g_ingress[*].u_ingress.u_uplane_fifo_even.out_data_n",
+      "g_ingress[*].u_ingress.u_uplane_fifo_odd.out_data_n"]
 reason = "FIFO rows, read only once the synchronized write pointer shows them written"
 
 [[crossing]]

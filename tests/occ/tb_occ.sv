@@ -39,6 +39,7 @@ module tb_occ;
   logic rst_core;
   logic rst_l1;
   logic rst_mac;
+  logic rst_core_mac;
   logic rst_cfg;
   logic mac_run_mac;
   logic mac_clear_mac;

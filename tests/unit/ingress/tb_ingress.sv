@@ -584,6 +584,58 @@ module tb_ingress;
       errors++;
     end
 
+    // line rate with short sections
+    $display("line rate: W=6, sections of 1 to 16 PRBs in frames of about 1,400 bytes");
+    count_stalls = 1;
+    stalls = 0;
+    frames = 0;
+    for (int size = 1; size <= 16; size++) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        sections = {};
+        for (int k = 0; k < 1374 / (6 + 19 * size); k++) begin
+          sections.push_back(good_section(6, size));
+        end
+        send(uplane_frame(repeat_count == 1, 16'($urandom), $urandom_range(0, 13), sections), 3);
+        frames++;
+      end
+    end
+    count_stalls = 0;
+    drain("short sections");
+    $display("FIGURE rx_stall_cycles_short %0d over %0d frames", stalls, frames);
+    if (stalls != 0) begin
+      $display("ERROR: link stalled at line rate with short sections");
+      errors++;
+    end
+
+    // line rate with long sections in jumbo frames
+    $display("line rate: W=6, sections of 64 to 255 PRBs in frames of about 9,000 bytes");
+    count_stalls = 1;
+    stalls = 0;
+    frames = 0;
+    for (int repeat_count = 0; repeat_count < 16; repeat_count++) begin
+      int bytes;
+      int size;
+      bytes = 26;
+      sections = {};
+      forever begin
+        size = $urandom_range(64, 255);
+        if (bytes + 6 + 19 * size > 9000) begin
+          break;
+        end
+        sections.push_back(good_section(6, size));
+        bytes += 6 + 19 * size;
+      end
+      send(uplane_frame(repeat_count % 4 == 1, 16'($urandom), $urandom_range(0, 13), sections), 3);
+      frames++;
+    end
+    count_stalls = 0;
+    drain("long sections");
+    $display("FIGURE rx_stall_cycles_long %0d over %0d frames", stalls, frames);
+    if (stalls != 0) begin
+      $display("ERROR: link stalled at line rate with long sections");
+      errors++;
+    end
+
     // crossing reset in mid-frame
     $display("crossing reset: run falls in mid-frame");
     sections = {good_section(12, 20)};
@@ -598,6 +650,27 @@ module tb_ingress;
     send(uplane_frame(1'b1, 16'h6666, 7, sections), 3);
     send(cplane_frame(1'b0, 16'h7777, 2, 2, 1, -1, -1), 3);
     drain("crossing reset");
+
+    // crossing reset with both U-plane FIFOs in use
+    $display("crossing reset: run falls among short sections, 50%% core ready");
+    ready_percent = 50;
+    for (int cut = 20; cut < 26; cut++) begin
+      sections = {};
+      for (int k = 0; k < 12; k++) begin
+        sections.push_back(good_section(6, $urandom_range(1, 2)));
+      end
+      fork
+        send(uplane_frame(1'b0, 16'h5A5A, 6, sections), 3);
+        begin
+          repeat (cut) @(posedge clk_mac);
+          crossing_reset();
+        end
+      join
+      sections = {good_section(6, 1), good_section(6, 2), good_section(6, 1)};
+      send(uplane_frame(cut % 2 == 1, 16'hA5A5, 7, sections), 3);
+    end
+    drain("crossing reset among short sections");
+    ready_percent = 100;
 
     // crossing reset between frames, then a transfer in the first cycle
     sections = {good_section(8, 2)};
