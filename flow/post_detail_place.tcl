@@ -16,9 +16,11 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "placement: wns %.1f ps after setup repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# Take the worst path alone once more after legalization. A second full round gained 4 ps, but
-# its routed layout then missed setup and hold in the flow's final report.
-repair_timing -setup -setup_margin 0 -repair_tns 0
+# Take the worst path alone once more after legalization, by sizing and buffering only. A second
+# full round gained 4 ps, but its routed layout then missed setup and hold in the flow's final
+# report, and with buffer removal and pin swaps this pass once rebuilt 663 cones and took WNS
+# from +7.0 to -14.1 ps.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: wns %.1f ps after repair of the worst path" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
