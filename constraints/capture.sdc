@@ -119,19 +119,29 @@ set_max_delay -ignore_clock_latency 740 -from [get_ports occ_trigger]
 # Hold is not checked on an input into a synchronizer
 set_false_path -hold -from [get_ports occ_trigger]
 
-# test_mode takes each reset past its synchronizers, so in capture a reset goes from the tester
-# straight to the core and L1 registers, a crossing from clk_scan that is not captured at speed.
-# The tester changes a reset on a clk_scan edge, at the latest the one that raises occ_trigger, and
-# the first OCC pulse comes three fast cycles after the edge at which the trigger's first
-# synchronizer stage takes it. One core period bounds the resets as it bounds the other crossings
-# from clk_scan, and keeps two of those cycles in hand.
-set_max_delay -ignore_clock_latency 740 -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
-# Hold is not checked on the resets: the next clk_scan edge, and so the next change of a reset,
-# comes 10 ns after the trigger, when both pulses have passed
-set_false_path -hold -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
-# Through the bypass a reset also reaches the ready outputs without a register. The tester holds
-# the resets steady while it captures, so no such path changes an output then.
-set_false_path -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}] -to [all_outputs]
+# Resets on the falling clk_scan edge. test_mode takes each reset past its synchronizers, so the
+# tester drives the registers' resets directly, and the link and configuration registers capture on
+# the rising clk_scan edges. The delay counts from the clk_scan pin, where the tester sets both
+# edges, because the bound toward the at-speed clocks below includes it.
+set_input_delay -clock clk_scan -clock_fall -max 0 [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
+set_input_delay -clock clk_scan -clock_fall -min 0 [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}]
+
+# In capture a reset goes from the tester straight to the core and L1 registers, a crossing from
+# clk_scan that is not captured at speed. The tester changes a reset on the falling clk_scan edge
+# before the rising edge that raises occ_trigger at the latest, and the first OCC pulse comes three
+# fast cycles after the edge at which the trigger's first synchronizer stage takes it. One core
+# period bounds the resets as it bounds the other crossings from clk_scan.
+set_max_delay -ignore_clock_latency 740 -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}] \
+  -to [get_clocks {clk_core clk_l1}]
+# Through the bypass a reset also reaches the L1 valid outputs without a register. Whatever takes
+# them outside captures on the rising clk_scan edge half a period after the change at the earliest,
+# or on clk_l1 pulses that come later still, so half a clk_scan period bounds these paths.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}] \
+  -to [get_ports {l1_0_tvalid l1_1_tvalid}]
+# Hold is not checked from the resets into the core and L1 registers and outputs. The tester never
+# changes a reset on the falling clk_scan edge that follows the trigger, so the next change comes
+# 15 ns after the trigger, when both pulses have passed.
+set_false_path -hold -from [get_ports {rst_core_n rst_l1_n rst_mac_n rst_cfg_n}] -to [get_clocks {clk_core clk_l1}]
 
 # Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration
 # domains meet the core and L1 domains here. Bound them to a core period, as in

@@ -288,67 +288,67 @@ At-speed capture (``capture.sdc``)
      - any
      -
      - Hold is not checked on an input into a synchronizer.
-   * - 128
+   * - 134
      - max delay
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
-     - any
+     - clocks ``clk_core``, ``clk_l1``
      - 740 ps, clock latency ignored
-     - test_mode takes each reset past its synchronizers, so in capture a reset goes from the tester straight to the core and L1 registers, a crossing from clk_scan that is not captured at speed. The tester changes a reset on a clk_scan edge, at the latest the one that raises occ_trigger, and the first OCC pulse comes three fast cycles after the edge at which the trigger's first synchronizer stage takes it. One core period bounds the resets as it bounds the other crossings from clk_scan, and keeps two of those cycles in hand.
-   * - 131
-     - false path, hold
-     - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
-     - any
-     -
-     - Hold is not checked on the resets: the next clk_scan edge, and so the next change of a reset, comes 10 ns after the trigger, when both pulses have passed.
-   * - 134
-     - false path
-     - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
-     - every output
-     -
-     - Through the bypass a reset also reaches the ready outputs without a register. The tester holds the resets steady while it captures, so no such path changes an output then.
+     - In capture a reset goes from the tester straight to the core and L1 registers, a crossing from clk_scan that is not captured at speed. The tester changes a reset on the falling clk_scan edge before the rising edge that raises occ_trigger at the latest, and the first OCC pulse comes three fast cycles after the edge at which the trigger's first synchronizer stage takes it. One core period bounds the resets as it bounds the other crossings from clk_scan.
    * - 139
      - max delay
+     - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
+     - ports ``l1_0_tvalid``, ``l1_1_tvalid``
+     - 5000 ps, clock latency ignored
+     - Through the bypass a reset also reaches the L1 valid outputs without a register. Whatever takes them outside captures on the rising clk_scan edge half a period after the change at the earliest, or on clk_l1 pulses that come later still, so half a clk_scan period bounds these paths.
+   * - 144
+     - false path, hold
+     - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
+     - clocks ``clk_core``, ``clk_l1``
+     -
+     - Hold is not checked from the resets into the core and L1 registers and outputs. The tester never changes a reset on the falling clk_scan edge that follows the trigger, so the next change comes 15 ns after the trigger, when both pulses have passed.
+   * - 149
+     - max delay
      - clocks ``clk_scan``, ``clk_cfg_out``
      - clocks ``clk_core``, ``clk_l1``
      - 740 ps, clock latency ignored
      - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
-   * - 140
-     - max delay
-     - clocks ``clk_core``, ``clk_l1``
-     - clocks ``clk_scan``, ``clk_cfg_out``
-     - 740 ps, clock latency ignored
-     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
-   * - 142
-     - false path, hold
-     - clocks ``clk_scan``, ``clk_cfg_out``
-     - clocks ``clk_core``, ``clk_l1``
-     -
-     - Hold is not checked between clk_scan and the at-speed clocks.
-   * - 143
-     - false path, hold
-     - clocks ``clk_core``, ``clk_l1``
-     - clocks ``clk_scan``, ``clk_cfg_out``
-     -
-     - Hold is not checked between clk_scan and the at-speed clocks.
-   * - 147
-     - max delay
-     - clocks ``clk_core``
-     - clocks ``clk_l1``
-     - 740 ps, clock latency ignored
-     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
-   * - 148
-     - max delay
-     - clocks ``clk_l1``
-     - clocks ``clk_core``
-     - 740 ps, clock latency ignored
-     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
    * - 150
+     - max delay
+     - clocks ``clk_core``, ``clk_l1``
+     - clocks ``clk_scan``, ``clk_cfg_out``
+     - 740 ps, clock latency ignored
+     - Paths between clk_scan and the at-speed clocks are not captured at speed: the link and configuration domains meet the core and L1 domains here. Bound them to a core period, as in functional mode.
+   * - 152
+     - false path, hold
+     - clocks ``clk_scan``, ``clk_cfg_out``
+     - clocks ``clk_core``, ``clk_l1``
+     -
+     - Hold is not checked between clk_scan and the at-speed clocks.
+   * - 153
+     - false path, hold
+     - clocks ``clk_core``, ``clk_l1``
+     - clocks ``clk_scan``, ``clk_cfg_out``
+     -
+     - Hold is not checked between clk_scan and the at-speed clocks.
+   * - 157
+     - max delay
+     - clocks ``clk_core``
+     - clocks ``clk_l1``
+     - 740 ps, clock latency ignored
+     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
+   * - 158
+     - max delay
+     - clocks ``clk_l1``
+     - clocks ``clk_core``
+     - 740 ps, clock latency ignored
+     - The L1 FIFOs cross between clk_core and clk_l1 through Gray pointers and synchronizers, which are not captured at speed either.
+   * - 160
      - false path, hold
      - clocks ``clk_core``
      - clocks ``clk_l1``
      -
      - Hold is not checked across the L1 FIFOs.
-   * - 151
+   * - 161
      - false path, hold
      - clocks ``clk_l1``
      - clocks ``clk_core``
