@@ -52,7 +52,8 @@ EQ_ODB=$first EQ_NETLIST=$work/in/net.v "$LAYPNR" -no_init -exit "$EQ_SCRIPT" > 
 [ -s in/net.v ] || fail "empty netlist, see $work/netlist.log"
 grep '^eqcheck: ' netlist.log
 
-# Write the job; every input clock counts, and scan stays off
+# Write the job; every input clock counts. test_mode is held at 0 and scan_en left free, so the
+# proof also shows that scan_en changes nothing in functional mode.
 [ -n "$EQ_CLOCKS" ] || fail "no clocks given"
 listed() {
   local IFS=,
@@ -74,7 +75,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: [$(listed $EQ_CLOCKS)]
 control_rule: off
-constants: {scan_en: 0}
+constants: {test_mode: 0}
 hints: ['$stages']
 threads: $EQ_THREADS
 budget_wall_s: $EQ_WALL
@@ -118,7 +119,7 @@ registers: paired
 cloned_gates: allow
 clock: [$(listed $EQ_CLOCKS)]
 control_rule: off
-constants: {scan_en: 0}
+constants: {test_mode: 0}
 threads: $EQ_THREADS
 budget_wall_s: $EQ_WALL
 report_json: report.json

@@ -11,7 +11,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Feed the scan inputs that the flow leaves open from scan_in[0] until the chains are
-# stitched. Held scan_en keeps them unseen, and a free input proves that.
+# stitched. test_mode held at 0 keeps them unseen, and a free input proves that.
 set scan_in [[$block findBTerm {scan_in[0]}] getNet]
 if {$scan_in eq "NULL"} {
   set scan_in [odb::dbNet_create $block scan_in_eqcheck]
