@@ -301,15 +301,31 @@ utilization:
 slvt:
 	python3 scripts/measure_slvt.py $(BUILD)/final.def
 
-# Skew and insertion per domain in each mode, on the tree database and on the routed one
+# Skew and insertion per domain in each mode. The limits hold on the routed layout. The tree
+# database is measured too, but its figures are estimates that are printed and never judged. A
+# measurement exits 3 when it missed limits alone. The misses are repeated as "clocks: missed"
+# lines only once every measurement has run, so that a pending row can cover them and nothing else.
+CLOCKS_DIR = $(BUILD)/clocks
+
 clocks:
-	@status=0; \
+	@mkdir -p $(CLOCKS_DIR)
+	@status=0; missed=""; \
 	for mode in func shift capture; do \
-	  MODE=$$mode ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl || status=1; \
+	  MODE=$$mode ESTIMATE=1 ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl \
+	    > $(CLOCKS_DIR)/$${mode}_tree.log 2>&1 || status=1; \
+	  cat $(CLOCKS_DIR)/$${mode}_tree.log; \
 	  MODE=$$mode ODB=$(abspath $(RESULTS)/6_final.odb) PARASITICS=$(abspath $(RESULTS)/6_final.spef) \
-	    $(LAYPNR_RUN) flow/measure_clocks.tcl || status=1; \
+	    $(LAYPNR_RUN) flow/measure_clocks.tcl > $(CLOCKS_DIR)/$${mode}_routed.log 2>&1; \
+	  case $$? in 0) ;; 3) missed="$$missed $$mode" ;; *) status=1 ;; esac; \
+	  cat $(CLOCKS_DIR)/$${mode}_routed.log; \
 	done; \
-	exit $$status
+	if [ $$status -ne 0 ]; then echo "clocks: FAIL, a measurement did not run, see $(CLOCKS_DIR)"; exit 1; fi; \
+	for mode in $$missed; do \
+	  grep -E "^measure_clocks: $$mode: .* ps over [0-9]+ ps$$" $(CLOCKS_DIR)/$${mode}_routed.log \
+	    | sed 's/^measure_clocks: /clocks: missed, /'; \
+	done; \
+	[ -z "$$missed" ] || exit 1; \
+	echo "clocks: PASS"
 
 # Shift through every chain of the routed netlist
 scan-shift:
@@ -319,6 +335,20 @@ scan-shift:
 	  || { tail -5 $(BUILD)/scan_shift/netlist.log; exit 1; }
 	python3 scripts/scan_shift/run.py --netlist $(BUILD)/scan_shift/netlist.v --chains $(REPORTS)/scan_chains.csv \
 	  --build $(BUILD)/scan_shift/run
+
+# Functional mode with scan_en toggling on the placed netlist: the registers loaded through the
+# configuration port must keep their values. SCAN_EN_FLAGS=--release-wiring simulates a copy with
+# scan_en on every SE pin, which must lose them.
+SCAN_EN_RUN = $(BUILD)/scan_en_func
+
+.PHONY: scan-en-func
+scan-en-func:
+	@mkdir -p $(SCAN_EN_RUN)
+	@ODB=$(abspath $(RESULTS)/3_place.odb) NETLIST=$(abspath $(SCAN_EN_RUN)/netlist.v) \
+	  $(LAYPNR_RUN) scripts/scan_shift/write_netlist.tcl > $(SCAN_EN_RUN)/netlist.log 2>&1 \
+	  || { tail -5 $(SCAN_EN_RUN)/netlist.log; exit 1; }
+	python3 scripts/scan_shift/functional.py --netlist $(SCAN_EN_RUN)/netlist.v \
+	  --build $(SCAN_EN_RUN)/$(if $(SCAN_EN_FLAGS),release,run) $(SCAN_EN_FLAGS)
 
 # Cells and area that each stage adds, by cause, from the databases that the flow saved
 GROWTH = $(BUILD)/growth
@@ -335,6 +365,12 @@ growth:
 # Checks of CI, each with a verdict in a tally under build/ci
 CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
+
+# The clock measurement's pending row covers core insertion in shift on the routed layout, and no
+# other miss or failure of the step
+CLOCKS_PENDING = --pending clock_insertion --misses "^clocks: missed, " \
+  --covers "^clocks: missed, shift: core insertion [0-9.]+ ps over 380 ps$$"
+CLOCKS_LINES = ^(measure_clocks: .*(ps|FAIL|PASS)|clocks: )
 SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
 
 .PHONY: test eqcheck early layout-check slack-check routed-placement routed-wiring ci
@@ -390,7 +426,25 @@ test:
 	  python3 scripts/count_hold_cells.py tests/cases/hold_open.def
 	@$(STEP) --fails-with "router_drc.rpt: 2 router violations" $(CI_DIR)/test.txt router_violations \
 	  $(MAKE) --no-print-directory routed-wiring ROUTED_DRC_REPORTS=tests/cases/router_drc.rpt ROUTED_CHECK_ODB=tests/cases/none.odb
+	@$(STEP) --fails-with "FAIL  no SE pin on scan_en without test_mode (2 are)" $(CI_DIR)/test.txt scan_en_direct \
+	  python3 scripts/check_floorplan.py tests/cases/scan_en_direct.def
+	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: it names no missed limit" \
+	  $(CI_DIR)/test.txt clocks_unreadable $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_unreadable \
+	  CLOCKS_CMD="$(MAKE) --no-print-directory clocks BUILD=$(abspath $(CI_DIR))/clocks_unreadable"
+	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, func: core insertion" \
+	  $(CI_DIR)/test.txt clocks_other_miss $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_other_miss \
+	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_other_miss.log; exit 1'"
+	@$(STEP) $(CI_DIR)/test.txt clocks_pending $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_pending \
+	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_pending.log; exit 1'"
 	@$(STEP) --summary test $(CI_DIR)/test.txt
+
+# The clock step as CI runs it, with its pending row, in a tally of its own: CLOCKS_CMD measures or
+# replays a measurement, and the target fails unless the step passed or stands open
+.PHONY: clocks-case
+clocks-case:
+	@rm -rf $(CI_DIR)/$(CLOCKS_CASE).txt $(CI_DIR)/$(CLOCKS_CASE).logs
+	@$(STEP) $(CLOCKS_PENDING) --show "^clocks: " $(CI_DIR)/$(CLOCKS_CASE).txt clocks $(CLOCKS_CMD)
+	@$(STEP) --summary $(CLOCKS_CASE) $(CI_DIR)/$(CLOCKS_CASE).txt
 
 # Equivalence of the routed netlist with the RTL, by way of the netlist before the tree. A routed
 # design from other sources would fail as not equivalent, so it is refused first.
@@ -470,6 +524,10 @@ ci-placed:
 	@$(STEP) --after place --show "^  " $(CI_DIR)/ci.txt slack-check $(MAKE) --no-print-directory slack-check
 	@$(STEP) --after place --show "^  FAIL" $(CI_DIR)/ci.txt floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
 	@$(STEP) --after place --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt early $(MAKE) --no-print-directory early
+	@$(STEP) --after place --show "^tb_scan_en_func: .*(PASS|FAIL|registers)" $(CI_DIR)/ci.txt scan-en-func \
+	  $(MAKE) --no-print-directory scan-en-func
+	@$(STEP) --after place --fails-with "registers lost their values" $(CI_DIR)/ci.txt scan_en_release \
+	  $(MAKE) --no-print-directory scan-en-func SCAN_EN_FLAGS=--release-wiring
 
 ci-routed:
 	@$(STEP) --after flow --show "$(SIGNOFF_LINES)" $(CI_DIR)/ci.txt routed-placement \
@@ -484,7 +542,7 @@ ci-measure:
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 	@$(STEP) --after flow --pending utilization --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
-	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(CI_DIR)/ci.txt clocks \
+	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(CI_DIR)/ci.txt clocks \
 	  $(MAKE) --no-print-directory clocks
 	@$(STEP) --after flow --fails-with "func: l1 insertion" $(CI_DIR)/ci.txt clocks_l1_late \
 	  env MODE=func SDC=tests/cases/clocks_l1_late.sdc ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl
@@ -511,9 +569,11 @@ signoff:
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 	@$(STEP) --after flow --pending utilization --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
-	@$(STEP) --after flow --pending clock_insertion --show "^measure_clocks: .*(ps|FAIL|PASS)" $(SIGNOFF_TALLY) clocks \
+	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(SIGNOFF_TALLY) clocks \
 	  $(MAKE) --no-print-directory clocks
 	@$(STEP) --after flow --show "^scan_shift|FAIL|PASS" $(SIGNOFF_TALLY) scan-shift $(MAKE) --no-print-directory scan-shift
+	@$(STEP) --after flow --show "^tb_scan_en_func: .*(PASS|FAIL|registers)" $(SIGNOFF_TALLY) scan-en-func \
+	  $(MAKE) --no-print-directory scan-en-func
 	@$(STEP) --show "^[a-z_/]*: (running|passed|FAILED)|passed, .* failed$$" $(SIGNOFF_TALLY) test \
 	  $(MAKE) --no-print-directory test
 	@$(STEP) --summary signoff $(SIGNOFF_TALLY)

@@ -13,6 +13,10 @@ foreach name {MODE ODB LIBS PLATFORM_DIR} {
 }
 set mode $::env(MODE)
 
+# The limits hold on the routed layout. The tree stage gives an estimate, which is printed beside
+# the limits and never judged.
+set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"}]
+
 # Set each domain's clock and limits in ps (insertion, skew) by mode. The core and L1 limits hold
 # in every mode, and the cfg limit in func and shift. The mac domain, and the cfg domain in capture, run
 # on clk_scan with no limit.
@@ -321,7 +325,7 @@ foreach domain {core l1 cfg mac} {
     set insertion_verdict "<= $insertion_limit"
     if {$insertion > $insertion_limit} {
       set insertion_verdict "> $insertion_limit"
-      lappend failures [format "%s insertion %.1f ps over %d ps" $domain $insertion $insertion_limit]
+      lappend failures [list $domain insertion $insertion $insertion_limit]
     }
   }
   set skew_verdict -
@@ -329,7 +333,7 @@ foreach domain {core l1 cfg mac} {
     set skew_verdict "<= $skew_limit"
     if {$skew > $skew_limit} {
       set skew_verdict "> $skew_limit"
-      lappend failures [format "%s skew %.1f ps over %d ps" $domain $skew $skew_limit]
+      lappend failures [list $domain skew $skew $skew_limit]
     }
   }
   puts [format "%-6s %-9s %6d %12.1f %12.1f %8.1f %11s %9s" $domain $clock_name [llength $members] \
@@ -341,12 +345,23 @@ foreach domain {core l1 cfg mac} {
   }
 }
 
-# Give the verdict
+# Give the verdict. Exit 3 means limits missed and nothing else wrong, so that a pending miss can
+# be told apart from a measurement that failed.
+if {$estimate} {
+  foreach failure $failures {
+    lassign $failure domain quantity value limit
+    puts [format "measure_clocks: %s: %s %s %.1f ps at the tree stage, an estimate above the %d ps limit" \
+      $mode $domain $quantity $value $limit]
+  }
+  puts "measure_clocks: $mode: tree-stage estimate, not judged"
+  exit 0
+}
 foreach failure $failures {
-  puts "measure_clocks: $mode: $failure"
+  lassign $failure domain quantity value limit
+  puts [format "measure_clocks: %s: %s %s %.1f ps over %d ps" $mode $domain $quantity $value $limit]
 }
 if {[llength $failures]} {
-  puts "measure_clocks: FAIL"
-  exit 1
+  puts "measure_clocks: FAIL, [llength $failures] limits missed"
+  exit 3
 }
 puts "measure_clocks: PASS"

@@ -10,3 +10,10 @@ if {[llength $scan_inputs]} {
   unset_path_exceptions -to $scan_inputs
   set_false_path -setup -to $scan_inputs
 }
+# The gate that qualifies scan_en with test_mode would hold the scan enable at 0 under the
+# functional case analysis, and repair would then neither buffer it nor see its slew. Its test_mode
+# input is held at 1 instead, so that its output follows the free scan_en.
+set gate_input [get_pins -quiet scan_en_gate/B]
+if {[llength $gate_input]} {
+  set_case_analysis 1 $gate_input
+}

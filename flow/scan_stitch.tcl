@@ -275,3 +275,17 @@ foreach name [dict keys $released] {
   }
   odb::dbNet_destroy $net
 }
+
+# Set the scan enable gate in the first row between its two pins; detailed placement legalizes it
+set scan_en_gate [$block findInst scan_en_gate]
+if {$scan_en_gate ne "NULL"} {
+  set core [$block getCoreArea]
+  set pins {}
+  foreach port {scan_en test_mode} {
+    lappend pins [[[$block findBTerm $port] getBBox] xCenter]
+  }
+  set x [expr {([lindex $pins 0] + [lindex $pins 1]) / 2}]
+  $scan_en_gate setLocation $x [expr {[$core yMin] + int(0.27 * $dbu)}]
+  $scan_en_gate setPlacementStatus PLACED
+  puts [format "scan: scan_en_gate set at %.1f um beside scan_en and test_mode" [expr {$x / $dbu}]]
+}

@@ -2,7 +2,20 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_en [[$block findBTerm scan_en] getNet]
+
+# Qualify scan_en with test_mode in one gate. The interface lets scan_en toggle while test_mode is
+# 0, so neither the flops nor the clock gates may see it directly. The placement hook sets the gate
+# beside the south-edge test pins, and repair buffers its output as it buffered scan_en.
+set scan_en_gate [odb::dbInst_create $block [$db findMaster AND2x6_ASAP7_75t_R] scan_en_gate]
+[$scan_en_gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$scan_en_gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+set scan_en [odb::dbNet_create $block scan_en_qualified]
+[$scan_en_gate findITerm Y] connect $scan_en
+
+# Hold the gate's test_mode input at 1 in the layout's timing, as the flow's constraints do once the
+# gate exists. The placement stages read the copy of the constraints that this stage writes, and
+# with test_mode at 0 there, repair would see a constant scan enable and leave it unbuffered.
+set_case_analysis 1 [get_pins scan_en_gate/B]
 
 # The clock unit keeps its own flops: OCC controls and reset synchronizers are not scanned
 set unscanned {u_clocks.*}
@@ -81,4 +94,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan: [llength $flops] flops swapped, $gates clock gates opened by scan_en"
+puts "scan: [llength $flops] flops swapped, $gates clock gates opened by scan_en and test_mode"

@@ -87,26 +87,52 @@ def read_def(path):
 
 
 def scan_enable_loads(design):
-    """Instances whose SE pin scan_en reaches in its own polarity, through buffers and inverters."""
+    """Instances whose SE pin scan_en reaches in its own polarity through buffers and inverters: those
+    behind an AND gate with test_mode on its other input, those reached directly, and those gates."""
     net_of = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             net_of[(inst, pin)] = net
-    loads = set()
-    pending = [("scan_en", 0)]
+
+    def master(inst):
+        return design["components"].get(inst, ("",))[0]
+
+    def from_port(net, port):
+        """Whether the net carries the port in its own polarity through buffers and inverters."""
+        inverted = 0
+        for _ in range(64):
+            pins = design["nets"].get(net, [])
+            if ("PIN", port) in pins:
+                return not inverted
+            drivers = [inst for inst, pin in pins if pin == "Y" and master(inst).startswith(("BUF", "INV", "CKINV"))]
+            if len(drivers) != 1 or (drivers[0], "A") not in net_of:
+                return False
+            inverted ^= master(drivers[0]).startswith(("INV", "CKINV"))
+            net = net_of[(drivers[0], "A")]
+        return False
+
+    loads = {"direct": set()}
+    pending = [(net_of.get(("PIN", "scan_en")), 0, "direct")]
     seen = set()
     while pending:
-        net, inverted = pending.pop()
-        if (net, inverted) in seen:
+        net, inverted, kind = pending.pop()
+        if net is None or (net, inverted, kind) in seen:
             continue
-        seen.add((net, inverted))
+        seen.add((net, inverted, kind))
         for inst, pin in design["nets"].get(net, []):
-            master = design["components"].get(inst, ("",))[0]
+            name = master(inst)
             if pin == "SE" and not inverted:
-                loads.add(inst)
-            elif master.startswith(("BUF", "INV", "CKINV")) and pin == "A" and (inst, "Y") in net_of:
-                pending.append((net_of[(inst, "Y")], inverted ^ master.startswith(("INV", "CKINV"))))
-    return loads
+                loads.setdefault(kind, set()).add(inst)
+            elif name.startswith(("BUF", "INV", "CKINV")) and pin == "A" and (inst, "Y") in net_of:
+                pending.append((net_of[(inst, "Y")], inverted ^ name.startswith(("INV", "CKINV")), kind))
+            elif name.startswith("AND2") and pin in ("A", "B") and not inverted and kind == "direct" \
+                    and (inst, "Y") in net_of:
+                other = net_of.get((inst, "B" if pin == "A" else "A"))
+                if other and from_port(other, "test_mode"):
+                    pending.append((net_of[(inst, "Y")], 0, inst))
+    direct = loads.pop("direct")
+    qualified = set().union(*loads.values())
+    return qualified, direct, sorted(loads)
 
 
 def scan_chains(design):
@@ -264,9 +290,18 @@ def check(design, settings, sizes, routed=False):
     plain = [name for name, master in flops if master.startswith("DFF") and not UNSCANNED.match(name)]
     scan = [name for name, master in flops if master.startswith("SDF")]
     expect(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops outside the clock unit")
-    enabled = scan_enable_loads(design)
-    loose = [name for name in scan if name not in enabled]
-    expect(not loose, f"every scan flop's SE on scan_en ({len(loose)} are not)")
+    qualified, direct, gates = scan_enable_loads(design)
+    expect(len(gates) == 1, f"one gate qualifies scan_en with test_mode on the SE pins ({len(gates)} found"
+           f"{': ' + ' '.join(gates[:3]) if gates else ''})")
+    loose = [name for name in scan if name not in qualified]
+    expect(not loose, f"every scan flop's SE on scan_en and test_mode ({len(loose)} are not)")
+    clock_gates = [name for name, (master, *_) in design["components"].items()
+                   if master.startswith("ICG") and not UNSCANNED.match(name)]
+    closed = [name for name in clock_gates if name not in qualified]
+    expect(clock_gates and not closed,
+           f"every clock gate's SE outside the clock unit on scan_en and test_mode "
+           f"({len(clock_gates)} gates, {len(closed)} are not)")
+    expect(not direct, f"no SE pin on scan_en without test_mode ({len(direct)} are)")
 
     print("chains")
     chains = scan_chains(design)

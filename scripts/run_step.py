@@ -57,6 +57,11 @@ def main():
     parser.add_argument("--fails-with", metavar="TEXT", help="the step must fail and print TEXT")
     parser.add_argument("--show", metavar="REGEX", help="print the lines of the output that match, as they come")
     parser.add_argument("--pending", metavar="KEY", help="a failure counts as open while signoff/pending lists KEY")
+    parser.add_argument("--misses", metavar="REGEX",
+                        help="lines that the step prints for each missed limit, once every measurement has run")
+    parser.add_argument("--covers", metavar="REGEX",
+                        help="with --pending and --misses, the miss that the pending row covers: the failure "
+                             "counts as open only if the step names a miss and every miss that it names matches")
     arguments = parser.parse_args()
 
     if arguments.summary:
@@ -64,6 +69,8 @@ def main():
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
     if not arguments.name or not command:
         parser.error("a name and a command are needed")
+    if (arguments.covers is None) != (arguments.misses is None) or (arguments.covers and not arguments.pending):
+        parser.error("--covers and --misses go together, with --pending")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.tally)), exist_ok=True)
     logs = os.path.splitext(arguments.tally)[0] + ".logs"
@@ -110,8 +117,19 @@ def main():
         if verdict == "failed" and arguments.pending \
                 and arguments.pending in pending_keys(os.path.join(root, "signoff", "pending")) \
                 and "Traceback" not in text:
-            verdict = "open"
-            note = f"exit {status}, listed in signoff/pending as {arguments.pending}, {seconds:.0f} s"
+            # Check that the pending row covers every miss, and that nothing else went wrong
+            uncovered = []
+            if arguments.covers:
+                misses = [line for line in text.splitlines() if re.search(arguments.misses, line)]
+                uncovered = [line.strip() for line in misses if not re.search(arguments.covers, line)]
+                if not misses:
+                    uncovered.append("it names no missed limit")
+            if uncovered:
+                note = f"exit {status}, not covered by {arguments.pending} in signoff/pending: " \
+                    f"{uncovered[0]}, {seconds:.0f} s"
+            else:
+                verdict = "open"
+                note = f"exit {status}, listed in signoff/pending as {arguments.pending}, {seconds:.0f} s"
 
     if verdict == "failed":
         lines = text.splitlines()
