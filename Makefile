@@ -540,7 +540,7 @@ ci-measure:
 	@$(STEP) --after flow --fails-with "routed_check: 6_final.odb: 1 opens" $(CI_DIR)/ci.txt routed_wiring_open \
 	  env BREAK_NET=clk_scan_4 $(MAKE) --no-print-directory routed-wiring
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
-	@$(STEP) --after flow --pending utilization --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(CI_DIR)/ci.txt clocks \
 	  $(MAKE) --no-print-directory clocks
@@ -567,7 +567,7 @@ signoff:
 	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
-	@$(STEP) --after flow --pending utilization --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(SIGNOFF_TALLY) clocks \
 	  $(MAKE) --no-print-directory clocks

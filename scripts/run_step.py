@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--after", help="run only if this step passed")
     parser.add_argument("--fails-with", metavar="TEXT", help="the step must fail and print TEXT")
     parser.add_argument("--show", metavar="REGEX", help="print the lines of the output that match, as they come")
-    parser.add_argument("--pending", metavar="KEY", help="a failure counts as open while signoff/pending lists KEY")
+    parser.add_argument("--pending", metavar="KEY",
+                        help="a failure counts as open while signoff/pending lists KEY and --covers takes every miss")
     parser.add_argument("--misses", metavar="REGEX",
                         help="lines that the step prints for each missed limit, once every measurement has run")
     parser.add_argument("--covers", metavar="REGEX",
@@ -69,8 +70,8 @@ def main():
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
     if not arguments.name or not command:
         parser.error("a name and a command are needed")
-    if (arguments.covers is None) != (arguments.misses is None) or (arguments.covers and not arguments.pending):
-        parser.error("--covers and --misses go together, with --pending")
+    if not ((arguments.covers is None) == (arguments.misses is None) == (arguments.pending is None)):
+        parser.error("--pending, --misses and --covers go together")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.tally)), exist_ok=True)
     logs = os.path.splitext(arguments.tally)[0] + ".logs"
@@ -118,12 +119,10 @@ def main():
                 and arguments.pending in pending_keys(os.path.join(root, "signoff", "pending")) \
                 and "Traceback" not in text:
             # Check that the pending row covers every miss, and that nothing else went wrong
-            uncovered = []
-            if arguments.covers:
-                misses = [line for line in text.splitlines() if re.search(arguments.misses, line)]
-                uncovered = [line.strip() for line in misses if not re.search(arguments.covers, line)]
-                if not misses:
-                    uncovered.append("it names no missed limit")
+            misses = [line for line in text.splitlines() if re.search(arguments.misses, line)]
+            uncovered = [line.strip() for line in misses if not re.search(arguments.covers, line)]
+            if not misses:
+                uncovered.append("it names no missed limit")
             if uncovered:
                 note = f"exit {status}, not covered by {arguments.pending} in signoff/pending: " \
                     f"{uncovered[0]}, {seconds:.0f} s"
