@@ -303,9 +303,16 @@ interface*, section Test modes, specifies:
      - Raise ``occ_trigger`` on a rising edge of ``clk_scan`` for each capture
      - Shift on ``clk_scan``
 
-Change a reset in test mode on a ``clk_scan`` edge no later than the one that raises
-``occ_trigger``, and hold it until both capture pulses have passed, because the capture
-constraints bound each reset to one core period ahead of the first pulse.
+In test mode, change a reset only on a falling edge of ``clk_scan``, and not on the falling
+edge that follows the rising edge that raises ``occ_trigger``. The link and configuration
+registers take the change at the next rising ``clk_scan`` edge, and the core and L1 registers
+at the next capture pulses. The capture constraints time each reset from that falling edge at
+its pin with no input delay. They allow half a ``clk_scan`` period to the link and
+configuration registers, to ``rxN_tready`` and to the L1 valid outputs, and one core period to
+the core and L1 registers.
+
+``scan_en`` reaches the scan flops and clock gates only through a gate with ``test_mode``, so
+you may share one scan enable between the slices or with another block's test.
 
 Abstract
 --------

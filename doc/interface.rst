@@ -186,7 +186,9 @@ It is in flight from the transfer of its first beat to the transfer of its last.
 Every beat but the last has all eight bytes valid. The MAC has removed the preamble and the
 frame check sequence. At line rate the link gives one beat every ``clk_mac`` cycle within a
 frame and leaves at least three idle cycles between frames (the 24 bytes of frame check
-sequence, preamble and gap that 25GbE spends between frames).
+sequence, preamble and gap that 25GbE spends between frames). The block takes U-plane frames
+at line rate on all four links, with sections of any size and mantissas of 6 bits or more,
+without holding a link back.
 
 The block accepts these frames:
 
@@ -636,7 +638,8 @@ asserted, ``clk_cfg_out`` gives at most five more rising edges, so that the AXI4
 takes its reset, and is then held low until either is released.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers, so the tester drives them
-directly. In scan shift (``scan_en`` at 1) every register runs on ``clk_scan``. In capture
+directly. The tester changes a reset only on a falling edge of ``clk_scan``, and never on the
+falling edge that follows the rising edge that raises ``occ_trigger``. In scan shift (``scan_en`` at 1) every register runs on ``clk_scan``. In capture
 (``scan_en`` at 0) a rising edge of ``occ_trigger`` gives exactly two pulses of
 ``clk_core`` to the core registers and two of ``clk_l1`` to the L1 registers, and the
 ``clk_mac`` and ``clk_cfg`` registers capture on ``clk_scan``.

@@ -147,6 +147,15 @@ every byte were payload. The target is 0.49 PRB a cycle.
    * - Dispatcher
      - 1
      - One PRB a cycle over all links
+   * - One link's sections, W = 6
+     - n / (11 + 7(n - 1))
+     - A section of n PRBs takes about 11 core cycles for its first PRB and 7 for each further
+       one, because the next section's header is looked up while the last PRB issues. Line rate
+       brings a section of 1, 2, 4 or 8 PRBs every 11.2, 19.7, 36.8 or 71.3 core cycles.
+   * - Link walker
+     - 2 entries a ``clk_mac`` cycle
+     - A section of n PRBs at W = 6 needs 1 + ceil(19n / 8) FIFO entries for (6 + 19n) / 8
+       beats, so the walker takes two data words a cycle where a section goes on
    * - Grid writes
      - 3
      - Nine groups, one word each a cycle, three words a PRB
@@ -1189,6 +1198,13 @@ back south through the east half. The chains are then given to the scan port pai
 east, and ``scan_in[i]`` and ``scan_out[i]`` stand side by side on the south edge. The clock
 unit's flops (OCC controls and reset synchronizers) are not scanned. No chain ends on a
 synchronizer stage, whose output must reach only the next stage and the next scan input.
+
+The scan-flop swap qualifies ``scan_en`` with ``test_mode`` in one AND gate (``scan_en_gate``),
+which placement sets in the first row between the two pins. Its output drives the SE pin of
+every scan flop and the test enable of every inferred clock gate outside the clock unit, so
+``scan_en`` has no effect while ``test_mode`` is 0. The layout's constraints hold the gate's
+``test_mode`` input at 1, so that its output follows the free ``scan_en`` and repair buffers it.
+The mode constraints hold it at 0 in func and capture and at 1 in shift.
 
 The layout's constraints leave ``scan_en`` free, so that hold is repaired on the shift paths
 (each scan input, timed at the functional clock of its domain). Setup on a scan input is not
