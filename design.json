@@ -111,13 +111,7 @@
    "+test=reset_l1",
    "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
    "+test=hazards",
-   "+test=capture",
-   "+test=reset_cfg_response",
-   "+test=cancel_reopen",
-   "+test=reset_mac_frame +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=line_rate_short",
-   "+test=slot_first_change",
-   "+test=query_core_reset"
+   "+test=capture"
   ]
  },
  "spec": "doc/specification.rst",

@@ -8,7 +8,8 @@ build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 cd "$root"
 
-# runs, as listed for the sign-off bench
+# runs: the sign-off bench's twelve, as design.json lists them, then the runs that make test adds,
+# since the sign-off command takes at most twelve
 runs=(
   "+test=workload"
   "+test=capacity"
@@ -22,6 +23,7 @@ runs=(
   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11"
   "+test=hazards"
   "+test=capture"
+
   "+test=reset_cfg_response"
   "+test=cancel_reopen"
   "+test=reset_mac_frame +verilator+rand+reset+2 +verilator+seed+5"
