@@ -29,8 +29,8 @@ def read_log(path, mode):
         elif line.strip().startswith("latest at ") and domain:
             latest[domain] = line.split()[-1]
         elif line.startswith("measure_clocks: "):
-            if line in ("measure_clocks: PASS", "measure_clocks: FAIL"):
-                verdict = line.split()[-1]
+            if line == "measure_clocks: PASS" or re.match(r"measure_clocks: FAIL, \d+ limits missed$", line):
+                verdict = line.split()[1].rstrip(",")
             elif not (OVER.match(line) or line.startswith(f"measure_clocks: {mode} mode,")
                       or re.match(r"measure_clocks: \d+ clock sinks", line)):
                 sys.exit(f"clock_pins: {path} ends early: {line}")
