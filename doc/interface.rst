@@ -599,7 +599,7 @@ condition.
    * - ``rst_core_n``
      - The section table, the tile table, every unit in the core, the counters, the link
        FIFOs and the L1 FIFOs on both sides. A frame in flight on a link is dropped to its
-       end.
+       end, and a tile that had started on a port is not sent again.
      - 48 ns
    * - ``rst_l1_n``
      - The L1 FIFOs on both sides. Tiles that had started on a port but whose last beat had
