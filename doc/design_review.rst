@@ -411,12 +411,15 @@ clock, fourth structure*).
 Surviving mutants
 -----------------
 
-The sign-off runs of release 1.2 (commit 25dc9e8) and release 1.3 (commit 6639159) drew the
-same mutants and left the same four that no testbench run catches, two of the 30 drawn over
-all modules and two of the 20 drawn in control logic, which is within both bars. A mutant carries the name that Yosys keeps for its net, which can belong
-to another instance on the same wire, so the change column says where the altered gate sits.
-Each mutant was also applied by hand to a copy of that commit's RTL and simulated on the twelve
-testbench runs, and every run still passed.
+The sign-off run of release 1.4 (commit 4a51022, on the layout of commit 6e5a42b) left five
+mutants that no run of the sign-off bench catches, three of the 30 drawn over all modules and two
+of the 20 drawn in control logic, which is within both bars (26 of 30 and 14 of 20). The
+sign-off bench is the twelve runs of release 1.3, because the command takes at most twelve; the
+six runs added for release 1.4 run in ``make test`` only. A mutant carries the name that Yosys
+keeps for its net, which can belong to another instance on the same wire, so the change column
+says where the altered gate sits. Mutants 13, 16 and 90 are the mutants 12, 16 and 90 of releases
+1.2 and 1.3, which were also applied by hand to a copy of the RTL and simulated on the twelve
+runs, and every run still passed.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +430,16 @@ testbench runs, and every run still passed.
      - Change
      - Reason
    * - 12 (all)
+     - ``fhr_ingress_align``, line 277
+     - Bit 12 of ``remaining`` is inverted where link 2's walker decides the size of the second
+       data word of a cycle, so a section with 9 to 15 bytes left can take a whole second word.
+     - Not settled. The second word is taken only when the link has delivered at least 16
+       bytes beyond the walker, which the twelve runs rarely give on link 2 at that point of a
+       section. The same change on every link's walker, applied by hand to a copy of the RTL,
+       fails the runs sections, lifecycle, hazards and line_rate_short, so the fault is caught
+       where the traffic reaches it; a run that drives link 2 faster than line rate with short
+       sections would be the test.
+   * - 13 (all)
      - ``fhr_lane_unpack``, line 13
      - Bit 0 of the width is read as 0 in the unpacker of lane 5 only, so a width of 1 is
        decoded as 16 bits. The net is named after lane 0 because every lane takes its width
@@ -446,7 +459,7 @@ testbench runs, and every run still passed.
        meet, and whether the lanes' timing ever lets them meet was not proved. Only the grid
        unit test drives contention, and it does not count in this check.
    * - 90 (control)
-     - ``fhr_dispatch``, line 303
+     - ``fhr_dispatch``, line 319
      - ``priority_link`` is loaded in every cycle instead of only at an issue, so priority
        passes to the link after the owner (link 1 while there is none) even when nothing was
        issued.
@@ -456,17 +469,15 @@ testbench runs, and every run still passed.
        931 and 957 to 984, 948, 931 and 967. The bench matches tiles by tag on either port in
        any order, as the specification allows, and bounds stalls only where it expects none.
        Capacity comes closest.
-   * - 107 (control)
-     - ``fhr_l1_out``, line 185
-     - In L1 output 0 the enable of tag row 2 ignores ``tag_ready``, so the row would be
-       written while the tag FIFO is full. The net is named after the drain port that drives
-       it.
-     - Equivalent. ``tag_valid`` and ``tag_ready`` both require ``l1_run_core``, so a valid tag
-       meets a low ``tag_ready`` only with four tags held. The drain offers a tag only after it
-       has issued all 48 words of the tile before, and never issues more than 32 words past
-       the read pointer that it sees, so the tile before that one has left and its tag has
-       been popped. At most two tags were held after reset in every run.
+   * - 95 (control)
+     - ``fhr_ingress_align``, line 351
+     - In link 1's walker ``remaining`` is reduced at every push that is not a header, not only
+       at a data push.
+     - Equivalent. Only data pushes consume bytes in the U-plane states; a header push loads
+       ``remaining`` anew, a drop push and the waits consume nothing, and the C-plane states,
+       which do consume, never read ``remaining``, which the next U-plane header loads again.
 
-Only mutant 90 needs a testbench change, a check of the order in which links are served, which
-the specification leaves free, and mutant 16 would need one only if two lanes can be shown to
-request one group together. The testbench is locked in this release, so no test is added here.
+Mutant 90 needs a bench check of the order in which links are served, which the specification
+leaves free, mutant 16 one only if two lanes can be shown to request one group together, and
+mutant 12 a run of short sections faster than line rate on link 2. None was added in this
+release, which mends the faults of release 1.3 and adds no other work.

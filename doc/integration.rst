@@ -10,8 +10,9 @@ what the chip must provide around it and what the hand-off views contain.
 The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
-revision come from the routed layout of release 1.3 (``make signoff`` from a clean checkout of
-commit 6639159), and so do the other layout figures unless a run is named with them.
+revision come from the routed layout of release 1.4 (``make signoff`` from a clean checkout of
+commit 6e5a42b, whose layout later commits leave unchanged), and so do the other layout figures
+unless a run is named with them.
 
 Views
 -----
@@ -74,11 +75,12 @@ comes from the interpolation of the model's tables. The resets and ``occ_trigger
 constraints bound by path delays alone, and ``scan_in`` and ``scan_out``, which functional mode
 bounds or drops, are not compared, because a Liberty model cannot carry those exceptions.
 
-On the layout of release 1.3 every mode read with no error and no unconstrained endpoint.
-Eleven endpoints in functional mode and 13 in capture are bounded by a path delay alone, all of
-them first stages of synchronizers fed from input ports. At each corner 719 ports were compared,
-and the largest difference was 1.9 ps, on the setup of the ``rx2_`` inputs. On commit 44ea265's
-layout it was 2.0 ps, on the ``rx3_`` inputs. With the slow model
+On the layout of release 1.4 every mode read with no error and no unconstrained endpoint.
+Twelve endpoints in functional mode and two in capture are bounded by a path delay alone. In
+capture the resets have an input delay against ``clk_scan``, so their endpoints are not among
+them. At each corner 719 ports were compared, and the largest difference was 1.1 ps, on the
+clock-to-output delay of ``rx1_tready``. On release 1.3 it was 1.9 ps, on the setup of the
+``rx2_`` inputs. With the slow model
 put in place of the fast one, 97 arcs of the port groups failed, by up to 462 ps. ``make test`` runs
 the same check on a small block, once on its views as ``make views`` writes them, which must
 pass, once with a fast model written from typical cells and once with constraints that leave an
