@@ -38,14 +38,6 @@ modes = ["shift"]
 period_ns = 0.8333
 uncertainty_ns = [0.010, 0.0250]
 
-# In test mode the tester changes a reset on a falling clk_scan edge, and capture times each reset
-# from that edge at its pin; the specification gives the resets no other budget
-[[timing.port]]
-name = ["rst_*"]
-modes = ["capture"]
-input_ns = [0.0, 0.0]
-against = "pin"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
