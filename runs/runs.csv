@@ -29,3 +29,9 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-25,022c68a,route,7,131509,156138,9.9,0.0,10.9,18,0,69.5,2026-12-25-release-1.3.rst
 2026-12-25,6639159,route,7,131509,156138,9.9,0.0,10.9,18,0,69.5,2026-12-25-release-1.3.rst
 2026-12-25,6639159,signoff,7,131465,,5.6,,10.2,,0,69.5,2026-12-25-release-1.3.rst
+2026-12-26,252e128,placement,7,131907,157599,-14.1,-74.9,15.8,13,,68.7,2026-12-26-port-faults.rst
+2026-12-26,252e128+fed40a2,placement,7,131907,158116,12.0,0.0,18.9,10,,68.8,2026-12-26-port-faults.rst
+2026-12-26,fed40a2,route,7,132601,159148,8.4,,10.3,,0,70.1,2026-12-26-port-faults.rst
+2026-12-26,6e5a42b,placement,7,132601,159721,-14.7,-18.7,16.0,30,,68.9,2026-12-26-release-1.4.rst
+2026-12-26,6e5a42b,route,7,132601,159721,22.1,0.0,10.4,61,0,70.0,2026-12-26-release-1.4.rst
+2026-12-26,4a51022,signoff,7,132557,,25.5,,10.2,,0,70.0,2026-12-26-release-1.4.rst

@@ -10,111 +10,128 @@ scan shift and at-speed capture modes.
 
 ![Routed block: standard cells in blue, memories in orange, pins in red and clock pins in green](doc/layout.png)
 
-The picture shows the routed layout of release 1.3 (commit 6639159), drawn from its DEF by
+The picture shows the routed layout of release 1.4 (commit 6e5a42b), drawn from its DEF by
 `make picture`: the split grid of nine group columns with the band of lanes and crossbar between
 its halves, the section-table memories in the west strip and the L1 register files in the east
 strip.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 6639159, on which `make signoff` ran once from a clean checkout (88
-minutes on 8 threads); the commits after it change only documents (this README, its picture,
-the run records, `signoff/pending`, the integration notes' figures and tables) and the growth
-script's name for one clock buffer. It contains the RTL (`LANES` = 7), the testbench and
-reference model, the three mode constraint sets, the flow from synthesis to a routed GDS with
-its routed repairs, and the hand-off views of `make views`. Earlier releases are commit 25dc9e8
-(release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1, SIGNOFF PASS) and commit 320d340
-(release 1.0, SIGNOFF FAIL on one capture crossing); this repository holds no release tags.
+Release 1.4 is commit a152b3d; the commits after it change only this README and the run
+records. Its layout is that of commit 6e5a42b: `make signoff` built it from a clean checkout of
+that commit on 8 threads, and no later commit changes a flow input. It contains the RTL (`LANES` = 7), the testbench and reference
+model, the three mode constraint sets, the flow from synthesis to a routed GDS with its routed
+repairs, and the hand-off views of `make views`. Earlier releases are commit 6639159 (release
+1.3, SIGNOFF PASS), commit 25dc9e8 (release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1,
+SIGNOFF PASS) and commit 320d340 (release 1.0, SIGNOFF FAIL on one capture crossing); this
+repository holds no release tags.
 
-The sign-off command ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passed except the
-clock measurement, so the design is **signed off by the sign-off command, with one target of
-the specification open**: core clock insertion in shift (listed in `signoff/pending`, below).
+The sign-off command, run on that layout at commit 4a51022, ended in **SIGNOFF FAIL** on one
+item of its sdc check: the capture constraints give the reset ports an input delay at the
+falling `clk_scan` edge, as the interface tells the tester, and the specification's limits give
+those ports no budget in capture. The other 27 checks passed (frozen, antenna, rebuilt, levels,
+faults and record not applicable). A budget at the pin in `signoff/fhr.toml` is refused by the
+lock check, and a budget at the mean clock arrival would move the resets about 385 ps and break
+the at-speed bound, so the item stands open in `signoff/pending`, and **release 1.4 is not signed
+off**. Every project check passed except the clock measurement, whose miss, core clock insertion
+in shift, stands in `signoff/pending` (below); the views step stopped at its clock pin tables in
+that run, and passed on the same layout once commit 1bcd7d6 mended the table script.
 
-Since release 1.2 the RTL, testbench, constraints, placement and core clock tree are unchanged.
-Global route times its repairs on wires estimated from the extraction rules, which took 1,283
-hold cells off the routed layout of the same tree; with the clock changes below, the routed hold
-cells fell from 7,299 to 5,613 (memory inputs 4,988 to 3,635) and the routed utilization from
-69.7% to 69.5%. After the core tree is built, OCC_l1's gates become SLVT, `clk_scan`'s run to
-OCC_l1 starts from a buffer of its own, and the `clk_cfg_out` buffer hangs one level above its
-leaf, which gives L1 in shift 24.3 ps and `clk_cfg` 43.4 ps of margin (1.3 and 25.2 ps before).
-The routed repairs' margins (hold 10 ps, setup 5 ps) are now backed by an endpoint correlation
-with sign-off. CI takes 22.5 minutes (41.5 before): the flow's own checks carry routing and slack,
-and the placed checks run beside the rest of the flow. The recovery trials, the memory lead that
-was not built and the causes of the remaining hold cells are recorded in
-`runs/2026-12-25-area-recovery.rst`, the release in `runs/2026-12-25-release-1.3.rst`.
+Release 1.4 mends nine faults of release 1.3, each with a test that fails on release 1.3:
+
+| Fault | Test |
+|---|---|
+| An AXI4-Lite response from before `rst_core_n` and `rst_cfg_n` was offered after them: the `clk_cfg` divider stopped before `rst_cfg` reached the slave | bench run `reset_cfg_response` |
+| A tile that closed complete and then lost claims to a cut frame or a link reset left complete with the lost slots zero | bench run `cancel_reopen`, matcher unit test |
+| The rest of a frame cut by `rst_mac_n` was parsed as a new frame | bench run `reset_mac_frame` |
+| Links were held back at line rate with W = 6 and sections of 1 to 4 PRBs | bench run `line_rate_short`, dispatcher and ingress unit tests |
+| The first change of `sym_slot` after a core reset did not age the section table | bench run `slot_first_change` |
+| A `SECTION_QUERY` written during `rst_core_n` alone never finished | bench run `query_core_reset` |
+| `scan_en` acted in functional mode in the netlist | `make scan-en-func`, the floorplan check, equivalence with `test_mode` held at 0 and `scan_en` free |
+| Capture checked no hold from the reset pins into the `clk_scan` registers | the reset paths' capture timing with the resets changed on the falling `clk_scan` edge, and sign-off's slack check (`runs/2026-12-26-port-faults.rst`) |
+| The clock step's pending row let every failure of the step stand open | `make test` steps `clocks_unreadable`, `clocks_other_miss`, `clocks_pending` |
+
+The sign-off command takes at most twelve bench runs, so its bench, coverage and mutants use the
+twelve runs of release 1.3; the six new runs run in `make test` and in CI. The mends, their
+runs and the placement and clock-tree findings on the way are recorded in
+`runs/2026-12-26-port-faults.rst`, the release in `runs/2026-12-26-release-1.4.rst`.
 
 ## Targets and results
 
-Layout figures come from the release run on commit 6639159 unless a row names another run.
+Layout figures come from the release run unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +5.6 ps (capture at SS, `rst_core_n` into an L1 register), worst hold +10.2 ps (shift at FF) | sign-off slack check, `runs/signoff.csv` |
-| Core clock, placed | WNS about -37 ps or better | +36.7 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 367.8 / 136.0 / 406.6 ps; shift 463.5 / 355.7 / 345.7 ps (routed layout; the tree-stage estimate, which the measurement also prints, reads core 383.3 ps in func and capture and L1 410.7 ps in shift) | `make clocks`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 39.2 and 9.4 ps | same |
-| Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
-| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 18 tracks; DRC, LVS, routing and the electrical check pass, and the clock check reads every register clock pin within its slew limit (48.9 ps at TT against 60 ps) | sign-off routing, DRC, LVS and electrical checks |
-| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 156,138 placed, 163,926 routed (131,509 synthesized, 39,405 scan flops) | `runs/runs.csv` |
-| Hold cells | recovered except on memory inputs | 5,613, 3,635 of them on memory inputs (7,299 in release 1.2, 13,831 in release 1.0) | `runs/2026-12-25-area-recovery.rst` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +25.5 ps (func and capture at SS), worst hold +10.2 ps (shift at FF) | sign-off slack check, `runs/signoff.csv` |
+| Core clock, placed | WNS about -37 ps or better | -14.7 ps after the placement's setup repair (listed in `signoff/pending`, since CI's placed check wants no negative slack; the routed repairs close it) | `build/flow/reports/placed_timing.rpt` |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 377.3 / 148.8 / 380.6 ps; shift 457.9 / 365.0 / 322.1 ps (routed layout; the tree-stage figures are estimates that the measurement prints and does not judge: core 395.4 ps in func and capture, L1 424.4 ps in shift) | `make clocks`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 42.1 and 4.5 ps | same |
+| Static IR drop | 2.5% per rail | 2.41% on VDD and 2.27% on VSS | sign-off IR check |
+| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 61 tracks; DRC, LVS, routing and the electrical check pass, and the clock check passes every register clock pin on slew | sign-off routing, DRC, LVS and electrical checks |
+| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 159,721 placed, 168,273 routed (132,601 synthesized) | `runs/runs.csv` |
+| Hold cells | recovered except on memory inputs | 7,016, 4,112 of them on memory inputs (5,613 in release 1.3) | `runs/2026-12-26-release-1.4.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps, macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.5% placed, 69.5% routed | `make utilization` |
+| Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, 70.0% routed (69.95%) | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
-| SLVT share of cells | at most 25% | 7.7% routed | `make slvt` |
-| Workload power, typical corner | none (IR budget) | 325.0 mW | sign-off power check |
+| SLVT share of cells | at most 25% | 8.8% routed | `make slvt` |
+| Workload power, typical corner | none (IR budget) | 326.8 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
-| Throughput at saturation | at least 0.49 PRB a core cycle | 0.556 | bench run capacity |
-| Link stall at line rate, W = 6 | 0 cycles | 0 | bench run workload |
+| Throughput at saturation | at least 0.49 PRB a core cycle | 0.557 | bench run capacity |
+| Link stall at line rate, W = 6 | 0 cycles | 0 with sections of 16 PRBs or more (workload), 0 with sections of 1, 2, 4 and 8 PRBs (line_rate_short; 2,957, 1,270, 320 and 0 in release 1.3) | bench runs workload and line_rate_short |
 | OCC pulses per capture trigger | exactly 2, none in shift, no glitch | 2, none, none | `tests/occ` |
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
-| Equivalence of the routed netlist | equivalent | equivalent (35 s for the RTL against the netlist before the tree, 6 s for that netlist against the routed one) | `make eqcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors, the same as release 1.2's, are named in `doc/design_review.rst` | sign-off mutants check |
-| Coverage | 90% of lines and branches | 99.7% and 99.5% | sign-off coverage check |
-| Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.9 ps | `make views-check` |
-| CI time | 30 minutes | 22.5 minutes (`.ci/run` on a clean clone of commit 6639159 with an empty HOME) | `runs/2026-12-25-release-1.3.rst` |
+| `scan_en` in functional mode | no effect while `test_mode` is 0 | registers keep their values with `scan_en` toggling (placed netlist); equivalence proven with `scan_en` free | `make scan-en-func`, `make eqcheck` |
+| Equivalence of the routed netlist | equivalent | equivalent with `test_mode` held at 0 and `scan_en` free (56 s for the RTL against the netlist before the tree, 10 s for that netlist against the routed one) | `make eqcheck` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the sign-off bench of twelve runs); the five survivors are named in `doc/design_review.rst` | sign-off mutants check |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% (the same twelve runs) | sign-off coverage check |
+| Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.1 ps (run after commit 1bcd7d6, on the release layout) | `make views-check` |
+| CI time | 30 minutes | 26.3 minutes (`.ci/run` on a clean clone of commit a152b3d with an empty HOME; the early run, with its single-threaded audits, is the longest step at 1,062 s) | `runs/2026-12-26-release-1.4.rst` |
 
 What is closed and what is open:
 
 - Closed: the RTL of every unit with its unit tests, the section table's beam ID and
   compression header with the header check and the section query; the reference model and the
-  twelve-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
+  eighteen-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
   constraints; the flow from synthesis to a routed GDS with the core clock gates cloned at the
   leaves, the chains re-ordered by clock leaf and a repair of each mode on the routed database;
-  core clock insertion in func and capture; margins of L1 in shift and of `clk_cfg`; routed
-  utilization within its band; static IR with the generated bump map; equivalence; the hand-off
-  views with their read-back; the integration notes; CI within its 30-minute aim.
-- Open, and listed in `signoff/pending`: core clock insertion in shift, 463.5 ps against 380 ps.
+  core clock insertion in func and capture; L1 and `clk_cfg` insertion; routed utilization
+  within its band; static IR with the generated bump map; equivalence; the hand-off views with
+  their read-back; the integration notes; the nine faults above.
+- Open, and listed in `signoff/pending`: core clock insertion in shift, 457.9 ps against 380 ps.
   In shift the functional tree runs behind `clk_scan`'s 205 um from its pin at the west end of
   the south edge to OCC_core. Four structures are recorded
-  (`runs/2026-12-24-clock-structure.rst`, `runs/2026-12-25-clock-structure-4.rst`): a root in
-  the band, a designed trunk to 30 taps, gates copied by region, and gates cloned at the leaves,
-  the last with held H-trees and a root in the band on top of it. The clones on the west edge
-  root gave the best figure, the one above.
-- Known gaps: the memories' clock pins do not lead the registers, so 3,635 hold cells stay on
-  their inputs (a lead of about 20 ps at FF fits on paper, and three ways of building it failed,
-  `runs/2026-12-25-area-recovery.rst`); the tree builder's result moves by up to 44 ps with a
-  change of the placement or of one cell before the tree, so core insertion in func keeps 12.2
-  ps only on this placement; the flow reads the port budgets of the output ports 29 to 42 ps more
-  pessimistically than sign-off in shift, which adds to the 678 hold cells on the east L1 outputs; the
-  figures that touch the memories are estimates, because their timing views are typical only;
-  the IR budget leaves little margin on VDD at the L1 register files; mutant 90 survives a bench
-  that does not check the order in which links are served, and mutant 16 is not settled; the
-  findings of `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before
-  the divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
+  (`runs/2026-12-24-clock-structure.rst`, `runs/2026-12-25-clock-structure-4.rst`); the clones
+  on the west edge root gave the best figure. Also listed: the placed setup WNS of -14.7 ps on
+  the section table's insert planning, which the routed repairs close, and sign-off's sdc item
+  for the reset ports' input delay in capture (above).
+- Known gaps: the tree builder chooses the core tree's depth itself, and an earlier netlist of
+  the same RTL got a tree of 17 levels and 439.0 ps in func, with 8,896 hold cells and 70.1%
+  routed utilization, so core insertion in func (2.7 ps in hand) and utilization (0.05 points
+  in hand) hold for this netlist only (`runs/2026-12-26-port-faults.rst`); with 1-PRB sections
+  at W = 6 the dispatcher keeps about 2% in hand over line rate; a PRB of a tile reopened by a
+  cancel can count as late when the claim just ahead of the cancel completed the tile (25 of
+  about 1,121 reopens in the matcher unit test); the memories' clock pins do not lead the
+  registers, so 4,112 hold cells stay on their inputs; the flow reads the port budgets of the
+  output ports more pessimistically than sign-off in shift; the figures that touch the memories
+  are estimates, because their timing views are typical only; the IR budget leaves little
+  margin on VDD at the L1 register files; mutant 90 survives a bench that does not check the order in which links are served, mutants 16 and 12 are not settled, and the six runs added in this release are not in the sign-off bench, which takes at most twelve; the findings of
+  `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before the
+  divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
   stage).
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the twelve testbench runs, the views read-back on a small block, and the project's checks on their bad inputs |
+| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the eighteen testbench runs, the views read-back on a small block, and the project's checks on their bad inputs |
 | `make flow` | Synthesis, floorplan, scan-flop swap, power grid, placement with scan stitching, clock trees with the chains re-ordered, routing, the routed repairs and the GDS; the routed database is `build/flow/results/6_final.odb` |
 | `make measure` | Utilization, SLVT share, skew and insertion per domain and mode, and the scan-shift simulation, on the routed layout |
+| `make scan-en-func` | Functional-mode simulation of the placed netlist with `scan_en` toggling: the registers loaded through the configuration port must keep their values |
 | `make eqcheck` | Equivalence of the routed netlist with the RTL, through the netlist before the tree: the RTL against it, then it against the routed netlist register by register, with copies of a clock gate taken to power up alike |
 | `make views` | The hand-off views under `build/views/`: GDS, LEF abstract, netlists with and without supplies, SPEF, the three mode constraints with every value resolved, a functional Liberty model at SS, TT and FF; it rewrites the integration notes' pin and clock tables and reads the views back |
-| `make signoff` | From a clean checkout: `make flow` and `make views` on 8 threads, the bump map, the whole sign-off run (recorded in `runs/signoff.csv`), the equivalence check, the floorplan and chain checks, the measurements and `make test`, with a summary in `build/signoff/whole.txt` (about two hours) |
-| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make place`, then the rest of the flow beside the checks of the placed design (the early sign-off run, the macro and grid check, the placed slack and floorplan checks), then the checks of the routed design (sign-off's placement check, equivalence, the chain check and the measurements) |
+| `make signoff` | From a clean checkout: `make flow` and `make views` on 8 threads, the bump map, the whole sign-off run (recorded in `runs/signoff.csv`), the equivalence check, the floorplan and chain checks, the measurements, `make scan-en-func` and `make test`, with a summary in `build/signoff/whole.txt` (about two hours) |
+| `make ci` | What CI runs, in two lanes side by side: sign-off of lock, design, bench, mutants and coverage with `make test`; and `make place`, then the rest of the flow beside the checks of the placed design (the early sign-off run, the macro and grid check, the placed slack and floorplan checks, and the functional `scan_en` simulation of the placed netlist, with and without the gate), then the checks of the routed design (sign-off's placement check, equivalence, the chain check and the measurements) |
 | `make growth` | Cells and area that each stage of the flow adds, removes or changes, by cause, from the saved databases, in `build/flow/growth/cell_growth.rst` |
 | `make model` | The Murphi models of the tile lifecycle and the matcher pipeline (needs `rumur`, not run in CI) |
 
