@@ -176,9 +176,10 @@ cycle in which the handshake is high again. After ``rst_l1_n`` a port sends agai
 and with its tag, every tile whose last beat had not left, so your L1 receiver must drop a tile
 that it received in part before the reset. A tile cut by ``rst_core_n`` is not sent again. A
 frame in flight on a link during ``rst_mac_n`` or ``rst_core_n`` is dropped to its end, and your
-MAC need not stop at a frame boundary. The link drops beats up to its next ``tlast``, so a MAC that
-abandons its frame at ``rst_mac_n`` loses its next frame too. After ``rst_mac_n`` and ``rst_core_n`` together, as at
-power-up, the next beat starts a frame.
+MAC need not stop at a frame boundary, unless both are asserted together. The link drops beats
+up to its next ``tlast``, so a MAC that abandons its frame at ``rst_mac_n`` loses its next frame
+too. After ``rst_mac_n`` and ``rst_core_n`` together, as at power-up, the next beat starts a
+frame, so your MAC must then start a new frame.
 
 Pins
 ----

@@ -594,12 +594,14 @@ condition.
    * - ``rst_mac_n``
      - The four link parsers, the link FIFOs on both sides, and each link's sections in
        flight in the core. PRBs of those sections that were taken but not written are
-       removed from their tiles. A frame in flight on a link is dropped to its end.
+       removed from their tiles. A frame in flight on a link is dropped to its end, unless
+       ``rst_core_n`` is asserted with it.
      - 48 ns
    * - ``rst_core_n``
      - The section table, the tile table, every unit in the core, the counters, the link
        FIFOs and the L1 FIFOs on both sides. A frame in flight on a link is dropped to its
-       end, and a tile that had started on a port is not sent again.
+       end, unless ``rst_mac_n`` is asserted with it, and a tile that had started on a port is
+       not sent again.
      - 48 ns
    * - ``rst_l1_n``
      - The L1 FIFOs on both sides. Tiles that had started on a port but whose last beat had
@@ -625,7 +627,8 @@ in the first cycle in which the handshake is high again.
 A link drops the frame that it was taking at the reset up to and including its next beat with
 ``rxN_tlast``. A MAC that is itself reset with ``rst_mac_n`` and abandons its frame therefore
 loses its next frame as well. After ``rst_mac_n`` and ``rst_core_n`` asserted together, as at
-power-up, every link takes its next beat as the first of a frame. Whether ``MALFORMED`` counts a frame
+power-up, every link takes its next beat as the first of a frame, so the MAC must then start
+a new frame. Whether ``MALFORMED`` counts a frame
 cut by ``rst_mac_n`` or ``rst_core_n``, including one that was taken whole but not yet
 parsed, is free.
 

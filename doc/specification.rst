@@ -1271,7 +1271,9 @@ What the models leave out:
   bit per key that may be forgotten at any time, which also covers an entry pushed out by newer
   ones.
 * Tile lifecycle: a tile has 2 slots of one beat each instead of 16 slots of three words, and
-  fragments are handled atomically. The pipeline is in the other model.
+  fragments are handled atomically. The pipeline is in the other model. The model's core side
+  waits for every popped tag before it clears, but the design does not wait for popped tags, so
+  in the design that tile may reach L1 once more.
 * Matcher pipeline: one credit per link instead of four keeps the run to a few minutes. A link
   then never has two headers in the pipeline, so the collisions are made between the two links,
   which the bypass treats the same way. A header touches one PRB of one block, or the last PRB
@@ -1293,8 +1295,9 @@ them in the build folder after ``make model``. Each counterexample is also a tes
      - A tile's last beat leaves, the L1 reset clears the unseen pop, and the drain sends the
        tile again (tile delivered twice)
      - Assert ``rst_l1_n`` for 16 ns at each of the first eight ``clk_l1`` cycles after the
-       transfer of beat 47 of a tile. That tile never appears again. Tiles whose beat 47 had
-       not been transferred appear again from beat 0 with their tags.
+       transfer of beat 47 of a tile. That tile may appear once more, whole, from beat 0 with
+       its tag. Tiles whose beat 47 had not been transferred appear again from beat 0 with
+       their tags.
    * - Lifecycle, a cancel leaves a tile that closed complete closed
      - A tile closes complete on its claims, a cut takes one back, and the tile is queued
        complete with a slot empty
