@@ -1718,9 +1718,20 @@ def query_core_reset(rng):
     return case
 
 
+# the port after the bench's two power-ups from a forced state with a response waiting
+def reset_cfg_powerup(rng):
+    case = Case("reset_cfg_powerup", rng)
+    case.advance(400)
+    case.log("after power-up")
+    case.read(0x000)
+    case.read(0x010)
+    case.counters(status=0)
+    return case
+
+
 RUNS = [workload, capacity, formats, sections, lifecycle, axi, reset_mac, reset_core, reset_l1, reset_all,
         hazards, capture, reset_cfg_response, cancel_reopen, reset_mac_frame, line_rate_short, slot_first_change,
-        query_core_reset]
+        query_core_reset, reset_cfg_powerup]
 
 
 def main(arguments):

@@ -1463,6 +1463,153 @@ module fhr_tb;
     end
   endtask
 
+  // Power-up from a forced state. With the divider's synchronizer at 1, clk_cfg_out is held from
+  // the first edge, so no clk_cfg_out edge clears the slave before rst_cfg_n rises. RVALID and
+  // BVALID must still be low during the reset (AMBA AXI and ACE Protocol Specification, A3.1.2),
+  // and no handshake may be high at the first clk_cfg_out edges after the release.
+  localparam int POWERUP_READY_EDGES = 3;
+  localparam int POWERUP_EDGES = 24;
+  bit powerup_watch = 1'b0;
+  real powerup_at = 0.0;
+  real powerup_restart_at = 0.0;
+  int powerup_edges = 0;
+  int powerup_after = 0;
+  logic [4:0] pre_handshakes = '0;
+  logic [4:0] reset_failed = '0;
+  logic [4:0] edge_failed = '0;
+  string powerup_what = "";
+
+  function automatic string handshake_name(int index);
+    case (index)
+      0: return "cfg_awready";
+      1: return "cfg_wready";
+      2: return "cfg_bvalid";
+      3: return "cfg_arready";
+      default: return "cfg_rvalid";
+    endcase
+  endfunction
+
+  // sample the handshakes before each clk_core edge, and check them through the reset
+  always @(core_pre) begin
+    pre_handshakes = {cfg_rvalid, cfg_arready, cfg_bvalid, cfg_wready, cfg_awready};
+    if (powerup_watch && !rst_cfg_n && $realtime - powerup_at > cfg_window * cfg_ns) begin
+      for (int index = 0; index < 5; index++) begin
+        if (pre_handshakes[index] && !reset_failed[index]) begin
+          reset_failed[index] = 1'b1;
+          fail($sformatf("%s: %s is 1 %0.1f ns after the resets were asserted, with rst_cfg_n still low",
+                         powerup_what, handshake_name(index), $realtime - powerup_at));
+        end
+      end
+    end
+  end
+
+  // check the handshakes at every clk_cfg_out edge of the reset and after it
+  always @(posedge clk_cfg_out) begin
+    if (powerup_watch) begin
+      if (rst_cfg_n) begin
+        powerup_after++;
+        if (powerup_after == 1) begin
+          powerup_restart_at = $realtime;
+        end
+      end else begin
+        powerup_edges++;
+      end
+      for (int index = 0; index < 5; index++) begin
+        if (pre_handshakes[index] && !edge_failed[index]) begin
+          if (!rst_cfg_n && $realtime - powerup_at > cfg_window * cfg_ns) begin
+            edge_failed[index] = 1'b1;
+            fail($sformatf("%s: %s is 1 at clk_cfg_out rising edge %0d after the resets were asserted, with rst_cfg_n low",
+                           powerup_what, handshake_name(index), powerup_edges));
+          end else if (rst_cfg_n && (index == 2 || index == 4)) begin
+            edge_failed[index] = 1'b1;
+            fail($sformatf("%s: %s is 1 at clk_cfg_out rising edge %0d after rst_cfg_n rose, with no request outstanding",
+                           powerup_what, handshake_name(index), powerup_after));
+          end else if (rst_cfg_n && powerup_after <= POWERUP_READY_EDGES) begin
+            edge_failed[index] = 1'b1;
+            fail($sformatf("%s: %s is 1 at clk_cfg_out rising edge %0d after rst_cfg_n rose, within the first %0d",
+                           powerup_what, handshake_name(index), powerup_after, POWERUP_READY_EDGES));
+          end
+        end
+      end
+    end
+  end
+
+  // force the divider's synchronizer and one response register to 1, then power up with every
+  // clock running and rst_cfg_n released first
+  task automatic cfg_powerup(bit write, bit ready);
+    int lengths [4];
+    int cycle;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    string level;
+    lengths[0] = 48000;
+    lengths[1] = 48000;
+    lengths[2] = 16000;
+    lengths[3] = 33000;
+    level = ready ? "high" : "low";
+    powerup_what = $sformatf("power-up with %s at 1, cfg_rready and cfg_bready %s", write ? "bvalid" : "rvalid",
+                             level);
+    $display("fhr_tb: %0.3f ns: %s", $realtime, powerup_what);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_rready = ready;
+    cfg_bready = ready;
+
+    // Assert the resets with the state forced, and release the forces 1 ps before the next
+    // clk_core edge. That edge is then the first that the forced state meets.
+    wait (!edge_near);
+    force dut.u_clocks.u_divider_sync.stage = '1;
+    if (write) begin
+      force dut.u_cfg.bvalid = 1'b1;
+    end else begin
+      force dut.u_cfg.rvalid = 1'b1;
+    end
+    powerup_at = $realtime;
+    powerup_edges = 0;
+    powerup_after = 0;
+    reset_failed = '0;
+    edge_failed = '0;
+    powerup_watch = 1'b1;
+    fork
+      reset_domains(4'hF, lengths);
+    join_none
+    @(core_pre);
+    release dut.u_clocks.u_divider_sync.stage;
+    if (write) begin
+      release dut.u_cfg.bvalid;
+    end else begin
+      release dut.u_cfg.rvalid;
+    end
+
+    // watch clk_cfg_out start again after the release
+    wait (rst_cfg_n);
+    $display("fhr_tb: %0.3f ns: rst_cfg_n released after %0d clk_cfg_out edges", $realtime, powerup_edges);
+    for (cycle = 0; cycle < 2000 && powerup_after < POWERUP_EDGES; cycle++) begin
+      @(posedge clk_core);
+    end
+    if (powerup_after < POWERUP_EDGES) begin
+      fail($sformatf("%s: clk_cfg_out gave %0d edges in 2000 core cycles after rst_cfg_n rose", powerup_what,
+                     powerup_after));
+    end else begin
+      $display("fhr_tb: %0.3f ns: clk_cfg_out rose again at %0.3f ns, %0d edges checked after the release",
+               $realtime, powerup_restart_at, powerup_after);
+    end
+    wait (rst_core_n && rst_mac_n && rst_l1_n);
+    powerup_watch = 1'b0;
+    cfg_rready = 1'b0;
+    cfg_bready = 1'b0;
+
+    // read VERSION to see the port answer again
+    axi_read(12'h000, 0, value, response, done);
+    if (!done || response != 2'b00 || value != 32'h46480100) begin
+      fail($sformatf("%s: VERSION read afterwards gave %08h, response %0d", powerup_what, value, response));
+    end else begin
+      $display("fhr_tb: %0.3f ns: VERSION read %08h", $realtime, value);
+    end
+  endtask
+
   // a query written while rst_core_n is asserted, polled once the core runs again
   task automatic reset_query(logic [127:0] command);
     int lengths [4];
@@ -1633,6 +1780,12 @@ module fhr_tb;
       sym_slot = commands[1][103:96];
     end
 
+    // power up twice from a forced state, the first time from time 0, before any clock edge
+    if (test == "reset_cfg_powerup") begin
+      cfg_powerup(1'b0, 1'b1);
+      cfg_powerup(1'b1, 1'b0);
+    end
+
     // hold every reset at its minimum length for the random-state run, longer otherwise
     #1.0;
     if (test == "reset_all") begin
@@ -1653,7 +1806,7 @@ module fhr_tb;
       rst_mac_n = 1'b1;
       rst_l1_n = 1'b1;
       rst_cfg_n = 1'b1;
-    end else begin
+    end else if (test != "reset_cfg_powerup") begin
       #100.0;
       rst_core_n = 1'b1;
       rst_mac_n = 1'b1;

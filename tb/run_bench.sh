@@ -30,6 +30,7 @@ runs=(
   "+test=line_rate_short"
   "+test=slot_first_change"
   "+test=query_core_reset"
+  "+test=reset_cfg_powerup +verilator+rand+reset+2 +verilator+seed+15"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
