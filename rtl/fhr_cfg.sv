@@ -156,8 +156,8 @@ module fhr_cfg
     bvalid_next = commit || (bvalid && !bready);
   end
 
-  // The readies come straight from registers because the port leaves little of the cycle
-  // after its outside delay. They fall one cycle after rst_cfg rises.
+  // The readies come from registers, with only the top's reset gate after them, because the
+  // port leaves little of the cycle after its outside delay.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       aw_held <= 1'b0;

@@ -22,6 +22,7 @@ module fhr_clocks (
   output logic rst_mac,
   output logic rst_core_mac,
   output logic rst_cfg,
+  output logic rst_cfg_port,
   output logic mac_run_mac,
   output logic mac_clear_mac,
   output logic mac_run_core,
@@ -147,6 +148,25 @@ module fhr_clocks (
     .enable   (clk_cfg_div || divider_hold),
     .test_mode(test_mode),
     .rst      (rst_cfg)
+  );
+
+  // The AXI4-Lite port's handshakes are held low by a copy of rst_cfg that runs on clk_core and
+  // changes only on the edges where clk_cfg rises or is held, so that it reaches the port like the
+  // slave's own registers. It also holds them low while the divider keeps clk_cfg stopped before
+  // any clk_cfg edge has cleared the slave, as after power-up.
+  logic cfg_port_hold;
+
+  always_ff @(posedge gclk_core) begin
+    if (!clk_cfg_div) begin
+      cfg_port_hold <= rst_cfg;
+    end
+  end
+
+  fhr_test_mux u_cfg_port_bypass (
+    .test_mode (test_mode),
+    .functional(cfg_port_hold),
+    .test      (!rst_cfg_n),
+    .out       (rst_cfg_port)
   );
 
   // crossing resets

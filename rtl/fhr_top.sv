@@ -87,6 +87,7 @@ module fhr_top
   logic rst_mac;
   logic rst_core_mac;
   logic rst_cfg;
+  logic rst_cfg_port;
   logic mac_run_mac;
   logic mac_clear_mac;
   logic mac_run_core;
@@ -118,6 +119,7 @@ module fhr_top
     .rst_mac        (rst_mac),
     .rst_core_mac   (rst_core_mac),
     .rst_cfg        (rst_cfg),
+    .rst_cfg_port   (rst_cfg_port),
     .mac_run_mac    (mac_run_mac),
     .mac_clear_mac  (mac_clear_mac),
     .mac_run_core   (mac_run_core),
@@ -154,6 +156,12 @@ module fhr_top
   logic [14:0] answer_beam;
   logic [7:0]  answer_comp;
 
+  logic slave_awready;
+  logic slave_wready;
+  logic slave_bvalid;
+  logic slave_arready;
+  logic slave_rvalid;
+
   fhr_cfg #(
     .LANES(LANES)
   ) u_cfg (
@@ -163,20 +171,20 @@ module fhr_top
     .rst_core               (rst_core),
     .awaddr                 (cfg_awaddr),
     .awvalid                (cfg_awvalid),
-    .awready                (cfg_awready),
+    .awready                (slave_awready),
     .wdata                  (cfg_wdata),
     .wstrb                  (cfg_wstrb),
     .wvalid                 (cfg_wvalid),
-    .wready                 (cfg_wready),
+    .wready                 (slave_wready),
     .bresp                  (cfg_bresp),
-    .bvalid                 (cfg_bvalid),
+    .bvalid                 (slave_bvalid),
     .bready                 (cfg_bready),
     .araddr                 (cfg_araddr),
     .arvalid                (cfg_arvalid),
-    .arready                (cfg_arready),
+    .arready                (slave_arready),
     .rdata                  (cfg_rdata),
     .rresp                  (cfg_rresp),
-    .rvalid                 (cfg_rvalid),
+    .rvalid                 (slave_rvalid),
     .rready                 (cfg_rready),
     .cfg                    (cfg),
     .query_request          (query_request),
@@ -203,6 +211,15 @@ module fhr_top
     .ev_tile_expired        (ev_tile_expired),
     .tiles_in_use           (tiles_in_use)
   );
+
+  // Hold the port's handshakes low through the configuration reset. The slave's registers clear
+  // only on a clk_cfg edge, and the divider can stop clk_cfg from power-up before any edge has
+  // seen rst_cfg.
+  assign cfg_awready = slave_awready && !rst_cfg_port;
+  assign cfg_wready  = slave_wready && !rst_cfg_port;
+  assign cfg_bvalid  = slave_bvalid && !rst_cfg_port;
+  assign cfg_arready = slave_arready && !rst_cfg_port;
+  assign cfg_rvalid  = slave_rvalid && !rst_cfg_port;
 
   // link ingress
   logic [LINKS-1:0][63:0]  rx_tdata;
