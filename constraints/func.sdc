@@ -81,9 +81,11 @@ set_output_delay -clock clk_cfg_out -min 0 $cfg_out
 # The handshake outputs are gated by a clk_core register that changes only on the edges where
 # clk_cfg rises or is held, so it has a whole clk_cfg period to the port, as the slave's own
 # registers have. The testbench asserts that it never changes on an edge where clk_cfg falls.
-set handshakes [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid}]
-set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -to $handshakes
-set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to $handshakes
+set_multicycle_path -setup 2 -start -from [get_clocks clk_core] \
+  -to [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid}]
+# Its hold is checked against the clk_cfg_out edge at which it changes
+set_multicycle_path -hold 1 -start -from [get_clocks clk_core] \
+  -to [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid}]
 
 # North symbol timing on clk_core
 set_input_delay {*}[at_mean_arrival clk_core] -max 300 [get_ports sym_*]

@@ -32,109 +32,121 @@ Functional mode (``func.sdc``)
      -
      - 0
      - The tester holds clk_scan low outside the test modes.
-   * - 94
+   * - 84
+     - multicycle path, setup
+     - clocks ``clk_core``
+     - ports ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
+     - 2 cycles
+     - The handshake outputs are gated by a clk_core register that changes only on the edges where clk_cfg rises or is held, so it has a whole clk_cfg period to the port, as the slave's own registers have. The testbench asserts that it never changes on an edge where clk_cfg falls.
+   * - 87
+     - multicycle path, hold
+     - clocks ``clk_core``
+     - ports ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
+     - 1 cycle
+     - Its hold is checked against the clk_cfg_out edge at which it changes.
+   * - 102
      - false path
      - any
      - ports ``scan_out*``
      -
      - Each scan output carries its chain's last register, which the tester samples only in shift, on clk_scan; in functional mode the port has no timing.
-   * - 126
+   * - 134
      - false path
      - any
      - ``$chain_links``
      -
      - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
-   * - 127
+   * - 135
      - max delay
      - ports ``scan_in*``
      - ``$chain_heads``
      - 10000 ps, clock latency ignored
      - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
-   * - 128
+   * - 136
      - false path, hold
      - ports ``scan_in*``
      - ``$chain_heads``
      -
      - The scan flops' SI pins take data only while scan_en is 1. The kit's scan flop keeps a check on SI that no case analysis turns off, so functional timing drops the scan paths here. scan_in reaches only the first scan input of each chain, which may lie in another domain: bound those to a clk_scan period and drop the rest, past every buffer that the repairs add.
-   * - 133
+   * - 141
      - max delay
      - ports ``rst_core_n``, ``rst_cfg_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 134
+   * - 142
      - max delay
      - ports ``rst_mac_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 135
+   * - 143
      - max delay
      - ports ``rst_l1_n``
      - any
      - 740 ps, clock latency ignored
      - Resets are asserted at any time and released through a synchronizer in each domain they clear: bound each to a period of its fastest domain so that every synchronizer releases in the same cycle.
-   * - 137
+   * - 145
      - false path, hold
      - ports ``rst_core_n``, ``rst_l1_n``, ``rst_mac_n``, ``rst_cfg_n``
      - any
      -
      - Hold is not checked on an asynchronous reset.
-   * - 140
+   * - 148
      - max delay
      - ports ``occ_trigger``
      - any
      - 740 ps, clock latency ignored
      - occ_trigger comes from the tester and is synchronized inside each OCC.
-   * - 142
+   * - 150
      - false path, hold
      - ports ``occ_trigger``
      - any
      -
      - Hold is not checked on an input into a synchronizer.
-   * - 146
-     - max delay
-     - clocks ``clk_mac``
-     - clocks ``clk_core``
-     - 740 ps, clock latency ignored
-     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
-   * - 147
-     - max delay
-     - clocks ``clk_core``
-     - clocks ``clk_mac``
-     - 740 ps, clock latency ignored
-     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
-   * - 149
-     - false path, hold
-     - clocks ``clk_mac``
-     - clocks ``clk_core``
-     -
-     - Hold is not checked across the link FIFOs.
-   * - 150
-     - false path, hold
-     - clocks ``clk_core``
-     - clocks ``clk_mac``
-     -
-     - Hold is not checked across the link FIFOs.
-   * - 153
-     - max delay
-     - clocks ``clk_core``
-     - clocks ``clk_l1``
-     - 740 ps, clock latency ignored
-     - L1 FIFOs cross between clk_core and clk_l1 the same way.
    * - 154
      - max delay
+     - clocks ``clk_mac``
+     - clocks ``clk_core``
+     - 740 ps, clock latency ignored
+     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
+   * - 155
+     - max delay
+     - clocks ``clk_core``
+     - clocks ``clk_mac``
+     - 740 ps, clock latency ignored
+     - Link FIFOs cross from clk_mac into clk_core through Gray pointers and synchronizers; the bound keeps a pointer's bits within one core cycle of each other.
+   * - 157
+     - false path, hold
+     - clocks ``clk_mac``
+     - clocks ``clk_core``
+     -
+     - Hold is not checked across the link FIFOs.
+   * - 158
+     - false path, hold
+     - clocks ``clk_core``
+     - clocks ``clk_mac``
+     -
+     - Hold is not checked across the link FIFOs.
+   * - 161
+     - max delay
+     - clocks ``clk_core``
+     - clocks ``clk_l1``
+     - 740 ps, clock latency ignored
+     - L1 FIFOs cross between clk_core and clk_l1 the same way.
+   * - 162
+     - max delay
      - clocks ``clk_l1``
      - clocks ``clk_core``
      - 740 ps, clock latency ignored
      - L1 FIFOs cross between clk_core and clk_l1 the same way.
-   * - 156
+   * - 164
      - false path, hold
      - clocks ``clk_core``
      - clocks ``clk_l1``
      -
      - Hold is not checked across the L1 FIFOs.
-   * - 157
+   * - 165
      - false path, hold
      - clocks ``clk_l1``
      - clocks ``clk_core``

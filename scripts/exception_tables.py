@@ -119,7 +119,7 @@ def row(line, text, reason):
         if options.get("-ignore_clock_latency"):
             bound += ", clock latency ignored"
     elif command == "set_multicycle_path":
-        bound = f"{positional[0]} cycles"
+        bound = f"{positional[0]} cycle" + ("" if positional[0] == "1" else "s")
     endpoints = [objects(options[key]) if key in options else "any" for key in ("-from", "-to")]
     if "-through" in options:
         endpoints[1] += f", through {objects(options['-through'])}"
