@@ -617,7 +617,7 @@ cycles of its clock after the reset pin falls. ``rxN_tready`` falls at most 5 ``
 cycles after ``rst_mac_n`` or ``rst_core_n`` falls, ``l1_P_tvalid`` at most 5 ``clk_l1``
 cycles after ``rst_l1_n`` or ``rst_core_n`` falls, and ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready``, and with them ``cfg_bvalid`` and ``cfg_rvalid``, at most 3 ``clk_cfg_out``
-cycles after ``rst_cfg_n`` falls. A transfer made
+periods after ``rst_cfg_n`` falls, also while ``clk_cfg_out`` is held. A transfer made
 in those cycles belongs to the traffic that the reset discards: a link beat is dropped with
 the rest of its frame, an L1 tile is sent again, and an AXI4-Lite write may or may not take
 effect before the registers return to their reset values. The handshakes then stay low

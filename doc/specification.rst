@@ -722,8 +722,12 @@ The four resets are active low at the ports. Each is synchronized in three stage
 domain that it clears, for assertion as well as for release, because every functional flop uses
 a synchronous reset and an asynchronous assertion would corrupt FIFO pointers next to logic that
 still runs. The configuration reset is synchronized on ``clk_core``, changes only on edges at
-which ``clk_cfg`` falls, and is held for ten more ``clk_core`` cycles after release. With
-``test_mode`` at 1 every reset bypasses its synchronizers.
+which ``clk_cfg`` falls, and is held for ten more ``clk_core`` cycles after release. A copy of
+it on ``clk_core``, which changes only on edges at which ``clk_cfg`` rises or is held, holds the
+five AXI4-Lite handshake outputs low. The slave's registers clear only on a ``clk_cfg`` edge,
+and after power-up the divider can stop ``clk_cfg`` before any edge has come, so the copy keeps
+a response from the power-up state off the port. With ``test_mode`` at 1 every reset bypasses
+its synchronizers.
 
 What each reset does alone:
 
@@ -742,7 +746,8 @@ What each reset does alone:
        both L1 crossings through the protocol. The parsers skip the frame in flight to its end.
        With ``rst_cfg_n`` also asserted the ``clk_cfg`` divider stops, nine ``clk_core`` cycles
        after the pins, so that the configuration reset has reached the AXI4-Lite slave on at
-       least two ``clk_cfg`` edges.
+       least two ``clk_cfg`` edges. After power-up its synchronizer has no known state and can
+       stop the divider at once.
    * - ``rst_l1_n``
      - Resets the L1 port logic and takes both L1 crossings through the protocol. The drain
        stops, and when the crossing runs again it sends every unfreed tile of the port again
