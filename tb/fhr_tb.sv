@@ -429,6 +429,30 @@ module fhr_tb;
     end
   end
 
+  // The handshake outputs take a multicycle path from cfg_port_hold, which must therefore hold on
+  // every clk_core edge where clk_cfg falls. Compare at the falling edge, because gclk_core and the
+  // register's update come after the raw clk_core edge in the same time step.
+  localparam int HOLD_REPORTS = 3;
+  int hold_changes = 0;
+
+  always @(core_pre) begin
+    logic divider_before;
+    logic hold_before;
+    real edge_at;
+    divider_before = dut.u_clocks.clk_cfg_div;
+    hold_before = dut.u_clocks.cfg_port_hold;
+    @(posedge clk_core);
+    edge_at = $realtime;
+    @(negedge clk_core);
+    if (!test_mode && divider_before === 1'b1 && dut.u_clocks.cfg_port_hold !== hold_before) begin
+      hold_changes++;
+      if (hold_changes <= HOLD_REPORTS) begin
+        fail($sformatf("dut.u_clocks.cfg_port_hold changed from %b to %b at the clk_core edge at %0.3f ns, where clk_cfg falls (clk_cfg_div 1 before it)",
+                       hold_before, dut.u_clocks.cfg_port_hold, edge_at));
+      end
+    end
+  end
+
   always @(posedge link_clock) begin
     if ($realtime > mac_reset_at) mac_edges[0]++;
     if ($realtime > core_reset_at) mac_edges[1]++;
