@@ -98,6 +98,13 @@ modes = ["func", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# South: the resets in capture, which the tester changes on a falling clk_scan edge at the pins
+[[timing.port]]
+name = ["rst_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.0]
+against = "pin"
+
 # Scan shift: every port against clk_scan
 [[timing.port]]
 name = ["*"]
