@@ -429,27 +429,64 @@ module fhr_tb;
     end
   end
 
-  // The handshake outputs take a multicycle path from cfg_port_hold, which must therefore hold on
-  // every clk_core edge where clk_cfg falls. Compare at the falling edge, because gclk_core and the
-  // register's update come after the raw clk_core edge in the same time step.
-  localparam int HOLD_REPORTS = 3;
-  int hold_changes = 0;
+  function automatic string handshake_name(int index);
+    case (index)
+      0: return "cfg_awready";
+      1: return "cfg_wready";
+      2: return "cfg_bvalid";
+      3: return "cfg_arready";
+      default: return "cfg_rvalid";
+    endcase
+  endfunction
 
-  always @(core_pre) begin
-    logic divider_before;
-    logic hold_before;
-    real edge_at;
-    divider_before = dut.u_clocks.clk_cfg_div;
-    hold_before = dut.u_clocks.cfg_port_hold;
-    @(posedge clk_core);
-    edge_at = $realtime;
-    @(negedge clk_core);
-    if (!test_mode && divider_before === 1'b1 && dut.u_clocks.cfg_port_hold !== hold_before) begin
-      hold_changes++;
-      if (hold_changes <= HOLD_REPORTS) begin
-        fail($sformatf("dut.u_clocks.cfg_port_hold changed from %b to %b at the clk_core edge at %0.3f ns, where clk_cfg falls (clk_cfg_div 1 before it)",
-                       hold_before, dut.u_clocks.cfg_port_hold, edge_at));
+  // This check backs the functional constraints' multicycle from clk_core to the five handshake
+  // outputs, which requires that none of them changes where clk_cfg_out falls. A change and a fall
+  // can come in either order within a time step, and each side therefore compares its time with
+  // the other's latest one. Time 0 is skipped, because the ports settle there from their random
+  // start values without any clock edge.
+  localparam int HANDSHAKE_REPORTS = 3;
+  int handshake_reports = 0;
+  real cfg_fall_at = -1.0;
+  real handshake_change_at = -1.0;
+  logic [4:0] handshakes_seen = '0;
+  logic [4:0] handshakes_before = '0;
+  logic [4:0] handshakes_moved = '0;
+  logic [4:0] handshakes_flagged = '0;
+
+  function automatic void handshake_at_fall();
+    if (test_mode || $realtime == 0.0) begin
+      return;
+    end
+    for (int index = 0; index < 5; index++) begin
+      if (handshakes_moved[index] && !handshakes_flagged[index] && handshake_reports < HANDSHAKE_REPORTS) begin
+        handshake_reports++;
+        fail($sformatf("%s changed from %b to %b at %0.3f ns, where clk_cfg_out falls", handshake_name(index),
+                       handshakes_before[index], handshakes_seen[index], $realtime));
       end
+    end
+    handshakes_flagged |= handshakes_moved;
+  endfunction
+
+  always @(cfg_awready or cfg_wready or cfg_bvalid or cfg_arready or cfg_rvalid) begin
+    logic [4:0] now;
+    now = {cfg_rvalid, cfg_arready, cfg_bvalid, cfg_wready, cfg_awready};
+    if (handshake_change_at != $realtime) begin
+      handshake_change_at = $realtime;
+      handshakes_before = handshakes_seen;
+      handshakes_moved = '0;
+      handshakes_flagged = '0;
+    end
+    handshakes_moved |= now ^ handshakes_seen;
+    handshakes_seen = now;
+    if (cfg_fall_at == $realtime) begin
+      handshake_at_fall();
+    end
+  end
+
+  always @(negedge clk_cfg_out) begin
+    cfg_fall_at = $realtime;
+    if (handshake_change_at == $realtime) begin
+      handshake_at_fall();
     end
   end
 
@@ -1503,15 +1540,11 @@ module fhr_tb;
   logic [4:0] edge_failed = '0;
   string powerup_what = "";
 
-  function automatic string handshake_name(int index);
-    case (index)
-      0: return "cfg_awready";
-      1: return "cfg_wready";
-      2: return "cfg_bvalid";
-      3: return "cfg_arready";
-      default: return "cfg_rvalid";
-    endcase
-  endfunction
+  // The forces are applied by fhr_tb_powerup, which is bound in from its own file and left out of
+  // the sign-off bench, because that bench also runs on netlists. powerup_force asks for rvalid
+  // (bit 0) or bvalid (bit 1), and 0 releases. The module sets powerup_bound at time 0.
+  logic [1:0] powerup_force = 2'b00;
+  bit powerup_bound = 1'b0;
 
   // sample the handshakes before each clk_core edge, and check them through the reset
   always @(core_pre) begin
@@ -1584,12 +1617,7 @@ module fhr_tb;
     // Assert the resets with the state forced, and release the forces 1 ps before the next
     // clk_core edge. That edge is then the first that the forced state meets.
     wait (!edge_near);
-    force dut.u_clocks.u_divider_sync.stage = '1;
-    if (write) begin
-      force dut.u_cfg.bvalid = 1'b1;
-    end else begin
-      force dut.u_cfg.rvalid = 1'b1;
-    end
+    powerup_force = write ? 2'b10 : 2'b01;
     powerup_at = $realtime;
     powerup_edges = 0;
     powerup_after = 0;
@@ -1600,11 +1628,10 @@ module fhr_tb;
       reset_domains(4'hF, lengths);
     join_none
     @(core_pre);
-    release dut.u_clocks.u_divider_sync.stage;
-    if (write) begin
-      release dut.u_cfg.bvalid;
-    end else begin
-      release dut.u_cfg.rvalid;
+    powerup_force = 2'b00;
+    if (!powerup_bound) begin
+      fail($sformatf("%s: module fhr_tb_powerup is absent from this build, so nothing was forced (build tb/fhr_tb_powerup.sv with the bench)",
+                     powerup_what));
     end
 
     // watch clk_cfg_out start again after the release
