@@ -150,13 +150,14 @@ module fhr_clocks (
     .rst      (rst_cfg)
   );
 
-  // The AXI4-Lite port's handshakes are held low by a copy of rst_cfg that runs on clk_core and
-  // changes only on the edges where clk_cfg rises or is held, so that it reaches the port like the
-  // slave's own registers. It also holds them low while the divider keeps clk_cfg stopped before
-  // any clk_cfg edge has cleared the slave, as after power-up.
+  // The AXI4-Lite port's handshakes are held low by a copy of rst_cfg that changes only on the
+  // edges where clk_cfg rises or is held, so that it reaches the port like the slave's own
+  // registers. It also holds them low while the divider keeps clk_cfg stopped before any clk_cfg
+  // edge has cleared the slave, as after power-up. It samples the divider, so it runs on the
+  // divider's clock as the configuration reset does.
   logic cfg_port_hold;
 
-  always_ff @(posedge gclk_core) begin
+  always_ff @(posedge clk_core) begin
     if (!clk_cfg_div) begin
       cfg_port_hold <= rst_cfg;
     end
