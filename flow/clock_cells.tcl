@@ -104,6 +104,98 @@ foreach iterm $mac_loads {
 [$mac_buffer findITerm A] connect $mac_net
 [$mac_buffer findITerm Y] connect $buffered
 
+# Keep data loads off the clk_cfg path. From the divider to its test mux each net drives only the
+# next cell of the path, and any other loads move behind a buffer of their own. Synthesis hung the
+# enable of the AXI4-Lite port's reset gate on the weak inverter before the mux, which made
+# clk_cfg about 90 ps later.
+proc input_terms {inst} {
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+
+proc leads_to {inst target depth} {
+  if {$inst eq $target} {
+    return 1
+  }
+  if {$depth > 3 || [llength [input_terms $inst]] != 1} {
+    return 0
+  }
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal] && [leads_to [$load getInst] $target [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set cfg_net [[$block findBTerm clk_cfg_out] getNet]
+set cfg_mux NULL
+for {set depth 0} {$depth < 32 && $cfg_mux eq "NULL"} {incr depth} {
+  set driver [$cfg_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clocks: clk_cfg_out has no test mux behind it"
+  }
+  set inputs [input_terms [$driver getInst]]
+  if {[llength $inputs] > 1} {
+    set cfg_mux [$driver getInst]
+  } else {
+    set cfg_net [[lindex $inputs 0] getNet]
+  }
+}
+set divider [$block findInst {u_clocks.u_cfg_divider.clk_div$_DFF_P_}]
+if {$divider eq "NULL" || $cfg_mux eq "NULL"} {
+  error "clocks: no clk_cfg divider or test mux"
+}
+set path_net [[$divider findITerm QN] getNet]
+set side_buffers 0
+while {$path_net ne "NULL"} {
+  set next NULL
+  set side {}
+  foreach iterm [$path_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $cfg_mux} {
+      continue
+    }
+    if {[leads_to $inst $cfg_mux 0]} {
+      set next $inst
+    } else {
+      lappend side $iterm
+    }
+  }
+  if {[llength $side]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clk_cfg_data_buffer_$side_buffers]
+    set side_net [odb::dbNet_create $block clk_cfg_data_$side_buffers]
+    foreach iterm $side {
+      $iterm disconnect
+      $iterm connect $side_net
+    }
+    [$buffer findITerm A] connect $path_net
+    [$buffer findITerm Y] connect $side_net
+    incr side_buffers
+  }
+  set path_net NULL
+  if {$next ne "NULL"} {
+    foreach out [$next getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set path_net [$out getNet]
+      }
+    }
+  }
+}
+puts "clocks: $side_buffers buffers take data loads off the clk_cfg path to [$cfg_mux getName]"
+
 # OCC_core and the divider at the middle of the west edge, OCC_l1 at the east edge, and the link
 # clock's test mux beside clk_mac
 place_beside $block clk_core [clock_path_cells $block clk_core {u_clocks.u_occ_core.* u_clocks.u_cfg_divider.* u_clocks.u_divider_sync.*}]

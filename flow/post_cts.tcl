@@ -81,10 +81,12 @@ if {$divider_pin eq "NULL"} {
   error "clocks: no clk_cfg divider register"
 }
 
-# Clock the divider's synchronizer and the configuration reset from one buffer on the port, beside
-# the divider, since the reset stretcher samples the divider. Left on the tree, 300 ps after the
-# divider, the stretcher took about 180 ps of hold cells at its input, on the path from the
-# synchronizer that also ends there. The buffer keeps their wire off the port net.
+# Clock the divider's synchronizer, the configuration reset and its copy for the AXI4-Lite port
+# from one buffer on the port, beside the divider, since the reset stretcher and the copy sample
+# the divider. Left on the tree, 300 ps after the divider, the stretcher took about 180 ps of hold
+# cells at its input, on the path from the synchronizer that also ends there, and the copy slowed
+# clk_cfg by loading the divider's output with hold cells. The buffer keeps their wire off the
+# port net.
 set unit_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set unit_buffer [odb::dbInst_create $block $unit_master clk_core_unit_buffer]
 set unit_net [odb::dbNet_create $block clk_core_unit]
@@ -117,7 +119,7 @@ move_clock_pin $divider_pin $port_net
 # A register behind the counter's gate keeps it, and the gate moves
 set unit_registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks\.(u_divider_sync|u_cfg_reset)\.} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {[regexp {^u_clocks\.(u_divider_sync\.|u_cfg_reset\.|cfg_port_hold)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     lappend unit_registers $inst
   }
 }
