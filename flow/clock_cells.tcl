@@ -238,8 +238,36 @@ proc scan_run {block master input from to step} {
   return $net
 }
 
-# Sort the loads by side and find where each side sits
+# Take out the buffers that timing-driven placement put on clk_scan, so that the run below reaches
+# its real loads. On one netlist placement buffered the two test muxes at 44 um from the pin, which
+# pulled the run's junction 80 um south of OCC_core and made clk_cfg 226 ps later in shift.
 set scan_net [[$block findBTerm clk_scan] getNet]
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach iterm [$scan_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $scan_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+    set found 1
+    break
+  }
+}
+puts "clocks: $removed placement buffers taken off clk_scan"
+
+# Sort the loads by side and find where each side sits
 set scan_loads [dict create west {} east {}]
 foreach iterm [$scan_net getITerms] {
   set box [[$iterm getInst] getBBox]
