@@ -366,10 +366,10 @@ growth:
 CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
 
-# The clock measurement's pending row covers core insertion in shift on the routed layout, and no
-# other miss or failure of the step
+# The clock measurement's pending row covers core insertion in every mode and L1 insertion in shift
+# on the routed layout, and no other miss or failure of the step
 CLOCKS_PENDING = --pending clock_insertion --misses "^clocks: missed, " \
-  --covers "^clocks: missed, shift: core insertion [0-9.]+ ps over 380 ps$$"
+  --covers "^clocks: missed, ((func|shift|capture): core|shift: l1) insertion [0-9.]+ ps over 380 ps$$"
 CLOCKS_LINES = ^(measure_clocks: .*(ps|FAIL|PASS)|clocks: )
 SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
 
@@ -431,7 +431,7 @@ test:
 	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: it names no missed limit" \
 	  $(CI_DIR)/test.txt clocks_unreadable $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_unreadable \
 	  CLOCKS_CMD="$(MAKE) --no-print-directory clocks BUILD=$(abspath $(CI_DIR))/clocks_unreadable"
-	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, func: core insertion" \
+	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, func: cfg insertion" \
 	  $(CI_DIR)/test.txt clocks_other_miss $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_other_miss \
 	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_other_miss.log; exit 1'"
 	@$(STEP) $(CI_DIR)/test.txt clocks_pending $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_pending \
