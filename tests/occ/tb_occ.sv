@@ -41,6 +41,7 @@ module tb_occ;
   logic rst_mac;
   logic rst_core_mac;
   logic rst_cfg;
+  logic rst_cfg_port;
   logic mac_run_mac;
   logic mac_clear_mac;
   logic mac_run_core;
