@@ -72,8 +72,13 @@ The model must agree with the flat block within 5 ps on every arc. That is under
 smallest setup uncertainty of the constraints (22.2 ps on ``clk_core``), so a chip timed with the
 model keeps almost all of that margin, and it is over twice the largest difference seen, which
 comes from the interpolation of the model's tables. The resets and ``occ_trigger``, which the
-constraints bound by path delays alone, and ``scan_in`` and ``scan_out``, which functional mode
-bounds or drops, are not compared, because a Liberty model cannot carry those exceptions.
+constraints bound by path delays alone, ``scan_in`` and ``scan_out``, which functional mode
+bounds or drops, and the five handshake outputs of the configuration port are not compared,
+because a Liberty model cannot carry those exceptions. The handshakes are gated by a
+``clk_core`` register that changes only where ``clk_cfg`` rises, which the functional
+constraints give a multicycle of 2 for setup and 1 for hold on the ``clk_core`` side, and the
+model's ``clk_core`` arcs into those five ports carry that register's path beside the slave's
+own. At the chip level, give those arcs the same multicycle or time the block flat.
 
 On the layout of release 1.4 every mode read with no error and no unconstrained endpoint.
 Twelve endpoints in functional mode and two in capture are bounded by a path delay alone. In

@@ -243,7 +243,8 @@ if {$check eq "flat"} {
   set port_clocks [dict create]
   set masters [dict create]
   set derates {}
-  foreach command {set_input_delay set_output_delay set_driving_cell set_load create_generated_clock set_timing_derate} {
+  set multicycles {}
+  foreach command {set_input_delay set_output_delay set_driving_cell set_load create_generated_clock set_timing_derate set_multicycle_path} {
     rename $command ::views_check::$command
   }
   proc note_port_clock {arguments} {
@@ -286,8 +287,21 @@ if {$check eq "flat"} {
     }
     ::views_check::set_timing_derate {*}$args
   }
+  # Note the ports that a multicycle ends at. The model's arcs into such a port also carry the
+  # paths that the multicycle leaves alone, so no exception on the model can match it.
+  proc set_multicycle_path {args} {
+    set to [lsearch -exact $args -to]
+    if {$to >= 0} {
+      set names [lmap object [join [lindex $args $to+1]] {get_name $object}]
+      set ports [lmap name $names {expr {[llength [get_ports -quiet $name]] ? $name : [continue]}}]
+      if {[llength $ports] == [llength $names]} {
+        lappend ::multicycles {*}$ports
+      }
+    }
+    ::views_check::set_multicycle_path {*}$args
+  }
   read_sdc $sdc
-  foreach command {set_input_delay set_output_delay set_driving_cell set_load create_generated_clock set_timing_derate} {
+  foreach command {set_input_delay set_output_delay set_driving_cell set_load create_generated_clock set_timing_derate set_multicycle_path} {
     rename $command {}
     rename ::views_check::$command $command
   }
@@ -313,11 +327,15 @@ if {$check eq "flat"} {
     set_clock_groups -asynchronous {*}$groups
   }
 
-  # In functional mode scan_in reaches the chain heads only under a path delay and scan_out is a
-  # false path, neither of which a Liberty model can carry
+  # In functional mode scan_in reaches the chain heads only under a path delay, scan_out is a
+  # false path, and the configuration handshakes take a multicycle from clk_core, none of which a
+  # Liberty model can carry
   set compared {}
+  foreach port [lsort -unique $multicycles] {
+    puts "views_check: flat: $port not compared, a multicycle ends there"
+  }
   dict for {port clock} $port_clocks {
-    if {$clock eq "" || [string match scan_in* $port] || [string match scan_out* $port]} {
+    if {$clock eq "" || [string match scan_in* $port] || [string match scan_out* $port] || $port in $multicycles} {
       continue
     }
     lappend compared $port [root $clock]
