@@ -25,7 +25,7 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # The PLL clocks also run in scan shift, where they clock only the OCC controls, the
-# clk_cfg divider and the configuration reset synchronizer
+# clk_cfg divider, the configuration reset synchronizer and its copy for the AXI4-Lite port
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["shift"]
@@ -37,6 +37,12 @@ name = ["clk_l1"]
 modes = ["shift"]
 period_ns = 0.8333
 uncertainty_ns = [0.010, 0.0250]
+
+# The AXI4-Lite port's reset gate samples the clk_cfg divider, so it runs on the divider's small
+# tree ahead of the core registers, and it reaches the port with a whole clk_cfg period
+[[timing.offset]]
+name = ["u_clocks.cfg_port_hold*"]
+reason = "the reset gate of the AXI4-Lite handshakes is clocked on the clk_cfg divider's own small clk_core tree, since it samples the divider, and its path to the port has a whole clk_cfg period"
 
 [[macro]]
 name = "fakeram_256x128"
