@@ -1133,31 +1133,41 @@ tree. OCC_l1's two gates become SLVT once the core tree is built, and so does ``
 to OCC_l1: it starts from its own held buffer beside the last buffer before the west loads, not
 from the west loads' net, whose wire and pins slowed its first edge. Both wait for the core tree,
 since one buffer legalized before it moved the builder's clusters and made the core tree 21 ps
-later. L1 insertion in shift then reads 365.0 ps routed on release 1.4, 15.0 ps under its limit. The cloned enables fan out over their gates' spread, and the tree's setup repair buffers
-them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and the divider's
-synchronizer and the configuration reset move onto a small tree of their own below one buffer
-beside it, since the reset stretcher samples the divider. Left on the core tree, 300 ps after the
-divider, the stretcher needed about 180 ps of hold cells at its input, on the same path that
-carries the synchronizer to it. The small tree keeps the stretcher's clock edge sharp, since it
-stands 190 um from the buffer. The ``clk_cfg_out`` port's buffer hangs on the ``clk_cfg`` tree's
-net one level above its leaf. As a leaf in the north-west corner it was the domain's latest sink
-(443.1 ps at the tree estimate), and now the port leads the domain's registers by up to 10 ps,
-which keeps the domain's latest sink at 380.6 ps routed on release 1.4, 69.4 ps under its limit.
+later. Timing-driven placement can buffer ``clk_scan`` on its own, and such buffers are removed
+before the run is built, so that the run ends beside OCC_core. L1 insertion in shift reads 394.9
+ps routed on release 1.5, 14.9 ps over its limit, with one more level below OCC_l1 than on
+release 1.4 (365.0 ps). The cloned enables fan out over their gates' spread, and the tree's setup
+repair buffers them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and
+the divider's synchronizer, the configuration reset and its copy for the AXI4-Lite port move onto
+a small tree of their own below one buffer beside it, since the reset stretcher and the copy
+sample the divider. Left on the core tree, 300 ps after the divider, the stretcher needed about
+180 ps of hold cells at its input, on the same path that carries the synchronizer to it, and the
+copy loaded the divider's output with hold cells. The small tree keeps the stretcher's clock
+edge sharp, since it stands 190 um from the buffer. The nets from the divider to its test mux
+drive only the next cell of that path, and their other loads sit behind a buffer of their own,
+because the gate's enable on the weak inverter before the mux once made ``clk_cfg`` 92 ps later.
+The ``clk_cfg_out`` port's buffer hangs on the ``clk_cfg`` tree's net one level above its leaf.
+As a leaf in the north-west corner it was the domain's latest sink (443.1 ps at the tree
+estimate), and now the port leads the domain's registers by up to 10 ps. The domain's latest sink
+reads 444.1 ps routed on release 1.5, 5.9 ps under its limit, because placement spread the
+configuration registers along the north edge (half of them lie more than 74 um from the west
+edge, against 23 um on release 1.4) and the tree took one more level.
 
 The SRAM clock pins do not lead the registers yet. A lead of about 20 ps at FF (30 ps at SS)
 would fit the skew limit and the memories' setup, but none of three ways of building it held
 (run record *Area, hold cells and clock margins after release 1.2*), so the memory inputs keep
 one or two hold cells each.
 
-The core tree reads 377.3 ps in func and capture on the routed layout of release 1.4, within its
-limit by 2.7 ps, and 457.9 ps in shift, over it, because ``clk_scan`` runs 205 um from its pin at the west end of the
-south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
+The core tree reads 400.0 ps in func and capture on the routed layout of release 1.5, 20.0 ps
+over its limit, and 491.4 ps in shift, because ``clk_scan`` runs 205 um from its pin at the west
+end of the south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
 a designed trunk to one tap per channel and macro row, clock gates copied by region (run record
 *Core clock structure*), held H-trees to 16 and 32 taps and a root in the band below the clones
 (run record *Core clock, fourth structure*) each gave a later tree in func than the edge root. The
-builder chooses the depth of the tree itself, and the margin in func holds for this netlist only:
-an earlier netlist of the same RTL without the scan enable gate got a tree of 17 levels and
-439.0 ps (run record *Faults at the ports, scan enable and capture resets*).
+builder chooses the depth of the tree itself: release 1.4's netlist got a path depth of 9 to 14
+levels and 377.3 ps, within the limit, this one 10 to 15 levels, and an earlier netlist without
+the scan enable gate 17 levels and 439.0 ps (run records *Faults at the ports, scan enable and
+capture resets* and *AXI4-Lite response at power-up*).
 
 The scan chains are re-ordered after the tree and before its hold repair, so that consecutive
 flops share a clock leaf and a chain passes to another leaf only where it must, visiting the
