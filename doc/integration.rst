@@ -10,8 +10,8 @@ what the chip must provide around it and what the hand-off views contain.
 The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
-revision come from the routed layout of release 1.4 (``make signoff`` from a clean checkout of
-commit 6e5a42b, whose layout later commits leave unchanged), and so do the other layout figures
+revision come from the routed layout of release 1.5 (``make signoff`` from a clean checkout of
+commit 8ac70cb, whose layout later commits leave unchanged), and so do the other layout figures
 unless a run is named with them.
 
 Views
@@ -80,12 +80,11 @@ constraints give a multicycle of 2 for setup and 1 for hold on the ``clk_core`` 
 model's ``clk_core`` arcs into those five ports carry that register's path beside the slave's
 own. At the chip level, give those arcs the same multicycle or time the block flat.
 
-On the layout of release 1.4 every mode read with no error and no unconstrained endpoint.
+On the layout of release 1.5 every mode read with no error and no unconstrained endpoint.
 Twelve endpoints in functional mode and two in capture are bounded by a path delay alone. In
 capture the resets have an input delay against ``clk_scan``, so their endpoints are not among
-them. At each corner 719 ports were compared, and the largest difference was 1.1 ps, on the
-clock-to-output delay of ``rx1_tready``. On release 1.3 it was 1.9 ps, on the setup of the
-``rx2_`` inputs. With the slow model
+them. At each corner 714 ports were compared, and the largest difference was 2.0 ps, on the
+setup of the ``rx1_`` inputs at SS. With the slow model
 put in place of the fast one, 97 arcs of the port groups failed, by up to 462 ps. ``make test`` runs
 the same check on a small block, once on its views as ``make views`` writes them, which must
 pass, once with a fast model written from typical cells and once with constraints that leave an
