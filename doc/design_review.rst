@@ -411,15 +411,15 @@ clock, fourth structure*).
 Surviving mutants
 -----------------
 
-The sign-off run of release 1.4 (commit 4a51022, on the layout of commit 6e5a42b) left five
-mutants that no run of the sign-off bench catches, three of the 30 drawn over all modules and two
-of the 20 drawn in control logic, which is within both bars (26 of 30 and 14 of 20). The
-sign-off bench is the twelve runs of release 1.3, because the command takes at most twelve; the
-six runs added for release 1.4 run in ``make test`` only. A mutant carries the name that Yosys
-keeps for its net, which can belong to another instance on the same wire, so the change column
-says where the altered gate sits. Mutants 13, 16 and 90 are the mutants 12, 16 and 90 of releases
-1.2 and 1.3, which were also applied by hand to a copy of the RTL and simulated on the twelve
-runs, and every run still passed.
+The sign-off run of release 1.5 (commit 8ac70cb) left six mutants that no run of the sign-off
+bench catches, four of the 30 drawn over all modules and two of the 20 drawn in control logic,
+which is within both bars (26 of 30 and 14 of 20). The sign-off bench is the twelve runs of
+release 1.3, because the command takes at most twelve; the seven runs added since run in
+``make test`` only. A mutant carries the name that Yosys keeps for its net, which can belong to
+another instance on the same wire, so the change column says where the altered gate sits.
+Mutants 12, 13, 16, 90 and 95 are those of release 1.4, and 12, 16 and 90 were also applied by
+hand to a copy of the RTL in earlier releases and simulated on the twelve runs, and every run
+still passed.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +458,17 @@ runs, and every run still passed.
        ``k + 6`` (*Lyndenor-FHR specification*, Grid), so only the same word of two PRBs can
        meet, and whether the lanes' timing ever lets them meet was not proved. Only the grid
        unit test drives contention, and it does not count in this check.
+   * - 26 (all)
+     - ``fhr_test_mux``, line 12
+     - ``functional_mode`` of the configuration handshakes' reset gate bypass is stuck at 1, so
+       in test mode the gate is the ``rst_cfg_n`` pin or the ``clk_core`` copy, not the pin
+       alone.
+     - Not proved, equivalent at the ports under the tester's rules. In functional mode
+       ``functional_mode`` is 1 anyway. In test mode the copy loads the bypassed pin within two
+       ``clk_core`` cycles (1.5 ns), while the tester changes a reset only on a falling
+       ``clk_scan`` edge, 5 ns before the next rising edge at which the ``clk_scan`` registers
+       and the chip sample the port, so the mutant holds the handshakes low only between
+       those edges.
    * - 90 (control)
      - ``fhr_dispatch``, line 319
      - ``priority_link`` is loaded in every cycle instead of only at an issue, so priority
@@ -478,6 +489,8 @@ runs, and every run still passed.
        which do consume, never read ``remaining``, which the next U-plane header loads again.
 
 Mutant 90 needs a bench check of the order in which links are served, which the specification
-leaves free, mutant 16 one only if two lanes can be shown to request one group together, and
-mutant 12 a run of short sections faster than line rate on link 2. None was added in this
-release, which mends the faults of release 1.3 and adds no other work.
+leaves free, mutant 16 one only if two lanes can be shown to request one group together,
+mutant 12 a run of short sections faster than line rate on link 2, and mutant 26 a capture run
+that samples the handshakes between a reset change and the next rising ``clk_scan`` edge, which
+the tester's rules never do. None was added in this release, which mends one fault and adds no
+other work.
