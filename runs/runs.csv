@@ -35,3 +35,9 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-26,6e5a42b,placement,7,132601,159721,-14.7,-18.7,16.0,30,,68.9,2026-12-26-release-1.4.rst
 2026-12-26,6e5a42b,route,7,132601,159721,22.1,0.0,10.4,61,0,70.0,2026-12-26-release-1.4.rst
 2026-12-26,4a51022,signoff,7,132557,,25.5,,10.2,,0,70.0,2026-12-26-release-1.4.rst
+2026-12-26,db593e6,placement,7,,158665,-4.2,-4.2,18.8,9,,68.9,2026-12-26-powerup-response.rst
+2026-12-26,db593e6,route,7,,158665,4.6,0.0,10.8,21,0,70.0,2026-12-26-powerup-response.rst
+2026-12-26,184301b,route,7,,,17.5,0.0,,25,0,70.1,2026-12-26-powerup-response.rst
+2026-12-26,540660f,placement,7,131969,157941,2.6,0.0,16.1,27,,68.9,2026-12-26-powerup-response.rst
+2026-12-26,8ac70cb,route,7,131969,157941,8.4,0.0,10.8,26,0,70.0,2026-12-26-release-1.5.rst
+2026-12-26,8ac70cb,signoff,7,131925,,22.1,,8.2,,0,70.0,2026-12-26-release-1.5.rst

@@ -10,51 +10,38 @@ scan shift and at-speed capture modes.
 
 ![Routed block: standard cells in blue, memories in orange, pins in red and clock pins in green](doc/layout.png)
 
-The picture shows the routed layout of release 1.4 (commit 6e5a42b), drawn from its DEF by
+The picture shows the routed layout of release 1.5 (commit 8ac70cb), drawn from its DEF by
 `make picture`: the split grid of nine group columns with the band of lanes and crossbar between
 its halves, the section-table memories in the west strip and the L1 register files in the east
 strip.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit a152b3d; the commits after it change only this README and the run
-records. Its layout is that of commit 6e5a42b: `make signoff` built it from a clean checkout of
-that commit on 8 threads, and no later commit changes a flow input. It contains the RTL (`LANES` = 7), the testbench and reference
-model, the three mode constraint sets, the flow from synthesis to a routed GDS with its routed
-repairs, and the hand-off views of `make views`. Earlier releases are commit 6639159 (release
-1.3, SIGNOFF PASS), commit 25dc9e8 (release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1,
-SIGNOFF PASS) and commit 320d340 (release 1.0, SIGNOFF FAIL on one capture crossing); this
-repository holds no release tags.
+Release 1.5 is commit 515fee3; the commits after it change only this README and the run
+records. Its layout is that of commit 8ac70cb: `make signoff` built it from a clean checkout of
+that commit on 8 threads, and no later commit changes a flow input or a sign-off input. It
+contains the RTL (`LANES` = 7), the testbench and reference model, the three mode constraint
+sets, the flow from synthesis to a routed GDS with its routed repairs, and the hand-off views of
+`make views`. Earlier releases are commit a152b3d (release 1.4, SIGNOFF FAIL on the reset ports'
+capture budget, which the specification's limits then lacked), commit 6639159 (release 1.3,
+SIGNOFF PASS), commit 25dc9e8 (release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1, SIGNOFF
+PASS) and commit 320d340 (release 1.0, SIGNOFF FAIL on one capture crossing); this repository
+holds no release tags.
 
-The sign-off command, run on that layout at commit 4a51022, ended in **SIGNOFF FAIL** on one
-item of its sdc check: the capture constraints give the reset ports an input delay at the
-falling `clk_scan` edge, as the interface tells the tester, and the specification's limits give
-those ports no budget in capture. The other 27 checks passed (frozen, antenna, rebuilt, levels,
-faults and record not applicable). A budget at the pin in `signoff/fhr.toml` is refused by the
-lock check, and a budget at the mean clock arrival would move the resets about 385 ps and break
-the at-speed bound, so the item stands open in `signoff/pending`, and **release 1.4 is not signed
-off**. Every project check passed except the clock measurement, whose miss, core clock insertion
-in shift, stands in `signoff/pending` (below); the views step stopped at its clock pin tables in
-that run, and passed on the same layout once commit 1bcd7d6 mended the table script.
+The sign-off command, run with `--record` on the layout of commit 8ac70cb (whose later commits
+change only documents), gave **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. The project's own checks in the same run passed
+except the clock measurement, which stands open on its pending row: core clock insertion of
+400.0 ps in func and capture and 491.4 ps in shift, and L1 insertion of 394.9 ps in shift,
+against the specification's 380 ps (below). The sign-off command therefore signs the layout
+off, but the project's own clock measurement does not pass, so clock insertion stays an open
+item of this release.
 
-Release 1.4 mends nine faults of release 1.3, each with a test that fails on release 1.3:
-
-| Fault | Test |
-|---|---|
-| An AXI4-Lite response from before `rst_core_n` and `rst_cfg_n` was offered after them: the `clk_cfg` divider stopped before `rst_cfg` reached the slave | bench run `reset_cfg_response` |
-| A tile that closed complete and then lost claims to a cut frame or a link reset left complete with the lost slots zero | bench run `cancel_reopen`, matcher unit test |
-| The rest of a frame cut by `rst_mac_n` was parsed as a new frame | bench run `reset_mac_frame` |
-| Links were held back at line rate with W = 6 and sections of 1 to 4 PRBs | bench run `line_rate_short`, dispatcher and ingress unit tests |
-| The first change of `sym_slot` after a core reset did not age the section table | bench run `slot_first_change` |
-| A `SECTION_QUERY` written during `rst_core_n` alone never finished | bench run `query_core_reset` |
-| `scan_en` acted in functional mode in the netlist | `make scan-en-func`, the floorplan check, equivalence with `test_mode` held at 0 and `scan_en` free |
-| Capture checked no hold from the reset pins into the `clk_scan` registers | the reset paths' capture timing with the resets changed on the falling `clk_scan` edge, and sign-off's slack check (`runs/2026-12-26-port-faults.rst`) |
-| The clock step's pending row let every failure of the step stand open | `make test` steps `clocks_unreadable`, `clocks_other_miss`, `clocks_pending` |
-
-The sign-off command takes at most twelve bench runs, so its bench, coverage and mutants use the
-twelve runs of release 1.3; the six new runs run in `make test` and in CI. The mends, their
-runs and the placement and clock-tree findings on the way are recorded in
-`runs/2026-12-26-port-faults.rst`, the release in `runs/2026-12-26-release-1.4.rst`.
+In this release the AXI4-Lite port's five handshake outputs are held low through the
+configuration reset from any start state, also while the divider holds `clk_cfg_out` after
+power-up (bench run `reset_cfg_powerup`), and the reset ports have the capture budget that the
+specification's limits now give them. The run record `runs/2026-12-26-powerup-response.rst`
+gives the fault, the mend and the layouts, and `runs/2026-12-26-release-1.5.rst` the release.
 
 ## Targets and results
 
@@ -62,19 +49,19 @@ Layout figures come from the release run unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +25.5 ps (func and capture at SS), worst hold +10.2 ps (shift at FF) | sign-off slack check, `runs/signoff.csv` |
-| Core clock, placed | WNS about -37 ps or better | -14.7 ps after the placement's setup repair (listed in `signoff/pending`, since CI's placed check wants no negative slack; the routed repairs close it) | `build/flow/reports/placed_timing.rpt` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 377.3 / 148.8 / 380.6 ps; shift 457.9 / 365.0 / 322.1 ps (routed layout; the tree-stage figures are estimates that the measurement prints and does not judge: core 395.4 ps in func and capture, L1 424.4 ps in shift) | `make clocks`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 42.1 and 4.5 ps | same |
-| Static IR drop | 2.5% per rail | 2.41% on VDD and 2.27% on VSS | sign-off IR check |
-| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 61 tracks; DRC, LVS, routing and the electrical check pass, and the clock check passes every register clock pin on slew | sign-off routing, DRC, LVS and electrical checks |
-| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 159,721 placed, 168,273 routed (132,601 synthesized) | `runs/runs.csv` |
-| Hold cells | recovered except on memory inputs | 7,016, 4,112 of them on memory inputs (5,613 in release 1.3) | `runs/2026-12-26-release-1.4.rst` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +22.1 ps (func and capture at SS), worst hold +8.2 ps (every mode at FF) | sign-off slack check, `runs/signoff.csv` |
+| Core clock, placed | WNS about -37 ps or better | +2.6 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture **400.0** / 178.5 / 444.1 ps; shift **491.4** / **394.9** / 402.2 ps (routed layout; core and L1 in shift and core in func and capture miss, listed in `signoff/pending`) | `make clocks`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 45.9 and 6.4 ps | same |
+| Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
+| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 26 tracks; DRC, LVS, routing and the electrical check pass, and the clock check passes every register clock pin on slew (55.4 ps at most at TT) | sign-off routing, DRC, LVS and electrical checks |
+| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 157,941 placed, 166,417 routed (131,969 synthesized) | `runs/runs.csv` |
+| Hold cells | recovered except on memory inputs | 6,191, 4,182 of them on memory inputs | `runs/2026-12-26-release-1.5.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, 70.0% routed (69.95%) | `make utilization` |
+| Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, 70.0% routed | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
-| SLVT share of cells | at most 25% | 8.8% routed | `make slvt` |
-| Workload power, typical corner | none (IR budget) | 326.8 mW | sign-off power check |
+| SLVT share of cells | at most 25% | 10.5% routed | `make slvt` |
+| Workload power, typical corner | none (IR budget) | 327.7 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.557 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 with sections of 16 PRBs or more (workload), 0 with sections of 1, 2, 4 and 8 PRBs (line_rate_short; 2,957, 1,270, 320 and 0 in release 1.3) | bench runs workload and line_rate_short |
@@ -82,40 +69,44 @@ Layout figures come from the release run unless a row names another run.
 | Control outputs known after reset | no unknown | none unknown | `tests/xcheck` |
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
 | `scan_en` in functional mode | no effect while `test_mode` is 0 | registers keep their values with `scan_en` toggling (placed netlist); equivalence proven with `scan_en` free | `make scan-en-func`, `make eqcheck` |
-| Equivalence of the routed netlist | equivalent | equivalent with `test_mode` held at 0 and `scan_en` free (56 s for the RTL against the netlist before the tree, 10 s for that netlist against the routed one) | `make eqcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the sign-off bench of twelve runs); the five survivors are named in `doc/design_review.rst` | sign-off mutants check |
+| Equivalence of the routed netlist | equivalent | equivalent with `test_mode` held at 0 and `scan_en` free (48 s for the RTL against the netlist before the tree, 8 s for that netlist against the routed one) | `make eqcheck` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (the sign-off bench of twelve runs); the six survivors are named in `doc/design_review.rst` | sign-off mutants check |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% (the same twelve runs) | sign-off coverage check |
-| Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, largest model difference 1.1 ps (run after commit 1bcd7d6, on the release layout) | `make views-check` |
-| CI time | 30 minutes | 26.3 minutes (`.ci/run` on a clean clone of commit a152b3d with an empty HOME; the early run, with its single-threaded audits, is the longest step at 1,062 s) | `runs/2026-12-26-release-1.4.rst` |
+| Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, 714 ports compared at each corner, largest model difference 2.0 ps; the five configuration handshakes are not compared, since the model cannot carry their multicycle | `make views-check` |
+| CI time | 30 minutes | 31.2 minutes (`.ci/run` on a clean clone of commit 8ac70cb with an empty HOME, sharing the machine with a sign-off run; the early run is the longest step at 1,232 s) | `runs/2026-12-26-release-1.5.rst` |
 
 What is closed and what is open:
 
 - Closed: the RTL of every unit with its unit tests, the section table's beam ID and
   compression header with the header check and the section query; the reference model and the
-  eighteen-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
+  nineteen-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
   constraints; the flow from synthesis to a routed GDS with the core clock gates cloned at the
   leaves, the chains re-ordered by clock leaf and a repair of each mode on the routed database;
-  core clock insertion in func and capture; L1 and `clk_cfg` insertion; routed utilization
-  within its band; static IR with the generated bump map; equivalence; the hand-off views with
-  their read-back; the integration notes; the nine faults above.
-- Open, and listed in `signoff/pending`: core clock insertion in shift, 457.9 ps against 380 ps.
-  In shift the functional tree runs behind `clk_scan`'s 205 um from its pin at the west end of
-  the south edge to OCC_core. Four structures are recorded
-  (`runs/2026-12-24-clock-structure.rst`, `runs/2026-12-25-clock-structure-4.rst`); the clones
-  on the west edge root gave the best figure. Also listed: the placed setup WNS of -14.7 ps on
-  the section table's insert planning, which the routed repairs close, and sign-off's sdc item
-  for the reset ports' input delay in capture (above).
-- Known gaps: the tree builder chooses the core tree's depth itself, and an earlier netlist of
-  the same RTL got a tree of 17 levels and 439.0 ps in func, with 8,896 hold cells and 70.1%
-  routed utilization, so core insertion in func (2.7 ps in hand) and utilization (0.05 points
-  in hand) hold for this netlist only (`runs/2026-12-26-port-faults.rst`); with 1-PRB sections
+  `clk_cfg` insertion and L1 insertion in func and capture; routed utilization within its band;
+  static IR with the generated bump map; equivalence; the hand-off views with their read-back;
+  the integration notes.
+- Open, and listed in `signoff/pending` under `clock_insertion`: core clock insertion of 400.0 ps
+  in func and capture and 491.4 ps in shift, and L1 insertion of 394.9 ps in shift, against
+  380 ps. The tree builder gives this netlist a core tree one level deeper than release 1.4's
+  (377.3 ps in func there) and one more level below OCC_l1, and in shift the functional tree
+  runs behind `clk_scan`'s 205 um from its pin at the west end of the south edge to OCC_core.
+  Four structures are recorded (`runs/2026-12-24-clock-structure.rst`,
+  `runs/2026-12-25-clock-structure-4.rst`); the clones on the west edge root gave the best
+  figure.
+- Known gaps: the tree builder chooses the depth of every tree itself, and its result moves by
+  20 to 50 ps between netlists of nearly the same RTL (`runs/2026-12-26-powerup-response.rst`);
+  utilization is at its limit of 70.0% (70.1% on one of those netlists); with 1-PRB sections
   at W = 6 the dispatcher keeps about 2% in hand over line rate; a PRB of a tile reopened by a
   cancel can count as late when the claim just ahead of the cancel completed the tile (25 of
   about 1,121 reopens in the matcher unit test); the memories' clock pins do not lead the
-  registers, so 4,112 hold cells stay on their inputs; the flow reads the port budgets of the
+  registers, so 4,182 hold cells stay on their inputs; the flow reads the port budgets of the
   output ports more pessimistically than sign-off in shift; the figures that touch the memories
   are estimates, because their timing views are typical only; the IR budget leaves little
-  margin on VDD at the L1 register files; mutant 90 survives a bench that does not check the order in which links are served, mutants 16 and 12 are not settled, and the six runs added in this release are not in the sign-off bench, which takes at most twelve; the findings of
+  margin on VDD at the L1 register files; mutant 90 survives a bench that does not check the order in which links are served, mutants 16 and 12 are not settled, and mutant 26 (the reset gate's test-mode bypass) acts only between a reset change and the next rising `clk_scan` edge; the seven runs added since release 1.3 are
+  not in the sign-off bench, which takes at most twelve, and the power-up run needs a module
+  bound into the testbench, so it runs on the RTL only; the Liberty model cannot carry the
+  multicycle of the five configuration handshakes, so the chip level must give their
+  `clk_core` arcs the same multicycle (`doc/integration.rst`); the findings of
   `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before the
   divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
   stage).
@@ -124,7 +115,7 @@ What is closed and what is open:
 
 | Command | What it does |
 |---|---|
-| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the eighteen testbench runs, the views read-back on a small block, and the project's checks on their bad inputs |
+| `make test` | Unit tests, OCC and reset simulations, latency test, model self-test, the nineteen testbench runs, the views read-back on a small block, and the project's checks on their bad inputs |
 | `make flow` | Synthesis, floorplan, scan-flop swap, power grid, placement with scan stitching, clock trees with the chains re-ordered, routing, the routed repairs and the GDS; the routed database is `build/flow/results/6_final.odb` |
 | `make measure` | Utilization, SLVT share, skew and insertion per domain and mode, and the scan-shift simulation, on the routed layout |
 | `make scan-en-func` | Functional-mode simulation of the placed netlist with `scan_en` toggling: the registers loaded through the configuration port must keep their values |
