@@ -1,15 +1,16 @@
 # Clock tree settings
 
-# SLVT buffers up to x24 and leaf clusters of up to 32 sinks within 40 um, which took 23 ps off
-# the core insertion of the stock clusters.
+# The tree builder builds the L1 and link trees; the core tree is built before it from the
+# floorplan (flow/clock_tree.tcl). SLVT buffers up to x24 and leaf clusters of up to 32 sinks
+# within 40 um.
 #
 # The skew bound is the specification's 60 ps. The tree builder counts its own reserve for routing
-# (50 to 56 ps) inside the bound, so at 45 ps it overran the bound and built a core tree 36 ps later.
+# (50 to 56 ps) inside the bound, so at 45 ps it overran the bound and built a tree 36 ps later.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# OCC_core's gates at SLVT and the core clock gates cloned at the leaves before the tree
+# OCC_core's gates at SLVT, the core clock gates cloned at the leaves, and the core tree
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Repair after the tree, with the ports timed from it

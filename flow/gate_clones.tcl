@@ -1,10 +1,8 @@
 # Clock gates at the leaves
 
 # Each core clock gate is cloned once for each leaf cluster of its registers, at most 32 clock pins
-# within 40 um (the tree builder's own cluster bound), and each clone stands at its cluster's centre.
-# The clones are held and marked as leaves of the tree, and their output nets are left out of it,
-# so that no cell follows a clone and the builder counts each clone's own delay at its load when it
-# balances the register pins.
+# within 40 um, and each clone stands at its cluster's centre. The clones and their output nets are
+# held, so that no cell follows a clone, and the core tree takes the clones as leaf cells.
 
 namespace eval gate_clones {
   variable block [ord::get_db_block]
@@ -121,5 +119,5 @@ namespace eval gate_clones {
     $clone setDoNotTouch 1
     $net setDoNotTouch 1
   }
-  set_cts_config -leaf_gates [lmap clone $clones {$clone getName}] -skip_nets [lmap net $nets {$net getName}]
+  set_cts_config -skip_nets [lmap net $nets {$net getName}]
 }

@@ -53,6 +53,9 @@ set loaded [catch {
   source [file join [file dirname [info script]] rc.tcl]
   switch -- $parasitics {
     placement {
+      if {[info exists ::env(GRT_ESTIMATE_TCL)]} {
+        source $::env(GRT_ESTIMATE_TCL)
+      }
       estimate_parasitics -placement
     }
     global_routing {

@@ -1,5 +1,32 @@
 # Timing repair against the built tree
 
+# Pad the core tree's early taps, in rounds timed on the placement with wires estimated from the
+# extraction rules. The plain estimate put the far taps 30 ps late on average (6 to 53 ps) against
+# the extracted routed layout, and padding timed on it left 83 ps of skew once routed; with the
+# rules the taps read 4.6 ps late on average (-3 to +12 ps). The rules stay in force for the rest of
+# the stage, so that its trees and repairs read the core tree as it will be routed. This waits for
+# the tree builder, whose own trees change the estimates.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set block [ord::get_db_block]
+set core_taps {}
+foreach inst [$block getInsts] {
+  if {[string match clktree_core_tap_* [$inst getName]]} {
+    lappend core_taps [$inst findITerm A]
+  }
+}
+source $::env(GRT_ESTIMATE_TCL)
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  ::clock_tree::pad $core_taps 8.0
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  if {[string match clktree_core_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
 # Build the clk_cfg tree again with clusters of up to 64 sinks within 100 um. With the stock
 # clusters its 1,382 registers and the clk_cfg_out pin sat six levels behind the test mux, and
 # the tree reached the pin 477 ps after clk_core, over the 450 ps limit.
@@ -12,47 +39,93 @@ clock_tree_synthesis -clk_nets [list [$cfg_net getName]] -max_skew 60 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 detailed_placement
 
-# Swap OCC_l1's gates to SLVT, as OCC_core's are before the tree, and start clk_scan's run to
-# OCC_l1 from the input of the last buffer before the west loads, with a held buffer of its own
-# beside that one. L1 insertion in shift had only 1.3 ps to spare. Taken from the west loads' net,
-# the run began behind their wire and pins (51 ps of slew at its first buffer), which cost about
-# 17 ps; the number of buffers on the way to OCC_l1 stays the same. Both changes wait for the core
-# tree, because a buffer legalized before it moved the builder's clusters and made the core tree
-# 21 ps later.
+# Swap OCC_l1's gates to SLVT, as OCC_core's are before the tree
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 foreach gate {u_fast_gate u_scan_gate} {
   set inst [$block findInst u_clocks.u_occ_l1.$gate.u_icg]
   $inst setDoNotTouch 0
   $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
   $inst setDoNotTouch 1
 }
-set west_net [[$block findITerm u_clocks.u_occ_core.u_scan_gate.u_icg/CLK] getNet]
-set west_buffer [[$west_net getFirstOutput] getInst]
-set east_buffer ""
-foreach iterm [$west_net getITerms] {
-  if {[string match clk_scan_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
-    set east_buffer [$iterm getInst]
+
+# Give each OCC's scan gate a run of its own from the clk_scan pin, one held SLVT buffer every
+# 120 um at most: north along the west edge to OCC_core, and east along the south edge and north
+# up the east strip to OCC_l1. A BUFx16f stage at SS costs 0.41 ps/um over 100 um of wire against
+# 0.49 ps/um over 60 um. On the run that placement builds, one buffer every 70 um with the test
+# muxes' loads on its way, OCC_l1 sat seven buffers from the pin, and L1 insertion in shift read
+# 394.9 ps on release 1.5. That run keeps the test muxes.
+set scan_port_net [[$block findBTerm clk_scan] getNet]
+set scan_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set scan_step [expr {120.0 * $dbu}]
+set pin_box [[$block findBTerm clk_scan] getBBox]
+set start_x [$pin_box xCenter]
+set start_y [expr {[[$block getCoreArea] yMin] + int(0.5 * $dbu)}]
+set express_cells {}
+foreach occ {u_occ_core u_occ_l1} {
+  set gate_pin [$block findITerm u_clocks.$occ.u_scan_gate.u_icg/CLK]
+  set gate_box [[$gate_pin getInst] getBBox]
+  set end_x [$gate_box xCenter]
+  set end_y [$gate_box yCenter]
+
+  # Corners of the way: north first to OCC_core, east first to OCC_l1
+  if {$occ eq "u_occ_core"} {
+    set corner [list $start_x $end_y]
+  } else {
+    set corner [list $end_x $start_y]
   }
+  set first [expr {abs([lindex $corner 0] - $start_x) + abs([lindex $corner 1] - $start_y)}]
+  set length [expr {$first + abs($end_x - [lindex $corner 0]) + abs($end_y - [lindex $corner 1])}]
+  set count [expr {int(ceil($length / $scan_step))}]
+  set net $scan_port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {double($length) * $index / $count}]
+    if {$along <= $first} {
+      set share [expr {$first > 0 ? $along / $first : 0.0}]
+      set x [expr {$start_x + $share * ([lindex $corner 0] - $start_x)}]
+      set y [expr {$start_y + $share * ([lindex $corner 1] - $start_y)}]
+    } else {
+      set share [expr {($along - $first) / double($length - $first)}]
+      set x [expr {[lindex $corner 0] + $share * ($end_x - [lindex $corner 0])}]
+      set y [expr {[lindex $corner 1] + $share * ($end_y - [lindex $corner 1])}]
+    }
+    set inst [odb::dbInst_create $block $scan_master clk_scan_${occ}_$index]
+    set next [odb::dbNet_create $block clk_scan_${occ}_$index]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend express_cells $inst
+    set net $next
+  }
+
+  # Move the gate onto its run, and take out the old run's buffers that then drive nothing
+  set old_net [$gate_pin getNet]
+  $old_net setDoNotTouch 0
+  [$gate_pin getInst] setDoNotTouch 0
+  $gate_pin disconnect
+  $gate_pin connect $net
+  [$gate_pin getInst] setDoNotTouch 1
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match clk_scan_buffer_* [$driver getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    $input_net setDoNotTouch 0
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  puts "clocks: [[$gate_pin getInst] getName] on a run of $count buffers from the clk_scan pin, [format %.0f [expr {$length / $dbu}]] um"
 }
-if {![string match clk_scan_buffer_* [$west_buffer getName]] || $east_buffer eq ""} {
-  error "clocks: no clk_scan run to OCC_l1 behind the west loads"
+foreach inst $express_cells {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
-set feed_net [[$west_buffer findITerm A] getNet]
-set branch_buffer [odb::dbInst_create $block [$west_buffer getMaster] clk_scan_branch_buffer]
-set branch_net [odb::dbNet_create $block clk_scan_branch]
-foreach object [list $feed_net $west_net $east_buffer] {
-  $object setDoNotTouch 0
-}
-[$branch_buffer findITerm A] connect $feed_net
-[$branch_buffer findITerm Y] connect $branch_net
-[$east_buffer findITerm A] disconnect
-[$east_buffer findITerm A] connect $branch_net
-foreach object [list $feed_net $west_net $east_buffer $branch_buffer $branch_net] {
-  $object setDoNotTouch 1
-}
-$branch_buffer setLocation {*}[$west_buffer getLocation]
-$branch_buffer setPlacementStatus PLACED
-puts "clocks: OCC_l1's gates at SLVT, clk_scan run to OCC_l1 from [$branch_buffer getName] beside [$west_buffer getName]"
+$scan_port_net setDoNotTouch 1
 
 # Drive the clk_cfg_out port's buffer from the net one level above its leaf. As a leaf in the
 # corner of the die it was the domain's latest sink, 424.8 ps routed and 443.1 ps at the tree

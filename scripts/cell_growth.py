@@ -27,6 +27,8 @@ ADDED = [
      "slew and load repair buffers"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^clkbuf_"), "clock tree buffers"),
+    (re.compile(r"^clktree_core_pad_\d+$"), "core clock tree padding"),
+    (re.compile(r"^clktree_core_"), "core clock tree buffers"),
     (re.compile(r"^clkload\d+"), "clock tree dummy loads"),
     (re.compile(r"_leaf\d+$"), "clock gate clones"),
     (re.compile(r"^scan_(in|out)_\d+_buffer$"), "scan port buffers"),
