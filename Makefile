@@ -86,7 +86,7 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call stamp,flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl,,rm -f $(RESULTS)/3_1_place_gp_skip_io.odb;)
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.mk flow/pre_cts.tcl flow/gate_clones.tcl flow/post_cts.tcl flow/scan_reorder.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
+	$(call stamp,flow/cts.mk flow/pre_cts.tcl flow/gate_clones.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl tools/grt_estimate.tcl,,rm -f $(RESULTS)/4_1_cts.odb;)
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.mk flow/pre_global_route.tcl tools/grt_estimate.tcl,,rm -f $(RESULTS)/5_1_grt.odb;)
 
@@ -311,7 +311,8 @@ clocks:
 	@mkdir -p $(CLOCKS_DIR)
 	@status=0; missed=""; \
 	for mode in func shift capture; do \
-	  MODE=$$mode ESTIMATE=1 ODB=$(abspath $(RESULTS)/4_cts.odb) $(LAYPNR_RUN) flow/measure_clocks.tcl \
+	  MODE=$$mode ESTIMATE=1 GRT_ESTIMATE_TCL=$(abspath tools/grt_estimate.tcl) ODB=$(abspath $(RESULTS)/4_cts.odb) \
+	    $(LAYPNR_RUN) flow/measure_clocks.tcl \
 	    > $(CLOCKS_DIR)/$${mode}_tree.log 2>&1 || status=1; \
 	  cat $(CLOCKS_DIR)/$${mode}_tree.log; \
 	  MODE=$$mode ODB=$(abspath $(RESULTS)/6_final.odb) PARASITICS=$(abspath $(RESULTS)/6_final.spef) \
@@ -366,11 +367,15 @@ growth:
 CI_DIR = build/ci
 STEP = python3 scripts/run_step.py
 
-# The clock measurement's pending row covers core insertion in every mode and L1 insertion in shift
-# on the routed layout, and no other miss or failure of the step
+# The clock measurement's pending row covers core insertion in shift up to 457.9 ps on the routed
+# layout, and no other miss or failure of the step
 CLOCKS_PENDING = --pending clock_insertion --misses "^clocks: missed, " \
-  --covers "^clocks: missed, ((func|shift|capture): core|shift: l1) insertion [0-9.]+ ps over 380 ps$$"
+  --covers "^clocks: missed, shift: core insertion (3[89][0-9]|4[0-4][0-9]|45[0-7])\.[0-9] ps over 380 ps$$"
 CLOCKS_LINES = ^(measure_clocks: .*(ps|FAIL|PASS)|clocks: )
+
+# The utilization measurement's pending row covers the routed layout up to 70.01% of the core
+UTILIZATION_PENDING = --pending utilization --misses "^measure_utilization: utilization .* (over|under) " \
+  --covers "^measure_utilization: utilization 70\.0[01]% over 70%, [0-9.]+ um2 over$$"
 SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail 
 
 .PHONY: test eqcheck early layout-check slack-check routed-placement routed-wiring ci
@@ -395,8 +400,10 @@ test:
 	  python3 scripts/check_floorplan.py tests/cases/chain_broken.def
 	@$(STEP) --fails-with "unparsed report" $(CI_DIR)/test.txt slack_unparsed \
 	  python3 scripts/check_slack.py tests/cases/placed_timing_unparsed.rpt
-	@$(STEP) --fails-with "utilization 80.0%" $(CI_DIR)/test.txt utilization_full \
+	@$(STEP) --fails-with "utilization 80.00% over 70%" $(CI_DIR)/test.txt utilization_full \
 	  python3 scripts/measure_utilization.py tests/cases/utilization_full.def
+	@$(STEP) --fails-with "not covered by utilization in signoff/pending: measure_utilization: utilization 80.00% over 70%" \
+	  $(CI_DIR)/test.txt utilization_over $(MAKE) --no-print-directory utilization-case
 	@$(STEP) --fails-with "SLVT 75.0% of 16 cells" $(CI_DIR)/test.txt slvt_heavy \
 	  python3 scripts/measure_slvt.py tests/cases/slvt_heavy.def
 	@$(STEP) $(CI_DIR)/test.txt scan_small python3 scripts/scan_shift/small_netlist.py $(CI_DIR)/scan_small
@@ -434,6 +441,12 @@ test:
 	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, func: cfg insertion" \
 	  $(CI_DIR)/test.txt clocks_other_miss $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_other_miss \
 	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_other_miss.log; exit 1'"
+	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, func: core insertion" \
+	  $(CI_DIR)/test.txt clocks_core_miss $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_core_miss \
+	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_core_miss.log; exit 1'"
+	@$(STEP) --fails-with "not covered by clock_insertion in signoff/pending: clocks: missed, shift: core insertion 463.5" \
+	  $(CI_DIR)/test.txt clocks_shift_over $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_shift_over \
+	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_shift_over.log; exit 1'"
 	@$(STEP) $(CI_DIR)/test.txt clocks_pending $(MAKE) --no-print-directory clocks-case CLOCKS_CASE=clocks_pending \
 	  CLOCKS_CMD="sh -c 'cat tests/cases/clocks_pending.log; exit 1'"
 	@$(STEP) --summary test $(CI_DIR)/test.txt
@@ -445,6 +458,14 @@ clocks-case:
 	@rm -rf $(CI_DIR)/$(CLOCKS_CASE).txt $(CI_DIR)/$(CLOCKS_CASE).logs
 	@$(STEP) $(CLOCKS_PENDING) --show "^clocks: " $(CI_DIR)/$(CLOCKS_CASE).txt clocks $(CLOCKS_CMD)
 	@$(STEP) --summary $(CLOCKS_CASE) $(CI_DIR)/$(CLOCKS_CASE).txt
+
+# The utilization step as CI runs it, with its pending row, on a design far over the band
+.PHONY: utilization-case
+utilization-case:
+	@rm -rf $(CI_DIR)/utilization_over.txt $(CI_DIR)/utilization_over.logs
+	@$(STEP) $(UTILIZATION_PENDING) --show "^measure_" $(CI_DIR)/utilization_over.txt utilization \
+	  python3 scripts/measure_utilization.py tests/cases/utilization_full.def
+	@$(STEP) --summary utilization_over $(CI_DIR)/utilization_over.txt
 
 # Equivalence of the routed netlist with the RTL, by way of the netlist before the tree. A routed
 # design from other sources would fail as not equivalent, so it is refused first.
@@ -540,7 +561,8 @@ ci-measure:
 	@$(STEP) --after flow --fails-with "routed_check: 6_final.odb: 1 opens" $(CI_DIR)/ci.txt routed_wiring_open \
 	  env BREAK_NET=clk_scan_4 $(MAKE) --no-print-directory routed-wiring
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
-	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow $(UTILIZATION_PENDING) --show "^measure_" $(CI_DIR)/ci.txt utilization \
+	  $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(CI_DIR)/ci.txt slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(CI_DIR)/ci.txt clocks \
 	  $(MAKE) --no-print-directory clocks
@@ -567,7 +589,8 @@ signoff:
 	@$(STEP) --after flow --show "^eqcheck: " $(SIGNOFF_TALLY) eqcheck $(MAKE) --no-print-directory eqcheck
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) floorplan python3 scripts/check_floorplan.py $(BUILD)/placed.def
 	@$(STEP) --after flow --show "^  FAIL" $(SIGNOFF_TALLY) chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
-	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) utilization $(MAKE) --no-print-directory utilization
+	@$(STEP) --after flow $(UTILIZATION_PENDING) --show "^measure_" $(SIGNOFF_TALLY) utilization \
+	  $(MAKE) --no-print-directory utilization
 	@$(STEP) --after flow --show "^measure_" $(SIGNOFF_TALLY) slvt $(MAKE) --no-print-directory slvt
 	@$(STEP) --after flow $(CLOCKS_PENDING) --show "$(CLOCKS_LINES)" $(SIGNOFF_TALLY) clocks \
 	  $(MAKE) --no-print-directory clocks

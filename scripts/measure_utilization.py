@@ -176,10 +176,16 @@ def main():
     used = areas["cell"] + areas["tap"] + areas["macro"]
     utilization = 100 * used / core_area
 
-    # Verdict
+    # Verdict, with the area beyond the band on a miss
     inside = LOW <= utilization <= HIGH
-    print(f"  utilization {utilization:.1f}% (cells, taps and macros; target {TARGET:.0f}%, "
+    print(f"  utilization {utilization:.2f}% (cells, taps and macros; target {TARGET:.0f}%, "
           f"allowed {LOW:.0f}% to {HIGH:.0f}%)")
+    if utilization > HIGH:
+        print(f"measure_utilization: utilization {utilization:.2f}% over {HIGH:.0f}%, "
+              f"{used - core_area * HIGH / 100:.1f} um2 over")
+    elif utilization < LOW:
+        print(f"measure_utilization: utilization {utilization:.2f}% under {LOW:.0f}%, "
+              f"{core_area * LOW / 100 - used:.1f} um2 under")
     print(f"measure_utilization: {'PASS' if inside else 'FAIL'}")
     return 0 if inside else 1
 
