@@ -211,9 +211,10 @@ F1 to F5 from the review of what the first full pass landed.
        that share only the root, which costs about 15 ps of setup and 8 ps of hold under 5%
        OCV.
      - Medium
-     - No split at the centre is built. The edge root's tree keeps the band under the
-       builder's balanced tree, and the designed trunk that was tried hung the band on one
-       column node each.
+     - No split at the centre is built. Release 1.6's tree hangs each part of the band on the
+       rib of the nearest channel, so a lane and a group port on two sides of a region's edge
+       share only the spine's net, and the repairs and sign-off setup and hold judge those
+       paths.
      - Sign-off setup and hold at SS and FF in every mode
    * - F1
      - The core tree is the builder's stock tree from an edge root (416 ps in func, 503 ps in
@@ -222,9 +223,11 @@ F1 to F5 from the review of what the first full pass landed.
      - Three structures were built and recorded: a root in the band with held spines, a
        designed trunk to 30 taps, and clock gates copied by region. None beat the builder's
        tree from the edge root, which reads 410.0 ps in func and 506.4 ps in shift on the
-       layout of release 1.1.
-     - Clock measurement in every mode (``runs/2026-12-24-clock-structure.rst``); open in
-       ``signoff/pending``
+       layout of release 1.1. Release 1.6 builds the core tree from the floorplan instead
+       (rows V1 to V5), which reads 370.7 ps in func and 449.7 ps in shift on release 1.5's
+       placement.
+     - Clock measurement in every mode (``runs/2026-12-24-clock-structure.rst``, run record
+       *Core clock tree from the floorplan*); shift open in ``signoff/pending``
    * - F2
      - About 20,000 hold cells sit on scan paths, against 2,000 planned.
      - High
@@ -407,6 +410,60 @@ clock, fourth structure*).
        ``CTS-0901`` 360.3 ps, over the 350 ps line, since only a routed figure could be set
        against release 1.1's.
      - Run record *Core clock, fourth structure*
+
+Fifth clock structure
+---------------------
+
+The core tree built from the floorplan (run record *Core clock tree from the floorplan*) was read
+by one reviewer with no part in it, given the requirements and a plan of the structure with the
+block's facts and the trial figures. The reviewer worked the cases below and stopped at five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Routed utilization of 70.1 to 70.3% in the trials is over the 70% band, and release 1.5
+       already stood at 69.98% with no room for the tree's 140 to 220 um2.
+     - High
+     - None to the outline or the lane count, which are frozen. The kept tree reads 70.00%,
+       0.4 um2 over, and stands in ``signoff/pending``. A shared padding chain per trunk net was
+       tried to save pads and put taps up to 46 ps past their target.
+     - ``make utilization`` on the routed layout; ``signoff/pending``
+   * - V2
+     - In shift the same tree follows the ``clk_scan`` run, 205 um in two stages (about 84 ps),
+       so shift reads func plus about 84 ps and cannot reach 380 ps from this root.
+     - High
+     - None: the pins and the outline are frozen. Shift reads 449.7 ps and stands listed,
+       under release 1.4's 457.9 ps.
+     - Clock measurement in shift; ``signoff/pending``
+   * - V3
+     - ``clk_cfg`` reached 453.4 ps in one trial against 450 ps, and lags the core tree by up
+       to 83 ps, which asks for hold delay on core-to-configuration paths.
+     - Medium
+     - The trial that missed had returned to the plain estimate after the padding; with the
+       extraction rules kept through the stage the ``clk_cfg`` tree reads 425.4 ps.
+     - Clock measurement of ``clk_cfg``; sign-off hold at FF
+   * - V4
+     - The pads are balanced at SS only, and an RVT BUFx2 falls from 30.3 to 13.9 ps at FF
+       while a trunk stage falls from 41.0 to 30.4 ps, so a heavily padded near tap runs early at
+       FF (about 54 ps for eight pads against 192 ps of trunk, an estimate).
+     - Medium
+     - None in the tree. The routed repairs judge hold at FF in every mode on extracted wires,
+       and the routed check met hold at both corners.
+     - Sign-off hold at FF in every mode; hold cells by class
+   * - V5
+     - Each tap's own padding chain is unshared clock path, so the 5% derate on up to about
+       270 ps on each side costs near taps about 19 ps more setup than a split at the leaves.
+     - Medium
+     - A shared chain ahead of the taps on one trunk net was tried and not kept (see V1). The
+       stage's setup repair and the routed repairs close these paths.
+     - Sign-off setup at SS in every mode
 
 Surviving mutants
 -----------------

@@ -1102,72 +1102,91 @@ lattice give the drops in the IR table above.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk_core`` root enters at the middle of the west edge, passes OCC_core next to the port,
-and runs as a trunk along the band, so that the farthest sink is about 450 um of wire from the
-port. Clock buffers are SLVT and clock wires are estimated at M5 resistance, which gives about
-330 ps of insertion against the 380 ps limit. A root on the south edge was estimated at 420 to
-510 ps. SRAM clock pins belong to the core tree, and their arrival may lead the registers
-slightly to cover the macros' 50 ps input hold, within the 60 ps skew limit. ``clk_l1`` enters
-at the middle of the east edge with OCC_l1 beside it. The ``clk_cfg`` divider sits beside
-OCC_core, and its insertion limit is 450 ps.
+The ``clk_core`` root enters at the middle of the west edge and passes OCC_core next to the port.
+Clock buffers are SLVT. SRAM clock pins belong to the core tree. ``clk_l1`` enters at the middle
+of the east edge with OCC_l1 beside it. The ``clk_cfg`` divider sits beside OCC_core, and its
+insertion limit is 450 ps.
 
 After global placement a script moves the OCCs, the divider and the link clock's test mux into
-the rows beside their clock ports, so that the tree starts at the port, and holds each OCC's two
-gates and the OR after them there. Left free, the tree builder once moved OCC_core's gate to the
-middle of the core, 91 ps behind the port. The same script buffers ``clk_scan`` from its pin at
-the west end of the south edge to both OCCs with held SLVT buffers no more than 70 um apart,
-because the flow's constraints hold ``clk_scan`` low and never build it as a clock. The tree
-builder uses SLVT buffers with the specification's skew bound of 60 ps; it counts its own
-reserve for routing inside the bound, and at 45 ps it built a core tree 36 ps later. The
-``clk_cfg`` tree is then built again with clusters of up to 64 sinks within 100 um, since the
-stock clusters put the ``clk_cfg_out`` pin six levels behind the test mux and over 450 ps.
+the rows beside their clock ports and holds each OCC's two gates and the OR after them there.
+Left free, the tree builder once moved OCC_core's gate to the middle of the core, 91 ps behind
+the port. OCC_core's two gates are SLVT, which takes 11 ps off the fixed part ahead of the tree,
+and OCC_l1's two gates become SLVT once the trees are built.
 
-Before the tree is built, each core clock gate is cloned once for each leaf cluster of its
-registers (at most 32 clock pins within 40 um, the builder's own cluster bound), and each clone
-stands at its cluster's centre as an SLVT ICGx5 with the gate's enable and test enable. The
-clones and their output nets are held, and the builder treats each clone as a leaf: it builds
-nothing below it and balances the register pins through the clone's own delay, so no cell
-follows a clone. A gate with two or three levels below it took 99 to 150 ps, and a clone takes
-about 44 ps. OCC_core's two gates are SLVT, which takes 11 ps off the fixed part ahead of the
-tree. OCC_l1's two gates become SLVT once the core tree is built, and so does ``clk_scan``'s run
-to OCC_l1: it starts from its own held buffer beside the last buffer before the west loads, not
-from the west loads' net, whose wire and pins slowed its first edge. Both wait for the core tree,
-since one buffer legalized before it moved the builder's clusters and made the core tree 21 ps
-later. Timing-driven placement can buffer ``clk_scan`` on its own, and such buffers are removed
-before the run is built, so that the run ends beside OCC_core. L1 insertion in shift reads 394.9
-ps routed on release 1.5, 14.9 ps over its limit, with one more level below OCC_l1 than on
-release 1.4 (365.0 ps). The cloned enables fan out over their gates' spread, and the tree's setup
-repair buffers them. After the tree the ``clk_cfg`` divider moves onto the ``clk_core`` port, and
-the divider's synchronizer, the configuration reset and its copy for the AXI4-Lite port move onto
-a small tree of their own below one buffer beside it, since the reset stretcher and the copy
-sample the divider. Left on the core tree, 300 ps after the divider, the stretcher needed about
-180 ps of hold cells at its input, on the same path that carries the synchronizer to it, and the
-copy loaded the divider's output with hold cells. The small tree keeps the stretcher's clock
-edge sharp, since it stands 190 um from the buffer. The nets from the divider to its test mux
-drive only the next cell of that path, and their other loads sit behind a buffer of their own,
-because the gate's enable on the weak inverter before the mux once made ``clk_cfg`` 92 ps later.
-The ``clk_cfg_out`` port's buffer hangs on the ``clk_cfg`` tree's net one level above its leaf.
-As a leaf in the north-west corner it was the domain's latest sink (443.1 ps at the tree
-estimate), and now the port leads the domain's registers by up to 10 ps. The domain's latest sink
-reads 444.1 ps routed on release 1.5, 5.9 ps under its limit, because placement spread the
-configuration registers along the north edge (half of them lie more than 74 um from the west
-edge, against 23 um on release 1.4) and the tree took one more level.
+The core tree is built by the flow's own script from the floorplan, and the tree builder never
+sees it. Its structure is fixed by the outline and the macro columns, so its depth does not
+change with the netlist:
 
-The SRAM clock pins do not lead the registers yet. A lead of about 20 ps at FF (30 ps at SS)
-would fit the skew limit and the memories' setup, but none of three ways of building it held
-(run record *Area, hold cells and clock margins after release 1.2*), so the memory inputs keep
-one or two hold cells each.
+.. list-table::
+   :header-rows: 1
 
-The core tree reads 400.0 ps in func and capture on the routed layout of release 1.5, 20.0 ps
-over its limit, and 491.4 ps in shift, because ``clk_scan`` runs 205 um from its pin at the west
-end of the south edge to OCC_core before the same tree. A root in the middle of the band with held spines,
-a designed trunk to one tap per channel and macro row, clock gates copied by region (run record
-*Core clock structure*), held H-trees to 16 and 32 taps and a root in the band below the clones
-(run record *Core clock, fourth structure*) each gave a later tree in func than the edge root. The
-builder chooses the depth of the tree itself: release 1.4's netlist got a path depth of 9 to 14
-levels and 377.3 ps, within the limit, this one 10 to 15 levels, and an earlier netlist without
-the scan enable gate 17 levels and 439.0 ps (run records *Faults at the ports, scan enable and
-capture resets* and *AXI4-Lite response at power-up*).
+   * - Level
+     - Cells
+     - Placement
+   * - Spine
+     - 2 SLVT BUFx16f, one every 125 um
+     - along the middle of the band (y 217.5 um), from beside OCC_core's OR
+   * - Ribs
+     - 2 SLVT BUFx16f each, one every 110 um
+     - up and down each channel and strip between the macro columns (x 26.2, 75.5, 125.5, 175.5,
+       225.5 and 257.5 um), 12 ribs
+   * - Taps
+     - SLVT BUFx8, BUFx12 or BUFx16f by load, 127 in all
+     - at the centre of up to 24 leaf cells within 50 um of one rib's region, on the rib net that
+       spans their distance from the spine
+   * - Padding
+     - chains of BUFx2 ahead of the early taps
+     - beside each tap
+   * - Leaf cells
+     - the clock gate clones (SLVT ICGx5), a leaf buffer for each cluster of up to 32 free
+       register pins within 40 um (SLVT BUFx4f, BUFx8 or BUFx12 by count), and a BUFx12 for each
+       macro
+     - at their cluster's centre, within one rib's region
+
+Each core clock gate is cloned once for each cluster of up to 32 of its registers within 40 um,
+and each clone stands at its cluster's centre with the gate's enable and test enable. A gate
+with two or three buffer levels below it took 99 to 150 ps, and a clone takes about 45 ps. No
+cluster or tap spans a macro column, since each belongs to the region of its nearest rib, so no
+branch reaches over a column or doubles back. Every register and macro pin is three cells below
+the trunk. A macro's pin, alone on its leaf buffer, arrives somewhat ahead of the registers,
+which spares hold cells on the memories' inputs.
+
+The taps are then padded in four rounds, so that the latest pin below each tap arrives with the
+latest tap's. A tap's arrival is taken at the start of its padding chain, so the target stays
+where the trunk puts it. The rounds are timed on placement estimates that use the platform's
+extraction rules: they read the taps 4.6 ps late on average (-3 to +12 ps) against the extracted
+routed layout, where the plain estimate read them 30 ps late (6 to 53 ps) and left 83 ps of skew
+once routed. The rules stay in force for the rest of the tree stage.
+
+The tree builder builds the L1, link and ``clk_cfg`` trees with the specification's skew bound
+of 60 ps. It counts its own reserve for routing inside the bound, and at 45 ps it built a tree
+36 ps later. The ``clk_cfg`` tree is built again with clusters of up to 64 sinks within 100 um,
+since the stock clusters put the ``clk_cfg_out`` pin six levels behind the test mux and over
+450 ps. After the trees the ``clk_cfg`` divider moves onto the ``clk_core`` port, and the
+divider's synchronizer, the configuration reset and its copy for the AXI4-Lite port move onto a
+small tree of their own below one buffer beside it, since the reset stretcher and the copy sample
+the divider. Left on the core tree, 300 ps after the divider, the stretcher needed about 180 ps
+of hold cells at its input, and the copy loaded the divider's output with hold cells. The small
+tree keeps the stretcher's clock edge sharp, since it stands 190 um from the buffer. The nets
+from the divider to its test mux drive only the next cell of that path, and their other loads
+sit behind a buffer of their own, because the gate's enable on the weak inverter before the mux
+once made ``clk_cfg`` 92 ps later. The ``clk_cfg_out`` port's buffer hangs on the ``clk_cfg``
+tree's net one level above its leaf, since as a leaf in the north-west corner it was the domain's
+latest sink.
+
+``clk_scan`` is buffered from its pin at the west end of the south edge by held SLVT buffers,
+because the flow's constraints hold it low and never build it as a clock. Each OCC's scan gate
+has a run of its own from the pin, one buffer every 120 um at most: north along the west edge to
+OCC_core (204 um, 2 buffers), and east along the south edge and north up the east strip to OCC_l1
+(479 um, 4 buffers). A BUFx16f stage at SS costs 0.41 ps/um over 100 um of wire against
+0.49 ps/um over 60 um. The test muxes of ``clk_mac`` and ``clk_cfg`` stay on a run that
+placement builds with one buffer every 70 um, from which timing-driven placement's own buffers
+are removed first.
+
+On the routed layout the core tree reads 370.7 ps in func and capture, with 50.5 ps of
+skew, and 449.7 ps in shift, where ``clk_scan``'s run to OCC_core comes ahead of the same
+tree. L1 reads 166.6 ps in func and 342.5 ps in shift, and ``clk_cfg`` 425.4 ps in func
+and 385.1 ps in shift.
 
 The scan chains are re-ordered after the tree and before its hold repair, so that consecutive
 flops share a clock leaf and a chain passes to another leaf only where it must, visiting the
