@@ -10,8 +10,8 @@ what the chip must provide around it and what the hand-off views contain.
 The pin, clock and exception tables below are written by scripts. ``make views`` rewrites the
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
-revision come from the routed layout of release 1.5 (``make signoff`` from a clean checkout of
-commit 8ac70cb, whose layout later commits leave unchanged), and so do the other layout figures
+revision come from the routed layout of release 1.6 (``make signoff`` from a clean checkout of
+commit 983e2af, whose layout later commits leave unchanged), and so do the other layout figures
 unless a run is named with them.
 
 Views
@@ -80,7 +80,7 @@ constraints give a multicycle of 2 for setup and 1 for hold on the ``clk_core`` 
 model's ``clk_core`` arcs into those five ports carry that register's path beside the slave's
 own. At the chip level, give those arcs the same multicycle or time the block flat.
 
-On the layout of release 1.5 every mode read with no error and no unconstrained endpoint.
+On the layout of release 1.6 every mode read with no error and no unconstrained endpoint.
 Twelve endpoints in functional mode and two in capture are bounded by a path delay alone. In
 capture the resets have an input delay against ``clk_scan``, so their endpoints are not among
 them. At each corner 714 ports were compared, and the largest difference was 2.0 ps, on the
