@@ -32,7 +32,7 @@ ADDED = [
     (re.compile(r"^clkload\d+"), "clock tree dummy loads"),
     (re.compile(r"_leaf\d+$"), "clock gate clones"),
     (re.compile(r"^scan_(in|out)_\d+_buffer$"), "scan port buffers"),
-    (re.compile(r"^(clk_scan_buffer_\d+|clk_scan_branch_buffer|clk_mac_buffer|clk_core_unit_buffer)$"), "clock port buffers"),
+    (re.compile(r"^(clk_scan_buffer_\d+|clk_scan_u_occ_(core|l1)_\d+|clk_mac_buffer|clk_core_unit_buffer)$"), "clock port buffers"),
 ]
 
 # The timing-driven global placement keeps the buffers of its own repair under the same prefix
