@@ -122,6 +122,17 @@ lassign [report_slack before] setup hold
 set electrical [electrical_misses]
 puts "eco: $mode before: $electrical slew and load misses with the test controls free"
 
+# In shift the outputs timed against clk_scan's mean arrival get 18 ps more hold margin while the
+# repair runs. On release 1.6's layout the flow read the L1 outputs' hold at FF +10.9 ps and
+# sign-off -2.4 ps, 13.3 ps apart, and the margin adds a third to that.
+set shift_port_margin 18
+set shift_ports {}
+foreach port [all_outputs] {
+  if {[get_name $port] ne "clk_cfg_out" && ![string match cfg_* [get_name $port]]} {
+    lappend shift_ports $port
+  }
+}
+
 # Repair in rounds until the mode meets on its own wires, hold with the flow's own margin of
 # 10 ps, because sign-off read the scan_in heads up to 7 ps worse than this timer
 set hold_margin 10
@@ -179,7 +190,13 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < $hold_margin || $electr
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
   set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
+  if {$mode eq "shift"} {
+    set_output_delay {*}[at_mean_arrival clk_scan] -min [expr {-$shift_port_margin}] $shift_ports
+  }
   repair_timing -hold -hold_margin -0.001 -verbose
+  if {$mode eq "shift"} {
+    set_output_delay {*}[at_mean_arrival clk_scan] -min 0 $shift_ports
+  }
   set_clock_uncertainty -hold 10 [all_clocks]
   detailed_placement
   check_placement -verbose
