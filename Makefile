@@ -559,7 +559,7 @@ ci-routed:
 ci-measure:
 	@$(STEP) --after flow --show "^eqcheck: " $(CI_DIR)/ci.txt eqcheck $(MAKE) --no-print-directory eqcheck NUM_CORES=$(NUM_CORES)
 	@$(STEP) --after flow --fails-with "routed_check: 6_final.odb: 1 opens" $(CI_DIR)/ci.txt routed_wiring_open \
-	  env BREAK_NET=clk_scan_u_occ_l1_1 $(MAKE) --no-print-directory routed-wiring
+	  env BREAK_NET=clk_scan_u_occ_l1_1_net $(MAKE) --no-print-directory routed-wiring
 	@$(STEP) --after flow --show "^  FAIL" $(CI_DIR)/ci.txt chains python3 scripts/check_floorplan.py --routed $(BUILD)/final.def
 	@$(STEP) --after flow $(UTILIZATION_PENDING) --show "^measure_" $(CI_DIR)/ci.txt utilization \
 	  $(MAKE) --no-print-directory utilization

@@ -90,7 +90,7 @@ foreach occ {u_occ_core u_occ_l1} {
       set y [expr {[lindex $corner 1] + $share * ($end_y - [lindex $corner 1])}]
     }
     set inst [odb::dbInst_create $block $scan_master clk_scan_${occ}_$index]
-    set next [odb::dbNet_create $block clk_scan_${occ}_$index]
+    set next [odb::dbNet_create $block clk_scan_${occ}_${index}_net]
     $next setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $next
