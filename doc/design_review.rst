@@ -224,7 +224,7 @@ F1 to F5 from the review of what the first full pass landed.
        designed trunk to 30 taps, and clock gates copied by region. None beat the builder's
        tree from the edge root, which reads 410.0 ps in func and 506.4 ps in shift on the
        layout of release 1.1. Release 1.6 builds the core tree from the floorplan instead
-       (rows V1 to V5), which reads 370.7 ps in func and 449.7 ps in shift on release 1.5's
+       (rows V1 to V5), which reads 370.7 ps in func and 449.8 ps in shift on release 1.5's
        placement.
      - Clock measurement in every mode (``runs/2026-12-24-clock-structure.rst``, run record
        *Core clock tree from the floorplan*); shift open in ``signoff/pending``
@@ -431,15 +431,16 @@ block's facts and the trial figures. The reviewer worked the cases below and sto
      - Routed utilization of 70.1 to 70.3% in the trials is over the 70% band, and release 1.5
        already stood at 69.98% with no room for the tree's 140 to 220 um2.
      - High
-     - None to the outline or the lane count, which are frozen. The kept tree reads 70.00%,
-       0.4 um2 over, and stands in ``signoff/pending``. A shared padding chain per trunk net was
+     - None to the outline or the lane count, which are frozen. The kept tree read 70.00%,
+       0.4 um2 over, and with the shift repair's margin on the outputs the release layout reads
+       70.03%, which stands in ``signoff/pending``. A shared padding chain per trunk net was
        tried to save pads and put taps up to 46 ps past their target.
      - ``make utilization`` on the routed layout; ``signoff/pending``
    * - V2
      - In shift the same tree follows the ``clk_scan`` run, 205 um in two stages (about 84 ps),
        so shift reads func plus about 84 ps and cannot reach 380 ps from this root.
      - High
-     - None: the pins and the outline are frozen. Shift reads 449.7 ps and stands listed,
+     - None: the pins and the outline are frozen. Shift reads 449.8 ps and stands listed,
        under release 1.4's 457.9 ps.
      - Clock measurement in shift; ``signoff/pending``
    * - V3

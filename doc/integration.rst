@@ -11,7 +11,7 @@ The pin, clock and exception tables below are written by scripts. ``make views``
 pin and clock tables from the layout that ``make`` builds and reports whether they changed, and
 ``make test`` fails while the exception tables differ from the constraints. The copies in this
 revision come from the routed layout of release 1.6 (``make signoff`` from a clean checkout of
-commit 983e2af, whose layout later commits leave unchanged), and so do the other layout figures
+commit 54cd3d2, whose layout later commits leave unchanged), and so do the other layout figures
 unless a run is named with them.
 
 Views

@@ -1183,9 +1183,9 @@ OCC_core (204 um, 2 buffers), and east along the south edge and north up the eas
 placement builds with one buffer every 70 um, from which timing-driven placement's own buffers
 are removed first.
 
-On the routed layout the core tree reads 370.7 ps in func and capture, with 50.5 ps of
-skew, and 449.7 ps in shift, where ``clk_scan``'s run to OCC_core comes ahead of the same
-tree. L1 reads 166.6 ps in func and 342.5 ps in shift, and ``clk_cfg`` 425.4 ps in func
+On the routed layout the core tree reads 370.7 ps in func and capture, with 50.4 ps of
+skew, and 449.8 ps in shift, where ``clk_scan``'s run to OCC_core comes ahead of the same
+tree. L1 reads 166.4 ps in func and 338.1 ps in shift, and ``clk_cfg`` 425.4 ps in func
 and 385.1 ps in shift.
 
 The scan chains are re-ordered after the tree and before its hold repair, so that consecutive

@@ -41,3 +41,6 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-26,540660f,placement,7,131969,157941,2.6,0.0,16.1,27,,68.9,2026-12-26-powerup-response.rst
 2026-12-26,8ac70cb,route,7,131969,157941,8.4,0.0,10.8,26,0,70.0,2026-12-26-release-1.5.rst
 2026-12-26,8ac70cb,signoff,7,131925,,22.1,,8.2,,0,70.0,2026-12-26-release-1.5.rst
+2026-12-26,983e2af,route,7,131969,157941,7.9,0.0,10.9,2,0,70.0,2026-12-26-release-1.6.rst
+2026-12-26,983e2af,signoff,7,131925,,12.2,,-2.4,,0,70.0,2026-12-26-release-1.6.rst
+2026-12-26,54cd3d2,route,7,131969,157941,9.4,0.0,10.9,2,0,70.0,2026-12-26-release-1.6.rst

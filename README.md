@@ -10,57 +10,58 @@ scan shift and at-speed capture modes.
 
 ![Routed block: standard cells in blue, memories in orange, pins in red and clock pins in green](doc/layout.png)
 
-The picture shows the routed layout of release 1.5 (commit 8ac70cb), drawn from its DEF by
+The picture shows the routed layout of release 1.6 (commit 54cd3d2), drawn from its DEF by
 `make picture`: the split grid of nine group columns with the band of lanes and crossbar between
 its halves, the section-table memories in the west strip and the L1 register files in the east
 strip.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 515fee3; the commits after it change only this README and the run
-records. Its layout is that of commit 8ac70cb: `make signoff` built it from a clean checkout of
-that commit on 8 threads, and no later commit changes a flow input or a sign-off input. It
+**Release 1.6 is not signed off.** The sign-off command's first release run, on commit 983e2af's
+layout, gave SIGNOFF FAIL on a naming fault of two clock runs and one hold miss, which commit
+54cd3d2's layout mends; the command's run on that layout is recorded in
+`runs/2026-12-26-release-1.6.rst`. Two of the project's own checks stand open
+on rows of `signoff/pending`: core clock insertion in shift is 449.8 ps against the
+specification's 380 ps, and routed utilization is 70.03% of the core, 34.2 um2 over the 70% band.
+Every other own check passed.
+
+Release 1.6 is the layout of commit 54cd3d2, which `make signoff` built from a clean checkout of
+that commit on 8 threads; later commits change only documents and run records. It
 contains the RTL (`LANES` = 7), the testbench and reference model, the three mode constraint
 sets, the flow from synthesis to a routed GDS with its routed repairs, and the hand-off views of
-`make views`. Earlier releases are commit a152b3d (release 1.4, SIGNOFF FAIL on the reset ports'
-capture budget, which the specification's limits then lacked), commit 6639159 (release 1.3,
-SIGNOFF PASS), commit 25dc9e8 (release 1.2, SIGNOFF PASS), commit 9b8bda1 (release 1.1, SIGNOFF
-PASS) and commit 320d340 (release 1.0, SIGNOFF FAIL on one capture crossing); this repository
-holds no release tags.
+`make views`. The RTL and the outline are those of release 1.5. Earlier releases are commit
+515fee3 (release 1.5, SIGNOFF PASS, not signed off on core and L1 clock insertion), commit
+a152b3d (release 1.4, SIGNOFF FAIL on the reset ports' capture budget, which the specification's
+limits then lacked), commit 6639159 (release 1.3, SIGNOFF PASS), commit 25dc9e8 (release 1.2,
+SIGNOFF PASS), commit 9b8bda1 (release 1.1, SIGNOFF PASS) and commit 320d340 (release 1.0,
+SIGNOFF FAIL on one capture crossing); this repository holds no release tags.
 
-The sign-off command, run with `--record` on the layout of commit 8ac70cb (whose later commits
-change only documents), gave **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge. The project's own checks in the same run passed
-except the clock measurement, which stands open on its pending row: core clock insertion of
-400.0 ps in func and capture and 491.4 ps in shift, and L1 insertion of 394.9 ps in shift,
-against the specification's 380 ps (below). The sign-off command therefore signs the layout
-off, but the project's own clock measurement does not pass, so clock insertion stays an open
-item of this release.
-
-In this release the AXI4-Lite port's five handshake outputs are held low through the
-configuration reset from any start state, also while the divider holds `clk_cfg_out` after
-power-up (bench run `reset_cfg_powerup`), and the reset ports have the capture budget that the
-specification's limits now give them. The run record `runs/2026-12-26-powerup-response.rst`
-gives the fault, the mend and the layouts, and `runs/2026-12-26-release-1.5.rst` the release.
+In this release the core clock tree is built by the flow from the floorplan instead of by the
+tree builder, whose depth changed from netlist to netlist: a spine along the band, a rib up and
+down each channel, taps over the leaf cells of one channel's region, and padding timed on
+estimates from the extraction rules. Each OCC's scan gate gets a `clk_scan` run of its own. Core
+insertion in func and capture is 370.7 ps and L1 insertion in shift 338.1 ps, where release 1.5
+read 400.0 and 394.9 ps. The run record `runs/2026-12-26-core-clock-tree.rst` gives the trials
+and the figures, and `runs/2026-12-26-release-1.6.rst` the release runs.
 
 ## Targets and results
 
-Layout figures come from the release run unless a row names another run.
+Layout figures come from the release run unless a row names another run. The rows that the sign-off command measures give release 1.5's run until the command's run on this layout is recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +22.1 ps (func and capture at SS), worst hold +8.2 ps (every mode at FF) | sign-off slack check, `runs/signoff.csv` |
 | Core clock, placed | WNS about -37 ps or better | +2.6 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
-| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture **400.0** / 178.5 / 444.1 ps; shift **491.4** / **394.9** / 402.2 ps (routed layout; core and L1 in shift and core in func and capture miss, listed in `signoff/pending`) | `make clocks`, `signoff/pending` |
-| Clock skew, core and L1 | 60 ps | 45.9 and 6.4 ps | same |
+| Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 370.7 / 166.4 / 425.4 ps; shift **449.8** / 338.1 / 385.1 ps (routed layout, slow corner; core in shift misses, listed in `signoff/pending`) | `make clocks`, `signoff/pending` |
+| Clock skew, core and L1 | 60 ps | 50.4 and 8.4 ps | same |
 | Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
 | Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 26 tracks; DRC, LVS, routing and the electrical check pass, and the clock check passes every register clock pin on slew (55.4 ps at most at TT) | sign-off routing, DRC, LVS and electrical checks |
-| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 157,941 placed, 166,417 routed (131,969 synthesized) | `runs/runs.csv` |
-| Hold cells | recovered except on memory inputs | 6,191, 4,182 of them on memory inputs | `runs/2026-12-26-release-1.5.rst` |
+| Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 157,941 placed, 167,865 routed (131,969 synthesized) | `runs/runs.csv` |
+| Hold cells | recovered except on memory inputs | 6,658, 3,953 of them on memory inputs and 1,145 on ports | `runs/2026-12-26-release-1.6.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
-| Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, 70.0% routed | `make utilization` |
+| Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, **70.03%** routed (34.2 um2 over, listed in `signoff/pending`) | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
-| SLVT share of cells | at most 25% | 10.5% routed | `make slvt` |
+| SLVT share of cells | at most 25% | 11.6% routed | `make slvt` |
 | Workload power, typical corner | none (IR budget) | 327.7 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.557 | bench run capacity |
@@ -81,35 +82,38 @@ What is closed and what is open:
   compression header with the header check and the section query; the reference model and the
   nineteen-run testbench; coverage and mutants; the Murphi models (`make model`); the three mode
   constraints; the flow from synthesis to a routed GDS with the core clock gates cloned at the
-  leaves, the chains re-ordered by clock leaf and a repair of each mode on the routed database;
-  `clk_cfg` insertion and L1 insertion in func and capture; routed utilization within its band;
-  static IR with the generated bump map; equivalence; the hand-off views with their read-back;
-  the integration notes.
-- Open, and listed in `signoff/pending` under `clock_insertion`: core clock insertion of 400.0 ps
-  in func and capture and 491.4 ps in shift, and L1 insertion of 394.9 ps in shift, against
-  380 ps. The tree builder gives this netlist a core tree one level deeper than release 1.4's
-  (377.3 ps in func there) and one more level below OCC_l1, and in shift the functional tree
-  runs behind `clk_scan`'s 205 um from its pin at the west end of the south edge to OCC_core.
-  Four structures are recorded (`runs/2026-12-24-clock-structure.rst`,
-  `runs/2026-12-25-clock-structure-4.rst`); the clones on the west edge root gave the best
-  figure.
-- Known gaps: the tree builder chooses the depth of every tree itself, and its result moves by
-  20 to 50 ps between netlists of nearly the same RTL (`runs/2026-12-26-powerup-response.rst`);
-  utilization is at its limit of 70.0% (70.1% on one of those netlists); with 1-PRB sections
-  at W = 6 the dispatcher keeps about 2% in hand over line rate; a PRB of a tile reopened by a
-  cancel can count as late when the claim just ahead of the cancel completed the tile (25 of
-  about 1,121 reopens in the matcher unit test); the memories' clock pins do not lead the
-  registers, so 4,182 hold cells stay on their inputs; the flow reads the port budgets of the
-  output ports more pessimistically than sign-off in shift; the figures that touch the memories
-  are estimates, because their timing views are typical only; the IR budget leaves little
-  margin on VDD at the L1 register files; mutant 90 survives a bench that does not check the order in which links are served, mutants 16 and 12 are not settled, and mutant 26 (the reset gate's test-mode bypass) acts only between a reset change and the next rising `clk_scan` edge; the seven runs added since release 1.3 are
-  not in the sign-off bench, which takes at most twelve, and the power-up run needs a module
-  bound into the testbench, so it runs on the RTL only; the Liberty model cannot carry the
-  multicycle of the five configuration handshakes, so the chip level must give their
-  `clk_core` arcs the same multicycle (`doc/integration.rst`); the findings of
-  `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before the
-  divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
-  stage).
+  leaves, the core tree built from the floorplan, the chains re-ordered by clock leaf and a
+  repair of each mode on the routed database; core insertion in func and capture, L1 insertion
+  in every mode and `clk_cfg` insertion; static IR with the generated bump map; equivalence; the
+  hand-off views with their read-back; the integration notes.
+- Open, and listed in `signoff/pending`:
+  - `clock_insertion`: core clock insertion of 449.8 ps in shift against 380 ps. In shift
+    `clk_scan` comes from its pin at the west end of the south edge, 204 um on a run of its own
+    to OCC_core, 79 ps later than `clk_core` reaches the same tree. The pin's place is part of
+    the frozen outline. The row covers this miss up to release 1.4's 457.9 ps and nothing else.
+  - `utilization`: 70.03% of the core, 34.2 um2 over the 70% band, on a placement that stood
+    at 69.98% with the tree builder's core tree. The new core tree takes 11 um2 more, and the
+    shift repair's extra hold margin on the outputs timed against `clk_scan`'s mean about
+    37 um2 of hold cells. The row covers up to 70.05%.
+- Known gaps: with 1-PRB sections at W = 6 the dispatcher keeps about 2% in hand over line
+  rate; a PRB of a tile reopened by a cancel can count as late when the claim just ahead of the
+  cancel completed the tile (25 of about 1,121 reopens in the matcher unit test); the core
+  tree's padding is timed at the slow corner only, and its RVT pads lose more delay at the fast
+  corner than the trunk does, which the routed repairs' hold at FF covers; the L1, link and
+  `clk_cfg` trees are still the tree builder's; the flow reads the port budgets of the output
+  ports more pessimistically than sign-off in shift; the figures that touch the memories are
+  estimates, because their timing views are typical only; the IR budget leaves little margin on
+  VDD at the L1 register files; mutant 90 survives a bench that does not check the order in
+  which links are served, mutants 16 and 12 are not settled, and mutant 26 (the reset gate's
+  test-mode bypass) acts only between a reset change and the next rising `clk_scan` edge; the
+  seven runs added since release 1.3 are not in the sign-off bench, which takes at most twelve,
+  and the power-up run needs a module bound into the testbench, so it runs on the RTL only; the
+  Liberty model cannot carry the multicycle of the five configuration handshakes, so the chip
+  level must give their `clk_core` arcs the same multicycle (`doc/integration.rst`); the
+  findings of `doc/design_review.rst` that carry no fix yet (K2 the second clk_cfg build before
+  the divider's re-clock, K3 the routed repairs run once, K8 stacked port budgets at the tree
+  stage, V4 and V5 on the core tree's padding).
+- No ECO script or metal-change patch exists, so none is kept outside the build.
 
 ## Using it
 
