@@ -335,9 +335,10 @@ foreach domain [lsort -unique [dict values $scan_domains]] {
       set start [expr {$end + 1}]
     }
 
-    # End no chain on a synchronizer stage: its output must reach only the next stage
+    # End no chain on a synchronizer stage or on the register that feeds a synchronizer (a Gray
+    # pointer or a reset phase bit): their outputs must reach only flops, not the scan output
     set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match *sync.stage* [lindex $order $end]]} {
+    while {$end > 0 && [regexp {sync\.stage|_gray\\?\[|_xing\.u_side_[ab]\.phase} [lindex $order $end]]} {
       incr end -1
     }
     if {$end < [llength $order] - 1} {
