@@ -68,7 +68,41 @@ into the fresh build folder. Once no process of that run was left, the folder wa
 the same command, ``signoff run signoff/fhr.toml -j 8 --record``, was run alone on the layout
 that the run had built.
 
-The command's result on this layout is not recorded in this revision of the record.
+The command's run on this layout, ``signoff run signoff/fhr.toml -j 8 --record``:
+
+.. code-block:: text
+
+   FAIL  crossings    11 of 12 items passed, 528 s
+         fail synchroniser/g_ingress[*].u_ingress.u_cplane_fifo.read_gray:
+         g_ingress[3].u_ingress.u_uplane_fifo_odd.write_gray[0] reaches scan_out[5], which is no
+         flip-flop
+   PASS  slack        54 of 54 items passed, 3533 s
+   PASS  ir           2 of 2 items passed, 4151 s
+   PASS  drc          3 of 3 items passed, 4472 s
+   PASS  mutants      2 of 2 items passed, 4642 s
+   PASS  clocks       30 of 30 items passed, 6161 s
+   PASS  sdc          32 of 32 items passed, 6163 s
+
+Every other check that had reported passed: lock, size, bench, structure, placement, design,
+coverage, equiv, lvs, grid, rtl, gatesim, macros, power, parasitics, electrical, corners,
+exceptions, constrained and routing (6 of 6, after 6,865 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fhr (not signed off): 27 passed; failed: crossings; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Its figures: worst setup +14.1 ps, worst hold +9.1 ps, IR 2.41% on VDD and 2.29% on VSS, workload
+power 328.0 mW, 140,901 timed endpoints, 54 exceptions; the mutants and coverage checks passed,
+and their counts were not read back from this run.
+
+The crossings miss comes from the chains' re-order by clock leaf: under the new core tree it put
+the Gray pointer ``write_gray[0]`` of link 3's odd U-plane FIFO at the end of chain 5, so that
+the pointer drives ``scan_out[5]``. The re-order already kept synchronizer stages off the chain
+ends; commit 6fac721 keeps Gray pointers and the crossing resets' phase bits off them too. On a
+trial build of that flow on 6 threads, from this layout's placement, ``signoff run --only
+crossings`` passed 12 of 12, the flow's routed check met every mode and utilization read
+70.02%. No whole sign-off run has judged that flow's layout.
 
 Own checks
 ----------

@@ -44,3 +44,4 @@ date,commit,stage,lanes,synth_cells,placed_cells,wns_ps,tns_ps,worst_hold_ps,ove
 2026-12-26,983e2af,route,7,131969,157941,7.9,0.0,10.9,2,0,70.0,2026-12-26-release-1.6.rst
 2026-12-26,983e2af,signoff,7,131925,,12.2,,-2.4,,0,70.0,2026-12-26-release-1.6.rst
 2026-12-26,54cd3d2,route,7,131969,157941,9.4,0.0,10.9,2,0,70.0,2026-12-26-release-1.6.rst
+2026-12-26,54cd3d2,signoff,7,131925,,14.1,,9.1,,0,70.0,2026-12-26-release-1.6.rst

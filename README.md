@@ -17,16 +17,18 @@ strip.
 
 ## Release 1.6
 
-**Release 1.6 is not signed off.** The sign-off command's first release run, on commit 983e2af's
-layout, gave SIGNOFF FAIL on a naming fault of two clock runs and one hold miss, which commit
-54cd3d2's layout mends; the command's run on that layout is recorded in
-`runs/2026-12-26-release-1.6.rst`. Two of the project's own checks stand open
-on rows of `signoff/pending`: core clock insertion in shift is 449.8 ps against the
-specification's 380 ps, and routed utilization is 70.03% of the core, 34.2 um2 over the 70% band.
-Every other own check passed.
+**Release 1.6 is not signed off.** The sign-off command gave SIGNOFF FAIL on its layout: its
+crossings check found a Gray pointer at the end of a scan chain, driving a scan output, which
+commit 6fac721 mends in the flow but which no whole sign-off run has yet judged on a new layout.
+Every other check of the command passed, 54 of 54 slack items among them. Two of the project's
+own checks stand open on rows of `signoff/pending`: core clock insertion in shift is 449.8 ps
+against the specification's 380 ps, and routed utilization is 70.03% of the core, 34.2 um2 over
+the 70% band. Every other own check passed.
 
 Release 1.6 is the layout of commit 54cd3d2, which `make signoff` built from a clean checkout of
-that commit on 8 threads; later commits change only documents and run records. It
+that commit on 8 threads. Later commits change documents and run records, and commit 6fac721
+changes the scan chains' ends in the flow, so `make flow` at later commits builds a layout that
+differs from the release's at those ends. It
 contains the RTL (`LANES` = 7), the testbench and reference model, the three mode constraint
 sets, the flow from synthesis to a routed GDS with its routed repairs, and the hand-off views of
 `make views`. The RTL and the outline are those of release 1.5. Earlier releases are commit
@@ -46,23 +48,23 @@ and the figures, and `runs/2026-12-26-release-1.6.rst` the release runs.
 
 ## Targets and results
 
-Layout figures come from the release run unless a row names another run. The rows that the sign-off command measures give release 1.5's run until the command's run on this layout is recorded.
+Layout figures come from the release run unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +22.1 ps (func and capture at SS), worst hold +8.2 ps (every mode at FF) | sign-off slack check, `runs/signoff.csv` |
+| Setup and hold, every mode, SS, TT and FF | no miss | met in func, shift and capture at every corner (54 of 54): worst setup +14.1 ps, worst hold +9.1 ps | sign-off slack check, `runs/signoff.csv` |
 | Core clock, placed | WNS about -37 ps or better | +2.6 ps after the placement's setup repair | `build/flow/reports/placed_timing.rpt` |
 | Clock insertion, core / L1 / clk_cfg | 380 / 380 / 450 ps in every mode | func and capture 370.7 / 166.4 / 425.4 ps; shift **449.8** / 338.1 / 385.1 ps (routed layout, slow corner; core in shift misses, listed in `signoff/pending`) | `make clocks`, `signoff/pending` |
 | Clock skew, core and L1 | 60 ps | 50.4 and 8.4 ps | same |
-| Static IR drop | 2.5% per rail | 2.40% on VDD and 2.28% on VSS | sign-off IR check |
-| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 26 tracks; DRC, LVS, routing and the electrical check pass, and the clock check passes every register clock pin on slew (55.4 ps at most at TT) | sign-off routing, DRC, LVS and electrical checks |
+| Static IR drop | 2.5% per rail | 2.41% on VDD and 2.29% on VSS | sign-off IR check |
+| Routing, DRC, LVS, slew and load | no violation | router 0, no open, global-route overflow 2 tracks; DRC, LVS, routing and the electrical check pass | sign-off routing, DRC, LVS and electrical checks |
 | Placed cells | about 150,000 at `LANES` = 7 (specification, Size) | 157,941 placed, 167,865 routed (131,969 synthesized) | `runs/runs.csv` |
 | Hold cells | recovered except on memory inputs | 6,658, 3,953 of them on memory inputs and 1,145 on ports | `runs/2026-12-26-release-1.6.rst` |
 | Decompress lanes | 7 to 12 (never below 7) | 7 | `runs/2026-12-23-first-synthesis.rst` |
 | Utilization (cells, taps and macros over the core) | 66%, within 64% to 70% | 66.0% sized, 68.9% placed, **70.03%** routed (34.2 um2 over, listed in `signoff/pending`) | `make utilization` |
 | Outline | 1.6:1, die at most 119,274 um2 | 273.024 x 436.860 um, frozen | sign-off goals |
 | SLVT share of cells | at most 25% | 11.6% routed | `make slvt` |
-| Workload power, typical corner | none (IR budget) | 327.7 mW | sign-off power check |
+| Workload power, typical corner | none (IR budget) | 328.0 mW | sign-off power check |
 | Latency, header accepted to third word written | at most 12 core cycles | 12 (W = 6 and 16, with and without VLAN) | `tests/latency` |
 | Throughput at saturation | at least 0.49 PRB a core cycle | 0.557 | bench run capacity |
 | Link stall at line rate, W = 6 | 0 cycles | 0 with sections of 16 PRBs or more (workload), 0 with sections of 1, 2, 4 and 8 PRBs (line_rate_short; 2,957, 1,270, 320 and 0 in release 1.3) | bench runs workload and line_rate_short |
@@ -71,10 +73,10 @@ Layout figures come from the release run unless a row names another run. The row
 | Scan shift through every chain | 32 chains pass | 32 pass on the routed netlist | `make scan-shift` |
 | `scan_en` in functional mode | no effect while `test_mode` is 0 | registers keep their values with `scan_en` toggling (placed netlist); equivalence proven with `scan_en` free | `make scan-en-func`, `make eqcheck` |
 | Equivalence of the routed netlist | equivalent | equivalent with `test_mode` held at 0 and `scan_en` free (48 s for the RTL against the netlist before the tree, 8 s for that netlist against the routed one) | `make eqcheck` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (the sign-off bench of twelve runs); the six survivors are named in `doc/design_review.rst` | sign-off mutants check |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% (the same twelve runs) | sign-off coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | the check passed (2 of 2 items) on the sign-off bench of twelve runs, with survivors 12, 13 and 16 among those named in `doc/design_review.rst`; the counts of this run were not read back | sign-off mutants check |
+| Coverage | 90% of lines and branches | the check passed (3 of 3 items); its percentages were not read back from this run (99.7% and 99.2% on release 1.5) | sign-off coverage check |
 | Hand-off views read back | every mode constrained, model within 5 ps | every mode constrained, 714 ports compared at each corner, largest model difference 2.0 ps; the five configuration handshakes are not compared, since the model cannot carry their multicycle | `make views-check` |
-| CI time | 30 minutes | 31.2 minutes (`.ci/run` on a clean clone of commit 8ac70cb with an empty HOME, sharing the machine with a sign-off run; the early run is the longest step at 1,232 s) | `runs/2026-12-26-release-1.5.rst` |
+| CI time | 30 minutes | not rehearsed on this layout; CI of release 1.5 passed in 1,708 s | `runs/2026-12-26-release-1.6.rst` |
 
 What is closed and what is open:
 
