@@ -89,6 +89,10 @@ What is closed and what is open:
   in every mode and `clk_cfg` insertion; static IR with the generated bump map; equivalence; the
   hand-off views with their read-back; the integration notes.
 - Open, and listed in `signoff/pending`:
+  - `crossings`: sign-off's crossings check fails on the release layout, because the chains'
+    re-order by clock leaf ended chain 5 on a Gray pointer that then drives `scan_out[5]`.
+    Commit 6fac721 keeps such registers off the chain ends; the check passed on a trial build
+    of that flow, and no whole sign-off run has judged its layout.
   - `clock_insertion`: core clock insertion of 449.8 ps in shift against 380 ps. In shift
     `clk_scan` comes from its pin at the west end of the south edge, 204 um on a run of its own
     to OCC_core, 79 ps later than `clk_core` reaches the same tree. The pin's place is part of
